@@ -119,7 +119,7 @@ There is one reset domain. ``rst_n`` is synchronized at the top, and every level
 ``hout_valid`` are low, so that no transfer completes while any logic behind the ports is in reset. A header whose
 beat 0 was accepted before reset is lost, and a header whose beat 0 had left on ``hout`` ends there, without beat 1.
 
-Reset clears all registers. The memories are not reset. After reset each bank writes zero to every row of its tag,
+Reset clears all control state (valid bits, counters, state machines and settings). Data registers and the memories are not reset. After reset each bank writes zero to every row of its tag,
 counter and meter memories, which takes 256 cycles, and ``hin_ready`` rises in the first even cycle after every bank
 is ready.
 
