@@ -1,0 +1,106 @@
+Gwyniad-UPF design review
+=========================
+
+The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through
+it. Every finding below was shown with a failing case and is fixed in the plan and in ``doc/interface.rst``. Findings
+R1 to R10 come from the first review and S1 to S3 from a second review of the revised plan. Tests named ``+test=``
+are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Rules in slots 0 and 1 of one bucket are hit alternately at full rate. The second update reads the row before
+       the first writes it back and then rewrites the whole row, so half of the counts and token subtractions are
+       lost. Installing a rule in one slot also overwrote the live rule in the other.
+     - high
+     - The update unit works on whole rows of C and M. Its bypass matches the row, and each write merges its own
+       slot's half into the newest copy. Counter and meter writes name a slot.
+     - ``+test=row_merge``
+   * - R2
+     - Under full-rate traffic to one bank a counter read in the header slot reaches C before the updates of the
+       headers ahead of it, so the answer misses their counts. A rule removed and reinstalled just after a hit is
+       overwritten by that hit's late update.
+     - high
+     - Counter and meter accesses go through the update unit in the configuration packet's own update slot and
+       answer at the update latency. ``hdr_pipe`` holds every answer for its place in the stream.
+     - ``+test=config_order``
+   * - R3
+     - One flow saturating a bank leaves its sweep no cycle, and an idle bank has no time input. A rule idle for
+       slightly more than one wrap of the meter time (1.07 s) is refilled for the remainder only and turns red.
+     - high
+     - ``meter_time`` goes to every bank. The sweep runs in unused header slots, and after 2^19 slots without
+       progress ``sweep_due`` makes ``hdr_pipe`` leave one header slot empty (at most 2 ppm).
+     - ``+test=sweep``
+   * - R4
+     - With ``hout_ready`` registered at the pins, a single-cycle drop after beat 0 loses beat 1, and the return of
+       ready repeats a beat.
+     - high
+     - ``hout_ready`` drives the output register's load enables directly. ``hin_ready`` stays registered and is
+       raised only with room for a whole header.
+     - ``+test=backpressure``
+   * - R5
+     - ``hin_ready`` stays high for two cycles after ``rst_n`` falls, until the registered reset reaches
+       ``hdr_pipe``. Beats offered then complete and are lost, and a held beat 1 is later taken as beat 0.
+     - high
+     - Every level enters reset in the same cycle, and ``hin_ready`` and ``hout_valid`` are gated by that reset
+       after their registers. The handling of a cut header is specified.
+     - ``+test=reset``
+   * - R6
+     - Downlink headers have TEID and QFI zero and no outer address, so all of them hash to one pair of buckets
+       with room for four rules. The fifth UE is punted at line rate.
+     - high
+     - A downlink packet hashes on its destination address and takes the reserved address index 7.
+     - ``+test=downlink``
+   * - R7
+     - Decapsulation with DSCP 46 rewrites the inner TOS to 0xb8 but keeps the checksum 0x0416, where 0x035e is
+       right, so every marked packet is dropped downstream.
+     - high
+     - The inner IPv4 checksum is updated incrementally (RFC 1624) whenever its TOS changes.
+     - ``+test=dscp``
+   * - R8
+     - With ``hdr_pipe`` and the banks abutting, partitions cover every column between the entry corner and the
+       spine, and over a partition the top has only vertical M7. Clock, reset copies and scan cannot reach the
+       spine.
+     - high
+     - A 10 um top channel between ``hdr_pipe`` and the lower banks joins the corners and the foot of the spine.
+       The die grows to 348 x 285 um.
+     - top global route on the partition abstracts after pin placement, no unrouted net or overflow
+   * - R9
+     - ``hdr_pipe``'s north pins between the delay macro pairs face top-level area only under the 24 um spine,
+       where about 595 signals need half of every M3 and M5 track.
+     - high
+     - The ports spread over the whole port region and reach the spine through the top channel. Every partition
+       pin faces top-level area.
+     - top pin placement and global route without overflow at the spine foot, floorplan check of pin sides
+   * - R10
+     - Two delay macros facing each other across a 12 um plain channel put 1,042 nets onto 583 vertical tracks
+       (179%).
+     - medium
+     - Delay macros stand back to back with their pins toward cells. Bank pairs (534 nets, 92%) keep M5 and M6
+       over the macros open for escape.
+     - global route of both partitions after macro placement and the power grid, without overflow
+   * - S1
+     - A packet dropped by its action or its meter is punted like a miss, so the Arm cores receive line-rate
+       traffic that should be discarded.
+     - high
+     - The output descriptor has a drop flag apart from punt, with its own reasons.
+     - ``+test=punt``
+   * - S2
+     - The empty header slot frees a saturated bank's lookup cycle but not the update cycle that follows it, so the
+       sweep still cannot read the rates and refill the row.
+     - high
+     - The sweep reads the rates in the free lookup cycle, holds them, and refills the row in the free update cycle
+       nine cycles later.
+     - ``+test=sweep``
+   * - S3
+     - T has no write mask, so writing one rule's tag word erases the other rule of the row.
+     - high
+     - The tag word is the whole T row, and software changes one slot by read-modify-write.
+     - ``+test=row_merge``, ``+test=config``
