@@ -290,7 +290,7 @@ Registers
 number   name          reset   function
 =======  ============  ======  ================================================================
 0 to 6   local_addr    0       local IPv4 addresses for uplink packets, bits 31:0
-7        sweep_limit   19      N, bits 4:0; values below 4 act as 4
+7        sweep_limit   19      N, bits 4:0; values below 4 act as 4 and above 19 as 19
 8        status        -       read only: bit 0 crossbar collision seen since reset, bit 1 all banks ready
 =======  ============  ======  ================================================================
 

@@ -154,8 +154,8 @@ one header slot empty. Under the worst load a bank therefore advances one row ev
 bank at once, so at most one slot in 2^19 + 1 is lost (1.9 ppm), even when the two candidate banks of one elephant
 flow are both saturated.
 
-With N = 20 the pass reaches the 2^23 bound, and from N = 21 an idle meter can alias. Register 7 must therefore not be
-set above 19.
+With N = 20 the pass would reach the 2^23 bound, and from N = 21 an idle meter could alias. The banks therefore take
+any value of register 7 above 19 as 19.
 
 The sweep leaves the colours unchanged only while a rule's rates stay the same, because a step refills the time
 before it with the rates it read. Software that changes the rates of a live rule must write the rule's meter word
