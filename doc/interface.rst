@@ -150,8 +150,8 @@ The parser reads the valid part of the window (``in_valid`` bytes, ``b[0]`` to `
    address the inner source ``b[56:59]``. The inner protocol is ``b[53]``; for TCP (6) and UDP (17) the ports are
    ``b[64:65]`` and ``b[66:67]`` and ``in_valid >= 68`` is needed, and for other protocols both ports are 0.
 #. Any other IPv4 packet is a downlink packet. TEID and QFI are 0, the outer address for the hash and the key address
-   are both the destination ``b[16:19]``, and the ports are ``b[20:21]`` and ``b[22:23]`` for TCP and UDP (with
-   ``in_valid >= 24``) or 0.
+   are both the destination ``b[16:19]``. For TCP and UDP the ports are ``b[20:21]`` and ``b[22:23]`` and
+   ``in_valid >= 24`` is needed, or the packet is unparsed, and for other protocols both ports are 0.
 
 The outer destination of an uplink packet is looked up in the local address table (registers 0 to 6). The lowest
 index that holds the address gives the 3-bit address index. An entry of 0 never matches. An uplink packet whose
@@ -273,7 +273,7 @@ bytes   field
 
 The answer is the command's window with byte 5 set, and for a read, bytes 16 to 31 replaced by the word. Its output
 descriptor has config set, reason 7, ``wlen`` and ``rlen`` 32 and the command's handle. A command with another
-operation, a target or register number out of range, or a slot above 1 is refused and changes nothing.
+operation, a target, bank or register number out of range, or a slot above 1 is refused and changes nothing.
 
 A counter or meter write changes only the named slot's half, to bytes 24 to 31 of the data, and keeps the other half
 as the bank last wrote it. A counter or meter read returns the whole row.
