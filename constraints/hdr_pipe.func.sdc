@@ -1,0 +1,46 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram views are typical only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The header streams pass straight to the top's south pins, so they carry the
+# top's budgets plus 20 ps for the top's port buffer and the short wire.
+# hout_ready reaches the output register's load enables in the same cycle.
+set stream_inputs [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
+set_input_delay {*}$outside -max 470 $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+set stream_outputs [get_ports {hin_ready hout_valid hout_last hout_data* hout_desc*}]
+set_output_delay {*}$outside -max 520 $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+
+# Both ends of every north port are registers, so the top keeps 600 ps for its
+# register, wire and repeaters and the pipeline gets the remaining 370 ps.
+set crossbar_inputs [get_ports {rst bank_ready sweep_due xbar_error rsp_*}]
+set_input_delay {*}$outside -max 600 $crossbar_inputs
+set_input_delay {*}$outside -min 0 $crossbar_inputs
+set crossbar_outputs [get_ports {sweep_limit* req_* upd_*}]
+set_output_delay {*}$outside -max 600 $crossbar_outputs
+set_output_delay {*}$outside -min 0 $crossbar_outputs
+
+# Scan is timed at speed so that the shift paths get hold repair. The top
+# keeps 450 ps, 200 ps at its pins and 250 ps of wire from the south-west corner.
+set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

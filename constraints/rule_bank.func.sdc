@@ -1,0 +1,36 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram views are typical only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Both ends of every spine port are registers, so the top keeps 600 ps for its
+# register, wire and repeaters and the bank gets the remaining 370 ps.
+set crossbar_inputs [get_ports {rst req_* meter_time* sweep_limit*}]
+set_input_delay {*}$outside -max 600 $crossbar_inputs
+set_input_delay {*}$outside -min 0 $crossbar_inputs
+set crossbar_outputs [get_ports {rsp_* ready sweep_due}]
+set_output_delay {*}$outside -max 600 $crossbar_outputs
+set_output_delay {*}$outside -min 0 $crossbar_outputs
+
+# Scan is timed at speed so that the shift paths get hold repair. The top
+# keeps 450 ps, 200 ps at its pins and 250 ps of wire from the south-west corner.
+set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,44 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram views are typical only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# header streams
+set stream_inputs [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
+set_input_delay {*}$outside -max 450 $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+set stream_outputs [get_ports {hin_ready hout_valid hout_last hout_data* hout_desc*}]
+set_output_delay {*}$outside -max 500 $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+
+# timestamp
+set_input_delay {*}$outside -max 550 [get_ports ts_ns*]
+set_input_delay {*}$outside -min 0 [get_ports ts_ns*]
+
+# The scan pins have no budget of their own. They get 200 ps outside, and are
+# timed at speed so that the shift paths get hold repair.
+set_input_delay {*}$outside -max 200 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# rst_n is asynchronous and enters only the reset synchronizer, so it keeps a
+# bound of 1000 ps to the first stage and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
