@@ -63,7 +63,7 @@ bits     field       meaning
 63       config      1 for a configuration answer
 62       punt        send the packet to the Arm cores
 61       drop        discard the packet
-60:59    colour      0 green, 1 yellow, 2 red, 3 none (no metered hit)
+60:59    colour      0 green, 1 yellow, 2 red, 3 none (no hit)
 58:56    reason      see below
 55:48    wlen        valid bytes of the output window, 0 to 128
 47:40    rlen        original bytes, from the start of the packet, that the window replaces
@@ -271,7 +271,8 @@ bytes   field
 16:31   data, big-endian (byte 16 is bits 127:120 of the word)
 ======  ====================================================================
 
-The answer is the command's window with byte 5 set, and for a read, bytes 16 to 31 replaced by the word. Its output
+The answer is the command's window with byte 5 set, and for a read that is done, bytes 16 to 31 replaced by the
+word. A register read returns the register in bits 31:0 of the word and zero above. Its output
 descriptor has config set, reason 7, ``wlen`` and ``rlen`` 32 and the command's handle. A command with another
 operation, a target, bank or register number out of range, or a slot above 1 is refused and changes nothing.
 
@@ -299,8 +300,10 @@ Register writes take effect for the next packet in the stream. A write to regist
 Edits
 -----
 
-For a hit the colour and the action decide the edit. A red packet with drop red set, or an action with op 3, is
-dropped. Decapsulation of a downlink packet or encapsulation of an uplink packet is punted (reason 4). Otherwise:
+For a hit the colour and the action decide the edit. An action with op 3 drops the packet (reason 5). Otherwise a
+red packet with drop red set is dropped (reason 6). Otherwise decapsulation of a downlink packet or encapsulation of
+an uplink packet is punted (reason 4). Every hit reports its colour (green where the meter is disabled) and its
+rule's queue, whatever the outcome. Otherwise the edit is:
 
 - Forward: the window leaves unchanged, except for the DSCP mark.
 - Decapsulate: output byte ``i`` is input byte ``44 + i``, ``wlen = in_valid - 44`` and ``rlen = in_valid``.
