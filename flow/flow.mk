@@ -1,0 +1,82 @@
+ABSTRACT_SOURCE ?= placed
+ABSTRACT_CORNERS := SS FF TT
+FLOW_LIB := flow/lib/common.tcl flow/lib/grid.tcl
+
+upf_slice_PARTITIONS := rule_bank hdr_pipe
+
+# one step of the layout flow: $(call layout_step,LEVEL,STEP[,SETTINGS,LOG])
+define layout_step
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(3) $(PNR) flow/lib/step_$(2).tcl \
+		> $(BUILD)/$(1)/$(or $(4),$(2)).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(or $(4),$(2)).log; exit 1; }
+endef
+
+abstract_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+
+# Each stage keeps a stamp of its inputs' content, so a stage reruns only when
+# the stage before it wrote a different layout or its own scripts changed.
+define layout_rules
+$(1)_LAST_NETLIST := $(BUILD)/$(1)/placed.v
+
+$(BUILD)/$(1)/floorplan.stamp: FORCE $(call synth_netlist,$(1)) $$(foreach part,$$($(1)_PARTITIONS),$$(call abstract_views,$$(part)))
+	$$(call content_stamp,$(call synth_netlist,$(1)) constraints/$(1).func.sdc $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/lib/step_floorplan.tcl $$(foreach part,$$($(1)_PARTITIONS),$$(call abstract_views,$$(part))),$$(PNR))
+
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.stamp
+	$$(call layout_step,$(1),floorplan)
+
+$(BUILD)/$(1)/scan_swap.stamp: FORCE $(BUILD)/$(1)/floorplan.def
+	$$(call content_stamp,$(BUILD)/$(1)/floorplan.def flow/scan/swap.tcl flow/lib/step_scan_swap.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+
+$(BUILD)/$(1)/scan_swap.def: $(BUILD)/$(1)/scan_swap.stamp
+	$$(call layout_step,$(1),scan_swap)
+
+$(BUILD)/$(1)/global_place.stamp: FORCE $(BUILD)/$(1)/scan_swap.def
+	$$(call content_stamp,$(BUILD)/$(1)/scan_swap.def flow/lib/step_global_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+
+$(BUILD)/$(1)/global_place.def: $(BUILD)/$(1)/global_place.stamp
+	$$(call layout_step,$(1),global_place)
+
+$(BUILD)/$(1)/scan_stitch.stamp: FORCE $(BUILD)/$(1)/global_place.def
+	$$(call content_stamp,$(BUILD)/$(1)/global_place.def flow/scan/stitch.tcl flow/lib/step_scan_stitch.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+
+$(BUILD)/$(1)/scan_stitch.def: $(BUILD)/$(1)/scan_stitch.stamp
+	$$(call layout_step,$(1),scan_stitch)
+
+$(BUILD)/$(1)/placed.stamp: FORCE $(BUILD)/$(1)/scan_stitch.def
+	$$(call content_stamp,$(BUILD)/$(1)/scan_stitch.def flow/lib/step_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+
+$(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/placed.stamp
+	$$(call layout_step,$(1),place)
+
+$(BUILD)/$(1)/abstract.stamp: FORCE $(BUILD)/$(1)/$(ABSTRACT_SOURCE).def
+	$$(call content_stamp,$(BUILD)/$(1)/$(ABSTRACT_SOURCE).def constraints/$(1).func.sdc flow/lib/step_abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+
+# one session a corner, because a view written with several corners loaded
+# takes the slow clock-to-output at every corner
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_SS.lib
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/abstract.stamp
+	$$(call layout_step,$(1),abstract,CORNER=$$* SOURCE=$(ABSTRACT_SOURCE),abstract_$$*)
+
+floorplan-$(1): $(BUILD)/$(1)/floorplan.def
+place-$(1): $(BUILD)/$(1)/placed.def
+abstract-$(1): $(call abstract_views,$(1))
+picture-$(1): $(BUILD)/$(1)/placed.def
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=placed QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) scripts/check_floorplan.tcl
+
+.PHONY: floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1)
+endef
+
+$(foreach level,rule_bank hdr_pipe upf_slice,$(eval $(call layout_rules,$(level))))
+
+# The floorplan check must fail on a bank whose tag macro is turned back so
+# that its pins face the key macro.
+check-floorplan-case: $(BUILD)/rule_bank/placed.def
+	LEVEL=rule_bank BUILD_DIR=$(BUILD)/rule_bank EDIT=tests/cases/check_floorplan_turned_macro.tcl \
+		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/rule_bank/check_case.log 2>&1; test $$? -eq 1
+	grep -q "FAIL  u_t orientation R0, planned MY" $(BUILD)/rule_bank/check_case.log
+	grep -q "FAIL  u_t.u_macro pins (left) face standard cells" $(BUILD)/rule_bank/check_case.log
+	@echo "check_floorplan fails on tests/cases/check_floorplan_turned_macro.tcl as it must"
+
+.PHONY: check-floorplan-case

@@ -1,0 +1,187 @@
+namespace eval flow {
+  variable root [file normalize [file join [file dirname [info script]] .. ..]]
+  variable platform $::env(FLOW_HOME)/platforms/asap7
+  variable level $::env(LEVEL)
+  variable build [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root/build/$level"}]]
+  variable level_dir [file join $root flow $level]
+}
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+source $flow::level_dir/setup.tcl
+
+set netlist $flow::build/synth.v
+set sdc_file $flow::root/constraints/$design.func.sdc
+
+proc flow::cell_libraries {corner} {
+  variable platform
+  set libs {}
+  foreach vt {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]]
+    }
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+proc flow::read_libraries {} {
+  variable platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib [flow::cell_libraries $::corner] {
+    read_liberty $lib
+  }
+  foreach lib $::macro_libs {
+    read_liberty $lib
+  }
+}
+
+proc flow::read_timing {} {
+  variable platform
+  read_sdc $::sdc_file
+  source $platform/setRC.tcl
+
+  # repair keeps to LVT and RVT so that SLVT stays within its share
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4*}
+}
+
+proc flow::load_netlist {} {
+  flow::read_libraries
+  read_verilog $::netlist
+  link_design $::design
+  flow::read_timing
+}
+
+proc flow::load_stage {stage} {
+  variable build
+  flow::read_libraries
+  read_db [file join $build $stage.odb]
+  flow::read_timing
+  set_routing_layers -signal M2-$::top_signal_layer -clock M2-$::top_signal_layer
+}
+
+proc flow::save_stage {stage} {
+  variable build
+  file mkdir $build
+  write_db [file join $build $stage.odb]
+  write_def [file join $build $stage.def]
+}
+
+proc flow::block {} {
+  return [ord::get_db_block]
+}
+
+proc flow::microns {dbu} {
+  return [expr {double($dbu) / [[flow::block] getDbUnitsPerMicron]}]
+}
+
+proc flow::snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc flow::is_macro {inst} {
+  return [[$inst getMaster] isBlock]
+}
+
+proc flow::std_cell_area {} {
+  set area 0.0
+  foreach inst [[flow::block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      set area [expr {$area + [flow::microns [$master getWidth]] * [flow::microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc flow::master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [flow::microns [$master getWidth]] [flow::microns [$master getHeight]]]
+}
+
+proc flow::find_macro {name} {
+  set found {}
+  foreach inst [[flow::block] getInsts] {
+    if {[flow::is_macro $inst] && [regexp "(^|\[./\])${name}(\[./\]|\$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $name matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+# macros left to right, each after a gap; x stays on the site grid and a
+# channel never comes out wider than asked
+proc flow::place_row {x y specs} {
+  set site 0.054
+  foreach {name orient gap} $specs {
+    set inst [flow::find_macro $name]
+    if {$gap > 0} {
+      set x [expr {floor(($x + $gap) / $site + 1e-9) * $site}]
+    } else {
+      set x [flow::snap_up $x $site]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [flow::microns [[$inst getMaster] getWidth]]}]
+  }
+  return $x
+}
+
+proc flow::ports {args} {
+  set found {}
+  foreach pattern $args {
+    foreach port [get_ports -quiet $pattern] {
+      lappend found [get_full_name $port]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc flow::report_utilization {} {
+  set rows 0.0
+  foreach row [[flow::block] getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [flow::microns [$box dx]] * [flow::microns [$box dy]]}]
+  }
+  set cells [flow::std_cell_area]
+  puts [format "utilization %.1f%% (cells %.0f um2, rows %.0f um2)" [expr {100.0 * $cells / $rows}] $cells $rows]
+}
+
+proc flow::outline {core_width core_height margin} {
+  variable platform
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  source $platform/openRoad/make_tracks.tcl
+  set_routing_layers -signal M2-$::top_signal_layer -clock M2-$::top_signal_layer
+  puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+}
+
+# routing blockages over every Nth track of a layer, across the whole die
+proc flow::reserve_tracks {layer_name period} {
+  set block [flow::block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set die [$block getDieArea]
+  set half [expr {[$layer getWidth] / 2}]
+  set count 0
+  set index 0
+  foreach x [$grid getGridX] {
+    if {$index % $period == 0} {
+      odb::dbObstruction_create $block $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]
+      incr count
+    }
+    incr index
+  }
+  puts "reserved $count tracks of $layer_name"
+}

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] grid.tcl]
+
+flow::load_netlist
+source $flow::level_dir/floorplan.tcl
+
+# taps, with rows cut back from the macros by their halos
+lassign $macro_halo halo_x halo_y
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
+
+if {$design eq "upf_slice"} {
+  flow::top_grid
+} else {
+  flow::partition_grid
+}
+
+place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical)
+
+flow::report_utilization
+flow::save_stage floorplan

@@ -1,0 +1,5 @@
+source [file join [file dirname [info script]] common.tcl]
+
+flow::load_stage floorplan
+source $flow::root/flow/scan/swap.tcl
+flow::save_stage scan_swap

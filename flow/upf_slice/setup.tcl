@@ -1,0 +1,22 @@
+set design upf_slice
+set partitions {rule_bank hdr_pipe}
+set macro_lefs [lmap part $partitions { file join [file dirname $flow::build] $part $part.lef }]
+set macro_libs [lmap part $partitions { file join [file dirname $flow::build] $part ${part}_$corner.lib }]
+set top_signal_layer M7
+
+# floorplan
+set spine_width 24.0
+set channel_height 10.0
+set max_aspect 1.25
+set macro_halo {2.0 2.0}
+set core_margin 1.08
+set pin_layers(horizontal) {M4 M6}
+set pin_layers(vertical) {M3 M5}
+
+# M7 keeps one track in three free for the buses above the slice, so supply
+# straps are one track wide and sit off the reserved tracks
+set reserved_track_period 3
+set strap_tracks 186
+
+# placement
+set place_density 0.55
