@@ -34,8 +34,9 @@ module rb_sweep
   output logic                       sweep_due
 );
 
-  localparam int COUNT_BITS = 32;
   localparam int LEAST_LIMIT = 4;
+  localparam int MOST_LIMIT = 19;
+  localparam int COUNT_BITS = MOST_LIMIT + 1;
 
   logic reading;
   logic held;
@@ -95,7 +96,7 @@ module rb_sweep
 
   always_comb begin
     for (int i = 0; i < COUNT_BITS; i++)
-      limit_mask[i] = i >= int'(sweep_limit) && i >= LEAST_LIMIT;
+      limit_mask[i] = (i >= int'(sweep_limit) || i == MOST_LIMIT) && i >= LEAST_LIMIT;
   end
 
   assign reached = (slots & limit_mask) != '0;
