@@ -38,14 +38,17 @@ $(BUILD)/$(1)/global_place.def: $(BUILD)/$(1)/global_place.stamp
 $(BUILD)/$(1)/scan_stitch.stamp: FORCE $(BUILD)/$(1)/global_place.def
 	$$(call content_stamp,$(BUILD)/$(1)/global_place.def flow/scan/stitch.tcl flow/lib/step_scan_stitch.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
-$(BUILD)/$(1)/scan_stitch.def: $(BUILD)/$(1)/scan_stitch.stamp
+$(BUILD)/$(1)/scan_stitch.def $(BUILD)/$(1)/scan_stitch.v &: $(BUILD)/$(1)/scan_stitch.stamp
 	$$(call layout_step,$(1),scan_stitch)
 
 $(BUILD)/$(1)/placed.stamp: FORCE $(BUILD)/$(1)/scan_stitch.def
-	$$(call content_stamp,$(BUILD)/$(1)/scan_stitch.def flow/lib/step_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,$(BUILD)/$(1)/scan_stitch.def constraints/$(1).shift.sdc flow/lib/step_place.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
+# placement, then its timing in both modes
 $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/placed.stamp
 	$$(call layout_step,$(1),place)
+	$$(call layout_step,$(1),timing,MODE=func,timing_func)
+	$$(call layout_step,$(1),timing,MODE=shift,timing_shift)
 
 $(BUILD)/$(1)/abstract.stamp: FORCE $(BUILD)/$(1)/$(ABSTRACT_SOURCE).def
 	$$(call content_stamp,$(BUILD)/$(1)/$(ABSTRACT_SOURCE).def constraints/$(1).func.sdc flow/lib/step_abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
@@ -69,6 +72,40 @@ check-floorplan-$(1): $(BUILD)/$(1)/placed.def
 endef
 
 $(foreach level,rule_bank hdr_pipe upf_slice,$(eval $(call layout_rules,$(level))))
+
+# CI runs hdr_pipe through global placement and the scan stitch, checks the
+# constraints in both modes, the macros and the supplies, then proves the
+# stitched netlist and holds it to the floorplan targets.
+CI_LEVEL := hdr_pipe
+ci_check = LEVEL=$(CI_LEVEL) BUILD_DIR=$(BUILD)/$(CI_LEVEL) $(1) $(PNR) flow/lib/step_check.tcl
+
+ci-flow: $(BUILD)/$(CI_LEVEL)/scan_stitch.def
+	$(call ci_check,MODE=func) > $(BUILD)/$(CI_LEVEL)/check_func.log 2>&1 \
+		|| { grep -E '^(error|FAIL)' $(BUILD)/$(CI_LEVEL)/check_func.log; echo "ci-flow: $(CI_LEVEL) fails its checks in mode func" >&2; exit 1; }
+	$(call ci_check,MODE=shift) > $(BUILD)/$(CI_LEVEL)/check_shift.log 2>&1 \
+		|| { grep -E '^(error|FAIL)' $(BUILD)/$(CI_LEVEL)/check_shift.log; echo "ci-flow: $(CI_LEVEL) fails its checks in mode shift" >&2; exit 1; }
+	@echo "ci-flow: $(CI_LEVEL) placed and stitched, constraints, macros and supplies pass"
+
+ci-eq: $(BUILD)/$(CI_LEVEL)/scan_stitch.v $(BUILD)/$(CI_LEVEL)/ref.v
+	$(call prove,$(CI_LEVEL),$(BUILD)/$(CI_LEVEL)/scan_stitch.v)
+
+ci-floorplan: $(BUILD)/$(CI_LEVEL)/scan_stitch.def
+	LEVEL=$(CI_LEVEL) BUILD_DIR=$(BUILD)/$(CI_LEVEL) STAGE=scan_stitch $(PNR) scripts/check_floorplan.tcl
+
+# Each bad input must fail the flow check with its own message.
+ci-flow-cases: $(BUILD)/$(CI_LEVEL)/scan_stitch.def
+	$(call ci_check,MODE=func SDC=tests/cases/ci_missing_port.sdc) > $(BUILD)/$(CI_LEVEL)/case_sdc.log 2>&1; test $$? -eq 1
+	grep -q "error: ci_missing_port.sdc: .*STA-0366. port 'hin_parity' not found" $(BUILD)/$(CI_LEVEL)/case_sdc.log
+	$(call ci_check,MODE=func SDC=tests/cases/ci_unconstrained.sdc) > $(BUILD)/$(CI_LEVEL)/case_unconstrained.log 2>&1; test $$? -eq 1
+	grep -q "error: Warning: There are .* unconstrained endpoints" $(BUILD)/$(CI_LEVEL)/case_unconstrained.log
+	$(call ci_check,MODE=func EDIT=tests/cases/ci_macro_overlap.tcl) > $(BUILD)/$(CI_LEVEL)/case_macro.log 2>&1; test $$? -eq 1
+	grep -q "FAIL  macro u_dly2.u_macro overlaps u_dly0.u_macro" $(BUILD)/$(CI_LEVEL)/case_macro.log
+	grep -q "FAIL  check_placement" $(BUILD)/$(CI_LEVEL)/case_macro.log
+	$(call ci_check,MODE=func EDIT=tests/cases/ci_open_supply.tcl) > $(BUILD)/$(CI_LEVEL)/case_supply.log 2>&1; test $$? -eq 1
+	grep -q "FAIL  1 cell supply pins not on their net" $(BUILD)/$(CI_LEVEL)/case_supply.log
+	@echo "ci-flow-cases: the flow check fails on each of the four bad inputs"
+
+.PHONY: ci-flow ci-eq ci-floorplan ci-flow-cases
 
 # The floorplan check must fail on a bank whose tag macro is turned back so
 # that its pins face the key macro.

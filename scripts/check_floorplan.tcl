@@ -12,13 +12,13 @@ set targets {
     facing_pins 1
   }
   hdr_pipe {
-    utilization 0.52
+    utilization 0.48
     max_utilization 0.70
     chains 4
     signal_layer M6
     supply_layer M6
     pins {hin_* bottom hout_* bottom * top}
-    macros {u_dly0 R0 u_dly1 MY u_dly2 R0 u_dly3 MY}
+    macros {u_dly0 MY u_dly2 MY u_dly1 R0 u_dly3 R0}
     facing_pins 0
   }
   upf_slice {
@@ -39,6 +39,12 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 read_db [file join $flow::build $stage.odb]
 if {[info exists ::env(EDIT)]} {
   source $::env(EDIT)
+}
+
+# cells of a stage before legalization are legalized in this session only,
+# so that the halo check sees them where detailed placement will put them
+if {$stage ni {floorplan placed}} {
+  detailed_placement
 }
 
 set block [flow::block]
@@ -294,6 +300,16 @@ if {[dict exists $target reserved_period]} {
     }
   }
   check [expr {$straps > 0 && $bad_straps == 0}] "$straps M7 straps, $bad_straps wider than a track or on a reserved track"
+}
+
+# global route of the placed level without overflow
+if {$stage eq "placed"} {
+  set overflow ""
+  set route_report [file join $flow::build reports route.rpt]
+  if {[file exists $route_report]} {
+    regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [flow::read_text $route_report] -> overflow
+  }
+  check [expr {$overflow eq "0"}] "global route overflow [expr {$overflow eq "" ? "unknown, no report" : "$overflow tracks"}]"
 }
 
 # scan chains, traced from each scan input through buffers and inverters

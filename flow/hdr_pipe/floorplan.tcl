@@ -2,35 +2,62 @@
 lassign [flow::master_size fakeram7_64x256] ram_width ram_height
 lassign $macro_halo halo_x halo_y
 
-set pair_width [expr {2 * $ram_width + 2 * $halo_x}]
-set keepout [expr {2 * $pair_width * ($ram_height + $halo_y)}]
+# Two macros stand one above the other at each end, so the stacks set the
+# height and the cell area at the utilization of setup.tcl sets the width
+# between them.
 set cell_area [flow::std_cell_area]
-set core_width [flow::snap_up [expr {2 * $end_column + 2 * $pair_width + $port_region}] 0.054]
-set core_height [expr {max(($cell_area / $utilization + $keepout) / $core_width, $ram_height + $halo_y + $min_band)}]
-set core_height [flow::snap_up $core_height 0.27]
-puts [format "cell area %.1f um2, keep-out %.1f um2" $cell_area $keepout]
+set core_height [flow::snap_up [expr {2 * $ram_height}] 0.27]
+set logic_width [expr {$cell_area / $utilization / $core_height + 2 * $halo_x}]
+set core_width [flow::snap_up [expr {2 * $ram_width + $logic_width}] 0.054]
+puts [format "cell area %.1f um2, logic %.1f um wide" $cell_area $logic_width]
 flow::outline $core_width $core_height $core_margin
 
-# delay macros along the north edge
-# Each pair stands back to back, so every pin edge faces standard cells: the
-# end columns or the port region between the pairs.
-set row_y [expr {floor(($core_margin + $core_height - $ram_height) / 0.048) * 0.048}]
-set west_x [expr {$core_margin + $end_column + $halo_x}]
-set east_x [expr {$core_margin + $core_width - $end_column - $halo_x - 2 * $ram_width}]
-flow::place_row $west_x $row_y {u_dly0 R0 0 u_dly1 MY 0}
-flow::place_row $east_x $row_y {u_dly2 R0 0 u_dly3 MY 0}
+# delay macros at both ends, pins toward the logic
+# Every pin edge faces the logic and no cell lies behind a macro. With the
+# macros in a row over a band of logic, the pin nets whose cells lay in the
+# band behind a macro crossed it on M6, the only free horizontal layer there,
+# and overflowed it beside every pin edge.
+set top_y [expr {floor(($core_margin + $core_height - $ram_height) / 0.048) * 0.048}]
+set bottom_y [expr {ceil($core_margin / 0.048) * 0.048}]
+set east_x [expr {floor(($core_margin + $core_width - $ram_width) / 0.054) * 0.054}]
+foreach {name x y orient} [list \
+  u_dly0 $core_margin $top_y MY \
+  u_dly2 $core_margin $bottom_y MY \
+  u_dly1 $east_x $top_y R0 \
+  u_dly3 $east_x $bottom_y R0] {
+  set inst [flow::find_macro $name]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+set logic_west [expr {$core_margin + $ram_width + $halo_x}]
+set logic_east [expr {$east_x - $halo_x}]
 
-# header streams on the south edge, input side west and output side east
+# The west stack holds the upper half of both beats and the east stack the
+# lower half, so each half of the stream data sits below its own stack's side
+# of the logic. The rest of the stream ports spread over the whole width.
 set die_width [expr {$core_width + 2 * $core_margin}]
 set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [flow::ports hin_*] -region bottom:[expr {$core_margin + 1.0}]-[expr {$middle - 1.0}]
-set_io_pin_constraint -pin_names [flow::ports hout_*] -region bottom:[expr {$middle + 1.0}]-[expr {$die_width - $core_margin - 1.0}]
+set upper_half {}
+set lower_half {}
+foreach port [flow::ports hin_data* hout_data*] {
+  regexp {\[(\d+)\]} $port -> bit
+  if {$bit >= 256} {
+    lappend upper_half $port
+  } else {
+    lappend lower_half $port
+  }
+}
+set stream_control [lmap port [flow::ports hin_* hout_*] {
+  if {$port in $upper_half || $port in $lower_half} continue
+  set port
+}]
+set_io_pin_constraint -pin_names $upper_half -region bottom:$logic_west-[expr {$middle - 1.0}]
+set_io_pin_constraint -pin_names $lower_half -region bottom:[expr {$middle + 1.0}]-$logic_east
+set_io_pin_constraint -pin_names $stream_control -region bottom:$logic_west-$logic_east
 
-# requests, responses, registers, clock, reset and scan between the pairs
+# requests, responses, registers, clock, reset and scan above the logic
 set north [lmap port [flow::ports *] {
   if {[string match hin_* $port] || [string match hout_* $port]} continue
   set port
 }]
-set region_west [expr {$west_x + 2 * $ram_width + $halo_x}]
-set region_east [expr {$east_x - $halo_x}]
-set_io_pin_constraint -pin_names $north -region top:$region_west-$region_east
+set_io_pin_constraint -pin_names $north -region top:$logic_west-$logic_east

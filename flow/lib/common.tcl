@@ -7,10 +7,11 @@ namespace eval flow {
 }
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 source $flow::level_dir/setup.tcl
 
 set netlist $flow::build/synth.v
-set sdc_file $flow::root/constraints/$design.func.sdc
+set sdc_file $flow::root/constraints/$design.$mode.sdc
 
 proc flow::cell_libraries {corner} {
   variable platform
@@ -184,4 +185,11 @@ proc flow::reserve_tracks {layer_name period} {
     incr index
   }
   puts "reserved $count tracks of $layer_name"
+}
+
+proc flow::read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
 }

@@ -10,6 +10,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -25,3 +26,11 @@ report_design_area
 log_end
 flow::save_stage placed
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $flow::build/placed.v
+
+# Global route of the placed cells, with a quarter of every layer's tracks
+# held back for detailed routing. The route is not kept, and the floorplan
+# check reads its overflow from the report.
+set_global_routing_layer_adjustment M2-$::top_signal_layer 0.25
+log_begin $flow::build/reports/route.rpt
+global_route -allow_congestion -verbose -congestion_report_file $flow::build/reports/congestion.rpt
+log_end

@@ -11,9 +11,10 @@ set channel_width 12.0
 set macro_halo {6.0 2.0}
 set port_column 16.2
 
-# While the cell area is small the band keeps 60 rows, because 40 rows
-# overflowed global routing under the key and tag macros.
-set min_band 16.2
+# The band carries every signal between the pair channels and the port
+# column, so it keeps 100 rows even while the cell area is small. With 60
+# rows global routing overflowed under the action and key macros.
+set min_band 27.0
 set core_margin 1.08
 set pin_layers(horizontal) M4
 set pin_layers(vertical) {M3 M5}

@@ -53,9 +53,12 @@ proc scan_remove_dead {net} {
   }
 }
 
-proc scan_center {inst} {
-  set box [$inst getBBox]
+proc scan_center_of_box {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_center {inst} {
+  return [scan_center_of_box [$inst getBBox]]
 }
 
 proc scan_distance {point box} {
@@ -139,10 +142,18 @@ foreach chain $scan_chains {
   # SDFH has only QN, so each flop inverts the shifted bit, and the second,
   # fourth and every other flop from scan_in hold it inverted. An inverter ends
   # a chain of odd length, so scan_out always repeats scan_in.
-  set tail_master [expr {[llength $order] % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set tail_master [expr {[llength $order] % 2 ? "INVx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
   set tail [odb::dbInst_create $scan_block [$scan_db findMaster $tail_master] "scan_end_$index"]
   [$tail findITerm A] connect $previous
-  lassign [scan_center [lindex $order end]] x y
+
+  # The tail cell stands at the scan_out pin, so that the port is driven
+  # from the edge. At the last flop it left a long wire inside the
+  # partition, and the pin's slew broke the limit at the top.
+  set core [$scan_block getCoreArea]
+  set master [$tail getMaster]
+  lassign [scan_center_of_box [$output getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $tail setLocation $x $y
   $tail setPlacementStatus PLACED
 

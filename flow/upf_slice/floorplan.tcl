@@ -2,8 +2,11 @@
 lassign [flow::master_size rule_bank] bank_width bank_height
 lassign [flow::master_size hdr_pipe] pipe_width pipe_height
 
+# place_macro moves a block up to one M4 pitch to bring its pins on track,
+# so each bank row keeps that much room above it
+set track_shift 0.048
 set core_width [flow::snap_up [expr {2 * $bank_width + $spine_width}] 0.054]
-set stacked [expr {$pipe_height + $channel_height + 2 * $bank_height}]
+set stacked [expr {$pipe_height + $channel_height + 2 * ($bank_height + $track_shift)}]
 set core_height [flow::snap_up [expr {max($stacked, $core_width / $max_aspect)}] 0.27]
 flow::outline $core_width $core_height $core_margin
 
@@ -15,10 +18,8 @@ puts [format "aspect %.3f, spare height %.2f um at the crossbar" [expr {$core_wi
 # the spine and every logic band faces the crossbar between the rows.
 set left $core_margin
 set right [expr {$core_margin + $core_width - $bank_width}]
-# place_macro moves a block up to one M4 pitch to bring its pins on track,
-# so the upper row starts that much below the core's top edge
 set lower [expr {$core_margin + $pipe_height + $channel_height}]
-set upper [expr {$core_margin + $core_height - $bank_height - 0.048}]
+set upper [expr {$core_margin + $core_height - $bank_height - $track_shift}]
 set pipe_x [expr {$core_margin + ($core_width - $pipe_width) / 2}]
 foreach {name x y orient} [list \
   u_bank0 $left $upper R0 \

@@ -6,7 +6,10 @@ set top_signal_layer M7
 
 # floorplan
 set spine_width 24.0
-set channel_height 10.0
+
+# 40 rows, because at 10 um the channel overflowed global routing by a track
+# where it turns into the foot of the spine
+set channel_height 10.8
 set max_aspect 1.25
 set macro_halo {2.0 2.0}
 set core_margin 1.08
