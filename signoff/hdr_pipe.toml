@@ -1,0 +1,30 @@
+include = "signoff/hdr_pipe.limits.toml"
+design = "designs/hdr_pipe.json"
+
+[files]
+synth = "build/hdr_pipe/synth.v"
+def = "build/hdr_pipe/final.def"
+gds = "build/hdr_pipe/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# the rest of the slice, which the bench runs around this partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hdr_pipe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hdr_pipe.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan and stitched after placement"
