@@ -172,40 +172,40 @@ Candidate buckets
 
 Let ``x`` be the 70-bit word ``{TEID, QFI, outer address}`` and ``c[i] = x[10*i+9 : 10*i]`` for ``i`` from 0 to 6.
 Then ``hA`` is the XOR of all ``c[i]``, and ``hB`` is the XOR of each ``c[i]`` rotated left within its 10 bits by
-``i+1``. Candidate A is bank ``hA[9:8]``, bucket ``hA[7:0]``. Candidate B is bank ``hB[9:8]``, bucket ``hB[7:0]``,
-except that when both banks are equal, B takes bank ``hA[9:8] + 1`` modulo 4. A bucket is one row of the bank's
-memories, with 2 slots.
+``i+1``. Candidate A is bank ``hA[9:8]``, bucket ``hA[6:0]``. Candidate B is bank ``hB[9:8]``, bucket ``hB[6:0]``,
+except that when both banks are equal, B takes bank ``hA[9:8] + 1`` modulo 4. A bucket has 4 slots in two rows of
+the bank's memories. Slot ``s`` of bucket ``b`` is in row ``2*b + s/2`` and in half ``s mod 2`` of that row.
 
 Rule match
 ~~~~~~~~~~
 
 Slot ``s`` of a bucket matches when its tag half is valid, its tag equals the key's tag, and
 ``(key value & mask) == (rule value & mask)``. Of the matching slots the one with the lowest precedence value wins,
-ties going to slot 0. Of the two candidates the lower precedence wins, ties going to candidate A. A packet with no
+ties going to the lower slot. Of the two candidates the lower precedence wins, ties going to candidate A. A packet with no
 match in either candidate is a miss.
 
 Rule memory words
 -----------------
 
-Each bank has seven words per row (row = bucket). A configuration access reads or writes one whole word, except as
-said for counters and meters.
+Each bank has 256 rows of seven words, and each row holds two slots (half 0 and half 1). A configuration access
+names a row and reads or writes one whole word, except as said for counters and meters.
 
 =======  ======  ===================================================================================
 target   word    layout
 =======  ======  ===================================================================================
-0        K0      slot 0 key: value (127:64), mask (63:0)
-1        K1      slot 1 key, as K0
-2        T       tag row: slot 0 in 63:0, slot 1 in 127:64; each half valid (63), tag (62:22),
+0        K0      half 0 key: value (127:64), mask (63:0)
+1        K1      half 1 key, as K0
+2        T       tag row: half 0 in 63:0, half 1 in 127:64; each half valid (63), tag (62:22),
                  precedence (21:6), zero (5:0)
-3        A0      slot 0 action
-4        A1      slot 1 action
-5        C       counters: slot 0 in 63:0, slot 1 in 127:64; each half packets (63:40), bytes (39:0)
-6        M       meter state: slot 0 in 63:0, slot 1 in 127:64; each half committed tokens (63:44),
+3        A0      half 0 action
+4        A1      half 1 action
+5        C       counters: half 0 in 63:0, half 1 in 127:64; each half packets (63:40), bytes (39:0)
+6        M       meter state: half 0 in 63:0, half 1 in 127:64; each half committed tokens (63:44),
                  peak tokens (43:24), last time (23:0)
 7        -       a register of ``hdr_pipe`` (row is the register number)
 =======  ======  ===================================================================================
 
-The tag word is the whole T row and holds both slots. Software installs or removes one slot by reading the row,
+The tag word is the whole T row and holds two slots. Software installs or removes one slot by reading the row,
 changing its half and writing the row back. No other unit writes T after the clear, so the sequence is safe between
 configuration packets.
 
@@ -235,7 +235,7 @@ bits     field        meaning
 Counters and meters
 -------------------
 
-Every hit sends one update to the winning bank's row and slot. The update adds 1 to the packet count and the
+Every hit sends one update to the winning slot's row and half in its bank. The update adds 1 to the packet count and the
 descriptor's length to the byte count, both modulo their width. With the meter enabled it also runs a two-rate
 three-colour meter, colour-blind, as follows, with ``t`` the packet's meter time and ``dt = (t - last) mod 2^24``.
 
@@ -244,7 +244,7 @@ three-colour meter, colour-blind, as follows, with ``t`` the packet's meter time
    Otherwise it is green and both ``Tp`` and ``Tc`` lose ``length``.
 #. ``last = t``.
 
-Each bank also sweeps its rows in order, in header slots that it does not use. A sweep step refills both slots of a
+Each bank also sweeps its rows in order, in header slots that it does not use. A sweep step refills both halves of a
 row to the current meter time with the rates of their actions, as step 1 and 3 above. Because refill adds up, a sweep
 step never changes the colour of a later packet, and the only visible effect is that a meter word read shows the
 refill up to the sweep time. It keeps ``dt`` below 2^23 for every row, so that an idle meter never aliases.
@@ -265,7 +265,7 @@ bytes   field
 0       operation: 1 read, 2 write
 1       target (table above)
 2       bank, 0 to 3
-3       slot, 0 or 1, for counter and meter writes
+3       half, 0 or 1, for counter and meter writes
 4       row, or register number
 5       status in the answer: 0 done, 1 refused
 16:31   data, big-endian (byte 16 is bits 127:120 of the word)
@@ -274,9 +274,9 @@ bytes   field
 The answer is the command's window with byte 5 set, and for a read that is done, bytes 16 to 31 replaced by the
 word. A register read returns the register in bits 31:0 of the word and zero above. Its output
 descriptor has config set, reason 7, ``wlen`` and ``rlen`` 32 and the command's handle. A command with another
-operation, a target, bank or register number out of range, or a slot above 1 is refused and changes nothing.
+operation, a target, bank or register number out of range, or a half above 1 is refused and changes nothing.
 
-A counter or meter write changes only the named slot's half, to bytes 24 to 31 of the data, and keeps the other half
+A counter or meter write changes only the named half of the row, to bytes 24 to 31 of the data, and keeps the other half
 as the bank last wrote it. A counter or meter read returns the whole row.
 
 Key, tag and action accesses are made in the packet's header slot. Counter and meter accesses are made through the
@@ -350,13 +350,13 @@ port        width  direction  function
 req_valid   1      in         request valid
 req_op      3      in         0 lookup, 1 update, 2 configuration read, 3 configuration write
 req_src     2      in         returned on rsp_src: 0 candidate A, 1 candidate B, 2 update, 3 configuration
-req_addr    8      in         row
-req_sel     4      in         slot (3) and target (2:0) for configuration; slot (3) for an update
+req_addr    8      in         row; a lookup names the bucket's first row
+req_sel     4      in         half (3) and target (2:0) for configuration; half (3) for an update
 req_data    128    in         lookup: tag (104:64) and value (63:0); update: payload; write: word
 rsp_valid   1      out        response valid
 rsp_src     2      out        the request's req_src
 rsp_hit     1      out        lookup: a slot matched
-rsp_slot    1      out        lookup: the winning slot
+rsp_slot    2      out        lookup: the winning slot of the bucket
 rsp_prec    16     out        lookup: the winning precedence
 rsp_color   2      out        update: the colour
 rsp_data    128    out        lookup: the winning action; configuration read: the word
@@ -371,7 +371,7 @@ scan_out    2      out        scan chain outputs
 
 Lookups and key, tag and action accesses reach the bank input register only in even cycles, and updates and counter
 and meter accesses only in odd cycles. The response leaves the bank output register four cycles after the request
-entered the input register. The update payload is length (15:0), meter enable (16), cir (28:17), pir (40:29),
+entered the input register. A lookup reads the bucket's two rows in consecutive cycles. The update payload is length (15:0), meter enable (16), cir (28:17), pir (40:29),
 cbs (44:41) and pbs (48:45). A configuration write answers with ``rsp_data`` undefined. The bank registers
 ``meter_time`` at its input alongside the request, and an update uses that value.
 
@@ -390,25 +390,25 @@ sweep_limit   5      out        register 7
 req_valid     1      out        slot request, even cycles
 req_op        3      out        0 lookup, 2 read, 3 write
 req_bank_a    2      out        candidate A bank, or the configuration bank
-req_addr_a    8      out        candidate A bucket, or the configuration row
+req_addr_a    8      out        candidate A's first row, or the configuration row
 req_bank_b    2      out        candidate B bank
-req_addr_b    8      out        candidate B bucket
-req_sel       4      out        configuration slot and target
+req_addr_b    8      out        candidate B's first row
+req_sel       4      out        configuration half (3) and target (2:0)
 req_data      128    out        key (lookup) or word (write)
 upd_valid     1      out        update request, odd cycles
 upd_op        3      out        1 update, 2 read, 3 write
 upd_bank      2      out        bank
 upd_addr      8      out        row
-upd_sel       4      out        slot (3) and target (2:0)
+upd_sel       4      out        half (3) and target (2:0)
 upd_data      64     out        update payload, or the half word of a counter or meter write
 rsp_a_valid   1      in         candidate A response, or a configuration answer
 rsp_a_hit     1      in
-rsp_a_slot    1      in
+rsp_a_slot    2      in
 rsp_a_prec    16     in
 rsp_a_data    128    in
 rsp_b_valid   1      in         candidate B response
 rsp_b_hit     1      in
-rsp_b_slot    1      in
+rsp_b_slot    2      in
 rsp_b_prec    16     in
 rsp_b_data    128    in
 rsp_u_valid   1      in         colour of an update

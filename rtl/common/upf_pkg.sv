@@ -43,10 +43,14 @@ package upf_pkg;
   localparam logic [1:0] COLOR_NONE = 2'd3;
 
   // rule geometry
-  localparam int SLOTS = 2;
+  localparam int SLOTS = 4;
+  localparam int HALVES = 2;
   localparam int BANKS = 4;
   localparam int ROWS = 256;
   localparam int ROW_BITS = 8;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int BUCKET_ROWS = SLOTS / HALVES;
+  localparam int BUCKET_BITS = ROW_BITS - $clog2(BUCKET_ROWS);
   localparam int TAG_BITS = 41;
   localparam int VALUE_BITS = 64;
   localparam int PREC_BITS = 16;
