@@ -5,9 +5,9 @@ module hp_hash
   input  logic [5:0]          qfi,
   input  logic [31:0]         address,
   output logic [1:0]          bank_a,
-  output logic [ROW_BITS-1:0] bucket_a,
+  output logic [ROW_BITS-1:0] first_row_a,
   output logic [1:0]          bank_b,
-  output logic [ROW_BITS-1:0] bucket_b
+  output logic [ROW_BITS-1:0] first_row_b
 );
 
   localparam int CHUNK = 10;
@@ -32,8 +32,10 @@ module hp_hash
   end
 
   assign bank_a = hash_a[CHUNK-1 -: 2];
-  assign bucket_a = hash_a[ROW_BITS-1:0];
-  assign bucket_b = hash_b[ROW_BITS-1:0];
+
+  // a lookup names the first row of its bucket
+  assign first_row_a = ROW_BITS'(hash_a[BUCKET_BITS-1:0]) << (ROW_BITS - BUCKET_BITS);
+  assign first_row_b = ROW_BITS'(hash_b[BUCKET_BITS-1:0]) << (ROW_BITS - BUCKET_BITS);
 
   // candidate b moves to the next bank when both name the same one
   assign bank_b = hash_b[CHUNK-1 -: 2] == bank_a ? bank_a + 2'd1 : hash_b[CHUNK-1 -: 2];

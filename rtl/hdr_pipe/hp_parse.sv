@@ -90,9 +90,9 @@ module hp_parse
   logic [31:0]           ports;
   logic [7:0]            in_valid;
   logic [1:0]            hash_bank_a;
-  logic [ROW_BITS-1:0]   hash_bucket_a;
+  logic [ROW_BITS-1:0]   hash_row_a;
   logic [1:0]            hash_bank_b;
-  logic [ROW_BITS-1:0]   hash_bucket_b;
+  logic [ROW_BITS-1:0]   hash_row_b;
 
   logic [7:0]            command_op;
   logic [7:0]            command_target;
@@ -167,13 +167,13 @@ module hp_parse
 
   // candidate buckets
   hp_hash u_hash (
-    .teid     (teid),
-    .qfi      (qfi),
-    .address  (field32(header, IP_DST)),
-    .bank_a   (hash_bank_a),
-    .bucket_a (hash_bucket_a),
-    .bank_b   (hash_bank_b),
-    .bucket_b (hash_bucket_b)
+    .teid        (teid),
+    .qfi         (qfi),
+    .address     (field32(header, IP_DST)),
+    .bank_a      (hash_bank_a),
+    .first_row_a (hash_row_a),
+    .bank_b      (hash_bank_b),
+    .first_row_b (hash_row_b)
   );
 
   // configuration command
@@ -202,7 +202,7 @@ module hp_parse
     record.lookup = uplink | downlink;
     record.uplink = uplink;
     record.bank_b = hash_bank_b;
-    record.addr_b = hash_bucket_b;
+    record.addr_b = hash_row_b;
     record.length = desc_length;
     record.in_valid = in_valid;
     record.handle = desc_handle;
@@ -230,7 +230,7 @@ module hp_parse
     else begin
       record.reason = uplink | downlink ? REASON_FORWARD : REASON_UNPARSED;
       record.bank_a = hash_bank_a;
-      record.addr_a = hash_bucket_a;
+      record.addr_a = hash_row_a;
       record.cfg_half = {key_address, ports};
     end
   end

@@ -2,69 +2,69 @@ module hp_resolve
   import upf_pkg::*;
   import hp_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
-  input  logic         even_cycle,
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+  input  logic                 even_cycle,
   // handle, window length and row go straight to the result queue
   /* verilator lint_off UNUSEDSIGNAL */
-  input  slot_record_t rec,
+  input  slot_record_t         rec,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // candidate answers, raw from the ports
-  input  logic         rsp_a_valid,
-  input  logic         rsp_a_hit,
-  input  logic         rsp_a_slot,
-  input  logic [15:0]  rsp_a_prec,
-  input  logic [127:0] rsp_a_data,
-  input  logic         rsp_b_valid,
-  input  logic         rsp_b_hit,
-  input  logic         rsp_b_slot,
-  input  logic [15:0]  rsp_b_prec,
-  input  logic [127:0] rsp_b_data,
+  input  logic                 rsp_a_valid,
+  input  logic                 rsp_a_hit,
+  input  logic [SLOT_BITS-1:0] rsp_a_slot,
+  input  logic [15:0]          rsp_a_prec,
+  input  logic [127:0]         rsp_a_data,
+  input  logic                 rsp_b_valid,
+  input  logic                 rsp_b_hit,
+  input  logic [SLOT_BITS-1:0] rsp_b_slot,
+  input  logic [15:0]          rsp_b_prec,
+  input  logic [127:0]         rsp_b_data,
 
   // update request register, s+9
-  output logic         upd_valid,
-  output logic [2:0]   upd_op,
-  output logic [1:0]   upd_bank,
-  output logic [7:0]   upd_addr,
-  output logic [3:0]   upd_sel,
-  output logic [63:0]  upd_data,
+  output logic                 upd_valid,
+  output logic [2:0]           upd_op,
+  output logic [1:0]           upd_bank,
+  output logic [7:0]           upd_addr,
+  output logic [3:0]           upd_sel,
+  output logic [63:0]          upd_data,
 
   // action fields or answer word, written to the result queue at s+8
-  output logic         action_we,
-  output logic         action_answer,
-  output logic [127:0] action_word,
-  output logic [31:0]  action_source,
-  output logic [31:0]  action_peer,
-  output logic [31:0]  action_teid,
-  output logic [5:0]   action_qfi,
-  output logic [5:0]   action_queue,
-  output logic [15:0]  action_outer_length,
+  output logic                 action_we,
+  output logic                 action_answer,
+  output logic [127:0]         action_word,
+  output logic [31:0]          action_source,
+  output logic [31:0]          action_peer,
+  output logic [31:0]          action_teid,
+  output logic [5:0]           action_qfi,
+  output logic [5:0]           action_queue,
+  output logic [15:0]          action_outer_length,
 
   // response register A, also carries counter and meter answers
-  output logic         answer_valid,
-  output logic [127:0] answer_word,
+  output logic                 answer_valid,
+  output logic [127:0]         answer_word,
 
   // resolved record, s+9 and s+10
-  output logic         res_valid,
-  output logic         res_hit,
-  output logic [2:0]   res_reason,
-  output logic         res_mismatch,
-  output logic [1:0]   res_op,
-  output logic         res_meter,
-  output logic         res_drop_red,
-  output logic         res_mark,
-  output logic [5:0]   res_dscp_green,
-  output logic [5:0]   res_dscp_excess,
-  output logic         res_word_pending,
-  output logic         res_refused,
-  output logic         res_read,
-  output logic [7:0]   res_tos,
-  output logic [15:0]  res_checksum,
-  output logic [31:0]  res_source,
-  output logic [31:0]  res_peer,
-  output logic [15:0]  res_outer_length
+  output logic                 res_valid,
+  output logic                 res_hit,
+  output logic [2:0]           res_reason,
+  output logic                 res_mismatch,
+  output logic [1:0]           res_op,
+  output logic                 res_meter,
+  output logic                 res_drop_red,
+  output logic                 res_mark,
+  output logic [5:0]           res_dscp_green,
+  output logic [5:0]           res_dscp_excess,
+  output logic                 res_word_pending,
+  output logic                 res_refused,
+  output logic                 res_read,
+  output logic [7:0]           res_tos,
+  output logic [15:0]          res_checksum,
+  output logic [31:0]          res_source,
+  output logic [31:0]          res_peer,
+  output logic [15:0]          res_outer_length
 );
 
   localparam logic [15:0] TUNNEL_BYTES = 16'd44;
@@ -108,18 +108,18 @@ module hp_resolve
   } slot_stage_t;
 
   // response registers
-  logic         a_valid_q;
-  logic         a_hit_q;
-  logic         a_slot_q;
-  logic [15:0]  a_prec_q;
-  logic [127:0] a_data_q;
-  logic         b_valid_q;
-  logic         b_hit_q;
-  logic         b_slot_q;
-  logic [15:0]  b_prec_q;
-  logic [127:0] b_data_q;
-  logic         a_clk;
-  logic         b_clk;
+  logic                 a_valid_q;
+  logic                 a_hit_q;
+  logic [SLOT_BITS-1:0] a_slot_q;
+  logic [15:0]          a_prec_q;
+  logic [127:0]         a_data_q;
+  logic                 b_valid_q;
+  logic                 b_hit_q;
+  logic [SLOT_BITS-1:0] b_slot_q;
+  logic [15:0]          b_prec_q;
+  logic [127:0]         b_data_q;
+  logic                 a_clk;
+  logic                 b_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -301,10 +301,15 @@ module hp_resolve
   assign action_queue = hit ? action[A_QUEUE_HI:A_QUEUE_LO] : '0;
   assign action_outer_length = slot_lookup.outer_length;
 
-  // update request
-  logic        upd_load;
-  logic        upd_clk;
-  logic [63:0] payload;
+  // update request to the winning slot's row and half
+  logic                 upd_load;
+  logic                 upd_clk;
+  logic [63:0]          payload;
+  logic [SLOT_BITS-1:0] win_slot;
+  logic [ROW_BITS-1:0]  win_row;
+
+  assign win_slot = pick_b ? b_slot_q : a_slot_q;
+  assign win_row = (pick_b ? slot_lookup.addr_b : slot_lookup.addr_a) | ROW_BITS'(win_slot / HALVES);
 
   assign upd_load = resolve & (hit | slot.meter_access);
 
@@ -336,8 +341,8 @@ module hp_resolve
     if (hit) begin
       upd_op <= BOP_UPDATE;
       upd_bank <= pick_b ? slot_lookup.bank_b : slot_lookup.bank_a;
-      upd_addr <= pick_b ? slot_lookup.addr_b : slot_lookup.addr_a;
-      upd_sel <= {pick_b ? b_slot_q : a_slot_q, 3'b000};
+      upd_addr <= win_row;
+      upd_sel <= {1'(win_slot % HALVES), 3'b000};
       upd_data <= payload;
     end
     else begin

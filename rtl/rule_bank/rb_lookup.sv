@@ -17,13 +17,12 @@ module rb_lookup
   // action read for the sweep
   input  logic                  sweep_start,
   input  logic [ROW_BITS-1:0]   sweep_row,
-  output logic                  sweep_capture,
 
   // answer, loaded into the bank output register
   output logic                  rsp_valid,
   output logic [1:0]            rsp_src,
   output logic                  rsp_hit,
-  output logic                  rsp_slot,
+  output logic [SLOT_BITS-1:0]  rsp_slot,
   output logic [PREC_BITS-1:0]  rsp_prec,
   output logic [WORD_BITS-1:0]  rsp_data,
 
@@ -48,83 +47,103 @@ module rb_lookup
 );
 
   localparam int HALF_BITS = WORD_BITS / 2;
+  localparam int KEY_BITS = TAG_BITS + VALUE_BITS;
 
-  // requests enter in even cycles only, so the address stage holds the
-  // request for two cycles, across the memory access and the compare
+  // age_valid[k] marks a request that entered the input register k cycles ago
   logic [3:1] age_valid;
-  logic       start;
-
-  assign start = req_start || sweep_start;
 
   always_ff @(posedge clk) begin
     if (rst)
       age_valid <= '0;
     else
-      age_valid <= {age_valid[2:1], start};
+      age_valid <= {age_valid[2:1], req_start};
   end
 
+  // key and request, held across the reads of both rows
   logic                 s1_lookup;
-  logic                 s1_write;
-  logic                 s1_sweep;
   logic [2:0]           s1_target;
   logic [1:0]           s1_src;
-  logic [ROW_BITS-1:0]  s1_addr;
-  logic [WORD_BITS-1:0] s1_data;
+  logic [KEY_BITS-1:0]  s1_key;
 
   logic clk_s1;
 
   upf_clock_gate u_gate_s1 (
     .clk         (clk),
-    .enable      (start),
+    .enable      (req_start),
     .test_enable (scan_en),
     .gated_clk   (clk_s1)
   );
 
   always_ff @(posedge clk_s1) begin
-    s1_lookup <= req_lookup && !sweep_start;
-    s1_write <= req_write && !sweep_start;
-    s1_sweep <= sweep_start;
+    s1_lookup <= req_lookup;
     s1_target <= req_target;
     s1_src <= req_src;
-    s1_addr <= sweep_start ? sweep_row : req_addr;
-    s1_data <= req_data;
+    s1_key <= req_data[KEY_BITS-1:0];
+  end
+
+  // first row, straight from the input register
+  logic                first_lookup;
+  logic                first_config;
+  logic [ROW_BITS-1:0] first_addr;
+  logic                second_read;
+  logic [ROW_BITS-1:0] second_addr;
+
+  assign first_lookup = req_start && req_lookup;
+  assign first_config = req_start && !req_lookup;
+  assign first_addr = sweep_start ? sweep_row : req_addr;
+
+  // second row of a lookup, the cycle after the first
+  if (BUCKET_ROWS > 1) begin : g_second_row
+    logic [BUCKET_BITS-1:0] s1_bucket;
+
+    always_ff @(posedge clk_s1) begin
+      s1_bucket <= req_addr[ROW_BITS-1 -: BUCKET_BITS];
+    end
+
+    assign second_read = age_valid[1] && s1_lookup;
+    assign second_addr = {s1_bucket, 1'b1};
+  end
+  else begin : g_one_row
+    assign second_read = 1'b0;
+    assign second_addr = '0;
   end
 
   // memory access
-  logic access;
-  logic config_access;
+  logic read_keys;
+  logic read_actions;
 
-  assign access = age_valid[1];
-  assign config_access = access && !s1_lookup && !s1_sweep;
-  assign mem_addr = s1_addr;
-  assign mem_wdata = s1_data;
+  assign read_keys = first_lookup || second_read;
+  assign read_actions = read_keys || sweep_start;
 
-  assign k0_ce = access && s1_lookup || config_access && s1_target == TGT_K0;
-  assign k1_ce = access && s1_lookup || config_access && s1_target == TGT_K1;
-  assign t_ce = access && s1_lookup || config_access && s1_target == TGT_T;
-  assign a0_ce = access && (s1_lookup || s1_sweep) || config_access && s1_target == TGT_A0;
-  assign a1_ce = access && (s1_lookup || s1_sweep) || config_access && s1_target == TGT_A1;
-  assign k0_we = config_access && s1_write && s1_target == TGT_K0;
-  assign k1_we = config_access && s1_write && s1_target == TGT_K1;
-  assign t_we = config_access && s1_write && s1_target == TGT_T;
-  assign a0_we = config_access && s1_write && s1_target == TGT_A0;
-  assign a1_we = config_access && s1_write && s1_target == TGT_A1;
+  assign mem_addr = second_read ? second_addr : first_addr;
+  assign mem_wdata = req_data;
 
-  // compare
+  assign k0_ce = read_keys || first_config && req_target == TGT_K0;
+  assign k1_ce = read_keys || first_config && req_target == TGT_K1;
+  assign t_ce = read_keys || first_config && req_target == TGT_T;
+  assign a0_ce = read_actions || first_config && req_target == TGT_A0;
+  assign a1_ce = read_actions || first_config && req_target == TGT_A1;
+  assign k0_we = first_config && req_write && req_target == TGT_K0;
+  assign k1_we = first_config && req_write && req_target == TGT_K1;
+  assign t_we = first_config && req_write && req_target == TGT_T;
+  assign a0_we = first_config && req_write && req_target == TGT_A0;
+  assign a1_we = first_config && req_write && req_target == TGT_A1;
+
+  // compare both halves of the row that arrives, first row in age 1 and second in age 2
   logic [TAG_BITS-1:0]   key_tag;
   logic [VALUE_BITS-1:0] key_value;
-  logic [1:0]            match;
-  logic [WORD_BITS-1:0]  word;
+  logic [HALVES-1:0]     half_match;
+  logic [WORD_BITS-1:0]  first_word;
 
-  assign key_tag = s1_data[VALUE_BITS +: TAG_BITS];
-  assign key_value = s1_data[0 +: VALUE_BITS];
+  assign key_tag = s1_key[VALUE_BITS +: TAG_BITS];
+  assign key_value = s1_key[0 +: VALUE_BITS];
 
   rb_key_match u_match0 (
     .key_tag   (key_tag),
     .key_value (key_value),
     .key_word  (k0_rdata),
     .tag_half  (t_rdata[0 +: HALF_BITS]),
-    .match     (match[0])
+    .match     (half_match[0])
   );
 
   rb_key_match u_match1 (
@@ -132,61 +151,110 @@ module rb_lookup
     .key_value (key_value),
     .key_word  (k1_rdata),
     .tag_half  (t_rdata[HALF_BITS +: HALF_BITS]),
-    .match     (match[1])
+    .match     (half_match[1])
   );
 
+  // a configuration read returns its word in the place of slot 0's action
   always_comb begin
     case (s1_target)
-      TGT_K0:  word = k0_rdata;
-      TGT_K1:  word = k1_rdata;
-      TGT_T:   word = t_rdata;
-      TGT_A1:  word = a1_rdata;
-      default: word = a0_rdata;
+      TGT_K0:  first_word = k0_rdata;
+      TGT_K1:  first_word = k1_rdata;
+      TGT_T:   first_word = t_rdata;
+      TGT_A1:  first_word = a1_rdata;
+      default: first_word = a0_rdata;
     endcase
     if (s1_lookup)
-      word = a0_rdata;
+      first_word = a0_rdata;
   end
 
-  assign sweep_capture = age_valid[2] && s1_sweep;
+  // per slot results, each row held until the select
+  logic [SLOTS-1:0]                slot_match;
+  logic [SLOTS-1:0][PREC_BITS-1:0] slot_prec;
+  logic [SLOTS-1:0][WORD_BITS-1:0] slot_word;
+  logic                            s2_lookup;
+  logic [1:0]                      s2_src;
 
-  logic                      s2_lookup;
-  logic                      s2_respond;
-  logic [1:0]                s2_src;
-  logic [1:0]                s2_match;
-  logic [1:0][PREC_BITS-1:0] s2_prec;
-  logic [WORD_BITS-1:0]      s2_word0;
-  logic [WORD_BITS-1:0]      s2_word1;
+  for (genvar r = 0; r < BUCKET_ROWS; r++) begin : g_row
+    logic                             load;
+    logic                             clk_row;
+    logic [HALVES-1:0]                match_q;
+    logic [HALVES-1:0][PREC_BITS-1:0] prec_q;
+    logic [HALVES-1:0][WORD_BITS-1:0] word_q;
 
-  logic clk_s2;
+    if (r == 0) begin : g_first
+      assign load = age_valid[1];
+    end
+    else begin : g_next
+      assign load = age_valid[r+1] && s1_lookup;
+    end
 
-  upf_clock_gate u_gate_s2 (
-    .clk         (clk),
-    .enable      (age_valid[2]),
-    .test_enable (scan_en),
-    .gated_clk   (clk_s2)
-  );
+    upf_clock_gate u_gate_row (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (clk_row)
+    );
 
-  always_ff @(posedge clk_s2) begin
-    s2_lookup <= s1_lookup;
-    s2_respond <= !s1_sweep;
-    s2_src <= s1_src;
-    s2_match <= match;
-    s2_prec[0] <= t_rdata[T_PREC_LO +: PREC_BITS];
-    s2_prec[1] <= t_rdata[HALF_BITS+T_PREC_LO +: PREC_BITS];
-    s2_word0 <= word;
-    s2_word1 <= a1_rdata;
+    always_ff @(posedge clk_row) begin
+      match_q <= half_match;
+      prec_q[0] <= t_rdata[T_PREC_LO +: PREC_BITS];
+      prec_q[1] <= t_rdata[HALF_BITS+T_PREC_LO +: PREC_BITS];
+      word_q[0] <= r == 0 ? first_word : a0_rdata;
+      word_q[1] <= a1_rdata;
+    end
+
+    assign slot_match[HALVES*r +: HALVES] = match_q;
+    assign slot_prec[HALVES*r +: HALVES] = prec_q;
+    assign slot_word[HALVES*r +: HALVES] = word_q;
+
+    if (r == 0) begin : g_control
+      always_ff @(posedge clk_row) begin
+        s2_lookup <= s1_lookup;
+        s2_src <= s1_src;
+      end
+    end
   end
 
-  // lowest precedence wins, ties to slot 0
-  logic win1;
+  // lowest precedence wins, ties to the lower slot
+  logic [SLOTS-1:0]            hit;
+  logic [SLOTS-1:0][SLOTS-1:0] lower_first;
+  logic [SLOTS-1:0]            win;
+  logic [SLOTS-1:0]            pick;
 
-  assign win1 = s2_lookup && s2_match[1] && (!s2_match[0] || s2_prec[1] < s2_prec[0]);
+  assign hit = s2_lookup ? slot_match : '0;
 
-  assign rsp_valid = age_valid[3] && s2_respond;
+  // lower_first[i][j], for j below i, is set when slot j beats slot i
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++)
+      for (int j = 0; j < SLOTS; j++)
+        lower_first[i][j] = j < i && slot_prec[j] <= slot_prec[i];
+
+    for (int i = 0; i < SLOTS; i++) begin
+      win[i] = hit[i];
+      for (int j = 0; j < i; j++)
+        if (hit[j] && lower_first[i][j])
+          win[i] = 1'b0;
+      for (int j = i + 1; j < SLOTS; j++)
+        if (hit[j] && !lower_first[j][i])
+          win[i] = 1'b0;
+    end
+  end
+
+  assign pick = s2_lookup ? win : SLOTS'(1);
+
+  always_comb begin
+    rsp_slot = '0;
+    rsp_prec = '0;
+    rsp_data = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      rsp_slot = rsp_slot | (win[i] ? SLOT_BITS'(i) : '0);
+      rsp_prec = rsp_prec | ({PREC_BITS{win[i]}} & slot_prec[i]);
+      rsp_data = rsp_data | ({WORD_BITS{pick[i]}} & slot_word[i]);
+    end
+  end
+
+  assign rsp_valid = age_valid[3];
   assign rsp_src = s2_src;
-  assign rsp_hit = s2_match != '0;
-  assign rsp_slot = win1;
-  assign rsp_prec = win1 ? s2_prec[1] : s2_prec[0];
-  assign rsp_data = win1 ? s2_word1 : s2_word0;
+  assign rsp_hit = hit != '0;
 
 endmodule

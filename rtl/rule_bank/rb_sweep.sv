@@ -17,7 +17,6 @@ module rb_sweep
 
   // action read
   output logic                       read_start,
-  input  logic                       capture,
   input  logic [WORD_BITS-1:0]       a0_word,
   input  logic [WORD_BITS-1:0]       a1_word,
 
@@ -38,23 +37,21 @@ module rb_sweep
   localparam int MOST_LIMIT = 19;
   localparam int COUNT_BITS = MOST_LIMIT + 1;
 
-  logic reading;
+  // the rates arrive the cycle after the read, in the update slot
+  logic capture;
   logic held;
 
-  assign read_start = even && ready && !lookup_busy && !reading && !held;
+  assign read_start = even && ready && !lookup_busy && !held;
   assign step_start = !even && ready && !update_busy && held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reading <= 1'b0;
+      capture <= 1'b0;
       held <= 1'b0;
       row <= '0;
     end
     else begin
-      if (read_start)
-        reading <= 1'b1;
-      else if (capture)
-        reading <= 1'b0;
+      capture <= read_start;
 
       if (capture)
         held <= 1'b1;
@@ -66,7 +63,7 @@ module rb_sweep
     end
   end
 
-  // rates of both slots, held until the refill step starts
+  // rates of both halves, held until the refill step starts
   logic clk_held;
 
   upf_clock_gate u_gate_held (

@@ -1,39 +1,39 @@
 module rule_bank
   import upf_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst,
+  input  logic                 clk,
+  input  logic                 rst,
 
   // request
-  input  logic         req_valid,
-  input  logic [2:0]   req_op,
-  input  logic [1:0]   req_src,
-  input  logic [7:0]   req_addr,
-  input  logic [3:0]   req_sel,
-  input  logic [127:0] req_data,
+  input  logic                 req_valid,
+  input  logic [2:0]           req_op,
+  input  logic [1:0]           req_src,
+  input  logic [7:0]           req_addr,
+  input  logic [3:0]           req_sel,
+  input  logic [127:0]         req_data,
 
   // response
-  output logic         rsp_valid,
-  output logic [1:0]   rsp_src,
-  output logic         rsp_hit,
-  output logic         rsp_slot,
-  output logic [15:0]  rsp_prec,
-  output logic [1:0]   rsp_color,
-  output logic [127:0] rsp_data,
-  output logic         ready,
-  output logic         sweep_due,
+  output logic                 rsp_valid,
+  output logic [1:0]           rsp_src,
+  output logic                 rsp_hit,
+  output logic [SLOT_BITS-1:0] rsp_slot,
+  output logic [15:0]          rsp_prec,
+  output logic [1:0]           rsp_color,
+  output logic [127:0]         rsp_data,
+  output logic                 ready,
+  output logic                 sweep_due,
 
   // time and settings
-  input  logic [23:0]  meter_time,
-  input  logic [4:0]   sweep_limit,
+  input  logic [23:0]          meter_time,
+  input  logic [4:0]           sweep_limit,
 
   // scan
-  input  logic         scan_en,
-  input  logic [1:0]   scan_in,
-  output logic [1:0]   scan_out
+  input  logic                 scan_en,
+  input  logic [1:0]           scan_in,
+  output logic [1:0]           scan_out
 );
 
-  localparam int SEL_SLOT = 3;
+  localparam int SEL_HALF = 3;
   localparam int SEL_TARGET_HI = 2;
 
   // reset and slot phase
@@ -114,6 +114,25 @@ module rule_bank
     end
   end
 
+  // One copy of the clear select stands at each cleared macro, because a single
+  // select net spanning the macro row needed a 400-pin repeater tree.
+  logic clear_t;
+  logic clear_c;
+  logic clear_m;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      clear_t <= 1'b1;
+      clear_c <= 1'b1;
+      clear_m <= 1'b1;
+    end
+    else if (clearing && clear_row == '1) begin
+      clear_t <= 1'b0;
+      clear_c <= 1'b0;
+      clear_m <= 1'b0;
+    end
+  end
+
   // request decode
   logic       accept;
   logic [2:0] target;
@@ -176,10 +195,10 @@ module rule_bank
 
   upf_sram_256x128 u_t (
     .clk   (clk),
-    .ce    (t_ce || clearing),
-    .we    (t_we || clearing),
-    .addr  (clearing ? clear_row : lookup_addr),
-    .wdata (clearing ? '0 : lookup_wdata),
+    .ce    (t_ce || clear_t),
+    .we    (t_we || clear_t),
+    .addr  (clear_t ? clear_row : lookup_addr),
+    .wdata (clear_t ? '0 : lookup_wdata),
     .rdata (t_rdata)
   );
 
@@ -203,25 +222,24 @@ module rule_bank
 
   upf_sram_256x128 u_c (
     .clk   (clk),
-    .ce    (update_ce || clearing),
-    .we    (update_we || clearing),
-    .addr  (clearing ? clear_row : update_addr),
-    .wdata (clearing ? '0 : c_wdata),
+    .ce    (update_ce || clear_c),
+    .we    (update_we || clear_c),
+    .addr  (clear_c ? clear_row : update_addr),
+    .wdata (clear_c ? '0 : c_wdata),
     .rdata (c_rdata)
   );
 
   upf_sram_256x128 u_m (
     .clk   (clk),
-    .ce    (update_ce || clearing),
-    .we    (update_we || clearing),
-    .addr  (clearing ? clear_row : update_addr),
-    .wdata (clearing ? '0 : m_wdata),
+    .ce    (update_ce || clear_m),
+    .we    (update_we || clear_m),
+    .addr  (clear_m ? clear_row : update_addr),
+    .wdata (clear_m ? '0 : m_wdata),
     .rdata (m_rdata)
   );
 
   // units
   logic                              sweep_read;
-  logic                              sweep_capture;
   logic                              sweep_step;
   logic                              sweep_done;
   logic [ROW_BITS-1:0]               sweep_row;
@@ -234,7 +252,7 @@ module rule_bank
   logic                 lookup_rsp_valid;
   logic [1:0]           lookup_rsp_src;
   logic                 lookup_rsp_hit;
-  logic                 lookup_rsp_slot;
+  logic [SLOT_BITS-1:0] lookup_rsp_slot;
   logic [PREC_BITS-1:0] lookup_rsp_prec;
   logic [WORD_BITS-1:0] lookup_rsp_data;
 
@@ -256,7 +274,6 @@ module rule_bank
     .req_data      (req_data_q),
     .sweep_start   (sweep_read),
     .sweep_row     (sweep_row),
-    .sweep_capture (sweep_capture),
     .rsp_valid     (lookup_rsp_valid),
     .rsp_src       (lookup_rsp_src),
     .rsp_hit       (lookup_rsp_hit),
@@ -289,7 +306,7 @@ module rule_bank
     .req_start      (update_start),
     .req_update     (req_op_q == BOP_UPDATE),
     .req_write      (req_op_q == BOP_WRITE),
-    .req_slot       (req_sel_q[SEL_SLOT]),
+    .req_slot       (req_sel_q[SEL_HALF]),
     .req_meter_word (target == TGT_M),
     .req_src        (req_src_q),
     .req_addr       (req_addr_q),
@@ -326,7 +343,6 @@ module rule_bank
     .lookup_busy (lookup_start),
     .update_busy (update_start),
     .read_start  (sweep_read),
-    .capture     (sweep_capture),
     .a0_word     (a0_rdata),
     .a1_word     (a1_rdata),
     .step_start  (sweep_step),

@@ -66,7 +66,7 @@ module upf_slice
   logic [BANKS-1:0] bank_rsp_valid;
   logic [BANKS-1:0][1:0] bank_rsp_src;
   logic [BANKS-1:0] bank_rsp_hit;
-  logic [BANKS-1:0] bank_rsp_slot;
+  logic [BANKS-1:0][SLOT_BITS-1:0] bank_rsp_slot;
   logic [BANKS-1:0][PREC_BITS-1:0] bank_rsp_prec;
   logic [BANKS-1:0][1:0] bank_rsp_color;
   logic [BANKS-1:0][WORD_BITS-1:0] bank_rsp_data;
@@ -75,12 +75,12 @@ module upf_slice
 
   logic rsp_a_valid;
   logic rsp_a_hit;
-  logic rsp_a_slot;
+  logic [SLOT_BITS-1:0] rsp_a_slot;
   logic [PREC_BITS-1:0] rsp_a_prec;
   logic [WORD_BITS-1:0] rsp_a_data;
   logic rsp_b_valid;
   logic rsp_b_hit;
-  logic rsp_b_slot;
+  logic [SLOT_BITS-1:0] rsp_b_slot;
   logic [PREC_BITS-1:0] rsp_b_prec;
   logic [WORD_BITS-1:0] rsp_b_data;
   logic rsp_u_valid;

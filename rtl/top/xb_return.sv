@@ -9,7 +9,7 @@ module xb_return
   input  logic [BANKS-1:0]                     bank_valid,
   input  logic [BANKS-1:0][1:0]                bank_src,
   input  logic [BANKS-1:0]                     bank_hit,
-  input  logic [BANKS-1:0]                     bank_slot,
+  input  logic [BANKS-1:0][SLOT_BITS-1:0]      bank_slot,
   input  logic [BANKS-1:0][PREC_BITS-1:0]      bank_prec,
   input  logic [BANKS-1:0][1:0]                bank_color,
   input  logic [BANKS-1:0][WORD_BITS-1:0]      bank_data,
@@ -17,14 +17,14 @@ module xb_return
   // candidate a and configuration answers
   output logic                                 rsp_a_valid,
   output logic                                 rsp_a_hit,
-  output logic                                 rsp_a_slot,
+  output logic [SLOT_BITS-1:0]                 rsp_a_slot,
   output logic [PREC_BITS-1:0]                 rsp_a_prec,
   output logic [WORD_BITS-1:0]                 rsp_a_data,
 
   // candidate b
   output logic                                 rsp_b_valid,
   output logic                                 rsp_b_hit,
-  output logic                                 rsp_b_slot,
+  output logic [SLOT_BITS-1:0]                 rsp_b_slot,
   output logic [PREC_BITS-1:0]                 rsp_b_prec,
   output logic [WORD_BITS-1:0]                 rsp_b_data,
 
@@ -38,11 +38,11 @@ module xb_return
   logic [BANKS-1:0] to_u;
 
   logic a_hit;
-  logic a_slot;
+  logic [SLOT_BITS-1:0] a_slot;
   logic [PREC_BITS-1:0] a_prec;
   logic [WORD_BITS-1:0] a_data;
   logic b_hit;
-  logic b_slot;
+  logic [SLOT_BITS-1:0] b_slot;
   logic [PREC_BITS-1:0] b_prec;
   logic [WORD_BITS-1:0] b_data;
   logic [1:0] u_color;
@@ -62,21 +62,21 @@ module xb_return
   // at most one bank answers on a path, so the mux is an and-or
   always_comb begin
     a_hit = 1'b0;
-    a_slot = 1'b0;
+    a_slot = '0;
     a_prec = '0;
     a_data = '0;
     b_hit = 1'b0;
-    b_slot = 1'b0;
+    b_slot = '0;
     b_prec = '0;
     b_data = '0;
     u_color = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       a_hit = a_hit | (to_a[bank] & bank_hit[bank]);
-      a_slot = a_slot | (to_a[bank] & bank_slot[bank]);
+      a_slot = a_slot | ({SLOT_BITS{to_a[bank]}} & bank_slot[bank]);
       a_prec = a_prec | ({PREC_BITS{to_a[bank]}} & bank_prec[bank]);
       a_data = a_data | ({WORD_BITS{to_a[bank]}} & bank_data[bank]);
       b_hit = b_hit | (to_b[bank] & bank_hit[bank]);
-      b_slot = b_slot | (to_b[bank] & bank_slot[bank]);
+      b_slot = b_slot | ({SLOT_BITS{to_b[bank]}} & bank_slot[bank]);
       b_prec = b_prec | ({PREC_BITS{to_b[bank]}} & bank_prec[bank]);
       b_data = b_data | ({WORD_BITS{to_b[bank]}} & bank_data[bank]);
       u_color = u_color | ({2{to_u[bank]}} & bank_color[bank]);
