@@ -87,3 +87,9 @@ eq: $(addprefix eq-,$(LEVELS))
 FORCE:
 
 .PHONY: synth eq FORCE
+
+# every CI step, with a summary line at the end
+ci:
+	scripts/ci.sh
+
+.PHONY: ci

@@ -15,6 +15,39 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# port budgets of the partition, as derived in the plan; the first entry that matches binds
+[[timing.port]]
+name = "hin_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.52]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "hout_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.52]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hdr_pipe.func.sdc"]

@@ -14,6 +14,53 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+# Budgets the locked limits leave to the implementation: scan at its pins, the
+# streams and the timestamp in shift mode as in func, and the drivers of the
+# clock and the reset.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "hin_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "hout_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ts_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# hardened partitions; their views come from their own routed layouts
+[[macro]]
+name = "hdr_pipe"
+
+[[macro]]
+name = "rule_bank"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/upf_slice.func.sdc"]

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Runs every CI step, goes on past a failure, and ends with the count of
+# steps passed and failed.
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/ci
+mkdir -p "$build"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$build/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run passes only with its own verdict line, since --only ends in
+# PARTIAL and an --early run can at best be PARTIAL.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.out" 2>&1
+  local status=$?
+  cat "$log.out"
+  [ $status -eq 0 ] || return 1
+  grep -q '^SIGNOFF PARTIAL\|^SIGNOFF PASS' "$log.out" || return 1
+  ! grep -q '^\(FAIL\|ERROR\) ' "$log.out"
+}
+
+levels="rule_bank hdr_pipe upf_slice"
+
+# Testbench and mutants at every level, side by side. A partition's run
+# writes beside its own folder for the level above, so each run gets a
+# folder of its own.
+for level in $levels; do
+  step "bench_$level" signoff_step "$build/bench_$level" "signoff/$level.toml" \
+    --only lock,design,bench,mutants --out "$build/bench_$level/signoff" &
+done
+wait
+
+# hdr_pipe through global placement and the scan stitch, its equivalence and
+# floorplan targets, and the checks of the flow's own checks
+step flow make ci-flow
+step equivalence make ci-eq
+step floorplan make ci-floorplan
+step flow_cases make ci-flow-cases
+step floorplan_case make check-floorplan-case
+
+# early sign-off on the placed hdr_pipe and on the other levels' netlists
+step early_hdr_pipe signoff_step "$build/early_hdr_pipe" signoff/hdr_pipe.toml \
+  --early build/hdr_pipe/scan_stitch.def --out "$build/early_hdr_pipe/signoff"
+for level in rule_bank upf_slice; do
+  step "synth_$level" make "synth-$level"
+  step "early_$level" signoff_step "$build/early_$level" "signoff/$level.toml" \
+    --early "build/$level/synth.v" --out "$build/early_$level/signoff"
+done
+
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
