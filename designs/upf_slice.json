@@ -73,7 +73,9 @@
   "model": "tb/upf_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "hdr_pipe",
+    "rule_bank"
   ],
   "platform": "asap7",
   "flow": {

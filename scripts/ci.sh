@@ -5,22 +5,24 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/ci
+rm -rf "$build"
 mkdir -p "$build"
 passed=0
 failed=0
 failures=()
 
+# Each step leaves its verdict in a file, so that steps run in the background
+# are counted too.
 step() {
   local name=$1
   shift
   local log="$build/$name.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$build/$name.verdict"
     echo "PASS  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "$build/$name.verdict"
     echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
     tail -15 "$log" | sed 's/^/      /'
   fi
@@ -66,6 +68,23 @@ for level in rule_bank upf_slice; do
   step "early_$level" signoff_step "$build/early_$level" "signoff/$level.toml" \
     --early "build/$level/synth.v" --out "$build/early_$level/signoff"
 done
+
+for verdict in "$build"/*.verdict; do
+  name=$(basename "$verdict" .verdict)
+  if [ "$(cat "$verdict")" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
+
+# a step that left no verdict did not run, which fails too
+expected=13
+if [ $((passed + failed)) -ne $expected ]; then
+  failed=$((expected - passed))
+  failures+=("$((expected - passed)) steps without a pass")
+fi
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
