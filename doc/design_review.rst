@@ -1,10 +1,12 @@
 Gwyniad-UPF design review
 =========================
 
-The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through
-it. Every finding below was shown with a failing case and is fixed in the plan and in ``doc/interface.rst``. Findings
-R1 to R10 come from the first review and S1 to S3 from a second review of the revised plan. Tests named ``+test=``
-are runs of the top-level testbench.
+The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it.
+Every finding below was shown with a failing case and is fixed in the plan and in ``doc/interface.rst``. Findings R1
+to R10 come from the first review and S1 to S3 from a second review of the revised plan. L1 and L2 are changes to the
+architecture that layout runs forced, reviewed in the same way. Tests named ``+test=`` are runs of the top-level
+testbench, and runs are the records in ``runs/``. The change to four slots a bucket fixed no fault and is a sizing
+decision of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +71,8 @@ are runs of the top-level testbench.
        spine, and over a partition the top has only vertical M7. Clock, reset copies and scan cannot reach the
        spine.
      - high
-     - A 10 um top channel between ``hdr_pipe`` and the lower banks joins the corners and the foot of the spine.
-       The die grows to 348 x 285 um.
+     - A top channel between ``hdr_pipe`` and the lower banks joins the corners and the foot of the spine. It is
+       10.8 um tall, because at 10 um it overflowed by 2 tracks at the foot of the spine (run 03).
      - top global route on the partition abstracts after pin placement, no unrouted net or overflow
    * - R9
      - ``hdr_pipe``'s north pins between the delay macro pairs face top-level area only under the 24 um spine,
@@ -83,9 +85,10 @@ are runs of the top-level testbench.
      - Two delay macros facing each other across a 12 um plain channel put 1,042 nets onto 583 vertical tracks
        (179%).
      - medium
-     - Delay macros stand back to back with their pins toward cells. Bank pairs (534 nets, 92%) keep M5 and M6
-       over the macros open for escape.
-     - global route of both partitions after macro placement and the power grid, without overflow
+     - Delay macros face standard-cell area, never a channel, in two stacks since L1. Bank pairs (534 nets, 92%)
+       keep M5 and M6 over the macros open for escape.
+     - global route of both partitions after macro placement and the power grid, without overflow (``rule_bank``
+       still overflows by 5 tracks in run 04)
    * - S1
      - A packet dropped by its action or its meter is punted like a miss, so the Arm cores receive line-rate
        traffic that should be discarded.
@@ -104,3 +107,19 @@ are runs of the top-level testbench.
      - high
      - The tag word is the whole T row, and software changes one slot by read-modify-write.
      - ``+test=row_merge``, ``+test=config``
+   * - L1
+     - ``hdr_pipe``'s delay macros stood in back-to-back pairs with the logic band behind them, so every macro pin
+       net crossed a macro on M6, the only horizontal layer free over it. M6 over the pairs was 77 to 93% used, and
+       global route overflowed by 1,175 tracks (runs 02 and 03).
+     - high
+     - The four macros stand in two stacks at the die ends with their pins facing inward, so no cell lies behind a
+       macro. The stream data pins are placed by beat half, each half next to the stack that holds it.
+     - global route of ``hdr_pipe`` in ``runs/03-floorplan-fixes.rst``, no overflow and M6 at 27%
+   * - L2
+     - One memory-clear select net steered the write data, address and enables of T, C and M along the bank's whole
+       macro row. It became a repeater tree of about 400 pins, and the first placement of ``rule_bank`` missed setup
+       by 673.7 ps (run 02).
+     - high
+     - Each cleared macro has its own register copy of the clear select.
+     - placement timing of ``rule_bank``. In run 04 the worst path no longer passes the clear select, but the bank
+       still misses by 84.4 ps on the update address to M.

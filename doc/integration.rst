@@ -7,8 +7,24 @@ each slice is connected to its port's packet buffer on its south edge. The slice
 and behaviour are specified in ``doc/interface.rst`` and its floorplan and budgets in ``doc/plan.rst``. The two
 slices of a DPU share no signal, and each needs its own clock, reset, timestamp and scan connections.
 
-The layout figures here are first estimates, and none of them is measured yet. Area, timing, power and IR drop will
-come from later runs, which are recorded in ``runs/``.
+Outline and pins
+----------------
+
+The slice is 381.1 x 339.7 um, an aspect ratio of 1.12, as its floorplan script derives it from the partitions'
+outlines (``runs/03-floorplan-fixes.rst``). The first estimate was 348 x 285 um. ``doc/plan.rst`` derives the size and
+gives the position of every partition.
+
+===============================================  ===========================================================
+pins                                             position
+===============================================  ===========================================================
+``hin_*``, ``hout_*``                            south edge, between x = 141 and 240 um
+``hin_data``, ``hout_data`` bits 511 to 256      the west half of that span
+``hin_data``, ``hout_data`` bits 255 to 0        the east half of that span
+``clk``, ``rst_n``, ``ts_ns``, ``scan_*``        west edge, between y = 2.1 and 107.7 um
+===============================================  ===========================================================
+
+Coordinates are from the south-west corner of the die. The other stream pins (valid, ready, last and the descriptors)
+are spread over the whole span.
 
 Hand-off views
 --------------
@@ -39,19 +55,35 @@ moves it by up to three M7 pitches (0.192 um).
 Port budgets
 ------------
 
-The partition port budgets are derived in ``doc/plan.rst``. They hold for all four bank copies alike, and the
-partitions' Liberty views are checked against them and against flat timing with extracted parasitics.
-
-The slice is built for these external delays at its own pins. Each output is driven from a register, and each
-input goes to registers, except ``hout_ready``, which drives the load enables of the output register.
+The slice is built for these external delays at its own pins. Each output is driven from a register, and each input
+goes to registers, except ``hout_ready``, which drives the load enables of the output register. The stream and
+timestamp budgets hold in ``shift`` as in ``func``. The targets give the scan pins no budget of their own,
+and the slice keeps 200 ps outside for them.
 
 ==================================  ==========================
-pins                                external delay in ``func``
+pins                                external delay
 ==================================  ==========================
 ``hin_*`` inputs, ``hout_ready``    450 ps input delay
 ``hin_ready``, ``hout_*`` outputs   500 ps output delay
 ``ts_ns``                           550 ps input delay
+``scan_en``, ``scan_in``            200 ps input delay
+``scan_out``                        200 ps output delay
 ==================================  ==========================
+
+The partitions are built for the budgets below, which ``doc/plan.rst`` derives and the sign-off configuration of each
+partition states. The delay is taken outside the partition, from the top's launching register or to its capturing
+register, in both modes, and the minimum is 0 ps. They hold for all four bank copies alike, and the partitions' timing
+views are checked against them and against flat timing with extracted parasitics.
+
+=============  ======================================================  ===========  ============
+level          ports                                                   input (ps)   output (ps)
+=============  ======================================================  ===========  ============
+``hdr_pipe``   ``hin_*``, ``hout_*``                                   470          520
+``hdr_pipe``   ``scan_*``                                              450          450
+``hdr_pipe``   every other signal port, toward the crossbar            600          600
+``rule_bank``  ``scan_*``                                              450          450
+``rule_bank``  every other signal port, toward the crossbar            600          600
+=============  ======================================================  ===========  ============
 
 M7 and supply
 -------------
@@ -59,11 +91,11 @@ M7 and supply
 Every third M7 track over the whole slice, counted from its west edge, is left empty for the DPU's buses and carries
 a routing blockage in the abstract. The slice uses M1 to M7 and nothing above it.
 
-The supply pins of the slice are its M7 straps, VDD and VSS, single 32 nm tracks at about 12 um a rail and off the
-reserved tracks. The DPU's M8 mesh must cross every strap at least every 20 um, because the slice's IR-drop budget is
-taken from those crossings. The static IR-drop limit of 3% per rail is split into 2% in the top and 1% in each
-partition from its M6 supply pins, with 2.5 mW counted for each of the 32 macros. The drop in the DPU's own mesh above
-the feed points is outside this budget.
+The supply pins of the slice are its M7 straps, VDD and VSS, single 32 nm tracks every 186 M7 tracks (11.9 um) a rail
+and off the reserved tracks. The DPU's M8 mesh must cross every strap at least every 20 um, because the slice's
+IR-drop budget is taken from those crossings. The static IR-drop limit of 3% per rail is split into 2% in the top and
+1% in each partition from its M6 supply pins, with 2.5 mW counted for each of the 32 macros. The drop in the DPU's own
+mesh above the feed points is outside this budget.
 
 Clock and reset
 ---------------
@@ -101,3 +133,23 @@ The packet buffer on the south edge must do the following.
 - Accept that ``hout_valid`` can fall between beat 0 and beat 1, and that a header cut by reset ends after beat 0.
 
 ``hout_ready`` can change in any cycle, and the slice holds a beat for as long as it is low.
+
+Measured figures
+----------------
+
+So far the slice has been synthesized and placed, and every figure that these documents give as measured comes from a
+record in ``runs/``. Timing is known only at placement, with placement parasitics and ideal clocks, and there
+``rule_bank`` still misses setup by 84.4 ps (``runs/04-four-slots.rst``). No routed timing, sign-off result or IR-drop
+analysis is recorded, so none is claimed here. The IR-drop shares below are budgets, and every timing figure rests on
+typical-only SRAM models derated by 10%, so it is an estimate.
+
+=============  =====================  ===============================  =============================
+level          cells at synthesis     outline (um)                     placement WNS ``func`` (ps)
+=============  =====================  ===============================  =============================
+``upf_slice``  3,192 (run 01)         381.1 x 339.7 (run 03)           +78.3 (run 03)
+``hdr_pipe``   24,156 (run 01)        175.6 x 95.9 (run 03)            +71.2 (run 04)
+``rule_bank``  10,436 (run 04)        177.4 x 115.3 (run 03)           -84.4 (run 04)
+=============  =====================  ===============================  =============================
+
+The top and ``hdr_pipe`` counts are those with two slots a bucket. The top's placement in run 03 used the two-slot
+bank abstract, and no later placement of the top is recorded.

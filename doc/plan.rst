@@ -33,7 +33,7 @@ One meter datapath per bank then serves all 512 of its rules.
 
 A header flows as follows. ``hdr_pipe`` accepts the two beats, writes them into its delay memory, parses them, matches
 the outer destination against the local address table and computes both candidates. The lookup goes to two banks,
-which compare both slots of the bucket and return the best hit with its action. ``hdr_pipe`` picks the winner and
+which compare the four slots of the bucket and return the best hit with its action. ``hdr_pipe`` picks the winner and
 sends one update to its bank, which counts the packet, runs the meter and returns the colour. The edit stage then
 reads the header back from the delay memory, applies the action and the colour, and drives the output register.
 Configuration packets use the same slots and leave in stream order.
@@ -50,17 +50,19 @@ level              instances  units
 ``hdr_pipe``       1          input staging, header delay memory, parser, local address match, hash,
                               request stage, precedence resolve, update request, answer hold, edit and
                               checksum, output register, registers, credit count
-``rule_bank``      4          seven rule macros, tag and key compare, precedence select, action select,
-                              update unit with row bypass, sweep, clear after reset
+``rule_bank``      4          seven rule macros, tag and key compare for one row, precedence select over
+                              two rows, action select, update unit with row bypass, sweep, clear after
+                              reset
 =================  =========  ==============================================================================
 
 The banks are ``u_bank0`` to ``u_bank3``. The configuration unit at the top only steers a configuration access to
 its bank and its answer back on the A path, because the registers are held in ``hdr_pipe``.
 
-The slots per bucket (``SLOTS``) are 2, which gives 256 buckets a bank and 2,048 rules. All rules of one tunnel
-(downlink, of one UE) hash to the same two buckets, so a tunnel can hold at most four rules. The value 4 (two rows a
-bucket, the same rule count) would double that and add comparators. It would also change the slot fields and bucket
-numbers of the interface, so it is taken only if the first synthesis shows that the comparators fit.
+The slots per bucket (``SLOTS``) are 4. A bucket is two rows of the bank's macros, so a bank has 128 buckets and the
+slice still holds 2,048 rules. All rules of one tunnel (downlink, of one UE) hash to the same two buckets, so a tunnel
+can hold up to 8 rules across its two candidates. The plan started from 2 slots (256 buckets a bank, four rules a
+tunnel) and allowed 4. The first synthesis came out far below the estimated size (run 01), so 4 was taken. The two
+comparators of a bank serve both rows, and the change cost about 490 cells a bank (run 04).
 
 Pipeline
 --------
@@ -83,20 +85,29 @@ The lookup bound is met by registering each hop and giving all banks the same fi
 ===========================================================  ======  ==============================================
 hop                                                          cycles  path
 ===========================================================  ======  ==============================================
-``hdr_pipe`` request register to top crossbar register       1       up the spine to mid-height, about 150 um
-top crossbar register to bank input register                 1       across the spine to the port edge, about 40 um
-bank input register to bank output register                  4       macro read, compare, select, action
-bank output register to top return register                  1       about 40 um
-top return register to ``hdr_pipe`` response register        1       down the spine, about 150 um
+``hdr_pipe`` request register to top crossbar register       1       up the spine to the crossbar, about 125 um
+top crossbar register to bank input register                 1       to the inner half of a port edge, up to 70 um
+bank input register to bank output register                  4       two row reads, compare, select
+bank output register to top return register                  1       up to 70 um
+top return register to ``hdr_pipe`` response register        1       down the spine, about 125 um
 total                                                        8
 ===========================================================  ======  ==============================================
 
-Inside the bank the input register drives the macro addresses in the first stage. In the second, the K, T and A
-words arrive and the tag and masked value of both slots are compared. The third stage selects the winning slot by
-precedence, and the fourth chooses its action word and carries it back to the output register at the port edge. With
-4 slots the third stage reads and compares the second row instead, and the fourth also selects. An update takes the
-same four bank stages and the same top hops, so each bank needs one response port and the responses keep the parity
-of their requests.
+Inside the bank the lookup reads the bucket's two rows in consecutive cycles.
+
+=====  ======  ==========================================================================================
+stage  cycle   work
+=====  ======  ==========================================================================================
+1      even    the input register addresses the first row of K0, K1, T, A0 and A1 directly
+2      odd     the first row arrives and its two slots are compared, while the second row is addressed
+3      even    the second row arrives and its two slots are compared by the same two comparators
+4      odd     the best of the four slots is selected by precedence, with its action word, into the output
+               register at the port edge
+=====  ======  ==========================================================================================
+
+Each row's match, precedence and action words are registered as the row arrives, so the select works only on
+registers. An update takes four bank stages and the same top hops, so each bank needs one response port and the
+responses keep the parity of their requests.
 
 Because each top hop is one register stage wherever the bank stands, the latency is 8 cycles for all four banks by
 construction. Distance only has to fit the top's share of the port budget (see `Budgets`_).
@@ -112,20 +123,25 @@ Memories
 Every macro is single-ported without a write mask. A bank holds seven ``fakeram_256x128`` (16.72 x 84 um) and
 ``hdr_pipe`` four ``fakeram7_64x256`` (33.25 x 46.8 um).
 
-==================  ==================================  ==================================================
-macros              read                                written
-==================  ==================================  ==================================================
-K0, K1, T           lookups, in header slots            configuration in header slots, T cleared after reset
-A0, A1              lookups, sweep reads of the rates   configuration in header slots
-C, M                update unit, one cycle of each      update unit, the other cycle, and cleared after
-                    pair                                reset
-header delay        edit stage, once per header         input, once per header
-==================  ==================================  ==================================================
+==================  =========================================  ===========================================
+macros              read                                       written
+==================  =========================================  ===========================================
+K0, K1, T           lookups in both cycles, configuration in   configuration in even cycles without a
+                    even cycles without a lookup               lookup, T cleared after reset
+A0, A1              lookups in both cycles, configuration and  configuration in even cycles without a
+                    the sweep's rates in even cycles without   lookup
+                    a lookup
+C, M                update unit, one cycle of each pair        update unit, the other cycle, and cleared
+                                                               after reset
+header delay        edit stage, once per header                input, once per header
+==================  =========================================  ===========================================
 
-C and M serve one update every two cycles, and the header delay macros one header every two cycles, so these run at
-full duty with reads and writes in alternate cycles. A delay macro holds a quarter of a header per row, and a beat
-that arrives in the read cycle waits one cycle in a 512-bit staging register. The key, tag and action macros are read
-at most every other cycle with 2 slots.
+Every macro can be busy in every cycle at full rate. A lookup reads K, T and A in the even cycle of its header slot
+and again in the odd cycle after it, and the next lookup starts in the following even cycle. Configuration accesses of
+K, T and A and the sweep's read of the rates take an even cycle in which the bank has no lookup, so they never meet a
+second row read. C and M serve one update every two cycles, and the header delay macros one header every two cycles,
+with reads and writes in alternate cycles. A delay macro holds a quarter of a header per row, and a beat that arrives
+in the read cycle waits one cycle in a 512-bit staging register.
 
 An update reads its C and M row before the previous update has written its row back. The update unit therefore
 keeps the row it last computed and bypasses it when the next update names the same row, whichever slot.
@@ -145,7 +161,7 @@ cycles, and it cannot be lengthened. The update unit is placed under C and M so 
 The meter time is 24 bits of 64 ns, so it wraps after 2^24 x 64 ns = 1.074 s, and an elapsed time is right only while
 it is shorter than that. The sweep keeps every row within half the wrap (2^23 ticks, 0.537 s). A sweep step needs a
 header slot in which its bank is not a candidate. The bank reads the rates from A0 and A1 in that slot's lookup cycle,
-holds them, and refills both slots of the row in the slot's update cycle nine cycles later, which is free because the
+holds them, and refills both halves of the row in the slot's update cycle nine cycles later, which is free because the
 packet of that slot went to other banks.
 
 A bank whose sweep has not advanced for 2^N header slots (N = 19 at reset) raises ``sweep_due``, and ``hdr_pipe`` leaves
@@ -172,10 +188,10 @@ shift  100 MHz    ``scan_en`` high, every chain shifts one bit a cycle
 =====  =========  ==================================================
 
 There is one clock. ``clk`` enters on the west edge in the south-west corner and its top tree runs through the top
-channel to the foot of the spine, where ``hdr_pipe`` has its clock pin, and up the spine to mid-height, where each bank
-has its clock pin at the corner of its port edge. Each partition builds its own tree from its pin. The top balances
-its tree against the partitions' insertion delays, and any skew left between the two registers of a partition port is
-taken from the top's share of the port budget.
+channel to the foot of the spine, where ``hdr_pipe`` has its clock pin on its north edge, and up the spine to the
+crossbar, where each bank has its clock pin on the inner half of its port edge. Each partition builds its own tree
+from its pin. The top balances its tree against the partitions' insertion delays, and any skew left between the two
+registers of a partition port is taken from the top's share of the port budget.
 
 ``rst_n`` is synchronized once at the top in the south-west corner. A top register drives ``rst`` to each partition,
 each partition registers it once at its port, and the top delays its local copy by the same cycle, so that all levels
@@ -204,111 +220,135 @@ placement order and balanced in length. The longest chain sets the shift time at
 Floorplan
 ---------
 
-The data flow sets the plan. Headers enter and leave on the south edge, requests go north to a crossbar at the centre,
-and the four banks stand around it so that their port edges are equally far from ``hdr_pipe``. The sizes below are
-first estimates at about 0.12 um2 a cell and will be redone from the first synthesis.
+The data flow sets the plan. Headers enter and leave on the south edge, requests go north to a crossbar between the
+two rows of banks, and the four banks stand around it so that their port edges are equally far from ``hdr_pipe``.
+Every outline is derived by the floorplan script of its level from the macros and the synthesized cell area, and the
+partitions' outlines set the top's. The first estimates, made at about 0.12 um2 a cell before any synthesis, are kept
+below for comparison. Cell areas are those that the floorplan step reports for the four-slot netlists, before scan
+flip-flops replace the plain ones. Coordinates are in um from the south-west corner of the die, and every level has a
+1.08 um margin between die and core. A run cited by number is the record of that number in ``runs/``.
+
+=============  ===================  ================  =====================
+level          first estimate (um)  outline (um)      source
+=============  ===================  ================  =====================
+``upf_slice``  348 x 285            381.1 x 339.7     run 03
+``hdr_pipe``   233 x 57             175.6 x 95.9      run 03
+``rule_bank``  162 x 109            177.4 x 115.3     run 03
+=============  ===================  ================  =====================
 
 Top
 ~~~
 
-The die is 2 x 162 + 24 = 348 um wide (two banks and the spine) and 57 + 10 + 2 x 109 = 285 um tall (``hdr_pipe``, the
-top channel and two banks). Its aspect ratio is 1.22. Coordinates are in um from the south-west corner.
+The die is two banks and the spine wide, 2 x 177.44 + 24 = 378.9 um of core, and ``hdr_pipe``, the top channel and two
+rows of banks tall, 95.85 + 10.8 + 2 x 115.34 = 337.3 um of core (each bank row keeps one M4 pitch above it, because a
+partition can move that far onto the track grid when it is placed). With the margins the die is 381.1 x 339.7 um, an
+aspect ratio of 1.12. The stack sets the height, because the 1.25 limit would allow a core only 303 um tall, so
+0.17 um is left over at the crossbar.
 
-==============  ===========  =======  =======  ===========
+==============  ===========  =======  =======  ===============
 object          orientation  x        y        size
-==============  ===========  =======  =======  ===========
-``hdr_pipe``    R0           57.5     0        233 x 57
-top channel                  0        57       348 x 10
-``u_bank2``     MX           0        67       162 x 109
-``u_bank3``     R180         186      67       162 x 109
-``u_bank0``     R0           0        176      162 x 109
-``u_bank1``     MY           186      176      162 x 109
-spine                        162      67       24 x 218
-entry corner                 0        0        57.5 x 57
-==============  ===========  =======  =======  ===========
+==============  ===========  =======  =======  ===============
+``hdr_pipe``    R0           102.7    1.1      175.6 x 95.9
+top channel                  1.1      96.9     378.9 x 10.8
+``u_bank2``     MX           1.1      107.7    177.4 x 115.3
+``u_bank3``     R180         202.6    107.7    177.4 x 115.3
+``u_bank0``     R0           1.1      223.2    177.4 x 115.3
+``u_bank1``     MY           202.6    223.2    177.4 x 115.3
+spine                        178.5    107.7    24.0 x 230.9
+entry corner                 1.1      1.1      101.7 x 95.9
+==============  ===========  =======  =======  ===============
 
-The orientations put every bank's logic band and port edge against the spine near y = 176, where the crossbar and
-arbiters sit. The configuration steering sits below them in the spine. The entry corner holds the reset
-synchronizer, the timestamp registers and the clock entry, and ``clk``, ``rst_n``, ``ts_ns`` and the scan ports have
-their pins on the west edge between y = 0 and 67. ``hin_*`` pins lie on the south edge under the west half of
-``hdr_pipe`` and ``hout_*`` under the east half.
+The orientations put every bank's logic band and port edge against the spine near y = 223, where the crossbar and
+arbiters sit. The configuration steering sits below them in the spine. The entry corner holds the reset synchronizer,
+the timestamp registers and the clock entry, and ``clk``, ``rst_n``, ``ts_ns`` and the scan ports have their pins on
+the west edge between y = 2.1 and 107.7. The ``hin_*`` and ``hout_*`` pins stand on the south edge straight below the
+matching pins of ``hdr_pipe``, so the data bits 511 to 256 of both streams lie under its west half and bits 255 to 0
+under its east half. The nets between them are about a micron long and are left out of repair, because hold buffers on
+them overflowed the strip below ``hdr_pipe``.
 
 Over a partition the top has only M7, which is vertical, so every partition pin must face top-level area. The top
 channel joins the entry corner, the foot of the spine and the south-east corner. It carries the clock, the reset
-copies, ``meter_time`` and scan, and the ``hdr_pipe`` ports that lie beside the spine.
+copies, ``meter_time`` and scan, and the ``hdr_pipe`` ports that lie beside the spine. At 10 um the channel overflowed
+global route by 2 tracks where it turns into the foot of the spine, so it is 10.8 um (40 rows) tall (run 03).
 
 =====================================================  ==============================================
 check                                                  figure
 =====================================================  ==============================================
-``hdr_pipe`` north signals up the spine                543 on 1,167 M3 and M5 tracks (47%)
-signals along the channel beside the spine foot        about 225 on 364 M4 and M6 tracks (62%)
-top cells, 13,000 x 0.12 um2, in the spine             1,560 of 5,232 um2 (30%)
+``hdr_pipe`` north signals up the spine                545 on 1,167 M3 and M5 tracks (47%)
+signals along the channel beside the spine foot        about 225 on 393 M4 and M6 tracks (57%)
+top cells, 3,192 at synthesis (run 01), in the spine   about 470 of 5,547 um2 (8%)
 =====================================================  ==============================================
 
 ``rule_bank``
 ~~~~~~~~~~~~~
 
-The seven macros stand in one row along the outer edge, in pin-facing pairs across plain channels (C and M, A0 and
-A1, K0 and K1, from the outer corner inward) with T nearest the port edge and its pins toward the port column. Logic
-fills a band along the inner edge and a column at the port edge. The key compare sits under K0 and K1, the action
-select under A0 and A1, and the update unit under C and M. The sizes below are for the R0 copy, whose port edge is
-east.
+The seven macros stand in one row along the outer edge, in pin-facing pairs across plain channels (C and M, A0 and A1,
+K0 and K1, from the outer corner inward) with T nearest the port edge and its pins toward the port column. Logic fills
+a band along the inner edge and a column at the port edge, and every signal pin stands on the inner half of the port
+edge. The key compare sits under K0 and K1, the action select under A0 and A1, and the update unit under C and M. The
+sizes below are for the R0 copy, whose port edge is east.
 
 ==============================================================  ===============
 item                                                            figure
 ==============================================================  ===============
-macro row, 7 x 16.72 um                                         117.0 um
+macro row, 7 x 16.72 um                                         117.04 um
 plain channels, 3 at the 12 um limit                            36.0 um
-port column                                                     9.0 um
-width                                                           162 um
-macro height plus logic band, 84 + 25 um                        109 um
-outline                                                         17,658 um2
-macros and plain channels                                       12,855 um2
-left for cells and halos                                        4,803 um2
-cells, 19,000 x 0.12 um2                                        2,280 um2
-core at 52% utilization                                         4,385 um2
-margin for halos                                                418 um2
+halo at the pins of T                                           6.0 um
+port column, at least 14 um for its taps                        16.2 um
+core width, on the 0.054 um site grid                           175.28 um
+macro height, halo and logic band, 84 + 2 + 27 um               113.0 um
+core height, on the 0.27 um row grid                            113.13 um
+core                                                            19,830 um2
+macros, plain channels and halos                                13,677 um2
+free core                                                       6,153 um2
+cells at floorplan, four slots                                  about 1,540 um2 (25%)
 ==============================================================  ===============
 
-At this estimate the margin allows a halo of only about 1.7 um on the 237 um of macro edge that faces cells. The
-floorplan recomputes the outline from the synthesized cell area with the halos and port column that routing needs, so
-the bank will grow beyond this first estimate. A pair puts 534 nets into its channel, which has 583 vertical tracks on
-M3 and M5 (92%), so M5 and M6 over the macros (which block only M1 to M4) stay open for escape apart from the supply
-straps.
+The bank's outline is set by its macros and its logic band, not by the 52% starting utilization. The script sizes the
+core height for 52% only when that needs more than the band, and with these cells 52% would need a core of 95 um. The
+cells therefore fill about a quarter of the free core at floorplan, and 28% once the scan flip-flops are in. The band
+is 27 um (100 rows) tall even so, because it carries every signal between the pair channels and the port column, and
+at 16.2 um global route overflowed under the action and key macros by 252 tracks (run 03). The bank was 15 um wider
+than its first estimate from its first placement on (run 02), because of the halo at T and the port column that the
+taps need. A pair puts 534 nets into its channel, which has 583 vertical tracks on M3 and M5 (92%), so M5 and M6 over
+the macros (which block only M1 to M4) stay open for escape apart from the supply straps. Global route of the bank
+still overflows by 3 tracks in run 03 and by 5 in run 04.
 
 ``hdr_pipe``
 ~~~~~~~~~~~~
 
 A delay macro has 521 pins, 256 of them on consecutive M4 tracks, so its pin edge must face standard-cell area and
-never a plain channel. The macros stand in two back-to-back pairs with their pins outward, toward the staging and edit
-logic. From west to east the partition is a 20 um end column, a 66.5 um pair, a 60 um port region, a pair and another
-20 um end column. The request and response ports spread over the 60 um of north edge between the pairs. Parse sits at
-the input pins and edit at the output pins, both in a band along the south edge.
+never a plain channel. The four macros stand in two stacks, one at each end of the die, with their pins facing inward
+(``u_dly0`` and ``u_dly2`` at the west end mirrored, ``u_dly1`` and ``u_dly3`` at the east end). No cell lies behind a
+macro, so no pin net has to cross one. The west stack holds the upper half of both beats and the east stack the lower
+half, and the data pins of ``hin`` and ``hout`` are placed by beat half along the south edge, each half on the side of
+the logic next to the stack that holds it. The other stream pins spread over the whole logic width. The request,
+response and register ports, clock, reset and scan spread along the north edge of the logic, about 99 um wide.
 
 ==============================================================  ===============
 item                                                            figure
 ==============================================================  ===============
-width, 2 x 20 + 2 x 66.5 + 60 um                                233 um
-height, 46.8 um macros plus 10.2 um band                        57 um
-outline                                                         13,281 um2
-macros                                                          6,224 um2
-left for cells and halos                                        7,057 um2
-cells, 22,000 x 0.12 um2                                        2,640 um2
-core at 52% utilization                                         5,077 um2
-margin for halos                                                1,980 um2
+stack height, 2 x 46.8 um on the 0.27 um row grid               93.69 um
+delay macros, 2 x 33.25 um                                      66.5 um
+halos beside the pin edges, 2 x 4 um                            8.0 um
+logic width, 4,450 um2 of cells at 48% over 93.69 um            98.9 um
+core width, on the 0.054 um site grid                           173.45 um
+die, with the margins                                           175.6 x 95.9 um
 ==============================================================  ===============
 
-The outline of ``hdr_pipe`` is set by the macro height and the pin escape, not by its cells. With 2 um halos the
-first estimate starts near 40%, and 52% is reached only if the synthesized cell area is larger or the four pin edges
-get keep-outs of about 9.5 um. The first synthesis decides which.
+The stacks set the height and the cell area sets the width. The logic is sized for its synthesized cells at 48%
+utilization, below the 52% starting figure, because at 52% and at 50% single gcell edges in the logic still overflowed
+global route by a track (run 03). Note that the scan flip-flops add 18% to the cell area, so counted as the plan
+defines utilization (see `Budgets`_) the logic starts at 56.6%. The back-to-back pairs of the first floorplan
+overflowed global route by 1,175 tracks (run 02), which the design review records as L1.
 
 Layers and power
 ----------------
 
-Partitions route on M1 to M6 and have their supply pins on M6, as stripes across their whole width, so that the
-top's straps cross every stripe of every copy whatever its orientation. The top routes on M1 to M7 and keeps every
-third M7 track, counted from the die's west edge, under a routing blockage over the whole die for the DPU's buses.
-About 1,812 of the 5,437 M7 tracks are reserved.
+Partitions route on M1 to M6 and have their supply pins on M6, as stripes across their whole width, so that the top's
+straps cross every stripe of every copy whatever its orientation. The top routes on M1 to M7 and keeps every third M7
+track, counted from the die's west edge, under a routing blockage over the whole die for the DPU's buses. The
+floorplan reserves 1,985 of the 5,955 M7 tracks.
 
 The M7 width table allows 32 nm or at least 160 nm, and a 160 nm strap would cover a reserved track, so the top's M7
 straps are single 32 nm tracks placed off the reserved ones. They are fed from the chip's M8 mesh, whose crossings
@@ -323,23 +363,24 @@ each partition, from its M6 pins                                1%      7 mV
 top, from the M7 feed points to the partition pins              2%      14 mV
 ==============================================================  ======  ==========
 
-The strap pitch is about 12 um a rail (186 M7 tracks), so the straps take 58 tracks. A strap segment between two
-feed points is fed from both ends, so its largest drop is ``D x p x L^2 x r / (8 x V)`` for a load density ``D``, with
-pitch ``p``, segment length ``L`` = 20 um and ``r`` = 12.5 ohm/um for a 32 nm M7 wire.
+The strap pitch is 186 M7 tracks (11.9 um) a rail, with VSS half a pitch after VDD, so the straps take about 64
+tracks. A strap segment between two feed points is fed from both ends, so its largest drop is
+``D x p x L^2 x r / (8 x V)`` for a load density ``D``, with pitch ``p``, segment length ``L`` = 20 um and ``r`` =
+12.5 ohm/um for a 32 nm M7 wire.
 
 =================================================================  ============  =================
 load                                                               density       drop at 12 um
 =================================================================  ============  =================
-bank macros spread over the bank, 7 x 2.5 mW over 17,658 um2       0.99 uW/um2   10.6 mV
-pipeline macros over ``hdr_pipe``, 4 x 2.5 mW over 13,281 um2      0.75 uW/um2   8.1 mV
+bank macros spread over the bank, 7 x 2.5 mW over 20,458 um2       0.86 uW/um2   9.2 mV
+pipeline macros over ``hdr_pipe``, 4 x 2.5 mW over 16,832 um2      0.59 uW/um2   6.4 mV
 one ``fakeram_256x128`` alone, 2.5 mW over 16.72 x 84 um           1.78 uW/um2   19.1 mV
 =================================================================  ============  =================
 
-Spread over the partitions, the macros leave 3 to 6 mV of the top's 14 mV for the cells, the V6 vias and the top's
-lower grid. Over a macro alone the drop would exceed the top's share, so the pitch relies on each partition's M5 and
-M6 grid to spread a macro's current to the straps around it. The cell power is not known until the sustained
-testbench run gives its activity. If the routed design's IR-drop analysis exceeds 2% in the top, the pitch halves to
-6 um a rail, which gives 9.5 mV over a macro.
+Spread over the partitions, the macros leave about 5 to 8 mV of the top's 14 mV for the cells, the V6 vias and the
+top's lower grid. Over a macro alone the drop would exceed the top's share, so the pitch relies on each partition's M5
+and M6 grid to spread a macro's current to the straps around it. The cell power is not known until the sustained
+testbench run gives its activity, and no IR-drop analysis has been run yet, so these figures are estimates. If the
+routed design's analysis exceeds 2% in the top, the pitch halves to 6 um a rail, which gives 9.5 mV over a macro.
 
 Cells are RVT and LVT. SLVT is used only on paths that need it and is held to at most 25% of the cells of each level.
 
@@ -359,13 +400,13 @@ SRAM read stage                         1000 - 30 uncertainty - 240 clock to out
 meter loop                              two cycles, never more
 lookup                                  8 cycles, identical for every bank
 throughput                              one header every two cycles, less at most 1.9 ppm of sweep slots
-utilization                             52% in both partitions at the start
+utilization                             52% in both partitions at the start, except as derived in `Floorplan`_
 IR drop                                 1% in each partition, 2% in the top
 ======================================  =========================================================================
 
-Every partition port is registered on both sides, with the partition's register next to its pin and the top's
-register in the spine or the channel. The top wire is the long part (up to about 150 um), so it gets most of the
-period.
+Every partition port is registered on both sides, with the partition's register next to its pin and the top's register
+in the spine or the channel. The top wire is the long part (up to about 165 um from a ``hdr_pipe`` pin to the
+crossbar), so it gets most of the period.
 
 ============================================================  ======
 share of the 1000 ps period at a partition port               ps
@@ -377,22 +418,39 @@ setup uncertainty                                             30
 
 A partition is therefore constrained with 600 ps of input and output delay on its signal ports in ``func``. The split
 is the same for all four bank copies. The stream pins of ``hdr_pipe`` lie straight above the slice's own pins and take
-the top-level I/O delays plus 20 ps for the top's port buffer and wire. The budgets are checked against flat timing
-with extracted parasitics across both levels.
+the top-level I/O delays plus 20 ps for the top's port buffer and wire. The scan ports of a partition get 450 ps
+outside, which is the 200 ps that the top keeps at its own scan pins plus 250 ps of wire from the south-west corner.
+``doc/integration.rst`` lists the budgets by port. They are checked against flat timing with extracted parasitics
+across both levels.
 
 Utilization is the standard-cell area after synthesis with scan flip-flops, before the clock tree and repair, divided
-by the core area left after macros, halos and plain channels.
+by the core area left after macros, halos and plain channels. The floorplan scripts size the outlines from the
+synthesized netlist, before the scan swap, so the figure that they size for is lower than this one.
+
+=============  ===========================  ===============  =====================
+level          sized for                    at floorplan     with scan flip-flops
+=============  ===========================  ===============  =====================
+``hdr_pipe``   48%                          48.0%            56.6%
+``rule_bank``  the macros and the band      25.0%            28.0%
+=============  ===========================  ===============  =====================
 
 Cells at first synthesis
 ------------------------
 
-The estimates include about one hold buffer on each SRAM input (966 in a bank and 1,056 in ``hdr_pipe``). They add up
-to about 111,000 cells for the slice.
+Cells are counted as synthesis wrote them, at the slow corner with LVT and RVT, before scan flip-flops, taps and
+repair. The top's count is its own logic, with the partitions as black boxes.
 
-=============  =========  =======================  =====================
-level          instances  estimate per instance    measured
-=============  =========  =======================  =====================
-``upf_slice``  1          13,000                   not yet synthesized
-``hdr_pipe``   1          22,000                   not yet synthesized
-``rule_bank``  4          19,000                   not yet synthesized
-=============  =========  =======================  =====================
+=============  =========  ========================  ====================  ======================
+level          instances  estimate per instance     two slots (run 01)    four slots (run 04)
+=============  =========  ========================  ====================  ======================
+``upf_slice``  1          13,000                    3,192                 3,200
+``hdr_pipe``   1          22,000                    24,156                24,240
+``rule_bank``  4          19,000                    10,884                10,417
+slice                     about 111,000             about 70,900          69,108
+=============  =========  ========================  ====================  ======================
+
+The estimate was wrong. ``hdr_pipe`` came close to it, but the bank came to little more than half of its figure and
+the top to a quarter, because the top holds little more than the crossbar and the registers are in ``hdr_pipe``. The
+estimates also counted about one hold buffer on each SRAM input (966 in a bank and 1,056 in ``hdr_pipe``), which
+synthesis does not insert. No logic was added to reach the estimated size. The sizes in `Floorplan`_ are derived from
+the synthesized cell area, not from these estimates.

@@ -4,7 +4,8 @@ Four slots a bucket
 Commits afab78d to 37ffccd. A bucket became two rows of the bank's macros, read in consecutive cycles, with the
 bank's latency still four cycles. ``rule_bank`` synthesized to 10,436 cells (from 9,943 at the same commit's flow
 with two slots), with a synthesis slack estimate of +12 ps; the two comparators serve both rows, so four slots add
-only about 490 cells a bank. The slice is about 68,000 cells at synthesis.
+only about 490 cells a bank. At commit 3fdb636 synthesis gives 10,417 cells for ``rule_bank``, 24,240 for
+``hdr_pipe`` and 3,200 for the top's own logic, 69,108 in all with four banks.
 
 Placement at commit 3fdb636 (``make place-rule_bank place-hdr_pipe``):
 
