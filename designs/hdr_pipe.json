@@ -66,7 +66,9 @@
       "+test=sweep",
       "+test=downlink",
       "+test=dscp",
-      "+test=punt"
+      "+test=punt",
+      "+test=refill",
+      "+test=precedence"
     ],
     "instance": "dut.u_hdr_pipe"
   },

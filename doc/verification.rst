@@ -1,0 +1,268 @@
+Gwyniad-UPF verification
+========================
+
+The slice is verified by one self-checking testbench at the ports of ``upf_slice``, written from
+``doc/interface.rst`` alone. It drives the header input at the full beat rate, the timestamp and the output ready, and
+a reference model predicts every output beat, descriptor and configuration answer from the headers that the slice has
+accepted. Nothing inside the design is probed, so the same bench checks the RTL, the synthesized netlists and the
+final netlist. Each partition is signed off through the same bench, with the rest of the slice as RTL around it.
+
+Testbench structure
+-------------------
+
+=====================  ========================================================================================
+file                   contents
+=====================  ========================================================================================
+``tb/upf_tb.sv``       the top: clock, the slice as ``dut``, and the pins driven and sampled at the falling edge
+``tb/upf_bench.sv``    the driver, the scoreboard, the watchdogs and every run
+``tb/upf_stim.sv``     rules, action words, uplink and downlink headers, and configuration commands
+``tb/upf_model.sv``    the reference model: parsing, the candidate hash, rule match, meters, edits, answers
+``tests/cases/``       known answers worked out outside the model (DSCP marking checksums, candidate buckets)
+=====================  ========================================================================================
+
+Inputs are driven and outputs sampled at the falling edge, half a cycle away from the rising edge that takes them.
+A header is accepted when ``hin_valid`` and ``hin_ready`` are both high, and its beat 1 cycle is recorded as
+``a1``. The model processes the header in cycle ``a1 + 13`` with the timestamp of that cycle, which is the meter time
+that the interface specifies, so that configuration packets ahead of it have taken effect in the model as in the
+slice. Every output beat is compared with the oldest expected header. The descriptor must match in full and the data
+bytes below ``wlen`` must match, except a word read by configuration that was never written, and a meter word, which
+is compared as the next section describes.
+
+Every run starts with the known answers of ``tests/cases/``, then resets the slice and waits for ``hin_ready``. The
+bench also checks at every cycle that:
+
+- beat 0 is accepted only in even cycles and beat 1 only in odd cycles, counted from the first ``hin_ready``,
+- no transfer completes on either stream while ``rst_n`` is low or before the banks are ready,
+- an output beat does not change while ``hout_ready`` is low,
+- a header that leaves after 30 cycles of ``hout_ready`` high sends its beat 0 29 cycles after ``a1``.
+
+A run ends with ``BENCH PASS`` only if no error was reported. A cycle limit (200,000 by default) and a limit of 4,000
+cycles without a transfer while work is outstanding stop a run that hangs. A stimulus search runs in zero time, so it
+has its own limit. A header that the stimulus means as one kind but that the model sees as another is reported as a
+stimulus error, because the check it was meant for would otherwise pass without being made.
+
+Reference model
+---------------
+
+The model keeps every word of the seven memories of each bank, the local address table and ``sweep_limit``. Words
+that the slice clears after reset (T, C and M) start at zero, and any use of a word that was never written is a
+stimulus error. The model parses the window, looks up the local address, hashes both candidates, matches every slot
+of both buckets, resolves precedence (lowest value, ties to the lower slot and then to candidate A), updates the
+counters and the two-rate meter, and builds the edited window, the descriptor and the configuration answer.
+
+The sweep runs at times that the ports do not show. Because a refill adds up, two refills over ``dt1`` and ``dt2``
+leave the same tokens as one over ``dt1 + dt2``, so a meter is exact at every header without modelling the sweep.
+Only a meter word read shows where the sweep has been. The bench therefore refills the earlier of the model's half
+and the read half to the other's time before it compares them, and treats a read half whose time is 2^23 ticks or
+more behind the read as an error, since the sweep must keep every row closer than that. The model refreshes its own
+meters every 2^21 ticks so that its ``dt`` never wraps.
+
+Runs
+----
+
+A run is selected with ``+test=NAME``. ``+seed=N`` reseeds the stimulus, ``+headers=N`` sets the workload's length
+and ``+cycles=N`` the cycle limit. Cycles and wall times below are for seed 1 at 1 ns in Verilator.
+
+================  ======  =====  ==========================================================================
+run               cycles  s      checks
+================  ======  =====  ==========================================================================
+``workload``      13,908  0.27   6,000 headers at the full beat rate, 5% of them misses, over 128 metered
+                                 rules in every slot and both candidates, with overlapping masks and
+                                 precedence ties between rows and between candidates. Throughput, the
+                                 lookup latency of every bank and the activity for power.
+``config``         1,202  0.03   every word of every bank written amid traffic and read back, every
+                                 register, refused commands, and a local address rewritten between two
+                                 headers of one rule
+``backpressure``   6,688  0.09   ``hout_ready`` random in every cycle, low after most first beats, and in
+                                 long random runs, with counter reads in the stream
+``reset``          4,294  0.07   five resets cutting a header between its beats, with beat 1 late, and
+                                 after beat 0 has left. The stray beat is dropped, settings return to their
+                                 reset values and a beat waits for the first cycle of ``hin_ready``.
+``row_merge``      1,384  0.02   two rules in one row hit alternately at full rate, and a rule installed
+                                 into the other half of a row in use
+``config_order``   1,694  0.03   a counter read straight after four hits, a rule removed and reinstalled
+                                 after a hit, both counts wrapping, and counter and meter reads and writes
+                                 amid full-rate traffic to one bank with no collision in the status
+``sweep``         51,454  0.72   the cycle whose time meters a header, the empty slots of a busy bank, and
+                                 idle rules after more than one wrap of the meter time (see below)
+``downlink``       1,906  0.04   16 downlink rules, six of them sharing a first candidate, every header
+                                 a hit
+``dscp``             798  0.01   a known inner header marked in all three colours, and every operation
+                                 marked in all three colours
+``punt``           2,322  0.02   misses, every unparsed case, short windows, no local address, action
+                                 mismatch, action drop and red drop, with gaps and late beats
+``refill``        11,138  0.18   the meter refill to the byte over tick counts whose leading one is on
+                                 every bit (see below)
+``precedence``     2,256  0.05   the choice between two candidates that both hit (see below)
+================  ======  =====  ==========================================================================
+
+All twelve runs take about 1.6 s, well inside the 40 s that sign-off allows for the runs together.
+
+Sweep
+~~~~~
+
+The run sets ``sweep_limit`` to 4. Two flows keep one bank busy in every header slot, and each flow has another
+bank as its second candidate, so that every other bank has free slots and only the busy bank can ask for sweep
+slots. In update mode both flows hit in the busy bank. In lookup mode they hit elsewhere, so that the bank looks up
+in every slot and never updates. Each bank is kept busy in turn in both modes for 2,048 cycles while the meter time
+jumps 2^20 ticks. The bench counts the header slots that the source offers between two empty ones and fails when
+there are more than 48. That limit is the 16 slots of the least ``sweep_limit`` and 32 more for the request, the
+empty slot and the refill to pass through the pipeline. Measured gaps are 28 slots in update mode and 25 in lookup
+mode.
+
+A busy bank gets about one sweep step every 57 cycles, so a full pass takes about 14,600 cycles. The jumps add
+7.5 million ticks in that time, under the 2^23 that the sweep must keep.
+
+The empty slots of a busy bank come at a fixed period. Once three have come at one period, the source leaves out
+the header slot before the next one. The bank has asked for that slot already, so it must still stay empty. This is
+done four times.
+
+Two idle rules share one row in every bank, in half 0 and half 1, with a committed and peak rate of one byte a tick
+and the largest bursts. Their buckets are emptied, and 2^24 + 300 ticks later a 1,500-byte header of each must be
+green. A row that the sweep missed would compute 300 ticks of refill and turn red. This is done once with the banks
+kept busy and once across a gap with no traffic.
+
+Refill
+~~~~~~
+
+Two rules share one row in every bank, one in each half. Before each jump of the meter time their action words get
+new rates and their buckets are set to a few hundred bytes. After the jump one header per rule and a read of every
+row check the tokens to the byte. The jumps put the leading one of the tick count on every bit from 0 to 22, once
+as an exact power of two and once with random lower bits. On each bit the committed rate of every rule, and then
+the peak rate, is the power of two that takes the product just past 2^21 (``2^(21-k)`` for bit ``k`` of 10 or
+more). The low bits of such a product are small, so a refill that missed the saturation would show. The other
+rates are random, and the other bursts small or large, so that some buckets refill only partly and others fill. One
+header in four is between 20,000 and 65,535 bytes long, so that the colour also shows a short refill.
+
+Precedence
+~~~~~~~~~~
+
+Every bank is candidate A of one tag and candidate B of another, with the other candidate in the next bank. All
+four slots of both buckets hold rules of the tag, one per key, with these precedences:
+
+======  ===========  ===========  ===========
+key     candidate A  candidate B  winner
+======  ===========  ===========  ===========
+0       0x0000       0x0000       A (tie)
+1       0x0001       0x0000       B
+2       0xffff       0xffff       A (tie)
+3       0xffff       0xfffe       B
+======  ===========  ===========  ===========
+
+A bank that reported any one fixed or stale precedence would choose the wrong winner for one of these keys, as
+candidate A or as candidate B. Headers of all keys come in random order, one in four a miss of the same tag. Then
+both candidates trade precedences, one tag row at a time amid traffic, and the headers run again.
+
+Figures
+-------
+
+============================  ======================================================================
+figure                        derivation
+============================  ======================================================================
+``cycles``                    cycles of the run, from the first cycle after the bench starts
+``cycles_per_header``         in ``workload``, the cycles between the first and the last accepted
+                              header divided by the headers less one, which must be 2.0
+``headers``                   headers in that measurement
+``lookup_cycles_bankN``       the beat 0 latency less 21 for each timed header that looked up in bank
+                              N, which must be 8 in all banks without variation
+``sweep_cycles_per_header``   in ``sweep``, the same ratio over the whole busy phase, which must lie
+                              above 2.0 and at most at 2.25
+============================  ======================================================================
+
+Beat 0 leaves 29 cycles after ``a1``. The request register is entered 5 cycles after ``a1`` and the response
+register 8 cycles later, so 21 of the 29 cycles lie outside the lookup.
+
+Coverage
+--------
+
+The sign-off coverage check of ``upf_slice`` counts every module of the slice. The twelve runs together reach all
+817 lines and all 315 branch arms of the RTL, against a bar of 90%, with no exclusion. Toggle coverage is not
+measured, because every module has procedures and branches. The partitions were not measured on their own.
+
+Mutants
+-------
+
+The sign-off mutation check draws 30 mutants over all the RTL of a level and 20 more in its control logic, and the
+bench must fail for 26 and 14 of them. A partition's mutants are made in ``u_bank0`` or ``u_hdr_pipe`` and run
+through this bench. The table gives the results with all twelve runs. Mutants that a proof shows to change no
+output, or that only change a RAM's idle pins, are redrawn and not counted (one in ``hdr_pipe``, four in
+``rule_bank`` and one in ``upf_slice``).
+
+=============  ===========  ===============  ==============
+level          all          control          survivors
+=============  ===========  ===============  ==============
+``rule_bank``  29 of 30     15 of 20         6
+``hdr_pipe``   30 of 30     19 of 20         1
+``upf_slice``  30 of 30     18 of 20         2
+=============  ===========  ===============  ==============
+
+The ``sweep``, ``refill`` and ``precedence`` runs were written for mutants that had survived the first ten runs.
+
+==========================  ==========================================================================
+test                        mutants it catches
+==========================  ==========================================================================
+``sweep``, busy banks       ``sweep_done`` wrong in a bank (``rule_bank`` 23 in lookup mode,
+                            ``upf_slice`` 97 in update mode)
+``sweep``, slot left out    ``hdr_pipe`` taking the sweep slot in an even cycle (``upf_slice`` 19)
+``refill``                  saturation of the refill product missed (``rule_bank`` 28, ``upf_slice`` 29)
+``precedence``              a bank's ``rsp_prec`` never loaded (``rule_bank`` 99)
+==========================  ==========================================================================
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants below change nothing at the slice's ports, or only what the interface leaves free, so no test at the
+ports can catch them. Each was run against all twelve runs and checked by reading the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 34 50
+
+   * - level
+     - number
+     - change
+     - reason
+   * - ``rule_bank``
+     - 7
+     - the clock of the sweep's held-rates gate inverted
+     - The rates are loaded at the falling edge in the middle of the capture cycle instead of at its end. The
+       action words were read at the rising edge that began that cycle and do not change before its end, so the
+       same values are loaded.
+   * - ``rule_bank``
+     - 100
+     - ``u_c.we`` stuck at 1
+     - Every read of C in the update slot also writes the result register into the row read. The read returns
+       the old word, and the same operation writes the row back four cycles later. The only reads of that row in
+       between are the operations two and four cycles later, which take the row from the bypass.
+   * - ``rule_bank``
+     - 105
+     - ``req_op_q == BOP_LOOKUP`` stuck at 1 in ``lookup_start``
+     - The term changes only requests in even cycles that are neither lookups nor key, tag or action accesses.
+       ``hdr_pipe`` sends updates and counter and meter accesses only in odd cycles.
+   * - ``rule_bank``
+     - 107, 110
+     - ``target == TGT_C`` or ``target == TGT_M`` stuck at 1 in ``counter_target``
+     - The term changes only key, tag or action accesses in odd cycles. ``hdr_pipe`` sends those only in even
+       cycles.
+   * - ``rule_bank``
+     - 113
+     - ``req_op_q == BOP_WRITE`` stuck at 1 in ``config_op``
+     - The term changes only lookups and updates, and each of them starts on its own operation whatever
+       ``config_op`` says.
+   * - ``hdr_pipe``
+     - 105
+     - ``req_valid`` set instead of cleared by reset
+     - A slot request is sent in the first cycle after reset. Its record is computed from held data through the
+       hash, which never names one bank for both candidates, so the crossbar sees no collision, and it reaches
+       the banks while they clear, which ignore it.
+   * - ``upf_slice``
+     - 104
+     - bit 7 of the sweep row's reset value inverted in ``u_bank1``
+     - The bank's sweep starts at row 128 instead of row 0. The interface says only that the rows are swept in
+       order, so the start row is free.
+   * - ``upf_slice``
+     - 107
+     - the hold term of ``sweep_due`` removed in ``u_bank3``
+     - The request follows the limit compare instead of holding. The slot count stops at the limit, so the two
+       differ only when ``sweep_limit`` is raised while a request stands. The bank then withdraws its request,
+       which the interface allows, since the new limit has not been reached.
