@@ -5,6 +5,8 @@ SYNTH_REF := gatesyn ref --threads $(TOOL_THREADS)
 SYNTH_VERSION = $(shell gatesyn --version)
 
 PNR := laypnr -threads $(TOOL_THREADS) -no_splash -exit
+PNR_OPTIONS := tools/layout_options.tcl
+export FLOW_TOOL_OPTIONS := $(CURDIR)/$(PNR_OPTIONS)
 
 SIM := poppy sim --threads $(TOOL_THREADS)
 
