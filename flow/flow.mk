@@ -1,21 +1,34 @@
-ABSTRACT_SOURCE ?= placed
+ABSTRACT_SOURCE ?= final
 ABSTRACT_CORNERS := SS FF TT
-FLOW_LIB := flow/lib/common.tcl flow/lib/grid.tcl
+FLOW_LIB := flow/lib/common.tcl flow/lib/grid.tcl $(PNR_OPTIONS)
 
 upf_slice_PARTITIONS := rule_bank hdr_pipe
 
-# one step of the layout flow: $(call layout_step,LEVEL,STEP[,SETTINGS,LOG])
+# One step of the layout flow, with its wall time added to runtime.txt:
+# $(call layout_step,LEVEL,STEP[,SETTINGS,LOG])
 define layout_step
+	@start=$$(date +%s); \
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(3) $(PNR) flow/lib/step_$(2).tcl \
-		> $(BUILD)/$(1)/$(or $(4),$(2)).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(or $(4),$(2)).log; exit 1; }
+		> $(BUILD)/$(1)/$(or $(4),$(2)).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(or $(4),$(2)).log; exit 1; }; \
+	echo "$(or $(4),$(2)) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtime.txt
+endef
+
+# timing of a stage in both modes, at SS and FF, one corner a session:
+# $(call stage_timing,LEVEL,STAGE)
+define stage_timing
+$(call layout_step,$(1),timing,STAGE=$(2) MODE=func CORNER=SS,timing_$(2)_func_SS)
+$(call layout_step,$(1),timing,STAGE=$(2) MODE=func CORNER=FF,timing_$(2)_func_FF)
+$(call layout_step,$(1),timing,STAGE=$(2) MODE=shift CORNER=SS,timing_$(2)_shift_SS)
+$(call layout_step,$(1),timing,STAGE=$(2) MODE=shift CORNER=FF,timing_$(2)_shift_FF)
 endef
 
 abstract_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+partition_gds = $(foreach part,$($(1)_PARTITIONS),$(BUILD)/$(part)/final.gds)
 
 # Each stage keeps a stamp of its inputs' content, so a stage reruns only when
 # the stage before it wrote a different layout or its own scripts changed.
 define layout_rules
-$(1)_LAST_NETLIST := $(BUILD)/$(1)/placed.v
+$(1)_LAST_NETLIST := $(BUILD)/$(1)/final.v
 
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(call synth_netlist,$(1)) $$(foreach part,$$($(1)_PARTITIONS),$$(call abstract_views,$$(part)))
 	$$(call content_stamp,$(call synth_netlist,$(1)) constraints/$(1).func.sdc $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/lib/step_floorplan.tcl $$(foreach part,$$($(1)_PARTITIONS),$$(call abstract_views,$$(part))),$$(PNR))
@@ -47,8 +60,43 @@ $(BUILD)/$(1)/placed.stamp: FORCE $(BUILD)/$(1)/scan_stitch.def
 # placement, then its timing in both modes
 $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/placed.stamp
 	$$(call layout_step,$(1),place)
-	$$(call layout_step,$(1),timing,MODE=func,timing_func)
-	$$(call layout_step,$(1),timing,MODE=shift,timing_shift)
+	$$(call stage_timing,$(1),placed)
+
+$(BUILD)/$(1)/clock.stamp: FORCE $(BUILD)/$(1)/placed.def
+	$$(call content_stamp,$(BUILD)/$(1)/placed.def flow/lib/step_clock.tcl flow/$(1)/clock.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+
+# clock tree and the repair after it
+$(BUILD)/$(1)/clock.def: $(BUILD)/$(1)/clock.stamp
+	$$(call layout_step,$(1),clock)
+	$$(call stage_timing,$(1),clock)
+
+$(BUILD)/$(1)/routed.stamp: FORCE $(BUILD)/$(1)/clock.def
+	$$(call content_stamp,$(BUILD)/$(1)/clock.def flow/lib/step_route.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+
+# global and detailed route, with decap and fill, and extraction
+$(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef &: $(BUILD)/$(1)/routed.stamp
+	$$(call layout_step,$(1),route)
+	$$(call stage_timing,$(1),routed)
+
+$(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/routed.def
+	$$(call content_stamp,$(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef flow/lib/step_eco.tcl flow/$(1)/eco.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+
+# the ECO repairs what the routed layout still misses, and copies it if nothing
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/final.stamp
+	$$(call layout_step,$(1),eco)
+	$$(call stage_timing,$(1),final)
+
+$(BUILD)/$(1)/gds.stamp: FORCE $(BUILD)/$(1)/final.def $(call partition_gds,$(1))
+	$$(call content_stamp,$(BUILD)/$(1)/final.def flow/lib/gds.py $(call partition_gds,$(1)),$$(PNR))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
+	@start=$$$$(date +%s); \
+	klayout -zz -r flow/lib/gds.py -rd level=$(1) -rd build=$(BUILD) -rd partitions="$($(1)_PARTITIONS)" \
+		> $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }; \
+	echo "gds $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtime.txt
+
+$(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.def
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=final IMAGE=routed QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture_routed.log 2>&1
 
 $(BUILD)/$(1)/abstract.stamp: FORCE $(BUILD)/$(1)/$(ABSTRACT_SOURCE).def
 	$$(call content_stamp,$(BUILD)/$(1)/$(ABSTRACT_SOURCE).def constraints/$(1).func.sdc flow/lib/step_abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
@@ -62,16 +110,37 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/abstract.stamp
 
 floorplan-$(1): $(BUILD)/$(1)/floorplan.def
 place-$(1): $(BUILD)/$(1)/placed.def
+clock-$(1): $(BUILD)/$(1)/clock.def
+route-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/routed.png
+gds-$(1): $(BUILD)/$(1)/final.gds
 abstract-$(1): $(call abstract_views,$(1))
 picture-$(1): $(BUILD)/$(1)/placed.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=placed QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) scripts/check_floorplan.tcl
 
-.PHONY: floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) place-$(1) clock-$(1) route-$(1) gds-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1)
 endef
 
 $(foreach level,rule_bank hdr_pipe upf_slice,$(eval $(call layout_rules,$(level))))
+
+# Hand-off views of every level: GDS, netlist, SPEF and SDC, and the LEF and
+# Liberty views that a parent places the level by.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level))
+	@for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
+		for corner in $(ABSTRACT_CORNERS); do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
+		for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; \
+	done
+	@ls -R $(HANDOFF)
+
+.PHONY: handoff
 
 # CI runs hdr_pipe through global placement and the scan stitch, checks the
 # constraints in both modes, the macros and the supplies, then proves the

@@ -6,7 +6,8 @@ lassign $macro_halo halo_x halo_y
 # height and the cell area at the utilization of setup.tcl sets the width
 # between them.
 set cell_area [flow::std_cell_area]
-set core_height [flow::snap_up [expr {2 * $ram_height}] 0.27]
+# One M4 track more, for the lower macro's step onto the track grid.
+set core_height [flow::snap_up [expr {2 * $ram_height + $stack_gap + 0.048}] 0.27]
 set logic_width [expr {$cell_area / $utilization / $core_height + 2 * $halo_x}]
 set core_width [flow::snap_up [expr {2 * $ram_width + $logic_width}] 0.054]
 puts [format "cell area %.1f um2, logic %.1f um wide" $cell_area $logic_width]
@@ -17,8 +18,11 @@ flow::outline $core_width $core_height $core_margin
 # macros in a row over a band of logic, the pin nets whose cells lay in the
 # band behind a macro crossed it on M6, the only free horizontal layer there,
 # and overflowed it beside every pin edge.
-set top_y [expr {floor(($core_margin + $core_height - $ram_height) / 0.048) * 0.048}]
+# The macros of a stack stand six M4 tracks apart. At one track their
+# obstructions broke the M4 spacing rule, and abutted the wires into the
+# pins next to the joint did.
 set bottom_y [expr {ceil($core_margin / 0.048) * 0.048}]
+set top_y [expr {$bottom_y + $ram_height + $stack_gap}]
 set east_x [expr {floor(($core_margin + $core_width - $ram_width) / 0.054) * 0.054}]
 foreach {name x y orient} [list \
   u_dly0 $core_margin $top_y MY \

@@ -4,6 +4,25 @@ namespace eval flow {
   variable level $::env(LEVEL)
   variable build [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root/build/$level"}]]
   variable level_dir [file join $root flow $level]
+
+  # Physical cells, decap first so that every gap wide enough takes it. Each
+  # threshold has its own, because a filler must match its neighbours' implant.
+  variable fill_cells {}
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach vt {R L SL} {
+      lappend fill_cells ${size}_ASAP7_75t_$vt
+    }
+  }
+  variable physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
+}
+
+# Options that only the installed layout tool takes come from tools/, so the
+# flow reads the same with another tool.
+proc flow::tool_options {command} {
+  return {}
+}
+if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
+  source $::env(FLOW_TOOL_OPTIONS)
 }
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
@@ -18,14 +37,17 @@ proc flow::cell_libraries {corner} {
   set libs {}
   foreach vt {R L SL} {
     foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]]
+      # SIMPLE RVT at FF comes in two releases, and the older one matches the rest
+      lappend libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]] 0]
     }
     lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   }
   return $libs
 }
 
-proc flow::read_libraries {} {
+# With several corners the session times each of them, and repair works on
+# all at once (setup at SS, hold at FF).
+proc flow::read_libraries {{corners ""}} {
   variable platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
@@ -34,11 +56,17 @@ proc flow::read_libraries {} {
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  foreach lib [flow::cell_libraries $::corner] {
-    read_liberty $lib
+  if {[llength $corners] < 2} {
+    foreach lib [concat [flow::cell_libraries $::corner] [flow::macro_libraries $::corner]] {
+      read_liberty $lib
+    }
+    return
   }
-  foreach lib $::macro_libs {
-    read_liberty $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [flow::cell_libraries $corner] [flow::macro_libraries $corner]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -47,8 +75,12 @@ proc flow::read_timing {} {
   read_sdc $::sdc_file
   source $platform/setRC.tcl
 
-  # repair keeps to LVT and RVT so that SLVT stays within its share
+  # Repair keeps to LVT and RVT so that SLVT stays within its share. The
+  # weak cells stay barred, except the hold delay cells: with plain buffers
+  # alone hold repair put 8,200 cells into hdr_pipe, a third of its count,
+  # and with the delay cells 6,100.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4*}
+  unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 }
 
 proc flow::load_netlist {} {
@@ -58,9 +90,9 @@ proc flow::load_netlist {} {
   flow::read_timing
 }
 
-proc flow::load_stage {stage} {
+proc flow::load_stage {stage {corners ""}} {
   variable build
-  flow::read_libraries
+  flow::read_libraries $corners
   read_db [file join $build $stage.odb]
   flow::read_timing
   set_routing_layers -signal M2-$::top_signal_layer -clock M2-$::top_signal_layer
@@ -68,6 +100,15 @@ proc flow::load_stage {stage} {
 
 proc flow::save_stage {stage} {
   variable build
+  variable physical_cells
+  set cells 0
+  foreach inst [[flow::block] getInsts] {
+    if {[[$inst getMaster] getName] ni $physical_cells} {
+      incr cells
+    }
+  }
+  puts "$stage: $cells cells, not counting taps, decap and fill"
+  flow::report_utilization
   file mkdir $build
   write_db [file join $build $stage.odb]
   write_def [file join $build $stage.def]
@@ -90,10 +131,11 @@ proc flow::is_macro {inst} {
 }
 
 proc flow::std_cell_area {} {
+  variable physical_cells
   set area 0.0
   foreach inst [[flow::block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER} && [$master getName] ni $physical_cells} {
       set area [expr {$area + [flow::microns [$master getWidth]] * [flow::microns [$master getHeight]]}]
     }
   }
@@ -118,16 +160,16 @@ proc flow::find_macro {name} {
   return [lindex $found 0]
 }
 
-# macros left to right, each after a gap; x stays on the site grid and a
-# channel never comes out wider than asked
+# Macros left to right, each after a gap. A channel stays on the site grid
+# and never comes out wider than asked. Macros without a gap abut exactly,
+# because snapped to the site grid they stood 20 nm apart, and their M4
+# obstructions broke the minimum spacing there.
 proc flow::place_row {x y specs} {
   set site 0.054
   foreach {name orient gap} $specs {
     set inst [flow::find_macro $name]
     if {$gap > 0} {
       set x [expr {floor(($x + $gap) / $site + 1e-9) * $site}]
-    } else {
-      set x [flow::snap_up $x $site]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM

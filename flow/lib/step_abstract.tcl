@@ -12,9 +12,21 @@ set abstract_sdc [file join $flow::build abstract_$corner.sdc]
 set out [open $abstract_sdc w]
 puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $out
+
+# A layout with its clock tree is timed with the clock propagated and its
+# extracted wires, so the view carries the tree's latency.
+set spef [file join $flow::build $::env(SOURCE).spef]
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+}
 read_sdc $abstract_sdc
 source $flow::platform/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $spef]} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner [file join $flow::build ${design}_$corner.lib]
 if {$corner eq "SS"} {

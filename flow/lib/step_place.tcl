@@ -2,11 +2,31 @@ source [file join [file dirname [info script]] common.tcl]
 
 flow::load_stage scan_stitch
 estimate_parasitics -placement
+
+# Every input port gets its own buffer, because sign-off fails a port that
+# meets logic, and req_valid and sweep_limit went straight into gates.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# An output driven by a gate gets one too, such as hin_ready and hout_valid,
+# which the reset gates after their registers.
+foreach port [[flow::block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch]} continue
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[$pin isOutputSignal] && ![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]]} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name port_buffer -net_name port_net
+    }
+  }
+}
 repair_design
 
-# Nets that fan out along the whole macro row (the memory clear selects every
-# write-data pin) come out of repair_design as strings of forty repeaters, so
-# setup repair rebuilds them as trees before the cells are legalized.
+# Cells are legalized before setup repair. Global placement leaves some in
+# the halos and plain channels, where there are no rows, and legalization
+# moved those up to 86 um after repair had timed them at the macro pins.
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
@@ -27,10 +47,11 @@ log_end
 flow::save_stage placed
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $flow::build/placed.v
 
-# Global route of the placed cells, with a quarter of every layer's tracks
-# held back for detailed routing. The route is not kept, and the floorplan
+# Global route of the placed cells, with tracks held back for detailed
+# routing as in the route step. The route is not kept, and the floorplan
 # check reads its overflow from the report.
-set_global_routing_layer_adjustment M2-$::top_signal_layer 0.25
+set_global_routing_layer_adjustment M2-M4 $route_adjustment(pins)
+set_global_routing_layer_adjustment M5-$::top_signal_layer $route_adjustment(upper)
 log_begin $flow::build/reports/route.rpt
 global_route -allow_congestion -verbose -congestion_report_file $flow::build/reports/congestion.rpt
 log_end

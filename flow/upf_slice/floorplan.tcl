@@ -42,6 +42,13 @@ foreach port [flow::ports hin_* hout_*] {
   place_pin -pin_name $port -layer [[$shape getTechLayer] getName] -location [list $x 0] -force_to_die_boundary
 }
 
+# These nets run a micron from the pins to hdr_pipe's own, with no row
+# between, so repair leaves them alone. Hold buffers that it put on them
+# stood beside hdr_pipe and overflowed the strip below it by 6,213 tracks.
+foreach port [flow::ports hin_* hout_*] {
+  [[[flow::block] findBTerm $port] getNet] setDoNotTouch 1
+}
+
 # clock, reset, timestamp and scan enter at the south-west corner
 set corner_top [expr {$core_margin + $pipe_height + $channel_height}]
 set_io_pin_constraint -pin_names [flow::ports clk rst_n ts_ns* scan_*] -region left:[expr {$core_margin + 1.0}]-$corner_top

@@ -1,7 +1,11 @@
 set design upf_slice
 set partitions {rule_bank hdr_pipe}
 set macro_lefs [lmap part $partitions { file join [file dirname $flow::build] $part $part.lef }]
-set macro_libs [lmap part $partitions { file join [file dirname $flow::build] $part ${part}_$corner.lib }]
+
+proc flow::macro_libraries {corner} {
+  return [lmap part $::partitions { file join [file dirname $flow::build] $part ${part}_$corner.lib }]
+}
+
 set top_signal_layer M7
 
 # floorplan
@@ -23,3 +27,13 @@ set strap_tracks 186
 
 # placement
 set place_density 0.55
+
+# clock tree and repair
+# Hold is repaired to 10 ps behind the tree and to 5 ps on the global routes.
+set clock_skew_limit 30
+set hold_margin 10
+set route_hold_margin 5
+
+# routing
+set route_adjustment(pins) 0.25
+set route_adjustment(upper) 0.15

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+flow::load_stage placed {SS FF}
+estimate_parasitics -placement
+
+# The memories stay on the clock while the tree is built. Taken off and hung
+# on the nearest leaf afterwards, they loaded leaves 50 to 90 um away,
+# including gated ones, and were clocked 180 ps after the registers, so hold
+# repair ran out of buffers at -61 ps. Built with them, the tree clocks the
+# memories within the registers' own spread.
+source $flow::level_dir/clock.tcl
+
+# Port budgets count from the mean clock arrival of the tree, so the
+# constraints are read again once it stands.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+flow::save_stage clock

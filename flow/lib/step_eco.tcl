@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+flow::load_stage routed {SS FF}
+set_propagated_clock [all_clocks]
+read_spef [file join $flow::build routed.spef]
+
+# The ECO runs only where the routed layout misses setup or hold at one of
+# the corners; otherwise the routed layout is the final one as it stands.
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  source $flow::level_dir/eco.tcl
+  check_placement -verbose
+} else {
+  puts "no timing miss, so the ECO does not run"
+}
+
+flow::save_stage final
+write_verilog -remove_cells $flow::physical_cells $flow::build/final.v
+extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules
+write_spef $flow::build/final.spef

@@ -1,0 +1,12 @@
+# repair on the extracted wires, then route the changed nets again
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+filler_placement $flow::fill_cells
+global_connect
+detailed_route \
+  -output_drc $flow::build/reports/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
