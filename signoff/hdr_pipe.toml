@@ -56,6 +56,11 @@ sdc = ["constraints/hdr_pipe.func.sdc"]
 name = "shift"
 sdc = ["constraints/hdr_pipe.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["hin_desc[48]", "hin_desc[49]", "hin_desc[50]", "hin_desc[51]", "hin_desc[52]", "hin_desc[53]", "hin_desc[54]", "hin_desc[55]", "hin_desc[56]", "hin_desc[57]", "hin_desc[58]", "hin_desc[59]", "hin_desc[60]", "hin_desc[61]", "hin_desc[62]"]
+reason = "bits 62:48 of the input descriptor are reserved and ignored by the specification"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

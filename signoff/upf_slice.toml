@@ -1,6 +1,12 @@
 include = "signoff/upf_slice.limits.toml"
 design = "designs/upf_slice.json"
 
+[vars]
+# where the partitions' own sign-off runs are
+blocks = "build/signoff"
+# where the partitions' abstracts, timing views and GDS are
+views = "build"
+
 [files]
 synth = "build/upf_slice/synth.v"
 def = "build/upf_slice/final.def"
@@ -54,12 +60,21 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# hardened partitions; their views come from their own routed layouts
+# hardened partitions, with the views written from their routed layouts and
+# their own sign-off runs
 [[macro]]
 name = "hdr_pipe"
+lef = "$views/hdr_pipe/hdr_pipe.lef"
+gds = "$views/hdr_pipe/final.gds"
+lib = { slow = "$views/hdr_pipe/hdr_pipe_SS.lib", typical = "$views/hdr_pipe/hdr_pipe_TT.lib", fast = "$views/hdr_pipe/hdr_pipe_FF.lib" }
+report = "$blocks/hdr_pipe/report.json"
 
 [[macro]]
 name = "rule_bank"
+lef = "$views/rule_bank/rule_bank.lef"
+gds = "$views/rule_bank/final.gds"
+lib = { slow = "$views/rule_bank/rule_bank_SS.lib", typical = "$views/rule_bank/rule_bank_TT.lib", fast = "$views/rule_bank/rule_bank_FF.lib" }
+report = "$blocks/rule_bank/report.json"
 
 [[mode]]
 name = "func"
