@@ -93,3 +93,10 @@ ci:
 	scripts/ci.sh
 
 .PHONY: ci
+
+# every level from a clean build to GDS, sign-off at each level and the
+# project's own checks
+signoff:
+	scripts/signoff.sh
+
+.PHONY: signoff

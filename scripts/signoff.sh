@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Rebuilds every level to GDS and its hand-off views, runs the sign-off
+# command on each level in turn (the partitions first, since the top reads
+# their reports), then the project's own checks, and ends with the count of
+# steps passed and failed.
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/signoff_all
+rm -rf "$build"
+mkdir -p "$build"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$build/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    grep -v '^        note' "$log" | tail -15 | sed 's/^/      /'
+  fi
+}
+
+# only SIGNOFF PASS is signed off
+signoff_level() {
+  local level=$1
+  local out="$build/verdict_$level.txt"
+  signoff run "signoff/$level.toml" --out "build/signoff/$level" > "$out" 2>&1
+  cat "$out"
+  tail -1 "$out" | grep -q "^SIGNOFF PASS"
+}
+
+step handoff make handoff
+for level in rule_bank hdr_pipe upf_slice; do
+  step "signoff_$level" signoff_level "$level"
+done
+for level in rule_bank hdr_pipe upf_slice; do
+  step "floorplan_$level" make "check-floorplan-$level"
+done
+
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
