@@ -86,9 +86,11 @@ decision of the plan.
        (179%).
      - medium
      - Delay macros face standard-cell area, never a channel, in two stacks since L1. Bank pairs (534 nets, 92%)
-       keep M5 and M6 over the macros open for escape.
-     - global route of both partitions after macro placement and the power grid, without overflow (``rule_bank``
-       still overflows by 5 tracks in run 04)
+       keep M5 and M6 over the macros open for escape, and 4 um below the macros with a placement density of 0.45
+       keep the channel mouths clear.
+     - global route of both partitions after macro placement and the power grid, without overflow. In run 05
+       neither partition overflows at placement. After routing ``rule_bank`` has none, ``hdr_pipe`` one track
+       over on 2 edges and the top on 1, with detailed routing clean.
    * - S1
      - A packet dropped by its action or its meter is punted like a miss, so the Arm cores receive line-rate
        traffic that should be discarded.
@@ -121,5 +123,6 @@ decision of the plan.
        by 673.7 ps (run 02).
      - high
      - Each cleared macro has its own register copy of the clear select.
-     - placement timing of ``rule_bank``. In run 04 the worst path no longer passes the clear select, but the bank
-       still misses by 84.4 ps on the update address to M.
+     - placement timing of ``rule_bank``. In run 04 the worst path no longer passes the clear select. Its miss of
+       84.4 ps on the update address to M came from setup repair before legalization, and the bank meets setup
+       by 41.5 ps after routing (run 05).

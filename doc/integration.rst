@@ -10,17 +10,17 @@ slices of a DPU share no signal, and each needs its own clock, reset, timestamp 
 Outline and pins
 ----------------
 
-The slice is 381.1 x 339.7 um, an aspect ratio of 1.12, as its floorplan script derives it from the partitions'
-outlines (``runs/03-floorplan-fixes.rst``). The first estimate was 348 x 285 um. ``doc/plan.rst`` derives the size and
-gives the position of every partition.
+The slice is 381.078 x 357.210 um, an aspect ratio of 1.067, as its floorplan script derives it from the partitions'
+outlines and as the final layout has it (``runs/05-first-routing.rst``). The first estimate was 348 x 285 um.
+``doc/plan.rst`` derives the size and gives the position of every partition.
 
 ===============================================  ===========================================================
 pins                                             position
 ===============================================  ===========================================================
-``hin_*``, ``hout_*``                            south edge, between x = 141 and 240 um
-``hin_data``, ``hout_data`` bits 511 to 256      the west half of that span
-``hin_data``, ``hout_data`` bits 255 to 0        the east half of that span
-``clk``, ``rst_n``, ``ts_ns``, ``scan_*``        west edge, between y = 2.1 and 107.7 um
+``hin_*``, ``hout_*``                            south edge, between x = 141.3 and 239.9 um
+``hin_data``, ``hout_data`` bits 511 to 256      the west half of that span, x = 141.3 to 189.6 um
+``hin_data``, ``hout_data`` bits 255 to 0        the east half of that span, x = 191.7 to 239.9 um
+``clk``, ``rst_n``, ``ts_ns``, ``scan_*``        west edge, between y = 2.1 and 107.9 um
 ===============================================  ===========================================================
 
 Coordinates are from the south-west corner of the die. The other stream pins (valid, ready, last and the descriptors)
@@ -29,20 +29,22 @@ are spread over the whole span.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``, one folder for each level.
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``, one folder for each level. Every
+view comes from the level's final layout.
 
 =========  ================================================================================
 view       contents
 =========  ================================================================================
 GDS        ``upf_slice`` with both partitions merged, and each partition on its own
 LEF        the slice's abstract for the DPU, and the ``hdr_pipe`` and ``rule_bank`` abstracts
-Liberty    timing views of each level at SS 0.63 V 100 C and FF 0.77 V 0 C
-netlist    the flat netlist of the slice, and the netlist of each level
-SPEF       extracted parasitics of each level at both corners
+Liberty    timing views of each level at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C
+netlist    the netlist of each level, in which the top names the partitions as cells
+SPEF       extracted parasitics of each level, from the one set of extraction rules that serves every corner
 SDC        constraints of each level for the modes ``func`` and ``shift``
 =========  ================================================================================
 
-The per-bank latency measured by the netlist testbench is delivered with the views.
+The three netlists together make up the slice's netlist. The per-bank latency measured by the netlist testbench is
+delivered with the views.
 
 Abstracts and orientation
 -------------------------
@@ -102,7 +104,8 @@ Clock and reset
 
 The slice has one clock, ``clk``, at 1.0 GHz in ``func`` and 100 MHz in ``shift``, which enters on the west edge in the
 south-west corner. Its tree is built inside the slice, and the slice's Liberty view includes the insertion delay in its
-arcs.
+arcs. The top's tree reaches the partitions' clock pins at about 160 ps and the top's own registers at 430 to
+457 ps (``runs/05-first-routing.rst``).
 
 ``rst_n`` is asynchronous and active low, and it is synchronized inside the slice. Every level enters reset together 3
 or 4 cycles after ``rst_n`` falls. ``hin_ready`` and ``hout_valid`` are low from then until every bank has cleared its
@@ -137,19 +140,21 @@ The packet buffer on the south edge must do the following.
 Measured figures
 ----------------
 
-So far the slice has been synthesized and placed, and every figure that these documents give as measured comes from a
-record in ``runs/``. Timing is known only at placement, with placement parasitics and ideal clocks, and there
-``rule_bank`` still misses setup by 84.4 ps (``runs/04-four-slots.rst``). No routed timing, sign-off result or IR-drop
-analysis is recorded, so none is claimed here. The IR-drop shares below are budgets, and every timing figure rests on
-typical-only SRAM models derated by 10%, so it is an estimate.
+Every level has been placed, given its clock tree, routed and written to GDS with its abstracts and hand-off views
+(``runs/05-first-routing.rst``). Every figure that these documents give as measured comes from a record in ``runs/``,
+and ``runs/runs.rst`` lists them. The timing below is that of the final layouts in mode ``func``, with extracted
+parasitics, and it rests on typical-only SRAM models derated by 10%, so it is an estimate. Sign-off results, the static
+IR drop among them, are kept in ``runs/signoff/`` and are not repeated here, and the IR-drop shares above are budgets.
 
-=============  =====================  ===============================  =============================
-level          cells at synthesis     outline (um)                     placement WNS ``func`` (ps)
-=============  =====================  ===============================  =============================
-``upf_slice``  3,192 (run 01)         381.1 x 339.7 (run 03)           +78.3 (run 03)
-``hdr_pipe``   24,156 (run 01)        175.6 x 95.9 (run 03)            +71.2 (run 04)
-``rule_bank``  10,436 (run 04)        177.4 x 115.3 (run 03)           -84.4 (run 04)
-=============  =====================  ===============================  =============================
+=============  ==================  ============  =================  ==================  =================  =========
+level          cells at synthesis  cells routed  outline (um)       setup WNS, SS (ps)  hold WNS, FF (ps)  route DRC
+=============  ==================  ============  =================  ==================  =================  =========
+``upf_slice``  3,200               5,110         381.078 x 357.210  +54.1               +1.3               0
+``hdr_pipe``   24,240              33,417        175.338 x 96.120   +68.9               +7.9               0
+``rule_bank``  10,417              13,241        177.444 x 123.930  +41.5               +6.2               0
+=============  ==================  ============  =================  ==================  =================  =========
 
-The top and ``hdr_pipe`` counts are those with two slots a bucket. The top's placement in run 03 used the two-slot
-bank abstract, and no later placement of the top is recorded.
+Cells at synthesis are those of the four-slot netlists (``runs/04-four-slots.rst``). Routed cells include scan
+flip-flops, the tree and repair, but not taps, decap and fill. Global route still leaves one track over on 2 gcell
+edges in ``hdr_pipe`` and on 1 at the top, with detailed routing clean. The top's hold slack of +1.3 ps is on
+``hin_data`` into ``hdr_pipe``, whose nets run from the slice's pins without a repeater.

@@ -85,11 +85,11 @@ The lookup bound is met by registering each hop and giving all banks the same fi
 ===========================================================  ======  ==============================================
 hop                                                          cycles  path
 ===========================================================  ======  ==============================================
-``hdr_pipe`` request register to top crossbar register       1       up the spine to the crossbar, about 125 um
-top crossbar register to bank input register                 1       to the inner half of a port edge, up to 70 um
+``hdr_pipe`` request register to top crossbar register       1       up the spine to the crossbar, about 135 um
+top crossbar register to bank input register                 1       to the inner half of a port edge, up to 74 um
 bank input register to bank output register                  4       two row reads, compare, select
-bank output register to top return register                  1       up to 70 um
-top return register to ``hdr_pipe`` response register        1       down the spine, about 125 um
+bank output register to top return register                  1       up to 74 um
+top return register to ``hdr_pipe`` response register        1       down the spine, about 135 um
 total                                                        8
 ===========================================================  ======  ==============================================
 
@@ -191,7 +191,8 @@ There is one clock. ``clk`` enters on the west edge in the south-west corner and
 channel to the foot of the spine, where ``hdr_pipe`` has its clock pin on its north edge, and up the spine to the
 crossbar, where each bank has its clock pin on the inner half of its port edge. Each partition builds its own tree
 from its pin. The top balances its tree against the partitions' insertion delays, and any skew left between the two
-registers of a partition port is taken from the top's share of the port budget.
+registers of a partition port is taken from the top's share of the port budget. `Clock tree and routing`_ describes
+the trees as they are built.
 
 ``rst_n`` is synchronized once at the top in the south-west corner. A top register drives ``rst`` to each partition,
 each partition registers it once at its port, and the top delays its local copy by the same cycle, so that all levels
@@ -226,45 +227,49 @@ Every outline is derived by the floorplan script of its level from the macros an
 partitions' outlines set the top's. The first estimates, made at about 0.12 um2 a cell before any synthesis, are kept
 below for comparison. Cell areas are those that the floorplan step reports for the four-slot netlists, before scan
 flip-flops replace the plain ones. Coordinates are in um from the south-west corner of the die, and every level has a
-1.08 um margin between die and core. A run cited by number is the record of that number in ``runs/``.
+1.08 um margin between die and core. A run cited by number is the record of that number in ``runs/``, and
+``runs/runs.rst`` lists them all.
 
-=============  ===================  ================  =====================
-level          first estimate (um)  outline (um)      source
-=============  ===================  ================  =====================
-``upf_slice``  348 x 285            381.1 x 339.7     run 03
-``hdr_pipe``   233 x 57             175.6 x 95.9      run 03
-``rule_bank``  162 x 109            177.4 x 115.3     run 03
-=============  ===================  ================  =====================
+=============  ===================  =================  =====================
+level          first estimate (um)  outline (um)       source
+=============  ===================  =================  =====================
+``upf_slice``  348 x 285            381.078 x 357.210  run 05
+``hdr_pipe``   233 x 57             175.338 x 96.120   run 05
+``rule_bank``  162 x 109            177.444 x 123.930  run 05
+=============  ===================  =================  =====================
 
 Top
 ~~~
 
-The die is two banks and the spine wide, 2 x 177.44 + 24 = 378.9 um of core, and ``hdr_pipe``, the top channel and two
-rows of banks tall, 95.85 + 10.8 + 2 x 115.34 = 337.3 um of core (each bank row keeps one M4 pitch above it, because a
-partition can move that far onto the track grid when it is placed). With the margins the die is 381.1 x 339.7 um, an
-aspect ratio of 1.12. The stack sets the height, because the 1.25 limit would allow a core only 303 um tall, so
-0.17 um is left over at the crossbar.
+The die is two banks and the spine wide, 2 x 177.444 + 24 = 378.89 um, which the site grid takes to 378.918 um of
+core. It is ``hdr_pipe``, the top channel and two rows of banks tall, 96.12 + 10.8 + 2 x (123.93 + 0.048) = 354.88 um,
+which the row grid takes to 355.05 um of core. Each bank row keeps one M4 pitch (0.048 um) above it, because a
+partition can move that far onto the track grid when it is placed. With the margins the die is 381.078 x 357.210 um,
+an aspect ratio of 1.067. The stack sets the height, because the 1.25 limit would allow a core only 303.1 um tall, so
+0.17 um is left over at the crossbar. The positions below are those of the final layout, after each partition's
+step onto the track grid.
 
 ==============  ===========  =======  =======  ===============
 object          orientation  x        y        size
 ==============  ===========  =======  =======  ===============
-``hdr_pipe``    R0           102.7    1.1      175.6 x 95.9
-top channel                  1.1      96.9     378.9 x 10.8
-``u_bank2``     MX           1.1      107.7    177.4 x 115.3
-``u_bank3``     R180         202.6    107.7    177.4 x 115.3
-``u_bank0``     R0           1.1      223.2    177.4 x 115.3
-``u_bank1``     MY           202.6    223.2    177.4 x 115.3
-spine                        178.5    107.7    24.0 x 230.9
-entry corner                 1.1      1.1      101.7 x 95.9
+``hdr_pipe``    R0           102.96   1.08     175.34 x 96.12
+top channel                  1.08     97.20    378.92 x 10.80
+``u_bank2``     MX           1.08     108.03   177.44 x 123.93
+``u_bank3``     R180         202.55   108.03   177.44 x 123.93
+``u_bank0``     R0           1.08     232.18   177.44 x 123.93
+``u_bank1``     MY           202.55   232.18   177.44 x 123.93
+spine                        178.52   108.03   24.03 x 248.10
+entry corner                 1.08     1.08     101.88 x 96.12
 ==============  ===========  =======  =======  ===============
 
-The orientations put every bank's logic band and port edge against the spine near y = 223, where the crossbar and
+The orientations put every bank's logic band and port edge against the spine near y = 232, where the crossbar and
 arbiters sit. The configuration steering sits below them in the spine. The entry corner holds the reset synchronizer,
 the timestamp registers and the clock entry, and ``clk``, ``rst_n``, ``ts_ns`` and the scan ports have their pins on
-the west edge between y = 2.1 and 107.7. The ``hin_*`` and ``hout_*`` pins stand on the south edge straight below the
-matching pins of ``hdr_pipe``, so the data bits 511 to 256 of both streams lie under its west half and bits 255 to 0
-under its east half. The nets between them are about a micron long and are left out of repair, because hold buffers on
-them overflowed the strip below ``hdr_pipe``.
+the west edge between y = 2.1 and 107.9. The ``hin_*`` and ``hout_*`` pins stand on the south edge straight below the
+matching pins of ``hdr_pipe``, between x = 141.3 and 239.9, so the data bits 511 to 256 of both streams lie under its
+west half (x = 141.3 to 189.6) and bits 255 to 0 under its east half (x = 191.7 to 239.9). The nets between them are
+about a micron long and are left out of repair, because hold buffers on them overflowed the strip below ``hdr_pipe``
+by 6,213 tracks.
 
 Over a partition the top has only M7, which is vertical, so every partition pin must face top-level area. The top
 channel joins the entry corner, the foot of the spine and the south-east corner. It carries the clock, the reset
@@ -276,17 +281,24 @@ check                                                  figure
 =====================================================  ==============================================
 ``hdr_pipe`` north signals up the spine                545 on 1,167 M3 and M5 tracks (47%)
 signals along the channel beside the spine foot        about 225 on 393 M4 and M6 tracks (57%)
-top cells, 3,192 at synthesis (run 01), in the spine   about 470 of 5,547 um2 (8%)
+top cells, 3,200 at synthesis (run 04), in the spine   469 of 5,962 um2 (8%)
 =====================================================  ==============================================
+
+The spine is 24.03 um wide, which gives 667 M3 and 500 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
+168 M6 tracks. The top's cells grow to 694 um2 by the end of routing (run 05), 12% of the spine even if every one of
+them stood there.
 
 ``rule_bank``
 ~~~~~~~~~~~~~
 
 The seven macros stand in one row along the outer edge, in pin-facing pairs across plain channels (C and M, A0 and A1,
-K0 and K1, from the outer corner inward) with T nearest the port edge and its pins toward the port column. Logic fills
-a band along the inner edge and a column at the port edge, and every signal pin stands on the inner half of the port
-edge. The key compare sits under K0 and K1, the action select under A0 and A1, and the update unit under C and M. The
-sizes below are for the R0 copy, whose port edge is east.
+K0 and K1, from the outer corner inward) with T nearest the port edge and its pins toward the port column. Between the
+pairs the macros stand back to back and abut exactly (M and A0, A1 and K0, K1 and T), because snapped to the site grid
+they stood 20 nm apart and their M4 obstructions broke the minimum spacing (run 05). Logic fills a band along the
+inner edge and a column at the port edge, and every signal pin stands on the inner half of the port edge. The key
+compare sits under K0 and K1, the action select under A0 and A1, and the update unit under C and M. A strip of ten rows
+above the macro row, along the outer edge of the die, holds the clock cells that drive the memories' clock pins (see
+`Clock tree and routing`_). The sizes below are for the R0 copy, whose port edge is east.
 
 ==============================================================  ===============
 item                                                            figure
@@ -295,24 +307,37 @@ macro row, 7 x 16.72 um                                         117.04 um
 plain channels, 3 at the 12 um limit                            36.0 um
 halo at the pins of T                                           6.0 um
 port column, at least 14 um for its taps                        16.2 um
-core width, on the 0.054 um site grid                           175.28 um
-macro height, halo and logic band, 84 + 2 + 27 um               113.0 um
-core height, on the 0.27 um row grid                            113.13 um
-core                                                            19,830 um2
-macros, plain channels and halos                                13,677 um2
-free core                                                       6,153 um2
-cells at floorplan, four slots                                  about 1,540 um2 (25%)
+core width, on the 0.054 um site grid                           175.284 um
+logic band, 100 rows                                            27.0 um
+halo below the macros                                           4.0 um
+macro height                                                    84.0 um
+halo above the macros                                           4.0 um
+strip for the memories' clock cells, 10 rows                    2.7 um
+core height, 121.7 um on the 0.27 um row grid                   121.77 um
+die, with the margins                                           177.444 x 123.930 um
+core                                                            21,344 um2
+macros, plain channels and halos, without rows                  14,637 um2
+rows                                                            6,707 um2
+cells at floorplan, four slots                                  1,537 um2 (22.9%)
 ==============================================================  ===============
 
-The bank's outline is set by its macros and its logic band, not by the 52% starting utilization. The script sizes the
-core height for 52% only when that needs more than the band, and with these cells 52% would need a core of 95 um. The
-cells therefore fill about a quarter of the free core at floorplan, and 28% once the scan flip-flops are in. The band
-is 27 um (100 rows) tall even so, because it carries every signal between the pair channels and the port column, and
-at 16.2 um global route overflowed under the action and key macros by 252 tracks (run 03). The bank was 15 um wider
-than its first estimate from its first placement on (run 02), because of the halo at T and the port column that the
-taps need. A pair puts 534 nets into its channel, which has 583 vertical tracks on M3 and M5 (92%), so M5 and M6 over
+Each channel is placed on the site grid and never wider than asked, so the three come out 11.95 to 11.97 um wide and
+the port column 16.3 um. The macros stand at y = 32.112 um, from x = 1.08 to 154.02.
+
+The bank's outline is set by its macros, its logic band and the clock strip, not by the 52% starting utilization. The
+script sizes the core height for 52% only when that needs more than the band, and with these cells 52% would need a
+core of 96.7 um. The cells therefore fill 22.9% of the rows at floorplan, and 25.6% once the scan flip-flops are in.
+The band is 27 um (100 rows) tall even so, because it carries every signal between the pair channels and the port
+column, and at 16.2 um global route overflowed under the action and key macros by 252 tracks (run 03). The bank was
+15 um wider than its first estimate from its first placement on (run 02), because of the halo at T and the port column
+that the taps need. It is 14.9 um taller than the estimate, because of the taller band (run 03) and the wider halo
+below the macros and the clock strip (run 05).
+
+A pair puts 534 nets into its channel, which has 583 vertical tracks on M3 and M5 at 12 um (92%), so M5 and M6 over
 the macros (which block only M1 to M4) stay open for escape apart from the supply straps. Global route of the bank
-still overflows by 3 tracks in run 03 and by 5 in run 04.
+overflowed by 3 tracks in run 03 and by 5 in run 04, at the mouths of the channels, where the wires turn out of them
+along the band. With 4 um below the macros instead of 2 um, and a placement density of 0.45 instead of 0.65 so that
+the band's cells spread over its whole height, the overflow is 0 at placement and after routing (run 05).
 
 ``hdr_pipe``
 ~~~~~~~~~~~~
@@ -320,27 +345,32 @@ still overflows by 3 tracks in run 03 and by 5 in run 04.
 A delay macro has 521 pins, 256 of them on consecutive M4 tracks, so its pin edge must face standard-cell area and
 never a plain channel. The four macros stand in two stacks, one at each end of the die, with their pins facing inward
 (``u_dly0`` and ``u_dly2`` at the west end mirrored, ``u_dly1`` and ``u_dly3`` at the east end). No cell lies behind a
-macro, so no pin net has to cross one. The west stack holds the upper half of both beats and the east stack the lower
-half, and the data pins of ``hin`` and ``hout`` are placed by beat half along the south edge, each half on the side of
-the logic next to the stack that holds it. The other stream pins spread over the whole logic width. The request,
-response and register ports, clock, reset and scan spread along the north edge of the logic, about 99 um wide.
+macro, so no pin net has to cross one. The two macros of a stack stand six M4 tracks (0.288 um) apart, because at one
+track their obstructions broke the M4 spacing rule, and abutted, the wires into the pins next to the joint did
+(run 05). The west stack holds the upper half of both beats and the east stack the lower half, and the data pins of
+``hin`` and ``hout`` are placed by beat half along the south edge, each half on the side of the logic next to the
+stack that holds it. The other stream pins spread over the whole logic width. The request, response and register
+ports, clock, reset and scan spread along the north edge of the logic, 98.7 um wide.
 
 ==============================================================  ===============
 item                                                            figure
 ==============================================================  ===============
-stack height, 2 x 46.8 um on the 0.27 um row grid               93.69 um
+stack, 2 x 46.8 um, the 0.288 um gap and one M4 track           93.936 um
+core height, on the 0.27 um row grid                            93.96 um
 delay macros, 2 x 33.25 um                                      66.5 um
 halos beside the pin edges, 2 x 4 um                            8.0 um
-logic width, 4,450 um2 of cells at 48% over 93.69 um            98.9 um
-core width, on the 0.054 um site grid                           173.45 um
-die, with the margins                                           175.6 x 95.9 um
+logic width, 4,450 um2 of cells at 48% over 93.96 um            98.66 um
+core width, on the 0.054 um site grid                           173.178 um
+die, with the margins                                           175.338 x 96.120 um
 ==============================================================  ===============
 
-The stacks set the height and the cell area sets the width. The logic is sized for its synthesized cells at 48%
+The stacks set the height and the cell area sets the width. The extra M4 track lets the lower macro step up onto the
+track grid, and the macros stand at y = 1.104 and 48.192 um. The logic is sized for its synthesized cells at 48%
 utilization, below the 52% starting figure, because at 52% and at 50% single gcell edges in the logic still overflowed
 global route by a track (run 03). Note that the scan flip-flops add 18% to the cell area, so counted as the plan
 defines utilization (see `Budgets`_) the logic starts at 56.6%. The back-to-back pairs of the first floorplan
-overflowed global route by 1,175 tracks (run 02), which the design review records as L1.
+overflowed global route by 1,175 tracks (run 02), which the design review records as L1. After routing, 2 gcell edges
+on M2 beside the south stream pins stay one track over in global route, and detailed routing is clean (run 05).
 
 Layers and power
 ----------------
@@ -363,26 +393,76 @@ each partition, from its M6 pins                                1%      7 mV
 top, from the M7 feed points to the partition pins              2%      14 mV
 ==============================================================  ======  ==========
 
-The strap pitch is 186 M7 tracks (11.9 um) a rail, with VSS half a pitch after VDD, so the straps take about 64
-tracks. A strap segment between two feed points is fed from both ends, so its largest drop is
-``D x p x L^2 x r / (8 x V)`` for a load density ``D``, with pitch ``p``, segment length ``L`` = 20 um and ``r`` =
-12.5 ohm/um for a 32 nm M7 wire.
+The strap pitch is 186 M7 tracks (11.904 um) a rail, with VSS half a pitch after VDD, so the 381 um die takes 32
+straps of each rail, 64 tracks in all. A strap segment between two feed points is fed from both ends, so its largest
+drop is ``D x p x L^2 x r / (8 x V)`` for a load density ``D``, with pitch ``p``, segment length ``L`` = 20 um and
+``r`` = 12.5 ohm/um for a 32 nm M7 wire.
 
 =================================================================  ============  =================
 load                                                               density       drop at 12 um
 =================================================================  ============  =================
-bank macros spread over the bank, 7 x 2.5 mW over 20,458 um2       0.86 uW/um2   9.2 mV
-pipeline macros over ``hdr_pipe``, 4 x 2.5 mW over 16,832 um2      0.59 uW/um2   6.4 mV
+bank macros spread over the bank, 7 x 2.5 mW over 21,991 um2       0.80 uW/um2   8.5 mV
+pipeline macros over ``hdr_pipe``, 4 x 2.5 mW over 16,854 um2      0.59 uW/um2   6.4 mV
 one ``fakeram_256x128`` alone, 2.5 mW over 16.72 x 84 um           1.78 uW/um2   19.1 mV
 =================================================================  ============  =================
 
-Spread over the partitions, the macros leave about 5 to 8 mV of the top's 14 mV for the cells, the V6 vias and the
+Spread over the partitions, the macros leave about 5.5 to 7.6 mV of the top's 14 mV for the cells, the V6 vias and the
 top's lower grid. Over a macro alone the drop would exceed the top's share, so the pitch relies on each partition's M5
 and M6 grid to spread a macro's current to the straps around it. The cell power is not known until the sustained
-testbench run gives its activity, and no IR-drop analysis has been run yet, so these figures are estimates. If the
-routed design's analysis exceeds 2% in the top, the pitch halves to 6 um a rail, which gives 9.5 mV over a macro.
+testbench run gives its activity, and these figures stay estimates until sign-off reports the static drop of each
+level in ``runs/signoff/``. If the routed design's analysis exceeds 2% in the top, the pitch halves to 6 um a rail,
+which gives 9.5 mV over a macro.
 
 Cells are RVT and LVT. SLVT is used only on paths that need it and is held to at most 25% of the cells of each level.
+
+Clock tree and routing
+----------------------
+
+Every level builds its tree after placement with the same settings. The root buffer is a BUFx12f, the tree uses LVT
+buffers of drive 4, 8 and 12, and a cluster has at most 24 sinks within 40 um. The skew bound is 30 ps at every level.
+Clock wires are priced as M5, where the tree is routed, because the platform's figure is the average of all layers and
+nearly three times the resistance of M5. The router then keeps clock nets on M4 and above.
+
+The memories stay on the tree as ordinary sinks. Taken off and hung on the nearest leaf afterwards, they loaded leaves
+50 to 90 um away and were clocked about 180 ps after the registers, and hold repair stopped at -61 ps after 2,535
+buffers (run 05). Built with them, the tree clocks the bank's memories at 253 ps, within the registers' own spread.
+The bank's memories have their clock, enable and address pins at the top of the 84 um macros, over 80 um from the
+band, so the tree cells that drive them stand in the ten rows above the macro row. Driven from the band, the clock
+pins' slew read 70 to 107 ps at TT against a limit of 60 ps, and from the strip it reads 28 ps.
+
+At the top the partitions' clock pins are sinks whose insertion delay is the latency in their timing views. The top's
+tree therefore reaches them early, at about 160 ps, and its own registers at 430 to 457 ps, so that the two registers
+of every partition port line up.
+
+Once a tree stands, the constraints are read again with the clock propagated, so that the port budgets count from its
+mean arrival. Setup at SS and hold at FF are then repaired together, in one session that times both corners. Hold is
+repaired to a margin of 10 ps behind the tree and 5 ps on the global routes, which covers what flat timing reads worse
+than a partition alone (4 to 6 ps). ``hdr_pipe`` keeps 10 ps on the routes as well, because the top drives its
+stream inputs without a repeater and times them from its own mean clock arrival, which read 9 ps earlier at FF than
+the partition's. With 5 ps, ``hin_data`` missed hold at the top by 1.9 ps.
+
+Global routing holds back a quarter of the tracks on M2 to M4, which reach cell and macro pins, and 15% on M5 and
+above, where wires only pass. With a quarter everywhere, 3 to 14 edges stayed over on M2 to M4 while M5 and M6 were
+28% used. Global routing runs every one of its 50 congestion rounds. Design and timing repair then run on the global
+routes' parasitics, the moved cells are legalized and routed again, and decap and filler cells go in before detailed
+routing, so that the router sees their rails. Detailed routing runs up to 64 iterations, and the layout is extracted.
+An ECO stage repairs setup or hold only where the routed layout misses at either corner, and otherwise the routed
+layout is the final one. No level needed it in run 05.
+
+=============  ============  ===============  ==============  =============  =====================  =========
+level          clock skew    clock insertion  setup WNS (SS)  hold WNS (FF)  global-route overflow  route DRC
+=============  ============  ===============  ==============  =============  =====================  =========
+``rule_bank``  22 ps         243 to 266 ps    +41.5 ps        +6.2 ps        0                      0
+``hdr_pipe``   27 ps         208 to 235 ps    +68.9 ps        +7.9 ps        2 edges on M2          0
+``upf_slice``  not recorded  430 to 457 ps    +54.1 ps        +1.3 ps        1 edge on M3           0
+=============  ============  ===============  ==============  =============  =====================  =========
+
+The figures are those of run 05, with extracted parasitics and the typical-only SRAM models derated by 10%, so the
+timing is an estimate. The timing reports at SS give 62 ps (bank) and 63 ps (``hdr_pipe``) of skew, because they
+count the 5% OCV derates into it. The top's insertion is that of its own registers. Each overflowing edge is one track
+over, the top's in the spine and ``hdr_pipe``'s beside the south stream pins, and detailed routing is clean at every
+level. The top's worst hold path is on ``hin_data`` into ``hdr_pipe``, whose nets run from the top's pins without a
+repeater. Hold repair put about 6,200 cells into ``hdr_pipe``.
 
 Budgets
 -------
@@ -405,8 +485,8 @@ IR drop                                 1% in each partition, 2% in the top
 ======================================  =========================================================================
 
 Every partition port is registered on both sides, with the partition's register next to its pin and the top's register
-in the spine or the channel. The top wire is the long part (up to about 165 um from a ``hdr_pipe`` pin to the
-crossbar), so it gets most of the period.
+in the spine or the channel. The top wire is the long part (up to about 172 um from a ``hdr_pipe`` pin to the
+crossbar, 37 um across to the spine and 135 um up it), so it gets most of the period.
 
 ============================================================  ======
 share of the 1000 ps period at a partition port               ps
@@ -425,14 +505,16 @@ across both levels.
 
 Utilization is the standard-cell area after synthesis with scan flip-flops, before the clock tree and repair, divided
 by the core area left after macros, halos and plain channels. The floorplan scripts size the outlines from the
-synthesized netlist, before the scan swap, so the figure that they size for is lower than this one.
+synthesized netlist, before the scan swap, so the figure that they size for is lower than this one. Placement,
+the clock tree and repair add cells after that, and the last two columns give the flow's own figure at those stages
+(run 05).
 
-=============  ===========================  ===============  =====================
-level          sized for                    at floorplan     with scan flip-flops
-=============  ===========================  ===============  =====================
-``hdr_pipe``   48%                          48.0%            56.6%
-``rule_bank``  the macros and the band      25.0%            28.0%
-=============  ===========================  ===============  =====================
+=============  ==================================  =========  ====================  ======  ======
+level          sized for                           floorplan  with scan flip-flops  placed  routed
+=============  ==================================  =========  ====================  ======  ======
+``hdr_pipe``   48%                                 48.0%      56.6%                 59.0%   64.7%
+``rule_bank``  the macros, band and clock strip    22.9%      25.6%                 27.5%   29.2%
+=============  ==================================  =========  ====================  ======  ======
 
 Cells at first synthesis
 ------------------------
