@@ -46,6 +46,7 @@ endef
 synth_netlist = $(BUILD)/$(1)/synth.v
 
 -include flow/flow.mk
+include flow/targets.mk
 
 define level_rules
 $(1)_SYNTH_INPUTS = $$($(1)_RTL) $$($(1)_VIEWS) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk
@@ -100,3 +101,9 @@ signoff:
 	scripts/signoff.sh
 
 .PHONY: signoff
+
+# the slice's flat netlist, for the hand-off
+flat-netlist: handoff
+	scripts/flat_netlist.sh
+
+.PHONY: flat-netlist

@@ -1,0 +1,182 @@
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set build [file normalize [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]]
+set out [file normalize [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$build/target_checks"}]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# setup is judged at the slow corner and hold at the fast one
+set side [dict get {SS max FF min} $corner]
+
+# liberty alone, so the design is linked for timing only
+foreach vt {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]] 0]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+foreach level {rule_bank hdr_pipe upf_slice} {
+  read_verilog $build/$level/final.v
+}
+link_design upf_slice
+
+# The flow extracts one SPEF per level, so it serves both corners.
+set partitions {u_hdr_pipe hdr_pipe u_bank0 rule_bank u_bank1 rule_bank u_bank2 rule_bank u_bank3 rule_bank}
+read_spef $build/upf_slice/final.spef
+foreach {instance level} $partitions {
+  read_spef -path $instance $build/$level/final.spef
+}
+if {[info exists ::env(EXTRA_SPEF)]} {
+  read_spef $::env(EXTRA_SPEF)
+}
+
+set ::clock_tree_built 1
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/upf_slice.$mode.sdc"}]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set period [get_property [get_clocks clk] period]
+
+file mkdir $out
+set report $out/flat_${mode}_$corner.rpt
+log_begin $report
+puts "flat timing, mode $mode, corner $corner, sdc $sdc, clk period $period ps"
+set failures 0
+proc verdict {ok message} {
+  puts [format "%-5s %s" [expr {$ok ? "PASS" : "FAIL"}] $message]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# parasitics: a driver left unannotated must have no load
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend loaded $name
+  }
+}
+verdict [expr {[llength $loaded] == 0}] "parasitics: [llength $loaded] loaded drivers unannotated [lrange $loaded 0 4]"
+
+# whole design
+set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+set slack [expr {$side eq "max" ? "setup" : "hold"}]
+verdict [expr {$worst >= 0}] [format "flat %s slack %.1f ps, mode %s, corner %s" $slack $worst $mode $corner]
+report_tns -$side -digits 1
+report_checks -path_delay $side -digits 1 -format full_clock
+
+# Budgets count from the mean clock arrival at a partition's own registers,
+# as the partition's constraints do, so macros and clock gates are left out.
+# The partition's constraints also put a driving cell at every input, which
+# the flat arrival already holds, so an input share here reads a few tens of
+# ps high and is reported, not judged.
+proc mean_arrival {instance} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match $instance/* $name]} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $cell] || [string match ICG* $cell]} continue
+    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# input and output budgets of each partition, by port, in ps
+set budgets {
+  rule_bank {in {scan_* 450 * 600} out {scan_* 450 * 600}}
+  hdr_pipe {in {scan_* 450 hin_* 470 hout_ready 470 * 600} out {scan_* 450 hin_ready 520 hout_* 520 * 600}}
+}
+proc budget {level direction port} {
+  foreach {pattern figure} [dict get $::budgets $level $direction] {
+    if {[string match $pattern $port]} {
+      return $figure
+    }
+  }
+}
+
+set setup_uncertainty 30
+
+# the later edge for setup and the earlier for hold, empty where no path arrives
+proc pin_arrival {pin side} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_${side}_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e20} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$times]
+}
+
+foreach {instance level} $partitions {
+  set mean [mean_arrival $instance]
+  puts [format "%s: mean clock arrival %.1f ps" $instance $mean]
+  foreach direction {input output} {
+    set names {}
+    foreach pin [get_pins $instance/* -filter "direction == $direction"] {
+      if {![string match */clk [get_full_name $pin]]} {
+        lappend names [get_full_name $pin]
+      }
+    }
+    set pins [get_pins $names]
+
+    # worst flat path across this side of the boundary
+    set label [expr {$direction eq "input" ? "top to $instance" : "$instance to top"}]
+    set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+    if {[llength $ends] == 0} {
+      verdict 0 "$label: no constrained path"
+      continue
+    }
+    set end [lindex $ends 0]
+    set worst_path [format "%.1f" [sta::time_sta_ui [$end slack]]]
+    verdict [expr {$worst_path >= 0}] "$label: worst $slack slack $worst_path ps, to [get_full_name [$end pin]]"
+    report_checks -path_delay $side -through $pins -digits 1 -format full_clock
+
+    # the partition's own share against its budget
+    set held 1
+    set worst_margin 1e9
+    set worst_port ""
+    foreach pin $pins {
+      set port [lindex [split [get_full_name $pin] /] end]
+      set figure [budget $level [string range $direction 0 end-3] $port]
+      if {$direction eq "output"} {
+        set figure [expr {$figure eq "" ? "" : $period - $figure - $setup_uncertainty}]
+      }
+      set arrival [pin_arrival $pin $side]
+      if {$figure eq "" || $arrival eq ""} continue
+      set used [expr {$arrival - $mean}]
+      if {$side eq "max"} {
+        set margin [expr {$figure - $used}]
+      } else {
+        set margin $used
+      }
+      if {$margin < $worst_margin} {
+        set worst_margin $margin
+        set worst_port [format "%s (%.1f ps used of %s)" $port $used $figure]
+      }
+    }
+    set share [expr {$direction eq "input" ? "top side" : "partition side"}]
+    set state [expr {$worst_margin >= 0 ? "held" : "EXCEEDED"}]
+    if {$side eq "max"} {
+      puts [format "      %s budget %s, %s: least margin %.1f ps at %s" $label $state $share $worst_margin $worst_port]
+    } else {
+      puts [format "      %s budget %s, %s: earliest arrival %.1f ps after the mean clock, at %s" $label $state $share $worst_margin [lindex $worst_port 0]]
+    }
+  }
+}
+
+set verdict_line [expr {$failures ? "flat_timing $mode $corner: $failures failed" : "flat_timing $mode $corner: all passed"}]
+puts $verdict_line
+log_end
+exit [expr {$failures ? 1 : 0}]
