@@ -43,12 +43,12 @@ signoff_step() {
 
 levels="rule_bank hdr_pipe upf_slice"
 
-# Testbench and mutants at every level, side by side. A partition's run
+# Testbench, coverage and mutants at every level, side by side. A partition's run
 # writes beside its own folder for the level above, so each run gets a
 # folder of its own.
 for level in $levels; do
   step "bench_$level" signoff_step "$build/bench_$level" "signoff/$level.toml" \
-    --only lock,design,bench,mutants --out "$build/bench_$level/signoff" &
+    --only lock,design,bench,coverage,mutants --out "$build/bench_$level/signoff" &
 done
 wait
 
