@@ -23,7 +23,7 @@ set pin_layers(vertical) {M3 M5}
 # M7 keeps one track in three free for the buses above the slice, so supply
 # straps are one track wide and sit off the reserved tracks
 set reserved_track_period 3
-set strap_tracks 186
+set strap_tracks 90
 
 # placement
 set place_density 0.55
