@@ -74,8 +74,13 @@ pins                                external delay
 
 The partitions are built for the budgets below, which ``doc/plan.rst`` derives and the sign-off configuration of each
 partition states. The delay is taken outside the partition, from the top's launching register or to its capturing
-register, in both modes, and the minimum is 0 ps. They hold for all four bank copies alike, and the partitions' timing
-views are checked against them and against flat timing with extracted parasitics.
+register, in both modes, and the minimum is 0 ps, except on ``hdr_pipe``'s stream inputs, which take -25 ps. They
+hold for all four bank copies alike, and the partitions' timing views are checked against them and against flat timing
+with extracted parasitics (``make flat-timing``).
+
+The stream inputs of ``hdr_pipe`` come straight from the slice's pins with no register at the top, and in flat timing
+at FF they reach the partition up to 15 ps before its mean clock arrival. The partition is therefore built for 25 ps of
+early arrival on ``hin_*`` and ``hout_ready``, which its own hold repair covers.
 
 =============  ======================================================  ===========  ============
 level          ports                                                   input (ps)   output (ps)
@@ -93,7 +98,7 @@ M7 and supply
 Every third M7 track over the whole slice, counted from its west edge, is left empty for the DPU's buses and carries
 a routing blockage in the abstract. The slice uses M1 to M7 and nothing above it.
 
-The supply pins of the slice are its M7 straps, VDD and VSS, single 32 nm tracks every 186 M7 tracks (11.9 um) a rail
+The supply pins of the slice are its M7 straps, VDD and VSS, single 32 nm tracks every 90 M7 tracks (5.76 um) a rail
 and off the reserved tracks. The DPU's M8 mesh must cross every strap at least every 20 um, because the slice's
 IR-drop budget is taken from those crossings. The static IR-drop limit of 3% per rail is split into 2% in the top and
 1% in each partition from its M6 supply pins, with 2.5 mW counted for each of the 32 macros. The drop in the DPU's own

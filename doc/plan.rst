@@ -393,7 +393,7 @@ each partition, from its M6 pins                                1%      7 mV
 top, from the M7 feed points to the partition pins              2%      14 mV
 ==============================================================  ======  ==========
 
-The strap pitch is 186 M7 tracks (11.904 um) a rail, with VSS half a pitch after VDD, so the 381 um die takes 32
+The strap pitch was first 186 M7 tracks (11.904 um) a rail, with VSS half a pitch after VDD, so the 381 um die took 32
 straps of each rail, 64 tracks in all. A strap segment between two feed points is fed from both ends, so its largest
 drop is ``D x p x L^2 x r / (8 x V)`` for a load density ``D``, with pitch ``p``, segment length ``L`` = 20 um and
 ``r`` = 12.5 ohm/um for a 32 nm M7 wire.
@@ -412,6 +412,12 @@ and M6 grid to spread a macro's current to the straps around it. The cell power 
 testbench run gives its activity, and these figures stay estimates until sign-off reports the static drop of each
 level in ``runs/signoff/``. If the routed design's analysis exceeds 2% in the top, the pitch halves to 6 um a rail,
 which gives 9.5 mV over a macro.
+
+Sign-off of the routed top read 2.20% on VSS (15.4 mV at ``hdr_pipe``'s centre) at the 186-track pitch, so the pitch
+is now 90 tracks (5.76 um) a rail, still on tracks 1 mod 3, with 66 straps of each rail. The top then reads 1.27%
+(8.9 mV), ``hdr_pipe`` 0.57% and each bank 0.29% from their own pins, 1.85% through ``hdr_pipe`` and the top in all
+(``runs/06-sign-off.rst``). The sign-off command feeds each rail over the whole length of its M7 straps, which are the
+top's supply pins, not at the 20 um crossings of the M8 mesh, so the top's figure assumes a mesh at least that dense.
 
 Cells are RVT and LVT. SLVT is used only on paths that need it and is held to at most 25% of the cells of each level.
 
@@ -536,3 +542,39 @@ the top to a quarter, because the top holds little more than the crossbar and th
 estimates also counted about one hold buffer on each SRAM input (966 in a bank and 1,056 in ``hdr_pipe``), which
 synthesis does not insert. No logic was added to reach the estimated size. The sizes in `Floorplan`_ are derived from
 the synthesized cell area, not from these estimates.
+Flat timing and targets
+-----------------------
+
+Flat timing and the targets that sign-off does not measure are checked by two scripts of the project. ``make
+flat-timing`` reads the final netlists of all three levels, links the top and reads each level's SPEF, that of
+``rule_bank`` once for each bank instance. The flow extracts one SPEF per level, so it serves both corners. Setup is
+judged at SS and hold at FF, in both modes, one corner a session, with the top's constraints. Every path must have
+positive slack. The script also reports the worst path across each side of every partition boundary, and compares the
+arrival at each partition pin with the partition's port budget, counted from the mean clock arrival at the
+partition's registers. Those budget figures include the driving cell that the partition's own constraints add again,
+so they are reported and not judged.
+
+The first flat run found hold at FF 7.8 ps short on ``hin_data`` into ``hdr_pipe``, where the top alone read +1.3 ps.
+These inputs come straight from the slice's pins, and they reached ``hdr_pipe`` up to 15 ps before its mean clock
+arrival. ``hdr_pipe`` now takes a -25 ps minimum input delay on its stream inputs, and flat hold is +2.0 ps at FF in
+both modes (``runs/06-sign-off.rst``).
+
+``make check-targets`` reads the final layout of each level. It checks that SLVT cells are at most 25% of the logic
+cells, the aspect ratio of the top die, the pin edges of the streams, clock, reset, timestamp and scan, that no signal
+is routed above M6 in a partition or above M7 at the top, and that every third M7 track is blocked over the whole die
+and carries no signal wire. It reports utilization as defined above from the stitched layout, before the tree. It
+reads the IR drop of each level from that level's sign-off report, and checks each against its own share and every
+partition's drop plus the top's against 3%. A missing report fails. ``make flat-timing-case`` and
+``make check-targets-cases`` must fail on the bad inputs in ``tests/cases/``.
+
+RTL freeze
+----------
+
+The RTL is frozen as commit 3fdb636 left it, the last commit to change it. The routed sign-off runs of every level
+called for no RTL change, coverage is above 90% of lines and branches at every level, and coverage runs in CI with
+the bench and the mutants. From here an RTL change needs a reason from a report, a review or a failing test.
+
+The frozen outline of the slice is 381.078 x 357.210 um (136,124 um2, aspect 1.067), with ``hdr_pipe`` at
+175.338 x 96.120 um and each bank at 177.444 x 123.930 um. It does not come from 52% utilization in the partitions:
+``hdr_pipe`` is sized at 48% because pin escape from its delay macros sets its outline, and the bank's outline is set
+by its macro row, channels, logic band and clock strip, at 22.9% of its free rows (see `Floorplan`_).

@@ -266,3 +266,30 @@ ports can catch them. Each was run against all twelve runs and checked by readin
      - The request follows the limit compare instead of holding. The slot count stops at the limit, so the two
        differ only when ``sweep_limit`` is raised while a request stands. The bank then withdraws its request,
        which the interface allows, since the new limit has not been reached.
+
+Netlist checks
+--------------
+
+The project's own checks simulate the routed netlists of every level with cell models taken from the typical Liberty
+of each Vt and with the macro models of ``tb/models/``. ``make check-scan`` holds ``scan_en`` high with a 10 ns clock
+and shifts a walking one followed by a random word, twice as long as the longest chain, into every ``scan_in``. Each
+``scan_out`` must repeat its own input after exactly the length that the stitch reported, and those lengths must add
+up to the number of scan flops. The chains are 1,230 flops in ``rule_bank``, 2,728 in ``hdr_pipe``, and 236 or 237 in
+the top's own logic.
+
+``make check-reset-x`` starts the whole slice from unknown values and holds ``rst_n`` low for 16 cycles, with
+``hout_ready`` low, then sends 48 headers while ``hout_ready`` changes at random. From the fifth cycle of reset on,
+``hin_ready`` and ``hout_valid`` must never be unknown, and neither may ``hout_last`` or the config, punt and drop bits
+of ``hout_desc`` while ``hout_valid`` is high. The descriptor's other bits and an idle ``hout_last`` are data
+registers, which reset leaves alone.
+
+``make check-latency`` sends downlink headers that miss, one at a time, until every bank has answered at least four
+lookups as candidate A and four as candidate B. It counts the cycles from ``req_valid`` at ``u_hdr_pipe`` to its
+response register, and every count must be 8. All 66 lookups of the run took 8 cycles, at every bank and on both
+sides.
+
+Each check fails on a faulty netlist copy described in ``tests/cases/netlist_*.txt``: two scan links swapped, a
+control register without its reset, and one bank's response a cycle late
+(``make check-latency CASE=tests/cases/netlist_bank_delay.txt``). The reset and latency traffic is misses, unparsed
+headers and status reads only, and the latency is measured on the valid bits without contention; hits, updates and a
+reset in mid-traffic are covered by the testbench on RTL and by the sign-off command's gate simulation, not here.

@@ -26,13 +26,18 @@ run                     commit   level          stage reached  setup WNS, SS (ps
 05-first-routing.rst    91dcccd  ``rule_bank``  routed to GDS  +41.5               0             +6.2               0             0             177.444 x 123.930  29.2%
 05-first-routing.rst    91dcccd  ``hdr_pipe``   routed to GDS  +68.9               0             +7.9               2             0             175.338 x 96.120   64.7%
 05-first-routing.rst    91dcccd  ``upf_slice``  routed to GDS  +54.1               0             +1.3               1             0             381.078 x 357.210  2.6%
+06-sign-off.rst         3a1061a  ``rule_bank``  sign-off       +46.0               0             +4.3               not measured  0             177.444 x 123.930  29.2%
+06-sign-off.rst         3a1061a  ``hdr_pipe``   sign-off       +69.2               0             +8.1               not measured  0             175.338 x 96.120   64.7%
+06-sign-off.rst         3a1061a  ``upf_slice``  sign-off       +39.4               0             +7.1               not measured  0             381.078 x 357.210  2.6%
+06-sign-off.rst         aa51c80  ``upf_slice``  sign-off       +52.3               0             +9.4               not measured  0             381.078 x 357.210  2.6%
 ======================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure there
 guessed the partition pins. Runs 02 to 04 time the placed design with placement parasitics and ideal clocks. Run 04
 placed the partitions at commit 3fdb636, after the four-slot change of commits afab78d to 37ffccd, and synthesized the
 top without placing it. Run 05 times the final layouts with extracted parasitics and propagated clocks, and its
-record also gives each level at placement. Every figure rests on typical-only SRAM models derated by 10%, so it is an
+record also gives each level at placement. Run 06 gives the sign-off command's figures, at SS for setup and FF for
+hold, from its own extraction. Every figure rests on typical-only SRAM models derated by 10%, so it is an
 estimate.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear

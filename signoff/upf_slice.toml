@@ -84,6 +84,19 @@ sdc = ["constraints/upf_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/upf_slice.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["ts_ns[0]", "ts_ns[1]", "ts_ns[2]", "ts_ns[3]", "ts_ns[4]", "ts_ns[5]", "ts_ns[30]", "ts_ns[31]", "ts_ns[32]", "ts_ns[33]", "ts_ns[34]", "ts_ns[35]", "ts_ns[36]", "ts_ns[37]", "ts_ns[38]", "ts_ns[39]", "ts_ns[40]", "ts_ns[41]", "ts_ns[42]", "ts_ns[43]", "ts_ns[44]", "ts_ns[45]", "ts_ns[46]", "ts_ns[47]", "ts_ns[48]", "ts_ns[49]", "ts_ns[50]", "ts_ns[51]", "ts_ns[52]", "ts_ns[53]", "ts_ns[54]", "ts_ns[55]", "ts_ns[56]", "ts_ns[57]", "ts_ns[58]", "ts_ns[59]", "ts_ns[60]", "ts_ns[61]", "ts_ns[62]", "ts_ns[63]"]
+reason = "the meter time is ts_ns[29:6] (64 ns ticks, 24 bits), so the time of day's other bits are not used"
+
+# rst_n is the one asynchronous input, and it enters only the reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous reset, synchronized by two flops at the top and distributed from registers"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
