@@ -51,7 +51,8 @@ on the routed netlists, the IR-drop split, and SIGNOFF PASS of `rule_bank` and `
 Open, in [signoff/pending](signoff/pending): the top's `port_buffers` check (its stream ports meet `hdr_pipe`'s pins
 with no buffer of the top's own, for want of a row between them); the partitions' starting utilization below 52%;
 single-track global-route overflow on two edges of `hdr_pipe` and one of the top after the clock tree, with detailed
-routing clean.
+routing clean. Not yet written: a script of the project's own that measures clock skew and insertion delay across the
+levels (the sign-off command counts one level's registers only).
 
 ## Building and testing
 
