@@ -557,7 +557,8 @@ so they are reported and not judged.
 The first flat run found hold at FF 7.8 ps short on ``hin_data`` into ``hdr_pipe``, where the top alone read +1.3 ps.
 These inputs come straight from the slice's pins, and they reached ``hdr_pipe`` up to 15 ps before its mean clock
 arrival. ``hdr_pipe`` now takes a -25 ps minimum input delay on its stream inputs, and flat hold is +2.0 ps at FF in
-both modes (``runs/06-sign-off.rst``).
+both modes, +6.1 ps with the top's final straps (``runs/06-sign-off.rst``). The script also reports the clock arrival
+at the registers of every level, and across the whole slice, which the sign-off command does not measure.
 
 ``make check-targets`` reads the final layout of each level. It checks that SLVT cells are at most 25% of the logic
 cells, the aspect ratio of the top die, the pin edges of the streams, clock, reset, timestamp and scan, that no signal

@@ -83,3 +83,9 @@ DRC violations             0                  0
 
 Setup in ``shift`` is bounded by the 1000 ps maximum delay on ``rst_n``, not by the 10 ns period.
 
+With the top's new straps, flat timing reads +41.5 ps setup at SS and +6.1 ps hold at FF in ``func`` (+815.9 ps setup
+in ``shift``). The same script now measures the clock across the levels, which the sign-off command cannot, since it
+counts one level's registers only. With the derates, the registers of the whole slice are clocked between 346.0 and
+441.1 ps at SS (95.1 ps of spread; 374.1 to 438.8 ps for the top's own, 346.0 to 435.7 ps in ``hdr_pipe`` and about
+355 to 441 ps in each bank) and between 214.8 and 272.6 ps at FF (57.9 ps).
+

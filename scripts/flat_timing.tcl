@@ -119,6 +119,36 @@ proc pin_arrival {pin side} {
   return [tcl::mathfunc::$side {*}$times]
 }
 
+# Clock arrival at the registers of each level, macros and clock gates left
+# out, since the sign-off command measures one level's registers only. The
+# top's own registers are those outside every partition.
+proc arrival_spread {instance} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach {part level} $::partitions {
+      if {[string match $part/* $name]} {
+        set inside 1
+      }
+    }
+    if {$instance eq "top" ? $inside : ![string match $instance/* $name]} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $cell] || [string match ICG* $cell]} continue
+    lappend times [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+set slice_times {}
+foreach instance [concat top [dict keys $partitions]] {
+  lassign [arrival_spread $instance] early late
+  lappend slice_times $early $late
+  puts [format "clock arrival at %s registers: %.1f to %.1f ps, skew %.1f ps" $instance $early $late [expr {$late - $early}]]
+}
+puts [format "clock arrival at every register of the slice: %.1f to %.1f ps, skew %.1f ps, insertion delay at most %.1f ps" \
+  [tcl::mathfunc::min {*}$slice_times] [tcl::mathfunc::max {*}$slice_times] \
+  [expr {[tcl::mathfunc::max {*}$slice_times] - [tcl::mathfunc::min {*}$slice_times]}] [tcl::mathfunc::max {*}$slice_times]]
+
 foreach {instance level} $partitions {
   set mean [mean_arrival $instance]
   puts [format "%s: mean clock arrival %.1f ps" $instance $mean]

@@ -24,10 +24,11 @@ Figures come from the commit and run named beside them. Sign-off figures come fr
 | target | specification | result | commit, run |
 |---|---|---|---|
 | clock, `func` | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack at SS (sign-off): rule_bank +46.0 ps, hdr_pipe +69.2 ps, top +52.3 ps; flat across all levels +41.5 ps | 3a1061a and aa51c80, runs/06 |
-| hold | 8 ps uncertainty, also at FF | hold slack at FF (sign-off): rule_bank +4.3 ps, hdr_pipe +8.1 ps, top +9.4 ps; flat +2.0 ps | 3a1061a and aa51c80, runs/06 |
+| hold | 8 ps uncertainty, also at FF | hold slack at FF (sign-off): rule_bank +4.3 ps, hdr_pipe +8.1 ps, top +9.4 ps; flat +6.1 ps | 3a1061a and aa51c80, runs/06 |
 | mode `shift` | 100 MHz | setup at SS: rule_bank +9046 ps, hdr_pipe +9069 ps, top +812 ps (the reset input's 1000 ps bound); hold as in `func` | 3a1061a and aa51c80, runs/06 |
 | throughput | one header every two cycles | 2.0 cycles a header over 6,000 headers | 3a1061a, bench run `workload` |
 | lookup latency | at most 8 cycles, identical at every bank | 8 cycles at banks 0 to 3, from the bench's port timing and from the routed netlist (66 lookups, every bank as candidate A and B) | 3a1061a, bench `workload`, `make check-latency` |
+| clock tree | one clock, skew bounded to 30 ps in each level's tree | across every register of the slice, with 5% OCV: 95.1 ps of spread at SS (346.0 to 441.1 ps), 57.9 ps at FF | 8fff370 and after, `make flat-timing` |
 | outline | aspect 1:1 to 1.25:1 | 381.1 x 357.2 um, aspect 1.067 | 3a1061a, `make check-targets` |
 | utilization at the start | 52% in the banks and `hdr_pipe` | hdr_pipe 48% (pin escape sets its outline); rule_bank 22.9%, set by its macro row, channels, band and clock strip | 91dcccd, runs/05, doc/plan.rst |
 | plain channels | at most 12 um | 11.95 to 11.97 um in the bank | 91dcccd, floorplan check |
@@ -51,8 +52,7 @@ on the routed netlists, the IR-drop split, and SIGNOFF PASS of `rule_bank` and `
 Open, in [signoff/pending](signoff/pending): the top's `port_buffers` check (its stream ports meet `hdr_pipe`'s pins
 with no buffer of the top's own, for want of a row between them); the partitions' starting utilization below 52%;
 single-track global-route overflow on two edges of `hdr_pipe` and one of the top after the clock tree, with detailed
-routing clean. Not yet written: a script of the project's own that measures clock skew and insertion delay across the
-levels (the sign-off command counts one level's registers only).
+routing clean.
 
 ## Building and testing
 
