@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Rebuilds every level to GDS and its hand-off views, runs the sign-off
 # command on each level in turn (the partitions first, since the top reads
-# their reports), then the project's own checks, and ends with the count of
+# their reports), then the project's own checks (floorplan, flat timing and
+# the clock across levels, layout targets and the IR split, netlist checks),
+# and ends with the count of
 # steps passed and failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -45,6 +47,9 @@ done
 for level in rule_bank hdr_pipe upf_slice; do
   step "floorplan_$level" make "check-floorplan-$level"
 done
+step flat_timing make flat-timing
+step targets make check-targets
+step netlist make check-netlist
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
