@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Runs every CI step, goes on past a failure, and ends with the count of
-# steps passed and failed.
 set -u
 cd "$(dirname "$0")/.."
 

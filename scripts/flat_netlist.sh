@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Writes the slice's flat netlist from the three levels' final netlists, with
-# the kit's cells and the macros as black boxes: the top, then hdr_pipe and
-# the four bank instances, flattened into one module.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,9 +1,4 @@
 #!/usr/bin/env bash
-# Rebuilds every level to GDS and its hand-off views, runs the sign-off
-# command on each level in turn (the partitions first, since the top reads
-# their reports), then the project's own checks (floorplan, flat timing and
-# the clock across levels, layout targets and the IR split, netlist checks),
-# and ends with the count of steps passed and failed.
 set -u
 cd "$(dirname "$0")/.."
 
