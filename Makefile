@@ -104,7 +104,6 @@ signoff:
 .PHONY: signoff
 
 # the slice's flat netlist, for the hand-off
-flat-netlist: handoff
-	scripts/flat_netlist.sh
+flat-netlist: $(HANDOFF)/upf_slice_flat.v
 
 .PHONY: flat-netlist

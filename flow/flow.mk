@@ -124,21 +124,41 @@ endef
 
 $(foreach level,rule_bank hdr_pipe upf_slice,$(eval $(call layout_rules,$(level))))
 
-# Hand-off views of every level: GDS, netlist, SPEF and SDC, and the LEF and
-# Liberty views that a parent places the level by.
+# Hand-off views of every level: GDS, netlist, SPEF, the SDC of each mode with
+# its port budgets, and the LEF and Liberty views that a parent places the
+# level by. The slice also gets its flat netlist, and the manifest lists them
+# all with the commit they were built from.
 HANDOFF := $(BUILD)/handoff
+copy_view = @mkdir -p $(@D); cp $< $@
 
-handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level))
-	@for level in $(LEVELS); do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
-		for corner in $(ABSTRACT_CORNERS); do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
-		for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; \
-	done
-	@ls -R $(HANDOFF)
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	$$(copy_view)
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	$$(copy_view)
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.spef
+	$$(copy_view)
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
+	$$(copy_view)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+	$$(copy_view)
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	$$(copy_view)
+
+$(1)_HANDOFF := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef .lef $(foreach corner,$(ABSTRACT_CORNERS),_$(corner).lib) .func.sdc .shift.sdc)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+$(HANDOFF)/upf_slice_flat.v: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) scripts/flat_netlist.sh
+	BUILD=$(BUILD) scripts/flat_netlist.sh
+
+# rewritten on every call, because the commit and the tree's state can change
+# while the views stay the same
+$(HANDOFF)/MANIFEST: FORCE $(foreach level,$(LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/upf_slice_flat.v
+	scripts/handoff_manifest.sh $(HANDOFF)
+
+handoff: $(HANDOFF)/MANIFEST
 
 .PHONY: handoff
 

@@ -23,12 +23,13 @@ flat-timing-case: $(final_views)
 # targets of the final layouts, and the IR split over the sign-off reports
 target_check = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) $(PNR) scripts/check_targets.tcl
 
-check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(HANDOFF)/upf_slice/upf_slice.lef
 	@mkdir -p $(TARGET_CHECKS)
 	@failed=0; for level in $(LEVELS); do \
 		if [ $$level != upf_slice ]; then \
 			$(call target_check,$$level,STAGE=scan_stitch) > $(TARGET_CHECKS)/targets_$${level}_start.log 2>&1 || failed=1; \
-			grep 'utilization' $(TARGET_CHECKS)/targets_$${level}_start.log; \
+			grep -E '^(PASS|FAIL)' $(TARGET_CHECKS)/targets_$${level}_start.log; \
+			grep -q "^check_targets $$level: all passed" $(TARGET_CHECKS)/targets_$${level}_start.log || failed=1; \
 		fi; \
 		$(call target_check,$$level) > $(TARGET_CHECKS)/targets_$$level.log 2>&1 || failed=1; \
 		grep -E '^(PASS|FAIL)|utilization' $(TARGET_CHECKS)/targets_$$level.log; \
@@ -36,15 +37,34 @@ check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 	done; exit $$failed
 
 # Each bad input must fail its own check.
-check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
-	@mkdir -p $(TARGET_CHECKS)/case
-	$(call target_check,hdr_pipe,EDIT=tests/cases/targets_moved_pin.tcl) > $(TARGET_CHECKS)/case/targets_moved_pin.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  hdr_pipe hin_\* pins on the bottom edge: 578 of 579 hin_valid" $(TARGET_CHECKS)/case/targets_moved_pin.log
-	$(call target_check,rule_bank,EDIT=tests/cases/targets_slvt_heavy.tcl) > $(TARGET_CHECKS)/case/targets_slvt_heavy.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  rule_bank SLVT .* at most 25%" $(TARGET_CHECKS)/case/targets_slvt_heavy.log
-	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_missing_report) > $(TARGET_CHECKS)/case/targets_missing_report.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  upf_slice IR drop of hdr_pipe: no report" $(TARGET_CHECKS)/case/targets_missing_report.log
-	grep -q "^FAIL  upf_slice IR drop through hdr_pipe and the top: a figure is missing" $(TARGET_CHECKS)/case/targets_missing_report.log
-	@echo "check_targets fails on each of the three bad inputs"
+CASES := $(TARGET_CHECKS)/case
+
+check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BUILD)/rule_bank/scan_stitch.def $(HANDOFF)/MANIFEST
+	@mkdir -p $(CASES)
+	$(call target_check,hdr_pipe,EDIT=tests/cases/targets_moved_pin.tcl) > $(CASES)/targets_moved_pin.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  hdr_pipe hin_\* pins on the bottom edge: 578 of 579 hin_valid" $(CASES)/targets_moved_pin.log
+	$(call target_check,rule_bank,EDIT=tests/cases/targets_slvt_heavy.tcl) > $(CASES)/targets_slvt_heavy.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rule_bank SLVT .* at most 25%" $(CASES)/targets_slvt_heavy.log
+	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_missing_report) > $(CASES)/targets_missing_report.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  upf_slice IR drop of hdr_pipe: no report" $(CASES)/targets_missing_report.log
+	grep -q "^FAIL  upf_slice IR drop through hdr_pipe and the top: a figure is missing" $(CASES)/targets_missing_report.log
+	$(call target_check,rule_bank,STAGE=scan_stitch EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% before the tree, +1\.[2-9] points from the planned 52% start, within 1 point$$" $(CASES)/targets_start_overfull.log
+	tclsh tests/cases/targets_lef_east_pin.tcl $(HANDOFF)/upf_slice/upf_slice.lef $(CASES)/targets_lef_east_pin.lef
+	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/targets_lef_east_pin.lef) > $(CASES)/targets_lef_east_pin.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  upf_slice LEF hin_\* pins on the bottom edge: 578 of 579, 579 in the layout hin_valid$$" $(CASES)/targets_lef_east_pin.log
+	tclsh tests/cases/targets_lef_reserved_obstruction.tcl $(HANDOFF)/upf_slice/upf_slice.lef $(CASES)/targets_lef_reserved_obstruction.lef
+	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/targets_lef_reserved_obstruction.lef) > $(CASES)/targets_lef_reserved_obstruction.log 2>&1; test $$? -eq 1
+	awk '/^FAIL  upf_slice LEF [0-9]+ of [0-9]+ reserved M7 tracks free, [0-9]+ under their own blockage, blocked at x = 57\.616 by OBS 57\.500 170\.000 57\.700 172\.000$$/ && $$4 == $$6 - 1 && $$11 == $$6 { found = 1 } END { exit !found }' $(CASES)/targets_lef_reserved_obstruction.log
+	tclsh tests/cases/targets_lef_unparsed.tcl $(HANDOFF)/upf_slice/upf_slice.lef $(CASES)/targets_lef_unparsed.lef
+	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/targets_lef_unparsed.lef) > $(CASES)/targets_lef_unparsed.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  upf_slice LEF targets_lef_unparsed.lef: 1259 pins, 1 lines unparsed {[0-9]*: POLYGON  10 10 10.032 10 10.032 20 10 20 ;}$$" $(CASES)/targets_lef_unparsed.log
+	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/no_abstract.lef) > $(CASES)/targets_lef_missing.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  upf_slice LEF: no abstract at $(CASES)/no_abstract.lef" $(CASES)/targets_lef_missing.log
+	rm -rf $(CASES)/handoff && cp -rs $(abspath $(HANDOFF)) $(CASES)/handoff
+	rm $(CASES)/handoff/$$(cat tests/cases/targets_handoff_missing_view.txt)
+	scripts/handoff_manifest.sh $(CASES)/handoff > $(CASES)/targets_handoff_missing_view.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rule_bank/rule_bank_FF.lib missing" $(CASES)/targets_handoff_missing_view.log
+	@echo "check_targets and the hand-off manifest fail on each of the nine bad inputs"
 
 .PHONY: flat-timing flat-timing-case check-targets check-targets-cases

@@ -15,6 +15,8 @@ set targets {
     pins {hin_* bottom hout_* bottom clk left rst_n left ts_ns* left scan_* left}
     aspect {1.0 1.25}
     reserved {M7 3}
+    supplies {VDD POWER VSS GROUND}
+    supply_layer M7
   }
 }
 set max_slvt_share 0.25
@@ -44,6 +46,14 @@ proc row_area {} {
 }
 
 read_db [file join $flow::build $stage.odb]
+if {[info exists ::env(EDIT)]} {
+  source $::env(EDIT)
+}
+
+proc finish {} {
+  puts [expr {$::failures ? "check_targets $::design: $::failures failed" : "check_targets $::design: all passed"}]
+  exit [expr {$::failures ? 1 : 0}]
+}
 
 # Utilization as the plan defines it: cells with scan flops, before the tree
 # and repair, over the rows left by macros, halos and plain channels. The
@@ -52,14 +62,11 @@ read_db [file join $flow::build $stage.odb]
 if {$stage eq "scan_stitch"} {
   set start [expr {[flow::std_cell_area] / [row_area]}]
   set planned [dict get $target start_utilization]
-  puts [format "      %s utilization %.1f%% before the tree, %+.1f points from the planned %.0f%% start" \
-    $design [expr {100 * $start}] [expr {100 * ($start - $planned)}] [expr {100 * $planned}]]
-  exit 0
+  check [expr {abs($start - $planned) <= 0.01}] [format "utilization %.1f%% before the tree, %+.1f points from the planned %.0f%% start, within 1 point" \
+    [expr {100 * $start}] [expr {100 * ($start - $planned)}] [expr {100 * $planned}]]
+  finish
 }
 
-if {[info exists ::env(EDIT)]} {
-  source $::env(EDIT)
-}
 set block [flow::block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
@@ -192,10 +199,212 @@ if {$reserved_layer ne ""} {
   check [expr {[llength $reserved_nets] == 0}] "[llength $reserved_nets] signal nets on reserved [$reserved_layer getName] tracks [lrange $reserved_nets 0 3]"
 }
 
+# The slice's abstract is what the DPU routes over, so it is read back as
+# written. The reader knows only the statements that a block abstract needs,
+# and every other line counts as unparsed.
+proc read_abstract {path dbu} {
+  set size {}
+  set pins [dict create]
+  set obstructions {}
+  set unparsed {}
+  set state top
+  set layer ""
+  set number 0
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set known 1
+    switch $state {
+      top {
+        if {[regexp {^(VERSION|BUSBITCHARS|DIVIDERCHAR) \S+ ;$} $line]} {
+        } elseif {$line eq "UNITS"} {
+          set state units
+        } elseif {[regexp {^MACRO (\S+)$} $line -> macro]} {
+          set state macro
+        } elseif {$line eq "END LIBRARY"} {
+          set state done
+        } else {
+          set known 0
+        }
+      }
+      units {
+        if {[regexp {^DATABASE MICRONS \d+ ;$} $line]} {
+        } elseif {$line eq "END UNITS"} {
+          set state top
+        } else {
+          set known 0
+        }
+      }
+      macro {
+        if {[regexp {^(FOREIGN \S+ 0 0|CLASS BLOCK|ORIGIN 0 0|SYMMETRY [XY R90 ]+) ;$} $line]} {
+        } elseif {[regexp {^SIZE (\S+) BY (\S+) ;$} $line -> width height]} {
+          set size [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
+        } elseif {[regexp {^PIN (\S+)$} $line -> pin]} {
+          dict set pins $pin {use "" shapes {}}
+          set state pin
+        } elseif {$line eq "OBS"} {
+          set layer ""
+          set state obs
+        } elseif {$line eq "END $macro"} {
+          set state top
+        } else {
+          set known 0
+        }
+      }
+      pin {
+        if {[regexp {^(DIRECTION \S+|SHAPE \S+) ;$} $line]} {
+        } elseif {[regexp {^USE (\S+) ;$} $line -> use]} {
+          dict set pins $pin use $use
+        } elseif {$line eq "PORT"} {
+          set layer ""
+          set state port
+        } elseif {$line eq "END $pin"} {
+          set state macro
+        } else {
+          set known 0
+        }
+      }
+      port -
+      obs {
+        if {[regexp {^LAYER (\S+) ;$} $line -> layer]} {
+        } elseif {$layer ne "" && [regexp {^RECT +(\S+) +(\S+) +(\S+) +(\S+) ;$} $line -> x1 y1 x2 y2]} {
+          set shape [list $layer]
+          foreach value [list $x1 $y1 $x2 $y2] {
+            lappend shape [expr {round($value * $dbu)}]
+          }
+          if {$state eq "port"} {
+            dict with pins $pin {
+              lappend shapes $shape
+            }
+          } else {
+            lappend obstructions $shape
+          }
+        } elseif {$line eq "END"} {
+          set state [expr {$state eq "port" ? "pin" : "macro"}]
+        } else {
+          set known 0
+        }
+      }
+      default {
+        set known 0
+      }
+    }
+    if {!$known} {
+      lappend unparsed "$number: $line"
+    }
+  }
+  close $channel
+  if {$state ne "done"} {
+    lappend unparsed "end of file in $state"
+  }
+  if {[llength $size] != 2} {
+    lappend unparsed "no SIZE"
+  }
+  return [dict create size $size pins $pins obstructions $obstructions unparsed $unparsed]
+}
+
+if {[dict exists $target supplies]} {
+  set lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : [file join [file dirname $flow::build] handoff $design $design.lef]}]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![file exists $lef]} {
+    check 0 "LEF: no abstract at $lef"
+  } else {
+    set abstract [read_abstract $lef $dbu]
+    set unparsed [dict get $abstract unparsed]
+    check [expr {[llength $unparsed] == 0}] "LEF [file tail $lef]: [dict size [dict get $abstract pins]] pins, [llength $unparsed] lines unparsed [lrange $unparsed 0 1]"
+  }
+}
+
+# The abstract must have the die's size, the pins on the same edges as the
+# layout and the supplies on M7 for the DPU's grid.
+if {[dict exists $target supplies] && [info exists abstract] && [llength $unparsed] == 0} {
+  lassign [dict get $abstract size] width height
+  check [expr {$width == [$die dx] && $height == [$die dy]}] [format "LEF size %.3f x %.3f um, the die %.3f x %.3f um" \
+    [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [flow::microns [$die dx]] [flow::microns [$die dy]]]
+
+  set pins [dict get $abstract pins]
+  foreach {pattern edge} [dict get $target pins] {
+    set count 0
+    set off {}
+    dict for {name pin} $pins {
+      if {![string match $pattern $name]} continue
+      incr count
+      set shapes [dict get $pin shapes]
+      if {[llength $shapes] == 0} {
+        lappend off $name
+        continue
+      }
+      foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        set on [dict get [dict create left [expr {$x1 == 0}] right [expr {$x2 == $width}] \
+          bottom [expr {$y1 == 0}] top [expr {$y2 == $height}]] $edge]
+        if {!$on} {
+          lappend off $name
+          break
+        }
+      }
+    }
+    set layout_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] $pattern]]
+    check [expr {$count > 0 && $count == $layout_count && [llength $off] == 0}] \
+      "LEF $pattern pins on the $edge edge: [expr {$count - [llength $off]}] of $count, $layout_count in the layout [lrange $off 0 3]"
+  }
+
+  set supply_layer [dict get $target supply_layer]
+  foreach {name use} [dict get $target supplies] {
+    set shapes {}
+    if {[dict exists $pins $name]} {
+      set shapes [lsearch -all -inline -index 0 [dict get $pins $name shapes] $supply_layer]
+    }
+    set actual [expr {[dict exists $pins $name] ? [dict get $pins $name use] : "missing"}]
+    check [expr {$actual eq $use && [llength $shapes] > 0}] "LEF $name use $actual, [llength $shapes] shapes on $supply_layer"
+  }
+
+  # A reserved track is free for the DPU's buses when no pin shape and no
+  # obstruction on its layer overlaps the track's wire. The one exception is
+  # the reservation itself, an obstruction exactly one wire wide on the track
+  # and over the whole height of the die. A wider obstruction, such as one
+  # over the whole layer, blocks the track for the buses and fails.
+  set half [expr {[$reserved_layer getWidth] / 2}]
+  set layer_name [$reserved_layer getName]
+  set blocked [dict create]
+  set reservations 0
+  set shapes [lsearch -all -inline -index 0 [dict get $abstract obstructions] $layer_name]
+  dict for {name pin} $pins {
+    foreach shape [lsearch -all -inline -index 0 [dict get $pin shapes] $layer_name] {
+      lappend shapes [concat $shape [list $name]]
+    }
+  }
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2 owner
+    set first [expr {int(ceil(double($x1 - $half - $origin) / $pitch))}]
+    set last [expr {int(floor(double($x2 + $half - $origin) / $pitch))}]
+    set first [expr {max($first + (($period - $first % $period) % $period), 0)}]
+    for {set index $first} {$index <= $last && $index < [llength $tracks]} {incr index $period} {
+      set x [expr {$origin + $index * $pitch}]
+      if {$x1 >= $x + $half || $x2 <= $x - $half} continue
+      if {$owner eq "" && $x1 == $x - $half && $x2 == $x + $half && $y1 <= 0 && $y2 >= $height} {
+        incr reservations
+        continue
+      }
+      if {![dict exists $blocked $index]} {
+        dict set blocked $index [format "x = %.3f by %s %.3f %.3f %.3f %.3f" [flow::microns $x] \
+          [expr {$owner eq "" ? "OBS" : "PIN $owner"}] [flow::microns $x1] [flow::microns $y1] [flow::microns $x2] [flow::microns $y2]]
+      }
+    }
+  }
+  set message "LEF [expr {$reserved_tracks - [dict size $blocked]}] of $reserved_tracks reserved $layer_name tracks free, $reservations under their own blockage"
+  if {[dict size $blocked]} {
+    append message ", blocked at " [join [lrange [lmap index [lsort -integer [dict keys $blocked]] {dict get $blocked $index}] 0 2] ", "]
+  }
+  check [expr {$reserved_tracks > 0 && [dict size $blocked] == 0}] $message
+}
+
 # The IR drop of each level comes from its own sign-off report. Drops add
 # down the hierarchy, so every partition is checked together with the top.
 if {$design eq "upf_slice"} {
-  set reports [expr {[info exists ::env(SIGNOFF_REPORTS)] ? $::env(SIGNOFF_REPORTS) : [file join $flow::root build signoff]}]
+  set reports [expr {[info exists ::env(SIGNOFF_REPORTS)] ? $::env(SIGNOFF_REPORTS) : [file join [file dirname $flow::build] signoff]}]
   set drops [dict create]
   dict for {level limit} $ir_limits {
     set path [file join $reports $level report.json]
@@ -220,5 +429,4 @@ if {$design eq "upf_slice"} {
   }
 }
 
-puts [expr {$failures ? "check_targets $design: $failures failed" : "check_targets $design: all passed"}]
-exit [expr {$failures ? 1 : 0}]
+finish
