@@ -63,7 +63,7 @@ $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/placed.stamp
 	$$(call stage_timing,$(1),placed)
 
 $(BUILD)/$(1)/clock.stamp: FORCE $(BUILD)/$(1)/placed.def
-	$$(call content_stamp,$(BUILD)/$(1)/placed.def flow/lib/step_clock.tcl flow/$(1)/clock.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,$(BUILD)/$(1)/placed.def flow/lib/step_clock.tcl flow/scan/restitch.tcl flow/$(1)/clock.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # clock tree and the repair after it
 $(BUILD)/$(1)/clock.def: $(BUILD)/$(1)/clock.stamp

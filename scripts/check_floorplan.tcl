@@ -12,7 +12,7 @@ set targets {
     facing_pins 1
   }
   hdr_pipe {
-    utilization 0.48
+    utilization 0.52
     max_utilization 0.70
     chains 4
     signal_layer M6

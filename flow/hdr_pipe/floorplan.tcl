@@ -5,12 +5,12 @@ lassign $macro_halo halo_x halo_y
 # Two macros stand one above the other at each end, so the stacks set the
 # height and the cell area at the utilization of setup.tcl sets the width
 # between them.
-set cell_area [flow::std_cell_area]
+set cell_area [flow::scan_cell_area]
 # One M4 track more, for the lower macro's step onto the track grid.
 set core_height [flow::snap_up [expr {2 * $ram_height + $stack_gap + 0.048}] 0.27]
 set logic_width [expr {$cell_area / $utilization / $core_height + 2 * $halo_x}]
 set core_width [flow::snap_up [expr {2 * $ram_width + $logic_width}] 0.054]
-puts [format "cell area %.1f um2, logic %.1f um wide" $cell_area $logic_width]
+puts [format "cell area with scan %.1f um2, logic %.1f um wide" $cell_area $logic_width]
 flow::outline $core_width $core_height $core_margin
 
 # delay macros at both ends, pins toward the logic

@@ -9,9 +9,7 @@ proc flow::macro_libraries {corner} {
 set top_signal_layer M6
 
 # floorplan
-# The logic between the stacks is sized for 48%, not the planned 52%. At 52%
-# and 50% single gcell edges in the logic overflowed global routing by a track.
-set utilization 0.48
+set utilization 0.52
 
 # 4 um beside the pin edges, where 256 data pins on every M4 track turn into
 # the cells
@@ -23,6 +21,18 @@ set pin_layers(vertical) {M3 M5}
 
 # placement
 set place_density 0.65
+
+# Every stream pin gets its own port buffer, so the rows above the south edge
+# fill with buffers and their wires. At full density 3 to 7 gcell edges there
+# overflowed global routing, so global placement fills the strip to half.
+set south_strip 12.0
+proc flow::placement_blockages {} {
+  lassign $::macro_halo halo_x halo_y
+  set west [expr {[flow::microns [[[flow::find_macro u_dly2] getBBox] xMax]] + $halo_x}]
+  set east [expr {[flow::microns [[[flow::find_macro u_dly3] getBBox] xMin]] - $halo_x}]
+  set south [flow::microns [[[flow::block] getCoreArea] yMin]]
+  return [list [create_blockage -region [list $west $south $east [expr {$south + $::south_strip}]] -max_density 50]]
+}
 
 # clock tree and repair
 # Hold is repaired to 10 ps behind the tree and on the global routes. The

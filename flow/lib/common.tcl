@@ -25,6 +25,12 @@ if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
   source $::env(FLOW_TOOL_OPTIONS)
 }
 
+# Blockages that only global placement sees, kept by a level's setup.tcl.
+# Detailed placement takes a partial blockage for a full one over the taps.
+proc flow::placement_blockages {} {
+  return {}
+}
+
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 source $flow::level_dir/setup.tcl
@@ -137,6 +143,21 @@ proc flow::std_cell_area {} {
     set master [$inst getMaster]
     if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER} && [$master getName] ni $physical_cells} {
       set area [expr {$area + [flow::microns [$master getWidth]] * [flow::microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# Cell area once the scan swap has given every plain flop its SDFH twin, which
+# is the area that the planned utilization counts.
+proc flow::scan_cell_area {} {
+  set db [ord::get_db]
+  set area [flow::std_cell_area]
+  foreach inst [[flow::block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} {
+      set twin [$db findMaster SDFHx${drive}_ASAP7_75t_${vt}]
+      set area [expr {$area + [flow::microns [expr {[$twin getWidth] - [$master getWidth]}]] * [flow::microns [$master getHeight]]}]
     }
   }
   return $area

@@ -19,7 +19,11 @@ proc flow::partition_grid {} {
   add_pdn_connect -grid core -layers {M5 M6}
 
   # sram supply pins are M4 rails under the M5 straps
-  define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo {2.0 2.0}
+  set halo {2.0 2.0}
+  if {[info exists ::sram_grid_halo]} {
+    set halo $::sram_grid_halo
+  }
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $halo
   add_pdn_connect -grid sram -layers {M4 M5}
 
   pdngen

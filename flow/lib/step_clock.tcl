@@ -10,6 +10,10 @@ estimate_parasitics -placement
 # memories within the registers' own spread.
 source $flow::level_dir/clock.tcl
 
+# chains again by clock leaf, so that shift hops need no hold padding
+source $flow::root/flow/scan/restitch.tcl
+scan_restitch
+
 # Port budgets count from the mean clock arrival of the tree, so the
 # constraints are read again once it stands.
 set ::clock_tree_built 1

@@ -8,13 +8,14 @@ estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # An output driven by a gate gets one too, such as hin_ready and hout_valid,
-# which the reset gates after their registers.
+# which the reset gates after their registers, and so does one driven
+# straight by a partition's pin.
 foreach port [[flow::block] getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch]} continue
   foreach pin [$net getITerms] {
     set master [[$pin getInst] getMaster]
-    if {[$pin isOutputSignal] && ![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]]} {
+    if {[$pin isOutputSignal] && ([$master isBlock] || ![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]])} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
         -buffer_name port_buffer -net_name port_net
     }

@@ -2,26 +2,40 @@
 lassign [flow::master_size fakeram_256x128] ram_width ram_height
 lassign $macro_halo halo_x halo_y
 
-set row_width [expr {7 * $ram_width + 3 * $channel_width}]
-set keepout [expr {($row_width + $halo_x) * ($ram_height + $halo_y)}]
-set cell_area [flow::std_cell_area]
-set core_width [flow::snap_up [expr {$row_width + $halo_x + $port_column}] 0.054]
-set core_height [expr {max(($cell_area / $utilization + $keepout) / $core_width, $ram_height + $halo_y + $min_band) + $top_strip}]
-set core_height [flow::snap_up $core_height 0.27]
-puts [format "cell area %.1f um2, keep-out %.1f um2" $cell_area $keepout]
+# The macros fill the height above a thin band, and every pair of pin edges
+# faces a column of rows with the unit that reads it. The rows for the
+# planned utilization are shared out over the columns by their weights.
+set cell_area [flow::scan_cell_area]
+set rows_needed [expr {$cell_area / $utilization}]
+set core_height [flow::snap_up [expr {$ram_height + $halo_y + $band + $top_gap}] 0.27]
+set column_height [expr {$core_height - $band}]
+set fixed_width [expr {7 * $ram_width + 7 * $halo_x}]
+set total_weight [tcl::mathop::+ {*}[dict values $column_weights]]
+set core_width $fixed_width
+for {set pass 0} {$pass < 4} {incr pass} {
+  set column_rows [expr {$rows_needed - $band * $core_width}]
+  set core_width [flow::snap_up [expr {$fixed_width + $column_rows / $column_height}] 0.054]
+}
+set column_width [dict map {name weight} $column_weights {
+  expr {$column_rows / $column_height * $weight / $total_weight}
+}]
+puts [format "cell area with scan %.1f um2, rows %.1f um2, columns %s" $cell_area $rows_needed $column_width]
 flow::outline $core_width $core_height $core_margin
 
-# macro row along the outer (north) edge, below a strip of rows
-# Pairs face each other across a plain channel, so the first of each pair is
-# mirrored to bring its pins to its east side. T faces the port column.
-set row_y [expr {floor(($core_margin + $core_height - $top_strip - $ram_height) / 0.048) * 0.048}]
+# macro row along the outer (north) edge
+# The first of each pair is mirrored to bring its pins east, onto the column
+# between the pair. T faces the port column.
+set row_y [expr {floor(($core_margin + $core_height - $top_gap - $ram_height) / 0.048) * 0.048}]
+set gap(update) [expr {2 * $halo_x + [dict get $column_width update]}]
+set gap(action) [expr {2 * $halo_x + [dict get $column_width action]}]
+set gap(key) [expr {2 * $halo_x + [dict get $column_width key]}]
 flow::place_row $core_margin $row_y [list \
   u_c  MY 0 \
-  u_m  R0 $channel_width \
+  u_m  R0 $gap(update) \
   u_a0 MY 0 \
-  u_a1 R0 $channel_width \
+  u_a1 R0 $gap(action) \
   u_k0 MY 0 \
-  u_k1 R0 $channel_width \
+  u_k1 R0 $gap(key) \
   u_t  MY 0]
 
 # every signal pin on the port (east) edge, on its inner half

@@ -10,34 +10,26 @@ set top_signal_layer M6
 
 # floorplan
 set utilization 0.52
-set channel_width 12.0
+set macro_halo {2.0 3.78}
 
-# Half a channel in x, so that the channels between facing pairs get no
-# rows. Below the row, 4 um without cells take the wires that turn out of the
-# channels along the band. With 2 um, 3 to 5 gcell edges at the mouth of the
-# key channel overflowed global routing by a track.
-set macro_halo {6.0 4.0}
-set port_column 16.2
+# Rows stand beside every pin edge, in three columns between the pairs and
+# the port column at T, shared out by the size of the unit that each holds.
+# The band under the macros carries wires between the columns on M2 and M4,
+# which the macros block above it.
+set column_weights {update 0.43 action 0.23 key 0.16 port 0.18}
+set band 0.0
 
-# The band carries every signal between the pair channels and the port
-# column, so it keeps 100 rows even while the cell area is small. With 60
-# rows global routing overflowed under the action and key macros.
-set min_band 27.0
-
-# The memories' clock, enable and address pins stand at the top of the
-# macros, over 80 um from the band. Ten rows above the halo let their clock
-# leaves and drivers stand beside them. Driven from the band, the clock pins'
-# slew read 70 to 107 ps at TT, where sign-off allows 60.
-set top_strip [expr {4.0 + 10 * 0.27}]
+# The memories' address, enable and clock pins stand at the top of the
+# macros, and their nets run along the edge above them. With the macros
+# against the core edge, 7 gcell edges there overflowed global routing.
+set top_gap 2.16
+set sram_grid_halo $macro_halo
 set core_margin 1.08
 set pin_layers(horizontal) M4
 set pin_layers(vertical) {M3 M5}
 
 # placement
-# The band's rows are under a third full, so the cells may spread over its
-# whole height. At 0.65 they crowded the mouths of the channels, and five
-# gcell edges there overflowed global routing.
-set place_density 0.45
+set place_density 0.70
 
 # clock tree and repair
 # Hold is repaired to 10 ps behind the tree and to 5 ps on the global routes,
@@ -49,4 +41,4 @@ set route_hold_margin 5
 
 # routing
 set route_adjustment(pins) 0.25
-set route_adjustment(upper) 0.15
+set route_adjustment(upper) 0.10

@@ -6,7 +6,7 @@ lassign [flow::master_size hdr_pipe] pipe_width pipe_height
 # so each bank row keeps that much room above it
 set track_shift 0.048
 set core_width [flow::snap_up [expr {2 * $bank_width + $spine_width}] 0.054]
-set stacked [expr {$pipe_height + $channel_height + 2 * ($bank_height + $track_shift)}]
+set stacked [expr {$port_strip + $pipe_height + $channel_height + 2 * ($bank_height + $track_shift)}]
 set core_height [flow::snap_up [expr {max($stacked, $core_width / $max_aspect)}] 0.27]
 flow::outline $core_width $core_height $core_margin
 
@@ -18,7 +18,7 @@ puts [format "aspect %.3f, spare height %.2f um at the crossbar" [expr {$core_wi
 # the spine and every logic band faces the crossbar between the rows.
 set left $core_margin
 set right [expr {$core_margin + $core_width - $bank_width}]
-set lower [expr {$core_margin + $pipe_height + $channel_height}]
+set lower [expr {$core_margin + $port_strip + $pipe_height + $channel_height}]
 set upper [expr {$core_margin + $core_height - $bank_height - $track_shift}]
 set pipe_x [expr {$core_margin + ($core_width - $pipe_width) / 2}]
 foreach {name x y orient} [list \
@@ -26,7 +26,7 @@ foreach {name x y orient} [list \
   u_bank1 $right $upper MY \
   u_bank2 $left $lower MX \
   u_bank3 $right $lower R180 \
-  u_hdr_pipe $pipe_x $core_margin R0] {
+  u_hdr_pipe $pipe_x [expr {$core_margin + $port_strip}] R0] {
   set inst [flow::find_macro $name]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
@@ -42,13 +42,6 @@ foreach port [flow::ports hin_* hout_*] {
   place_pin -pin_name $port -layer [[$shape getTechLayer] getName] -location [list $x 0] -force_to_die_boundary
 }
 
-# These nets run a micron from the pins to hdr_pipe's own, with no row
-# between, so repair leaves them alone. Hold buffers that it put on them
-# stood beside hdr_pipe and overflowed the strip below it by 6,213 tracks.
-foreach port [flow::ports hin_* hout_*] {
-  [[[flow::block] findBTerm $port] getNet] setDoNotTouch 1
-}
-
 # clock, reset, timestamp and scan enter at the south-west corner
-set corner_top [expr {$core_margin + $pipe_height + $channel_height}]
+set corner_top [expr {$core_margin + $port_strip + $pipe_height + $channel_height}]
 set_io_pin_constraint -pin_names [flow::ports clk rst_n ts_ns* scan_*] -region left:[expr {$core_margin + 1.0}]-$corner_top

@@ -11,6 +11,9 @@ set top_signal_layer M7
 # floorplan
 set spine_width 24.0
 
+# rows between the south edge and hdr_pipe for the stream ports' own buffers
+set port_strip 6.48
+
 # 40 rows, because at 10 um the channel overflowed global routing by a track
 # where it turns into the foot of the spine
 set channel_height 10.8
