@@ -30,9 +30,9 @@ upf_slice_RTL := $(PACKAGE) $(HDR_PACKAGE) \
 	rtl/rule_bank/rule_bank.sv
 upf_slice_BOXES := hdr_pipe rule_bank
 
-# Until the partitions have slow-corner timing views, synthesis of the top
-# times their pins by its own guesses.
-upf_slice_VIEWS = $(wildcard $(foreach box,$(upf_slice_BOXES),$(BUILD)/$(box)/$(box)_SS.lib))
+# Synthesis of the top times the partitions' pins by their slow-corner
+# timing views, so it waits for their layouts.
+upf_slice_VIEWS = $(foreach box,$(upf_slice_BOXES),$(BUILD)/$(box)/$(box)_SS.lib)
 
 # Stages rerun when the content of their inputs changes, not their dates. A
 # stamp holds the settings and a sha256 of every input, and is rewritten only
@@ -53,7 +53,7 @@ define level_rules
 $(1)_SYNTH_INPUTS = $$($(1)_RTL) $$($(1)_VIEWS) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk
 $(1)_LAST_NETLIST ?= $$(call synth_netlist,$(1))
 
-$(BUILD)/$(1)/synth.stamp: FORCE
+$(BUILD)/$(1)/synth.stamp: FORCE $$($(1)_VIEWS)
 	$$(call content_stamp,$$($(1)_SYNTH_INPUTS),$$(SYNTH_VERSION) $$(SYNTH) $$(PLATFORM_DIR) $$($(1)_BOXES))
 
 $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/ref.v &: $(BUILD)/$(1)/synth.stamp

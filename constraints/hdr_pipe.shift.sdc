@@ -27,10 +27,11 @@ set outside [at_mean_arrival clk]
 # hout_ready reaches the output register's load enables in the same cycle.
 set stream_inputs [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
 set_input_delay {*}$outside -max 470 $stream_inputs
-# The top drives these pins from its own pins with no register between, and
-# in flat timing at FF they arrive up to 15 ps before this partition's mean
-# clock arrival, so the partition pads them for 25 ps of early arrival.
-set_input_delay {*}$outside -min -25 $stream_inputs
+# The top drives these pins through its own port buffers with no register
+# between, and in flat timing at FF they arrive up to 6 ps before this
+# partition's mean clock arrival (run 07), so the partition pads them for
+# 15 ps of early arrival.
+set_input_delay {*}$outside -min -15 $stream_inputs
 set stream_outputs [get_ports {hin_ready hout_valid hout_last hout_data* hout_desc*}]
 set_output_delay {*}$outside -max 520 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs

@@ -63,7 +63,7 @@ $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/placed.stamp
 	$$(call stage_timing,$(1),placed)
 
 $(BUILD)/$(1)/clock.stamp: FORCE $(BUILD)/$(1)/placed.def
-	$$(call content_stamp,$(BUILD)/$(1)/placed.def flow/lib/step_clock.tcl flow/scan/restitch.tcl flow/$(1)/clock.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/placed.def flow/lib/step_clock.tcl flow/scan/restitch.tcl flow/$(1)/clock.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # clock tree and the repair after it
 $(BUILD)/$(1)/clock.def: $(BUILD)/$(1)/clock.stamp
@@ -71,7 +71,7 @@ $(BUILD)/$(1)/clock.def: $(BUILD)/$(1)/clock.stamp
 	$$(call stage_timing,$(1),clock)
 
 $(BUILD)/$(1)/routed.stamp: FORCE $(BUILD)/$(1)/clock.def
-	$$(call content_stamp,$(BUILD)/$(1)/clock.def flow/lib/step_route.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/clock.def flow/lib/step_route.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # global and detailed route, with decap and fill, and extraction
 $(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef &: $(BUILD)/$(1)/routed.stamp
@@ -79,7 +79,7 @@ $(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef &: $(BUILD)/$(1)/routed.stamp
 	$$(call stage_timing,$(1),routed)
 
 $(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/routed.def
-	$$(call content_stamp,$(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef flow/lib/step_eco.tcl flow/$(1)/eco.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef flow/lib/step_eco.tcl flow/$(1)/eco.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # the ECO repairs what the routed layout still misses, and copies it if nothing
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/final.stamp

@@ -6,7 +6,7 @@ final_views = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(lev
 flat-timing: $(final_views)
 	@mkdir -p $(TARGET_CHECKS)
 	@failed=0; for run in $(FLAT_RUNS); do \
-		MODE=$${run%_*} CORNER=$${run#*_} OUT_DIR=$(TARGET_CHECKS) $(PNR) scripts/flat_timing.tcl \
+		MODE=$${run%_*} CORNER=$${run#*_} BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS) $(PNR) scripts/flat_timing.tcl \
 			> $(TARGET_CHECKS)/flat_$$run.log 2>&1 || failed=1; \
 		grep -E '^(PASS|FAIL|      .* budget)' $(TARGET_CHECKS)/flat_$$run.log; \
 		grep -q '^flat_timing .*: all passed' $(TARGET_CHECKS)/flat_$$run.log || failed=1; \
@@ -15,7 +15,7 @@ flat-timing: $(final_views)
 # One top net into u_bank3 made slow must fail flat setup at that bank.
 flat-timing-case: $(final_views)
 	@mkdir -p $(TARGET_CHECKS)/case
-	MODE=func CORNER=SS OUT_DIR=$(TARGET_CHECKS)/case EXTRA_SPEF=tests/cases/flat_slow_boundary.spef \
+	MODE=func CORNER=SS BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EXTRA_SPEF=tests/cases/flat_slow_boundary.spef \
 		$(PNR) scripts/flat_timing.tcl > $(TARGET_CHECKS)/case/flat_slow_boundary.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  top to u_bank3: worst setup slack -" $(TARGET_CHECKS)/case/flat_slow_boundary.log
 	@echo "flat_timing fails on tests/cases/flat_slow_boundary.spef as it must"

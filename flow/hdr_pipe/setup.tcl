@@ -25,13 +25,23 @@ set place_density 0.65
 # Every stream pin gets its own port buffer, so the rows above the south edge
 # fill with buffers and their wires. At full density 3 to 7 gcell edges there
 # overflowed global routing, so global placement fills the strip to half.
+# The rows along each stack's pin edge, where 256 data pins on consecutive
+# tracks turn into the cells, take at most 60%, because 1 to 3 edges there
+# overflowed after the clock tree.
 set south_strip 12.0
+set pin_strip 6.0
 proc flow::placement_blockages {} {
   lassign $::macro_halo halo_x halo_y
   set west [expr {[flow::microns [[[flow::find_macro u_dly2] getBBox] xMax]] + $halo_x}]
   set east [expr {[flow::microns [[[flow::find_macro u_dly3] getBBox] xMin]] - $halo_x}]
-  set south [flow::microns [[[flow::block] getCoreArea] yMin]]
-  return [list [create_blockage -region [list $west $south $east [expr {$south + $::south_strip}]] -max_density 50]]
+  set core [[flow::block] getCoreArea]
+  set south [flow::microns [$core yMin]]
+  set north [flow::microns [$core yMax]]
+  set strip_top [expr {$south + $::south_strip}]
+  return [list \
+    [create_blockage -region [list $west $south $east $strip_top] -max_density 50] \
+    [create_blockage -region [list $west $strip_top [expr {$west + $::pin_strip}] $north] -max_density 60] \
+    [create_blockage -region [list [expr {$east - $::pin_strip}] $strip_top $east $north] -max_density 60]]
 }
 
 # clock tree and repair
