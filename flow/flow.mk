@@ -116,11 +116,24 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 abstract-$(1): $(call abstract_views,$(1))
 picture-$(1): $(BUILD)/$(1)/placed.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=placed QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+# congestion maps from the global routes at placement and after the tree
+congestion-map-$(1): $(BUILD)/$(1)/final.def
+	python3 scripts/congestion_map.py $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/reports/place.guide \
+		$(BUILD)/$(1)/reports/congestion.rpt $(BUILD)/$(1)/congestion_placed.png $(map_layers_$(1)) $(map_lefs_$(1))
+	python3 scripts/congestion_map.py $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/reports/route.guide \
+		$(BUILD)/$(1)/reports/congestion_route.rpt $(BUILD)/$(1)/congestion_routed.png $(map_layers_$(1)) $(map_lefs_$(1))
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) scripts/check_floorplan.tcl
 
-.PHONY: floorplan-$(1) place-$(1) clock-$(1) route-$(1) gds-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) place-$(1) clock-$(1) route-$(1) gds-$(1) abstract-$(1) picture-$(1) congestion-map-$(1) check-floorplan-$(1)
 endef
+
+map_layers_rule_bank := M2,M3,M4,M5,M6
+map_layers_hdr_pipe := M2,M3,M4,M5,M6
+map_layers_upf_slice := M2,M3,M4,M5,M6,M7
+map_lefs_rule_bank = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+map_lefs_hdr_pipe = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+map_lefs_upf_slice = $(BUILD)/rule_bank/rule_bank.lef $(BUILD)/hdr_pipe/hdr_pipe.lef
 
 $(foreach level,rule_bank hdr_pipe upf_slice,$(eval $(call layout_rules,$(level))))
 

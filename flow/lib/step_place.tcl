@@ -53,6 +53,11 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $flow::build/placed.v
 # check reads its overflow from the report.
 set_global_routing_layer_adjustment M2-M4 $route_adjustment(pins)
 set_global_routing_layer_adjustment M5-$::top_signal_layer $route_adjustment(upper)
+file delete $flow::build/reports/congestion.rpt
 log_begin $flow::build/reports/route.rpt
-global_route -allow_congestion -verbose -congestion_report_file $flow::build/reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $flow::build/reports/congestion.rpt \
+  -guide_file $flow::build/reports/place.guide
 log_end
+if {![file exists $flow::build/reports/congestion.rpt]} {
+  close [open $flow::build/reports/congestion.rpt w]
+}

@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment M2-M4 $route_adjustment(pins)
 set_global_routing_layer_adjustment M5-$::top_signal_layer $route_adjustment(upper)
 
 # every round of the router, without its early end
-global_route -verbose -congestion_iterations 50 -congestion_report_file $flow::build/reports/congestion_route.rpt
+global_route -verbose -congestion_iterations 50 -congestion_report_file $flow::build/reports/congestion_first.rpt
 
 # repair on the global routes, then route again around the moved cells
 estimate_parasitics -global_routing
@@ -24,9 +24,15 @@ repair_design
 repair_timing -setup -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
+# The router writes its congestion report only where it finds congestion.
+file delete $flow::build/reports/congestion_route.rpt
 log_begin $flow::build/reports/global_route.rpt
-global_route -verbose -congestion_iterations 50 -congestion_report_file $flow::build/reports/congestion_route.rpt
+global_route -verbose -congestion_iterations 50 -congestion_report_file $flow::build/reports/congestion_route.rpt \
+  -guide_file $flow::build/reports/route.guide
 log_end
+if {![file exists $flow::build/reports/congestion_route.rpt]} {
+  close [open $flow::build/reports/congestion_route.rpt w]
+}
 
 # Decap and filler cells go in before detailed routing, so that the router
 # sees their rails and no cell is added beside a finished wire.
