@@ -41,8 +41,13 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 set crossbar_inputs [get_ports {rst bank_ready sweep_due xbar_error rsp_*}]
 set_input_delay {*}$outside -max 600 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
+
+# A request runs up to 224 um to the crossbar and through the bank select
+# before its register, and its top side took 648 ps in flat timing (run 07),
+# so the top keeps 700 ps. The pipeline's request registers stand by the pins
+# and used 118 ps of their 370 ps.
 set crossbar_outputs [get_ports {sweep_limit* req_* upd_*}]
-set_output_delay {*}$outside -max 600 $crossbar_outputs
+set_output_delay {*}$outside -max 700 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
 # The top keeps 450 ps, 200 ps at its pins and 250 ps of wire from the

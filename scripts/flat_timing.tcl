@@ -89,10 +89,18 @@ proc mean_arrival {instance} {
   return [expr {$total / $count}]
 }
 
-# input and output budgets of each partition, by port, in ps
+# Each partition port's period is split between the top and the partition,
+# by direction and port, as {top partition} in ps. The 30 ps of setup
+# uncertainty come on top of both.
 set budgets {
-  rule_bank {in {scan_* 450 * 600} out {scan_* 450 * 600}}
-  hdr_pipe {in {scan_* 450 hin_* 470 hout_ready 470 * 600} out {scan_* 450 hin_ready 520 hout_* 520 * 600}}
+  rule_bank {
+    in {scan_* {450 520} * {600 370}}
+    out {scan_* {450 520} * {650 320}}
+  }
+  hdr_pipe {
+    in {scan_* {450 520} hin_* {470 500} hout_ready {470 500} * {600 370}}
+    out {scan_* {450 520} hin_ready {520 450} hout_* {520 450} * {700 270}}
+  }
 }
 proc budget {level direction port} {
   foreach {pattern figure} [dict get $::budgets $level $direction] {
@@ -173,36 +181,60 @@ foreach {instance level} $partitions {
     verdict [expr {$worst_path >= 0}] "$label: worst $slack slack $worst_path ps, to [get_full_name [$end pin]]"
     report_checks -path_delay $side -through $pins -digits 1 -format full_clock
 
-    # the partition's own share against its budget
-    set held 1
-    set worst_margin 1e9
-    set worst_port ""
+    # Each side's share of every pin against its budget, from the pin's
+    # arrival and required times. Only setup in func is judged, since scan
+    # ports get their time at the shift period, and at the stream pins the
+    # top's side ends at the slice's own pins.
+    set least(top) {1e9 ""}
+    set least(partition) {1e9 ""}
     foreach pin $pins {
       set port [lindex [split [get_full_name $pin] /] end]
       set figure [budget $level [string range $direction 0 end-3] $port]
-      if {$direction eq "output"} {
-        set figure [expr {$figure eq "" ? "" : $period - $figure - $setup_uncertainty}]
-      }
       set arrival [pin_arrival $pin $side]
       if {$figure eq "" || $arrival eq ""} continue
-      set used [expr {$arrival - $mean}]
+      lassign $figure top_share partition_share
       if {$side eq "max"} {
-        set margin [expr {$figure - $used}]
+        set pin_slack [get_property $pin slack_max]
+        if {![string is double -strict $pin_slack] || abs($pin_slack) > 1e20} continue
+        set required [expr {$arrival + $pin_slack}]
+        set before [expr {$arrival - $mean}]
+        set after [expr {$period - $setup_uncertainty + $mean - $required}]
+        if {$direction eq "input"} {
+          set used(top) $before
+          set used(partition) $after
+        } else {
+          set used(partition) $before
+          set used(top) $after
+        }
+        foreach owner {top partition} {
+          set margin [expr {[set ${owner}_share] - $used($owner)}]
+          if {$margin < [lindex $least($owner) 0]} {
+            set least($owner) [list $margin [format "%s (%.1f ps used of %s)" $port $used($owner) [set ${owner}_share]]]
+          }
+          if {$mode eq "func" && ![string match scan_* $port] && ![regexp {^(hin|hout)_} $port] && $margin < 0} {
+            lappend over($instance) "$owner side of $port by [format %.1f [expr {-$margin}]] ps"
+          }
+        }
       } else {
-        set margin $used
-      }
-      if {$margin < $worst_margin} {
-        set worst_margin $margin
-        set worst_port [format "%s (%.1f ps used of %s)" $port $used $figure]
+        set margin [expr {$arrival - $mean}]
+        if {$margin < [lindex $least(top) 0]} {
+          set least(top) [list $margin $port]
+        }
       }
     }
-    set share [expr {$direction eq "input" ? "top side" : "partition side"}]
-    set state [expr {$worst_margin >= 0 ? "held" : "EXCEEDED"}]
     if {$side eq "max"} {
-      puts [format "      %s budget %s, %s: least margin %.1f ps at %s" $label $state $share $worst_margin $worst_port]
+      foreach owner {top partition} {
+        lassign $least($owner) margin where
+        puts [format "      %s budget, %s side: least margin %.1f ps at %s" $label $owner $margin $where]
+      }
     } else {
-      puts [format "      %s budget %s, %s: earliest arrival %.1f ps after the mean clock, at %s" $label $state $share $worst_margin [lindex $worst_port 0]]
+      lassign $least(top) margin where
+      puts [format "      %s: earliest arrival %.1f ps after the mean clock, at %s" $label $margin $where]
     }
+  }
+  if {$side eq "max" && $mode eq "func"} {
+    set misses [expr {[info exists over($instance)] ? $over($instance) : {}}]
+    verdict [expr {[llength $misses] == 0}] "$instance port budgets: [llength $misses] shares exceeded [lrange $misses 0 3]"
   }
 }
 
