@@ -44,6 +44,11 @@ proc flow::placement_blockages {} {
     [create_blockage -region [list [expr {$east - $::pin_strip}] $strip_top $east $north] -max_density 60]]
 }
 
+# The wide and-or cells of the parse and edit selects have six to eight pins
+# on M1, and where they cluster above the south strip single M2 and M3 edges
+# overflowed after the clock tree. Each keeps one site free on both sides.
+set placement_padding {{AO332x* AO333x* AO222x* AO221x* AO32x* AO33x*} 1}
+
 # clock tree and repair
 # Hold is repaired to 10 ps behind the tree and on the global routes. The
 # top drives the stream inputs with no repeater and times them from its own

@@ -100,6 +100,10 @@ proc flow::load_stage {stage {corners ""}} {
   variable build
   flow::read_libraries $corners
   read_db [file join $build $stage.odb]
+  if {[info exists ::placement_padding]} {
+    lassign $::placement_padding masters sites
+    set_placement_padding -masters [get_lib_cells $masters] -left $sites -right $sites
+  }
   flow::read_timing
   set_routing_layers -signal M2-$::top_signal_layer -clock M2-$::top_signal_layer
 }

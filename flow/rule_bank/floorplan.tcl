@@ -2,22 +2,17 @@
 lassign [flow::master_size fakeram_256x128] ram_width ram_height
 lassign $macro_halo halo_x halo_y
 
-# The macros fill the height above a thin band, and every pair of pin edges
-# faces a column of rows with the unit that reads it. The rows for the
-# planned utilization are shared out over the columns by their weights.
+# The macros fill the height, and every pair of pin edges faces a column of
+# rows with the unit that reads it. The rows for the planned utilization are
+# shared out over the columns by their weights.
 set cell_area [flow::scan_cell_area]
 set rows_needed [expr {$cell_area / $utilization}]
-set core_height [flow::snap_up [expr {$ram_height + $halo_y + $band + $top_gap}] 0.27]
-set column_height [expr {$core_height - $band}]
+set core_height [flow::snap_up [expr {$ram_height + $halo_y + $top_gap}] 0.27]
 set fixed_width [expr {7 * $ram_width + 7 * $halo_x}]
+set core_width [flow::snap_up [expr {$fixed_width + $rows_needed / $core_height}] 0.054]
 set total_weight [tcl::mathop::+ {*}[dict values $column_weights]]
-set core_width $fixed_width
-for {set pass 0} {$pass < 4} {incr pass} {
-  set column_rows [expr {$rows_needed - $band * $core_width}]
-  set core_width [flow::snap_up [expr {$fixed_width + $column_rows / $column_height}] 0.054]
-}
 set column_width [dict map {name weight} $column_weights {
-  expr {$column_rows / $column_height * $weight / $total_weight}
+  expr {$rows_needed / $core_height * $weight / $total_weight}
 }]
 puts [format "cell area with scan %.1f um2, rows %.1f um2, columns %s" $cell_area $rows_needed $column_width]
 flow::outline $core_width $core_height $core_margin
