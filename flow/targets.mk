@@ -12,13 +12,15 @@ flat-timing: $(final_views)
 		grep -q '^flat_timing .*: all passed' $(TARGET_CHECKS)/flat_$$run.log || failed=1; \
 	done; exit $$failed
 
-# One top net into u_bank3 made slow must fail flat setup at that bank.
+# One top net into u_bank3 made slow must fail flat setup and the port
+# budget at that bank.
 flat-timing-case: $(final_views)
 	@mkdir -p $(TARGET_CHECKS)/case
-	MODE=func CORNER=SS BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EXTRA_SPEF=tests/cases/flat_slow_boundary.spef \
+	MODE=func CORNER=SS BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EDIT=tests/cases/flat_slow_boundary.tcl \
 		$(PNR) scripts/flat_timing.tcl > $(TARGET_CHECKS)/case/flat_slow_boundary.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  top to u_bank3: worst setup slack -" $(TARGET_CHECKS)/case/flat_slow_boundary.log
-	@echo "flat_timing fails on tests/cases/flat_slow_boundary.spef as it must"
+	grep -q "^FAIL  u_bank3 port budgets: 1 shares exceeded {top side of req_addr\[1\] by " $(TARGET_CHECKS)/case/flat_slow_boundary.log
+	@echo "flat_timing fails on tests/cases/flat_slow_boundary.tcl as it must"
 
 # targets of the final layouts, and the IR split over the sign-off reports
 target_check = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) $(PNR) scripts/check_targets.tcl
@@ -27,7 +29,7 @@ check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(HANDOFF)
 	@mkdir -p $(TARGET_CHECKS)
 	@failed=0; for level in $(LEVELS); do \
 		if [ $$level != upf_slice ]; then \
-			$(call target_check,$$level,STAGE=scan_stitch) > $(TARGET_CHECKS)/targets_$${level}_start.log 2>&1 || failed=1; \
+			$(call target_check,$$level,STAGE=scan_swap) > $(TARGET_CHECKS)/targets_$${level}_start.log 2>&1 || failed=1; \
 			grep -E '^(PASS|FAIL)' $(TARGET_CHECKS)/targets_$${level}_start.log; \
 			grep -q "^check_targets $$level: all passed" $(TARGET_CHECKS)/targets_$${level}_start.log || failed=1; \
 		fi; \
@@ -39,7 +41,7 @@ check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(HANDOFF)
 # Each bad input must fail its own check.
 CASES := $(TARGET_CHECKS)/case
 
-check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BUILD)/rule_bank/scan_stitch.def $(HANDOFF)/MANIFEST
+check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BUILD)/rule_bank/scan_swap.def $(HANDOFF)/MANIFEST
 	@mkdir -p $(CASES)
 	$(call target_check,hdr_pipe,EDIT=tests/cases/targets_moved_pin.tcl) > $(CASES)/targets_moved_pin.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  hdr_pipe hin_\* pins on the bottom edge: 578 of 579 hin_valid" $(CASES)/targets_moved_pin.log
@@ -48,8 +50,8 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_missing_report) > $(CASES)/targets_missing_report.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  upf_slice IR drop of hdr_pipe: no report" $(CASES)/targets_missing_report.log
 	grep -q "^FAIL  upf_slice IR drop through hdr_pipe and the top: a figure is missing" $(CASES)/targets_missing_report.log
-	$(call target_check,rule_bank,STAGE=scan_stitch EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% before the tree, +1\.[2-9] points from the planned 52% start, within 1 point$$" $(CASES)/targets_start_overfull.log
+	$(call target_check,rule_bank,STAGE=scan_swap EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% at the start, +1\.[2-9] points from the planned 52%, within 1 point$$" $(CASES)/targets_start_overfull.log
 	tclsh tests/cases/targets_lef_east_pin.tcl $(HANDOFF)/upf_slice/upf_slice.lef $(CASES)/targets_lef_east_pin.lef
 	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/targets_lef_east_pin.lef) > $(CASES)/targets_lef_east_pin.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  upf_slice LEF hin_\* pins on the bottom edge: 578 of 579, 579 in the layout hin_valid$$" $(CASES)/targets_lef_east_pin.log

@@ -28,15 +28,15 @@ read_spef $build/upf_slice/final.spef
 foreach {instance level} $partitions {
   read_spef -path $instance $build/$level/final.spef
 }
-if {[info exists ::env(EXTRA_SPEF)]} {
-  read_spef $::env(EXTRA_SPEF)
-}
 
 set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/upf_slice.$mode.sdc"}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
+if {[info exists ::env(EDIT)]} {
+  source $::env(EDIT)
+}
 
 file mkdir $out
 set report $out/flat_${mode}_$corner.rpt
@@ -98,8 +98,8 @@ set budgets {
     out {scan_* {450 520} * {650 320}}
   }
   hdr_pipe {
-    in {scan_* {450 520} hin_* {470 500} hout_ready {470 500} * {600 370}}
-    out {scan_* {450 520} hin_ready {520 450} hout_* {520 450} * {700 270}}
+    in {scan_* {450 520} hin_* {550 420} hout_ready {540 430} * {600 370}}
+    out {scan_* {450 520} hin_ready {640 330} hout_* {640 330} * {700 270}}
   }
 }
 proc budget {level direction port} {
@@ -160,6 +160,7 @@ puts [format "clock arrival at every register of the slice: %.1f to %.1f ps, ske
 foreach {instance level} $partitions {
   set mean [mean_arrival $instance]
   puts [format "%s: mean clock arrival %.1f ps" $instance $mean]
+  set unresolved {}
   foreach direction {input output} {
     set names {}
     foreach pin [get_pins $instance/* -filter "direction == $direction"] {
@@ -181,22 +182,55 @@ foreach {instance level} $partitions {
     verdict [expr {$worst_path >= 0}] "$label: worst $slack slack $worst_path ps, to [get_full_name [$end pin]]"
     report_checks -path_delay $side -through $pins -digits 1 -format full_clock
 
-    # Each side's share of every pin against its budget, from the pin's
-    # arrival and required times. Only setup in func is judged, since scan
-    # ports get their time at the shift period, and at the stream pins the
-    # top's side ends at the slice's own pins.
-    set least(top) {1e9 ""}
-    set least(partition) {1e9 ""}
+    # Each side's share of every pin against its budget. A hierarchical pin
+    # has no timing of its own, so the boundary is taken at the partition's
+    # port buffer beside the pin: its input for an input port, its output
+    # for an output port. Only setup in func is judged, since scan ports get
+    # their time at the shift period, and at the stream pins the top's side
+    # ends at the slice's own pins.
+    array unset least
+    set least(top\ side) {1e9 ""}
+    set least(partition\ side) {1e9 ""}
     foreach pin $pins {
       set port [lindex [split [get_full_name $pin] /] end]
       set figure [budget $level [string range $direction 0 end-3] $port]
-      set arrival [pin_arrival $pin $side]
+      set inner [get_nets -quiet $instance/$port]
+      set buffer_pins {}
+      if {$inner ne ""} {
+        set buffer_pins [get_pins -quiet -of_objects $inner -filter "direction == $direction && is_hierarchical == 0"]
+      }
+      if {[llength $buffer_pins] == 0} {
+        # a port that nothing inside reads or drives has no share to judge
+        set reach [expr {$direction eq "input" ? [get_fanout -from $pin -endpoints_only] : [get_fanin -to $pin -startpoints_only]}]
+        foreach other $reach {
+          if {[string match $instance/* [get_full_name $other]] && [get_full_name $other] ne [get_full_name $pin]} {
+            lappend unresolved $port
+            break
+          }
+        }
+        continue
+      }
+      set arrival ""
+      set required ""
+      foreach buffer_pin $buffer_pins {
+        set pin_arrival [pin_arrival $buffer_pin $side]
+        if {$pin_arrival eq ""} continue
+        if {$arrival eq "" || $pin_arrival > $arrival} {
+          set arrival $pin_arrival
+        }
+        if {$side eq "max"} {
+          set pin_slack [get_property $buffer_pin slack_max]
+          if {![string is double -strict $pin_slack] || abs($pin_slack) > 1e20} continue
+          set pin_required [expr {$pin_arrival + $pin_slack}]
+          if {$required eq "" || $pin_required < $required} {
+            set required $pin_required
+          }
+        }
+      }
       if {$figure eq "" || $arrival eq ""} continue
       lassign $figure top_share partition_share
       if {$side eq "max"} {
-        set pin_slack [get_property $pin slack_max]
-        if {![string is double -strict $pin_slack] || abs($pin_slack) > 1e20} continue
-        set required [expr {$arrival + $pin_slack}]
+        if {$required eq ""} continue
         set before [expr {$arrival - $mean}]
         set after [expr {$period - $setup_uncertainty + $mean - $required}]
         if {$direction eq "input"} {
@@ -206,29 +240,32 @@ foreach {instance level} $partitions {
           set used(partition) $before
           set used(top) $after
         }
+        set judged [expr {![string match scan_* $port] && ![regexp {^(hin|hout)_} $port]}]
         foreach owner {top partition} {
           set margin [expr {[set ${owner}_share] - $used($owner)}]
-          if {$margin < [lindex $least($owner) 0]} {
-            set least($owner) [list $margin [format "%s (%.1f ps used of %s)" $port $used($owner) [set ${owner}_share]]]
+          set kind [expr {$judged ? "$owner side" : "$owner side of stream and scan ports, not judged"}]
+          if {![info exists least($kind)] || $margin < [lindex $least($kind) 0]} {
+            set least($kind) [list $margin [format "%s (%.1f ps used of %s)" $port $used($owner) [set ${owner}_share]]]
           }
-          if {$mode eq "func" && ![string match scan_* $port] && ![regexp {^(hin|hout)_} $port] && $margin < 0} {
+          if {$mode eq "func" && $judged && $margin < 0} {
             lappend over($instance) "$owner side of $port by [format %.1f [expr {-$margin}]] ps"
           }
         }
       } else {
         set margin [expr {$arrival - $mean}]
-        if {$margin < [lindex $least(top) 0]} {
-          set least(top) [list $margin $port]
+        if {$margin < [lindex $least(top\ side) 0]} {
+          set least(top\ side) [list $margin $port]
         }
       }
     }
     if {$side eq "max"} {
-      foreach owner {top partition} {
-        lassign $least($owner) margin where
-        puts [format "      %s budget, %s side: least margin %.1f ps at %s" $label $owner $margin $where]
+      foreach kind [lsort [array names least]] {
+        lassign $least($kind) margin where
+        if {$where eq ""} continue
+        puts [format "      %s budget, %s: least margin %.1f ps at %s" $label $kind $margin $where]
       }
     } else {
-      lassign $least(top) margin where
+      lassign $least(top\ side) margin where
       puts [format "      %s: earliest arrival %.1f ps after the mean clock, at %s" $label $margin $where]
     }
   }
@@ -236,6 +273,7 @@ foreach {instance level} $partitions {
     set misses [expr {[info exists over($instance)] ? $over($instance) : {}}]
     verdict [expr {[llength $misses] == 0}] "$instance port budgets: [llength $misses] shares exceeded [lrange $misses 0 3]"
   }
+  verdict [expr {[llength $unresolved] == 0}] "$instance ports resolved to their buffers: [llength $unresolved] not [lrange $unresolved 0 3]"
 }
 
 set verdict_line [expr {$failures ? "flat_timing $mode $corner: $failures failed" : "flat_timing $mode $corner: all passed"}]
