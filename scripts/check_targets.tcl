@@ -55,14 +55,15 @@ proc finish {} {
   exit [expr {$::failures ? 1 : 0}]
 }
 
-# Utilization as the plan defines it: cells with scan flops, before the tree
-# and repair, over the rows left by macros, halos and plain channels. The
-# stitched layout is the last one before the tree, and a session holds one
-# layout, so this figure takes a session of its own.
-if {$stage eq "scan_stitch"} {
+# Utilization as the plan defines it: the synthesized cells with their scan
+# flops, over the rows left by macros, halos and plain channels. The layout
+# right after the scan swap holds exactly those cells, since global placement
+# already buffers and resizes, and a session holds one layout, so this figure
+# takes a session of its own.
+if {$stage eq "scan_swap"} {
   set start [expr {[flow::std_cell_area] / [row_area]}]
   set planned [dict get $target start_utilization]
-  check [expr {abs($start - $planned) <= 0.01}] [format "utilization %.1f%% before the tree, %+.1f points from the planned %.0f%% start, within 1 point" \
+  check [expr {abs($start - $planned) <= 0.01}] [format "utilization %.1f%% at the start, %+.1f points from the planned %.0f%%, within 1 point" \
     [expr {100 * $start}] [expr {100 * ($start - $planned)}] [expr {100 * $planned}]]
   finish
 }
