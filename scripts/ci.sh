@@ -58,11 +58,14 @@ step floorplan make ci-floorplan
 step flow_cases make ci-flow-cases
 step floorplan_case make check-floorplan-case
 
-# early sign-off on the placed hdr_pipe and on the other levels' netlists
+# Early sign-off on the placed hdr_pipe and on the other levels' netlists.
+# The top is synthesized and timed against the partitions' views at every
+# corner, so their layouts are built first.
 step early_hdr_pipe signoff_step "$build/early_hdr_pipe" signoff/hdr_pipe.toml \
   --early build/hdr_pipe/scan_stitch.def --out "$build/early_hdr_pipe/signoff"
+step synth_rule_bank make synth-rule_bank
+step synth_upf_slice make synth-upf_slice abstract-rule_bank abstract-hdr_pipe
 for level in rule_bank upf_slice; do
-  step "synth_$level" make "synth-$level"
   step "early_$level" signoff_step "$build/early_$level" "signoff/$level.toml" \
     --early "build/$level/synth.v" --out "$build/early_$level/signoff"
 done
