@@ -116,6 +116,10 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 abstract-$(1): $(call abstract_views,$(1))
 picture-$(1): $(BUILD)/$(1)/placed.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=placed QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+gds-picture-$(1): $(BUILD)/$(1)/final.gds
+	klayout -zz -r flow/lib/gds_picture.py -rd gds=$(BUILD)/$(1)/final.gds -rd out=$(BUILD)/$(1)/gds.png \
+		-rd width=900 -rd height=740 -rd layers=30,40,50,60,70
+
 # congestion maps from the global routes at placement and after the tree
 congestion-map-$(1): $(BUILD)/$(1)/final.def
 	python3 scripts/congestion_map.py $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/reports/place.guide \
@@ -125,7 +129,7 @@ congestion-map-$(1): $(BUILD)/$(1)/final.def
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) scripts/check_floorplan.tcl
 
-.PHONY: floorplan-$(1) place-$(1) clock-$(1) route-$(1) gds-$(1) abstract-$(1) picture-$(1) congestion-map-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) place-$(1) clock-$(1) route-$(1) gds-$(1) abstract-$(1) picture-$(1) gds-picture-$(1) congestion-map-$(1) check-floorplan-$(1)
 endef
 
 map_layers_rule_bank := M2,M3,M4,M5,M6
