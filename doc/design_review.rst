@@ -2,9 +2,11 @@ Gwyniad-UPF design review
 =========================
 
 The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it.
-Every finding below was shown with a failing case and is fixed in the plan and in ``doc/interface.rst``. Findings R1
-to R10 come from the first review and S1 to S3 from a second review of the revised plan. L1 and L2 are changes to the
-architecture that layout runs forced, reviewed in the same way. Tests named ``+test=`` are runs of the top-level
+Every finding below was shown with a failing case and is fixed in the plan and in ``doc/interface.rst``, except B2,
+which stands with the bound on cell power that ``doc/integration.rst`` gives. Findings R1
+to R10 come from the first review and S1 to S3 from a second review of the revised plan. L1 to L3 are changes to the
+architecture that layout runs forced, reviewed in the same way, and B1 to B5 come from a review of the bank's new
+floorplan (L3) by a reviewer who had no part in it. Tests named ``+test=`` are runs of the top-level
 testbench, and runs are the records in ``runs/``. The change to four slots a bucket fixed no fault and is a sizing
 decision of the plan.
 
@@ -126,3 +128,52 @@ decision of the plan.
      - placement timing of ``rule_bank``. In run 04 the worst path no longer passes the clear select. Its miss of
        84.4 ps on the update address to M came from setup repair before legalization, and the bank meets setup
        by 41.5 ps after routing (run 05).
+   * - L3
+     - The bank's logic stood in one band along its inner edge, so every memory pin net ran the length of an 84 um plain
+       channel to reach it, and the band had to be 27 um tall only to carry those wires. The bank was 21,991 um2 with
+       25.6% of its rows used by its cells with scan flip-flops, against a goal of 18,600 um2 at 52% (run 06).
+     - high
+     - Each pin-facing pair of memories has a column of rows between its two macros, with the unit that reads it, and
+       T has the port column. The macros fill the core's height, and the rows for 52% are shared out over the columns
+       by unit size. The bank is 169.830 x 92.340 um (15,682 um2) at 52.4%.
+     - global route of the bank in ``runs/07-closure-floorplans.rst``, no overflow at placement or after the tree,
+       and ``make check-targets`` on the start utilization
+   * - B1
+     - At SS the top's side of the partition outputs exceeded its 600 ps share: 648 ps from ``u_hdr_pipe/req_valid``
+       through the bank select to its arbiter register (216 um of wire), and 610 ps from each bank's ``rsp_src`` to
+       the return register. Flat slack stayed positive only because the partitions used 118 and 168 ps of their
+       370 ps, and no check judged the top's side. The crossbar and return registers are clocked about 60 ps before
+       the partitions' registers at SS.
+     - medium
+     - The split of a partition output follows the routed distances: 700 ps for the top and 270 ps for ``hdr_pipe``
+       on the requests, 650 and 320 ps on the bank responses. ``make flat-timing`` judges both sides of every
+       crossbar and spine port in ``func``. The top's tree stays as it is while every partition port keeps at least
+       20 ps of flat slack.
+     - ``make flat-timing``, its port budget lines, in ``runs/07-closure-floorplans.rst``
+   * - B2
+     - With every cell toggling at the default activity (11.5 mW of cells) and 5.4 mW a memory, the bank's static
+       drop reads 1.04% on VDD and 1.00% on VSS against its 1% share. The worst point is in the action column, which
+       has one full-height M5 pair, because the straps that fall in the macros' halos stop there.
+     - medium
+     - None in the layout. Sign-off reads 0.47% on the testbench's activity (run 07), and the share holds while the
+       bank's cells take less than about 11 mW. The integration notes give that bound.
+     - the sign-off command's ``ir`` check of ``rule_bank``
+   * - B3
+     - The plan gave up to 74 um from the crossbar to a bank and about 172 um from a ``hdr_pipe`` pin to the crossbar.
+       The routed top has 112 um to ``u_bank1/req_addr[0]`` and 224 um from ``u_hdr_pipe/req_data[91]``.
+     - low
+     - The plan's pipeline table and budgets give the routed lengths. Every hop is still one register stage, so each
+       bank keeps its 8 cycles.
+     - ``make check-latency``, ``make flat-timing``
+   * - B4
+     - The plan and the bank's scripts still described the logic band, the clock strip, the old outline and its
+       utilization.
+     - low
+     - The plan's floorplan, clock tree, budget and freeze sections and the bank's scripts describe the columns.
+     - this review
+   * - B5
+     - ``reports/congestion_route.rpt`` listed an overflowing edge that the last global route did not have, because
+       the router writes the report only where it finds congestion and an earlier run's report stayed.
+     - low
+     - Each global route step removes its report first, and the first route of the route step writes its own.
+     - the congestion maps of ``runs/07-closure-floorplans.rst``

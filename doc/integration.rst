@@ -2,164 +2,241 @@ Gwyniad-UPF integration
 =======================
 
 The slice is a hard block of the DPU in ASAP7 at 1.0 GHz. A DPU carries two slices, one for each 400 Gb/s port, and
-each slice is connected to its port's packet buffer on its south edge. The slice is built in three levels (the top
-``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``), but it is handed over as one block. Its ports
-and behaviour are specified in ``doc/interface.rst`` and its floorplan and budgets in ``doc/plan.rst``. The two
-slices of a DPU share no signal, and each needs its own clock, reset, timestamp and scan connections.
+each slice faces its port's packet buffer with its header streams. The slice is built in three levels (the top
+``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``) and is handed over as one block with one abstract.
+The two slices share no signal. The ports and registers are specified in Gwyniad-UPF interface and the floorplan and
+budgets in Gwyniad-UPF plan. Figures cited as run 07 come from the closure floorplans (see `Sources of the figures`_).
 
-Outline and pins
-----------------
+Placement in the DPU
+--------------------
 
-The slice is 381.078 x 357.210 um, an aspect ratio of 1.067, as its floorplan script derives it from the partitions'
-outlines and as the final layout has it (``runs/05-first-routing.rst``). The first estimate was 348 x 285 um.
-``doc/plan.rst`` derives the size and gives the position of every partition.
+The abstract of run 07 is 366.066 x 300.510 um (aspect ratio 1.218). Coordinates are from its south-west corner.
 
-===============================================  ===========================================================
-pins                                             position
-===============================================  ===========================================================
-``hin_*``, ``hout_*``                            south edge, between x = 141.3 and 239.9 um
-``hin_data``, ``hout_data`` bits 511 to 256      the west half of that span, x = 141.3 to 189.6 um
-``hin_data``, ``hout_data`` bits 255 to 0        the east half of that span, x = 191.7 to 239.9 um
-``clk``, ``rst_n``, ``ts_ns``, ``scan_*``        west edge, between y = 2.1 and 107.9 um
-===============================================  ===========================================================
+===========================================  =====  ======  ==========================================
+pins                                         edge   layers  position (um)
+===========================================  =====  ======  ==========================================
+``hin_*``, ``hout_*`` (1,158 pins)           south  M3, M5  x = 129.4 to 236.6
+``hin_data``, ``hout_data`` bits 511 to 256  south  M3, M5  x = 129.4 to 181.9
+``hin_data``, ``hout_data`` bits 255 to 0    south  M3, M5  x = 184.0 to 236.6
+``clk``, ``rst_n``, ``ts_ns``, ``scan_*``    west   M4, M6  y = 2.1 to 114.5, ``clk`` at y = 110.5
+===========================================  =====  ======  ==========================================
 
-Coordinates are from the south-west corner of the die. The other stream pins (valid, ready, last and the descriptors)
-are spread over the whole span.
+The abstract is drawn in R0, and R0 is the orientation to use, with the packet buffer south of the slice. With its
+south-west corner on a multiple of 0.576 um from the DPU's track origin (the least common multiple of the M3 to M7
+pitches), all pins lie on tracks and the reserved M7 tracks fall on one DPU track in three. The other orientations are
+limited as follows.
 
-Hand-off views
+- MX serves a packet buffer north of the slice. The M7 pattern and the stream pins keep their tracks, but the west
+  pins move to y = 186.0 to 298.4 um, where the height puts either the M4 or the M6 pins off their tracks.
+- MY and R180 mirror the M7 pattern across 5,719.8 M7 pitches. The reserved tracks then lie 0.098 um plus multiples of
+  0.192 um from the west edge, and a shift onto the DPU's tracks takes the M3 and M5 stream pins off theirs.
+- R90 and R270 turn the reserved tracks horizontal and cannot be used.
+
+These rules follow from the size of the abstract and must be checked again when the outline changes.
+
+M7 reservation
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``, one folder for each level. Every
-view comes from the level's final layout.
+The DPU's buses own one M7 track in three over the whole slice. M7 is vertical, its tracks stand at
+x = 0.016 + 0.064 n um from the die's west edge (5,720 tracks), and the reserved tracks are n = 0, 3, 6 and so on, 1,907
+tracks at x = 0.016 + 0.192 k um. The top's layout holds a routing blockage on each reserved track over the whole die,
+and no wire of the slice uses one. In the abstract the M7 obstruction is cut into 1,907 strips, each 0.096 um wide over
+the two tracks between reserved ones, which leaves each reserved track and its 0.032 um spacing on either side free.
+The DPU's buses can use the reserved tracks with minimum-width (32 nm) wires only, because the next width that the M7
+rules allow (160 nm) does not fit between two strips. The partitions route on M1 to M6 and the top on M1 to M7, and
+the slice has nothing above M7.
 
-=========  ================================================================================
-view       contents
-=========  ================================================================================
-GDS        ``upf_slice`` with both partitions merged, and each partition on its own
-LEF        the slice's abstract for the DPU, and the ``hdr_pipe`` and ``rule_bank`` abstracts
-Liberty    timing views of each level at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C
-netlist    the netlist of each level, in which the top names the partitions as cells
-SPEF       extracted parasitics of each level, from the one set of extraction rules that serves every corner
-SDC        constraints of each level for the modes ``func`` and ``shift``
-=========  ================================================================================
+Power
+-----
 
-The three netlists together make up the slice's netlist. The per-bank latency measured by the netlist testbench is
-delivered with the views.
+The supply pins are the top's M7 straps, single 32 nm wires from y = 1.071 to 299.439 um on tracks numbered 1 mod 3,
+off the reserved ones. There are 64 VDD straps, the first centred at x = 1.232 um, and 63 VSS straps half a pitch
+later, each rail at a pitch of 5.76 um (90 M7 tracks). The DPU's M8 mesh must connect to each strap.
 
-Abstracts and orientation
--------------------------
+The static IR-drop limit of 3% per rail (21 mV at 0.7 V) is shared out between the levels, because their drops add. Each
+partition has 1% from its M6 supply pins, and the top has 2% from its straps to the partition pins. Sign-off feeds each
+strap along its whole length as an ideal supply, and the top's figure therefore assumes an M8 mesh that crosses the
+straps densely. The plan takes a crossing at least every 20 um along each strap. The last row below adds worst points
+that lie in different places and bounds the drop from above.
 
-One ``rule_bank`` abstract serves all four copies, which are placed R0, MY, MX and R180, and they share one set of port
-budgets. Each copy is placed so that its pins fall on the top's routing tracks whatever its orientation. In the same
-way each slice must be placed so that its reserved M7 tracks fall on the DPU's bus tracks, which for a mirrored slice
-moves it by up to three M7 pitches (0.192 um).
+=================================  =====  ===============  ===============
+level (run 07 sign-off)            share  VDD              VSS
+=================================  =====  ===============  ===============
+``hdr_pipe``                       1%     0.69% (4.86 mV)  0.84% (5.90 mV)
+``rule_bank``                      1%     0.47% (3.31 mV)  0.47% (3.28 mV)
+``upf_slice``                      2%     1.42% (9.95 mV)  1.27% (8.87 mV)
+worst partition plus the top       3%     2.12%            2.11%
+=================================  =====  ===============  ===============
+
+The grid was planned for 2.5 mW a macro. Sign-off counted each macro at its Liberty power under the workload's
+activity (2.85 to 2.97 mW for a ``fakeram_256x128`` and 3.04 to 3.18 mW for a ``fakeram7_64x256``) plus the 2.5 mW
+that the sign-off limits state, on average 5.40 mW for a bank memory and 5.62 mW for a delay memory. The power of one
+slice on the sustained workload (6,000 headers at one every two cycles, mode ``func``, TT 0.70 V 25 C) is below.
+
+===============================  ==========  ===========  ==========
+level (run 07 sign-off)          total (mW)  macros (mW)  cells (mW)
+===============================  ==========  ===========  ==========
+``rule_bank``, each copy         41.01       37.77        3.24
+``hdr_pipe``                     38.72       22.47        16.26
+``upf_slice``, its own cells     2.67                     2.67
+slice                            205.42      173.54       31.88
+===============================  ==========  ===========  ==========
+
+The bank's 1% share holds while its cells take less than about 11 mW, with 5.4 mW in each memory (Gwyniad-UPF design
+review, finding B2). With every cell toggling at the default activity (11.5 mW of cells) the bank read 1.04% on VDD.
+The workload's 3.24 mW is well inside the bound, and a DPU whose traffic drives the bank's cells harder must check the
+bank's drop again.
+
+Clock
+-----
+
+``clk`` is the only clock, at 1.0 GHz in mode ``func`` and 100 MHz in mode ``shift``. The slice builds its tree from
+the ``clk`` pin, and its Liberty views include the insertion delay in their arcs. The budgets assume a setup
+uncertainty of 30 ps, a hold uncertainty of 8 ps at all corners, and 5% OCV (derates of 0.95 and 1.05 on cells and
+nets). The SRAM cells take 0.90 and 1.10 instead, because their models are typical only.
+
+=================  ==========================================  ========================================
+corner             latency, mean at the top's registers        all registers of the slice (flat run)
+=================  ==========================================  ========================================
+SS 0.63 V 100 C    379 ps                                      340 to 436 ps
+TT 0.70 V 25 C     281 ps                                      not measured
+FF 0.77 V 0 C      225 ps                                      207 to 260 ps
+=================  ==========================================  ========================================
+
+Sign-off measured a skew of 10.4 ps in the top's tree, 24.7 ps in ``hdr_pipe`` and 29.3 ps in a bank, against the
+plan's bound of 30 ps a level, and at most 16.5 ps between a port register and its level's mean arrival (limit
+50 ps). Across the whole slice the flat run reads arrival times spread over 95.2 ps at SS and 53.1 ps at FF.
+
+The external delays in the constraints count from the mean arrival of ``clk`` at the slice's registers (the procedure
+``at_mean_arrival`` from the sign-off command's SDC library), not from the ``clk`` pin. The DPU's registers that launch
+into or capture from the slice must be clocked at that arrival, or the external delays must be moved by the difference.
 
 Port budgets
 ------------
 
-The slice is built for these external delays at its own pins. Each output is driven from a register, and each input
-goes to registers, except ``hout_ready``, which drives the load enables of the output register. The stream and
-timestamp budgets hold in ``shift`` as in ``func``. The targets give the scan pins no budget of their own,
-and the slice keeps 200 ps outside for them.
+The slice is built for the external delays below (``upf_slice.func.sdc``), with a BUFx4 driving each input and 5 fF on
+each output. Each input goes to a register and each output comes from one, except ``hout_ready``, which drives the
+load enables of the output register in the same cycle. The stream and timestamp budgets hold in both modes. The
+targets give the scan pins no budget, and the slice keeps 200 ps outside for them.
 
-==================================  ==========================
-pins                                external delay
-==================================  ==========================
-``hin_*`` inputs, ``hout_ready``    450 ps input delay
-``hin_ready``, ``hout_*`` outputs   500 ps output delay
-``ts_ns``                           550 ps input delay
-``scan_en``, ``scan_in``            200 ps input delay
-``scan_out``                        200 ps output delay
-==================================  ==========================
+==========================================================================  ====  ============  ============
+pins                                                                        dir   maximum (ps)  minimum (ps)
+==========================================================================  ====  ============  ============
+``hin_valid``, ``hin_last``, ``hin_data``, ``hin_desc``, ``hout_ready``     in    450           0
+``hin_ready``, ``hout_valid``, ``hout_last``, ``hout_data``, ``hout_desc``  out   500           0
+``ts_ns``                                                                   in    550           0
+``scan_en``, ``scan_in``                                                    in    200           0
+``scan_out``                                                                out   200           0
+``rst_n``, to its synchronizer, clock latency ignored                       in    1000          no check
+==========================================================================  ====  ============  ============
 
-The partitions are built for the budgets below, which ``doc/plan.rst`` derives and the sign-off configuration of each
-partition states. The delay is taken outside the partition, from the top's launching register or to its capturing
-register, in both modes, and the minimum is 0 ps, except on ``hdr_pipe``'s stream inputs, which take -25 ps. They
-hold for all four bank copies alike, and the partitions' timing views are checked against them and against flat timing
-with extracted parasitics (``make flat-timing``).
+Each partition port is registered on both sides, and its 1000 ps less 30 ps of uncertainty are split between the two
+as the plan (Budgets) gives, the same for all four banks. A partition takes the top's side as its external delay. The
+top's port buffers drive the stream inputs of ``hdr_pipe`` with no register between, and the partition is padded for
+15 ps of early arrival on them. The slice's hold requirement on the stream outputs is left to the top.
 
-The stream inputs of ``hdr_pipe`` come straight from the slice's pins with no register at the top, and in flat timing
-at FF they reach the partition up to 15 ps before its mean clock arrival. The partition is therefore built for 25 ps of
-early arrival on ``hin_*`` and ``hout_ready``, which its own hold repair covers.
+==============================================  ========  ==============  ============
+ports                                           top (ps)  partition (ps)  minimum (ps)
+==============================================  ========  ==============  ============
+crossbar and spine inputs of every partition    600       370             0
+``hdr_pipe`` requests to the crossbar           700       270             0
+bank responses to the return registers          650       320             0
+``hdr_pipe`` stream inputs                      550       420             -15
+``hout_ready``                                  540       430             -15
+``hdr_pipe`` stream outputs                     640       330             -10
+scan ports                                      450       520             0
+==============================================  ========  ==============  ============
 
-=============  ======================================================  ===========  ============
-level          ports                                                   input (ps)   output (ps)
-=============  ======================================================  ===========  ============
-``hdr_pipe``   ``hin_*``, ``hout_*``                                   470          520
-``hdr_pipe``   ``scan_*``                                              450          450
-``hdr_pipe``   every other signal port, toward the crossbar            600          600
-``rule_bank``  ``scan_*``                                              450          450
-``rule_bank``  every other signal port, toward the crossbar            600          600
-=============  ======================================================  ===========  ============
+``make flat-timing`` checks these budgets. It reads the final netlists of the three levels with each level's SPEF (the
+bank's once for each instance), times setup at SS and hold at FF in both modes with the slice's constraints, and
+requires positive slack on all paths. It also measures both sides of each partition pin and fails in mode ``func``
+where the side of a crossbar or spine port exceeds its share. The sides of stream and scan ports are reported and not
+judged. The flat run of run 07 passed with +27.7 ps of setup at SS (a bank's meter update) and +1.4 ps of hold at FF
+(``ts_ns`` into its register), and no partition share was exceeded. The top's side took up to 538.2 ps on the stream
+inputs and 605.6 ps on the stream outputs (shares 550 and 640 ps), and the stream inputs reached ``hdr_pipe`` at most
+4.1 ps before its mean clock arrival. On the scan ports the top's side took up to 555.6 ps at speed, which the 10 ns
+shift period covers.
 
-M7 and supply
--------------
+Reset
+-----
 
-Every third M7 track over the whole slice, counted from its west edge, is left empty for the DPU's buses and carries
-a routing blockage in the abstract. The slice uses M1 to M7 and nothing above it.
-
-The supply pins of the slice are its M7 straps, VDD and VSS, single 32 nm tracks every 90 M7 tracks (5.76 um) a rail
-and off the reserved tracks. The DPU's M8 mesh must cross every strap at least every 20 um, because the slice's
-IR-drop budget is taken from those crossings. The static IR-drop limit of 3% per rail is split into 2% in the top and
-1% in each partition from its M6 supply pins, with 2.5 mW counted for each of the 32 macros. The drop in the DPU's own
-mesh above the feed points is outside this budget.
-
-Clock and reset
----------------
-
-The slice has one clock, ``clk``, at 1.0 GHz in ``func`` and 100 MHz in ``shift``, which enters on the west edge in the
-south-west corner. Its tree is built inside the slice, and the slice's Liberty view includes the insertion delay in its
-arcs. The top's tree reaches the partitions' clock pins at about 160 ps and the top's own registers at 430 to
-457 ps (``runs/05-first-routing.rst``).
-
-``rst_n`` is asynchronous and active low, and it is synchronized inside the slice. Every level enters reset together 3
-or 4 cycles after ``rst_n`` falls. ``hin_ready`` and ``hout_valid`` are low from then until every bank has cleared its
-memories, about 256 cycles after reset ends, so no transfer completes while any logic behind the ports is in reset.
-``ts_ns`` is sampled at the slice's pins in every cycle and must count nanoseconds synchronously to ``clk``.
+``rst_n`` is asynchronous and active low, and it is synchronized once at the top. There is one reset domain. Every
+level enters reset in the same cycle, 3 or 4 cycles after ``rst_n`` falls, and the flip-flops reset synchronously, so
+``clk`` must run while ``rst_n`` is low. From that cycle until each bank has cleared its tag, counter and meter
+memories (256 cycles after reset ends), ``hin_ready`` and ``hout_valid`` are low, and no transfer completes while logic
+behind the ports is in reset. A header whose beat 0 was accepted before reset is lost, and one whose beat 0 had left
+on ``hout`` ends without beat 1. ``ts_ns`` must count nanoseconds synchronously to ``clk``.
 
 Scan
 ----
 
-The slice has 16 scan chains, with their ``scan_in``, ``scan_out`` and ``scan_en`` pins on the west edge and their
-split over the levels given in ``doc/interface.rst``. With ``scan_en`` high the chains shift one bit a cycle at
-100 MHz. Chain lengths are reported by the scan step of the flow.
+The slice has 16 chains, and ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``. Each partition chain is wired
+straight to its pair of slice pins, and no chain crosses a level boundary, so no lockup latch is needed.
 
-Packet buffer
+========  ==================================  ==========================
+chains    level                               flip-flops per chain
+========  ==================================  ==========================
+0 to 3    ``hdr_pipe``                        2,728
+4 to 11   ``u_bank0`` to ``u_bank3``, 2 each  1,230
+12 to 15  ``upf_slice``                       236, 237, 236 and 237
+========  ==================================  ==========================
+
+With ``scan_en`` high every chain shifts one bit a cycle, in mode ``shift`` at 10 ns a bit, and one load of the longest
+chain takes 27.3 us. ``scan_en`` is also the test enable of the clock gates, so that gated flip-flops shift, and it
+must be low in mode ``func``.
+
+Configuration
 -------------
 
-The packet buffer on the south edge must do the following.
+The slice has no configuration pins. A packet with bit 63 of its input descriptor set carries a command in beat 0
+(operation, target, bank, half, row and 16 bytes of data), takes a header slot and makes no lookup. It reaches the
+seven rule memory words of each bank and the registers of ``hdr_pipe`` (local addresses, sweep limit and status). The
+answer leaves in stream order on ``hout`` with config set and reason 7, for the packet buffer to return to the
+software that sent it. Gwyniad-UPF interface gives the formats (Configuration packets) and the framing and splicing
+that the packet buffer must follow (Header input, Header output).
 
-- Send each header as exactly two beats on ``hin``, beat 0 with bytes 0 to 63 and the descriptor, and beat 1 with
-  bytes 64 to 127 and ``hin_last``. The window starts at the outer IPv4 header, with layer 2 already removed, and a
-  shorter packet still takes both beats.
-- Expect beat 0 to be accepted only in even cycles, because ``hin_ready`` is phase-locked. A source that holds
-  ``hin_valid`` high gets one header every two cycles, less one header slot in 2^19 while a bank needs a sweep slot.
-- Splice each output by replacing the first ``rlen`` bytes of the original packet with the first ``wlen`` bytes of
-  the output window and appending the rest of the packet unchanged.
-- Send a packet with the punt flag to the Arm cores, discard a packet with the drop flag, and pass configuration
-  answers (config set, reason 7) to the software that sent the command.
-- Accept that ``hout_valid`` can fall between beat 0 and beat 1, and that a header cut by reset ends after beat 0.
+Hand-off views
+--------------
 
-``hout_ready`` can change in any cycle, and the slice holds a beat for as long as it is low.
+``make handoff`` copies the views of the final layouts into ``build/handoff/`` and writes a MANIFEST with the commit,
+whether the tree was clean, and the source and SHA-256 of each view. The ``rule_bank`` views serve all four banks.
 
-Measured figures
-----------------
+=======  =============================================  ======================================================
+view     files                                          contents
+=======  =============================================  ======================================================
+GDS      ``upf_slice.gds``, ``<partition>.gds``         the slice with both partitions merged, each partition
+LEF      ``upf_slice.lef``, ``<partition>.lef``         the slice's abstract, the partitions' abstracts
+Liberty  ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing views of each level at three corners
+netlist  ``<level>.v``, ``upf_slice_flat.v``            each level's routed netlist, and all three flattened
+SPEF     ``<level>.spef``                               parasitics of each level, one file serving all corners
+SDC      ``<level>.func.sdc``, ``<level>.shift.sdc``    constraints of each level by mode
+=======  =============================================  ======================================================
 
-Every level has been placed, given its clock tree, routed and written to GDS with its abstracts and hand-off views
-(``runs/05-first-routing.rst``). Every figure that these documents give as measured comes from a record in ``runs/``,
-and ``runs/runs.rst`` lists them. The timing below is that of the final layouts in mode ``func``, with extracted
-parasitics, and it rests on typical-only SRAM models derated by 10%, so it is an estimate. Sign-off results, the static
-IR drop among them, are kept in ``runs/signoff/`` and are not repeated here, and the IR-drop shares above are budgets.
+Each Liberty view is written in a session of its own at one corner (SS 0.63 V 100 C, TT 0.70 V 25 C or
+FF 0.77 V 0 C) from the final layout and its SPEF, in mode ``func``, with the level's constraints less the port
+driving cells, which name the slow library. The views leave the following out.
 
-=============  ==================  ============  =================  ==================  =================  =========
-level          cells at synthesis  cells routed  outline (um)       setup WNS, SS (ps)  hold WNS, FF (ps)  route DRC
-=============  ==================  ============  =================  ==================  =================  =========
-``upf_slice``  3,200               5,110         381.078 x 357.210  +54.1               +1.3               0
-``hdr_pipe``   24,240              33,417        175.338 x 96.120   +68.9               +7.9               0
-``rule_bank``  10,417              13,241        177.444 x 123.930  +41.5               +6.2               0
-=============  ==================  ============  =================  ==================  =================  =========
+- The SRAM macros have no layout, and the GDS holds them as cells without layout.
+- The SRAM timing and power are typical-only models, derated by 10% for timing, so the timing and power of the
+  macros are estimates.
+- The constraints source the sign-off command's SDC library for ``at_mean_arrival``. An integrator replaces that line
+  with the clock reference of its own flow.
 
-Cells at synthesis are those of the four-slot netlists (``runs/04-four-slots.rst``). Routed cells include scan
-flip-flops, the tree and repair, but not taps, decap and fill. Global route still leaves one track over on 2 gcell
-edges in ``hdr_pipe`` and on 1 at the top, with detailed routing clean. The top's hold slack of +1.3 ps is on
-``hin_data`` into ``hdr_pipe``, whose nets run from the slice's pins without a repeater.
+Estimates
+---------
+
+All timing and power figures above rest on the typical-only SRAM models and are estimates. The power and IR drop also
+rest on the 2.5 mW added to each macro, on activity without cell delays (no glitch power) and on ideal supplies along
+the straps. Power was measured at TT only, and the whole-slice clock arrival at TT, the dynamic IR drop and the drop in
+the DPU's M8 mesh were not measured. The routed netlist gave a lookup of 8 cycles at each bank.
+
+Sources of the figures
+----------------------
+
+The IR drop, power, clock latency and skew come from the sign-off runs of run 07, made on the build at commit 2d5b211,
+whose die is 365.850 x 300.510 um. The abstract, the track and strap positions, the Liberty views and the chain
+lengths come from a rebuild of the same floorplans at commit 0671fed (its manifest records a modified tree), where the
+banks are 169.938 um and ``hdr_pipe`` 183.978 um wide. The flat run came before the partitions' last rebuild and still
+compared the stream ports of ``hdr_pipe`` with their earlier budgets (470 ps in, 520 ps out). The sign-off runs end in
+FAIL at all three levels, only in the checks against the recorded figures, which still hold the earlier outlines, and at
+the top in a pending row for the port buffers under which nothing fails. All other checks passed.

@@ -80,16 +80,18 @@ colour in ``hdr_pipe``                      ``s + 17``
 beat 0 on ``hout``                          ``a1 + 29``
 ==========================================  =========================
 
-The lookup bound is met by registering each hop and giving all banks the same fixed pipeline.
+The lookup bound is met by registering each hop and giving all banks the same fixed pipeline. The wire lengths are
+those routed in run 07, where the arbiters stand in the spine at y = 156 to 200 and the upper banks' pins at y = 209
+to 253.
 
 ===========================================================  ======  ==============================================
 hop                                                          cycles  path
 ===========================================================  ======  ==============================================
-``hdr_pipe`` request register to top crossbar register       1       up the spine to the crossbar, about 135 um
-top crossbar register to bank input register                 1       to the inner half of a port edge, up to 74 um
+``hdr_pipe`` request register to top crossbar register       1       up the spine to the crossbar, up to 224 um
+top crossbar register to bank input register                 1       to the inner half of a port edge, up to 112 um
 bank input register to bank output register                  4       two row reads, compare, select
-bank output register to top return register                  1       up to 74 um
-top return register to ``hdr_pipe`` response register        1       down the spine, about 135 um
+bank output register to top return register                  1       up to 86 um
+top return register to ``hdr_pipe`` response register        1       down the spine, up to 122 um
 total                                                        8
 ===========================================================  ======  ==============================================
 
@@ -224,120 +226,129 @@ Floorplan
 The data flow sets the plan. Headers enter and leave on the south edge, requests go north to a crossbar between the
 two rows of banks, and the four banks stand around it so that their port edges are equally far from ``hdr_pipe``.
 Every outline is derived by the floorplan script of its level from the macros and the synthesized cell area, and the
-partitions' outlines set the top's. The first estimates, made at about 0.12 um2 a cell before any synthesis, are kept
-below for comparison. Cell areas are those that the floorplan step reports for the four-slot netlists, before scan
-flip-flops replace the plain ones. Coordinates are in um from the south-west corner of the die, and every level has a
-1.08 um margin between die and core. A run cited by number is the record of that number in ``runs/``, and
-``runs/runs.rst`` lists them all.
+partitions' outlines set the top's. Each partition is sized for 52% utilization as `Budgets`_ defines it, counting the
+scan flip-flops that the scan swap puts in after the floorplan. The first estimates, made at about 0.12 um2 a cell
+before any synthesis, and the first routed outlines are kept below for comparison. Coordinates are in um from the
+south-west corner of the die, and every level has a 1.08 um margin between die and core. A run cited by number is the
+record of that number in ``runs/``, and ``runs/runs.rst`` lists them all.
 
-=============  ===================  =================  =====================
-level          first estimate (um)  outline (um)       source
-=============  ===================  =================  =====================
-``upf_slice``  348 x 285            381.078 x 357.210  run 05
-``hdr_pipe``   233 x 57             175.338 x 96.120   run 05
-``rule_bank``  162 x 109            177.444 x 123.930  run 05
-=============  ===================  =================  =====================
+=============  ===================  =================  =================  ==================  =======
+level          first estimate (um)  first routed (um)  outline (um)       goal, area (um2)    source
+=============  ===================  =================  =================  ==================  =======
+``upf_slice``  348 x 285            381.078 x 357.210  365.850 x 300.510  109,942 of 122,400  run 07
+``hdr_pipe``   233 x 57             175.338 x 96.120   184.032 x 96.120   17,689 of 17,800    run 07
+``rule_bank``  162 x 109            177.444 x 123.930  169.830 x 92.340   15,682 of 18,600    run 07
+=============  ===================  =================  =================  ==================  =======
 
 Top
 ~~~
 
-The die is two banks and the spine wide, 2 x 177.444 + 24 = 378.89 um, which the site grid takes to 378.918 um of
-core. It is ``hdr_pipe``, the top channel and two rows of banks tall, 96.12 + 10.8 + 2 x (123.93 + 0.048) = 354.88 um,
-which the row grid takes to 355.05 um of core. Each bank row keeps one M4 pitch (0.048 um) above it, because a
-partition can move that far onto the track grid when it is placed. With the margins the die is 381.078 x 357.210 um,
-an aspect ratio of 1.067. The stack sets the height, because the 1.25 limit would allow a core only 303.1 um tall, so
-0.17 um is left over at the crossbar. The positions below are those of the final layout, after each partition's
-step onto the track grid.
+The die is two banks and the spine wide, 2 x 169.830 + 24 = 363.66 um, which the site grid takes to 363.690 um of
+core. It is the port strip, ``hdr_pipe``, the top channel and two rows of banks tall,
+6.48 + 96.12 + 10.8 + 2 x (92.34 + 0.048) = 298.18 um, which the row grid takes to 298.35 um of core. Each bank row
+keeps one M4 pitch (0.048 um) above it, because a partition can move that far onto the track grid when it is placed.
+With the margins the die is 365.850 x 300.510 um, an aspect ratio of 1.217. The stack sets the height, because the
+1.25 limit needs only 290.95 um, and the 0.17 um left over lies between the bank rows.
 
 ==============  ===========  =======  =======  ===============
 object          orientation  x        y        size
 ==============  ===========  =======  =======  ===============
-``hdr_pipe``    R0           102.96   1.08     175.34 x 96.12
-top channel                  1.08     97.20    378.92 x 10.80
-``u_bank2``     MX           1.08     108.03   177.44 x 123.93
-``u_bank3``     R180         202.55   108.03   177.44 x 123.93
-``u_bank0``     R0           1.08     232.18   177.44 x 123.93
-``u_bank1``     MY           202.55   232.18   177.44 x 123.93
-spine                        178.52   108.03   24.03 x 248.10
-entry corner                 1.08     1.08     101.88 x 96.12
+port strip                   91.01    1.08     184.03 x 6.48
+``hdr_pipe``    R0           91.01    7.56     184.03 x 96.12
+top channel                  1.08     103.68   363.69 x 10.84
+``u_bank2``     MX           1.08     114.52   169.83 x 92.34
+``u_bank3``     R180         194.94   114.52   169.83 x 92.34
+``u_bank0``     R0           1.08     207.07   169.83 x 92.34
+``u_bank1``     MY           194.94   207.07   169.83 x 92.34
+spine                        170.91   114.52   24.03 x 184.90
+entry corner                 1.08     1.08     89.93 x 102.60
+east corner                  275.04   1.08     89.73 x 102.60
 ==============  ===========  =======  =======  ===============
 
-The orientations put every bank's logic band and port edge against the spine near y = 232, where the crossbar and
-arbiters sit. The configuration steering sits below them in the spine. The entry corner holds the reset synchronizer,
-the timestamp registers and the clock entry, and ``clk``, ``rst_n``, ``ts_ns`` and the scan ports have their pins on
-the west edge between y = 2.1 and 107.9. The ``hin_*`` and ``hout_*`` pins stand on the south edge straight below the
-matching pins of ``hdr_pipe``, between x = 141.3 and 239.9, so the data bits 511 to 256 of both streams lie under its
-west half (x = 141.3 to 189.6) and bits 255 to 0 under its east half (x = 191.7 to 239.9). The nets between them are
-about a micron long and are left out of repair, because hold buffers on them overflowed the strip below ``hdr_pipe``
-by 6,213 tracks.
+The orientations put every bank's port edge against the spine and the inner half of that edge, which carries the
+bank's pins, against the crossbar near y = 207, where the arbiters and the return path sit. The configuration
+steering sits below them in the spine. The ``hin_*`` and ``hout_*`` pins stand on the south edge straight below the
+matching pins of ``hdr_pipe``, so the data bits 511 to 256 of both streams lie under its west half and bits 255 to 0
+under its east half. Between the pins and ``hdr_pipe`` the port strip holds the top's own buffer for each of the 1,158
+stream ports, and the hold buffers that those paths need, so no stream port meets a partition pin directly.
 
 Over a partition the top has only M7, which is vertical, so every partition pin must face top-level area. The top
-channel joins the entry corner, the foot of the spine and the south-east corner. It carries the clock, the reset
-copies, ``meter_time`` and scan, and the ``hdr_pipe`` ports that lie beside the spine. At 10 um the channel overflowed
-global route by 2 tracks where it turns into the foot of the spine, so it is 10.8 um (40 rows) tall (run 03).
+channel joins the entry corner, the foot of the spine and the east corner. It carries the clock, the reset copies,
+``meter_time`` and scan, and the ``hdr_pipe`` ports that lie beside the spine. At 10 um the channel overflowed global
+route by 2 tracks where it turns into the foot of the spine, so it is 10.8 um (40 rows) tall (run 03).
+
+The corners beside ``hdr_pipe`` hold 18,400 um2, 17% of the die. Their size follows from the bank rows, which are
+180 um wider than ``hdr_pipe``, so no floorplan of this arrangement removes them, and they are now 5,600 um2 smaller
+than with the first routed banks. The entry corner holds the reset synchronizer, the timestamp registers, the root of
+the clock tree and the west pins (``clk``, ``rst_n``, ``ts_ns`` and scan, between y = 2.1 and 114.5). The east corner
+holds no logic of its own. Both are filled with decap cells, which serve the supply of ``hdr_pipe`` and the spine.
 
 =====================================================  ==============================================
 check                                                  figure
 =====================================================  ==============================================
 ``hdr_pipe`` north signals up the spine                545 on 1,167 M3 and M5 tracks (47%)
 signals along the channel beside the spine foot        about 225 on 393 M4 and M6 tracks (57%)
-top cells, 3,200 at synthesis (run 04), in the spine   469 of 5,962 um2 (8%)
+top cells, 3,200 at synthesis (run 04), in the spine   469 of 4,443 um2 (11%)
+stream-port buffers in the port strip                  1,158 BUFx2, 101 um2 of 795 um2 of rows (13%)
 =====================================================  ==============================================
 
 The spine is 24.03 um wide, which gives 667 M3 and 500 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
-168 M6 tracks. The top's cells grow to 694 um2 by the end of routing (run 05), 12% of the spine even if every one of
-them stood there.
+168 M6 tracks. The top's cells grow to 745 um2 by the end of routing (run 07), the port strip's buffers among them.
+The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32 um) of its 6.48 um hold cells.
 
 ``rule_bank``
 ~~~~~~~~~~~~~
 
-The seven macros stand in one row along the outer edge, in pin-facing pairs across plain channels (C and M, A0 and A1,
-K0 and K1, from the outer corner inward) with T nearest the port edge and its pins toward the port column. Between the
-pairs the macros stand back to back and abut exactly (M and A0, A1 and K0, K1 and T), because snapped to the site grid
-they stood 20 nm apart and their M4 obstructions broke the minimum spacing (run 05). Logic fills a band along the
-inner edge and a column at the port edge, and every signal pin stands on the inner half of the port edge. The key
-compare sits under K0 and K1, the action select under A0 and A1, and the update unit under C and M. A strip of ten rows
-above the macro row, along the outer edge of the die, holds the clock cells that drive the memories' clock pins (see
-`Clock tree and routing`_). The sizes below are for the R0 copy, whose port edge is east.
+Every memory has all of its signal pins on one 84 um edge, so the bank is built around the seven pin edges. The macros
+stand in one row, in pin-facing pairs (C and M, A0 and A1, K0 and K1, from the outer corner inward) with T nearest the
+port edge and its pins toward the port column. Between the two macros of each pair there is a column of rows, and
+each column holds the unit that reads that pair: the update unit between C and M, the action select, the rate reads
+of the sweep and the action word registers between A0 and A1, and the key compare between K0 and K1. The port column
+beside T holds the request and response registers, the tag compare and the lookup control. Between the pairs the
+macros stand back to back and abut exactly (M and A0, A1 and K0, K1 and T), because snapped to the site grid they stood
+20 nm apart and their M4 obstructions broke the minimum spacing (run 05). The macros fill the core's height, with a
+strip without rows above and below them. The sizes below are for the R0 copy, whose port edge is east, and every
+signal pin stands on the inner (south) half of that edge.
+
+The rows that 52% of the cell area with scan flip-flops needs (3,301 um2 for 1,716.7 um2) are shared out over the
+four columns by weight: 0.43 for the update unit, 0.23 for the action column, 0.16 for the key compare and 0.18 for
+the port column. The weights follow the units' register counts (1,318 in the update unit, about 700 in the lookup and
+341 at the ports) and were set at global route, where a key column of 4.4 um was full and the action column half
+empty (run 07).
 
 ==============================================================  ===============
 item                                                            figure
 ==============================================================  ===============
 macro row, 7 x 16.72 um                                         117.04 um
-plain channels, 3 at the 12 um limit                            36.0 um
-halo at the pins of T                                           6.0 um
-port column, at least 14 um for its taps                        16.2 um
-core width, on the 0.054 um site grid                           175.284 um
-logic band, 100 rows                                            27.0 um
-halo below the macros                                           4.0 um
+halos at the pin edges, 7 x 2 um                                14.0 um
+update column (C and M)                                         15.74 um
+action column (A0 and A1)                                       8.42 um
+key column (K0 and K1)                                          5.86 um
+port column (T)                                                 6.59 um
+core width, on the 0.054 um site grid                           167.670 um
+strip without rows below the macros                             4.0 um
 macro height                                                    84.0 um
-halo above the macros                                           4.0 um
-strip for the memories' clock cells, 10 rows                    2.7 um
-core height, 121.7 um on the 0.27 um row grid                   121.77 um
-die, with the margins                                           177.444 x 123.930 um
-core                                                            21,344 um2
-macros, plain channels and halos, without rows                  14,637 um2
-rows                                                            6,707 um2
-cells at floorplan, four slots                                  1,537 um2 (22.9%)
+strip without rows above the macros                             2.17 um
+core height, on the 0.27 um row grid                            90.18 um
+die, with the margins                                           169.830 x 92.340 um (15,682 um2)
+rows                                                            3,277 um2
+cells at floorplan, with scan flip-flops                        1,716.7 um2 (52.4%)
 ==============================================================  ===============
 
-Each channel is placed on the site grid and never wider than asked, so the three come out 11.95 to 11.97 um wide and
-the port column 16.3 um. The macros stand at y = 32.112 um, from x = 1.08 to 154.02.
+The macros stand at y = 5.088 um. Every column is a plain stack of rows from the bottom of the core to its top, and
+the taps stand at both ends of each row segment, so the narrow columns need no rule of their own. The memories'
+clock, enable and address pins stand at the top of each pin edge, so the clock leaves that drive them stand in the
+column rows beside them and the ten rows of clock strip above the macros are no longer needed.
 
-The bank's outline is set by its macros, its logic band and the clock strip, not by the 52% starting utilization. The
-script sizes the core height for 52% only when that needs more than the band, and with these cells 52% would need a
-core of 96.7 um. The cells therefore fill 22.9% of the rows at floorplan, and 25.6% once the scan flip-flops are in.
-The band is 27 um (100 rows) tall even so, because it carries every signal between the pair channels and the port
-column, and at 16.2 um global route overflowed under the action and key macros by 252 tracks (run 03). The bank was
-15 um wider than its first estimate from its first placement on (run 02), because of the halo at T and the port column
-that the taps need. It is 14.9 um taller than the estimate, because of the taller band (run 03) and the wider halo
-below the macros and the clock strip (run 05).
-
-A pair puts 534 nets into its channel, which has 583 vertical tracks on M3 and M5 at 12 um (92%), so M5 and M6 over
-the macros (which block only M1 to M4) stay open for escape apart from the supply straps. Global route of the bank
-overflowed by 3 tracks in run 03 and by 5 in run 04, at the mouths of the channels, where the wires turn out of them
-along the band. With 4 um below the macros instead of 2 um, and a placement density of 0.45 instead of 0.65 so that
-the band's cells spread over its whole height, the overflow is 0 at placement and after routing (run 05).
+Signals between the columns cross the macros on M6, the only free horizontal layer over them, and along the strips
+above and below them on M2 and M4. Every lookup word register takes its bit from all five lookup memories, so about
+500 nets cross the macros. The strip below the macros is 4 um (halo 3.78 um), because with a band of rows there the
+band filled with cells and overflowed global route by 19 tracks, and with no strip at all 5 to 11 edges at the macro
+edges did. The strip above is 2.16 um, because with the macros against the core edge the address and enable nets
+along the top overflowed 7 edges. Global routing keeps 10% of the M5 and M6 tracks back, less than the other levels'
+15%, because over the macros those layers carry only the column-to-column wires. Spreading the pins over the whole port
+edge was tried and gave 14 overflowing edges after the clock tree instead of 9, so the pins stay on the inner half.
+Global route then overflows nowhere, at placement or after the tree (run 07).
 
 ``hdr_pipe``
 ~~~~~~~~~~~~
@@ -350,7 +361,7 @@ track their obstructions broke the M4 spacing rule, and abutted, the wires into 
 (run 05). The west stack holds the upper half of both beats and the east stack the lower half, and the data pins of
 ``hin`` and ``hout`` are placed by beat half along the south edge, each half on the side of the logic next to the
 stack that holds it. The other stream pins spread over the whole logic width. The request, response and register
-ports, clock, reset and scan spread along the north edge of the logic, 98.7 um wide.
+ports, clock, reset and scan spread along the north edge of the logic.
 
 ==============================================================  ===============
 item                                                            figure
@@ -359,18 +370,19 @@ stack, 2 x 46.8 um, the 0.288 um gap and one M4 track           93.936 um
 core height, on the 0.27 um row grid                            93.96 um
 delay macros, 2 x 33.25 um                                      66.5 um
 halos beside the pin edges, 2 x 4 um                            8.0 um
-logic width, 4,450 um2 of cells at 48% over 93.96 um            98.66 um
-core width, on the 0.054 um site grid                           173.178 um
-die, with the margins                                           175.338 x 96.120 um
+logic width, 5,245 um2 of cells with scan at 52% over 93.96 um  107.4 um
+core width, on the 0.054 um site grid                           181.872 um
+die, with the margins                                           184.032 x 96.120 um (17,689 um2)
+rows                                                            10,082 um2
 ==============================================================  ===============
 
 The stacks set the height and the cell area sets the width. The extra M4 track lets the lower macro step up onto the
-track grid, and the macros stand at y = 1.104 and 48.192 um. The logic is sized for its synthesized cells at 48%
-utilization, below the 52% starting figure, because at 52% and at 50% single gcell edges in the logic still overflowed
-global route by a track (run 03). Note that the scan flip-flops add 18% to the cell area, so counted as the plan
-defines utilization (see `Budgets`_) the logic starts at 56.6%. The back-to-back pairs of the first floorplan
-overflowed global route by 1,175 tracks (run 02), which the design review records as L1. After routing, 2 gcell edges
-on M2 beside the south stream pins stay one track over in global route, and detailed routing is clean (run 05).
+track grid, and the macros stand at y = 1.104 and 48.192 um. At 52% global placement packed the port buffers of the
+1,158 stream pins and their wires into the rows above the south edge, and 3 edges overflowed at placement and 10 after
+the clock tree. Global placement therefore fills a 12 um strip above the south edge to half and a 6 um strip along
+each stack's pin edge to 60%, and detailed placement and repair see no such limit. After the tree one M2 edge in the
+middle of the logic stays one track over in global route, and detailed routing is clean (run 07). The back-to-back
+pairs of the first floorplan overflowed global route by 1,175 tracks (run 02), which the design review records as L1.
 
 Layers and power
 ----------------
@@ -401,13 +413,14 @@ drop is ``D x p x L^2 x r / (8 x V)`` for a load density ``D``, with pitch ``p``
 =================================================================  ============  =================
 load                                                               density       drop at 12 um
 =================================================================  ============  =================
-bank macros spread over the bank, 7 x 2.5 mW over 21,991 um2       0.80 uW/um2   8.5 mV
-pipeline macros over ``hdr_pipe``, 4 x 2.5 mW over 16,854 um2      0.59 uW/um2   6.4 mV
+bank macros spread over the bank, 7 x 2.5 mW over 15,682 um2       1.12 uW/um2   11.9 mV
+pipeline macros over ``hdr_pipe``, 4 x 2.5 mW over 17,689 um2      0.57 uW/um2   6.1 mV
 one ``fakeram_256x128`` alone, 2.5 mW over 16.72 x 84 um           1.78 uW/um2   19.1 mV
 =================================================================  ============  =================
 
-Spread over the partitions, the macros leave about 5.5 to 7.6 mV of the top's 14 mV for the cells, the V6 vias and the
-top's lower grid. Over a macro alone the drop would exceed the top's share, so the pitch relies on each partition's M5
+Spread over the partitions, the macros leave about 2.1 to 7.9 mV of the top's 14 mV for the cells, the V6 vias and the
+top's lower grid. The smaller bank of run 07 packs the same memories into 71% of the area, which raises its density by
+40%, so the banks take most of the top's share at the 12 um pitch. Over a macro alone the drop would exceed the top's share, so the pitch relies on each partition's M5
 and M6 grid to spread a macro's current to the straps around it. The cell power is not known until the sustained
 testbench run gives its activity, and these figures stay estimates until sign-off reports the static drop of each
 level in ``runs/signoff/``. If the routed design's analysis exceeds 2% in the top, the pitch halves to 6 um a rail,
@@ -431,10 +444,17 @@ nearly three times the resistance of M5. The router then keeps clock nets on M4 
 
 The memories stay on the tree as ordinary sinks. Taken off and hung on the nearest leaf afterwards, they loaded leaves
 50 to 90 um away and were clocked about 180 ps after the registers, and hold repair stopped at -61 ps after 2,535
-buffers (run 05). Built with them, the tree clocks the bank's memories at 253 ps, within the registers' own spread.
-The bank's memories have their clock, enable and address pins at the top of the 84 um macros, over 80 um from the
-band, so the tree cells that drive them stand in the ten rows above the macro row. Driven from the band, the clock
-pins' slew read 70 to 107 ps at TT against a limit of 60 ps, and from the strip it reads 28 ps.
+buffers (run 05). Built with them, the tree clocks the memories within the registers' own spread. The bank's
+memories have their clock, enable and address pins at the top of the 84 um macros, and the column rows beside each
+pin edge run up to them, so the leaves that drive them stand next to the pins. Driven from a band 80 um away, the
+first routed bank read 70 to 107 ps of slew at those pins at TT against a limit of 60 ps (run 05).
+
+The scan chains are stitched by location after the first global placement, before the tree exists, so neighbours on a
+chain often hang on different clock leaves. Launch and capture of such a hop differ by about 35 ps, of which only a
+few ps are a shared clock path, and hold repair padded every one of them. Once the tree stands, each chain is
+therefore stitched again over the same flip-flops and ports, with the flip-flops of one leaf taken together, in the
+order of the chain's path. That took the hold cells of ``hdr_pipe`` from 6,862 to 2,716 and those of a bank from
+1,361 to 855, with every chain as long as before (run 07).
 
 At the top the partitions' clock pins are sinks whose insertion delay is the latency in their timing views. The top's
 tree therefore reaches them early, at about 160 ps, and its own registers at 430 to 457 ps, so that the two registers
@@ -443,12 +463,12 @@ of every partition port line up.
 Once a tree stands, the constraints are read again with the clock propagated, so that the port budgets count from its
 mean arrival. Setup at SS and hold at FF are then repaired together, in one session that times both corners. Hold is
 repaired to a margin of 10 ps behind the tree and 5 ps on the global routes, which covers what flat timing reads worse
-than a partition alone (4 to 6 ps). ``hdr_pipe`` keeps 10 ps on the routes as well, because the top drives its
-stream inputs without a repeater and times them from its own mean clock arrival, which read 9 ps earlier at FF than
-the partition's. With 5 ps, ``hin_data`` missed hold at the top by 1.9 ps.
+than a partition alone (4 to 6 ps). ``hdr_pipe`` keeps 10 ps on the routes as well. Its stream inputs come from the
+top's port buffers with no register between, and with 5 ps and no such buffers ``hin_data`` missed hold at the top by
+1.9 ps (run 05).
 
 Global routing holds back a quarter of the tracks on M2 to M4, which reach cell and macro pins, and 15% on M5 and
-above, where wires only pass. With a quarter everywhere, 3 to 14 edges stayed over on M2 to M4 while M5 and M6 were
+above, where wires only pass (10% in the bank, see `rule_bank`_). With a quarter everywhere, 3 to 14 edges stayed over on M2 to M4 while M5 and M6 were
 28% used. Global routing runs every one of its 50 congestion rounds. Design and timing repair then run on the global
 routes' parasitics, the moved cells are legalized and routed again, and decap and filler cells go in before detailed
 routing, so that the router sees their rails. Detailed routing runs up to 64 iterations, and the layout is extracted.
@@ -480,7 +500,7 @@ clock, ``func`` at SS 0.63 V 100 C      1000 ps, 30 ps setup uncertainty, 8 ps h
                                         0.77 V 0 C), 5% OCV
 SRAM read stage                         1000 - 30 uncertainty - 240 clock to output (218 ps typical-only model
                                         plus 10%) - 50 OCV - 30 setup leaves about 650 ps of logic (estimate)
-``hout_ready`` to output enables        1000 - 470 input delay - 30 uncertainty leaves 500 ps, about 475 ps after
+``hout_ready`` to output enables        1000 - 540 input delay - 30 uncertainty leaves 430 ps, about 409 ps after
                                         OCV, for 578 loads
 ``ts_ns`` to its pin register           1000 - 550 input delay - 30 uncertainty leaves 420 ps
 meter loop                              two cycles, never more
@@ -491,36 +511,49 @@ IR drop                                 1% in each partition, 2% in the top
 ======================================  =========================================================================
 
 Every partition port is registered on both sides, with the partition's register next to its pin and the top's register
-in the spine or the channel. The top wire is the long part (up to about 172 um from a ``hdr_pipe`` pin to the
-crossbar, 37 um across to the spine and 135 um up it), so it gets most of the period.
+in the spine or the channel. The top wire is the long part (up to 224 um routed from a ``hdr_pipe`` pin to the
+crossbar in run 07), so it gets most of the period. Each port's 1000 ps are split between the two sides, with 30 ps of
+setup uncertainty on top. A partition is constrained with the top's side as its input or output delay in ``func``.
 
-============================================================  ======
-share of the 1000 ps period at a partition port               ps
-============================================================  ======
-top side (its register, wire, repeaters and port skew)        600
-partition side, pin to register or register to pin            370
-setup uncertainty                                             30
-============================================================  ======
+==============================================  ========  ==============  =================================
+ports                                           top (ps)  partition (ps)  top's side measured, run 07 (ps)
+==============================================  ========  ==============  =================================
+crossbar and spine inputs of every partition    600       370             up to 523 into a bank
+``hdr_pipe`` requests to the crossbar           700       270             648 (``req_valid``)
+bank responses to the return registers          650       320             610 (``rsp_src``)
+``hdr_pipe`` stream inputs                      550       420             537 (``hin_data``)
+``hout_ready``                                  540       430             521
+``hdr_pipe`` stream outputs                     640       330             618, 673 with two delay cells
+scan ports                                      450       520             not judged
+==============================================  ========  ==============  =================================
 
-A partition is therefore constrained with 600 ps of input and output delay on its signal ports in ``func``. The split
-is the same for all four bank copies. The stream pins of ``hdr_pipe`` lie straight above the slice's own pins and take
-the top-level I/O delays plus 20 ps for the top's port buffer and wire. The scan ports of a partition get 450 ps
-outside, which is the 200 ps that the top keeps at its own scan pins plus 250 ps of wire from the south-west corner.
-``doc/integration.rst`` lists the budgets by port. They are checked against flat timing with extracted parasitics
-across both levels.
+The split was 600 and 370 ps on every port until the review of the new bank floorplan (B1 in
+``doc/design_review.rst``) found the top's side of the partition outputs over its share, where the requests run to
+the crossbar and through the bank select, and the responses through the return path's hold cells. The stream ports'
+top side holds the slice's own I/O delays, the top's port buffers, the strip's wires and the top's hold cells. A
+stream output once took a delay cell at each level, because both levels held it to a minimum output delay of 0, so
+``hdr_pipe`` now leaves the slice's hold requirement to the top with a minimum output delay of -10 ps. The split is
+the same for all four bank copies. The scan ports of a partition get 450 ps outside, which is the 200 ps that the top
+keeps at its own scan pins plus 250 ps of wire from the south-west corner, and they are timed at the shift period in
+``shift``. ``doc/integration.rst`` lists the budgets by port. ``make flat-timing`` measures both sides of every
+partition pin with extracted parasitics across both levels and fails in ``func`` where a crossbar or spine port's
+side exceeds its share.
 
 Utilization is the standard-cell area after synthesis with scan flip-flops, before the clock tree and repair, divided
-by the core area left after macros, halos and plain channels. The floorplan scripts size the outlines from the
-synthesized netlist, before the scan swap, so the figure that they size for is lower than this one. Placement,
-the clock tree and repair add cells after that, and the last two columns give the flow's own figure at those stages
-(run 05).
+by the core area left after macros, halos and plain channels. The floorplan runs before the scan swap, so its script
+adds the area that each flip-flop's scan twin will take and sizes the rows for 52% of that sum. ``make
+check-targets`` holds each partition to 52% within one point on the layout right after the scan swap, which holds
+exactly those cells. Placement, the clock tree and
+repair add cells after that, and the last two columns give the flow's own figure at those stages (run 07). The first
+routed partitions were sized otherwise, ``hdr_pipe`` for 48% without scan flip-flops (56.6% with them) and the bank by
+its band and clock strip (25.6%).
 
-=============  ==================================  =========  ====================  ======  ======
-level          sized for                           floorplan  with scan flip-flops  placed  routed
-=============  ==================================  =========  ====================  ======  ======
-``hdr_pipe``   48%                                 48.0%      56.6%                 59.0%   64.7%
-``rule_bank``  the macros, band and clock strip    22.9%      25.6%                 27.5%   29.2%
-=============  ==================================  =========  ====================  ======  ======
+=============  ==============================  =========================  ====================  ======  ======
+level          sized for                       floorplan, without scan    with scan flip-flops  placed  routed
+=============  ==============================  =========================  ====================  ======  ======
+``hdr_pipe``   52% with scan flip-flops        44.1%                      52.0%                 54.0%   57.4%
+``rule_bank``  52% with scan flip-flops        46.9%                      52.4%                 55.8%   58.7%
+=============  ==============================  =========================  ====================  ======  ======
 
 Cells at first synthesis
 ------------------------
@@ -555,18 +588,22 @@ partition's registers. Those budget figures include the driving cell that the pa
 so they are reported and not judged.
 
 The first flat run found hold at FF 7.8 ps short on ``hin_data`` into ``hdr_pipe``, where the top alone read +1.3 ps.
-These inputs come straight from the slice's pins, and they reached ``hdr_pipe`` up to 15 ps before its mean clock
-arrival. ``hdr_pipe`` now takes a -25 ps minimum input delay on its stream inputs, and flat hold is +2.0 ps at FF in
-both modes, +6.1 ps with the top's final straps (``runs/06-sign-off.rst``). The script also reports the clock arrival
-at the registers of every level, and across the whole slice, which the sign-off command does not measure.
+These inputs then came straight from the slice's pins, and they reached ``hdr_pipe`` up to 16.5 ps before its mean
+clock arrival, so ``hdr_pipe`` took a -25 ps minimum input delay on them (run 06). With the top's own port buffers in
+the port strip they arrive at most 6 ps before that mean, so the minimum input delay is now -15 ps, which leaves 9 ps
+for the top's tree to move between layouts (run 07). The script also reports the clock arrival at the registers of
+every level, and across the whole slice, which the sign-off command does not measure.
 
 ``make check-targets`` reads the final layout of each level. It checks that SLVT cells are at most 25% of the logic
 cells, the aspect ratio of the top die, the pin edges of the streams, clock, reset, timestamp and scan, that no signal
 is routed above M6 in a partition or above M7 at the top, and that every third M7 track is blocked over the whole die
-and carries no signal wire. It reports utilization as defined above from the stitched layout, before the tree. It
-reads the IR drop of each level from that level's sign-off report, and checks each against its own share and every
-partition's drop plus the top's against 3%. A missing report fails. ``make flat-timing-case`` and
-``make check-targets-cases`` must fail on the bad inputs in ``tests/cases/``.
+and carries no signal wire. It holds each partition's utilization, as defined above, to 52% within one point on the
+layout right after the scan swap. It reads the slice's LEF from the hand-off and checks that every pin lies on its
+planned edge, that the supply pins are on M7, and that no pin shape or obstruction covers a reserved M7 track or its
+spacing to the neighbouring tracks. It reads the IR drop of each level from that level's sign-off report, and checks
+each against its own share and every partition's drop plus the top's against 3%. A missing report fails. ``make
+flat-timing-case`` and ``make check-targets-cases`` must fail on the bad inputs in ``tests/cases/``.
+
 
 RTL freeze
 ----------
@@ -575,7 +612,6 @@ The RTL is frozen as commit 3fdb636 left it, the last commit to change it. The r
 called for no RTL change, coverage is above 90% of lines and branches at every level, and coverage runs in CI with
 the bench and the mutants. From here an RTL change needs a reason from a report, a review or a failing test.
 
-The frozen outline of the slice is 381.078 x 357.210 um (136,124 um2, aspect 1.067), with ``hdr_pipe`` at
-175.338 x 96.120 um and each bank at 177.444 x 123.930 um. It does not come from 52% utilization in the partitions:
-``hdr_pipe`` is sized at 48% because pin escape from its delay macros sets its outline, and the bank's outline is set
-by its macro row, channels, logic band and clock strip, at 22.9% of its free rows (see `Floorplan`_).
+The outline of the slice is 365.850 x 300.510 um (109,942 um2, aspect 1.217), with ``hdr_pipe`` at
+184.032 x 96.120 um and each bank at 169.830 x 92.340 um, each partition sized for 52% utilization (see
+`Floorplan`_). The first routed outline, 381.078 x 357.210 um, gave way to it without an RTL change.
