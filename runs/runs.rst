@@ -4,33 +4,36 @@ Runs
 Every run that decided something has its own record in this folder. The table gives each level's figures at the last
 stage that the run reached, and a cell that the run did not measure says so. Setup and TNS are taken in mode ``func``
 at SS, hold in mode ``func`` at FF. Overflow counts the tracks by which global route exceeds its capacity, at placement
-in runs 02 to 04 and after detailed routing in run 05, and route DRC counts the violations that detailed routing
-leaves. Utilization is the cell area over the row area as the flow reports it at that stage. The top's figure is
-small because the corners beside ``hdr_pipe`` hold rows but few cells.
+in runs 02 to 04, after detailed routing in run 05 and after the clock tree in run 07, and route DRC counts the
+violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
+that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
-======================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
-run                     commit   level          stage reached  setup WNS, SS (ps)  TNS (ps)      hold WNS, FF (ps)  overflow      route DRC     die (um)           utilization
-======================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
-01-first-synthesis.rst  7bf9c6f  ``rule_bank``  synthesis      +3, estimate        not measured  not measured       not measured  not measured  not measured       not measured
-01-first-synthesis.rst  7bf9c6f  ``hdr_pipe``   synthesis      +8, estimate        not measured  not measured       not measured  not measured  not measured       not measured
-01-first-synthesis.rst  7bf9c6f  ``upf_slice``  synthesis      -7, estimate        not measured  not measured       not measured  not measured  not measured       not measured
-02-first-placement.rst  b0f49c5  ``rule_bank``  placed         +48.3               not measured  not measured       not measured  not measured  177.4 x 104.5      42.4%
-02-first-placement.rst  b0f49c5  ``hdr_pipe``   placed         +61.4               not measured  not measured       1,175         not measured  243.6 x 67.8       64.5%
-02-first-placement.rst  b0f49c5  ``upf_slice``  placed         +84.9               not measured  not measured       0             not measured  381.1 x 305.4      not measured
-03-floorplan-fixes.rst  4acd9af  ``rule_bank``  placed         -29.0               not measured  not measured       3             not measured  177.4 x 115.3      not measured
-03-floorplan-fixes.rst  4acd9af  ``hdr_pipe``   placed         +99.7               not measured  not measured       0             not measured  175.6 x 95.9       not measured
-03-floorplan-fixes.rst  4acd9af  ``upf_slice``  placed         +78.3               not measured  not measured       0             not measured  381.1 x 339.7      not measured
-04-four-slots.rst       3fdb636  ``rule_bank``  placed         -84.4               -231.8        not measured       5             not measured  not measured       not measured
-04-four-slots.rst       3fdb636  ``hdr_pipe``   placed         +71.2               0             not measured       0             not measured  not measured       not measured
-04-four-slots.rst       3fdb636  ``upf_slice``  synthesis      not measured        not measured  not measured       not measured  not measured  not measured       not measured
-05-first-routing.rst    91dcccd  ``rule_bank``  routed to GDS  +41.5               0             +6.2               0             0             177.444 x 123.930  29.2%
-05-first-routing.rst    91dcccd  ``hdr_pipe``   routed to GDS  +68.9               0             +7.9               2             0             175.338 x 96.120   64.7%
-05-first-routing.rst    91dcccd  ``upf_slice``  routed to GDS  +54.1               0             +1.3               1             0             381.078 x 357.210  2.6%
-06-sign-off.rst         3a1061a  ``rule_bank``  sign-off       +46.0               0             +4.3               not measured  0             177.444 x 123.930  29.2%
-06-sign-off.rst         3a1061a  ``hdr_pipe``   sign-off       +69.2               0             +8.1               not measured  0             175.338 x 96.120   64.7%
-06-sign-off.rst         3a1061a  ``upf_slice``  sign-off       +39.4               0             +7.1               not measured  0             381.078 x 357.210  2.6%
-06-sign-off.rst         aa51c80  ``upf_slice``  sign-off       +52.3               0             +9.4               not measured  0             381.078 x 357.210  2.6%
-======================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
+=========================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
+run                        commit   level          stage reached  setup WNS, SS (ps)  TNS (ps)      hold WNS, FF (ps)  overflow      route DRC     die (um)           utilization
+=========================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
+01-first-synthesis.rst     7bf9c6f  ``rule_bank``  synthesis      +3, estimate        not measured  not measured       not measured  not measured  not measured       not measured
+01-first-synthesis.rst     7bf9c6f  ``hdr_pipe``   synthesis      +8, estimate        not measured  not measured       not measured  not measured  not measured       not measured
+01-first-synthesis.rst     7bf9c6f  ``upf_slice``  synthesis      -7, estimate        not measured  not measured       not measured  not measured  not measured       not measured
+02-first-placement.rst     b0f49c5  ``rule_bank``  placed         +48.3               not measured  not measured       not measured  not measured  177.4 x 104.5      42.4%
+02-first-placement.rst     b0f49c5  ``hdr_pipe``   placed         +61.4               not measured  not measured       1,175         not measured  243.6 x 67.8       64.5%
+02-first-placement.rst     b0f49c5  ``upf_slice``  placed         +84.9               not measured  not measured       0             not measured  381.1 x 305.4      not measured
+03-floorplan-fixes.rst     4acd9af  ``rule_bank``  placed         -29.0               not measured  not measured       3             not measured  177.4 x 115.3      not measured
+03-floorplan-fixes.rst     4acd9af  ``hdr_pipe``   placed         +99.7               not measured  not measured       0             not measured  175.6 x 95.9       not measured
+03-floorplan-fixes.rst     4acd9af  ``upf_slice``  placed         +78.3               not measured  not measured       0             not measured  381.1 x 339.7      not measured
+04-four-slots.rst          3fdb636  ``rule_bank``  placed         -84.4               -231.8        not measured       5             not measured  not measured       not measured
+04-four-slots.rst          3fdb636  ``hdr_pipe``   placed         +71.2               0             not measured       0             not measured  not measured       not measured
+04-four-slots.rst          3fdb636  ``upf_slice``  synthesis      not measured        not measured  not measured       not measured  not measured  not measured       not measured
+05-first-routing.rst       91dcccd  ``rule_bank``  routed to GDS  +41.5               0             +6.2               0             0             177.444 x 123.930  29.2%
+05-first-routing.rst       91dcccd  ``hdr_pipe``   routed to GDS  +68.9               0             +7.9               2             0             175.338 x 96.120   64.7%
+05-first-routing.rst       91dcccd  ``upf_slice``  routed to GDS  +54.1               0             +1.3               1             0             381.078 x 357.210  2.6%
+06-sign-off.rst            3a1061a  ``rule_bank``  sign-off       +46.0               0             +4.3               not measured  0             177.444 x 123.930  29.2%
+06-sign-off.rst            3a1061a  ``hdr_pipe``   sign-off       +69.2               0             +8.1               not measured  0             175.338 x 96.120   64.7%
+06-sign-off.rst            3a1061a  ``upf_slice``  sign-off       +39.4               0             +7.1               not measured  0             381.078 x 357.210  2.6%
+06-sign-off.rst            aa51c80  ``upf_slice``  sign-off       +52.3               0             +9.4               not measured  0             381.078 x 357.210  2.6%
+07-closure-floorplans.rst  626b753  ``rule_bank``  sign-off       +39.3               0             +7.9               0             0             169.938 x 92.340   58.8%
+07-closure-floorplans.rst  626b753  ``hdr_pipe``   sign-off       +60.6               0             +11.2              0             0             183.978 x 96.120   57.8%
+07-closure-floorplans.rst  626b753  ``upf_slice``  sign-off       +88.6               0             +11.8              0             0             366.066 x 300.510  3.0%
+=========================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure there
 guessed the partition pins. Runs 02 to 04 time the placed design with placement parasitics and ideal clocks. Run 04
