@@ -34,7 +34,7 @@ file copy $ref $folder/in/ref.v
 file copy $ref.boxes $folder/in/ref.v.boxes
 file copy [dict get $settings stages] $folder/in/stages
 
-# The reference has no scan outputs, so the netlist copy keeps them as wires.
+# the reference has no scan outputs, so the netlist copy keeps them as wires
 set netlist [read_file [dict get $settings netlist]]
 if {![regexp -indices [format {module\s+%s\M} $top] $netlist module_place]} {
     error "[dict get $settings netlist] has no module $top"
@@ -54,7 +54,7 @@ foreach port [dict get $settings strip] {
 }
 write_file $folder/in/net.v "[string range $netlist 0 [expr {$module_start - 1}]]$header$body"
 
-# An x in the reference may take any value where the rtl leaves one open.
+# an x in the reference may take any value where the rtl leaves one open
 set golden_x free
 set findings [file rootname $ref].findings
 if {[file exists $findings]} {

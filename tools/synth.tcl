@@ -51,7 +51,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 flow_source $platform/setRC.tcl
 
-# Every flop must have a scan twin of the same output, because the flops are
+# every flop must have a scan twin of the same output, because the flops are
 # swapped for SDFH cells after the floorplan. DFFHQx4 has Q where SDFH has only
 # QN, and no scan flop has an asynchronous set or reset or a falling clock.
 set_dont_use {
@@ -74,7 +74,7 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
-# Paths get 5% more late derate here than in the layout, as room for what
+# paths get 5% more late derate here than in the layout, as room for what
 # placement and the clock tree lose. The port delays count from the mean clock
 # arrival at the registers, so no clock tree latency may shift them.
 set_layout_estimate -figures {derate 0.05 latency 0}

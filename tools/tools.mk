@@ -39,8 +39,8 @@ define synthesize
 endef
 
 # equivalence of a netlist with the rtl: $(call prove,LEVEL,NETLIST)
-# The checker refuses paths through the build link and inputs in its own
-# folder, so it runs in the real folder with its inputs copied one level down.
+# the checker refuses paths through the build link and inputs in its own
+# folder, so it runs in the real folder with its inputs copied one level down
 define prove
 	$(EQUIV_JOB) top=$(1) netlist=$(2) ref=$(BUILD)/$(1)/ref.v stages=$(BUILD)/$(1)/stages \
 		folder=$(BUILD)/$(1)/eq clock=clk hold=scan_en:0 strip=scan_out budget=$(EQUIV_BUDGET_S) \
