@@ -15,20 +15,29 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# port budgets of the partition, as derived in the plan; the first entry that matches binds
+# port budgets of the partition, as derived in the plan
+# the first entry that matches binds
+[[timing.port]]
+name = "hout_ready"
+modes = ["func", "shift"]
+input_ns = [-0.015, 0.54]
+output_ns = [-0.01, 0.64]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = "hin_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.52]
+input_ns = [-0.015, 0.55]
+output_ns = [-0.01, 0.64]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "hout_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.52]
+input_ns = [-0.015, 0.55]
+output_ns = [-0.01, 0.64]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
@@ -44,7 +53,7 @@ load_ff = 5
 name = "*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

@@ -15,7 +15,8 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
-# port budgets of the partition, as derived in the plan; the first entry that matches binds
+# port budgets of the partition, as derived in the plan
+# the first entry that matches binds
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "shift"]
@@ -28,7 +29,7 @@ load_ff = 5
 name = "*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
