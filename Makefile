@@ -20,8 +20,8 @@ hdr_pipe_RTL := $(PACKAGE) $(HDR_PACKAGE) \
 	rtl/common/upf_sram_64x256.sv \
 	rtl/common/upf_clock_gate.sv
 
-# The top is built with its partitions as black boxes, so it reads only their
-# own top modules.
+# the top is built with its partitions as black boxes, so it reads only their
+# own top modules
 upf_slice_RTL := $(PACKAGE) $(HDR_PACKAGE) \
 	$(sort $(wildcard rtl/top/*.sv)) \
 	rtl/common/upf_reset_sync.sv \
@@ -30,13 +30,13 @@ upf_slice_RTL := $(PACKAGE) $(HDR_PACKAGE) \
 	rtl/rule_bank/rule_bank.sv
 upf_slice_BOXES := hdr_pipe rule_bank
 
-# Synthesis of the top times the partitions' pins by their slow-corner
-# timing views, so it waits for their layouts.
+# synthesis of the top times the partitions' pins by their slow-corner
+# timing views, so it waits for their layouts
 upf_slice_VIEWS = $(foreach box,$(upf_slice_BOXES),$(BUILD)/$(box)/$(box)_SS.lib)
 
-# Stages rerun when the content of their inputs changes, not their dates. A
-# stamp holds the settings and a sha256 of every input, and is rewritten only
-# when that text changes. $(call content_stamp,FILES,SETTINGS)
+# stamp of the settings and a sha256 of every input, rewritten only when that
+# text changes, so that stages rerun on content and not on dates
+# $(call content_stamp,FILES,SETTINGS)
 define content_stamp
 	@mkdir -p $(@D)
 	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new

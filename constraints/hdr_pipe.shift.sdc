@@ -22,7 +22,7 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The header streams pass through the top's port buffers to its south pins,
+# the header streams pass through the top's port buffers to its south pins,
 # so they carry the top's budgets plus the buffers, the strip's wires and the
 # top's hold cells. In flat timing at SS the top's side took up to 537 ps on
 # the inputs (run 07). hout_ready reaches the output register's load enables
@@ -31,13 +31,13 @@ set stream_inputs [get_ports {hin_valid hin_last hin_data* hin_desc*}]
 set_input_delay {*}$outside -max 550 $stream_inputs
 set_input_delay {*}$outside -max 540 [get_ports hout_ready]
 
-# The top drives these pins through its own port buffers with no register
+# the top drives these pins through its own port buffers with no register
 # between, and in flat timing at FF they arrive up to 6 ps before this
 # partition's mean clock arrival (run 07), so the partition pads them for
-# 15 ps of early arrival.
+# 15 ps of early arrival
 set_input_delay {*}$outside -min -15 [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
 
-# The top's port buffer adds at least 10 ps at FF before the slice's pin, so
+# the top's port buffer adds at least 10 ps at FF before the slice's pin, so
 # the slice's own hold requirement is left to the top's repair. With 0 here
 # both levels padded the same outputs, and a stream output took a delay cell
 # at each level, about 100 ps at SS. With one, the top's side took up to
@@ -46,13 +46,13 @@ set stream_outputs [get_ports {hin_ready hout_valid hout_last hout_data* hout_de
 set_output_delay {*}$outside -max 640 $stream_outputs
 set_output_delay {*}$outside -min -10 $stream_outputs
 
-# Both ends of every north port are registers, so the top keeps 600 ps for its
-# register, wire and repeaters and the pipeline gets the remaining 370 ps.
+# both ends of every north port are registers, so the top keeps 600 ps for its
+# register, wire and repeaters and the pipeline gets the remaining 370 ps
 set crossbar_inputs [get_ports {rst bank_ready sweep_due xbar_error rsp_*}]
 set_input_delay {*}$outside -max 600 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
 
-# A request runs up to 224 um to the crossbar and through the bank select
+# a request runs up to 224 um to the crossbar and through the bank select
 # before its register, and its top side took 648 ps in flat timing (run 07),
 # so the top keeps 700 ps. The pipeline's request registers stand by the pins
 # and used 118 ps of their 370 ps.
@@ -60,8 +60,8 @@ set crossbar_outputs [get_ports {sweep_limit* req_* upd_*}]
 set_output_delay {*}$outside -max 700 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
-# The top keeps 450 ps, 200 ps at its pins and 250 ps of wire from the
-# south-west corner.
+# the top keeps 450 ps, 200 ps at its pins and 250 ps of wire from the
+# south-west corner
 set_input_delay {*}$outside -max 450 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 450 [get_ports scan_out*]

@@ -22,21 +22,21 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Both ends of every spine port are registers, so the top keeps 600 ps for its
-# register, wire and repeaters and the bank gets the remaining 370 ps.
+# both ends of every spine port are registers, so the top keeps 600 ps for its
+# register, wire and repeaters and the bank gets the remaining 370 ps
 set crossbar_inputs [get_ports {rst req_* meter_time* sweep_limit*}]
 set_input_delay {*}$outside -max 600 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
 
-# The return registers stand in the spine below the crossbar, up to 86 um
+# the return registers stand in the spine below the crossbar, up to 86 um
 # away, and the top's side of a response took 610 ps in flat timing (run 07),
-# so the top keeps 650 ps and the bank 320 ps.
+# so the top keeps 650 ps and the bank 320 ps
 set crossbar_outputs [get_ports {rsp_* ready sweep_due}]
 set_output_delay {*}$outside -max 650 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
-# The top keeps 450 ps, 200 ps at its pins and 250 ps of wire from the
-# south-west corner.
+# the top keeps 450 ps, 200 ps at its pins and 250 ps of wire from the
+# south-west corner
 set_input_delay {*}$outside -max 450 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 450 [get_ports scan_out*]

@@ -31,7 +31,7 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 set_input_delay {*}$outside -max 550 [get_ports ts_ns*]
 set_input_delay {*}$outside -min 0 [get_ports ts_ns*]
 
-# The scan pins have no budget of their own. They get 200 ps outside, and are
+# the scan pins have no budget of their own. They get 200 ps outside, and are
 # timed at speed so that the shift paths get hold repair.
 set_input_delay {*}$outside -max 200 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
@@ -39,6 +39,6 @@ set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # rst_n is asynchronous and enters only the reset synchronizer, so it keeps a
-# bound of 1000 ps to the first stage and has no hold check.
+# bound of 1000 ps to the first stage and has no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

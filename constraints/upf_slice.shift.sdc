@@ -34,13 +34,13 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 set_input_delay {*}$outside -max 550 [get_ports ts_ns*]
 set_input_delay {*}$outside -min 0 [get_ports ts_ns*]
 
-# The scan pins have no budget of their own and get 200 ps outside.
+# the scan pins have no budget of their own and get 200 ps outside
 set_input_delay {*}$outside -max 200 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # rst_n is asynchronous and enters only the reset synchronizer, so it keeps a
-# bound of 1000 ps to the first stage and has no hold check.
+# bound of 1000 ps to the first stage and has no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -2,8 +2,8 @@ Gwyniad-UPF design review
 =========================
 
 The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it.
-Every finding below was shown with a failing case and is fixed in the plan and in ``doc/interface.rst``, except B2,
-which stands with the bound on cell power that ``doc/integration.rst`` gives. Findings R1
+Every finding below was shown with a failing case and is fixed in the plan and in the interface specification,
+except B2, which stands with the bound on cell power that the integration notes give. Findings R1
 to R10 come from the first review and S1 to S3 from a second review of the revised plan. L1 to L3 are changes to the
 architecture that layout runs forced, reviewed in the same way, and B1 to B5 come from a review of the bank's new
 floorplan (L3) by a reviewer who had no part in it. Tests named ``+test=`` are runs of the top-level
@@ -118,7 +118,7 @@ decision of the plan.
      - high
      - The four macros stand in two stacks at the die ends with their pins facing inward, so no cell lies behind a
        macro. The stream data pins are placed by beat half, each half next to the stack that holds it.
-     - global route of ``hdr_pipe`` in ``runs/03-floorplan-fixes.rst``, no overflow and M6 at 27%
+     - global route of ``hdr_pipe`` in run 03, no overflow and M6 at 27%
    * - L2
      - One memory-clear select net steered the write data, address and enables of T, C and M along the bank's whole
        macro row. It became a repeater tree of about 400 pins, and the first placement of ``rule_bank`` missed setup
@@ -135,8 +135,8 @@ decision of the plan.
      - high
      - Each pin-facing pair of memories has a column of rows between its two macros, with the unit that reads it, and
        T has the port column. The macros fill the core's height, and the rows for 52% are shared out over the columns
-       by unit size. The bank is 169.830 x 92.340 um (15,682 um2) at 52.4%.
-     - global route of the bank in ``runs/07-closure-floorplans.rst``, no overflow at placement or after the tree,
+       by unit size. The bank is 169.938 x 92.340 um (15,692 um2) at 52.4%.
+     - global route of the bank in run 07, no overflow at placement or after the tree,
        and ``make check-targets`` on the start utilization
    * - B1
      - At SS the top's side of the partition outputs exceeded its 600 ps share: 648 ps from ``u_hdr_pipe/req_valid``
@@ -149,7 +149,7 @@ decision of the plan.
        on the requests, 650 and 320 ps on the bank responses. ``make flat-timing`` judges both sides of every
        crossbar and spine port in ``func``. The top's tree stays as it is while every partition port keeps at least
        20 ps of flat slack.
-     - ``make flat-timing``, its port budget lines, in ``runs/07-closure-floorplans.rst``
+     - ``make flat-timing``, its port budget lines, in run 07
    * - B2
      - With every cell toggling at the default activity (11.5 mW of cells) and 5.4 mW a memory, the bank's static
        drop reads 1.04% on VDD and 1.00% on VSS against its 1% share. The worst point is in the action column, which
@@ -176,4 +176,4 @@ decision of the plan.
        the router writes the report only where it finds congestion and an earlier run's report stayed.
      - low
      - Each global route step removes its report first, and the first route of the route step writes its own.
-     - the congestion maps of ``runs/07-closure-floorplans.rst``
+     - the congestion maps of run 07

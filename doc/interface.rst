@@ -147,7 +147,7 @@ The parser reads the valid part of the window (``in_valid`` bytes, ``b[0]`` to `
    next extension type 0x85 (``b[39]``), extension length 1 (``b[40]``), next extension type 0 after it (``b[43]``)
    and an inner IPv4 header at byte 44 that has no options and is not a fragment. Otherwise it is unparsed. The TEID
    is ``b[32:35]``, the QFI ``b[42] & 0x3f``, the outer address the outer destination ``b[16:19]``, and the key
-   address the inner source ``b[56:59]``. The inner protocol is ``b[53]``; for TCP (6) and UDP (17) the ports are
+   address the inner source ``b[56:59]``. The inner protocol is ``b[53]``. For TCP (6) and UDP (17) the ports are
    ``b[64:65]`` and ``b[66:67]`` and ``in_valid >= 68`` is needed, and for other protocols both ports are 0.
 #. Any other IPv4 packet is a downlink packet. TEID and QFI are 0, the outer address for the hash and the key address
    are both the destination ``b[16:19]``. For TCP and UDP the ports are ``b[20:21]`` and ``b[22:23]`` and
@@ -281,7 +281,7 @@ as the bank last wrote it. A counter or meter read returns the whole row.
 
 Key, tag and action accesses are made in the packet's header slot. Counter and meter accesses are made through the
 bank's update unit in the packet's own update slot. Every access is therefore ordered exactly with the lookups and
-updates of the packets around it: packets ahead of a configuration packet see the old words and are counted in a
+updates of the packets around it. Packets ahead of a configuration packet see the old words and are counted in a
 counter read, and packets behind it see the new words.
 
 Registers
@@ -344,30 +344,30 @@ reset together.
 ``rule_bank``
 ~~~~~~~~~~~~~
 
-==========  =====  =========  ======================================================================
-port        width  direction  function
-==========  =====  =========  ======================================================================
-req_valid   1      in         request valid
-req_op      3      in         0 lookup, 1 update, 2 configuration read, 3 configuration write
-req_src     2      in         returned on rsp_src: 0 candidate A, 1 candidate B, 2 update, 3 configuration
-req_addr    8      in         row; a lookup names the bucket's first row
-req_sel     4      in         half (3) and target (2:0) for configuration; half (3) for an update
-req_data    128    in         lookup: tag (104:64) and value (63:0); update: payload; write: word
-rsp_valid   1      out        response valid
-rsp_src     2      out        the request's req_src
-rsp_hit     1      out        lookup: a slot matched
-rsp_slot    2      out        lookup: the winning slot of the bucket
-rsp_prec    16     out        lookup: the winning precedence
-rsp_color   2      out        update: the colour
-rsp_data    128    out        lookup: the winning action; configuration read: the word
-ready       1      out        the clear after reset is done
-sweep_due   1      out        no sweep progress for 2^N header slots
-meter_time  24     in         meter time from the top
-sweep_limit 5      in         N, from register 7
-scan_en     1      in         scan shift enable
-scan_in     2      in         scan chain inputs
-scan_out    2      out        scan chain outputs
-==========  =====  =========  ======================================================================
+===========  =====  =========  ======================================================================
+port         width  direction  function
+===========  =====  =========  ======================================================================
+req_valid    1      in         request valid
+req_op       3      in         0 lookup, 1 update, 2 configuration read, 3 configuration write
+req_src      2      in         returned on rsp_src: 0 candidate A, 1 candidate B, 2 update, 3 configuration
+req_addr     8      in         row; a lookup names the bucket's first row
+req_sel      4      in         half (3) and target (2:0) for configuration; half (3) for an update
+req_data     128    in         lookup: tag (104:64) and value (63:0); update: payload; write: word
+rsp_valid    1      out        response valid
+rsp_src      2      out        the request's req_src
+rsp_hit      1      out        lookup: a slot matched
+rsp_slot     2      out        lookup: the winning slot of the bucket
+rsp_prec     16     out        lookup: the winning precedence
+rsp_color    2      out        update: the colour
+rsp_data     128    out        lookup: the winning action; configuration read: the word
+ready        1      out        the clear after reset is done
+sweep_due    1      out        no sweep progress for 2^N header slots
+meter_time   24     in         meter time from the top
+sweep_limit  5      in         N, from register 7
+scan_en      1      in         scan shift enable
+scan_in      2      in         scan chain inputs
+scan_out     2      out        scan chain outputs
+===========  =====  =========  ======================================================================
 
 Lookups and key, tag and action accesses reach the bank input register only in even cycles, and updates and counter
 and meter accesses only in odd cycles. The response leaves the bank output register four cycles after the request
@@ -419,7 +419,7 @@ scan_out      4      out
 ============  =====  =========  ========================================================================
 
 The request register is entered in slot cycle ``s`` (even). The top's crossbar register holds it in ``s+1`` and the bank
-input register in ``s+2``; the bank output register holds the response in ``s+6``, the top return register in ``s+7``
+input register in ``s+2``. The bank output register holds the response in ``s+6``, the top return register in ``s+7``
 and the ``hdr_pipe`` response register in ``s+8``. The update request register is entered in ``s+9`` and its colour
 in ``s+17``. Key, tag and action answers arrive on the A path in ``s+8``, counter and meter answers on the A path in
 ``s+17``. Register accesses never leave ``hdr_pipe``.

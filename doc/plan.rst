@@ -8,7 +8,7 @@ ASAP7. It is built in three levels: the top ``upf_slice``, the header pipeline p
 bank partition ``rule_bank``, which is placed four times from one abstract.
 
 Everything seen at the ports and registers (stream framing, descriptors, key and hash, memory words, configuration
-packets, edits and reset behaviour) is specified in ``doc/interface.rst`` and is not repeated here.
+packets, edits and reset behaviour) is specified in *Gwyniad-UPF interface* and is not repeated here.
 
 Operation
 ---------
@@ -230,39 +230,39 @@ partitions' outlines set the top's. Each partition is sized for 52% utilization 
 scan flip-flops that the scan swap puts in after the floorplan. The first estimates, made at about 0.12 um2 a cell
 before any synthesis, and the first routed outlines are kept below for comparison. Coordinates are in um from the
 south-west corner of the die, and every level has a 1.08 um margin between die and core. A run cited by number is the
-record of that number in ``runs/``, and ``runs/runs.rst`` lists them all.
+record of that number in ``runs/``, and *Runs* lists them all.
 
 =============  ===================  =================  =================  ==================  =======
 level          first estimate (um)  first routed (um)  outline (um)       goal, area (um2)    source
 =============  ===================  =================  =================  ==================  =======
-``upf_slice``  348 x 285            381.078 x 357.210  365.850 x 300.510  109,942 of 122,400  run 07
-``hdr_pipe``   233 x 57             175.338 x 96.120   184.032 x 96.120   17,689 of 17,800    run 07
-``rule_bank``  162 x 109            177.444 x 123.930  169.830 x 92.340   15,682 of 18,600    run 07
+``upf_slice``  348 x 285            381.078 x 357.210  366.066 x 300.510  110,007 of 122,400  run 07
+``hdr_pipe``   233 x 57             175.338 x 96.120   183.978 x 96.120   17,684 of 17,800    run 07
+``rule_bank``  162 x 109            177.444 x 123.930  169.938 x 92.340   15,692 of 18,600    run 07
 =============  ===================  =================  =================  ==================  =======
 
 Top
 ~~~
 
-The die is two banks and the spine wide, 2 x 169.830 + 24 = 363.66 um, which the site grid takes to 363.690 um of
+The die is two banks and the spine wide, 2 x 169.938 + 24 = 363.876 um, which the site grid takes to 363.906 um of
 core. It is the port strip, ``hdr_pipe``, the top channel and two rows of banks tall,
 6.48 + 96.12 + 10.8 + 2 x (92.34 + 0.048) = 298.18 um, which the row grid takes to 298.35 um of core. Each bank row
 keeps one M4 pitch (0.048 um) above it, because a partition can move that far onto the track grid when it is placed.
-With the margins the die is 365.850 x 300.510 um, an aspect ratio of 1.217. The stack sets the height, because the
-1.25 limit needs only 290.95 um, and the 0.17 um left over lies between the bank rows.
+With the margins the die is 366.066 x 300.510 um, an aspect ratio of 1.218. The stack sets the height, because the
+1.25 limit needs only 291.12 um, and the 0.17 um left over lies between the bank rows.
 
 ==============  ===========  =======  =======  ===============
 object          orientation  x        y        size
 ==============  ===========  =======  =======  ===============
-port strip                   91.01    1.08     184.03 x 6.48
-``hdr_pipe``    R0           91.01    7.56     184.03 x 96.12
-top channel                  1.08     103.68   363.69 x 10.84
-``u_bank2``     MX           1.08     114.52   169.83 x 92.34
-``u_bank3``     R180         194.94   114.52   169.83 x 92.34
-``u_bank0``     R0           1.08     207.07   169.83 x 92.34
-``u_bank1``     MY           194.94   207.07   169.83 x 92.34
-spine                        170.91   114.52   24.03 x 184.90
+port strip                   91.01    1.08     183.98 x 6.48
+``hdr_pipe``    R0           91.01    7.56     183.98 x 96.12
+top channel                  1.08     103.68   363.91 x 10.84
+``u_bank2``     MX           1.08     114.52   169.94 x 92.34
+``u_bank3``     R180         195.05   114.52   169.94 x 92.34
+``u_bank0``     R0           1.08     207.07   169.94 x 92.34
+``u_bank1``     MY           195.05   207.07   169.94 x 92.34
+spine                        171.02   114.52   24.03 x 184.90
 entry corner                 1.08     1.08     89.93 x 102.60
-east corner                  275.04   1.08     89.73 x 102.60
+east corner                  274.99   1.08     90.00 x 102.60
 ==============  ===========  =======  =======  ===============
 
 The orientations put every bank's port edge against the spine and the inner half of that edge, which carries the
@@ -277,8 +277,8 @@ channel joins the entry corner, the foot of the spine and the east corner. It ca
 ``meter_time`` and scan, and the ``hdr_pipe`` ports that lie beside the spine. At 10 um the channel overflowed global
 route by 2 tracks where it turns into the foot of the spine, so it is 10.8 um (40 rows) tall (run 03).
 
-The corners beside ``hdr_pipe`` hold 18,400 um2, 17% of the die. Their size follows from the bank rows, which are
-180 um wider than ``hdr_pipe``, so no floorplan of this arrangement removes them, and they are now 5,600 um2 smaller
+The corners beside ``hdr_pipe`` hold 18,460 um2, 17% of the die. Their size follows from the bank rows, which are
+180 um wider than ``hdr_pipe``, so no floorplan of this arrangement removes them, and they are now 5,500 um2 smaller
 than with the first routed banks. The entry corner holds the reset synchronizer, the timestamp registers, the root of
 the clock tree and the west pins (``clk``, ``rst_n``, ``ts_ns`` and scan, between y = 2.1 and 114.5). The east corner
 holds no logic of its own. Both are filled with decap cells, which serve the supply of ``hdr_pipe`` and the spine.
@@ -293,7 +293,7 @@ stream-port buffers in the port strip                  1,158 BUFx2, 101 um2 of 7
 =====================================================  ==============================================
 
 The spine is 24.03 um wide, which gives 667 M3 and 500 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
-168 M6 tracks. The top's cells grow to 745 um2 by the end of routing (run 07), the port strip's buffers among them.
+168 M6 tracks. The top's cells grow to 751 um2 by the end of routing (run 07), the port strip's buffers among them.
 The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32 um) of its 6.48 um hold cells.
 
 ``rule_bank``
@@ -310,7 +310,7 @@ macros stand back to back and abut exactly (M and A0, A1 and K0, K1 and T), beca
 strip without rows above and below them. The sizes below are for the R0 copy, whose port edge is east, and every
 signal pin stands on the inner (south) half of that edge.
 
-The rows that 52% of the cell area with scan flip-flops needs (3,301 um2 for 1,716.7 um2) are shared out over the
+The rows that 52% of the cell area with scan flip-flops needs (3,312 um2 for 1,722.2 um2) are shared out over the
 four columns by weight: 0.43 for the update unit, 0.23 for the action column, 0.16 for the key compare and 0.18 for
 the port column. The weights follow the units' register counts (1,318 in the update unit, about 700 in the lookup and
 341 at the ports) and were set at global route, where a key column of 4.4 um was full and the action column half
@@ -321,18 +321,18 @@ item                                                            figure
 ==============================================================  ===============
 macro row, 7 x 16.72 um                                         117.04 um
 halos at the pin edges, 7 x 2 um                                14.0 um
-update column (C and M)                                         15.74 um
-action column (A0 and A1)                                       8.42 um
-key column (K0 and K1)                                          5.86 um
-port column (T)                                                 6.59 um
-core width, on the 0.054 um site grid                           167.670 um
+update column (C and M)                                         15.79 um
+action column (A0 and A1)                                       8.45 um
+key column (K0 and K1)                                          5.88 um
+port column (T)                                                 6.61 um
+core width, on the 0.054 um site grid                           167.778 um
 strip without rows below the macros                             4.0 um
 macro height                                                    84.0 um
 strip without rows above the macros                             2.17 um
 core height, on the 0.27 um row grid                            90.18 um
-die, with the margins                                           169.830 x 92.340 um (15,682 um2)
-rows                                                            3,277 um2
-cells at floorplan, with scan flip-flops                        1,716.7 um2 (52.4%)
+die, with the margins                                           169.938 x 92.340 um (15,692 um2)
+rows                                                            3,287 um2
+cells at floorplan, with scan flip-flops                        1,722.2 um2 (52.4%)
 ==============================================================  ===============
 
 The macros stand at y = 5.088 um. Every column is a plain stack of rows from the bottom of the core to its top, and
@@ -370,10 +370,10 @@ stack, 2 x 46.8 um, the 0.288 um gap and one M4 track           93.936 um
 core height, on the 0.27 um row grid                            93.96 um
 delay macros, 2 x 33.25 um                                      66.5 um
 halos beside the pin edges, 2 x 4 um                            8.0 um
-logic width, 5,245 um2 of cells with scan at 52% over 93.96 um  107.4 um
-core width, on the 0.054 um site grid                           181.872 um
-die, with the margins                                           184.032 x 96.120 um (17,689 um2)
-rows                                                            10,082 um2
+logic width, 5,243 um2 of cells with scan at 52% over 93.96 um  107.3 um
+core width, on the 0.054 um site grid                           181.818 um
+die, with the margins                                           183.978 x 96.120 um (17,684 um2)
+rows                                                            10,077 um2
 ==============================================================  ===============
 
 The stacks set the height and the cell area sets the width. The extra M4 track lets the lower macro step up onto the
@@ -413,8 +413,8 @@ drop is ``D x p x L^2 x r / (8 x V)`` for a load density ``D``, with pitch ``p``
 =================================================================  ============  =================
 load                                                               density       drop at 12 um
 =================================================================  ============  =================
-bank macros spread over the bank, 7 x 2.5 mW over 15,682 um2       1.12 uW/um2   11.9 mV
-pipeline macros over ``hdr_pipe``, 4 x 2.5 mW over 17,689 um2      0.57 uW/um2   6.1 mV
+bank macros spread over the bank, 7 x 2.5 mW over 15,692 um2       1.12 uW/um2   11.9 mV
+pipeline macros over ``hdr_pipe``, 4 x 2.5 mW over 17,684 um2      0.57 uW/um2   6.1 mV
 one ``fakeram_256x128`` alone, 2.5 mW over 16.72 x 84 um           1.78 uW/um2   19.1 mV
 =================================================================  ============  =================
 
@@ -429,7 +429,7 @@ which gives 9.5 mV over a macro.
 Sign-off of the routed top read 2.20% on VSS (15.4 mV at ``hdr_pipe``'s centre) at the 186-track pitch, so the pitch
 is now 90 tracks (5.76 um) a rail, still on tracks 1 mod 3, with 66 straps of each rail. The top then reads 1.27%
 (8.9 mV), ``hdr_pipe`` 0.57% and each bank 0.29% from their own pins, 1.85% through ``hdr_pipe`` and the top in all
-(``runs/06-sign-off.rst``). The sign-off command feeds each rail over the whole length of its M7 straps, which are the
+(run 06). The sign-off command feeds each rail over the whole length of its M7 straps, which are the
 top's supply pins, not at the 20 um crossings of the M8 mesh, so the top's figure assumes a mesh at least that dense.
 
 Cells are RVT and LVT. SLVT is used only on paths that need it and is held to at most 25% of the cells of each level.
@@ -528,14 +528,14 @@ scan ports                                      450       520             not ju
 ==============================================  ========  ==============  =================================
 
 The split was 600 and 370 ps on every port until the review of the new bank floorplan (B1 in
-``doc/design_review.rst``) found the top's side of the partition outputs over its share, where the requests run to
+*Gwyniad-UPF design review*) found the top's side of the partition outputs over its share, where the requests run to
 the crossbar and through the bank select, and the responses through the return path's hold cells. The stream ports'
 top side holds the slice's own I/O delays, the top's port buffers, the strip's wires and the top's hold cells. A
 stream output once took a delay cell at each level, because both levels held it to a minimum output delay of 0, so
 ``hdr_pipe`` now leaves the slice's hold requirement to the top with a minimum output delay of -10 ps. The split is
 the same for all four bank copies. The scan ports of a partition get 450 ps outside, which is the 200 ps that the top
 keeps at its own scan pins plus 250 ps of wire from the south-west corner, and they are timed at the shift period in
-``shift``. ``doc/integration.rst`` lists the budgets by port. ``make flat-timing`` measures both sides of every
+``shift``. *Gwyniad-UPF integration* lists the budgets by port. ``make flat-timing`` measures both sides of every
 partition pin with extracted parasitics across both levels and fails in ``func`` where a crossbar or spine port's
 side exceeds its share.
 
@@ -551,8 +551,8 @@ its band and clock strip (25.6%).
 =============  ==============================  =========================  ====================  ======  ======
 level          sized for                       floorplan, without scan    with scan flip-flops  placed  routed
 =============  ==============================  =========================  ====================  ======  ======
-``hdr_pipe``   52% with scan flip-flops        44.1%                      52.0%                 54.0%   57.4%
-``rule_bank``  52% with scan flip-flops        46.9%                      52.4%                 55.8%   58.7%
+``hdr_pipe``   52% with scan flip-flops        44.1%                      52.0%                 54.1%   57.8%
+``rule_bank``  52% with scan flip-flops        46.9%                      52.4%                 55.7%   58.8%
 =============  ==============================  =========================  ====================  ======  ======
 
 Cells at first synthesis
@@ -575,6 +575,7 @@ the top to a quarter, because the top holds little more than the crossbar and th
 estimates also counted about one hold buffer on each SRAM input (966 in a bank and 1,056 in ``hdr_pipe``), which
 synthesis does not insert. No logic was added to reach the estimated size. The sizes in `Floorplan`_ are derived from
 the synthesized cell area, not from these estimates.
+
 Flat timing and targets
 -----------------------
 
@@ -612,6 +613,6 @@ The RTL is frozen as commit 3fdb636 left it, the last commit to change it. The r
 called for no RTL change, coverage is above 90% of lines and branches at every level, and coverage runs in CI with
 the bench and the mutants. From here an RTL change needs a reason from a report, a review or a failing test.
 
-The outline of the slice is 365.850 x 300.510 um (109,942 um2, aspect 1.217), with ``hdr_pipe`` at
-184.032 x 96.120 um and each bank at 169.830 x 92.340 um, each partition sized for 52% utilization (see
+The outline of the slice is 366.066 x 300.510 um (110,007 um2, aspect 1.218), with ``hdr_pipe`` at
+183.978 x 96.120 um and each bank at 169.938 x 92.340 um, each partition sized for 52% utilization (see
 `Floorplan`_). The first routed outline, 381.078 x 357.210 um, gave way to it without an RTL change.

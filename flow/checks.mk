@@ -1,6 +1,5 @@
-# Scan shift at every level, unknowns after reset and the lookup latency of
-# every bank, all on the routed netlists. CASE=tests/cases/netlist_*.txt runs a
-# check on a faulty copy, which must fail.
+# netlist simulations
+# CASE=tests/cases/netlist_*.txt runs a check on a faulty copy, which must fail
 NETLIST_LEVELS := rule_bank hdr_pipe upf_slice
 netlist_check = BUILD=$(BUILD) SIM="$(SIM)" scripts/netlist_check.sh $(1) $(2) $(CASE)
 

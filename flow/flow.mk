@@ -4,7 +4,7 @@ FLOW_LIB := flow/lib/common.tcl flow/lib/grid.tcl $(PNR_OPTIONS)
 
 upf_slice_PARTITIONS := rule_bank hdr_pipe
 
-# One step of the layout flow, with its wall time added to runtime.txt:
+# one layout step, with its wall time added to runtime.txt
 # $(call layout_step,LEVEL,STEP[,SETTINGS,LOG])
 define layout_step
 	@start=$$(date +%s); \
@@ -25,8 +25,8 @@ endef
 abstract_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 partition_gds = $(foreach part,$($(1)_PARTITIONS),$(BUILD)/$(part)/final.gds)
 
-# Each stage keeps a stamp of its inputs' content, so a stage reruns only when
-# the stage before it wrote a different layout or its own scripts changed.
+# each stage keeps a stamp of its inputs' content, so a stage reruns only when
+# the stage before it wrote a different layout or its own scripts changed
 define layout_rules
 $(1)_LAST_NETLIST := $(BUILD)/$(1)/final.v
 
@@ -141,10 +141,7 @@ map_lefs_upf_slice = $(BUILD)/rule_bank/rule_bank.lef $(BUILD)/hdr_pipe/hdr_pipe
 
 $(foreach level,rule_bank hdr_pipe upf_slice,$(eval $(call layout_rules,$(level))))
 
-# Hand-off views of every level: GDS, netlist, SPEF, the SDC of each mode with
-# its port budgets, and the LEF and Liberty views that a parent places the
-# level by. The slice also gets its flat netlist, and the manifest lists them
-# all with the commit they were built from.
+# hand-off views, the flat netlist and the manifest
 HANDOFF := $(BUILD)/handoff
 copy_view = @mkdir -p $(@D); cp $< $@
 
@@ -179,9 +176,7 @@ handoff: $(HANDOFF)/MANIFEST
 
 .PHONY: handoff
 
-# CI runs hdr_pipe through global placement and the scan stitch, checks the
-# constraints in both modes, the macros and the supplies, then proves the
-# stitched netlist and holds it to the floorplan targets.
+# CI flow on hdr_pipe, through the scan stitch
 CI_LEVEL := hdr_pipe
 ci_check = LEVEL=$(CI_LEVEL) BUILD_DIR=$(BUILD)/$(CI_LEVEL) $(1) $(PNR) flow/lib/step_check.tcl
 
@@ -198,7 +193,7 @@ ci-eq: $(BUILD)/$(CI_LEVEL)/scan_stitch.v $(BUILD)/$(CI_LEVEL)/ref.v
 ci-floorplan: $(BUILD)/$(CI_LEVEL)/scan_stitch.def
 	LEVEL=$(CI_LEVEL) BUILD_DIR=$(BUILD)/$(CI_LEVEL) STAGE=scan_stitch $(PNR) scripts/check_floorplan.tcl
 
-# Each bad input must fail the flow check with its own message.
+# each bad input must fail the flow check with its own message
 ci-flow-cases: $(BUILD)/$(CI_LEVEL)/scan_stitch.def
 	$(call ci_check,MODE=func SDC=tests/cases/ci_missing_port.sdc) > $(BUILD)/$(CI_LEVEL)/case_sdc.log 2>&1; test $$? -eq 1
 	grep -q "error: ci_missing_port.sdc: .*STA-0366. port 'hin_parity' not found" $(BUILD)/$(CI_LEVEL)/case_sdc.log
@@ -213,8 +208,8 @@ ci-flow-cases: $(BUILD)/$(CI_LEVEL)/scan_stitch.def
 
 .PHONY: ci-flow ci-eq ci-floorplan ci-flow-cases
 
-# The floorplan check must fail on a bank whose tag macro is turned back so
-# that its pins face the key macro.
+# the floorplan check must fail on a bank whose tag macro is turned back so
+# that its pins face the key macro
 check-floorplan-case: $(BUILD)/rule_bank/placed.def
 	LEVEL=rule_bank BUILD_DIR=$(BUILD)/rule_bank EDIT=tests/cases/check_floorplan_turned_macro.tcl \
 		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/rule_bank/check_case.log 2>&1; test $$? -eq 1

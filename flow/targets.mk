@@ -12,8 +12,8 @@ flat-timing: $(final_views)
 		grep -q '^flat_timing .*: all passed' $(TARGET_CHECKS)/flat_$$run.log || failed=1; \
 	done; exit $$failed
 
-# One top net into u_bank3 made slow must fail flat setup and the port
-# budget at that bank.
+# one top net into u_bank3 made slow must fail flat setup and the port
+# budget at that bank
 flat-timing-case: $(final_views)
 	@mkdir -p $(TARGET_CHECKS)/case
 	MODE=func CORNER=SS BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EDIT=tests/cases/flat_slow_boundary.tcl \
@@ -38,7 +38,7 @@ check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(HANDOFF)
 		grep -q "^check_targets $$level: all passed" $(TARGET_CHECKS)/targets_$$level.log || failed=1; \
 	done; exit $$failed
 
-# Each bad input must fail its own check.
+# each bad input must fail its own check
 CASES := $(TARGET_CHECKS)/case
 
 check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BUILD)/rule_bank/scan_swap.def $(HANDOFF)/MANIFEST

@@ -13,7 +13,7 @@ level          estimate    cells    flops   synthesis slack estimate (ps)
 =============  ==========  =======  ======  ===============================
 
 With four banks the slice came to about 70,900 cells against the plan's 111,000. The bank came to about half of its
-estimate and the top to a quarter; the top holds little more than the crossbar, since the registers live in
-``hdr_pipe``. This decided the slots per bucket: 4 comes
-nearer the planned size than 2, so ``SLOTS`` became 4 (run 04). The estimate in the plan is corrected rather than
+estimate and the top to a quarter, because the top holds little more than the crossbar and the registers live in
+``hdr_pipe``. This decided the slots per bucket. Four slots come
+nearer the planned size than two, so ``SLOTS`` became 4 (run 04). The estimate in the plan is corrected rather than
 padded.

@@ -20,7 +20,7 @@ level          before                  after                 WNS func / shift (p
 ``upf_slice``  381.1 x 305.4           381.1 x 339.7         +78.3 / +838                 0
 =============  ======================  ====================  ===========================  ==========
 
-``hdr_pipe``'s logic is sized at 48% utilization, below the 52% starting figure: at 52% and 50% single gcell edges
+``hdr_pipe``'s logic is sized at 48% utilization, below the 52% starting figure, because at 52% and 50% single gcell edges
 still overflowed by a track. The bank's remaining path (-29.0 ps) was the memory-clear select of run 02, now a
-98-buffer tree; it is mended in the RTL by one register copy per cleared macro (run 04). The bank's 3 tracks of
+98-buffer tree. It is mended in the RTL by one register copy per cleared macro (run 04). The bank's 3 tracks of
 overflow stay open.

@@ -13,7 +13,7 @@ floorplan, and the meter macro's address then had 110 ps of slack at routed SS. 
 
 The bank's density target fell from 0.65 to 0.45 and its halo below the macros rose from 2 to 4 um, which cleared the
 overflow at the channel mouths (8 edges at placement, 1 to 5 after the tree, 0 after). Its memories' clock pins sit
-at the top of 84 um macros, where clock slew reached 70 to 107 ps at TT against 60; ten rows above the macro row now
+at the top of 84 um macros, where clock slew reached 70 to 107 ps at TT against 60. Ten rows above the macro row now
 hold the cells that drive them (28 ps). Back-to-back macros snapped to the site grid stood 20 nm apart and broke M4
 spacing, so they now abut exactly, and ``hdr_pipe``'s stacked macros stand six tracks apart.
 
@@ -32,9 +32,12 @@ The partitions' trees have 22 ps (bank) and 27 ps (``hdr_pipe``) of skew at 243 
 insertion. At the top the partitions' clock pins are reached at about 160 ps, so that the top's own registers, at
 430 to 457 ps, line up with the partitions' internal registers. Taking the memories off the tree and hanging them on
 the nearest leaf afterwards, as tried first, overloaded leaves 50 to 90 um away and stopped hold repair at -61 ps
-after 2,535 buffers; the memories stay on the tree, clocked at 253 ps.
+after 2,535 buffers. The memories stay on the tree, clocked at 253 ps.
 
-Open after this run: single-track global-route overflow on 2 edges in ``hdr_pipe`` (M2, beside the south stream
-pins) and 1 at the top (M3, in the spine), with detailed routing clean; the top's hold slack of +1.3 ps at FF on
-``hin_data`` into ``hdr_pipe``, whose nets run from the top's pins without a repeater; about 6,200 hold cells in
-``hdr_pipe``.
+Open after this run:
+
+- single-track global-route overflow on 2 edges in ``hdr_pipe`` (M2, beside the south stream pins) and 1 at the top
+  (M3, in the spine), with detailed routing clean
+- the top's hold slack of +1.3 ps at FF on ``hin_data`` into ``hdr_pipe``, whose nets run from the top's pins without
+  a repeater
+- about 6,200 hold cells in ``hdr_pipe``

@@ -40,14 +40,14 @@ level          verdict          setup SS      hold FF       IR drop      power  
                below
 =============  ===============  ============  ============  ===========  ==========  =============
 
-Both partitions pass every check that applies, with DRC and LVS clean (ASAP7 has no LVS deck; the command traces
-the GDS's metal to every pin, and no device is extracted), routing clean, coverage and mutants above their bars, and
+Both partitions pass every check that applies, with DRC and LVS clean (ASAP7 has no LVS deck. The command traces
+the GDS's metal to every pin, and no device is extracted.), routing clean, coverage and mutants above their bars, and
 gate simulation of the routed netlist from random starts. Setup in ``shift`` is +9046 ps and +9069 ps. Paths to the
 fakeram macros are estimates, since their timing views are typical only, and the macros' power is the 2.5 mW that the
 limits state for each.
 
-The project's own checks at this commit: ``make check-netlist`` passes (every chain shifts at its stitched length, no
-control output is unknown after reset, every bank answers in 8 cycles as candidate A and B); ``make check-targets``
+Of the project's own checks at this commit, ``make check-netlist`` passes (every chain shifts at its stitched length, no
+control output is unknown after reset, and every bank answers in 8 cycles as candidate A and B), and ``make check-targets``
 passes the SLVT share (0%), the outline (aspect 1.067), pin edges, layers and the M7 reservation.
 
 The top
@@ -62,13 +62,13 @@ The first whole run of the top (commit 3a1061a, M7 straps every 186 tracks) fail
 
 The meter time uses ``ts_ns[29:6]`` alone, so the other 40 bits are listed as unread inputs with that reason, and
 ``rst_n`` is listed as the one asynchronous input, a reset that enters only the synchronizer. The drop came from the
-top's single-track M7 straps: halving their pitch to 90 tracks (5.76 um) a rail took it to 1.27% (8.9 mV), and with
+top's single-track M7 straps. Halving their pitch to 90 tracks (5.76 um) a rail took it to 1.27% (8.9 mV), and with
 each partition's own drop the worst path from the M7 pins to a cell is 1.85% (``make check-targets``).
 
 The second whole run (the strap change of commit aa51c80, with the entries above) passed 28 checks and failed one:
 ``port_buffers``. The 1,158 stream ports run about a micron from the slice's pins to ``hdr_pipe``'s pins, whose own
 port buffers stand just inside the partition, and the top has no row there for a buffer of its own. The item is
-listed in ``signoff/pending`` and reads OPEN with it (``signoff run --only electrical``); the fix is a strip of rows
+listed in ``signoff/pending`` and reads OPEN with it (``signoff run --only electrical``). The fix is a strip of rows
 between the south pins and ``hdr_pipe``. The top is not signed off.
 
 =========================  =================  =================
@@ -86,6 +86,6 @@ Setup in ``shift`` is bounded by the 1000 ps maximum delay on ``rst_n``, not by 
 With the top's new straps, flat timing reads +41.5 ps setup at SS and +6.1 ps hold at FF in ``func`` (+815.9 ps setup
 in ``shift``). The same script now measures the clock across the levels, which the sign-off command cannot, since it
 counts one level's registers only. With the derates, the registers of the whole slice are clocked between 346.0 and
-441.1 ps at SS (95.1 ps of spread; 374.1 to 438.8 ps for the top's own, 346.0 to 435.7 ps in ``hdr_pipe`` and about
+441.1 ps at SS (95.1 ps of spread, with 374.1 to 438.8 ps for the top's own, 346.0 to 435.7 ps in ``hdr_pipe`` and about
 355 to 441 ps in each bank) and between 214.8 and 272.6 ps at FF (57.9 ps).
 

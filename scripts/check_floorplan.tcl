@@ -66,8 +66,7 @@ check [expr {$top_signal_layer eq [dict get $target signal_layer]}] "signal rout
 lassign $macro_halo halo_x halo_y
 check [expr {min($halo_x, $halo_y) >= $min_halo}] "macro halo $halo_x x $halo_y um, at least $min_halo"
 
-# utilization: the floorplan starts from the planned figure, and the rows
-# must still have room for routing after scan and repair
+# utilization as planned, with room for routing after scan and repair
 if {[dict exists $target utilization]} {
   check [expr {abs($utilization - [dict get $target utilization]) < 1e-6}] "floorplan sized for [expr {100 * $utilization}]% utilization"
   set rows 0.0

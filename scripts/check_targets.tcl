@@ -55,11 +55,10 @@ proc finish {} {
   exit [expr {$::failures ? 1 : 0}]
 }
 
-# Utilization as the plan defines it: the synthesized cells with their scan
-# flops, over the rows left by macros, halos and plain channels. The layout
-# right after the scan swap holds exactly those cells, since global placement
-# already buffers and resizes, and a session holds one layout, so this figure
-# takes a session of its own.
+# start utilization as the plan defines it
+# only the layout right after the scan swap holds exactly the synthesized cells
+# with their scan flops, since global placement already buffers and resizes,
+# and a session holds one layout, so this figure takes a session of its own
 if {$stage eq "scan_swap"} {
   set start [expr {[flow::std_cell_area] / [row_area]}]
   set planned [dict get $target start_utilization]
@@ -124,8 +123,7 @@ foreach {pattern edge} [dict get $target pins] {
   check [expr {$count > 0 && [llength $off] == 0}] "$pattern pins on the $edge edge: [expr {$count - [llength $off]}] of $count [lrange $off 0 3]"
 }
 
-# Signal wiring is walked once: the highest layer of every net, and on the
-# reserved layer every point that falls on a reserved track.
+# highest layer of every net, and wires on reserved tracks, in one walk
 set top_level [[$tech findLayer [dict get $target signal_layer]] getRoutingLevel]
 set reserved_layer ""
 set reserved_tracks 0
@@ -184,8 +182,7 @@ foreach net [$block getNets] {
 }
 check [expr {[llength $high_nets] == 0}] "[llength $high_nets] signal nets routed above [dict get $target signal_layer] [lrange $high_nets 0 3]"
 
-# The reserved tracks need a blockage over the whole height of the die, and
-# no signal wire may stand on them.
+# reserved tracks blocked over the die and free of signal wires
 if {$reserved_layer ne ""} {
   set blocked 0
   foreach obstruction [$block getObstructions] {
@@ -200,9 +197,9 @@ if {$reserved_layer ne ""} {
   check [expr {[llength $reserved_nets] == 0}] "[llength $reserved_nets] signal nets on reserved [$reserved_layer getName] tracks [lrange $reserved_nets 0 3]"
 }
 
-# The slice's abstract is what the DPU routes over, so it is read back as
-# written. The reader knows only the statements that a block abstract needs,
-# and every other line counts as unparsed.
+# the abstract that the DPU routes over, read back as written
+# the reader knows only the statements that a block abstract needs, and every
+# other line counts as unparsed
 proc read_abstract {path dbu} {
   set size {}
   set pins [dict create]
@@ -318,8 +315,7 @@ if {[dict exists $target supplies]} {
   }
 }
 
-# The abstract must have the die's size, the pins on the same edges as the
-# layout and the supplies on M7 for the DPU's grid.
+# abstract size, pin edges and M7 supplies
 if {[dict exists $target supplies] && [info exists abstract] && [llength $unparsed] == 0} {
   lassign [dict get $abstract size] width height
   check [expr {$width == [$die dx] && $height == [$die dy]}] [format "LEF size %.3f x %.3f um, the die %.3f x %.3f um" \
@@ -362,11 +358,9 @@ if {[dict exists $target supplies] && [info exists abstract] && [llength $unpars
     check [expr {$actual eq $use && [llength $shapes] > 0}] "LEF $name use $actual, [llength $shapes] shapes on $supply_layer"
   }
 
-  # A reserved track is free for the DPU's buses when no pin shape and no
-  # obstruction on its layer overlaps the track's wire. The one exception is
-  # the reservation itself, an obstruction exactly one wire wide on the track
-  # and over the whole height of the die. A wider obstruction, such as one
-  # over the whole layer, blocks the track for the buses and fails.
+  # any pin shape or obstruction over a reserved track blocks it for the DPU's
+  # buses, except the reservation itself, an obstruction exactly one wire wide
+  # on the track and over the whole height of the die
   set half [expr {[$reserved_layer getWidth] / 2}]
   set layer_name [$reserved_layer getName]
   set blocked [dict create]
@@ -402,8 +396,8 @@ if {[dict exists $target supplies] && [info exists abstract] && [llength $unpars
   check [expr {$reserved_tracks > 0 && [dict size $blocked] == 0}] $message
 }
 
-# The IR drop of each level comes from its own sign-off report. Drops add
-# down the hierarchy, so every partition is checked together with the top.
+# IR drop from each level's sign-off report
+# drops add down the hierarchy, so every partition is checked with the top
 if {$design eq "upf_slice"} {
   set reports [expr {[info exists ::env(SIGNOFF_REPORTS)] ? $::env(SIGNOFF_REPORTS) : [file join [file dirname $flow::build] signoff]}]
   set drops [dict create]

@@ -9,8 +9,8 @@ passed=0
 failed=0
 failures=()
 
-# Each step leaves its verdict in a file, so that steps run in the background
-# are counted too.
+# each step leaves its verdict in a file, so that steps run in the background
+# are counted too
 step() {
   local name=$1
   shift
@@ -26,8 +26,8 @@ step() {
   fi
 }
 
-# A sign-off run passes only with its own verdict line, since --only ends in
-# PARTIAL and an --early run can at best be PARTIAL.
+# a sign-off run passes only with its own verdict line, since --only ends in
+# PARTIAL and an --early run can at best be PARTIAL
 signoff_step() {
   local log=$1
   shift
@@ -41,7 +41,7 @@ signoff_step() {
 
 levels="rule_bank hdr_pipe upf_slice"
 
-# Testbench, coverage and mutants at every level, side by side. A partition's run
+# testbench, coverage and mutants at every level, side by side. A partition's run
 # writes beside its own folder for the level above, so each run gets a
 # folder of its own.
 for level in $levels; do
@@ -50,15 +50,14 @@ for level in $levels; do
 done
 wait
 
-# hdr_pipe through global placement and the scan stitch, its equivalence and
-# floorplan targets, and the checks of the flow's own checks
+# hdr_pipe flow and its checks
 step flow make ci-flow
 step equivalence make ci-eq
 step floorplan make ci-floorplan
 step flow_cases make ci-flow-cases
 step floorplan_case make check-floorplan-case
 
-# Early sign-off on the placed hdr_pipe and on the other levels' netlists.
+# early sign-off on the placed hdr_pipe and on the other levels' netlists.
 # The top is synthesized and timed against the partitions' views at every
 # corner, so their layouts are built first.
 step early_hdr_pipe signoff_step "$build/early_hdr_pipe" signoff/hdr_pipe.toml \

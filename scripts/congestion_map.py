@@ -43,8 +43,8 @@ def read_guides(path, die, step):
             continue
         x1, y1, x2, y2 = (float(v) / 1000 for v in words[:4])
         horizontal = words[4] in HORIZONTAL
-        # A box one gcell wide holds one wire, which crosses the gcell edges
-        # inside it, so the gcells at its two ends count only half.
+        # a box one gcell wide holds one wire, which crosses the gcell edges
+        # inside it, so the gcells at its two ends count only half
         if horizontal:
             along, across = (x1, x2), (y1, y2)
         else:

@@ -22,7 +22,7 @@ foreach level {rule_bank hdr_pipe upf_slice} {
 }
 link_design upf_slice
 
-# The flow extracts one SPEF per level, so it serves both corners.
+# the flow extracts one SPEF per level, so it serves both corners
 set partitions {u_hdr_pipe hdr_pipe u_bank0 rule_bank u_bank1 rule_bank u_bank2 rule_bank u_bank3 rule_bank}
 read_spef $build/upf_slice/final.spef
 foreach {instance level} $partitions {
@@ -50,7 +50,7 @@ proc verdict {ok message} {
   }
 }
 
-# parasitics: a driver left unannotated must have no load
+# unannotated drivers must have no load
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set loaded {}
 foreach line [split $annotation \n] {
@@ -70,11 +70,10 @@ verdict [expr {$worst >= 0}] [format "flat %s slack %.1f ps, mode %s, corner %s"
 report_tns -$side -digits 1
 report_checks -path_delay $side -digits 1 -format full_clock
 
-# Budgets count from the mean clock arrival at a partition's own registers,
-# as the partition's constraints do, so macros and clock gates are left out.
-# The partition's constraints also put a driving cell at every input, which
-# the flat arrival already holds, so an input share here reads a few tens of
-# ps high and is reported, not judged.
+# mean clock arrival at a partition's registers, as its constraints count it
+# the partition's constraints add a driving cell at every input that the flat
+# arrival already holds, so an input share here reads a few tens of ps high
+# and is reported, not judged
 proc mean_arrival {instance} {
   set total 0.0
   set count 0
@@ -89,9 +88,8 @@ proc mean_arrival {instance} {
   return [expr {$total / $count}]
 }
 
-# Each partition port's period is split between the top and the partition,
-# by direction and port, as {top partition} in ps. The 30 ps of setup
-# uncertainty come on top of both.
+# port budgets by direction and port, as {top partition} in ps
+# the 30 ps of setup uncertainty come on top of both
 set budgets {
   rule_bank {
     in {scan_* {450 520} * {600 370}}
@@ -127,9 +125,9 @@ proc pin_arrival {pin side} {
   return [tcl::mathfunc::$side {*}$times]
 }
 
-# Clock arrival at the registers of each level, macros and clock gates left
-# out, since the sign-off command measures one level's registers only. The
-# top's own registers are those outside every partition.
+# clock arrival at each level's registers, without macros and clock gates
+# the sign-off command measures one level's registers only, and the top's own
+# are those outside every partition
 proc arrival_spread {instance} {
   set times {}
   foreach pin [all_registers -clock_pins] {
@@ -182,12 +180,12 @@ foreach {instance level} $partitions {
     verdict [expr {$worst_path >= 0}] "$label: worst $slack slack $worst_path ps, to [get_full_name [$end pin]]"
     report_checks -path_delay $side -through $pins -digits 1 -format full_clock
 
-    # Each side's share of every pin against its budget. A hierarchical pin
-    # has no timing of its own, so the boundary is taken at the partition's
-    # port buffer beside the pin: its input for an input port, its output
-    # for an output port. Only setup in func is judged, since scan ports get
-    # their time at the shift period, and at the stream pins the top's side
-    # ends at the slice's own pins.
+    # each side's share of every pin
+    # a hierarchical pin has no timing of its own, so the boundary is taken at
+    # the partition's port buffer beside the pin (its input for an input port,
+    # its output for an output port). Only setup in func is judged, and not at
+    # scan ports, which get their time at the shift period, nor at stream pins,
+    # where the top's side ends at the slice's own pins.
     array unset least
     set least(top\ side) {1e9 ""}
     set least(partition\ side) {1e9 ""}

@@ -37,7 +37,7 @@ def driver(net):
     return drivers.get(net, (None, None))
 
 
-# Follows a net back through buffers and inverters to the register that drives it.
+# driving register, back through buffers and inverters
 def source_register(net):
     path = [net]
     while True:
@@ -73,7 +73,7 @@ if operation == "swap":
     edits.append((*pin_span(b[0], b[1][pin]), net_a))
     print(f"netlist_edit: {a[0].group(2).strip()}.{pin} now {net_b.strip()}, {b[0].group(2).strip()}.{pin} now {net_a.strip()}")
 
-# a register loses its reset: the reset input of the gate at its D is tied off
+# a register without reset, by tying off the reset input of the gate at its D
 elif operation == "drop-reset":
     register, pin, value = operands
     flops = [(match, pins) for match, pins in instances() if register in match.group(2) and "D" in pins]

@@ -18,8 +18,8 @@ def stitched(level):
     return {int(index): int(length) for index, length in (pair.split(":") for pair in found[-1].split())}
 
 
-# Chains 0 to 3 run through hdr_pipe, 4 to 11 through the banks in order and
-# the rest through the top's own flops.
+# chains 0 to 3 run through hdr_pipe, 4 to 11 through the banks in order and
+# the rest through the top's own flops
 lengths = stitched(args.level)
 if args.level == "upf_slice":
     header = stitched("hdr_pipe")

@@ -20,9 +20,9 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
-# Budgets the locked limits leave to the implementation: scan at its pins, the
+# budgets the locked limits leave to the implementation: scan at its pins, the
 # streams and the timestamp in shift mode as in func, and the drivers of the
-# clock and the reset.
+# clock and the reset
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "shift"]

@@ -1,4 +1,4 @@
-# Clock wires are priced as M5, where the tree is routed. The platform's
+# clock wires are priced as M5, where the tree is routed. The platform's
 # figure is the average of all layers and nearly three times M5's resistance.
 set_wire_rc -clock -layer M5
 

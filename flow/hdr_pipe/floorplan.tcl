@@ -2,11 +2,11 @@
 lassign [flow::master_size fakeram7_64x256] ram_width ram_height
 lassign $macro_halo halo_x halo_y
 
-# Two macros stand one above the other at each end, so the stacks set the
+# two macros stand one above the other at each end, so the stacks set the
 # height and the cell area at the utilization of setup.tcl sets the width
-# between them.
+# between them
 set cell_area [flow::scan_cell_area]
-# One M4 track more, for the lower macro's step onto the track grid.
+# one M4 track more, for the lower macro's step onto the track grid
 set core_height [flow::snap_up [expr {2 * $ram_height + $stack_gap + 0.048}] 0.27]
 set logic_width [expr {$cell_area / $utilization / $core_height + 2 * $halo_x}]
 set core_width [flow::snap_up [expr {2 * $ram_width + $logic_width}] 0.054]
@@ -14,13 +14,9 @@ puts [format "cell area with scan %.1f um2, logic %.1f um wide" $cell_area $logi
 flow::outline $core_width $core_height $core_margin
 
 # delay macros at both ends, pins toward the logic
-# Every pin edge faces the logic and no cell lies behind a macro. With the
-# macros in a row over a band of logic, the pin nets whose cells lay in the
-# band behind a macro crossed it on M6, the only free horizontal layer there,
-# and overflowed it beside every pin edge.
-# The macros of a stack stand six M4 tracks apart. At one track their
-# obstructions broke the M4 spacing rule, and abutted the wires into the
-# pins next to the joint did.
+# no cell lies behind a macro, because pin nets from behind crossed it on M6
+# and overflowed. The macros of a stack stand six M4 tracks apart, because at
+# one track or abutted the M4 spacing rule broke.
 set bottom_y [expr {ceil($core_margin / 0.048) * 0.048}]
 set top_y [expr {$bottom_y + $ram_height + $stack_gap}]
 set east_x [expr {floor(($core_margin + $core_width - $ram_width) / 0.054) * 0.054}]
@@ -36,7 +32,7 @@ foreach {name x y orient} [list \
 set logic_west [expr {$core_margin + $ram_width + $halo_x}]
 set logic_east [expr {$east_x - $halo_x}]
 
-# The west stack holds the upper half of both beats and the east stack the
+# the west stack holds the upper half of both beats and the east stack the
 # lower half, so each half of the stream data sits below its own stack's side
 # of the logic. The rest of the stream ports spread over the whole width.
 set die_width [expr {$core_width + 2 * $core_margin}]

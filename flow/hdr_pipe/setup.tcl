@@ -22,12 +22,10 @@ set pin_layers(vertical) {M3 M5}
 # placement
 set place_density 0.65
 
-# Every stream pin gets its own port buffer, so the rows above the south edge
-# fill with buffers and their wires. At full density 3 to 7 gcell edges there
-# overflowed global routing, so global placement fills the strip to half.
-# The rows along each stack's pin edge, where 256 data pins on consecutive
-# tracks turn into the cells, take at most 60%, because 1 to 3 edges there
-# overflowed after the clock tree.
+# density limits for global placement
+# the port buffers of the stream pins left 3 to 7 gcell edges above the south
+# edge over at full density, and the rows along each stack's pin edge 1 to 3
+# after the clock tree
 set south_strip 12.0
 set pin_strip 6.0
 proc flow::placement_blockages {} {
@@ -44,16 +42,14 @@ proc flow::placement_blockages {} {
     [create_blockage -region [list [expr {$east - $::pin_strip}] $strip_top $east $north] -max_density 60]]
 }
 
-# The wide and-or cells of the parse and edit selects have six to eight pins
+# the wide and-or cells of the parse and edit selects have six to eight pins
 # on M1, and where they cluster above the south strip single M2 and M3 edges
 # overflowed after the clock tree. Each keeps one site free on both sides.
 set placement_padding {{AO332x* AO333x* AO222x* AO221x* AO32x* AO33x*} 1}
 
 # clock tree and repair
-# Hold is repaired to 10 ps behind the tree and on the global routes. The
-# top drives the stream inputs with no repeater and times them from its own
-# mean clock arrival, which read 9 ps earlier at FF than this partition's.
-# With 5 ps on the routes, hin_data missed hold at the top by 1.9 ps.
+# 10 ps of hold margin on the global routes as well, because with 5 ps
+# hin_data missed hold at the top by 1.9 ps
 set clock_skew_limit 30
 set hold_margin 10
 set route_hold_margin 10

@@ -5,7 +5,7 @@ namespace eval flow {
   variable build [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root/build/$level"}]]
   variable level_dir [file join $root flow $level]
 
-  # Physical cells, decap first so that every gap wide enough takes it. Each
+  # physical cells, decap first so that every gap wide enough takes it. Each
   # threshold has its own, because a filler must match its neighbours' implant.
   variable fill_cells {}
   foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -16,8 +16,8 @@ namespace eval flow {
   variable physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 }
 
-# Options that only the installed layout tool takes come from tools/, so the
-# flow reads the same with another tool.
+# options that only the installed layout tool takes come from tools/, so the
+# flow reads the same with another tool
 proc flow::tool_options {command} {
   return {}
 }
@@ -25,7 +25,7 @@ if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
   source $::env(FLOW_TOOL_OPTIONS)
 }
 
-# Blockages that only global placement sees, kept by a level's setup.tcl.
+# blockages that only global placement sees, kept by a level's setup.tcl.
 # Detailed placement takes a partial blockage for a full one over the taps.
 proc flow::placement_blockages {} {
   return {}
@@ -51,8 +51,8 @@ proc flow::cell_libraries {corner} {
   return $libs
 }
 
-# With several corners the session times each of them, and repair works on
-# all at once (setup at SS, hold at FF).
+# with several corners the session times each of them, and repair works on
+# all at once (setup at SS, hold at FF)
 proc flow::read_libraries {{corners ""}} {
   variable platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -81,10 +81,9 @@ proc flow::read_timing {} {
   read_sdc $::sdc_file
   source $platform/setRC.tcl
 
-  # Repair keeps to LVT and RVT so that SLVT stays within its share. The
-  # weak cells stay barred, except the hold delay cells: with plain buffers
-  # alone hold repair put 8,200 cells into hdr_pipe, a third of its count,
-  # and with the delay cells 6,100.
+  # repair keeps to LVT and RVT so that SLVT stays within its share. The weak
+  # cells stay barred except the hold delay cells, because with plain buffers
+  # alone hold repair put 8,200 cells into hdr_pipe and with them 6,100.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4*}
   unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 }
@@ -152,8 +151,8 @@ proc flow::std_cell_area {} {
   return $area
 }
 
-# Cell area once the scan swap has given every plain flop its SDFH twin, which
-# is the area that the planned utilization counts.
+# cell area once the scan swap has given every plain flop its SDFH twin, which
+# is the area that the planned utilization counts
 proc flow::scan_cell_area {} {
   set db [ord::get_db]
   set area [flow::std_cell_area]
@@ -185,10 +184,9 @@ proc flow::find_macro {name} {
   return [lindex $found 0]
 }
 
-# Macros left to right, each after a gap. A channel stays on the site grid
-# and never comes out wider than asked. Macros without a gap abut exactly,
-# because snapped to the site grid they stood 20 nm apart, and their M4
-# obstructions broke the minimum spacing there.
+# macros left to right, each after a gap rounded down to the site grid
+# macros without a gap abut exactly, because snapped to the site grid they stood
+# 20 nm apart and their M4 obstructions broke the minimum spacing
 proc flow::place_row {x y specs} {
   set site 0.054
   foreach {name orient gap} $specs {

@@ -22,7 +22,7 @@ layout = db.Layout()
 layout.read(os.path.join(level_dir, "final.def"), options)
 top = layout.top_cell()
 
-# Cell and partition layouts fill the cells that the DEF placed. Cells come
+# cell and partition layouts fill the cells that the DEF placed. Cells come
 # once, so a partition's copy of a standard cell is skipped.
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
@@ -31,12 +31,12 @@ sources += [os.path.join(build_dir, part, "final.gds") for part in parts]
 for source in sources:
     layout.read(source, merge)
 
-# The memories have no layout and stay empty cells, as their abstracts.
+# the memories have no layout and stay empty cells, as their abstracts
 empty = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 print("cells without layout: %s" % (" ".join(sorted(empty)) or "none"))
 
-# Pin shapes are copied to the drawn metal (datatype 0) of their layer, so
-# that a wire from the parent which ends on a pin reaches metal there.
+# pin shapes are copied to the drawn metal (datatype 0) of their layer, so
+# that a wire from the parent which ends on a pin reaches metal there
 copied = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)

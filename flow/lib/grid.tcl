@@ -68,7 +68,7 @@ proc flow::top_grid {} {
 
   pdngen
 
-  # The reserved tracks are blocked only once the grid stands, because pdngen
-  # leaves the partitions unconnected with blockages beside its straps.
+  # the reserved tracks are blocked only once the grid stands, because pdngen
+  # leaves the partitions unconnected with blockages beside its straps
   flow::reserve_tracks M7 $::reserved_track_period
 }

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 flow::read_libraries
 read_db [file join $flow::build $::env(SOURCE).odb]
 
-# The view is timed without the port driving cells, because the top would
-# otherwise count the driver's delay into every arc twice.
+# the view is timed without the port driving cells, because the top would
+# otherwise count the driver's delay into every arc twice
 set sdc [open $sdc_file]
 set lines [split [read $sdc] \n]
 close $sdc
@@ -13,8 +13,8 @@ set out [open $abstract_sdc w]
 puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $out
 
-# A layout with its clock tree is timed with the clock propagated and its
-# extracted wires, so the view carries the tree's latency.
+# a layout with its clock tree is timed with the clock propagated and its
+# extracted wires, so the view carries the tree's latency
 set spef [file join $flow::build $::env(SOURCE).spef]
 if {[file exists $spef]} {
   set ::clock_tree_built 1
@@ -33,7 +33,7 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $flow::build $design.lef]
 }
 
-# The abstract covers the whole top layer, which would hide the reserved M7
+# the abstract covers the whole top layer, which would hide the reserved M7
 # tracks from the DPU. Its M7 obstruction is cut into strips that leave each
 # reserved track open, with the spacing to the neighbouring tracks.
 if {$corner eq "SS" && [info exists reserved_track_period]} {

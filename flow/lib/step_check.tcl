@@ -14,8 +14,8 @@ set failures {}
 file mkdir $flow::build/reports
 set prefix $flow::build/reports/check_${stage}_$mode
 
-# The timer only warns about a name in the constraints that matches nothing,
-# so the warnings of the read are caught in a log and count as errors.
+# the timer only warns about a name in the constraints that matches nothing,
+# so the warnings of the read are caught in a log and count as errors
 log_begin $prefix.sdc.log
 read_sdc $sdc_file
 log_end
@@ -90,8 +90,8 @@ foreach inst $macros {
   }
 }
 
-# A stage before legalization is legalized here first, so that the placement
-# check sees the macros and rows as detailed placement will.
+# a stage before legalization is legalized here first, so that the placement
+# check sees the macros and rows as detailed placement will
 if {$stage ne "placed"} {
   detailed_placement
 }

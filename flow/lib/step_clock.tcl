@@ -3,19 +3,17 @@ source [file join [file dirname [info script]] common.tcl]
 flow::load_stage placed {SS FF}
 estimate_parasitics -placement
 
-# The memories stay on the clock while the tree is built. Taken off and hung
-# on the nearest leaf afterwards, they loaded leaves 50 to 90 um away,
-# including gated ones, and were clocked 180 ps after the registers, so hold
-# repair ran out of buffers at -61 ps. Built with them, the tree clocks the
-# memories within the registers' own spread.
+# the memories stay on the clock while the tree is built. Hung on the nearest
+# leaf afterwards, they were clocked 180 ps after the registers, and hold
+# repair ran out of buffers at -61 ps.
 source $flow::level_dir/clock.tcl
 
 # chains again by clock leaf, so that shift hops need no hold padding
 source $flow::root/flow/scan/restitch.tcl
 scan_restitch
 
-# Port budgets count from the mean clock arrival of the tree, so the
-# constraints are read again once it stands.
+# port budgets count from the mean clock arrival of the tree, so the
+# constraints are read again once it stands
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

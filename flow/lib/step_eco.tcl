@@ -5,8 +5,7 @@ flow::load_stage routed {SS FF}
 set_propagated_clock [all_clocks]
 read_spef [file join $flow::build routed.spef]
 
-# The ECO runs only where the routed layout misses setup or hold at one of
-# the corners; otherwise the routed layout is the final one as it stands.
+# ECO only where the routed layout misses setup or hold at a corner
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]

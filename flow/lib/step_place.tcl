@@ -3,13 +3,13 @@ source [file join [file dirname [info script]] common.tcl]
 flow::load_stage scan_stitch
 estimate_parasitics -placement
 
-# Every input port gets its own buffer, because sign-off fails a port that
-# meets logic, and req_valid and sweep_limit went straight into gates.
+# every input port gets its own buffer, because sign-off fails a port that
+# meets logic, and req_valid and sweep_limit went straight into gates
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
-# An output driven by a gate gets one too, such as hin_ready and hout_valid,
+# an output driven by a gate gets one too, such as hin_ready and hout_valid,
 # which the reset gates after their registers, and so does one driven
-# straight by a partition's pin.
+# straight by a partition's pin
 foreach port [[flow::block] getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch]} continue
@@ -23,7 +23,7 @@ foreach port [[flow::block] getBTerms] {
 }
 repair_design
 
-# Cells are legalized before setup repair. Global placement leaves some in
+# cells are legalized before setup repair. Global placement leaves some in
 # the halos and plain channels, where there are no rows, and legalization
 # moved those up to 86 um after repair had timed them at the macro pins.
 detailed_placement
@@ -48,7 +48,7 @@ log_end
 flow::save_stage placed
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $flow::build/placed.v
 
-# Global route of the placed cells, with tracks held back for detailed
+# global route of the placed cells, with tracks held back for detailed
 # routing as in the route step. The route is not kept, and the floorplan
 # check reads its overflow from the report.
 set_global_routing_layer_adjustment M2-M4 $route_adjustment(pins)

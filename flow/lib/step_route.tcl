@@ -5,13 +5,12 @@ flow::load_stage clock {SS FF}
 set_propagated_clock [all_clocks]
 file mkdir $flow::build/reports
 
-# Clock nets are kept to M4 and above, near the M5 that the tree was built for.
+# clock nets are kept to M4 and above, near the M5 that the tree was built for
 set_routing_layers -signal M2-$::top_signal_layer -clock M4-$::top_signal_layer
 
-# Global route, with tracks kept back for detailed routing: a quarter on the
-# layers that reach cell and macro pins, less above them, where wires only
-# pass. With a quarter everywhere, 3 to 14 edges stayed over on M2 to M4
-# while M5 and M6 were 28% used.
+# global route keeps less of the upper layers back than of M2 to M4, because
+# with a quarter everywhere 3 to 14 edges stayed over on M2 to M4 while M5 and
+# M6 were 28% used
 set_global_routing_layer_adjustment M2-M4 $route_adjustment(pins)
 set_global_routing_layer_adjustment M5-$::top_signal_layer $route_adjustment(upper)
 
@@ -24,7 +23,7 @@ repair_design
 repair_timing -setup -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
-# The router writes its congestion report only where it finds congestion.
+# the router writes its congestion report only where it finds congestion
 file delete $flow::build/reports/congestion_route.rpt
 log_begin $flow::build/reports/global_route.rpt
 global_route -verbose -congestion_iterations 50 -congestion_report_file $flow::build/reports/congestion_route.rpt \
@@ -34,8 +33,8 @@ if {![file exists $flow::build/reports/congestion_route.rpt]} {
   close [open $flow::build/reports/congestion_route.rpt w]
 }
 
-# Decap and filler cells go in before detailed routing, so that the router
-# sees their rails and no cell is added beside a finished wire.
+# decap and filler cells go in before detailed routing, so that the router
+# sees their rails and no cell is added beside a finished wire
 filler_placement $flow::fill_cells
 global_connect
 check_placement -verbose

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# One corner a session, as sign-off times them. After the tree the
+# one corner a session, as sign-off times them. After the tree the
 # constraints are read with the clock propagated, so that port budgets count
 # from its mean arrival.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]

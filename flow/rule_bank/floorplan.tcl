@@ -2,7 +2,7 @@
 lassign [flow::master_size fakeram_256x128] ram_width ram_height
 lassign $macro_halo halo_x halo_y
 
-# The macros fill the height, and every pair of pin edges faces a column of
+# the macros fill the height, and every pair of pin edges faces a column of
 # rows with the unit that reads it. The rows for the planned utilization are
 # shared out over the columns by their weights.
 set cell_area [flow::scan_cell_area]
@@ -18,7 +18,7 @@ puts [format "cell area with scan %.1f um2, rows %.1f um2, columns %s" $cell_are
 flow::outline $core_width $core_height $core_margin
 
 # macro row along the outer (north) edge
-# The first of each pair is mirrored to bring its pins east, onto the column
+# the first of each pair is mirrored to bring its pins east, onto the column
 # between the pair. T faces the port column.
 set row_y [expr {floor(($core_margin + $core_height - $top_gap - $ram_height) / 0.048) * 0.048}]
 set gap(update) [expr {2 * $halo_x + [dict get $column_width update]}]

@@ -11,18 +11,18 @@ set top_signal_layer M6
 # floorplan
 set utilization 0.52
 
-# Rows stand beside every pin edge, in three columns between the pairs and
-# the port column at T, shared out by the size of the unit that each holds.
+# rows stand beside every pin edge, in three columns between the pairs and
+# the port column at T, shared out by the size of the unit that each holds
 set column_weights {update 0.43 action 0.23 key 0.16 port 0.18}
 
-# Wires between the columns cross the macros on M6 and run along the strips
+# wires between the columns cross the macros on M6 and run along the strips
 # above and below them on M2 and M4, which the macros block. With rows in a
 # band below the macros, the band filled with cells and overflowed global
 # routing by 19 tracks, and with no strip 5 to 11 edges at the macro edges did.
 set macro_halo {2.0 3.78}
 set sram_grid_halo $macro_halo
 
-# The memories' address, enable and clock pins stand at the top of the
+# the memories' address, enable and clock pins stand at the top of the
 # macros, and their nets run along the edge above them. With the macros
 # against the core edge, 7 gcell edges there overflowed global routing.
 set top_gap 2.16
@@ -34,15 +34,15 @@ set pin_layers(vertical) {M3 M5}
 set place_density 0.70
 
 # clock tree and repair
-# Hold is repaired to 10 ps behind the tree and to 5 ps on the global routes,
+# hold is repaired to 10 ps behind the tree and to 5 ps on the global routes,
 # where the margin covers what flat timing reads worse than the partition
-# alone (4 to 6 ps).
+# alone (4 to 6 ps)
 set clock_skew_limit 30
 set hold_margin 10
 set route_hold_margin 5
 
 # routing
-# Over the macros M5 and M6 carry only the wires between the columns, so
+# over the macros M5 and M6 carry only the wires between the columns, so
 # fewer of their tracks are held back than at the other levels. At 15%, 1 to
 # 3 edges at the macro edges overflowed after the clock tree.
 set route_adjustment(pins) 0.25

@@ -1,4 +1,4 @@
-# Chains are stitched by location before the tree exists, so neighbours in a
+# chains are stitched by location before the tree exists, so neighbours in a
 # chain often hang on different leaf buffers and shift hold needs padding.
 # Once the tree stands, each chain is ordered again leaf by leaf. Its flops,
 # its ports, its tail cell and so its length and parity stay as they were.
@@ -41,7 +41,7 @@ proc scan_restitch_leaf {inst} {
   return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
 }
 
-# A buffer left driving nothing goes, with the buffers behind it.
+# a buffer left driving nothing goes, with the buffers behind it
 proc scan_restitch_remove_dead {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return
@@ -142,8 +142,8 @@ proc scan_restitch {} {
     }
     set ranked [lsort -real -index 1 $ranked]
 
-    # Each leaf's flops are walked nearest first, starting from the end of
-    # the walk before, so that the chain enters and leaves a leaf once.
+    # each leaf's flops are walked nearest first, starting from the end of
+    # the walk before, so that the chain enters and leaves a leaf once
     set head [[[lindex $order 0] findITerm SI] getNet]
     set point [scan_restitch_center [lindex $order 0]]
     set new_order {}

@@ -27,7 +27,7 @@ proc scan_constant_net {net} {
   return 1
 }
 
-# Removes a net that nothing reads, with the tie cells and buffers behind it.
+# removes a net that nothing reads, with the tie cells and buffers behind it
 proc scan_remove_dead {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return
@@ -66,7 +66,7 @@ proc scan_distance {point box} {
   return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
 }
 
-# A level owns the chains whose scan_out bits are still tied off. The others
+# a level owns the chains whose scan_out bits are still tied off. The others
 # pass through a partition and were wired in the rtl.
 set scan_chains {}
 foreach port [$scan_block getBTerms] {
@@ -91,7 +91,7 @@ if {![llength $scan_flops]} {
   error "scan stitch: no scan flops, so the swap has not run"
 }
 
-# Each chain takes an upright stripe of equal count and walks it in bands of
+# each chain takes an upright stripe of equal count and walks it in bands of
 # alternate direction. A band of sqrt(3 / density) keeps the links shortest.
 set scan_flops [lsort -integer -index 1 $scan_flops]
 set chain_count [llength $scan_chains]
@@ -146,7 +146,7 @@ foreach chain $scan_chains {
   set tail [odb::dbInst_create $scan_block [$scan_db findMaster $tail_master] "scan_end_$index"]
   [$tail findITerm A] connect $previous
 
-  # The tail cell stands at the scan_out pin, so that the port is driven
+  # the tail cell stands at the scan_out pin, so that the port is driven
   # from the edge. At the last flop it left a long wire inside the
   # partition, and the pin's slew broke the limit at the top.
   set core [$scan_block getCoreArea]

@@ -21,8 +21,8 @@ foreach inst [$scan_block getInsts] {
     continue
   }
 
-  # The reset synchronizer stays out of the chains, since a chain that ends on
-  # its first stage fails the crossing check.
+  # the reset synchronizer stays out of the chains, since a chain that ends on
+  # its first stage fails the crossing check
   if {[string match u_reset_sync* [$inst getName]]} {
     continue
   }
@@ -35,7 +35,7 @@ foreach inst [$scan_block getInsts] {
   }
   set scan_master [$scan_db findMaster SDFHx${drive}_ASAP7_75t_${vt}]
 
-  # The SDFH twin has the same drive, threshold and QN output, so the function
+  # the SDFH twin has the same drive, threshold and QN output, so the function
   # is unchanged while SE is low. It keeps the name, place and connections.
   set name [$inst getName]
   set scan_inst [odb::dbInst_create $scan_block $scan_master "${name}.scan_swap"]

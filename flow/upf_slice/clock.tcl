@@ -1,10 +1,10 @@
-# Clock wires are priced as M5, where the tree is routed. The platform's
+# clock wires are priced as M5, where the tree is routed. The platform's
 # figure is the average of all layers and nearly three times M5's resistance.
 set_wire_rc -clock -layer M5
 
-# The partitions' clock pins are sinks whose insertion delay is the latency
+# the partitions' clock pins are sinks whose insertion delay is the latency
 # in their timing views, so the port registers here are balanced against
-# the partitions' own registers.
+# the partitions' own registers
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \

@@ -14,8 +14,8 @@ flow::outline $core_width $core_height $core_margin
 set gap [expr {$core_height - $stacked}]
 puts [format "aspect %.3f, spare height %.2f um at the crossbar" [expr {$core_width / $core_height}] $gap]
 
-# Banks on both sides of the spine, mirrored so that every port edge faces
-# the spine and every logic band faces the crossbar between the rows.
+# banks on both sides of the spine, mirrored so that every port edge faces
+# the spine and the inner half of it, which carries the pins, faces the crossbar
 set left $core_margin
 set right [expr {$core_margin + $core_width - $bank_width}]
 set lower [expr {$core_margin + $port_strip + $pipe_height + $channel_height}]

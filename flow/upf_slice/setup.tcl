@@ -32,7 +32,7 @@ set strap_tracks 90
 set place_density 0.55
 
 # clock tree and repair
-# Hold is repaired to 10 ps behind the tree and to 5 ps on the global routes.
+# hold is repaired to 10 ps behind the tree and to 5 ps on the global routes
 set clock_skew_limit 30
 set hold_margin 10
 set route_hold_margin 5

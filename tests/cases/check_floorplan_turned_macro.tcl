@@ -1,5 +1,5 @@
 # T turned back to R0 in place, so that its pins face the back of K1 and not
-# the port column: the floorplan check must fail on this layout
+# the port column, so the floorplan check must fail on this layout
 set inst [flow::find_macro u_t]
 set box [$inst getBBox]
 set x [$box xMin]

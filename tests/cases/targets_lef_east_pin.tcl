@@ -1,4 +1,4 @@
-# The slice's abstract with hin_valid moved from the south edge to the middle
+# the slice's abstract with hin_valid moved from the south edge to the middle
 # of the east edge, so the pin side check of the abstract must fail.
 # tclsh targets_lef_east_pin.tcl IN.lef OUT.lef
 lassign $argv source target

@@ -1,4 +1,4 @@
-# The slice's abstract with its M7 obstructions cut back to the reservation,
+# the slice's abstract with its M7 obstructions cut back to the reservation,
 # one wire-wide blockage on every third track, and then a 0.2 um obstruction
 # over the reserved track at x = 57.616 um. The reserved track check of the
 # abstract must fail on that track alone.

@@ -1,4 +1,4 @@
-# The slice's abstract with a polygon in the port of VDD, which the reader of
+# the slice's abstract with a polygon in the port of VDD, which the reader of
 # the abstract does not take, so the abstract must fail as unparsed.
 # tclsh targets_lef_unparsed.tcl IN.lef OUT.lef
 lassign $argv source target
