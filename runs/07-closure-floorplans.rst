@@ -14,8 +14,9 @@ Bank floorplan
 The first routed bank (run 05) kept all of its logic in a band along the inner edge, so every memory pin net ran the
 length of an 84 um plain channel to reach it, and the bank was 21,991 um2 at 25.6% utilization with scan flip-flops.
 The bank now has a column of rows between the two macros of each pin-facing pair and beside T, with the macros over
-the whole core height, and the rows for 52% are shared out over the four columns. Every trial below used the same
-netlist, with 1,716.7 um2 of cells with scan flip-flops.
+the whole core height, and the rows for 52% are shared out over the four columns. Trials 1 to 10 used the same
+netlist, with 1,716.7 um2 of cells with scan flip-flops, and trial 11 the netlist of the final constraints, with
+1,722.2 um2, which gives a die of 169.938 x 92.340 um (15,692 um2) at 52.4%.
 
 =====  ================================================  ============  ===========  =========  ========
 trial  floorplan                                         overflow,     overflow,    setup WNS  hold WNS
@@ -55,8 +56,8 @@ inside the update unit (``s4_take_c`` to ``result_m[61]``, a 24-bit carry chain)
 ``hdr_pipe`` at 52%
 -------------------
 
-``hdr_pipe`` is sized for 52% of its cell area with scan flip-flops (5,245.3 um2), which takes the logic from 98.66 to
-107.4 um wide and the die to 184.032 x 96.120 um.
+``hdr_pipe`` is sized for 52% of its cell area with scan flip-flops, which takes the logic from 98.66 to about 107 um
+wide. With the final constraints synthesis gives 5,243.2 um2, and the die is 183.978 x 96.120 um (17,684 um2).
 
 =====  ===============================================  ============  ===========  =========  ========
 trial  placement                                        overflow,     overflow,    setup WNS  hold WNS
@@ -82,7 +83,7 @@ one over the taps, so the step deletes them before legalization. Trials 5 and 7 
 logic just above the south strip (x = 92.3 to 92.9 um, y = 17 to 21 um), among the output registers of ``hout``, their
 selects and 428 cells, 87 of them AO332 and 82 AO221, in 12 x 9 um. The padding in trial 7 keeps one site free on both
 sides of the six- to eight-pin and-or cells. Each change of a constraint resynthesizes the partition and moves single
-edges about: a stream output budget of 680 ps instead of 640 ps gave 2 edges after the tree. Trial 8 is the layout that
+edges about. A stream output budget of 680 ps instead of 640 ps, for example, gave 2 edges after the tree. Trial 8 is the layout that
 goes forward, with no overflow at placement or after the tree.
 
 Top
@@ -142,7 +143,7 @@ Budgets
 With its own port buffers the top drives ``hdr_pipe``'s stream inputs at most 6 ps before the partition's mean clock
 arrival at FF (16.5 ps before it without them), so their minimum input delay is -15 ps instead of -25 ps.
 
-The review of the new bank floorplan (``doc/design_review.rst``, B1) found the top's side of the partition outputs
+The review of the new bank floorplan (B1 in the design review) found the top's side of the partition outputs
 over its 600 ps share at SS: 648 ps from ``u_hdr_pipe/req_valid`` through the bank select to its arbiter register,
 and 610 ps from each bank's ``rsp_src`` to the return register. Flat slack stayed positive because the partitions used
 118 and 168 ps of their 370 ps. The split of a partition output is now 700 ps for the top and 270 ps for
