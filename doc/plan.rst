@@ -468,8 +468,9 @@ top's port buffers with no register between, and with 5 ps and no such buffers `
 1.9 ps (run 05).
 
 Global routing holds back a quarter of the tracks on M2 to M4, which reach cell and macro pins, and 15% on M5 and
-above, where wires only pass (10% in the bank, see `rule_bank`_). With a quarter everywhere, 3 to 14 edges stayed over on M2 to M4 while M5 and M6 were
-28% used. Global routing runs every one of its 50 congestion rounds. Design and timing repair then run on the global
+above, where wires only pass. The bank and the top hold back 10% there, because over the bank's macros and in the
+spine M5 and M6 carry only long wires (see `rule_bank`_). With a quarter everywhere, 3 to 14 edges stayed over on M2
+to M4 while M5 and M6 were 28% used. Global routing runs every one of its 50 congestion rounds. Design and timing repair then run on the global
 routes' parasitics, the moved cells are legalized and routed again, and decap and filler cells go in before detailed
 routing, so that the router sees their rails. Detailed routing runs up to 64 iterations, and the layout is extracted.
 An ECO stage repairs setup or hold only where the routed layout misses at either corner, and otherwise the routed

@@ -39,4 +39,8 @@ set route_hold_margin 5
 
 # routing
 set route_adjustment(pins) 0.25
-set route_adjustment(upper) 0.15
+
+# In the spine M5 carries the long wires between hdr_pipe and the crossbar, so
+# fewer of its tracks are held back, as in the bank. At 15%, one M5 edge beside
+# the arbiters overflowed global routing at placement.
+set route_adjustment(upper) 0.10
