@@ -53,17 +53,17 @@ upf_slice,bench_lookup_cycles_bank3,8
 upf_slice,bench_lookup_cycles_max,8
 upf_slice,bench_lookup_cycles_min,8
 upf_slice,bench_sweep_cycles_per_header,2.0751
-upf_slice,cell_area_um2,750.957
+upf_slice,cell_area_um2,736.246
 upf_slice,core_area_um2,108571
 upf_slice,die_area_um2,110006
 upf_slice,excepted_endpoints,4
 upf_slice,exceptions,5
-upf_slice,hold_slack_ns,0.011834
+upf_slice,hold_slack_ns,0.012252
 upf_slice,lookup_cycles_spread,0
 upf_slice,max_delays_ns,1
 upf_slice,period_ns,1
-upf_slice,power_mw,206.09
-upf_slice,setup_slack_ns,0.088561
+upf_slice,power_mw,2.70244
+upf_slice,setup_slack_ns,0.091092
 upf_slice,synth_cells,3202
 upf_slice,timed_endpoints,9113
-upf_slice,wire_length_um,129303
+upf_slice,wire_length_um,129149
