@@ -62,7 +62,7 @@ upf_slice,hold_slack_ns,0.012252
 upf_slice,lookup_cycles_spread,0
 upf_slice,max_delays_ns,1
 upf_slice,period_ns,1
-upf_slice,power_mw,2.70244
+upf_slice,power_mw,206.061
 upf_slice,setup_slack_ns,0.091092
 upf_slice,synth_cells,3202
 upf_slice,timed_endpoints,9113
