@@ -4,7 +4,7 @@ Runs
 Every run that decided something has its own record in this folder. The table gives each level's figures at the last
 stage that the run reached, and a cell that the run did not measure says so. Setup and TNS are taken in mode ``func``
 at SS, hold in mode ``func`` at FF. Overflow counts the tracks by which global route exceeds its capacity, at placement
-in runs 02 to 04, after detailed routing in run 05 and after the clock tree in run 07, and route DRC counts the
+in runs 02 to 04, after detailed routing in run 05 and after the clock tree in runs 07 and 08, and route DRC counts the
 violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
@@ -33,15 +33,18 @@ run                        commit   level          stage reached  setup WNS, SS 
 07-closure-floorplans.rst  626b753  ``rule_bank``  sign-off       +39.3               0             +7.9               0             0             169.938 x 92.340   58.8%
 07-closure-floorplans.rst  626b753  ``hdr_pipe``   sign-off       +60.6               0             +11.2              0             0             183.978 x 96.120   57.8%
 07-closure-floorplans.rst  626b753  ``upf_slice``  sign-off       +88.6               0             +11.8              0             0             366.066 x 300.510  3.0%
+08-release.rst             f6f6fb9  ``rule_bank``  sign-off       +39.3               0             +7.9               0             0             169.938 x 92.340   58.8%
+08-release.rst             f6f6fb9  ``hdr_pipe``   sign-off       +60.6               0             +11.2              0             0             183.978 x 96.120   57.8%
+08-release.rst             f6f6fb9  ``upf_slice``  sign-off       +91.1               0             +12.3              0             0             366.066 x 300.510  2.9%
 =========================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure there
 guessed the partition pins. Runs 02 to 04 time the placed design with placement parasitics and ideal clocks. Run 04
 placed the partitions at commit 3fdb636, after the four-slot change of commits afab78d to 37ffccd, and synthesized the
 top without placing it. Run 05 times the final layouts with extracted parasitics and propagated clocks, and its
-record also gives each level at placement. Run 06 gives the sign-off command's figures, at SS for setup and FF for
-hold, from its own extraction. Every figure rests on typical-only SRAM models derated by 10%, so it is an
-estimate.
+record also gives each level at placement. Runs 06 to 08 give the sign-off command's figures, at SS for setup and FF
+for hold, from its own extraction, and run 08 is the release run of release 1.0. Every figure rests on typical-only
+SRAM models derated by 10%, so it is an estimate.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
 select as a tree. Run 05's record gives the bank's hold slack at placement as -5.9 ps, while the placement report of a
@@ -51,7 +54,7 @@ Sign-off
 --------
 
 Sign-off results are recorded by the sign-off command itself. Each level's report, with every check and its verdict,
-is written to ``runs/signoff/``, and the run's main figures to ``runs/signoff.csv``. A later sign-off run fails its
+is written to ``runs/signoff/`` (those of run 08 now), and the run's main figures to ``runs/signoff.csv``. A later sign-off run fails its
 record check when one of those figures moves by more than 2% from the file (a slack by more than 2% of the period), so
 the file is written again and committed after a change that moves them. ``make signoff`` runs the command on every
 level.
