@@ -5,12 +5,12 @@ The slice is a hard block of the DPU in ASAP7 at 1.0 GHz. A DPU carries two slic
 each slice faces its port's packet buffer with its header streams. The slice is built in three levels (the top
 ``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``) and is handed over as one block with one abstract.
 The two slices share no signal. The ports and registers are specified in Gwyniad-UPF interface and the floorplan and
-budgets in Gwyniad-UPF plan. Figures cited as run 07 come from the closure floorplans (see `Sources of the figures`_).
+budgets in Gwyniad-UPF plan. Figures come from the sign-off of release 1.0, run 08 (see `Sources of the figures`_).
 
 Placement in the DPU
 --------------------
 
-The abstract of run 07 is 366.066 x 300.510 um (aspect ratio 1.218). Coordinates are from its south-west corner.
+The abstract of run 08 is 366.066 x 300.510 um (aspect ratio 1.218). Coordinates are from its south-west corner.
 
 ===========================================  =====  ======  ==========================================
 pins                                         edge   layers  position (um)
@@ -60,31 +60,31 @@ straps densely. The plan takes a crossing at least every 20 um along each strap.
 that lie in different places and bounds the drop from above.
 
 =================================  =====  ===============  ===============
-level (run 07 sign-off)            share  VDD              VSS
+level (run 08 sign-off)            share  VDD              VSS
 =================================  =====  ===============  ===============
-``hdr_pipe``                       1%     0.69% (4.86 mV)  0.84% (5.90 mV)
-``rule_bank``                      1%     0.47% (3.31 mV)  0.47% (3.28 mV)
-``upf_slice``                      2%     1.42% (9.95 mV)  1.27% (8.87 mV)
-worst partition plus the top       3%     2.12%            2.11%
+``hdr_pipe``                       1%     0.76% (5.33 mV)  0.70% (4.87 mV)
+``rule_bank``                      1%     0.51% (3.59 mV)  0.46% (3.25 mV)
+``upf_slice``                      2%     1.44% (10.1 mV)  1.28% (8.98 mV)
+worst partition plus the top       3%     2.20%            1.98%
 =================================  =====  ===============  ===============
 
 The grid was planned for 2.5 mW a macro. Sign-off counted each macro at its Liberty power under the workload's
-activity (2.85 to 2.97 mW for a ``fakeram_256x128`` and 3.04 to 3.18 mW for a ``fakeram7_64x256``) plus the 2.5 mW
+activity (2.90 mW for a ``fakeram_256x128`` and 3.12 mW for a ``fakeram7_64x256`` on average) plus the 2.5 mW
 that the sign-off limits state, on average 5.40 mW for a bank memory and 5.62 mW for a delay memory. The power of one
 slice on the sustained workload (6,000 headers at one every two cycles, mode ``func``, TT 0.70 V 25 C) is below.
 
 ===============================  ==========  ===========  ==========
-level (run 07 sign-off)          total (mW)  macros (mW)  cells (mW)
+level (run 08 sign-off)          total (mW)  macros (mW)  cells (mW)
 ===============================  ==========  ===========  ==========
-``rule_bank``, each copy         41.01       37.77        3.24
-``hdr_pipe``                     38.72       22.47        16.26
-``upf_slice``, its own cells     2.67                     2.67
-slice                            205.42      173.54       31.88
+``rule_bank``, each copy         41.11       37.77        3.34
+``hdr_pipe``                     38.92       22.46        16.46
+``upf_slice``, its own cells     2.70                     2.70
+slice                            206.06      173.55       32.51
 ===============================  ==========  ===========  ==========
 
 The bank's 1% share holds while its cells take less than about 11 mW, with 5.4 mW in each memory (Gwyniad-UPF design
 review, finding B2). With every cell toggling at the default activity (11.5 mW of cells) the bank read 1.04% on VDD.
-The workload's 3.24 mW is well inside the bound, and a DPU whose traffic drives the bank's cells harder must check the
+The workload's 3.34 mW is well inside the bound, and a DPU whose traffic drives the bank's cells harder must check the
 bank's drop again.
 
 Clock
@@ -98,14 +98,14 @@ nets). The SRAM cells take 0.90 and 1.10 instead, because their models are typic
 =================  ==========================================  ========================================
 corner             latency, mean at the top's registers        all registers of the slice (flat run)
 =================  ==========================================  ========================================
-SS 0.63 V 100 C    379 ps                                      340 to 436 ps
-TT 0.70 V 25 C     281 ps                                      not measured
-FF 0.77 V 0 C      225 ps                                      207 to 260 ps
+SS 0.63 V 100 C    388 ps                                      341 to 425 ps
+TT 0.70 V 25 C     288 ps                                      not measured
+FF 0.77 V 0 C      231 ps                                      209 to 258 ps
 =================  ==========================================  ========================================
 
-Sign-off measured a skew of 10.4 ps in the top's tree, 24.7 ps in ``hdr_pipe`` and 29.3 ps in a bank, against the
-plan's bound of 30 ps a level, and at most 16.5 ps between a port register and its level's mean arrival (limit
-50 ps). Across the whole slice the flat run reads arrival times spread over 95.2 ps at SS and 53.1 ps at FF.
+Sign-off measured a skew of 16.1 ps in the top's tree, 21.7 ps in ``hdr_pipe`` and 21.7 ps in a bank, against the
+plan's bound of 30 ps a level, and at most 11.9 ps between a port register and its level's mean arrival (limit
+50 ps). Across the whole slice the flat run reads arrival times spread over 83.6 ps at SS and 48.8 ps at FF.
 
 The external delays in the constraints count from the mean arrival of ``clk`` at the slice's registers (the procedure
 ``at_mean_arrival`` from the sign-off command's SDC library), not from the ``clk`` pin. The DPU's registers that launch
@@ -151,11 +151,12 @@ scan ports                                      450       520             0
 bank's once for each instance), times setup at SS and hold at FF in both modes with the slice's constraints, and
 requires positive slack on all paths. It also measures both sides of each partition pin and fails in mode ``func``
 where the side of a crossbar or spine port exceeds its share. The sides of stream and scan ports are reported and not
-judged. The flat run of run 07 passed with +27.7 ps of setup at SS (a bank's meter update) and +1.4 ps of hold at FF
-(``ts_ns`` into its register), and no partition share was exceeded. The top's side took up to 538.2 ps on the stream
-inputs and 605.6 ps on the stream outputs (shares 550 and 640 ps), and the stream inputs reached ``hdr_pipe`` at most
-4.1 ps before its mean clock arrival. On the scan ports the top's side took up to 555.6 ps at speed, which the 10 ns
-shift period covers.
+judged. The flat run of run 08 passed with +27.7 ps of setup at SS (a bank's meter update, from ``u_m`` to
+``u_update.s2_ticks_over[0]`` in ``u_bank1``) and +11.7 ps of hold at FF (a scan hop inside ``hdr_pipe``), and no
+partition share was exceeded. The least margin is 5.5 ps, on the top's side of ``u_hdr_pipe/req_valid`` (694.5 ps of
+700 ps). On the stream ports the top's side took up to 534.5 ps on the inputs and 613.4 ps on the outputs (shares 550
+and 640 ps), and the stream inputs reached ``hdr_pipe`` at most 3.2 ps before its mean clock arrival at FF. On the
+scan ports the top's side took up to 454.1 ps at speed, which the 10 ns shift period covers.
 
 Reset
 -----
@@ -233,10 +234,8 @@ the DPU's M8 mesh were not measured. The routed netlist gave a lookup of 8 cycle
 Sources of the figures
 ----------------------
 
-The IR drop, power, clock latency and skew come from the sign-off runs of run 07, made on the build at commit 2d5b211,
-whose die is 365.850 x 300.510 um. The abstract, the track and strap positions, the Liberty views and the chain
-lengths come from a rebuild of the same floorplans at commit 0671fed (its manifest records a modified tree), where the
-banks are 169.938 um and ``hdr_pipe`` 183.978 um wide. The flat run came before the partitions' last rebuild and still
-compared the stream ports of ``hdr_pipe`` with their earlier budgets (470 ps in, 520 ps out). The sign-off runs end in
-FAIL at all three levels, only in the checks against the recorded figures, which still hold the earlier outlines, and at
-the top in a pending row for the port buffers under which nothing fails. All other checks passed.
+Every figure comes from run 08, the one ``make signoff`` of release 1.0 from a clean checkout of commit f6f6fb9
+(Gwyniad-UPF release 1.0): the sign-off command's report of each level, ``make flat-timing``, ``make check-targets``,
+``make check-netlist``, the abstracts and the hand-off views of that build. Every level passed sign-off in that run.
+The split of the stream ports' top side from that of the scan ports was read from the same netlists with the flat
+timing script's two groups taken apart, since the script reports them together.

@@ -293,7 +293,7 @@ stream-port buffers in the port strip                  1,158 BUFx2, 101 um2 of 7
 =====================================================  ==============================================
 
 The spine is 24.03 um wide, which gives 667 M3 and 500 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
-168 M6 tracks. The top's cells grow to 751 um2 by the end of routing (run 07), the port strip's buffers among them.
+168 M6 tracks. The top's cells grow to 736 um2 by the end of routing (run 08), the port strip's buffers among them.
 The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32 um) of its 6.48 um hold cells.
 
 ``rule_bank``
@@ -476,20 +476,21 @@ routing, so that the router sees their rails. Detailed routing runs up to 64 ite
 An ECO stage repairs setup or hold only where the routed layout misses at either corner, and otherwise the routed
 layout is the final one. No level needed it in run 05.
 
-=============  ============  ===============  ==============  =============  =====================  =========
-level          clock skew    clock insertion  setup WNS (SS)  hold WNS (FF)  global-route overflow  route DRC
-=============  ============  ===============  ==============  =============  =====================  =========
-``rule_bank``  22 ps         243 to 266 ps    +41.5 ps        +6.2 ps        0                      0
-``hdr_pipe``   27 ps         208 to 235 ps    +68.9 ps        +7.9 ps        2 edges on M2          0
-``upf_slice``  not recorded  430 to 457 ps    +54.1 ps        +1.3 ps        1 edge on M3           0
-=============  ============  ===============  ==============  =============  =====================  =========
+=============  ==========  ====================  ==============  =============  =====================  =========
+level          clock skew  clock arrival, SS     setup WNS (SS)  hold WNS (FF)  global-route overflow  route DRC
+=============  ==========  ====================  ==============  =============  =====================  =========
+``rule_bank``  21.7 ps     343.4 to 424.5 ps     +39.3 ps        +7.9 ps        0                      0
+``hdr_pipe``   21.7 ps     340.8 to 422.4 ps     +60.6 ps        +11.2 ps       0                      0
+``upf_slice``  16.1 ps     355.3 to 420.6 ps     +91.1 ps        +12.3 ps       0                      0
+=============  ==========  ====================  ==============  =============  =====================  =========
 
-The figures are those of run 05, with extracted parasitics and the typical-only SRAM models derated by 10%, so the
-timing is an estimate. The timing reports at SS give 62 ps (bank) and 63 ps (``hdr_pipe``) of skew, because they
-count the 5% OCV derates into it. The top's insertion is that of its own registers. Each overflowing edge is one track
-over, the top's in the spine and ``hdr_pipe``'s beside the south stream pins, and detailed routing is clean at every
-level. The top's worst hold path is on ``hin_data`` into ``hdr_pipe``, whose nets run from the top's pins without a
-repeater. Hold repair put about 6,200 cells into ``hdr_pipe``.
+The figures are those of the release run (run 08), with extracted parasitics and the typical-only SRAM models derated
+by 10%, so the timing is an estimate. Skew, slack and route DRC are the sign-off command's, each level alone. The
+clock arrival is that of flat timing at the registers of each level, counted from the slice's ``clk`` pin with the 5%
+OCV derates, over all four banks for ``rule_bank``, and its spread holds the derates too. Global routing overflows
+nowhere at placement or after the tree. In run 05 the top's worst hold path was on ``hin_data`` into ``hdr_pipe``,
+whose nets then ran from the top's pins without a repeater, and hold repair put about 6,200 cells into ``hdr_pipe``,
+2,716 after the re-stitch by clock leaf (run 07).
 
 Budgets
 -------
@@ -517,15 +518,15 @@ crossbar in run 07), so it gets most of the period. Each port's 1000 ps are spli
 setup uncertainty on top. A partition is constrained with the top's side as its input or output delay in ``func``.
 
 ==============================================  ========  ==============  =================================
-ports                                           top (ps)  partition (ps)  top's side measured, run 07 (ps)
+ports                                           top (ps)  partition (ps)  top's side measured, run 08 (ps)
 ==============================================  ========  ==============  =================================
-crossbar and spine inputs of every partition    600       370             up to 523 into a bank
-``hdr_pipe`` requests to the crossbar           700       270             648 (``req_valid``)
-bank responses to the return registers          650       320             610 (``rsp_src``)
-``hdr_pipe`` stream inputs                      550       420             537 (``hin_data``)
-``hout_ready``                                  540       430             521
-``hdr_pipe`` stream outputs                     640       330             618, 673 with two delay cells
-scan ports                                      450       520             not judged
+crossbar and spine inputs of every partition    600       370             551 (``meter_time`` into a bank)
+``hdr_pipe`` requests to the crossbar           700       270             695 (``req_valid``)
+bank responses to the return registers          650       320             621 (``rsp_src``)
+``hdr_pipe`` stream inputs                      550       420             535 (``hin_data``)
+``hout_ready``                                  540       430             within its share
+``hdr_pipe`` stream outputs                     640       330             613 (``hout_data``)
+scan ports                                      450       520             454 at 1 GHz, not judged
 ==============================================  ========  ==============  =================================
 
 The split was 600 and 370 ps on every port until the review of the new bank floorplan (B1 in

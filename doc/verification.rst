@@ -2,7 +2,7 @@ Gwyniad-UPF verification
 ========================
 
 The slice is verified by one self-checking testbench at the ports of ``upf_slice``, written from
-``doc/interface.rst`` alone. It drives the header input at the full beat rate, the timestamp and the output ready, and
+*Gwyniad-UPF interface* alone. It drives the header input at the full beat rate, the timestamp and the output ready, and
 a reference model predicts every output beat, descriptor and configuration answer from the headers that the slice has
 accepted. Nothing inside the design is probed, so the same bench checks the RTL, the synthesized netlists and the
 final netlist. Each partition is signed off through the same bench, with the rest of the slice as RTL around it.
@@ -285,11 +285,37 @@ registers, which reset leaves alone.
 
 ``make check-latency`` sends downlink headers that miss, one at a time, until every bank has answered at least four
 lookups as candidate A and four as candidate B. It counts the cycles from ``req_valid`` at ``u_hdr_pipe`` to its
-response register, and every count must be 8. All 66 lookups of the run took 8 cycles, at every bank and on both
-sides.
+response register, and every count must be 8. On the routed netlists of release 1.0 (commit f6f6fb9, run 08) all
+54 lookups took 8 cycles.
+
+==============  ==============  ==============  ===============  ===============
+bank instance   candidate A     lookups as A    candidate B      lookups as B
+==============  ==============  ==============  ===============  ===============
+``u_bank0``     8 cycles        9               8 cycles         8
+``u_bank1``     8 cycles        7               8 cycles         7
+``u_bank2``     8 cycles        7               8 cycles         4
+``u_bank3``     8 cycles        4               8 cycles         8
+==============  ==============  ==============  ===============  ===============
+
+Flat timing holds across every bank instance on the same netlists (``make flat-timing`` in run 08). Each bank's
+ports keep at least 48.2 ps of hold slack at FF and 121.3 ps of setup slack at SS across the boundary, and the whole
+slice meets setup by 27.7 ps and hold by 11.7 ps.
 
 Each check fails on a faulty netlist copy described in ``tests/cases/netlist_*.txt``: two scan links swapped, a
 control register without its reset, and one bank's response a cycle late
 (``make check-latency CASE=tests/cases/netlist_bank_delay.txt``). The reset and latency traffic is misses, unparsed
-headers and status reads only, and the latency is measured on the valid bits without contention; hits, updates and a
+headers and status reads only, and the latency is measured on the valid bits without contention. Hits, updates and a
 reset in mid-traffic are covered by the testbench on RTL and by the sign-off command's gate simulation, not here.
+
+Flat timing and target checks
+-----------------------------
+
+``make flat-timing`` and ``make check-targets`` are described in *Gwyniad-UPF plan*, under Flat timing and
+targets. Each of their checks fails on a bad input of ``tests/cases/``. ``make flat-timing-case`` slows the top's
+wire into ``u_bank3/req_addr[1]`` by
+600 ps, which must fail flat setup at that bank and its port budget on the top's side, and ``make
+check-targets-cases`` runs nine cases (a stream pin moved off its edge in the layout and in the slice's LEF, an SLVT
+share above 25%, a missing sign-off report, rows removed until the start utilization is over 53%, an M7 obstruction on
+a reserved track, an unparsed LEF line, a missing LEF and a missing hand-off view). The flat script's check that every
+partition port resolves to its buffer has no case of its own. It failed once on the real netlists, on 15 descriptor
+bits that ``hdr_pipe`` never reads, which led to its rule for ports that nothing inside reads or drives.

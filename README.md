@@ -8,70 +8,99 @@ lengths and checksums. Misses are punted to the Arm cores. It is built in ASAP7 
 `upf_slice`, the header pipeline partition `hdr_pipe`, and the rule bank partition `rule_bank`, placed four times
 from one abstract, with 32 SRAM macros in all.
 
-<img src="runs/upf_slice_routed.png" width="400" alt="routed upf_slice: four banks around the spine, hdr_pipe on the south edge">
+<img src="runs/08/upf_slice_gds.png" width="420" alt="upf_slice GDS, signal metals: four banks around the spine, hdr_pipe on the south edge">
 
 The specification is in [doc/](doc/): the plan with its floorplan and clocking ([doc/plan.rst](doc/plan.rst)), the
 ports and registers ([doc/interface.rst](doc/interface.rst)), the design review
 ([doc/design_review.rst](doc/design_review.rst)), verification ([doc/verification.rst](doc/verification.rst)) and
 integration notes ([doc/integration.rst](doc/integration.rst)). Runs are recorded in [runs/](runs/).
 
+## Release 1.0
+
+Release 1.0 is commit f6f6fb9. [doc/release.rst](doc/release.rst) says what it contains. One `make signoff` from a
+clean checkout of that commit, with an empty `build/`, gave SIGNOFF PASS at `rule_bank`, `hdr_pipe` and `upf_slice`
+and passed every check of the project's own, in 34 minutes ([runs/08-release.rst](runs/08-release.rst)).
+
 ## Targets and results
 
-Figures come from the commit and run named beside them. Sign-off figures come from the sign-off command's
-`report.json` at each level; the report excerpts are in [runs/signoff/](runs/signoff/) and the recorded figures in
-[runs/signoff.csv](runs/signoff.csv). Layout runs are tabled in [runs/runs.rst](runs/runs.rst).
+Every figure comes from run 08, the release run at commit f6f6fb9, unless the row names another source. Sign-off
+figures are the sign-off command's own (`report.json` of each level), with excerpts in
+[runs/signoff/](runs/signoff/) and the recorded figures in [runs/signoff.csv](runs/signoff.csv). Layout runs are
+tabled in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | result | commit, run |
+| target | specification | result | source |
 |---|---|---|---|
-| clock, `func` | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack at SS (sign-off): rule_bank +46.0 ps, hdr_pipe +69.2 ps, top +52.3 ps; flat across all levels +41.5 ps | 3a1061a and aa51c80, runs/06 |
-| hold | 8 ps uncertainty, also at FF | hold slack at FF (sign-off): rule_bank +4.3 ps, hdr_pipe +8.1 ps, top +9.4 ps; flat +6.1 ps | 3a1061a and aa51c80, runs/06 |
-| mode `shift` | 100 MHz | setup at SS: rule_bank +9046 ps, hdr_pipe +9069 ps, top +812 ps (the reset input's 1000 ps bound); hold as in `func` | 3a1061a and aa51c80, runs/06 |
-| throughput | one header every two cycles | 2.0 cycles a header over 6,000 headers | 3a1061a, bench run `workload` |
-| lookup latency | at most 8 cycles, identical at every bank | 8 cycles at banks 0 to 3, from the bench's port timing and from the routed netlist (66 lookups, every bank as candidate A and B) | 3a1061a, bench `workload`, `make check-latency` |
-| clock tree | one clock, skew bounded to 30 ps in each level's tree | across every register of the slice, with 5% OCV: 95.1 ps of spread at SS (346.0 to 441.1 ps), 57.9 ps at FF | 8fff370 and after, `make flat-timing` |
-| outline | aspect 1:1 to 1.25:1 | 381.1 x 357.2 um, aspect 1.067 | 3a1061a, `make check-targets` |
-| utilization at the start | 52% in the banks and `hdr_pipe` | hdr_pipe 48% (pin escape sets its outline); rule_bank 22.9%, set by its macro row, channels, band and clock strip | 91dcccd, runs/05, doc/plan.rst |
-| plain channels | at most 12 um | 11.95 to 11.97 um in the bank | 91dcccd, floorplan check |
-| layers | partitions M1 to M6; top M1 to M7, every third M7 track empty | no signal above M6 in a partition or M7 at the top; 1,985 of 1,985 reserved M7 tracks blocked and unused | 3a1061a, `make check-targets` |
-| Vt mix | SLVT at most 25% | 0% at every level | 3a1061a, `make check-targets` |
-| static IR drop | 3% per rail: 1% in each partition, 2% at the top, 2.5 mW a macro | rule_bank 0.29%, hdr_pipe 0.57%, top 1.27% (sign-off); 1.85% at worst through hdr_pipe and the top | aa51c80, runs/06 |
-| cells | about 111,000 placed | synthesized: 10,417 a bank, 24,240 hdr_pipe, 3,200 top (69,108); placed: 13,234 a bank, 34,139 hdr_pipe, 5,158 top, 92,233 in all | 3fdb636, runs/04; runs/06 |
-| sign-off | SIGNOFF PASS at every level | rule_bank PASS, hdr_pipe PASS; top fails one check, `port_buffers` on its 1,158 stream ports, listed in signoff/pending | 3a1061a and aa51c80, runs/signoff/ |
+| clock, `func` | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack at SS: rule_bank +39.3 ps, hdr_pipe +60.6 ps, top +91.1 ps; flat across all levels +27.7 ps | sign-off; `make flat-timing` |
+| hold | 8 ps uncertainty, also at FF | hold slack at FF: rule_bank +7.9 ps, hdr_pipe +11.2 ps, top +12.3 ps; flat +11.7 ps | sign-off; `make flat-timing` |
+| mode `shift` | scan shift at 100 MHz | setup at SS: rule_bank +9039 ps, hdr_pipe +9061 ps, top +905 ps (the reset input's 1000 ps bound); flat +901 ps; hold as in `func` | sign-off; `make flat-timing` |
+| I/O | header input 450 ps, header output 500 ps, timestamp input 550 ps | constrained so at the slice's pins in both modes; met at every corner | `constraints/upf_slice.*.sdc`, sign-off |
+| throughput | one header every two cycles | 2.0 cycles a header over 6,000 headers | bench run `workload` at sign-off |
+| lookup latency | at most 8 cycles without contention, identical at every bank | 8 cycles at `u_bank0` to `u_bank3`, as candidate A and B, from the bench and from the routed netlist (54 lookups, table in doc/verification.rst) | `make check-latency` |
+| port budgets | one abstract and one set of budgets for the four banks, checked against flat timing | every crossbar and spine port within its share on both sides at every bank instance and `hdr_pipe` (least margin 5.5 ps, the top's side of `hdr_pipe`'s `req_valid`); at least 90.2 ps of setup and 34.5 ps of hold slack across every boundary | `make flat-timing` |
+| clock tree | one clock, skew bounded to 30 ps in each level's tree | skew at sign-off 21.7 ps (bank), 21.7 ps (hdr_pipe), 16.1 ps (top); every register of the slice between 340.8 and 424.5 ps at SS (83.6 ps, with 5% OCV) and 209.0 to 257.8 ps at FF | sign-off; `make flat-timing` |
+| outline | aspect 1:1 to 1.25:1; die at most 122,400 um2 (top), 17,800 (hdr_pipe), 18,600 (bank) | 366.066 x 300.510 um, aspect 1.218, 110,007 um2; hdr_pipe 183.978 x 96.120 um, 17,684 um2; bank 169.938 x 92.340 um, 15,692 um2 | sign-off `goals`; `make check-targets` |
+| utilization at the start | 52% in the banks and `hdr_pipe` | bank 52.4%, hdr_pipe 52.0%, cells with scan flip-flops over the rows | `make check-targets` |
+| plain channels | at most 12 um | none between macros: every pin edge faces rows; strips without rows of 4.0 um below and 2.2 um above the bank's macros | doc/plan.rst, `make check-floorplan-rule_bank` |
+| layers | partitions M1 to M6; top M1 to M7, one M7 track in three empty | no signal above M6 in a partition or M7 at the top; 1,907 of 1,907 reserved M7 tracks blocked and unused, and free in the slice's LEF | `make check-targets` |
+| Vt mix | SLVT at most 25% | 0% at every level | `make check-targets` |
+| static IR drop | 3% per rail at 2.5 mW a macro: 1% in each partition, 2% at the top | rule_bank 0.51%, hdr_pipe 0.76%, top 1.44%; 2.20% at worst through hdr_pipe and the top | sign-off `ir`; `make check-targets` |
+| global route | no overflow (design review R10) | none at placement or after the clock tree at any level | `make check-floorplan-LEVEL`, run 07 |
+| cells | about 111,000 placed | synthesized 10,450 a bank, 24,151 hdr_pipe, 3,202 top (69,153); placed 12,774 a bank, 30,142 hdr_pipe, 5,939 top (87,177) | sign-off |
+| scan | every flop on a chain | 16 chains at the top: 2 of 1,230 a bank, 4 of 2,728 in hdr_pipe, 236 or 237 at the top | `make check-scan` |
+| sign-off | SIGNOFF PASS at every level | rule_bank PASS, hdr_pipe PASS, upf_slice PASS | sign-off |
+| CI | within about 20 minutes | 13 passed, 0 failed in 591 s on a clean clone of the release commit with an empty HOME | `.ci/run` |
+
+### Lookup latency per bank
+
+Measured by `make check-latency` on the routed netlists of commit f6f6fb9 (run 08), from `req_valid` at `u_hdr_pipe`
+to its response register, and flat timing holds at every bank instance in the same run.
+
+| bank instance | candidate A | lookups as A | candidate B | lookups as B |
+|---|---|---|---|---|
+| `u_bank0` | 8 cycles | 9 | 8 cycles | 8 |
+| `u_bank1` | 8 cycles | 7 | 8 cycles | 7 |
+| `u_bank2` | 8 cycles | 7 | 8 cycles | 4 |
+| `u_bank3` | 8 cycles | 4 | 8 cycles | 8 |
 
 ## What is closed and what is open
 
-The design is not signed off: the top fails one sign-off check.
+Closed: the specification and its reviews, the reference model, the RTL at full size with four slots a bucket (frozen
+since commit 3fdb636), the self-checking testbench, coverage and mutants above their bars at every level, constraints
+for both modes, synthesis, scan, floorplans at 52% starting utilization, placement, clock trees, routing, GDS,
+abstracts and hand-off views at every level, equivalence of every level's routed netlist to its RTL, flat timing with
+both sides of every port budget, the scan shift through every chain, the per-bank lookup latency and the reset check
+on the routed netlists, the IR-drop split, and SIGNOFF PASS at all three levels in one clean run.
+[signoff/pending](signoff/pending) is empty.
 
-Closed: the specification and its review, the reference model, the RTL at full size with four slots a bucket (frozen
-as of commit 3fdb636), the self-checking testbench (12 runs, every finding of the design review covered), coverage
-and mutants above their bars at every level, constraints for both modes, synthesis, scan, placement, clock tree,
-routing, GDS, abstracts and hand-off views at every level, equivalence of every level's routed netlist to its RTL,
-flat timing across the hierarchy, the scan shift through every chain, the per-bank lookup latency and the reset check
-on the routed netlists, the IR-drop split, and SIGNOFF PASS of `rule_bank` and `hdr_pipe`.
-
-Open, in [signoff/pending](signoff/pending): the top's `port_buffers` check (its stream ports meet `hdr_pipe`'s pins
-with no buffer of the top's own, for want of a row between them); the partitions' starting utilization below 52%;
-single-track global-route overflow on two edges of `hdr_pipe` and one of the top after the clock tree, with detailed
-routing clean.
+Open, and listed in doc/release.rst with its reason: the bank's IR drop holds its 1% share only while its cells take
+less than about 11 mW (design review B2); the top's side of `hdr_pipe`'s stream and scan ports is reported, not
+judged, by `make flat-timing`; the SRAM timing and power rest on typical-only models derated by 10%; the constraints
+take their clock reference from the sign-off command's SDC helper; one check of the flat timing script has no
+bad-input case of its own; and dynamic IR drop, power at SS and FF and the clock at TT across the slice were not
+measured.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench, coverage and
 mutant checks at every level, takes `hdr_pipe` through global placement and the scan stitch with its constraint,
 macro and supply checks, proves that netlist equal to the RTL, runs the floorplan check and the checks' own bad-input
-cases, and runs an early sign-off of every level. It ends with the count of steps passed and failed.
+cases, builds the partitions' views and runs an early sign-off of every level. It ends with the count of steps passed
+and failed.
 
 `make handoff` builds every level from a clean checkout to GDS and writes the hand-off views (GDS, LEF, Liberty by
-corner, netlist, SPEF, SDC by mode) into `build/handoff/`, and `make flat-netlist` adds the slice's flat netlist.
-`make signoff` rebuilds, runs the sign-off command on the partitions and then the top, and the floorplan check of each
-level. The project's own checks are `make flat-timing` (flat timing across the three levels), `make check-targets`
-(SLVT share, outline, pin edges, layers, the M7 reservation and the IR split), and `make check-netlist` (scan shift
-through every chain, unknown control outputs after reset, and the lookup latency of each bank instance, all on the
-routed netlists). `build/` may be a link to a folder with room for about 5 GB.
+corner, netlist, SPEF, SDC by mode, and the slice's flat netlist) into `build/handoff/`, with a `MANIFEST` of each
+view, the commit and the make target. `make signoff` rebuilds, runs the sign-off command on the partitions and then
+the top, then the floorplan check of each level and the project's own checks: `make flat-timing` (flat timing across
+the three levels, with both sides of every partition port against its budget), `make check-targets` (SLVT share,
+outline, start utilization, pin edges, layers, the M7 reservation in the layout and in the slice's LEF, and the IR
+split), and `make check-netlist` (scan shift through every chain, unknown control outputs after reset, and the
+lookup latency of each bank instance, all on the routed netlists). `make congestion-map-LEVEL`, `route-LEVEL` and
+`gds-picture-LEVEL` draw the pictures in `runs/`. `build/` may be a link to a folder with room for about 5 GB, and
+the flow is deterministic: a clean build reproduces every layout bit for bit.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off. Synthesis, layout,
 simulation and the equivalence check run on the tools described in [tools/README.rst](tools/README.rst), with their
-versions and which step each runs. Pictures use OpenROAD and the GDS merge KLayout, on the ASAP7 platform of
-OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
+versions and which step each runs. Pictures use OpenROAD and KLayout, and the GDS merge KLayout, on the ASAP7
+platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
