@@ -35,9 +35,8 @@ set crossbar_outputs [get_ports {rsp_* ready sweep_due}]
 set_output_delay {*}$outside -max 650 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
-# the top keeps 450 ps, 200 ps at its pins and 250 ps of wire from the
-# south-west corner
-set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+# the scan budgets of mode func, which derives them from the routed top
+set_input_delay {*}$outside -max 650 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

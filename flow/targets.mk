@@ -13,14 +13,19 @@ flat-timing: $(final_views)
 	done; exit $$failed
 
 # one top net into u_bank3 made slow must fail flat setup and the port
-# budget at that bank
+# budget at that bank, and a gate moved onto a bank's port net must fail the
+# port's resolution to its buffer
 flat-timing-case: $(final_views)
 	@mkdir -p $(TARGET_CHECKS)/case
 	MODE=func CORNER=SS BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EDIT=tests/cases/flat_slow_boundary.tcl \
 		$(PNR) scripts/flat_timing.tcl > $(TARGET_CHECKS)/case/flat_slow_boundary.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  top to u_bank3: worst setup slack -" $(TARGET_CHECKS)/case/flat_slow_boundary.log
 	grep -q "^FAIL  u_bank3 port budgets: 1 shares exceeded {top side of req_addr\[1\] by " $(TARGET_CHECKS)/case/flat_slow_boundary.log
-	@echo "flat_timing fails on tests/cases/flat_slow_boundary.tcl as it must"
+	MODE=func CORNER=SS BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EDIT=tests/cases/flat_port_unresolved.tcl \
+		$(PNR) scripts/flat_timing.tcl > $(TARGET_CHECKS)/case/flat_port_unresolved.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  u_bank3 ports resolved to their buffers: 1 not {req_valid (2 cells: [^)]*)}$$" $(TARGET_CHECKS)/case/flat_port_unresolved.log
+	test $$(grep -c "^FAIL" $(TARGET_CHECKS)/case/flat_port_unresolved.log) -eq 1
+	@echo "flat_timing fails on tests/cases/flat_slow_boundary.tcl and flat_port_unresolved.tcl as it must"
 
 # targets of the final layouts, and the IR split over the sign-off reports
 target_check = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) $(PNR) scripts/check_targets.tcl

@@ -22,6 +22,11 @@ foreach level {rule_bank hdr_pipe upf_slice} {
 }
 link_design upf_slice
 
+# port budgets from the top's settings, where its flow holds them too
+namespace eval flow [list variable build [file join $build upf_slice]]
+source flow/upf_slice/setup.tcl
+set budgets $partition_budgets
+
 # the flow extracts one SPEF per level, so it serves both corners
 set partitions {u_hdr_pipe hdr_pipe u_bank0 rule_bank u_bank1 rule_bank u_bank2 rule_bank u_bank3 rule_bank}
 read_spef $build/upf_slice/final.spef
@@ -88,18 +93,6 @@ proc mean_arrival {instance} {
   return [expr {$total / $count}]
 }
 
-# port budgets by direction and port, as {top partition} in ps
-# the 30 ps of setup uncertainty come on top of both
-set budgets {
-  rule_bank {
-    in {scan_* {450 520} * {600 370}}
-    out {scan_* {450 520} * {650 320}}
-  }
-  hdr_pipe {
-    in {scan_* {450 520} hin_* {550 420} hout_ready {540 430} * {600 370}}
-    out {scan_* {450 520} hin_ready {640 330} hout_* {640 330} * {700 270}}
-  }
-}
 proc budget {level direction port} {
   foreach {pattern figure} [dict get $::budgets $level $direction] {
     if {[string match $pattern $port]} {
@@ -183,9 +176,7 @@ foreach {instance level} $partitions {
     # each side's share of every pin
     # a hierarchical pin has no timing of its own, so the boundary is taken at
     # the partition's port buffer beside the pin (its input for an input port,
-    # its output for an output port). Only setup in func is judged, and not at
-    # scan ports, which get their time at the shift period, nor at stream pins,
-    # where the top's side ends at the slice's own pins.
+    # its output for an output port). Only setup in func is judged.
     array unset least
     set least(top\ side) {1e9 ""}
     set least(partition\ side) {1e9 ""}
@@ -202,10 +193,23 @@ foreach {instance level} $partitions {
         set reach [expr {$direction eq "input" ? [get_fanout -from $pin -endpoints_only] : [get_fanin -to $pin -startpoints_only]}]
         foreach other $reach {
           if {[string match $instance/* [get_full_name $other]] && [get_full_name $other] ne [get_full_name $pin]} {
-            lappend unresolved $port
+            lappend unresolved "$port (no cell on its net)"
             break
           }
         }
+        continue
+      }
+
+      # the boundary is a cell of the port's own: one buffer behind an input,
+      # and one buffer, inverter, register or memory in front of an output
+      set cells [lsort -unique [lmap buffer_pin $buffer_pins {get_property [get_cells -of_objects $buffer_pin] ref_name}]]
+      if {$direction eq "input"} {
+        set own [expr {[llength $buffer_pins] == 1 && [regexp {^(BUF|HB)} [lindex $cells 0]]}]
+      } else {
+        set own [expr {[llength $buffer_pins] == 1 && [regexp {^(BUF|HB|INV|DFF|SDF|fakeram)} [lindex $cells 0]]}]
+      }
+      if {!$own} {
+        lappend unresolved "$port ([llength $buffer_pins] cells: $cells)"
         continue
       }
       set arrival ""
@@ -238,14 +242,18 @@ foreach {instance level} $partitions {
           set used(partition) $before
           set used(top) $after
         }
-        set judged [expr {![string match scan_* $port] && ![regexp {^(hin|hout)_} $port]}]
+        set class [expr {[string match scan_* $port] ? " of scan ports" : [regexp {^(hin|hout)_} $port] ? " of stream ports" : ""}]
+        if {$class eq " of scan ports"} {
+          puts [format "      %s %s: top side %.1f ps of %s, partition side %.1f ps of %s" \
+            $instance $port $used(top) $top_share $used(partition) $partition_share]
+        }
         foreach owner {top partition} {
           set margin [expr {[set ${owner}_share] - $used($owner)}]
-          set kind [expr {$judged ? "$owner side" : "$owner side of stream and scan ports, not judged"}]
+          set kind "$owner side$class"
           if {![info exists least($kind)] || $margin < [lindex $least($kind) 0]} {
             set least($kind) [list $margin [format "%s (%.1f ps used of %s)" $port $used($owner) [set ${owner}_share]]]
           }
-          if {$mode eq "func" && $judged && $margin < 0} {
+          if {$mode eq "func" && $margin < 0} {
             lappend over($instance) "$owner side of $port by [format %.1f [expr {-$margin}]] ps"
           }
         }

@@ -41,11 +41,28 @@ output_ns = [-0.01, 0.64]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# scan budgets from the routed top, as the constraints derive them
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

@@ -17,11 +17,28 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 # port budgets of the partition, as derived in the plan
 # the first entry that matches binds
+# scan budgets from the routed top, as the constraints derive them
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

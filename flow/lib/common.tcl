@@ -78,7 +78,7 @@ proc flow::read_libraries {{corners ""}} {
 
 proc flow::read_timing {} {
   variable platform
-  read_sdc $::sdc_file
+  flow::read_constraints
   source $platform/setRC.tcl
 
   # repair keeps to LVT and RVT so that SLVT stays within its share. The weak
@@ -86,6 +86,54 @@ proc flow::read_timing {} {
   # alone hold repair put 8,200 cells into hdr_pipe and with them 6,100.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4*}
   unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+}
+
+proc flow::read_constraints {} {
+  read_sdc $::sdc_file
+  if {[info exists ::partition_budgets] && $::mode eq "func"} {
+    flow::hold_top_budgets
+  }
+}
+
+# the top's side of every partition pin: a required time at an input pin and
+# an arrival at an output pin, each at the partition's share after its mean
+# clock arrival. That arrival is the clock at the partition's clk pin plus
+# the latency inside it, which its abstract step writes beside the views.
+proc flow::hold_top_budgets {} {
+  variable build
+  set count 0
+  foreach inst [[flow::block] getInsts] {
+    set level [[$inst getMaster] getName]
+    if {$level ni $::partitions} continue
+    set name [$inst getName]
+    set latency [string trim [flow::read_text [file join [file dirname $build] $level ${level}_SS.latency]]]
+    set reference [list -clock clk]
+    if {[info exists ::clock_tree_built]} {
+      lappend reference -reference_pin [get_pins $name/clk]
+    }
+    foreach pin [get_pins $name/*] {
+      set port [get_property $pin lib_pin_name]
+      set direction [get_property $pin direction]
+      if {$port eq "clk" || $direction ni {input output}} continue
+      set share ""
+      foreach {pattern figure} [dict get $::partition_budgets $level [expr {$direction eq "input" ? "in" : "out"}]] {
+        if {[string match $pattern $port]} {
+          set share [lindex $figure 1]
+          break
+        }
+      }
+      if {$share eq ""} {
+        error "budgets: no share for $name/$port"
+      }
+      if {$direction eq "input"} {
+        set_output_delay {*}$reference -max [expr {$share - $latency + $::budget_margin}] $pin
+      } else {
+        set_input_delay {*}$reference -max [expr {$share + $latency + $::budget_margin}] $pin
+      }
+      incr count
+    }
+  }
+  puts "budgets: the top's side held at $count partition pins"
 }
 
 proc flow::load_netlist {} {

@@ -29,6 +29,12 @@ if {[file exists $spef]} {
 }
 
 write_timing_model -library_name ${design}_$corner [file join $flow::build ${design}_$corner.lib]
+
+# the mean clock arrival at the registers, from which the top counts its
+# side of each port budget
+set latency [open [file join $flow::build ${design}_$corner.latency] w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $flow::build $design.lef]
 }

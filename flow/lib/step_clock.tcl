@@ -15,7 +15,7 @@ scan_restitch
 # port budgets count from the mean clock arrival of the tree, so the
 # constraints are read again once it stands
 set ::clock_tree_built 1
-read_sdc $sdc_file
+flow::read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -31,6 +31,27 @@ set strap_tracks 90
 # placement
 set place_density 0.55
 
+# port budgets of the partitions, by direction and port, as {top partition}
+# in ps with the 30 ps of setup uncertainty on top of both. The partitions'
+# constraints hold their own side. The top's side is held in mode func by a
+# delay at each partition pin, counted from the partition's mean clock
+# arrival, because the partitions' timing views carry their actual delays and
+# repair would otherwise let the top spend what a partition leaves over.
+set partition_budgets {
+  rule_bank {
+    in {scan_en {450 520} scan_in* {650 320} * {600 370}}
+    out {scan_out* {600 370} * {650 320}}
+  }
+  hdr_pipe {
+    in {scan_en {450 520} scan_in* {550 420} hin_* {550 420} hout_ready {540 430} * {600 370}}
+    out {scan_out* {550 420} hin_ready {640 330} hout_* {640 330} * {700 270}}
+  }
+}
+
+# the wire from a partition pin to its port buffer, which flat timing counts
+# to the top's side
+set budget_margin 5
+
 # clock tree and repair
 # hold is repaired to 10 ps behind the tree and to 5 ps on the global routes
 set clock_skew_limit 30
