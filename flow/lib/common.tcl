@@ -143,13 +143,18 @@ proc flow::load_netlist {} {
   flow::read_timing
 }
 
-proc flow::load_stage {stage {corners ""}} {
+# a stage's extracted wires are read ahead of the constraints, as sign-off
+# reads them, because the constraints pick their clock reference by arrival
+proc flow::load_stage {stage {corners ""} {spef ""}} {
   variable build
   flow::read_libraries $corners
   read_db [file join $build $stage.odb]
   if {[info exists ::placement_padding]} {
     lassign $::placement_padding masters sites
     set_placement_padding -masters [get_lib_cells $masters] -left $sites -right $sites
+  }
+  if {$spef ne ""} {
+    read_spef $spef
   }
   flow::read_timing
   set_routing_layers -signal M2-$::top_signal_layer -clock M2-$::top_signal_layer

@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-flow::load_stage routed {SS FF}
+flow::load_stage routed {SS FF} [file join $flow::build routed.spef]
 set_propagated_clock [all_clocks]
-read_spef [file join $flow::build routed.spef]
 
 # ECO only where the routed layout misses setup or hold at a corner
 set setup [sta::worst_slack -max]

@@ -7,14 +7,15 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 if {$stage ni {floorplan scan_swap global_place scan_stitch placed}} {
   set ::clock_tree_built 1
 }
-flow::load_stage $stage
+set spef [file join $flow::build $stage.spef]
+if {[file exists $spef]} {
+  flow::load_stage $stage "" $spef
+} else {
+  flow::load_stage $stage
+  estimate_parasitics -placement
+}
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
-}
-if {[file exists [file join $flow::build $stage.spef]]} {
-  read_spef [file join $flow::build $stage.spef]
-} else {
-  estimate_parasitics -placement
 }
 
 file mkdir $flow::build/reports
