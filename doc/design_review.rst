@@ -155,9 +155,15 @@ decision of the plan.
        drop reads 1.04% on VDD and 1.00% on VSS against its 1% share. The worst point is in the action column, which
        has one full-height M5 pair, because the straps that fall in the macros' halos stop there.
      - medium
-     - None in the layout. Sign-off reads 0.47% on the testbench's activity (run 07), and the share holds while the
-       bank's cells take less than about 11 mW. The integration notes give that bound.
-     - the sign-off command's ``ir`` check of ``rule_bank``
+     - The bank's M5 pairs are placed by query, at both ends of every column of rows and at most 5.4 um apart, and
+       over each run of abutting macros, so none stands in a halo and the action column has three pairs. On the
+       release 1.0 grid ``make ir-default-activity`` read 0.69% on VDD and 0.62% on VSS (8.5 mW of cells), with the
+       worst VDD point in the action column, so the review's 1.04% was not reproduced. On the new grid it reads
+       0.32% and 0.30% (9.2 mW of cells), and sign-off reads 0.18% and 0.19% on the testbench's activity, where
+       release 1.0 read 0.51% and 0.46%. Global route overflows nowhere, and sign-off keeps +53.5 ps of setup and
+       +6.8 ps of hold.
+     - ``make ir-default-activity`` and its bad inputs (``make ir-default-activity-case``), the sign-off command's
+       ``ir`` check of ``rule_bank``
    * - B3
      - The plan gave up to 74 um from the crossbar to a bank and about 172 um from a ``hdr_pipe`` pin to the crossbar.
        The routed top has 112 um to ``u_bank1/req_addr[0]`` and 224 um from ``u_hdr_pipe/req_data[91]``.

@@ -350,6 +350,16 @@ along the top overflowed 7 edges. Global routing keeps 10% of the M5 and M6 trac
 edge was tried and gave 14 overflowing edges after the clock tree instead of 9, so the pins stay on the inner half.
 Global route then overflows nowhere, at placement or after the tree (run 07).
 
+The bank's grid keeps the platform's M1 and M2 rails and its M6 stripes, which are the bank's supply pins, but its
+M5 pairs are placed by query. A pair stands at each end of every column of rows and over each run of abutting
+macros, inset so that it lands on the rails or on the macros' M4 supply pins, and the rest are spread evenly at most
+5.4 um apart. The update, action, key and port columns get 4, 3, 2 and 3 pairs, and each run of two macros 8. On one
+5.4 um pitch across the core, pairs fell in the macros' halos, where neither rails nor macro pins run, and the action
+and key columns had one pair each, so their rails carried the bank's worst drop. With every cell at the default
+activity (``make ir-default-activity``) the worst static drop went from 0.69% to 0.32% on VDD and from 0.62% to
+0.30% on VSS, and on the testbench's activity sign-off reads 0.18% and 0.19%. The via stacks under the new pairs
+take M3 from 40.3% to 41.6% of its tracks after the clock tree, and global route still overflows nowhere.
+
 ``hdr_pipe``
 ~~~~~~~~~~~~
 

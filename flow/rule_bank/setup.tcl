@@ -22,6 +22,11 @@ set column_weights {update 0.43 action 0.23 key 0.16 port 0.18}
 set macro_halo {2.0 3.78}
 set sram_grid_halo $macro_halo
 
+# M5 pairs at both ends of every column and at most 5.4 um apart. On the
+# platform's single 5.4 um pitch the action and key columns had one pair each,
+# and the bank's worst static drop lay in their rails.
+set column_strap_pitch 5.4
+
 # the memories' address, enable and clock pins stand at the top of the
 # macros, and their nets run along the edge above them. With the macros
 # against the core edge, 7 gcell edges there overflowed global routing.
