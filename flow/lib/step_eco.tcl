@@ -4,15 +4,17 @@ set ::clock_tree_built 1
 flow::load_stage routed {SS FF} [file join $flow::build routed.spef]
 set_propagated_clock [all_clocks]
 
-# ECO only where the routed layout misses setup or hold at a corner
+# ECO only where the routed layout misses setup, or keeps less hold than
+# the margin repaired on the global routes. Flat timing reads hold inside a
+# partition a few ps worse than the partition alone.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < $route_hold_margin} {
   source $flow::level_dir/eco.tcl
   check_placement -verbose
 } else {
-  puts "no timing miss, so the ECO does not run"
+  puts "setup met and hold at its margin or more, so the ECO does not run"
 }
 
 flow::save_stage final
