@@ -107,9 +107,10 @@ Sign-off measured a skew of 16.1 ps in the top's tree, 21.7 ps in ``hdr_pipe`` a
 plan's bound of 30 ps a level, and at most 11.9 ps between a port register and its level's mean arrival (limit
 50 ps). Across the whole slice the flat run reads arrival times spread over 83.6 ps at SS and 48.8 ps at FF.
 
-The external delays in the constraints count from the mean arrival of ``clk`` at the slice's registers (the procedure
-``at_mean_arrival`` from the sign-off command's SDC library), not from the ``clk`` pin. The DPU's registers that launch
-into or capture from the slice must be clocked at that arrival, or the external delays must be moved by the difference.
+The external delays in the constraints count from the mean arrival of ``clk`` at the slice's registers, not from the
+``clk`` pin. In the hand-off constraints that arrival is the clock pin of one register (see `Hand-off constraints`_).
+The DPU's registers that launch into or capture from the slice must be clocked at that arrival, or the external delays
+must be moved by the difference.
 
 Port budgets
 ------------
@@ -199,8 +200,9 @@ that the packet buffer must follow (Header input, Header output).
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the final layouts into ``build/handoff/`` and writes a MANIFEST with the commit,
-whether the tree was clean, and the source and SHA-256 of each view. The ``rule_bank`` views serve all four banks.
+``make handoff`` copies the views of the final layouts into ``build/handoff/``, writes the constraints of each level
+for each mode and corner from its final layout, and writes a MANIFEST with the commit, whether the tree was clean, and
+the source and SHA-256 of each view. The ``rule_bank`` views serve all four banks.
 
 =======  =============================================  ======================================================
 view     files                                          contents
@@ -210,7 +212,7 @@ LEF      ``upf_slice.lef``, ``<partition>.lef``         the slice's abstract, th
 Liberty  ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing views of each level at three corners
 netlist  ``<level>.v``, ``upf_slice_flat.v``            each level's routed netlist, and all three flattened
 SPEF     ``<level>.spef``                               parasitics of each level, one file serving all corners
-SDC      ``<level>.func.sdc``, ``<level>.shift.sdc``    constraints of each level by mode
+SDC      ``<level>_<corner>.<mode>.sdc``                constraints of each level by corner and mode
 =======  =============================================  ======================================================
 
 Each Liberty view is written in a session of its own at one corner (SS 0.63 V 100 C, TT 0.70 V 25 C or
@@ -220,8 +222,54 @@ driving cells, which name the slow library. The views leave the following out.
 - The SRAM macros have no layout, and the GDS holds them as cells without layout.
 - The SRAM timing and power are typical-only models, derated by 10% for timing, so the timing and power of the
   macros are estimates.
-- The constraints source the sign-off command's SDC library for ``at_mean_arrival``. An integrator replaces that line
-  with the clock reference of its own flow.
+
+Hand-off constraints
+--------------------
+
+Each level has six constraint files, one for each mode (``func`` and ``shift``) and corner (SS, TT and FF), named
+``<level>_<corner>.<mode>.sdc``. They are the committed constraints of the level with the clock reference resolved on
+its final layout, and they read no other file. A file is loaded in a timing session of its own corner with the views
+below, all from ``build/handoff/`` except the kit's and the platform's Liberty.
+
+=============  ==================  =====================  ===================================================
+level          netlist             parasitics             Liberty at the corner
+=============  ==================  =====================  ===================================================
+``rule_bank``  ``rule_bank.v``     ``rule_bank.spef``     ASAP7 cells, SRAM views
+``hdr_pipe``   ``hdr_pipe.v``      ``hdr_pipe.spef``      ASAP7 cells, SRAM views
+``upf_slice``  ``upf_slice.v``     ``upf_slice.spef``     ASAP7 cells, SRAM views, ``rule_bank_<corner>.lib``,
+                                                          ``hdr_pipe_<corner>.lib``
+=============  ==================  =====================  ===================================================
+
+The ASAP7 cells are the NLDM libraries of the ASAP7 platform of OpenROAD-flow-scripts, in the R, L and SL thresholds at
+the corner: ``asap7sc7p5t_AO``, ``_OA`` and ``_SIMPLE`` of release 211120, ``_INVBUF`` of 220122 and ``_SEQ`` of 220123.
+The SRAM views ``fakeram_256x128.lib`` and ``fakeram7_64x256.lib`` come from the same platform and serve every corner.
+Both are loaded at every level, because the constraints derate the SRAM cells by name. At the top the partitions are
+cells with their own Liberty views, and the SPEF of ``upf_slice`` covers the top's nets only. The SPEF serves every
+corner. The clock must be propagated, which the files set.
+
+The port budgets count from the mean clock arrival at the level's own registers, as sign-off counts them. A timer needs
+a pin for that point, so each file names the clock pin of the register whose clock arrives nearest the mean at its
+corner. The register is found by the sign-off command's own procedure (``at_mean_arrival``) on the final layout and
+the hand-off SPEF, in a session of one corner as sign-off times them, and its comment gives the mean and how far the
+pin lies from it (a few hundredths of a picosecond). The nearest register is a different one at each corner, and no
+single register serves all corners. At the top of commit 21a3ed2 the register nearest the mean at SS lies 2.4 ps off
+the mean at FF, and the best register for SS and FF together lies 0.6 ps off at both. Each corner therefore has its
+own file, with the budgets that sign-off judged there.
+
+Sign-off extracts its own parasitics, which differ from the router's in the hand-off SPEF. For the bank of run 08 the
+mean arrival at SS is 247.9 ps with the hand-off SPEF and 245.9 ps in sign-off, so with the hand-off views the
+reference falls about 2 ps later, and sign-off's pin is another register near its mean.
+
+In mode ``shift`` the kit's clock gates (``ICGx*``) hold their falling CLK to GCLK arc under the condition
+``(ENA) + (!ENA * SE)``. It is always true, but a timer reads it as unknown while ``scan_en`` is held high, so the clock
+is lost through every gate and the gated registers appear unconstrained. Sign-off reads these arcs without the
+condition, and the integrator must do the same.
+
+``make check-handoff-sdc`` loads every file with OpenSTA in the views above, at every corner and in both modes. It fails
+when a file reads another file, when a name matches nothing (any warning of the reader), when the SPEF does not fit the
+netlist, or when ``check_setup`` reports an unclocked register or an endpoint that no path reaches. The first stage of
+the reset synchronizer counts as constrained, because the maximum delay from ``rst_n`` bounds it. ``make handoff`` ends
+with this check, and ``make check-handoff-sdc-cases`` shows it failing on the bad inputs in ``tests/cases/``.
 
 Estimates
 ---------

@@ -156,10 +156,8 @@ $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
 	$$(copy_view)
 $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
 	$$(copy_view)
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
-	$$(copy_view)
 
-$(1)_HANDOFF := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef .lef $(foreach corner,$(ABSTRACT_CORNERS),_$(corner).lib) .func.sdc .shift.sdc)
+$(1)_HANDOFF := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef .lef $(foreach corner,$(ABSTRACT_CORNERS),_$(corner).lib _$(corner).func.sdc _$(corner).shift.sdc))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))

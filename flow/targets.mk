@@ -75,3 +75,60 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	@echo "check_targets and the hand-off manifest fail on each of the nine bad inputs"
 
 .PHONY: flat-timing flat-timing-case check-targets check-targets-cases
+
+# hand-off constraints, one file a mode and corner, with the clock reference
+# that the routed layout gives at that corner written out
+HANDOFF_MODES := func shift
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(1)_$(2).$(3).sdc: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef constraints/$(1).$(3).sdc scripts/handoff_sdc.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $$(foreach part,$$($(1)_PARTITIONS),$$(call abstract_views,$$(part)))
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) MODE=$(3) CORNER=$(2) BUILD_DIR=$(BUILD)/$(1) OUT=$$@ $(PNR) scripts/handoff_sdc.tcl \
+		> $(BUILD)/$(1)/handoff_sdc_$(2)_$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/handoff_sdc_$(2)_$(3).log; exit 1; }
+	@grep '^handoff_sdc: .* reference' $(BUILD)/$(1)/handoff_sdc_$(2)_$(3).log
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(ABSTRACT_CORNERS),$(eval $(call handoff_sdc_rule,$(level),$(corner),$(mode))))))
+
+# every hand-off constraints file must load alone in a plain timer with the
+# hand-off netlist, SPEF and Liberty, so the hand-off ends with this check
+check_handoff_sdc = HANDOFF=$(HANDOFF) WORK=$(HANDOFF_CHECKS) LEVEL=$(1) MODE=$(2) CORNER=$(3) $(4) sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
+
+# the six sessions of a level run side by side, each on one thread
+check-handoff-sdc: $(HANDOFF)/MANIFEST
+	@mkdir -p $(HANDOFF_CHECKS)
+	@for level in $(LEVELS); do \
+		for corner in $(ABSTRACT_CORNERS); do for mode in $(HANDOFF_MODES); do \
+			$(call check_handoff_sdc,$$level,$$mode,$$corner) > $(HANDOFF_CHECKS)/$${level}_$${corner}_$$mode.log 2>&1 & \
+		done; done; wait; \
+	done
+	@failed=0; for level in $(LEVELS); do for corner in $(ABSTRACT_CORNERS); do for mode in $(HANDOFF_MODES); do \
+		log=$(HANDOFF_CHECKS)/$${level}_$${corner}_$$mode.log; \
+		grep '^FAIL' $$log; \
+		grep "^check_handoff_sdc $$level $$mode $$corner: " $$log || echo "check_handoff_sdc $$level $$mode $$corner: no verdict in $$log"; \
+		grep -q "^check_handoff_sdc $$level $$mode $$corner: all passed$$" $$log || failed=1; \
+	done; done; done; exit $$failed
+
+handoff: check-handoff-sdc
+
+# each bad input must fail the check with its own message
+HANDOFF_CASES := $(HANDOFF_CHECKS)/case
+
+check-handoff-sdc-cases: $(HANDOFF)/MANIFEST
+	@mkdir -p $(HANDOFF_CASES)
+	$(call check_handoff_sdc,rule_bank,func,SS,SDC=tests/cases/handoff_sdc_source.sdc) > $(HANDOFF_CASES)/source.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rule_bank func SS handoff_sdc_source.sdc names its generator: # the committed constraints" $(HANDOFF_CASES)/source.log
+	grep -q "^FAIL  rule_bank func SS handoff_sdc_source.sdc reads no other file source constraints/rule_bank.func.sdc$$" $(HANDOFF_CASES)/source.log
+	$(call check_handoff_sdc,rule_bank,func,SS,SDC=tests/cases/handoff_sdc_stale_pin.sdc) > $(HANDOFF_CASES)/stale_pin.log 2>&1; test $$? -eq 1
+	grep -qF "FAIL  rule_bank func SS handoff_sdc_stale_pin.sdc: 1 warnings {Warning 363: handoff_sdc_stale_pin.sdc line 6, pin 'u_update.s9_stale\$$_DFF_P_/CLK' not found.}" $(HANDOFF_CASES)/stale_pin.log
+	grep -qF "FAIL  rule_bank func SS handoff_sdc_stale_pin.sdc loads no: Error 130: handoff_sdc_stale_pin.sdc line 7, pin  not found." $(HANDOFF_CASES)/stale_pin.log
+	grep -q "^FAIL  rule_bank func SS check_setup: [1-9][0-9]* findings {unconstrained " $(HANDOFF_CASES)/stale_pin.log
+	$(call check_handoff_sdc,rule_bank,func,SS,SDC=$(HANDOFF_CASES)/no_constraints.sdc) > $(HANDOFF_CASES)/missing.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rule_bank func SS views: 1 of 20 missing $(HANDOFF_CASES)/no_constraints.sdc$$" $(HANDOFF_CASES)/missing.log
+	$(call check_handoff_sdc,rule_bank,func,SS,SPEF=$(HANDOFF)/hdr_pipe/hdr_pipe.spef) > $(HANDOFF_CASES)/other_spef.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rule_bank func SS hdr_pipe.spef: [1-9][0-9]* warnings" $(HANDOFF_CASES)/other_spef.log
+	@echo "check_handoff_sdc fails on each of the four bad inputs"
+
+.PHONY: check-handoff-sdc check-handoff-sdc-cases

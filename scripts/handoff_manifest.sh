@@ -17,8 +17,10 @@ for level in rule_bank hdr_pipe upf_slice; do
   done
   views+=("netlist $level/$level.v $build/$level/final.v route-$level")
   views+=("spef $level/$level.spef $build/$level/final.spef route-$level")
-  for mode in func shift; do
-    views+=("sdc_$mode $level/$level.$mode.sdc constraints/$level.$mode.sdc handoff")
+  for corner in SS FF TT; do
+    for mode in func shift; do
+      views+=("sdc_${mode}_$corner $level/${level}_$corner.$mode.sdc scripts/handoff_sdc.tcl handoff")
+    done
   done
 done
 views+=("flat_netlist upf_slice_flat.v scripts/flat_netlist.sh handoff")
@@ -51,11 +53,11 @@ banks=$(grep -oE '^ *rule_bank [A-Za-z_0-9]+' "$handoff/upf_slice/upf_slice.v" |
   echo "written   $(date -u +%Y-%m-%dT%H:%M:%SZ)"
   echo "rule_bank views serve every bank instance: $banks"
   echo
-  printf '%-13s %-30s %-34s %-19s %s\n' view file source target sha256
+  printf '%-13s %-34s %-34s %-19s %s\n' view file source target sha256
   for view in "${views[@]}"; do
     read -r name file source target <<< "$view"
     sum=$(sha256sum "$handoff/$file" | cut -d' ' -f1)
-    printf '%-13s %-30s %-34s %-19s %s\n' "$name" "$file" "$source" "$target" "$sum"
+    printf '%-13s %-34s %-34s %-19s %s\n' "$name" "$file" "$source" "$target" "$sum"
   done
 } > "$manifest.new"
 mv "$manifest.new" "$manifest"
