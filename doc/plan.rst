@@ -502,6 +502,132 @@ nowhere at placement or after the tree. In run 05 the top's worst hold path was 
 whose nets then ran from the top's pins without a repeater, and hold repair put about 6,200 cells into ``hdr_pipe``,
 2,716 after the re-stitch by clock leaf (run 07).
 
+Spare cells
+-----------
+
+Every level carries clusters of spare gates, so that a functional fix found after tape-out can be made in the metal
+layers alone. A cluster holds 14 gates and a tie pair of its own. Every input of a spare is tied and every output is
+left open. NAND, AOI and inverter inputs are tied low and NOR, OAI and buffer inputs high, so that the series stack of
+each spare is off. The kit has no mux, and an AOI22 with one of the inverters makes one.
+
+==============  =====  ==========  ========
+cell (RVT)      count  area (um2)  inputs
+==============  =====  ==========  ========
+``NAND2x1``     3      0.262       low
+``NOR2x1``      3      0.262       high
+``INVx1``       2      0.087       low
+``BUFx2``       2      0.146       high
+``AOI21x1``     1      0.117       low
+``OAI21x1``     1      0.117       high
+``AOI22x1``     1      0.146       low
+``OAI22x1``     1      0.146       high
+``TIELOx1``     1      0.044
+``TIEHIx1``     1      0.044
+cluster         16     1.371       5.08 um of row
+==============  =====  ==========  ========
+
+The spares are RVT, the threshold that synthesis maps the logic to, so that a patch mapped from changed RTL lands on
+them cell for cell, and they leak less than LVT. They have the x1 and x2 drives that repair also uses, because a
+weaker cell would make a patched path slower than the logic around it.
+
+No level has spare flip-flops. A spare flop would have to hang on the clock tree without dont_touch, because a flop
+under dont_touch stops the tree builder, and it must stay off the chains, so that an ECO which uses it leaves every
+chain and its shift test as they were. Sign-off takes such flops: a bank with one ``SDFHx1`` a cluster on ``clk``, its
+data, scan and enable inputs tied low, passed the structure, equivalence, RTL, crossing, clock, constraint and slack
+checks. The project's scan checks do not, because ``make check-floorplan-LEVEL`` and the scan shift of ``make
+check-netlist`` hold every scan flop of a level on a chain, and that bank had 2,460 of its 2,485 on chains. A fix that
+needs a new register is therefore not metal-only.
+
+Spares take about 2% of each level's function cells, which are the cells with scan flip-flops that the start
+utilization counts (see `Budgets`_).
+
+=============  ==============  =============  ========  ==============  ==========
+level          function cells  2% (um2)       clusters  spares (um2)    reach (um)
+=============  ==============  =============  ========  ==============  ==========
+``rule_bank``  1,722 um2       34.4           25        34.3 (2.0%)     16
+``hdr_pipe``   5,243 um2       104.9          76        104.2 (2.0%)    15
+``upf_slice``  538 um2         10.8           10        13.7 (2.5%)     110
+=============  ==============  =============  ========  ==============  ==========
+
+The reach is the bound on the distance from any point of any row to the nearest spare of each type, measured from the
+point on the row's middle line to the spare's centre, along x plus along y.
+
+In the bank the clusters stand on the middle line of each column, spread evenly over its 90.18 um height. The update
+and action columns, where a late fix is most likely, take 8 and 7 clusters, and the key and port columns 5 each. A row
+point then lies within half a pitch above or below a cluster and half a column beside it. A cluster covers about 1.7
+by 1.7 um, so a cell of one type can stand up to 2 um from its cluster's middle, and the bound is 16 um.
+
+=======  ==========  ========  ==========  ==========
+column   width (um)  clusters  pitch (um)  reach (um)
+=======  ==========  ========  ==========  ==========
+update   15.71       8         11.3        13.5
+action   8.32        7         12.9        10.6
+key      5.78        5         18.0        11.9
+port     6.64        5         18.0        12.3
+=======  ==========  ========  ==========  ==========
+
+``hdr_pipe`` has 64 clusters on an 8 by 8 grid over the 107.24 x 93.96 um of logic between the stacks, at a pitch of
+13.4 by 11.7 um, so that every row point lies within 6.7 + 5.9 = 12.6 um of a cluster's middle. The parse, edit and
+output units take 4 more each. A unit's flip-flops are split into quarters at their median x and y, and a cluster
+stands at the middle of each quarter. The bound is 15 um.
+
+The top's own cells are few, and 2% of them would make 8 clusters, but its rows spread over the spine, the channel,
+the port strip and both corners. It takes 10. In the spine one stands at each bank's arbiter, one at the return
+registers and one at the request source registers, which steer a configuration access, so that the crossbar, the
+arbiters and the configuration unit have 6. One stands in the middle of the rows of each corner, of the port strip and
+of the channel above ``hdr_pipe``. The farthest row points, the two ends of the channel, lie 44 + 57 = 101 um from the
+corner clusters, and the bound is 110 um. No cluster stands at the timestamp registers in the channel. Their input
+hold is the slice's tightest, and with a cluster among them flat hold at FF fell from 12.2 to 6.7 ps.
+
+The spares go in at a stage of their own, after the scan stitch and before placement's repair and legalization. Each
+level's spares script gives its mix and finds its cluster points by query, from the macros, the rows and the units'
+flip-flops, whose names keep the RTL's hierarchy. Every cell is placed FIRM on the free sites nearest its cluster's
+point, in the orientation of its row, and the cells and their tie nets carry dont_touch, so that no repair sizes,
+moves or buffers them. The start utilization is counted on the layout of the scan swap, before the spares, so it
+stays at 52% of the function cells.
+
+=======================  =======================================
+object                   name
+=======================  =======================================
+spare gate               ``spare_CLUSTER_TYPE_N``, for example ``spare_update3_nand2_1``
+tie cells                ``spare_CLUSTER_tielo``, ``spare_CLUSTER_tiehi``
+tie nets                 ``spare_CLUSTER_lo``, ``spare_CLUSTER_hi``
+=======================  =======================================
+
+An ECO finds every spare by the pattern ``spare_*``. ``make handoff`` writes a list of them beside each level's views
+(``LEVEL_spares.txt``), one line a cell with its level, instance, type, the lower-left corner of the placed cell in um
+and its orientation. The slice's list holds the top's own spares and those of every partition instance in slice
+coordinates, with the instance path (``u_bank2/spare_update0_nand2_0``), turned and moved as the top's DEF places the
+instance.
+
+``make check-targets`` checks at each level the count of every type against the clusters and the mix above, and the
+reach of every type against the level's bound, sampling every row each micron along its length. It compares every
+spare of the final layout with the layout of the spares stage (master, place and orientation) and holds each one
+FIRM and dont_touch, so a repair that had moved or resized a spare would fail it. It reports the spares' own share of
+the final cell area beside the final utilization. ``make check-targets-cases`` must fail on a bank whose port column
+has lost its spares. Sign-off needs no entry for the spares: its structure check takes open outputs and tied inputs,
+and equivalence leaves out logic that drives nothing.
+
+Built on the commit of release 1.0, both partitions with their spares passed every check of sign-off but the record,
+which holds the main figures within 2% of the recorded ones: the bank's cell area rose by 2.3%, and the setup slack and
+wire length of ``hdr_pipe`` moved further. The top passed its logic, timing and layout groups, with one more cluster at
+the timestamp registers than it now has. The spares take sites that legalization would otherwise give to the cells
+around them, so the clock tree and repair end differently and the worst paths move by tens of ps either way. Each pair
+below gives release 1.0 first and the build with spares second.
+
+=============  ================  ================  =============  ================
+level          setup at SS (ps)  hold at FF (ps)   IR drop (%)    placed cells
+=============  ================  ================  =============  ================
+``rule_bank``  +39.3 / +50.8     +7.9 / +4.7       0.51 / 0.53    12,774 / 13,385
+``hdr_pipe``   +60.6 / +37.1     +11.2 / +10.4     0.76 / 0.76    30,142 / 31,017
+``upf_slice``  +91.1 / +62.1     +12.3 / +11.2     1.44 / 1.44    5,939 / 6,110
+=============  ================  ================  =============  ================
+
+The worst path of ``hdr_pipe`` stays the ``hin_valid`` input into the credit register. A build without the clusters in
+the 12 um strip along the south edge and at the output unit read +25.7 ps at routing, against +36.5 ps with them, so no
+one cluster causes the drop. The top's worst path stays the stream inputs into ``hdr_pipe``, whose timing view carries
+the longer path. Route and deck DRC found nothing at any level.
+
 Budgets
 -------
 

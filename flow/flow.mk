@@ -54,8 +54,15 @@ $(BUILD)/$(1)/scan_stitch.stamp: FORCE $(BUILD)/$(1)/global_place.def
 $(BUILD)/$(1)/scan_stitch.def $(BUILD)/$(1)/scan_stitch.v &: $(BUILD)/$(1)/scan_stitch.stamp
 	$$(call layout_step,$(1),scan_stitch)
 
-$(BUILD)/$(1)/placed.stamp: FORCE $(BUILD)/$(1)/scan_stitch.def
-	$$(call content_stamp,$(BUILD)/$(1)/scan_stitch.def constraints/$(1).shift.sdc flow/lib/step_place.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+# spare cells for metal-only fixes, fixed in place before legalization
+$(BUILD)/$(1)/spares.stamp: FORCE $(BUILD)/$(1)/scan_stitch.def
+	$$(call content_stamp,$(BUILD)/$(1)/scan_stitch.def flow/lib/step_spares.tcl flow/$(1)/spares.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+
+$(BUILD)/$(1)/spares.def: $(BUILD)/$(1)/spares.stamp
+	$$(call layout_step,$(1),spares)
+
+$(BUILD)/$(1)/placed.stamp: FORCE $(BUILD)/$(1)/spares.def
+	$$(call content_stamp,$(BUILD)/$(1)/spares.def constraints/$(1).shift.sdc flow/lib/step_place.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # placement, then its timing in both modes
 $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/placed.stamp
@@ -165,9 +172,11 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 $(HANDOFF)/upf_slice_flat.v: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) scripts/flat_netlist.sh
 	BUILD=$(BUILD) scripts/flat_netlist.sh
 
+include flow/spares.mk
+
 # rewritten on every call, because the commit and the tree's state can change
 # while the views stay the same
-$(HANDOFF)/MANIFEST: FORCE $(foreach level,$(LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/upf_slice_flat.v
+$(HANDOFF)/MANIFEST: FORCE $(foreach level,$(LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/upf_slice_flat.v $(SPARE_LISTS)
 	scripts/handoff_manifest.sh $(HANDOFF)
 
 handoff: $(HANDOFF)/MANIFEST

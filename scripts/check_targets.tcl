@@ -4,14 +4,20 @@ set targets {
     signal_layer M6
     start_utilization 0.52
     pins {}
+    spare_clusters 25
+    spare_reach 16.0
   }
   hdr_pipe {
     signal_layer M6
     start_utilization 0.52
     pins {hin_* bottom hout_* bottom}
+    spare_clusters 76
+    spare_reach 15.0
   }
   upf_slice {
     signal_layer M7
+    spare_clusters 10
+    spare_reach 110.0
     pins {hin_* bottom hout_* bottom clk left rst_n left ts_ns* left scan_* left}
     aspect {1.0 1.25}
     reserved {M7 3}
@@ -20,6 +26,20 @@ set targets {
   }
 }
 set max_slvt_share 0.25
+
+# cells of one spare cluster, the same at every level
+set spare_mix {
+  NAND2x1_ASAP7_75t_R 3
+  NOR2x1_ASAP7_75t_R 3
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+}
 
 # static IR drop, in percent of the supply, of each level and of a path
 # through a partition and the top
@@ -70,7 +90,15 @@ if {$stage eq "scan_swap"} {
 set block [flow::block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
-puts [format "      %s utilization %.1f%% in the final layout" $design [expr {100 * [flow::std_cell_area] / [row_area]}]]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [flow::microns [$master getWidth]] * [flow::microns [$master getHeight]]}]
+  }
+}
+puts [format "      %s utilization %.1f%% in the final layout, of which spares %.1f um2 (%.1f%% of the cell area)" $design \
+  [expr {100 * [flow::std_cell_area] / [row_area]}] $spare_area [expr {100 * $spare_area / [flow::std_cell_area]}]]
 
 # threshold mix, counted over logic cells without taps, decap and fill
 set cells 0
@@ -85,6 +113,85 @@ foreach inst [$block getInsts] {
 }
 set share [expr {$cells ? double($slvt) / $cells : 1.0}]
 check [expr {$cells > 0 && $share <= $max_slvt_share}] [format "SLVT %d of %d cells (%.1f%%), at most %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $max_slvt_share}]]
+
+# spares: the planned count of every type, and a spare of every type near
+# every row point, sampled each micron along the rows, by Manhattan distance
+# between the point on the row's middle line and the spare's centre
+set spares [dict create]
+foreach master [dict keys $spare_mix] {
+  dict set spares $master {}
+}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend spares [[$inst getMaster] getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set step [$block getDbUnitsPerMicron]
+set reach_limit [dict get $target spare_reach]
+dict for {master places} $spares {
+  set worst 0
+  set worst_point {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearby [lmap place $places {list [lindex $place 0] [expr {abs([lindex $place 1] - $y)}]}]
+    for {set x [$box xMin]} {1} {incr x $step} {
+      set x [expr {min($x, [$box xMax])}]
+      set nearest inf
+      foreach place $nearby {
+        set distance [expr {abs([lindex $place 0] - $x) + [lindex $place 1]}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_point [list $x $y]
+      }
+      if {$x >= [$box xMax]} break
+    }
+  }
+  set planned [expr {[dict exists $spare_mix $master] ? [dict get $target spare_clusters] * [dict get $spare_mix $master] : 0}]
+  set reach [expr {$worst == inf ? "inf" : [format %.1f [flow::microns $worst]]}]
+  set point [expr {[llength $worst_point] ? [format " (at %.1f, %.1f)" [flow::microns [lindex $worst_point 0]] [flow::microns [lindex $worst_point 1]]] : ""}]
+  check [expr {[llength $places] == $planned && $worst <= $reach_limit * $step}] \
+    [format "spare %s: %d of %d planned, every row within %s um%s, at most %.1f um" $master [llength $places] $planned $reach $point $reach_limit]
+}
+
+# spares as the spares stage placed them, fixed and dont_touch, so that no
+# repair or legalization has moved or resized one since
+set stage_def [file join $flow::build spares.def]
+if {![file exists $stage_def]} {
+  check 0 "spares: no layout of the spares stage at $stage_def"
+} else {
+  set placed [dict create]
+  foreach {- name master status x y orient} [regexp -all -inline -line {^\s*- (spare_\S+) (\S+) \+ (?:SOURCE \S+ \+ )?(FIXED|FIRM|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} [flow::read_text $stage_def]] {
+    dict set placed $name [list $master $x $y $orient]
+  }
+  set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FW MX FS MXR90 FE}
+  set same 0
+  set held 0
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set now [list [[$inst getMaster] getName] $x $y [dict get $def_orient [$inst getOrient]]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+      incr same
+    } else {
+      lappend changed $name
+    }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} && [$inst isDoNotTouch]} {
+      incr held
+    }
+    dict unset placed $name
+  }
+  set total [expr {$same + [dict size $placed]}]
+  lappend changed {*}[dict keys $placed]
+  check [expr {$total > 0 && [llength $changed] == 0 && $held == $total}] [string trimright \
+    "spares as the spares stage placed them: $same of $total with their master, place and orientation, $held fixed and dont_touch [lrange $changed 0 3]"]
+}
 
 # outline
 if {[dict exists $target aspect]} {

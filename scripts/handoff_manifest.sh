@@ -22,6 +22,7 @@ for level in rule_bank hdr_pipe upf_slice; do
       views+=("sdc_${mode}_$corner $level/${level}_$corner.$mode.sdc scripts/handoff_sdc.tcl handoff")
     done
   done
+  views+=("spares $level/${level}_spares.txt scripts/spare_list.py handoff")
 done
 views+=("flat_netlist upf_slice_flat.v scripts/flat_netlist.sh handoff")
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-flow::load_stage scan_stitch
+flow::load_stage spares
 estimate_parasitics -placement
 
 # every input port gets its own buffer, because sign-off fails a port that

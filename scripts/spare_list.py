@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="spare cells of a level, with those of its partitions in its own coordinates")
+parser.add_argument("--build", default="build")
+parser.add_argument("--partition", action="append", default=[], help="a partition design placed in the level")
+parser.add_argument("--lef", action="append", required=True, help="a cell LEF, for the spares' sizes")
+parser.add_argument("level")
+parser.add_argument("out")
+args = parser.parse_args()
+
+# DEF orientations as (xx, xy, yx, yy) of the matrix that turns a cell
+ORIENTS = {
+    "N": (1, 0, 0, 1),
+    "S": (-1, 0, 0, -1),
+    "W": (0, -1, 1, 0),
+    "E": (0, 1, -1, 0),
+    "FN": (-1, 0, 0, 1),
+    "FS": (1, 0, 0, -1),
+    "FW": (0, 1, 1, 0),
+    "FE": (0, -1, -1, 0),
+}
+NAMES = {matrix: name for name, matrix in ORIENTS.items()}
+
+COMPONENT = re.compile(
+    r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+    re.M,
+)
+
+
+def fail(message):
+    sys.exit(f"spare_list: {message}")
+
+
+def read_def(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not die or not section:
+        fail(f"{path} has no units, die area or components")
+    components = [
+        (name, master, int(x), int(y), orient) for name, master, x, y, orient in COMPONENT.findall(section.group(1))
+    ]
+    return int(units.group(1)), tuple(int(value) for value in die.groups()), components
+
+
+def cell_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for name, width, height in re.findall(r"^MACRO (\S+)\n(?:(?!^END).*\n)*?\s*SIZE (\S+) BY (\S+) ;", open(path).read(), re.M):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def multiply(a, b):
+    return (
+        a[0] * b[0] + a[1] * b[2],
+        a[0] * b[1] + a[1] * b[3],
+        a[2] * b[0] + a[3] * b[2],
+        a[2] * b[1] + a[3] * b[3],
+    )
+
+
+def box_in_parent(box, orient, location, size):
+    """A box of a block's own coordinates placed at location with orient; the
+    block's lower left is its origin, as in its abstract."""
+    matrix = ORIENTS[orient]
+    corners = [(x, y) for x in (box[0], box[2]) for y in (box[1], box[3])]
+    turned = [(matrix[0] * x + matrix[1] * y, matrix[2] * x + matrix[3] * y) for x, y in corners]
+    outline = [(matrix[0] * x + matrix[1] * y, matrix[2] * x + matrix[3] * y) for x in (0, size[0]) for y in (0, size[1])]
+    shift_x = location[0] - min(x for x, _ in outline)
+    shift_y = location[1] - min(y for _, y in outline)
+    return (min(x for x, _ in turned) + shift_x, min(y for _, y in turned) + shift_y)
+
+
+sizes = cell_sizes(args.lef)
+units, die, components = read_def(f"{args.build}/{args.level}/final.def")
+rows = []
+for name, master, x, y, orient in components:
+    if name.startswith("spare_"):
+        rows.append((args.level, name, master, x / units, y / units, orient))
+if not rows:
+    fail(f"{args.level} has no spare cells")
+
+# each partition's spares, turned and moved as the level places the partition
+partition_spares = {}
+for part in args.partition:
+    part_units, part_die, part_components = read_def(f"{args.build}/{part}/final.def")
+    spares = [component for component in part_components if component[0].startswith("spare_")]
+    if not spares:
+        fail(f"{part} has no spare cells")
+    partition_spares[part] = (part_units, part_die, spares)
+placed = 0
+for instance, master, x, y, orient in components:
+    if master not in partition_spares:
+        continue
+    placed += 1
+    part_units, part_die, spares = partition_spares[master]
+    block_size = ((part_die[2] - part_die[0]) / part_units, (part_die[3] - part_die[1]) / part_units)
+    for name, cell, cell_x, cell_y, cell_orient in spares:
+        if cell not in sizes:
+            fail(f"no size for {cell} in the LEFs given")
+        width, height = sizes[cell]
+        if ORIENTS[cell_orient][1] != 0:
+            width, height = height, width
+        left = (cell_x - part_die[0]) / part_units
+        bottom = (cell_y - part_die[1]) / part_units
+        corner = box_in_parent((left, bottom, left + width, bottom + height), orient, (x / units, y / units), block_size)
+        turned = NAMES[multiply(ORIENTS[orient], ORIENTS[cell_orient])]
+        rows.append((master, f"{instance}/{name}", cell, corner[0], corner[1], turned))
+if args.partition and placed == 0:
+    fail(f"{args.level} places none of {' '.join(args.partition)}")
+
+with open(args.out, "w") as out:
+    out.write(f"# spare cells of {args.level}, written by scripts/spare_list.py from the final layouts\n")
+    out.write("# location is the lower-left corner of the placed cell, in um from the die's lower-left corner\n")
+    out.write(f"# {'level':<10} {'instance':<40} {'type':<22} {'x':>10} {'y':>10}  orient\n")
+    for level, name, cell, x, y, orient in rows:
+        out.write(f"{level:<12} {name:<40} {cell:<22} {x:10.3f} {y:10.3f}  {orient}\n")
+print(f"spare_list: {len(rows)} spare cells of {args.level} in {args.out}")
