@@ -44,6 +44,28 @@ done
 step flat_timing make flat-timing
 step targets make check-targets
 step netlist make check-netlist
+step ir_default_activity make ir-default-activity
+
+# a netlist check must fail on its faulty copy, with a verdict of its own
+# and not because the copy could not be made
+netlist_case() {
+  local output
+  local status=0
+  output=$(make "$1" CASE="$2" 2>&1) || status=$?
+  echo "$output"
+  [ $status -ne 0 ] || return 1
+  ! grep -q "the case does not apply\|which this check does not read\|no simulator" <<< "$output"
+}
+
+# the project's checks must each fail on their bad inputs
+step flat_timing_cases make flat-timing-case
+step targets_cases make check-targets-cases
+step handoff_sdc_cases make check-handoff-sdc-cases
+step ir_default_activity_cases make ir-default-activity-case
+step floorplan_case make check-floorplan-case
+step netlist_case_scan netlist_case check-scan-rule_bank tests/cases/netlist_scan_swap.txt
+step netlist_case_reset netlist_case check-reset-x tests/cases/netlist_reset_missing.txt
+step netlist_case_latency netlist_case check-latency tests/cases/netlist_bank_delay.txt
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
