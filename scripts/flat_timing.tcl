@@ -93,10 +93,11 @@ proc mean_arrival {instance} {
   return [expr {$total / $count}]
 }
 
+# the first entry that matches, as {pattern top partition}
 proc budget {level direction port} {
   foreach {pattern figure} [dict get $::budgets $level $direction] {
     if {[string match $pattern $port]} {
-      return $figure
+      return [list $pattern {*}$figure]
     }
   }
 }
@@ -230,7 +231,7 @@ foreach {instance level} $partitions {
         }
       }
       if {$figure eq "" || $arrival eq ""} continue
-      lassign $figure top_share partition_share
+      lassign $figure pattern top_share partition_share
       if {$side eq "max"} {
         if {$required eq ""} continue
         set before [expr {$arrival - $mean}]
@@ -242,8 +243,8 @@ foreach {instance level} $partitions {
           set used(partition) $before
           set used(top) $after
         }
-        set class [expr {[string match scan_* $port] ? " of scan ports" : [regexp {^(hin|hout)_} $port] ? " of stream ports" : ""}]
-        if {$class eq " of scan ports"} {
+        set class [expr {$pattern eq "*" ? "" : " of $pattern"}]
+        if {[string match scan_* $port]} {
           puts [format "      %s %s: top side %.1f ps of %s, partition side %.1f ps of %s" \
             $instance $port $used(top) $top_share $used(partition) $partition_share]
         }
