@@ -58,12 +58,13 @@ set_output_delay {*}$outside -max 700 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
 # scan is timed at speed so that the shift paths get hold repair. The slice's
-# scan pins stand on its west edge, about 236 um of wire from this partition's
-# scan pins, and with the 200 ps outside the slice the top's side took up to
-# 454 ps into scan_in and 442 ps out of scan_out in flat timing (run 08). So the
-# top keeps 550 ps of both, and this partition used at most 236 ps of scan_in
-# and 353 ps of scan_out. scan_en keeps 450 ps, of which the top used 388 ps
-# and this partition 413 ps of its 520 ps.
+# scan pins stand on its west edge, 237 um of wire from this partition's
+# scan_in pins and 155 um from its scan_out pins, and with the 200 ps outside
+# the slice the top's side took up to 454 ps into scan_in and 442 ps out of
+# scan_out in flat timing (run 08). So the top keeps 550 ps of both, and this
+# partition used at most 236 ps of scan_in and 353 ps of scan_out. scan_en
+# keeps 450 ps, of which the top used 388 ps and this partition 413 ps of its
+# 520 ps.
 set_input_delay {*}$outside -max 450 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 550 [get_ports scan_in*]

@@ -33,12 +33,13 @@ set_output_delay {*}$outside -max 650 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
 # scan is timed at speed so that the shift paths get hold repair. The slice's
-# scan pins stand on its west edge, 277 to 301 um of wire from a bank's scan
-# pins on the spine, and with the 200 ps outside the slice the top's side took
-# up to 590 ps into scan_in and 536 ps out of scan_out in flat timing (run 08).
-# So the top keeps 650 ps of scan_in (the bank used at most 217 ps) and 600 ps
-# of scan_out (the bank used at most 323 ps). scan_en keeps 450 ps, of which
-# the top's buffer tree used 381 ps and the bank's own 431 ps of its 520 ps.
+# scan pins stand on its west edge, 230 to 325 um of wire from a bank's scan
+# pins on the spine (261 to 290 um from scan_in), and with the 200 ps outside
+# the slice the top's side took up to 590 ps into scan_in and 536 ps out of
+# scan_out in flat timing (run 08). So the top keeps 650 ps of scan_in (the
+# bank used at most 217 ps) and 600 ps of scan_out (the bank used at most 323
+# ps). scan_en keeps 450 ps, of which the top's buffer tree used 381 ps and
+# the bank's own 431 ps of its 520 ps.
 set_input_delay {*}$outside -max 450 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 650 [get_ports scan_in*]

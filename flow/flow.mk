@@ -25,6 +25,9 @@ endef
 abstract_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 partition_gds = $(foreach part,$($(1)_PARTITIONS),$(BUILD)/$(part)/final.gds)
 
+# a partition's views and clock latency, which the top times at every stage
+partition_views = $(foreach part,$($(1)_PARTITIONS),$(call abstract_views,$(part)) $(BUILD)/$(part)/$(part)_SS.latency)
+
 # each stage keeps a stamp of its inputs' content, so a stage reruns only when
 # the stage before it wrote a different layout or its own scripts changed
 define layout_rules
@@ -43,7 +46,7 @@ $(BUILD)/$(1)/scan_swap.def: $(BUILD)/$(1)/scan_swap.stamp
 	$$(call layout_step,$(1),scan_swap)
 
 $(BUILD)/$(1)/global_place.stamp: FORCE $(BUILD)/$(1)/scan_swap.def
-	$$(call content_stamp,$(BUILD)/$(1)/scan_swap.def flow/lib/step_global_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,$(BUILD)/$(1)/scan_swap.def constraints/$(1).func.sdc $$(call partition_views,$(1)) flow/lib/step_global_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 $(BUILD)/$(1)/global_place.def: $(BUILD)/$(1)/global_place.stamp
 	$$(call layout_step,$(1),global_place)
@@ -62,7 +65,7 @@ $(BUILD)/$(1)/spares.def: $(BUILD)/$(1)/spares.stamp
 	$$(call layout_step,$(1),spares)
 
 $(BUILD)/$(1)/placed.stamp: FORCE $(BUILD)/$(1)/spares.def
-	$$(call content_stamp,$(BUILD)/$(1)/spares.def constraints/$(1).shift.sdc flow/lib/step_place.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,$(BUILD)/$(1)/spares.def constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(call partition_views,$(1)) flow/lib/step_place.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # placement, then its timing in both modes
 $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/placed.stamp
@@ -70,7 +73,7 @@ $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/placed.stamp
 	$$(call stage_timing,$(1),placed)
 
 $(BUILD)/$(1)/clock.stamp: FORCE $(BUILD)/$(1)/placed.def
-	$$(call content_stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/placed.def flow/lib/step_clock.tcl flow/scan/restitch.tcl flow/$(1)/clock.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(call partition_views,$(1)) $(BUILD)/$(1)/placed.def flow/lib/step_clock.tcl flow/scan/restitch.tcl flow/$(1)/clock.tcl flow/lib/step_timing.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # clock tree and the repair after it
 $(BUILD)/$(1)/clock.def: $(BUILD)/$(1)/clock.stamp
@@ -78,7 +81,7 @@ $(BUILD)/$(1)/clock.def: $(BUILD)/$(1)/clock.stamp
 	$$(call stage_timing,$(1),clock)
 
 $(BUILD)/$(1)/routed.stamp: FORCE $(BUILD)/$(1)/clock.def
-	$$(call content_stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/clock.def flow/lib/step_route.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(call partition_views,$(1)) $(BUILD)/$(1)/clock.def flow/lib/step_route.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # global and detailed route, with decap and fill, and extraction
 $(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef &: $(BUILD)/$(1)/routed.stamp
@@ -86,7 +89,7 @@ $(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef &: $(BUILD)/$(1)/routed.stamp
 	$$(call stage_timing,$(1),routed)
 
 $(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/routed.def
-	$$(call content_stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef flow/lib/step_eco.tcl flow/$(1)/eco.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(call partition_views,$(1)) $(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef flow/lib/step_eco.tcl flow/$(1)/eco.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # the ECO repairs what the routed layout still misses, and copies it if nothing
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/final.stamp

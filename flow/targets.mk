@@ -2,11 +2,17 @@ TARGET_CHECKS := $(BUILD)/target_checks
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 final_views = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
 
-# flat timing of all three levels, one mode and corner a session
-flat-timing: $(final_views)
+# flat timing of all three levels, one mode and corner a session, with the
+# slice's hand-off constraints. In a flat session the committed constraints
+# would take their clock reference from every register of the slice, where
+# the slice's budgets count from the top's own registers.
+flat_constraints = $(foreach run,$(FLAT_RUNS),$(HANDOFF)/upf_slice/upf_slice_$(lastword $(subst _, ,$(run))).$(firstword $(subst _, ,$(run))).sdc)
+
+flat-timing: $(final_views) $(flat_constraints)
 	@mkdir -p $(TARGET_CHECKS)
 	@failed=0; for run in $(FLAT_RUNS); do \
-		MODE=$${run%_*} CORNER=$${run#*_} BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS) $(PNR) scripts/flat_timing.tcl \
+		MODE=$${run%_*} CORNER=$${run#*_} SDC=$(HANDOFF)/upf_slice/upf_slice_$${run#*_}.$${run%_*}.sdc \
+		BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS) $(PNR) scripts/flat_timing.tcl \
 			> $(TARGET_CHECKS)/flat_$$run.log 2>&1 || failed=1; \
 		grep -E '^(PASS|FAIL|      .* budget)' $(TARGET_CHECKS)/flat_$$run.log; \
 		grep -q '^flat_timing .*: all passed' $(TARGET_CHECKS)/flat_$$run.log || failed=1; \

@@ -76,9 +76,6 @@ report_tns -$side -digits 1
 report_checks -path_delay $side -digits 1 -format full_clock
 
 # mean clock arrival at a partition's registers, as its constraints count it
-# the partition's constraints add a driving cell at every input that the flat
-# arrival already holds, so an input share here reads a few tens of ps high
-# and is reported, not judged
 proc mean_arrival {instance} {
   set total 0.0
   set count 0

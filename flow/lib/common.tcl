@@ -97,8 +97,12 @@ proc flow::read_constraints {} {
 
 # the top's side of every partition pin: a required time at an input pin and
 # an arrival at an output pin, each at the partition's share after its mean
-# clock arrival. That arrival is the clock at the partition's clk pin plus
-# the latency inside it, which its abstract step writes beside the views.
+# clock arrival. Once the tree stands, that arrival is the clock at the
+# partition's clk pin plus the latency inside it, which its abstract step
+# writes beside the views. Before the tree every register is clocked at the
+# ideal edge, the top's and the slice's reference too, so the share counts
+# from that edge. The delays serve every corner of a session, and the slow
+# corner's latency is taken, because the budgets bind at SS.
 proc flow::hold_top_budgets {} {
   variable build
   set count 0
@@ -106,9 +110,10 @@ proc flow::hold_top_budgets {} {
     set level [[$inst getMaster] getName]
     if {$level ni $::partitions} continue
     set name [$inst getName]
-    set latency [string trim [flow::read_text [file join [file dirname $build] $level ${level}_SS.latency]]]
+    set latency 0.0
     set reference [list -clock clk]
     if {[info exists ::clock_tree_built]} {
+      set latency [string trim [flow::read_text [file join [file dirname $build] $level ${level}_SS.latency]]]
       lappend reference -reference_pin [get_pins $name/clk]
     }
     foreach pin [get_pins $name/*] {
