@@ -3,10 +3,10 @@ Gwyniad-UPF design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it.
 Every finding below was shown with a failing case and is fixed in the plan and in the interface specification,
-except B2, which stands with the bound on cell power that the integration notes give. Findings R1
-to R10 come from the first review and S1 to S3 from a second review of the revised plan. L1 to L3 are changes to the
-architecture that layout runs forced, reviewed in the same way, and B1 to B5 come from a review of the bank's new
-floorplan (L3) by a reviewer who had no part in it. Tests named ``+test=`` are runs of the top-level
+except C2, which stands with its reason. Findings R1 to R10 come from the first review and S1 to S3 from a second
+review of the revised plan. L1 to L3 are changes to the architecture that layout runs forced, reviewed in the same
+way, B1 to B5 come from a review of the bank's new floorplan (L3) by a reviewer who had no part in it, and C1 to C6
+from a review of the spare cells, the scan port budgets with the top's held side, and the bank's grid by column. Tests named ``+test=`` are runs of the top-level
 testbench, and runs are the records in ``runs/``. The change to four slots a bucket fixed no fault and is a sizing
 decision of the plan.
 
@@ -160,7 +160,7 @@ decision of the plan.
        release 1.0 grid ``make ir-default-activity`` read 0.69% on VDD and 0.62% on VSS (8.5 mW of cells), with the
        worst VDD point in the action column, so the review's 1.04% was not reproduced. On the new grid it reads
        0.32% and 0.30% (9.2 mW of cells), and sign-off reads 0.18% and 0.19% on the testbench's activity, where
-       release 1.0 read 0.51% and 0.46%. Global route overflows nowhere, and sign-off keeps +53.5 ps of setup and
+       release 1.0 read 0.51% and 0.46% (run 11). Global route overflows nowhere, and sign-off keeps +53.5 ps of setup and
        +6.8 ps of hold.
      - ``make ir-default-activity`` and its bad inputs (``make ir-default-activity-case``), the sign-off command's
        ``ir`` check of ``rule_bank``
@@ -183,3 +183,51 @@ decision of the plan.
      - low
      - Each global route step removes its report first, and the first route of the route step writes its own.
      - the congestion maps of run 07
+   * - C1
+     - Before the clock tree the top's held port budgets added each partition's clock latency (190.8 ps in
+       ``hdr_pipe``, 223.3 ps in a bank), while the top's registers and the slice's reference stood at the ideal edge.
+       ``hout_data[400]`` read -104.0 ps at placement, 591 slice outputs failed and placement resized 3,968 cells,
+       while ``u_bank0/req_addr[0]`` was allowed 818 ps against its 600 ps share.
+     - medium
+     - Before the tree the shares count from the ideal edge, with no latency. After it they count from the
+       partition's ``clk`` pin plus its latency.
+     - placement timing of the top, run 12
+   * - C2
+     - The held delays serve every corner of a repair session, with the slow corner's latency. At FF they stand up to
+       77.7 ps late (``hdr_pipe``'s FF latency is 113.1 ps), and the top's flow read -7.1 ps of setup at FF on
+       ``hout_data[19]``.
+     - low
+     - None in the flow, because an SDC delay has no corner and the budgets bind at SS. Sign-off and flat timing judge
+       setup at SS, and the top's flow figures at FF say so in run 12.
+     - ``make flat-timing``, sign-off of ``upf_slice``, run 12
+   * - C3
+     - On ``hout_ready`` the top's flow read -8.3 ps where flat timing gave 32.9 ps of margin. 18.2 ps came from the
+       reference of the slice's own delays, which flat timing took from every register of the slice and the top's
+       flow from the top's own registers, 18.0 ps from the partition's ``clk`` pin taken at its early arrival with
+       no reconvergence credit, and 5 ps from the wire margin. The top's ECO upsized 1,306 cells for misses that flat
+       timing passes.
+     - low
+     - Flat timing reads the slice's hand-off constraints, whose reference is the top's register that sign-off picks.
+       The flow's remaining pessimism costs repair work and no slack.
+     - ``make flat-timing``, run 12
+   * - C4
+     - The top's stages after the floorplan did not rerun when a partition's timing views or latency changed and its
+       LEF did not, and placement did not rerun when the functional constraints changed.
+     - low
+     - Those stamps hold the partitions' views and latency, and placement's and global placement's hold the
+       functional constraints.
+     - the stamps of the run 12 build
+   * - C5
+     - The plan gave 277 to 301 um from the slice's scan pins to a bank's. The layout gives 230 to 325 um (261 to
+       290 um to ``scan_in``, the most to ``u_bank1/scan_en``), and 237 and 155 um to ``hdr_pipe``'s ``scan_in`` and
+       ``scan_out``.
+     - low
+     - The plan, the constraints and run 09 give the measured lengths. The shares hold: ``u_bank1/scan_en`` takes
+       406.2 ps of its 450 ps.
+     - ``make flat-timing``, run 12
+   * - C6
+     - The plan and run 10 cited run 12 before its record, and a comment in the flat timing script still said that
+       input shares are reported and not judged.
+     - low
+     - Run 12's record lands with release 1.1, and the comment is gone.
+     - this review

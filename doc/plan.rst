@@ -654,15 +654,18 @@ crossbar in run 07), so it gets most of the period. Each port's 1000 ps are spli
 setup uncertainty on top. A partition is constrained with the top's side as its input or output delay in ``func``.
 
 ==============================================  ========  ==============  =================================
-ports                                           top (ps)  partition (ps)  top's side measured, run 08 (ps)
+ports                                           top (ps)  partition (ps)  top's side measured, run 12 (ps)
 ==============================================  ========  ==============  =================================
-crossbar and spine inputs of every partition    600       370             551 (``meter_time`` into a bank)
-``hdr_pipe`` requests to the crossbar           700       270             695 (``req_valid``)
-bank responses to the return registers          650       320             621 (``rsp_src``)
-``hdr_pipe`` stream inputs                      550       420             535 (``hin_data``)
-``hout_ready``                                  540       430             within its share
-``hdr_pipe`` stream outputs                     640       330             613 (``hout_data``)
-scan ports                                      450       520             454 at 1 GHz, not judged
+crossbar and spine inputs of every partition    600       370             484 (``meter_time`` into a bank)
+``hdr_pipe`` requests to the crossbar           700       270             598 (``req_valid``)
+bank responses to the return registers          650       320             616 (``rsp_src``)
+``hdr_pipe`` stream inputs                      550       420             511 (``hin_desc``)
+``hout_ready``                                  540       430             507
+``hdr_pipe`` stream outputs                     640       330             601 (``hout_data``)
+``scan_en``, every partition                    450       520             408 (into a bank)
+bank ``scan_in``                                650       320             505
+bank ``scan_out``                               600       370             572
+``hdr_pipe`` ``scan_in`` and ``scan_out``       550       420             440 (``scan_in``)
 ==============================================  ========  ==============  =================================
 
 The split was 600 and 370 ps on every port until the review of the new bank floorplan (B1 in
@@ -671,11 +674,24 @@ the crossbar and through the bank select, and the responses through the return p
 top side holds the slice's own I/O delays, the top's port buffers, the strip's wires and the top's hold cells. A
 stream output once took a delay cell at each level, because both levels held it to a minimum output delay of 0, so
 ``hdr_pipe`` now leaves the slice's hold requirement to the top with a minimum output delay of -10 ps. The split is
-the same for all four bank copies. The scan ports of a partition get 450 ps outside, which is the 200 ps that the top
-keeps at its own scan pins plus 250 ps of wire from the south-west corner, and they are timed at the shift period in
-``shift``. *Gwyniad-UPF integration* lists the budgets by port. ``make flat-timing`` measures both sides of every
-partition pin with extracted parasitics across both levels and fails in ``func`` where a crossbar or spine port's
-side exceeds its share.
+the same for all four bank copies.
+
+The slice's scan pins stand on its west edge at y = 103 to 114 um, and the partitions' scan pins face the spine. A
+bank's scan pins lie 230 to 325 um of Manhattan distance from the slice's (261 to 290 um for ``scan_in``), and
+``hdr_pipe``'s 237 um (``scan_in``) and 155 um (``scan_out``). Scan is
+timed at the functional clock, so that the shift paths get hold repair, and the top's side holds the 200 ps that the
+slice keeps outside its own scan pins plus that wire. Run 08 read up to 590 ps on a bank's ``scan_in`` and 536 ps on
+its ``scan_out`` against 450 ps, so the shares were derived again from those lengths (run 09). In ``shift`` the
+period is 10 ns, and the partitions take the same budgets.
+
+The partitions' constraints hold their side of each budget. The top's flow holds its own side in ``func`` with a
+required time at every partition input pin and an arrival at every output pin, placed at the partition's share after
+its mean clock arrival. That arrival is the clock at the partition's ``clk`` pin plus the latency inside the
+partition, which each partition's abstract step writes beside its timing views, and 5 ps are kept for the wire from a
+pin to the partition's port buffer. Without this, repair let the top spend what a partition left unused (run 09). The
+budget table is a setting of the top's flow. *Gwyniad-UPF integration* lists the budgets by port. ``make
+flat-timing`` measures both sides of every partition pin with extracted parasitics across both levels and fails in
+``func`` where either side of any port exceeds its share.
 
 Utilization is the standard-cell area after synthesis with scan flip-flops, before the clock tree and repair, divided
 by the core area left after macros, halos and plain channels. The floorplan runs before the scan swap, so its script
@@ -721,10 +737,11 @@ Flat timing and the targets that sign-off does not measure are checked by two sc
 flat-timing`` reads the final netlists of all three levels, links the top and reads each level's SPEF, that of
 ``rule_bank`` once for each bank instance. The flow extracts one SPEF per level, so it serves both corners. Setup is
 judged at SS and hold at FF, in both modes, one corner a session, with the top's constraints. Every path must have
-positive slack. The script also reports the worst path across each side of every partition boundary, and compares the
-arrival at each partition pin with the partition's port budget, counted from the mean clock arrival at the
-partition's registers. Those budget figures include the driving cell that the partition's own constraints add again,
-so they are reported and not judged.
+positive slack. The script also reports the worst path across each side of every partition boundary, and measures
+both sides of every partition pin against its budget, counted from the mean clock arrival at the partition's
+registers, at the partition's own port buffer. In mode ``func`` it fails where either side of any port exceeds its
+share, and where a port does not end at one cell of its own inside the partition (a buffer behind an input, and a
+buffer, inverter, register or memory in front of an output).
 
 The first flat run found hold at FF 7.8 ps short on ``hin_data`` into ``hdr_pipe``, where the top alone read +1.3 ps.
 These inputs then came straight from the slice's pins, and they reached ``hdr_pipe`` up to 16.5 ps before its mean
@@ -740,8 +757,14 @@ and carries no signal wire. It holds each partition's utilization, as defined ab
 layout right after the scan swap. It reads the slice's LEF from the hand-off and checks that every pin lies on its
 planned edge, that the supply pins are on M7, and that no pin shape or obstruction covers a reserved M7 track or its
 spacing to the neighbouring tracks. It reads the IR drop of each level from that level's sign-off report, and checks
-each against its own share and every partition's drop plus the top's against 3%. A missing report fails. ``make
-flat-timing-case`` and ``make check-targets-cases`` must fail on the bad inputs in ``tests/cases/``.
+each against its own share and every partition's drop plus the top's against 3%. A missing report fails. It also
+checks the spare cells of each level (see `Spare cells`_).
+
+``make ir-default-activity`` estimates the bank's static drop with every cell at the timer's default activity, which
+sign-off does not measure (see `Layers and power`_), and ``make check-handoff-sdc`` loads every hand-off constraints file
+alone in OpenSTA (*Gwyniad-UPF integration*, Hand-off constraints). ``make flat-timing-case``, ``make
+check-targets-cases``, ``make check-handoff-sdc-cases`` and ``make ir-default-activity-case`` must fail on the bad
+inputs in ``tests/cases/``, and ``make signoff`` runs them all.
 
 
 RTL freeze

@@ -15,9 +15,9 @@ port (run 08, flat, ``func``, SS)  top's side (ps)                 share
 ``scan_en``, every partition       377.0 to 388.4                  450
 =================================  ==============================  ======
 
-The slice's scan pins stand on its west edge at y = 103 to 114 um. A bank's scan pins stand on the spine, 277 um
-(``u_bank0``, ``u_bank2``) to 301 um (``u_bank1``, ``u_bank3``) of Manhattan distance away, and ``hdr_pipe``'s about
-236 um. The plan's 250 ps of wire did not cover that distance, so the budgets were derived again from the routed
+The slice's scan pins stand on its west edge at y = 103 to 114 um. A bank's scan pins stand on the spine, 230 to
+325 um of Manhattan distance away (261 to 290 um for ``scan_in``, the most for ``u_bank1/scan_en``), and
+``hdr_pipe``'s 237 um (``scan_in``) and 155 um (``scan_out``). The plan's 250 ps of wire did not cover that distance, so the budgets were derived again from the routed
 distances and the measured sides: the banks give the top 650 ps of ``scan_in`` (the bank used at most 217 ps) and
 600 ps of ``scan_out`` (the bank used at most 323 ps), ``hdr_pipe`` gives it 550 ps of both (it used at most 236 and
 353 ps), and ``scan_en`` keeps 450 ps. Flat timing now judges every partition port in mode ``func``, scan and stream

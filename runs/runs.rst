@@ -36,6 +36,13 @@ run                        commit   level          stage reached  setup WNS, SS 
 08-release.rst             f6f6fb9  ``rule_bank``  sign-off       +39.3               0             +7.9               0             0             169.938 x 92.340   58.8%
 08-release.rst             f6f6fb9  ``hdr_pipe``   sign-off       +60.6               0             +11.2              0             0             183.978 x 96.120   57.8%
 08-release.rst             f6f6fb9  ``upf_slice``  sign-off       +91.1               0             +12.3              0             0             366.066 x 300.510  2.9%
+09-scan-budgets.rst        2a4c185  ``rule_bank``  sign-off       +35.8               0             +2.5               0             not measured  169.938 x 92.340   59.1%
+09-scan-budgets.rst        2a4c185  ``hdr_pipe``   sign-off       +32.8               0             +9.8               0             not measured  183.978 x 96.120   57.6%
+09-scan-budgets.rst        2a4c185  ``upf_slice``  routed to GDS  +19.4, flow         0             +14.9              0             not measured  366.066 x 300.510  3.1%
+10-spares.rst              3102d6e  ``rule_bank``  sign-off       +45.5               0             +8.9               not measured  not measured  169.938 x 92.340   not measured
+10-spares.rst              3102d6e  ``hdr_pipe``   sign-off       +46.1               0             +12.0              not measured  not measured  183.978 x 96.120   not measured
+10-spares.rst              3102d6e  ``upf_slice``  sign-off       +43.9               0             +14.6              not measured  0             366.066 x 300.510  not measured
+11-bank-grid.rst           3680433  ``rule_bank``  sign-off       +53.5               0             +6.8               0             0             169.938 x 92.340   not measured
 =========================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure there
