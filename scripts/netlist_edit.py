@@ -79,7 +79,10 @@ elif operation == "drop-reset":
     flops = [(match, pins) for match, pins in instances() if register in match.group(2) and "D" in pins]
     if len(flops) != 1:
         sys.exit(f"netlist_edit: {len(flops)} registers match {register}")
+    # hold buffers may stand between the gate and the register
     gate, gate_pins = driver(flops[0][1]["D"].group(2).strip())
+    while gate is not None and re.match(r"(BUF|HB)", gate.group(1)):
+        gate, gate_pins = driver(gate_pins["A"].group(2).strip())
     if gate is None or pin not in gate_pins:
         sys.exit(f"netlist_edit: the D input of {register} has no gate with pin {pin}")
     net = gate_pins[pin].group(2).strip()
