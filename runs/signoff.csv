@@ -9,18 +9,18 @@ hdr_pipe,bench_lookup_cycles_bank3,8
 hdr_pipe,bench_lookup_cycles_max,8
 hdr_pipe,bench_lookup_cycles_min,8
 hdr_pipe,bench_sweep_cycles_per_header,2.0751
-hdr_pipe,cell_area_um2,5822.28
+hdr_pipe,cell_area_um2,5884.18
 hdr_pipe,core_area_um2,10076.6
 hdr_pipe,die_area_um2,17684
 hdr_pipe,excepted_endpoints,0
 hdr_pipe,exceptions,1
-hdr_pipe,hold_slack_ns,0.011223
+hdr_pipe,hold_slack_ns,0.011974
 hdr_pipe,period_ns,1
-hdr_pipe,power_mw,38.9221
-hdr_pipe,setup_slack_ns,0.060578
+hdr_pipe,power_mw,38.7774
+hdr_pipe,setup_slack_ns,0.046106
 hdr_pipe,synth_cells,24151
 hdr_pipe,timed_endpoints,58543
-hdr_pipe,wire_length_um,319456
+hdr_pipe,wire_length_um,316471
 rule_bank,bench_cycles,13913
 rule_bank,bench_cycles_per_header,2
 rule_bank,bench_headers,6000
@@ -31,18 +31,18 @@ rule_bank,bench_lookup_cycles_bank3,8
 rule_bank,bench_lookup_cycles_max,8
 rule_bank,bench_lookup_cycles_min,8
 rule_bank,bench_sweep_cycles_per_header,2.0751
-rule_bank,cell_area_um2,1931.6
+rule_bank,cell_area_um2,1968.08
 rule_bank,core_area_um2,13440.4
 rule_bank,die_area_um2,15692.1
 rule_bank,excepted_endpoints,0
 rule_bank,exceptions,1
-rule_bank,hold_slack_ns,0.007889
+rule_bank,hold_slack_ns,0.00892
 rule_bank,period_ns,1
-rule_bank,power_mw,41.109
-rule_bank,setup_slack_ns,0.039336
+rule_bank,power_mw,41.0852
+rule_bank,setup_slack_ns,0.045504
 rule_bank,synth_cells,10450
 rule_bank,timed_endpoints,14577
-rule_bank,wire_length_um,189720
+rule_bank,wire_length_um,190080
 upf_slice,bench_cycles,13913
 upf_slice,bench_cycles_per_header,2
 upf_slice,bench_headers,6000
@@ -53,17 +53,17 @@ upf_slice,bench_lookup_cycles_bank3,8
 upf_slice,bench_lookup_cycles_max,8
 upf_slice,bench_lookup_cycles_min,8
 upf_slice,bench_sweep_cycles_per_header,2.0751
-upf_slice,cell_area_um2,736.246
+upf_slice,cell_area_um2,809.7
 upf_slice,core_area_um2,108571
 upf_slice,die_area_um2,110006
 upf_slice,excepted_endpoints,4
 upf_slice,exceptions,5
-upf_slice,hold_slack_ns,0.012252
+upf_slice,hold_slack_ns,0.014628
 upf_slice,lookup_cycles_spread,0
 upf_slice,max_delays_ns,1
 upf_slice,period_ns,1
-upf_slice,power_mw,206.061
-upf_slice,setup_slack_ns,0.091092
-upf_slice,synth_cells,3202
+upf_slice,power_mw,206.103
+upf_slice,setup_slack_ns,0.079015
+upf_slice,synth_cells,3198
 upf_slice,timed_endpoints,9113
-upf_slice,wire_length_um,129149
+upf_slice,wire_length_um,129321
