@@ -160,8 +160,8 @@ decision of the plan.
        release 1.0 grid ``make ir-default-activity`` read 0.69% on VDD and 0.62% on VSS (8.5 mW of cells), with the
        worst VDD point in the action column, so the review's 1.04% was not reproduced. On the new grid it reads
        0.32% and 0.30% (9.2 mW of cells), and sign-off reads 0.18% and 0.19% on the testbench's activity, where
-       release 1.0 read 0.51% and 0.46% (run 11). Global route overflows nowhere, and sign-off keeps +53.5 ps of setup and
-       +6.8 ps of hold.
+       release 1.0 read 0.51% and 0.46% (run 11). With the spare cells of release 1.1 the default activity reads
+       0.42% on VDD (10.1 mW of cells) and sign-off 0.17% and 0.19% (run 12). Global route overflows nowhere.
      - ``make ir-default-activity`` and its bad inputs (``make ir-default-activity-case``), the sign-off command's
        ``ir`` check of ``rule_bank``
    * - B3

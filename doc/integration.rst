@@ -5,12 +5,12 @@ The slice is a hard block of the DPU in ASAP7 at 1.0 GHz. A DPU carries two slic
 each slice faces its port's packet buffer with its header streams. The slice is built in three levels (the top
 ``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``) and is handed over as one block with one abstract.
 The two slices share no signal. The ports and registers are specified in Gwyniad-UPF interface and the floorplan and
-budgets in Gwyniad-UPF plan. Figures come from the sign-off of release 1.0, run 08 (see `Sources of the figures`_).
+budgets in Gwyniad-UPF plan. Figures come from the sign-off of release 1.1, run 12 (see `Sources of the figures`_).
 
 Placement in the DPU
 --------------------
 
-The abstract of run 08 is 366.066 x 300.510 um (aspect ratio 1.218). Coordinates are from its south-west corner.
+The abstract of run 12 is 366.066 x 300.510 um (aspect ratio 1.218). Coordinates are from its south-west corner.
 
 ===========================================  =====  ======  ==========================================
 pins                                         edge   layers  position (um)
@@ -60,32 +60,32 @@ straps densely. The plan takes a crossing at least every 20 um along each strap.
 that lie in different places and bounds the drop from above.
 
 =================================  =====  ===============  ===============
-level (run 08 sign-off)            share  VDD              VSS
+level (run 12 sign-off)            share  VDD              VSS
 =================================  =====  ===============  ===============
-``hdr_pipe``                       1%     0.76% (5.33 mV)  0.70% (4.87 mV)
-``rule_bank``                      1%     0.51% (3.59 mV)  0.46% (3.25 mV)
-``upf_slice``                      2%     1.44% (10.1 mV)  1.28% (8.98 mV)
-worst partition plus the top       3%     2.20%            1.98%
+``hdr_pipe``                       1%     0.67% (4.69 mV)  0.75% (5.25 mV)
+``rule_bank``                      1%     0.17% (1.19 mV)  0.19% (1.33 mV)
+``upf_slice``                      2%     1.44% (10.1 mV)  1.28% (8.96 mV)
+worst partition plus the top       3%     2.11%            2.03%
 =================================  =====  ===============  ===============
 
 The grid was planned for 2.5 mW a macro. Sign-off counted each macro at its Liberty power under the workload's
-activity (2.90 mW for a ``fakeram_256x128`` and 3.12 mW for a ``fakeram7_64x256`` on average) plus the 2.5 mW
-that the sign-off limits state, on average 5.40 mW for a bank memory and 5.62 mW for a delay memory. The power of one
+activity (2.89 mW for a ``fakeram_256x128`` and 3.12 mW for a ``fakeram7_64x256`` on average) plus the 2.5 mW
+that the sign-off limits state, on average 5.39 mW for a bank memory and 5.62 mW for a delay memory. The power of one
 slice on the sustained workload (6,000 headers at one every two cycles, mode ``func``, TT 0.70 V 25 C) is below.
 
 ===============================  ==========  ===========  ==========
-level (run 08 sign-off)          total (mW)  macros (mW)  cells (mW)
+level (run 12 sign-off)          total (mW)  macros (mW)  cells (mW)
 ===============================  ==========  ===========  ==========
-``rule_bank``, each copy         41.11       37.77        3.34
-``hdr_pipe``                     38.92       22.46        16.46
-``upf_slice``, its own cells     2.70                     2.70
-slice                            206.06      173.55       32.51
+``rule_bank``, each copy         41.09       37.76        3.32
+``hdr_pipe``                     38.78       22.48        16.30
+``upf_slice``, its own cells     2.99                     2.99
+slice                            206.10      173.52       32.59
 ===============================  ==========  ===========  ==========
 
-The bank's 1% share holds while its cells take less than about 11 mW, with 5.4 mW in each memory (Gwyniad-UPF design
-review, finding B2). With every cell toggling at the default activity (11.5 mW of cells) the bank read 1.04% on VDD.
-The workload's 3.34 mW is well inside the bound, and a DPU whose traffic drives the bank's cells harder must check the
-bank's drop again.
+The bank's M5 straps stand in every column of its rows (Gwyniad-UPF design review, finding B2), so its drop stays
+well inside its share at higher activity too. With every cell at the timer's default activity, which gives the
+bank's cells 10.13 mW in place of the workload's 3.32 mW, ``make ir-default-activity`` reads 0.42% on VDD, an estimate
+beside sign-off's own check.
 
 Clock
 -----
@@ -98,14 +98,15 @@ nets). The SRAM cells take 0.90 and 1.10 instead, because their models are typic
 =================  ==========================================  ========================================
 corner             latency, mean at the top's registers        all registers of the slice (flat run)
 =================  ==========================================  ========================================
-SS 0.63 V 100 C    388 ps                                      341 to 425 ps
-TT 0.70 V 25 C     288 ps                                      not measured
-FF 0.77 V 0 C      231 ps                                      209 to 258 ps
+SS 0.63 V 100 C    397 ps                                      338 to 433 ps
+TT 0.70 V 25 C     296 ps                                      not measured
+FF 0.77 V 0 C      239 ps                                      204 to 261 ps
 =================  ==========================================  ========================================
 
-Sign-off measured a skew of 16.1 ps in the top's tree, 21.7 ps in ``hdr_pipe`` and 21.7 ps in a bank, against the
-plan's bound of 30 ps a level, and at most 11.9 ps between a port register and its level's mean arrival (limit
-50 ps). Across the whole slice the flat run reads arrival times spread over 83.6 ps at SS and 48.8 ps at FF.
+The latencies are those that the hand-off constraints give in their comments. Sign-off measured a skew of 8.3 ps in
+the top's tree, 25.3 ps in ``hdr_pipe`` and 30.0 ps in a bank, against the plan's bound of 30 ps a level, and at most
+18.1 ps between a port register and its level's mean arrival (limit 50 ps). Across the whole slice the flat run reads
+arrival times spread over 94.9 ps at SS and 56.6 ps at FF.
 
 The external delays in the constraints count from the mean arrival of ``clk`` at the slice's registers, not from the
 ``clk`` pin. In the hand-off constraints that arrival is the clock pin of one register (see `Hand-off constraints`_).
@@ -118,7 +119,8 @@ Port budgets
 The slice is built for the external delays below (``upf_slice.func.sdc``), with a BUFx4 driving each input and 5 fF on
 each output. Each input goes to a register and each output comes from one, except ``hout_ready``, which drives the
 load enables of the output register in the same cycle. The stream and timestamp budgets hold in both modes. The
-targets give the scan pins no budget, and the slice keeps 200 ps outside for them.
+targets give the scan pins no budget, and the slice keeps 200 ps outside for them. The partitions' scan ports face
+the spine, 155 to 325 um of wire from the slice's scan pins, and their budgets below allow for that wire.
 
 ==========================================================================  ====  ============  ============
 pins                                                                        dir   maximum (ps)  minimum (ps)
@@ -145,19 +147,20 @@ bank responses to the return registers          650       320             0
 ``hdr_pipe`` stream inputs                      550       420             -15
 ``hout_ready``                                  540       430             -15
 ``hdr_pipe`` stream outputs                     640       330             -10
-scan ports                                      450       520             0
+``scan_en``, every partition                    450       520             0
+bank ``scan_in``                                650       320             0
+bank ``scan_out``                               600       370             0
+``hdr_pipe`` ``scan_in`` and ``scan_out``       550       420             0
 ==============================================  ========  ==============  ============
 
 ``make flat-timing`` checks these budgets. It reads the final netlists of the three levels with each level's SPEF (the
-bank's once for each instance), times setup at SS and hold at FF in both modes with the slice's constraints, and
-requires positive slack on all paths. It also measures both sides of each partition pin and fails in mode ``func``
-where the side of a crossbar or spine port exceeds its share. The sides of stream and scan ports are reported and not
-judged. The flat run of run 08 passed with +27.7 ps of setup at SS (a bank's meter update, from ``u_m`` to
-``u_update.s2_ticks_over[0]`` in ``u_bank1``) and +11.7 ps of hold at FF (a scan hop inside ``hdr_pipe``), and no
-partition share was exceeded. The least margin is 5.5 ps, on the top's side of ``u_hdr_pipe/req_valid`` (694.5 ps of
-700 ps). On the stream ports the top's side took up to 534.5 ps on the inputs and 613.4 ps on the outputs (shares 550
-and 640 ps), and the stream inputs reached ``hdr_pipe`` at most 3.2 ps before its mean clock arrival at FF. On the
-scan ports the top's side took up to 454.1 ps at speed, which the 10 ns shift period covers.
+bank's once for each instance), times setup at SS and hold at FF in both modes with the slice's hand-off constraints,
+and requires positive slack on all paths. It also measures both sides of each partition pin at the partition's own
+port buffer and fails in mode ``func`` where either side of any port exceeds its share. The top's flow holds its own
+side of every port, so the shares hold by construction and not by the partitions' leftover time. The flat run of run
+12 passed with +36.2 ps of setup at SS and +12.2 ps of hold at FF, and no share was exceeded. The least margin is
+21.3 ps, on the top's side of ``u_hdr_pipe/hout_ready`` (518.7 ps of 540 ps). The scan ports' top side took up to
+482.0 ps into a bank's ``scan_in`` and 464.8 ps out of its ``scan_out``.
 
 Reset
 -----
@@ -197,6 +200,21 @@ answer leaves in stream order on ``hout`` with config set and reason 7, for the 
 software that sent it. Gwyniad-UPF interface gives the formats (Configuration packets) and the framing and splicing
 that the packet buffer must follow (Header input, Header output).
 
+Spare cells
+-----------
+
+Every level carries clusters of spare gates for a functional fix in the metal layers alone: 400 in each bank, 1,216
+in ``hdr_pipe`` and 160 at the top, 2,976 in the slice. A cluster holds three NAND2x1, three NOR2x1, two INVx1, two
+BUFx2 and one each of AOI21x1, OAI21x1, AOI22x1 and OAI22x1, all RVT, with a TIEHIx1 and a TIELOx1 of its own. Every
+input of a spare is tied to its cluster's tie cells and every output is open. The cells are placed FIRM and marked
+dont_touch, and their names start with ``spare_``. The plan (Spare cells) gives where the clusters stand. A fix
+disconnects a spare's inputs from the tie nets and wires it into the logic, on the layers that the level routes.
+The slice has no spare flip-flops, so a fix that needs a new register is not metal-only.
+
+``build/handoff/<level>/<level>_spares.txt`` lists every spare of a level with its instance name, cell, the lower-left
+corner of the placed cell in um from the level's die origin, and its orientation. The slice's list holds all 2,976, the
+partitions' spares with their instance path (``u_bank2/spare_update0_nand2_0``) and in slice coordinates.
+
 Hand-off views
 --------------
 
@@ -213,6 +231,7 @@ Liberty  ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing views of each lev
 netlist  ``<level>.v``, ``upf_slice_flat.v``            each level's routed netlist, and all three flattened
 SPEF     ``<level>.spef``                               parasitics of each level, one file serving all corners
 SDC      ``<level>_<corner>.<mode>.sdc``                constraints of each level by corner and mode
+spares   ``<level>_spares.txt``                         every spare cell: level, instance, type, place
 =======  =============================================  ======================================================
 
 Each Liberty view is written in a session of its own at one corner (SS 0.63 V 100 C, TT 0.70 V 25 C or
@@ -282,8 +301,7 @@ the DPU's M8 mesh were not measured. The routed netlist gave a lookup of 8 cycle
 Sources of the figures
 ----------------------
 
-Every figure comes from run 08, the one ``make signoff`` of release 1.0 from a clean checkout of commit f6f6fb9
-(Gwyniad-UPF release 1.0): the sign-off command's report of each level, ``make flat-timing``, ``make check-targets``,
-``make check-netlist``, the abstracts and the hand-off views of that build. Every level passed sign-off in that run.
-The split of the stream ports' top side from that of the scan ports was read from the same netlists with the flat
-timing script's two groups taken apart, since the script reports them together.
+Every figure comes from run 12, the one ``make signoff`` of release 1.1 from a clean checkout of commit 75ea952
+(Gwyniad-UPF release 1.1): the sign-off command's report of each level, ``make flat-timing``, ``make check-targets``,
+``make check-netlist``, ``make ir-default-activity``, the abstracts and the hand-off views of that build. Every level
+passed sign-off in that run.

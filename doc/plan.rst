@@ -293,7 +293,8 @@ stream-port buffers in the port strip                  1,158 BUFx2, 101 um2 of 7
 =====================================================  ==============================================
 
 The spine is 24.03 um wide, which gives 667 M3 and 500 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
-168 M6 tracks. The top's cells grow to 736 um2 by the end of routing (run 08), the port strip's buffers among them.
+168 M6 tracks. The top's cells grow to 810 um2 by the end of routing (run 12), the port strip's buffers and the top's
+spare cells among them.
 The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32 um) of its 6.48 um hold cells.
 
 ``rule_bank``
@@ -390,8 +391,9 @@ The stacks set the height and the cell area sets the width. The extra M4 track l
 track grid, and the macros stand at y = 1.104 and 48.192 um. At 52% global placement packed the port buffers of the
 1,158 stream pins and their wires into the rows above the south edge, and 3 edges overflowed at placement and 10 after
 the clock tree. Global placement therefore fills a 12 um strip above the south edge to half and a 6 um strip along
-each stack's pin edge to 60%, and detailed placement and repair see no such limit. After the tree one M2 edge in the
-middle of the logic stays one track over in global route, and detailed routing is clean (run 07). The back-to-back
+each stack's pin edge to 60%, and detailed placement and repair see no such limit. After the tree global route leaves
+3 tracks over on M2 and M3 at x = 39 to 42 um, y = 28 to 32 um, a few um west of a spare cluster, and detailed routing
+is clean (run 12). The back-to-back
 pairs of the first floorplan overflowed global route by 1,175 tracks (run 02), which the design review records as L1.
 
 Layers and power
@@ -483,23 +485,24 @@ spine M5 and M6 carry only long wires (see `rule_bank`_). With a quarter everywh
 to M4 while M5 and M6 were 28% used. Global routing runs every one of its 50 congestion rounds. Design and timing repair then run on the global
 routes' parasitics, the moved cells are legalized and routed again, and decap and filler cells go in before detailed
 routing, so that the router sees their rails. Detailed routing runs up to 64 iterations, and the layout is extracted.
-An ECO stage repairs setup or hold only where the routed layout misses at either corner, and otherwise the routed
-layout is the final one. No level needed it in run 05.
+An ECO stage repairs the routed layout where it misses setup at either corner or keeps less than the 5 ps of hold
+margin, and otherwise the routed layout is the final one. In run 12 it ran at the top only, whose flow read -0.7 ps
+of setup against its held budgets after routing.
 
 =============  ==========  ====================  ==============  =============  =====================  =========
 level          clock skew  clock arrival, SS     setup WNS (SS)  hold WNS (FF)  global-route overflow  route DRC
 =============  ==========  ====================  ==============  =============  =====================  =========
-``rule_bank``  21.7 ps     343.4 to 424.5 ps     +39.3 ps        +7.9 ps        0                      0
-``hdr_pipe``   21.7 ps     340.8 to 422.4 ps     +60.6 ps        +11.2 ps       0                      0
-``upf_slice``  16.1 ps     355.3 to 420.6 ps     +91.1 ps        +12.3 ps       0                      0
+``rule_bank``  30.0 ps     342.9 to 429.4 ps     +45.5 ps        +8.9 ps        0                      0
+``hdr_pipe``   25.3 ps     338.1 to 424.0 ps     +46.1 ps        +12.0 ps       3                      0
+``upf_slice``  8.3 ps      364.8 to 433.0 ps     +79.0 ps        +14.6 ps       0                      0
 =============  ==========  ====================  ==============  =============  =====================  =========
 
-The figures are those of the release run (run 08), with extracted parasitics and the typical-only SRAM models derated
+The figures are those of the release run (run 12), with extracted parasitics and the typical-only SRAM models derated
 by 10%, so the timing is an estimate. Skew, slack and route DRC are the sign-off command's, each level alone. The
 clock arrival is that of flat timing at the registers of each level, counted from the slice's ``clk`` pin with the 5%
 OCV derates, over all four banks for ``rule_bank``, and its spread holds the derates too. Global routing overflows
-nowhere at placement or after the tree. In run 05 the top's worst hold path was on ``hin_data`` into ``hdr_pipe``,
-whose nets then ran from the top's pins without a repeater, and hold repair put about 6,200 cells into ``hdr_pipe``,
+nowhere at placement, and after the tree only by 3 tracks in ``hdr_pipe``. In run 05 the top's worst hold path was
+on ``hin_data`` into ``hdr_pipe``, whose nets then ran from the top's pins without a repeater, and hold repair put about 6,200 cells into ``hdr_pipe``,
 2,716 after the re-stitch by clock leaf (run 07).
 
 Spare cells
@@ -608,25 +611,9 @@ the final cell area beside the final utilization. ``make check-targets-cases`` m
 has lost its spares. Sign-off needs no entry for the spares: its structure check takes open outputs and tied inputs,
 and equivalence leaves out logic that drives nothing.
 
-Built on the commit of release 1.0, both partitions with their spares passed every check of sign-off but the record,
-which holds the main figures within 2% of the recorded ones: the bank's cell area rose by 2.3%, and the setup slack and
-wire length of ``hdr_pipe`` moved further. The top passed its logic, timing and layout groups, with one more cluster at
-the timestamp registers than it now has. The spares take sites that legalization would otherwise give to the cells
-around them, so the clock tree and repair end differently and the worst paths move by tens of ps either way. Each pair
-below gives release 1.0 first and the build with spares second.
-
-=============  ================  ================  =============  ================
-level          setup at SS (ps)  hold at FF (ps)   IR drop (%)    placed cells
-=============  ================  ================  =============  ================
-``rule_bank``  +39.3 / +50.8     +7.9 / +4.7       0.51 / 0.53    12,774 / 13,385
-``hdr_pipe``   +60.6 / +37.1     +11.2 / +10.4     0.76 / 0.76    30,142 / 31,017
-``upf_slice``  +91.1 / +62.1     +12.3 / +11.2     1.44 / 1.44    5,939 / 6,110
-=============  ================  ================  =============  ================
-
-The worst path of ``hdr_pipe`` stays the ``hin_valid`` input into the credit register. A build without the clusters in
-the 12 um strip along the south edge and at the output unit read +25.7 ps at routing, against +36.5 ps with them, so no
-one cluster causes the drop. The top's worst path stays the stream inputs into ``hdr_pipe``, whose timing view carries
-the longer path. Route and deck DRC found nothing at any level.
+The spares take sites that legalization would otherwise give to the cells around them, so the clock tree and repair
+end differently and the worst paths move by tens of ps either way. Run 10 records the trials that decided the mix and
+the places, and run 12 the figures of release 1.1.
 
 Budgets
 -------
@@ -656,16 +643,16 @@ setup uncertainty on top. A partition is constrained with the top's side as its 
 ==============================================  ========  ==============  =================================
 ports                                           top (ps)  partition (ps)  top's side measured, run 12 (ps)
 ==============================================  ========  ==============  =================================
-crossbar and spine inputs of every partition    600       370             484 (``meter_time`` into a bank)
-``hdr_pipe`` requests to the crossbar           700       270             598 (``req_valid``)
-bank responses to the return registers          650       320             616 (``rsp_src``)
-``hdr_pipe`` stream inputs                      550       420             511 (``hin_desc``)
-``hout_ready``                                  540       430             507
-``hdr_pipe`` stream outputs                     640       330             601 (``hout_data``)
-``scan_en``, every partition                    450       520             408 (into a bank)
-bank ``scan_in``                                650       320             505
-bank ``scan_out``                               600       370             572
-``hdr_pipe`` ``scan_in`` and ``scan_out``       550       420             440 (``scan_in``)
+crossbar and spine inputs of every partition    600       370             455 (``meter_time`` into a bank)
+``hdr_pipe`` requests to the crossbar           700       270             551 (``req_valid``)
+bank responses to the return registers          650       320             523 (``rsp_valid``)
+``hdr_pipe`` stream inputs                      550       420             521 (``hin_data``)
+``hout_ready``                                  540       430             519
+``hdr_pipe`` stream outputs                     640       330             586 (``hout_data``)
+``scan_en``, every partition                    450       520             388 (into ``hdr_pipe``)
+bank ``scan_in``                                650       320             482
+bank ``scan_out``                               600       370             465
+``hdr_pipe`` ``scan_in`` and ``scan_out``       550       420             412 (``scan_in``)
 ==============================================  ========  ==============  =================================
 
 The split was 600 and 370 ps on every port until the review of the new bank floorplan (B1 in
@@ -698,15 +685,16 @@ by the core area left after macros, halos and plain channels. The floorplan runs
 adds the area that each flip-flop's scan twin will take and sizes the rows for 52% of that sum. ``make
 check-targets`` holds each partition to 52% within one point on the layout right after the scan swap, which holds
 exactly those cells. Placement, the clock tree and
-repair add cells after that, and the last two columns give the flow's own figure at those stages (run 07). The first
+repair add cells after that, and the spare cells come in before placement. The last two columns give the flow's own
+figure at those stages, spares included (run 12). The first
 routed partitions were sized otherwise, ``hdr_pipe`` for 48% without scan flip-flops (56.6% with them) and the bank by
 its band and clock strip (25.6%).
 
 =============  ==============================  =========================  ====================  ======  ======
 level          sized for                       floorplan, without scan    with scan flip-flops  placed  routed
 =============  ==============================  =========================  ====================  ======  ======
-``hdr_pipe``   52% with scan flip-flops        44.1%                      52.0%                 54.1%   57.8%
-``rule_bank``  52% with scan flip-flops        46.9%                      52.4%                 55.7%   58.8%
+``hdr_pipe``   52% with scan flip-flops        44.1%                      52.0%                 55.1%   58.4%
+``rule_bank``  52% with scan flip-flops        46.9%                      52.4%                 56.7%   59.9%
 =============  ==============================  =========================  ====================  ======  ======
 
 Cells at first synthesis

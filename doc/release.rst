@@ -1,9 +1,32 @@
-Gwyniad-UPF release 1.0
+Gwyniad-UPF release 1.1
 =======================
 
-Release 1.0 of the Gwyniad-UPF slice is commit f6f6fb9. It is the first release that passes sign-off at all three
-levels, ``rule_bank``, ``hdr_pipe`` and ``upf_slice``, in one ``make signoff`` from a clean checkout, and the figures
-below come from that run (``runs/08-release.rst``).
+Release 1.1 of the Gwyniad-UPF slice is commit 75ea952. Like release 1.0 it passes sign-off at all three levels,
+``rule_bank``, ``hdr_pipe`` and ``upf_slice``, in one ``make signoff`` from a clean checkout, and the figures below come
+from that run (``runs/12-release.rst``). The RTL is the same as in release 1.0.
+
+Changes from release 1.0
+------------------------
+
+- Spare cells. Every level carries clusters of spare gates (NAND2, NOR2, INV, BUF, AOI21, OAI21, AOI22, OAI22, RVT)
+  with tie cells of their own, placed by a stage of the flow before placement, FIRM and dont_touch, named
+  ``spare_*``: 400 in a bank, 1,216 in ``hdr_pipe`` and 160 at the top, about 2% of the function cells. The hand-off
+  lists every spare with its place, and ``make check-targets`` checks their count, their reach from every row and
+  that no later stage moved or resized one. There are no spare flip-flops (the plan, Spare cells, says why).
+- Hand-off constraints. ``make handoff`` writes each level's ``func`` and ``shift`` constraints for each corner from
+  its final layout, with the clock reference written out as a register clock pin, so that they load in a plain timer
+  with the hand-off netlist, SPEF and Liberty. ``make check-handoff-sdc`` loads every file so, and the hand-off ends
+  with it.
+- The bank's grid. Its M5 pairs are placed by query in every column of rows and over every run of macros, which
+  closes design review B2: the bank's static drop is 0.19% on the workload at sign-off (0.51% in release 1.0) and
+  0.32% with every cell at the default activity (``make ir-default-activity``).
+- Scan port budgets. The partitions' scan ports carry budgets derived from the routed distances to the slice's scan
+  pins (650/320 ps for a bank's ``scan_in``, 600/370 ps for its ``scan_out``, 550/420 ps for ``hdr_pipe``'s), and
+  ``make flat-timing`` judges every partition port, scan and stream ports included. Release 1.0's documents quoted a
+  scan port's top side as 454 ps against 450 ps; a bank's read up to 590 ps in the same run.
+- The top's flow holds its own side of every partition port budget, counted from each partition's mean clock arrival,
+  because repair otherwise spent what a partition left unused.
+- ``make signoff`` also runs the default-activity drop and every project check's bad inputs.
 
 Contents
 --------
@@ -14,53 +37,59 @@ item                                   where
 RTL, SystemVerilog                     ``rtl/``, frozen since commit 3fdb636
 testbench and reference model          ``tb/``, with the known answers in ``tests/cases/``
 constraints by mode                    ``constraints/``, ``func`` and ``shift`` for every level
-layout flow                            ``flow/``: synthesis, scan, floorplan, power grid, placement, clock tree, routing
-                                       and ECO, driven by make
+layout flow                            ``flow/``: synthesis, scan, floorplan, power grid, spare cells, placement, clock
+                                       tree, routing and ECO, driven by make
 sign-off configuration                 ``signoff/``, with the locked limits of every level and an empty pending list
 specification                          ``doc/``: plan, interface, design review, verification, integration notes
 run records                            ``runs/``, with the sign-off excerpts, the recorded figures and the pictures
 hand-off views                         built by ``make handoff`` into ``build/handoff/`` with a ``MANIFEST``
 =====================================  ==================================================================================
 
-The hand-off views are the GDS, the LEF abstract, Liberty timing views at SS, TT and FF, the routed netlist, the SPEF
-and the SDC of both modes for every level, and the slice's flat netlist. One abstract and one set of views serve the
-four bank instances.
+The hand-off views are the GDS, the LEF abstract, Liberty timing views at SS, TT and FF, the routed netlist, the SPEF,
+the constraints of both modes at each corner and the spare cell list of every level, and the slice's flat netlist.
+One abstract and one set of views serve the four bank instances.
 
 Figures
 -------
 
 ==========================  ==================  ==================  ==================
-figure (run 08)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
+figure (run 12)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
 ==========================  ==================  ==================  ==================
 verdict                     SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
 die (um)                    169.938 x 92.340    183.978 x 96.120    366.066 x 300.510
 start utilization           52.4%               52.0%               not sized by it
-setup WNS at SS, ``func``   +39.3 ps            +60.6 ps            +91.1 ps
-hold WNS at FF              +7.9 ps             +11.2 ps            +12.3 ps
-static IR drop              0.51%               0.76%               1.44%
-placed cells                12,774              30,142              5,939
+setup WNS at SS, ``func``   +45.5 ps            +46.1 ps            +79.0 ps
+hold WNS at FF              +8.9 ps             +12.0 ps            +14.6 ps
+static IR drop              0.19%               0.75%               1.44%
+placed cells                13,268              30,895              6,281
+spare cells                 400                 1,216               160
 ==========================  ==================  ==================  ==================
 
-Flat timing across the three levels meets setup by 27.7 ps at SS and hold by 11.7 ps at FF, and every crossbar and
-spine port keeps both sides within its budget. Every bank answers a lookup in 8 cycles on the routed netlist, as candidate A and
+Flat timing across the three levels meets setup by +36.2 ps at SS and hold by +12.2 ps at FF, and every partition port
+keeps both sides within its budget. Every bank answers a lookup in 8 cycles on the routed netlist, as candidate A and
 B. The slice is 110,007 um2 with an aspect ratio of 1.218, and no SLVT cell is used.
+
+Building release 1.0
+--------------------
+
+Release 1.0 stays buildable from its own commit, f6f6fb9, with the same tools: check that commit out into a clean
+tree, link ``build/`` to an empty folder and run ``make signoff``. Its ``runs/signoff.csv`` holds release 1.0's figures,
+so the sign-off command's record check passes there, and ``runs/08-release.rst`` gives what that run should read.
 
 Open items
 ----------
 
-These stay open in release 1.0, each for the reason given.
+These stay open in release 1.1, each for the reason given.
 
-- The bank's static IR drop holds its 1% share only while its cells take less than about 11 mW. Sign-off reads 0.51%
-  on the testbench's activity, and with every cell toggling at the default activity the bank would read about 1.04%
-  (design review B2). A DPU whose traffic drives the banks' cells harder must check the drop again.
-- The top's side of ``hdr_pipe``'s stream and scan ports is reported and not judged by ``make flat-timing``. The
-  stream side holds the slice's own I/O delays, the top's port buffers and the delay cells that the slice's hold
-  requirement needs, and it moved from 673 to 613 ps on the outputs as the budgets changed in run 07. In run 08 the
-  stream ports keep their shares, and a scan port's top side reads 454 ps at the functional clock against 450 ps,
-  which the shift period covers.
 - The SRAM views are typical only and are derated by 10% at every corner, so the macros' timing and power are
   estimates.
 - Dynamic IR drop, power at SS and FF, and the clock arrival across the slice at TT were not measured.
-- The constraints take their clock reference from the sign-off command's SDC helper (``at_mean_arrival``), which an
-  integrator's flow must replace with its own reference.
-- The flat timing script's check that every partition port resolves to its buffer has no bad-input case of its own.
+- The top's flow holds its side of the port budgets with the slow corner's partition latency at every corner, so its
+  own setup figures at FF read a few ps short where sign-off and flat timing, which judge the budgets at SS, pass
+  (design review C2).
+- The bank's clock skew reads 30.0 ps at sign-off, at the plan's bound of 30 ps, up from 21.7 ps in release 1.0 with
+  the spare clusters in its columns. The port registers keep within 18.1 ps of the bank's mean arrival (limit
+  50 ps).
+- After the clock tree, global route leaves 3 tracks over in ``hdr_pipe``, a few um west of a spare cluster, where
+  release 1.0 had none. Detailed routing clears them with no DRC, and sign-off's routing and DRC checks pass.
+- GDS files differ between builds in their time stamps only; DEF, SPEF and netlists rebuild bit for bit.

@@ -285,8 +285,8 @@ registers, which reset leaves alone.
 
 ``make check-latency`` sends downlink headers that miss, one at a time, until every bank has answered at least four
 lookups as candidate A and four as candidate B. It counts the cycles from ``req_valid`` at ``u_hdr_pipe`` to its
-response register, and every count must be 8. On the routed netlists of release 1.0 (commit f6f6fb9, run 08) all
-54 lookups took 8 cycles.
+response register, and every count must be 8. On the routed netlists of release 1.1 (commit 75ea952, run 12) all
+54 lookups took 8 cycles, as they did in release 1.0 (run 08).
 
 ==============  ==============  ==============  ===============  ===============
 bank instance   candidate A     lookups as A    candidate B      lookups as B
@@ -297,13 +297,14 @@ bank instance   candidate A     lookups as A    candidate B      lookups as B
 ``u_bank3``     8 cycles        4               8 cycles         8
 ==============  ==============  ==============  ===============  ===============
 
-Flat timing holds across every bank instance on the same netlists (``make flat-timing`` in run 08). Each bank's
-ports keep at least 48.2 ps of hold slack at FF and 121.3 ps of setup slack at SS across the boundary, and the whole
-slice meets setup by 27.7 ps and hold by 11.7 ps.
+Flat timing holds across every bank instance on the same netlists (``make flat-timing`` in run 12). Each bank's
+ports keep at least 47.2 ps of hold slack at FF and 211.0 ps of setup slack at SS across the boundary, and the whole
+slice meets setup by 36.2 ps and hold by 12.2 ps.
 
 Each check fails on a faulty netlist copy described in ``tests/cases/netlist_*.txt``: two scan links swapped, a
 control register without its reset, and one bank's response a cycle late
-(``make check-latency CASE=tests/cases/netlist_bank_delay.txt``). The reset and latency traffic is misses, unparsed
+(``make check-latency CASE=tests/cases/netlist_bank_delay.txt``). ``make signoff`` runs all three copies, and each must
+fail with the check's own verdict. The reset and latency traffic is misses, unparsed
 headers and status reads only, and the latency is measured on the valid bits without contention. Hits, updates and a
 reset in mid-traffic are covered by the testbench on RTL and by the sign-off command's gate simulation, not here.
 

@@ -4,7 +4,7 @@ Runs
 Every run that decided something has its own record in this folder. The table gives each level's figures at the last
 stage that the run reached, and a cell that the run did not measure says so. Setup and TNS are taken in mode ``func``
 at SS, hold in mode ``func`` at FF. Overflow counts the tracks by which global route exceeds its capacity, at placement
-in runs 02 to 04, after detailed routing in run 05 and after the clock tree in runs 07 and 08, and route DRC counts the
+in runs 02 to 04, after detailed routing in run 05 and after the clock tree in runs 07 to 12, and route DRC counts the
 violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
@@ -43,6 +43,9 @@ run                        commit   level          stage reached  setup WNS, SS 
 10-spares.rst              3102d6e  ``hdr_pipe``   sign-off       +46.1               0             +12.0              not measured  not measured  183.978 x 96.120   not measured
 10-spares.rst              3102d6e  ``upf_slice``  sign-off       +43.9               0             +14.6              not measured  0             366.066 x 300.510  not measured
 11-bank-grid.rst           3680433  ``rule_bank``  sign-off       +53.5               0             +6.8               0             0             169.938 x 92.340   not measured
+12-release.rst             75ea952  ``rule_bank``  sign-off       +45.5               0             +8.9               0             0             169.938 x 92.340   59.9%
+12-release.rst             75ea952  ``hdr_pipe``   sign-off       +46.1               0             +12.0              3             0             183.978 x 96.120   58.4%
+12-release.rst             75ea952  ``upf_slice``  sign-off       +79.0               0             +14.6              0             0             366.066 x 300.510  3.2%
 =========================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure there
@@ -50,7 +53,10 @@ guessed the partition pins. Runs 02 to 04 time the placed design with placement 
 placed the partitions at commit 3fdb636, after the four-slot change of commits afab78d to 37ffccd, and synthesized the
 top without placing it. Run 05 times the final layouts with extracted parasitics and propagated clocks, and its
 record also gives each level at placement. Runs 06 to 08 give the sign-off command's figures, at SS for setup and FF
-for hold, from its own extraction, and run 08 is the release run of release 1.0. Every figure rests on typical-only
+for hold, from its own extraction, and run 08 is the release run of release 1.0. Run 09 gives sign-off's timing checks
+of the partitions and the top's own flow figure, which holds the top's side of the port budgets and so reads lower
+than sign-off. Run 10 gives sign-off's figures from runs of some of its checks, run 11 a whole sign-off of the bank,
+and run 12 is the release run of release 1.1. Every figure rests on typical-only
 SRAM models derated by 10%, so it is an estimate.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
@@ -61,7 +67,7 @@ Sign-off
 --------
 
 Sign-off results are recorded by the sign-off command itself. Each level's report, with every check and its verdict,
-is written to ``runs/signoff/`` (those of run 08 now), and the run's main figures to ``runs/signoff.csv``. A later sign-off run fails its
+is written to ``runs/signoff/`` (those of run 12 now), and the run's main figures to ``runs/signoff.csv``. A later sign-off run fails its
 record check when one of those figures moves by more than 2% from the file (a slack by more than 2% of the period), so
 the file is written again and committed after a change that moves them. ``make signoff`` runs the command on every
 level.
