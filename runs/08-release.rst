@@ -56,7 +56,9 @@ and spine port is inside its share on both sides, with the least margin on the t
 (694.5 ps of 700 ps) and of ``u_bank1/rsp_src[0]`` (621.0 ps of 650 ps). The stream ports, which it reports together
 with the scan ports and does not judge, also keep their shares when the two are read apart from the same run's
 netlists (the top's side took 534.5 ps of 550 ps on ``hin_data[482]`` and 613.4 ps of 640 ps on ``hout_data[338]``),
-and a scan port's top side reads 454.1 ps at the functional clock against 450 ps, which the shift period covers. Every
+and ``hdr_pipe``'s scan ports' top side reads up to 454.1 ps at the functional clock against 450 ps. The banks' scan
+ports, in the same run, read 502.3 to 590.4 ps into ``scan_in`` and 499.0 to 536.4 ps out of ``scan_out``, which this
+record first left out; run 09 gives them and the budgets derived from them. The shift period covers both. Every
 boundary keeps at least 90.2 ps of setup slack and 34.5 ps of hold slack, so the top's tree was left as it is. The
 clock reaches every register of the slice between 340.8 and 424.5 ps at SS (83.6 ps) and between 209.0 and 257.8 ps at
 FF (48.8 ps). ``make check-targets`` passes every target: SLVT 0% at every level, the die's aspect ratio 1.218, the
