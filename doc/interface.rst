@@ -78,7 +78,7 @@ reason  name                 outcome
 0       forward              edited as the action says, neither flag set
 1       miss                 no rule matched, punt
 2       unparsed             the header is not one that the slice parses, punt
-3       no local address     an uplink packet to an address outside the table, punt
+3       no local address     an uplink packet to an address outside the table, drop
 4       action mismatch      decapsulation of a plain packet or encapsulation of a tunnel packet, punt
 5       action drop          the action drops the packet, drop
 6       red drop             red with the drop-red bit set, drop
@@ -87,6 +87,8 @@ reason  name                 outcome
 
 A punted or dropped packet is sent unedited, with ``wlen`` and ``rlen`` both equal to ``in_valid``. Output bytes at or
 past ``wlen`` are undefined.
+
+Reason 3 is a drop from release 1.2 on. Release 1.1 punts it.
 
 Header input
 ~~~~~~~~~~~~
@@ -144,18 +146,24 @@ The parser reads the valid part of the window (``in_valid`` bytes, ``b[0]`` to `
    (the MF bit and the fragment offset, ``b[6] & 0x3f`` and ``b[7]``, all zero). Otherwise the packet is unparsed.
 #. If ``b[9]`` is 17 and the UDP destination port ``b[22:23]`` is 2152, it is an uplink tunnel packet. It needs
    ``in_valid >= 64``, GTP-U version 1 with PT and E set (``b[28] & 0xf4`` is 0x34), message type 0xff (``b[29]``),
-   next extension type 0x85 (``b[39]``), extension length 1 (``b[40]``), next extension type 0 after it (``b[43]``)
-   and an inner IPv4 header at byte 44 that has no options and is not a fragment. Otherwise it is unparsed. The TEID
-   is ``b[32:35]``, the QFI ``b[42] & 0x3f``, the outer address the outer destination ``b[16:19]``, and the key
-   address the inner source ``b[56:59]``. The inner protocol is ``b[53]``. For TCP (6) and UDP (17) the ports are
-   ``b[64:65]`` and ``b[66:67]`` and ``in_valid >= 68`` is needed, and for other protocols both ports are 0.
+   next extension type 0x85 (``b[39]``), extension length 1 (``b[40]``), PDU type 1 in bits 7:4 of ``b[41]``, next
+   extension type 0 after it (``b[43]``) and an inner IPv4 header at byte 44 that has no options and is not a
+   fragment. Otherwise it is unparsed. The TEID is ``b[32:35]``, the QFI ``b[42] & 0x3f``, the outer address the
+   outer destination ``b[16:19]``, and the key address the inner source ``b[56:59]``. The inner protocol is
+   ``b[53]``. For TCP (6) and UDP (17) the ports are ``b[64:65]`` and ``b[66:67]`` and ``in_valid >= 68`` is needed,
+   and for other protocols both ports are 0.
 #. Any other IPv4 packet is a downlink packet. TEID and QFI are 0, the outer address for the hash and the key address
    are both the destination ``b[16:19]``. For TCP and UDP the ports are ``b[20:21]`` and ``b[22:23]`` and
    ``in_valid >= 24`` is needed, or the packet is unparsed, and for other protocols both ports are 0.
 
+The PDU type check holds from release 1.2 on. An uplink packet must carry UL PDU session information, whose PDU
+type is 1 (3GPP TS 38.415, *PDU session user plane protocol*, UL PDU SESSION INFORMATION format). Bits 3:0 of
+``b[41]`` are not read. Release 1.1 does not read ``b[41]`` at all.
+
 The outer destination of an uplink packet is looked up in the local address table (registers 0 to 6). The lowest
 index that holds the address gives the 3-bit address index. An entry of 0 never matches. An uplink packet whose
-address is not in the table is punted (reason 3) without a lookup. A downlink packet takes index 7.
+address is not in the table is dropped (reason 3) without a lookup, so it is neither counted nor metered. A downlink
+packet takes index 7.
 
 Lookup key
 ~~~~~~~~~~

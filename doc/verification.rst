@@ -320,3 +320,89 @@ share above 25%, a missing sign-off report, rows removed until the start utiliza
 a reserved track, an unparsed LEF line, a missing LEF and a missing hand-off view). The flat script's check that every
 partition port resolves to its buffer has no case of its own. It failed once on the real netlists, on 15 descriptor
 bits that ``hdr_pipe`` never reads, which led to its rule for ports that nothing inside reads or drives.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two rules of *Gwyniad-UPF interface*. An uplink tunnel packet whose PDU type (bits 7:4 of
+``b[41]``) is not 1 is unparsed, and a packet with no local address (reason 3) is dropped instead of punted. The RTL,
+the model and the testbench of release 1.1 stay as they are, and ``eco/release_1.2.patch`` holds the change of all
+three. ``make eco-source`` applies it to a copy of the design, on which ``signoff/hdr_pipe_eco.toml`` and
+``signoff/upf_slice_eco.toml`` run.
+
+The patched model checks the PDU type with the other fields of the PDU session container and sets the drop flag for
+reason 3, so every run expects the new outcome wherever reason 3 occurs (``config``, ``reset`` and ``punt``). The new
+tests also state the outcome of each header they send: the reason, the punt and drop flags, the colour, and ``wlen``
+and ``rlen`` equal to ``in_valid``. The output descriptor must match that as well as the model, so that a rule that
+the model and the RTL get wrong in the same way still fails. A run fails unless every header with a stated outcome
+has left and been checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - run
+     - sends
+     - asserts
+   * - ``punt``
+     - Uplink headers of an installed rule with every PDU type from 0 to 15, bits 3:0 random, then type 1 with each
+       of bits 3:0 set alone and with all four set. Each follows a hit of an uplink rule and of a downlink rule, at
+       the full beat rate.
+     - Types other than 1 are unparsed (reason 2, punted, colour none). Type 1 is forwarded as the rule says
+       (reason 0, green). Neither is edited.
+   * - ``punt``
+     - 16 headers with the rule's tunnel and key but an outer destination outside the table: 0, the rule's own
+       address with one bit inverted, an unused address beside the table's, and a random one. Each follows a hit of
+       the rule, and a read of the rule's counters comes after them. Two of the 16 also carry PDU type 2.
+     - Reason 3 with drop set and punt clear, colour none, the packet unedited and not counted. The two with PDU
+       type 2 are unparsed and punted, because parsing comes first.
+   * - ``reset``
+     - A sixth reset amid hits. While the slice is in reset, an uplink header of a rule installed before it is put
+       at the port ahead of the beat held there. The reset empties the local address table, so that header's outer
+       address is no longer local.
+     - The header is the first one accepted after reset, with beat 0 in the first cycle of ``hin_ready``, and is
+       dropped with reason 3.
+
+Types 0, 2 and 15 alone would not catch bit 7 of the type stuck at 0, which only type 9 shows, so every type is
+sent. With the patch ``punt`` takes 2,539 cycles and ``reset`` 4,963, against 2,317 and 4,305 in release 1.1. The
+other runs take the cycles they took in release 1.1, and every figure of ``workload`` (13,913 cycles, 2.0 cycles per
+header, 8 lookup cycles in every bank) and of ``sweep`` is unchanged. All twelve runs take about 1.5 s.
+
+The sign-off command's checks on the patched copy gave these results.
+
+===================  ======  ================  ================  =============  ================
+configuration        cycles  lines             branches          mutants, all   mutants, control
+===================  ======  ================  ================  =============  ================
+``hdr_pipe_eco``     13,913  431 of 431        192 of 192        30 of 30       19 of 20
+``upf_slice_eco``    13,913  817 of 817        315 of 315        30 of 30       18 of 20
+===================  ======  ================  ================  =============  ================
+
+The survivors are ``hdr_pipe`` 105 and ``upf_slice`` 104 and 107, described above. The command draws its mutants
+from the whole RTL, and none of those drawn lies in the changed lines, so the change has a mutant check of its own.
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-mutants`` takes each patch in ``tests/eco_mutants/``, applies it to its own copy of the patched design,
+writes a design description for the copy with ``scripts/eco_design.py`` and runs all twelve runs through the
+sign-off command's bench check with ``signoff/hdr_pipe_eco.toml``. A mutant is killed when every run was built and
+ran and at least one failed. The check prints one line for each mutant and fails unless every mutant is killed, so a
+survivor and a mutant that does not apply or does not build both fail it.
+
+============================  =====================================================  ===============================
+mutant                        change                                                 failing runs
+============================  =====================================================  ===============================
+``pdu_type_zero``             the PDU type compared with 0 instead of 1              all but ``downlink``
+``pdu_type_low_bits``         the type taken from bits 3:0 of ``b[41]``              all but ``downlink``
+``pdu_type_bit7_low``         bit 7 of ``b[41]`` stuck at 0 in the type check        ``punt``
+``pdu_type_bit4_high``        bit 4 of ``b[41]`` stuck at 1 in the type check        ``punt``
+``pdu_type_unchecked``        the type check left out                                ``punt``
+``no_local_punted``           reason 3 back in the punt set and out of the drop set  ``config``, ``punt``, ``reset``
+``no_local_both``             reason 3 in both sets                                  ``config``, ``punt``, ``reset``
+``no_local_neither``          reason 3 in neither set                                ``config``, ``punt``, ``reset``
+``drop_without_action_drop``  reason 5 lost from the drop set                        ``punt``
+============================  =====================================================  ===============================
+
+All nine mutants are killed. ``make eco-mutants-case`` runs the same check on the patches in
+``tests/eco_mutants/cases/``: a comment added, which must survive, a patch made against release 1.1, which does not
+apply, and a syntax error, which does not elaborate. The check must fail on each with its own verdict, and it does.
