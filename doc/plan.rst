@@ -601,15 +601,18 @@ An ECO finds every spare by the pattern ``spare_*``. ``make handoff`` writes a l
 (``LEVEL_spares.txt``), one line a cell with its level, instance, type, the lower-left corner of the placed cell in um
 and its orientation. The slice's list holds the top's own spares and those of every partition instance in slice
 coordinates, with the instance path (``u_bank2/spare_update0_nand2_0``), turned and moved as the top's DEF places the
-instance.
+instance. The last column marks a spare as used once a metal fix has wired its output ``Y`` to a net, and as free
+while ``Y`` is open.
 
 ``make check-targets`` checks at each level the count of every type against the clusters and the mix above, and the
-reach of every type against the level's bound, sampling every row each micron along its length. It compares every
+reach of every type against the level's bound, sampling every row each micron along its length. A used spare still
+counts as placed, but the reach is measured to the free spares alone, against the same bounds. It compares every
 spare of the final layout with the layout of the spares stage (master, place and orientation) and holds each one
 FIRM and dont_touch, so a repair that had moved or resized a spare would fail it. It reports the spares' own share of
 the final cell area beside the final utilization. ``make check-targets-cases`` must fail on a bank whose port column
-has lost its spares. Sign-off needs no entry for the spares: its structure check takes open outputs and tied inputs,
-and equivalence leaves out logic that drives nothing.
+has lost its spares, and on an ``hdr_pipe`` whose AOI21 spares near the middle of the die are used. Sign-off needs no
+entry for the spares: its structure check takes open outputs and tied inputs, and equivalence leaves out logic that
+drives nothing.
 
 The spares take sites that legalization would otherwise give to the cells around them, so the clock tree and repair
 end differently and the worst paths move by tens of ps either way. Run 10 records the trials that decided the mix and

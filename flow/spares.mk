@@ -1,5 +1,6 @@
 # list of every spare cell of a level, those of its partitions in the
-# level's own coordinates, for metal-only fixes after tape-out
+# level's own coordinates, for metal-only fixes after tape-out, each marked
+# used or free from the final layout
 SPARE_LEFS = $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 define spare_list_rules
@@ -13,7 +14,8 @@ $(foreach level,$(LEVELS),$(eval $(call spare_list_rules,$(level))))
 
 SPARE_LISTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level)_spares.txt)
 
-# a level's GDS with every spare cell marked, over the M3 and M4 wires
+# a level's GDS with every spare cell marked over the M3 and M4 wires, and
+# the used ones ringed in a colour of their own
 # $(call spare_picture_rules,LEVEL,HEIGHT,MARK_UM)
 define spare_picture_rules
 spares-picture-$(1): $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1)_spares.txt

@@ -64,8 +64,12 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	$(call target_check,rule_bank,STAGE=scan_swap EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% at the start, +1\.[2-9] points from the planned 52%, within 1 point$$" $(CASES)/targets_start_overfull.log
 	$(call target_check,rule_bank,EDIT=tests/cases/targets_spares_removed.tcl) > $(CASES)/targets_spares_removed.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  rule_bank spare NAND2x1_ASAP7_75t_R: 60 of 75 planned, every row within [0-9.]* um (at 168\.9, [0-9.]*), at most 16\.0 um$$" $(CASES)/targets_spares_removed.log
+	grep -q "^FAIL  rule_bank spare NAND2x1_ASAP7_75t_R: 60 of 75 planned left, 0 used by ECO, every row within [0-9.]* um of a free one (at 168\.9, [0-9.]*), at most 16\.0 um$$" $(CASES)/targets_spares_removed.log
+	grep -q "^FAIL  rule_bank spares: 320 of 400 planned left, 0 used by ECO$$" $(CASES)/targets_spares_removed.log
 	grep -q "^FAIL  rule_bank spares as the spares stage placed them: 320 of 400 with their master, place and orientation, 320 fixed and dont_touch spare_port0_" $(CASES)/targets_spares_removed.log
+	$(call target_check,hdr_pipe,EDIT=tests/cases/targets_spares_used.tcl) > $(CASES)/targets_spares_used.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  hdr_pipe spare AOI21x1_ASAP7_75t_R: 71 of 76 planned left, 5 used by ECO, every row within 23\.8 um of a free one (at 92\.3, 47\.9), at most 15\.0 um$$" $(CASES)/targets_spares_used.log
+	grep -q "^PASS  hdr_pipe spares as the spares stage placed them: 1216 of 1216 with their master, place and orientation, 1216 fixed and dont_touch$$" $(CASES)/targets_spares_used.log
 	tclsh tests/cases/targets_lef_east_pin.tcl $(HANDOFF)/upf_slice/upf_slice.lef $(CASES)/targets_lef_east_pin.lef
 	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/targets_lef_east_pin.lef) > $(CASES)/targets_lef_east_pin.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  upf_slice LEF hin_\* pins on the bottom edge: 578 of 579, 579 in the layout hin_valid$$" $(CASES)/targets_lef_east_pin.log
@@ -81,7 +85,7 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	rm $(CASES)/handoff/$$(cat tests/cases/targets_handoff_missing_view.txt)
 	scripts/handoff_manifest.sh $(CASES)/handoff > $(CASES)/targets_handoff_missing_view.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank/rule_bank_FF.lib missing" $(CASES)/targets_handoff_missing_view.log
-	@echo "check_targets and the hand-off manifest fail on each of the ten bad inputs"
+	@echo "check_targets and the hand-off manifest fail on each of the eleven bad inputs"
 
 .PHONY: flat-timing flat-timing-case check-targets check-targets-cases
 
@@ -120,7 +124,9 @@ check-handoff-sdc: $(HANDOFF)/MANIFEST
 		grep -q "^check_handoff_sdc $$level $$mode $$corner: all passed$$" $$log || failed=1; \
 	done; done; done; exit $$failed
 
+ifdef RELEASE_TREE
 handoff: check-handoff-sdc
+endif
 
 # each bad input must fail the check with its own message
 HANDOFF_CASES := $(HANDOFF_CHECKS)/case

@@ -114,18 +114,46 @@ foreach inst [$block getInsts] {
 set share [expr {$cells ? double($slvt) / $cells : 1.0}]
 check [expr {$cells > 0 && $share <= $max_slvt_share}] [format "SLVT %d of %d cells (%.1f%%), at most %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $max_slvt_share}]]
 
-# spares: the planned count of every type, and a spare of every type near
-# every row point, sampled each micron along the rows, by Manhattan distance
-# between the point on the row's middle line and the spare's centre
+# spares: the planned count of every type, and a free spare of every type
+# near every row point, sampled each micron along the rows, by Manhattan
+# distance between the point on the row's middle line and the spare's centre
+# a spare whose Y drives a net belongs to a metal fix, so it still counts as
+# placed but gives no reach
 set spares [dict create]
+set used [dict create]
 foreach master [dict keys $spare_mix] {
   dict set spares $master {}
+  dict set used $master 0
 }
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![dict exists $used $master]} {
+    dict set spares $master {}
+    dict set used $master 0
+  }
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    dict incr used $master
+    puts "      $design [$inst getName] used, drives [[$output getNet] getName]"
+    continue
+  }
   set box [$inst getBBox]
-  dict lappend spares [[$inst getMaster] getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend spares $master [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+set left_total 0
+set used_total 0
+set planned_total 0
+dict for {master count} $spare_mix {
+  incr planned_total [expr {[dict get $target spare_clusters] * $count}]
+}
+dict for {master places} $spares {
+  incr left_total [llength $places]
+  incr used_total [dict get $used $master]
+}
+check [expr {$left_total + $used_total == $planned_total}] "spares: $left_total of $planned_total planned left, $used_total used by ECO"
+
 set step [$block getDbUnitsPerMicron]
 set reach_limit [dict get $target spare_reach]
 dict for {master places} $spares {
@@ -152,10 +180,12 @@ dict for {master places} $spares {
     }
   }
   set planned [expr {[dict exists $spare_mix $master] ? [dict get $target spare_clusters] * [dict get $spare_mix $master] : 0}]
+  set taken [dict get $used $master]
   set reach [expr {$worst == inf ? "inf" : [format %.1f [flow::microns $worst]]}]
   set point [expr {[llength $worst_point] ? [format " (at %.1f, %.1f)" [flow::microns [lindex $worst_point 0]] [flow::microns [lindex $worst_point 1]]] : ""}]
-  check [expr {[llength $places] == $planned && $worst <= $reach_limit * $step}] \
-    [format "spare %s: %d of %d planned, every row within %s um%s, at most %.1f um" $master [llength $places] $planned $reach $point $reach_limit]
+  check [expr {[llength $places] + $taken == $planned && $worst <= $reach_limit * $step}] \
+    [format "spare %s: %d of %d planned left, %d used by ECO, every row within %s um of a free one%s, at most %.1f um" \
+      $master [llength $places] $planned $taken $reach $point $reach_limit]
 }
 
 # spares as the spares stage placed them, fixed and dont_touch, so that no

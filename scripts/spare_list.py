@@ -29,6 +29,9 @@ COMPONENT = re.compile(
     re.M,
 )
 
+# a spare is used once a fix has wired its output Y to a net
+USED = re.compile(r"\(\s*(spare_\S+)\s+Y\s*\)")
+
 
 def fail(message):
     sys.exit(f"spare_list: {message}")
@@ -47,7 +50,11 @@ def read_def(path):
     components = [
         (name, master, int(x), int(y), orient) for name, master, x, y, orient in COMPONENT.findall(section.group(1))
     ]
-    return int(units.group(1)), tuple(int(value) for value in die.groups()), components
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        fail(f"{path} has no nets")
+    used = set(USED.findall(nets.group(1)))
+    return int(units.group(1)), tuple(int(value) for value in die.groups()), components, used
 
 
 def cell_sizes(paths):
@@ -80,28 +87,28 @@ def box_in_parent(box, orient, location, size):
 
 
 sizes = cell_sizes(args.lef)
-units, die, components = read_def(f"{args.build}/{args.level}/final.def")
+units, die, components, used = read_def(f"{args.build}/{args.level}/final.def")
 rows = []
 for name, master, x, y, orient in components:
     if name.startswith("spare_"):
-        rows.append((args.level, name, master, x / units, y / units, orient))
+        rows.append((args.level, name, master, x / units, y / units, orient, name in used))
 if not rows:
     fail(f"{args.level} has no spare cells")
 
 # each partition's spares, turned and moved as the level places the partition
 partition_spares = {}
 for part in args.partition:
-    part_units, part_die, part_components = read_def(f"{args.build}/{part}/final.def")
+    part_units, part_die, part_components, part_used = read_def(f"{args.build}/{part}/final.def")
     spares = [component for component in part_components if component[0].startswith("spare_")]
     if not spares:
         fail(f"{part} has no spare cells")
-    partition_spares[part] = (part_units, part_die, spares)
+    partition_spares[part] = (part_units, part_die, spares, part_used)
 placed = 0
 for instance, master, x, y, orient in components:
     if master not in partition_spares:
         continue
     placed += 1
-    part_units, part_die, spares = partition_spares[master]
+    part_units, part_die, spares, part_used = partition_spares[master]
     block_size = ((part_die[2] - part_die[0]) / part_units, (part_die[3] - part_die[1]) / part_units)
     for name, cell, cell_x, cell_y, cell_orient in spares:
         if cell not in sizes:
@@ -113,14 +120,17 @@ for instance, master, x, y, orient in components:
         bottom = (cell_y - part_die[1]) / part_units
         corner = box_in_parent((left, bottom, left + width, bottom + height), orient, (x / units, y / units), block_size)
         turned = NAMES[multiply(ORIENTS[orient], ORIENTS[cell_orient])]
-        rows.append((master, f"{instance}/{name}", cell, corner[0], corner[1], turned))
+        rows.append((master, f"{instance}/{name}", cell, corner[0], corner[1], turned, name in part_used))
 if args.partition and placed == 0:
     fail(f"{args.level} places none of {' '.join(args.partition)}")
 
 with open(args.out, "w") as out:
     out.write(f"# spare cells of {args.level}, written by scripts/spare_list.py from the final layouts\n")
     out.write("# location is the lower-left corner of the placed cell, in um from the die's lower-left corner\n")
-    out.write(f"# {'level':<10} {'instance':<40} {'type':<22} {'x':>10} {'y':>10}  orient\n")
-    for level, name, cell, x, y, orient in rows:
-        out.write(f"{level:<12} {name:<40} {cell:<22} {x:10.3f} {y:10.3f}  {orient}\n")
-print(f"spare_list: {len(rows)} spare cells of {args.level} in {args.out}")
+    out.write("# state is used where a fix has wired the output Y to a net and free where Y is open\n")
+    out.write("# (tie cells have no Y and are always free)\n")
+    out.write(f"# {'level':<10} {'instance':<40} {'type':<22} {'x':>10} {'y':>10}  orient  state\n")
+    for level, name, cell, x, y, orient, is_used in rows:
+        out.write(f"{level:<12} {name:<40} {cell:<22} {x:10.3f} {y:10.3f}  {orient:<6}  {'used' if is_used else 'free'}\n")
+used_count = sum(1 for row in rows if row[-1])
+print(f"spare_list: {len(rows)} spare cells of {args.level}, {used_count} used, in {args.out}")
