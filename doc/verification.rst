@@ -331,11 +331,12 @@ three. ``make eco-source`` applies it to a copy of the design, on which ``signof
 ``signoff/upf_slice_eco.toml`` run.
 
 The patched model checks the PDU type with the other fields of the PDU session container and sets the drop flag for
-reason 3, so every run expects the new outcome wherever reason 3 occurs (``config``, ``reset`` and ``punt``). The new
-tests also state the outcome of each header they send: the reason, the punt and drop flags, the colour, and ``wlen``
-and ``rlen`` equal to ``in_valid``. The output descriptor must match that as well as the model, so that a rule that
-the model and the RTL get wrong in the same way still fails. A run fails unless every header with a stated outcome
-has left and been checked.
+reason 3, so every run expects the new outcome wherever reason 3 occurs (``config``, ``backpressure``, ``reset`` and
+``punt``). The new tests also state the outcome of each header they send: the reason, the punt and drop flags, the
+colour, and ``wlen`` and ``rlen`` equal to ``in_valid``. None of these headers is edited, so the valid bytes of both
+output beats must also equal the window that was accepted. The output must match the stated outcome as well as the
+model, so that a rule that the model and the RTL get wrong in the same way still fails. A run fails unless every
+header with a stated outcome has left and been checked.
 
 .. list-table::
    :header-rows: 1
@@ -356,17 +357,63 @@ has left and been checked.
        the rule, and a read of the rule's counters comes after them. Two of the 16 also carry PDU type 2.
      - Reason 3 with drop set and punt clear, colour none, the packet unedited and not counted. The two with PDU
        type 2 are unparsed and punted, because parsing comes first.
+   * - ``punt``
+     - 25 headers in consecutive header slots, in which a reason 3 header stands before and after one header of each
+       other reason. The other reasons come twice, in a new random order each time: a forward hit, a miss, an
+       unparsed header, a downlink hit of a decapsulating rule, a hit of a dropping rule, and a hit of a metered
+       rule with drop red set whose buckets hold 100 bytes, against headers of 150 to 300 bytes. The first round
+       sends an uplink miss and a PDU type other than 1, the second a downlink miss and an outer IHL of 6.
+     - Reasons 1, 2 and 4 are punted and reasons 3, 5 and 6 are dropped. The colour is green for the hits, red for
+       the red drop and none for the rest, and no header is edited. The 25 headers must have been accepted two
+       cycles apart.
    * - ``reset``
      - A sixth reset amid hits. While the slice is in reset, an uplink header of a rule installed before it is put
        at the port ahead of the beat held there. The reset empties the local address table, so that header's outer
        address is no longer local.
      - The header is the first one accepted after reset, with beat 0 in the first cycle of ``hin_ready``, and is
        dropped with reason 3.
+   * - ``reset``
+     - A seventh and an eighth reset in the same way, with PDU type 2 and then 0 in the header put at the port.
+     - Each header is the first one accepted after its reset, in the first cycle of ``hin_ready``, and is unparsed
+       and punted (reason 2). Without the type check it would be dropped with reason 3, since the table is empty.
+   * - ``backpressure``
+     - After the random phases, four times: a header of a dropping rule's tunnel to an address outside the table,
+       followed in the next two header slots by a miss and a hit of that rule, in alternating order. ``hout_ready``
+       is held low for 4 to 16 cycles from the first cycle in which beat 0 of the first header is on the output.
+     - The stall falls on that beat for its whole length, and both headers behind it were accepted before it ended.
+       The beat must not change while ``hout_ready`` is low. The three headers leave in order, reason 3 dropped,
+       the miss punted with colour none and the action drop dropped with colour green, all unedited.
+   * - ``downlink``
+     - After the hits, for every value of bits 7:4 of byte 41 (payload in a downlink packet) with bits 3:0 random,
+       a hit of an unmetered forwarding rule, a hit of a decapsulating rule and a miss. The 48 headers are 42 to
+       300 bytes long and come at the full beat rate.
+     - The outcome of release 1.1 for each: forward (reason 0, green), action mismatch (reason 4, punted, green)
+       and miss (reason 1, punted, colour none), all unedited.
 
 Types 0, 2 and 15 alone would not catch bit 7 of the type stuck at 0, which only type 9 shows, so every type is
-sent. With the patch ``punt`` takes 2,539 cycles and ``reset`` 4,963, against 2,317 and 4,305 in release 1.1. The
-other runs take the cycles they took in release 1.1, and every figure of ``workload`` (13,913 cycles, 2.0 cycles per
-header, 8 lookup cycles in every bank) and of ``sweep`` is unchanged. All twelve runs take about 1.5 s.
+sent. Four runs take more cycles with the patch.
+
+================  ===========  ===========
+run               release 1.1  release 1.2
+================  ===========  ===========
+``backpressure``  6,465        6,725
+``reset``         4,305        6,284
+``downlink``      1,907        2,147
+``punt``          2,317        2,717
+================  ===========  ===========
+
+The other runs take the cycles they took in release 1.1, and every figure of ``workload`` (13,913 cycles, 2.0 cycles
+per header, 8 lookup cycles in every bank) and of ``sweep`` is unchanged. All twelve runs take about 1.3 s.
+
+Each of the last four cases was seen to fail on a faulty copy of the RTL, with the stated outcome reported as well
+as the model's. A reason 3 header punted when the header before it was a mismatch or a drop failed ``punt`` alone.
+The type check left off until the first header after reset failed ``reset`` alone. A stalled reason 3 descriptor
+that sets its punt bit failed ``backpressure`` alone. The type check applied to downlink packets failed every run
+with downlink traffic, and in ``downlink`` the stated outcomes of the hit, the mismatch and the miss failed for each
+of the 15 values other than 1. A copy that makes only value 15 unparsed failed the same runs, and those three
+headers alone. The earlier downlink traffic, whose byte 41 is random, reaches the limit of 20 errors first, so these
+counts were taken with the limit raised in a copy of the testbench. Only the downlink fault is kept as a mutant
+(``pdu_type_on_downlink``), because the others add registers to the change or alter logic outside it.
 
 The sign-off command's checks on the patched copy gave these results.
 
@@ -389,20 +436,47 @@ sign-off command's bench check with ``signoff/hdr_pipe_eco.toml``. A mutant is k
 ran and at least one failed. The check prints one line for each mutant and fails unless every mutant is killed, so a
 survivor and a mutant that does not apply or does not build both fail it.
 
-============================  =====================================================  ===============================
-mutant                        change                                                 failing runs
-============================  =====================================================  ===============================
-``pdu_type_zero``             the PDU type compared with 0 instead of 1              all but ``downlink``
-``pdu_type_low_bits``         the type taken from bits 3:0 of ``b[41]``              all but ``downlink``
-``pdu_type_bit7_low``         bit 7 of ``b[41]`` stuck at 0 in the type check        ``punt``
-``pdu_type_bit4_high``        bit 4 of ``b[41]`` stuck at 1 in the type check        ``punt``
-``pdu_type_unchecked``        the type check left out                                ``punt``
-``no_local_punted``           reason 3 back in the punt set and out of the drop set  ``config``, ``punt``, ``reset``
-``no_local_both``             reason 3 in both sets                                  ``config``, ``punt``, ``reset``
-``no_local_neither``          reason 3 in neither set                                ``config``, ``punt``, ``reset``
-``drop_without_action_drop``  reason 5 lost from the drop set                        ``punt``
-============================  =====================================================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
 
-All nine mutants are killed. ``make eco-mutants-case`` runs the same check on the patches in
+   * - mutant
+     - change
+     - failing runs
+   * - ``pdu_type_zero``
+     - the PDU type compared with 0 instead of 1
+     - all but ``downlink``
+   * - ``pdu_type_low_bits``
+     - the type taken from bits 3:0 of ``b[41]``
+     - all but ``downlink``
+   * - ``pdu_type_bit7_low``
+     - bit 7 of ``b[41]`` stuck at 0 in the type check
+     - ``punt``
+   * - ``pdu_type_bit4_high``
+     - bit 4 of ``b[41]`` stuck at 1 in the type check
+     - ``punt``, ``reset``
+   * - ``pdu_type_unchecked``
+     - the type check left out
+     - ``punt``, ``reset``
+   * - ``pdu_type_on_downlink``
+     - the type check applied to downlink packets as well
+     - all but ``row_merge``, ``sweep``, ``refill`` and ``precedence``, which send uplink headers alone
+   * - ``no_local_punted``
+     - reason 3 back in the punt set and out of the drop set
+     - ``backpressure``, ``config``, ``punt``, ``reset``
+   * - ``no_local_both``
+     - reason 3 in both sets
+     - ``backpressure``, ``config``, ``punt``, ``reset``
+   * - ``no_local_neither``
+     - reason 3 in neither set
+     - ``backpressure``, ``config``, ``punt``, ``reset``
+   * - ``drop_without_action_drop``
+     - reason 5 lost from the drop set
+     - ``backpressure``, ``punt``
+   * - ``release_1.1_rtl``
+     - release 1.1's RTL under the patched testbench
+     - ``backpressure``, ``config``, ``punt``, ``reset``
+
+All eleven mutants are killed. ``make eco-mutants-case`` runs the same check on the patches in
 ``tests/eco_mutants/cases/``: a comment added, which must survive, a patch made against release 1.1, which does not
 apply, and a syntax error, which does not elaborate. The check must fail on each with its own verdict, and it does.

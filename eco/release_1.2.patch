@@ -53,7 +53,7 @@ diff -ru a/rtl/hdr_pipe/hp_parse.sv b/rtl/hdr_pipe/hp_parse.sv
 diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
 --- a/tb/upf_bench.sv
 +++ b/tb/upf_bench.sv
-@@ -15,6 +15,15 @@
+@@ -15,6 +15,16 @@
    // cover its request, the empty slot and the refill in flight
    localparam int HOLE_LIMIT = 48;
  
@@ -64,17 +64,23 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
 +    bit drop;
 +    logic [1:0] colour;
 +    int in_valid;
++    window_t data;
 +  } stated_outcome;
 +
    class bench;
      // pins, driven and sampled by the bench module
      logic rst_n;
-@@ -84,6 +93,13 @@
+@@ -84,6 +94,18 @@
      int handle_next;
      int search_steps;
      int truncated_outputs;
 +    stated_outcome stated [int];
 +    int stated_checked;
++    int accepted_at [int];
++
++    // an output stall held while one header's beat 0 waits
++    int stall_handle;
++    int stall_left;
 +
 +    // first header accepted after the last reset
 +    bit first_seen;
@@ -83,7 +89,7 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
  
      // output ready
      int ready_mode;
-@@ -185,6 +201,7 @@
+@@ -185,6 +207,7 @@
        judging = 1;
        phase_known = 0;
        first_offer_seen = 0;
@@ -91,7 +97,19 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
        pending.delete();
        expected.delete();
        answers.delete();
-@@ -302,6 +319,11 @@
+@@ -230,6 +253,11 @@
+       endcase
+       if (hold_after_beat0 && (last_beat0_out || out_beat == 1))
+         hout_ready = 0;
++      if (stall_left > 0 && hout_valid === 1 && out_beat == 0 && expected.size() > 0 &&
++          expected[0].handle == stall_handle) begin
++        hout_ready = 0;
++        stall_left--;
++      end
+     endfunction
+ 
+     function void drive_input();
+@@ -302,6 +330,11 @@
            strays_dropped++;
          end
          else begin
@@ -103,36 +121,69 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
            beat = 1;
            delay_left = current.beat1_delay;
          end
-@@ -407,6 +429,8 @@
+@@ -314,6 +347,10 @@
+         header.desc = current.desc;
+         header.a1 = cycle;
+         pending.push_back(header);
++        if (stated.exists(current.desc[31:0])) begin
++          stated[current.desc[31:0]].data = current.data;
++          accepted_at[current.desc[31:0]] = cycle;
++        end
+         headers_accepted++;
+         if (measuring && !current.desc[IDESC_CONFIG]) begin
+           if (measure_count == 0)
+@@ -369,6 +406,8 @@
+         if (hout_last !== 1)
+           report_error($sformatf("hout_last clear on beat 1 of handle %h", expected[0].handle));
+         check_bytes(expected[0], 1);
++        if (stated.exists(expected[0].handle))
++          check_stated(expected[0].handle, 1);
+         if (kind_count.exists(expected[0].kind))
+           kind_count[expected[0].kind]++;
+         else
+@@ -407,6 +446,8 @@
        if (hout_desc !== desc)
          report_error($sformatf("%s handle %h: descriptor %h, expected %h", want.kind, want.handle, hout_desc, desc));
        check_bytes(want, 0);
 +      if (stated.exists(want.handle))
-+        check_stated(want.handle);
++        check_stated(want.handle, 0);
        if (want.config_packet)
          answers[want.handle] = {hout_data, 512'd0};
        if (want.meter_check) begin
-@@ -436,6 +460,19 @@
+@@ -436,6 +477,32 @@
        end
      endfunction
  
-+    function void check_stated(int handle);
++    // the descriptor with beat 0, and the valid bytes of both beats, which leave unedited
++    function void check_stated(int handle, int beat_number);
 +      stated_outcome want;
++      int index;
 +      want = stated[handle];
-+      stated.delete(handle);
-+      stated_checked++;
-+      if (hout_desc[ODESC_REASON_HI:ODESC_REASON_LO] !== want.reason || hout_desc[ODESC_PUNT] !== want.punt ||
-+          hout_desc[ODESC_DROP] !== want.drop || hout_desc[ODESC_COLOR_HI:ODESC_COLOR_LO] !== want.colour ||
-+          hout_desc[ODESC_WLEN_HI:ODESC_WLEN_LO] !== 8'(want.in_valid) ||
-+          hout_desc[ODESC_RLEN_HI:ODESC_RLEN_LO] !== 8'(want.in_valid))
++      if (beat_number == 0 &&
++          (hout_desc[ODESC_REASON_HI:ODESC_REASON_LO] !== want.reason || hout_desc[ODESC_PUNT] !== want.punt ||
++           hout_desc[ODESC_DROP] !== want.drop || hout_desc[ODESC_COLOR_HI:ODESC_COLOR_LO] !== want.colour ||
++           hout_desc[ODESC_WLEN_HI:ODESC_WLEN_LO] !== 8'(want.in_valid) ||
++           hout_desc[ODESC_RLEN_HI:ODESC_RLEN_LO] !== 8'(want.in_valid)))
 +        report_error($sformatf("handle %h: descriptor %h, stated reason %0d, punt %0d, drop %0d, colour %0d, %0d bytes",
 +                               handle, hout_desc, want.reason, want.punt, want.drop, want.colour, want.in_valid));
++      for (int i = 0; i < 64; i++) begin
++        index = 64 * beat_number + i;
++        if (index < want.in_valid && hout_data[511 - 8 * i -: 8] !== frame::get_byte(want.data, index)) begin
++          report_error($sformatf("handle %h: output byte %0d is %h, stated unedited as %h", handle, index,
++                                 hout_data[511 - 8 * i -: 8], frame::get_byte(want.data, index)));
++          break;
++        end
++      end
++      if (beat_number == 1) begin
++        stated.delete(handle);
++        stated_checked++;
++      end
 +    endfunction
 +
      function void run_model();
        accepted_header header;
        upf_expect want;
-@@ -470,6 +507,24 @@
+@@ -470,6 +537,24 @@
        return send(data, {1'b0, 15'($urandom), 16'(length), 32'd0}, gap, beat1_delay);
      endfunction
  
@@ -157,7 +208,7 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
      function int send_command(int operation, int target, int bank, int half, int row, logic [127:0] data,
                                         int gap = 0);
        return send(stimulus::command(operation, target, bank, half, row, data), {1'b1, 15'($urandom), 16'd32, 32'd0},
-@@ -518,6 +573,13 @@
+@@ -518,6 +603,22 @@
        end
      endfunction
  
@@ -168,18 +219,83 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
 +      return 0;
 +    endfunction
 +
++    function logic [31:0] outside_address();
++      logic [31:0] address;
++      do begin
++        search_step();
++        address = $urandom;
++      end while (is_local(address));
++      return address;
++    endfunction
++
      // stimulus searches run in zero time, out of reach of the cycle watchdog
      function void search_step();
        search_steps++;
-@@ -1003,6 +1065,46 @@
+@@ -940,6 +1041,12 @@
+ 
+     task test_backpressure();
+       upf_rule rules [$];
++      upf_rule dropping;
++      window_t header;
++      int length;
++      int handle;
++      int behind [2];
++      int stall_length;
+       start();
+       make_rules(24, 24, 1, rules);
+       install(rules);
+@@ -957,6 +1064,41 @@
+         drain();
+       end
+       ready_mode = 0;
++
++      // a no-local header stalled at the output while a miss and an action drop wait behind it
++      dropping = uplink_rule(stimulus::make_action(OP_DROP, 0, 0, 0, 0, 0, 18, 0, 0, 0, 0, 0, 0, 0, 0));
++      install_one(dropping);
++      drain();
++      for (int round = 0; round < 4; round++) begin
++        length = $urandom_range(68, 300);
++        header = frame::put_word(stimulus::uplink_header(dropping, length, $urandom), 16, outside_address());
++        handle = send_header(header, length);
++        state_outcome(handle, REASON_NO_LOCAL, 0, 1, COLOR_NONE, length);
++        for (int k = 0; k < 2; k++) begin
++          length = $urandom_range(68, 300);
++          if ((k + round) % 2 == 0) begin
++            behind[k] = send_header(stimulus::uplink_header(uplink_rule(0), length, $urandom), length);
++            state_outcome(behind[k], REASON_MISS, 1, 0, COLOR_NONE, length);
++          end
++          else begin
++            behind[k] = send_hit(dropping, 0, length);
++            state_outcome(behind[k], REASON_ACTION_DROP, 0, 1, COLOR_GREEN, length);
++          end
++        end
++        stall_handle = handle;
++        stall_left = $urandom_range(4, 16);
++        stall_length = stall_left;
++        while (stall_left > 0 && (tx_queue.size() > 0 || have_current || pending.size() > 0 || expected.size() > 0))
++          @(tick);
++        if (stall_left > 0)
++          report_error($sformatf("handle %h never waited at the output for its stall of %0d cycles", handle,
++                                 stall_length));
++        else if (!accepted_at.exists(behind[0]) || !accepted_at.exists(behind[1]))
++          report_error($sformatf("stimulus error: the headers behind handle %h were not accepted during its stall",
++                                 handle));
++        drain();
++      end
++      check_stated_done(12);
+     endtask
+ 
+     task cut(int offset, int beat1_delay, bit stray_expected, bit hold_output);
+@@ -1003,6 +1145,51 @@
        set_local_addresses(6);
      endtask
  
 +    // a reset amid hits. The reset empties the local address table, so a header of an installed uplink rule
 +    // is then outside it. That header is put at the port ahead of the held beat, so it must be the first
-+    // header accepted, in the first cycle of hin_ready.
-+    task reset_to_outside();
++    // header accepted, in the first cycle of hin_ready. With a PDU type other than 1 it is unparsed instead.
++    task reset_to_first(logic [3:0] pdu_type);
 +      upf_rule rules [$];
++      window_t header;
 +      tx_item waiting;
 +      int handle;
 +      int length;
@@ -195,8 +311,12 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
 +        @(tick);
 +
 +      length = $urandom_range(68, 300);
-+      handle = send_header(stimulus::uplink_header(rules[0], length, $urandom), length);
-+      state_outcome(handle, REASON_NO_LOCAL, 0, 1, COLOR_NONE, length);
++      header = frame::put_byte(stimulus::uplink_header(rules[0], length, $urandom), 41, {pdu_type, 4'($urandom)});
++      handle = send_header(header, length);
++      if (pdu_type == 1)
++        state_outcome(handle, REASON_NO_LOCAL, 0, 1, COLOR_NONE, length);
++      else
++        state_outcome(handle, REASON_UNPARSED, 1, 0, COLOR_NONE, length);
 +      waiting = tx_queue.pop_back();
 +      if (have_current) begin
 +        tx_queue.push_front(current);
@@ -207,8 +327,8 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
 +        @(tick);
 +      drain();
 +      if (!first_seen || first_handle != handle)
-+        report_error($sformatf("the first header accepted after reset is %h, not %h outside the table", first_handle,
-+                               handle));
++        report_error($sformatf("the first header accepted after reset is %h, not %h of PDU type %0d", first_handle,
++                               handle, pdu_type));
 +      else if (first_beat0_cycle != phase_base)
 +        report_error($sformatf("the first header after reset was accepted %0d cycles after hin_ready rose",
 +                               first_beat0_cycle - phase_base));
@@ -218,23 +338,116 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
      task test_reset();
        start();
        cut(0, 0, 0, 0);
-@@ -1010,6 +1112,7 @@
+@@ -1010,6 +1197,9 @@
        cut(2, 12, 1, 0);
        cut(0, 1, 0, 1);
        cut(3, 3, 0, 0);
-+      reset_to_outside();
++      reset_to_first(1);
++      reset_to_first(2);
++      reset_to_first(0);
        if (strays_dropped == 0)
          report_error("no stray beat was offered after a cut");
        if (truncated_outputs == 0)
-@@ -1024,6 +1127,7 @@
+@@ -1024,6 +1214,7 @@
            void'(send_hit(rules[$urandom_range(0, rules.size() - 1)]));
          drain();
        end
-+      check_stated_done(1);
++      check_stated_done(3);
      endtask
  
      task test_row_merge();
-@@ -1771,6 +1875,10 @@
+@@ -1450,6 +1641,10 @@
+ 
+     task test_downlink();
+       upf_rule rules [$];
++      upf_rule forward;
++      upf_rule mismatch;
++      window_t header;
++      int length;
+       logic [31:0] ue;
+       int bank_a;
+       int bucket_a;
+@@ -1495,6 +1690,31 @@
+           if (!expected[i].config_packet && !expected[i].hit)
+             report_error($sformatf("downlink header %h missed", expected[i].handle));
+       end
++
++      // byte 41 is payload of a downlink packet, so no value of its high nibble may change a hit, a mismatch or a miss
++      forward = downlink_rule({8'd100, 24'($urandom)}, stimulus::make_action(OP_FORWARD, 0, 0, 0, 0, 0, 19, 0, 0, 0, 0,
++                                                                            0, 0, 0, 0));
++      mismatch = downlink_rule({8'd100, 24'($urandom)}, stimulus::make_action(OP_DECAP, 0, 0, 0, 0, 0, 20, 0, 0, 0, 0,
++                                                                             0, 0, 0, 0));
++      install_one(forward);
++      install_one(mismatch);
++      if (!forward.placed || !mismatch.placed)
++        report_error("stimulus error: a downlink rule for byte 41 found no free slot");
++      drain();
++      for (int value = 0; value < 16; value++) begin
++        length = $urandom_range(42, 300);
++        header = frame::put_byte(stimulus::downlink_header(forward, length, $urandom), 41, {4'(value), 4'($urandom)});
++        state_outcome(send_header(header, length), REASON_FORWARD, 0, 0, COLOR_GREEN, length);
++        length = $urandom_range(42, 300);
++        header = frame::put_byte(stimulus::downlink_header(mismatch, length, $urandom), 41, {4'(value), 4'($urandom)});
++        state_outcome(send_header(header, length), REASON_MISMATCH, 1, 0, COLOR_GREEN, length);
++        length = $urandom_range(42, 300);
++        header = stimulus::downlink_header(downlink_rule({8'd172, 24'($urandom)}, 0), length, $urandom);
++        header = frame::put_byte(header, 41, {4'(value), 4'($urandom)});
++        state_outcome(send_header(header, length), REASON_MISS, 1, 0, COLOR_NONE, length);
++      end
++      drain();
++      check_stated_done(48);
+     endtask
+ 
+     // every bank is candidate A of one tag and candidate B of another, with the other candidate in the next bank.
+@@ -1766,11 +1986,64 @@
+       expect_last(send_header(header, length), kind);
+     endtask
+ 
++    // a header that leaves unedited with the given reason, from the forward, mismatch, drop and red rules
++    function int send_reason(upf_rule rules [8], logic [2:0] reason, bit variant);
++      window_t header;
++      logic [3:0] pdu_type;
++      logic [1:0] colour;
++      int length;
++      int handle;
++      length = $urandom_range(150, 300);
++      case (reason)
++        REASON_MISS:
++          if (variant)
++            header = stimulus::downlink_header(downlink_rule({8'd172, 24'($urandom)}, 0), length, 0);
++          else
++            header = stimulus::uplink_header(uplink_rule(0), length, 0);
++        REASON_UNPARSED:
++          if (variant)
++            header = frame::put_byte(stimulus::uplink_header(rules[REASON_FORWARD], length, 0), 0, 8'h46);
++          else begin
++            do
++              pdu_type = $urandom;
++            while (pdu_type == 1);
++            header = frame::put_byte(stimulus::uplink_header(rules[REASON_FORWARD], length, 0), 41,
++                                     {pdu_type, 4'($urandom)});
++          end
++        REASON_NO_LOCAL:
++          header = frame::put_word(stimulus::uplink_header(rules[REASON_FORWARD], length, 0), 16, outside_address());
++        default:
++          if (rules[reason].uplink)
++            header = stimulus::uplink_header(rules[reason], length, 0);
++          else
++            header = stimulus::downlink_header(rules[reason], length, 0);
++      endcase
++      case (reason)
++        REASON_FORWARD, REASON_MISMATCH, REASON_ACTION_DROP: colour = COLOR_GREEN;
++        REASON_RED_DROP: colour = COLOR_RED;
++        default: colour = COLOR_NONE;
++      endcase
++      handle = send_header(header, length);
++      state_outcome(handle, reason, reason inside {REASON_MISS, REASON_UNPARSED, REASON_MISMATCH},
++                    reason inside {REASON_NO_LOCAL, REASON_ACTION_DROP, REASON_RED_DROP}, colour, length);
++      return handle;
++    endfunction
++
+     task test_punt();
+       upf_rule up;
        upf_rule down;
        upf_rule rule;
        window_t header;
@@ -242,10 +455,16 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
 +      int length;
 +      int handle;
 +      int stated_count;
++      upf_rule by_reason [8];
++      upf_rule adjacent [$];
++      logic [2:0] order [6];
++      logic [2:0] swap;
++      int pick;
++      int handles [$];
        start();
        up = uplink_rule(stimulus::make_action(OP_FORWARD, 0, 0, 0, 0, 0, 7, 0, 0, 0, 0, 0, 0, 0, 0));
        up.protocol = 17;
-@@ -1858,6 +1966,56 @@
+@@ -1858,6 +2131,96 @@
                            $urandom_range(0, 2)));
        end
        drain();
@@ -298,16 +517,59 @@ diff -ru a/tb/upf_bench.sv b/tb/upf_bench.sv
 +      end
 +      void'(read_command(up.bank, TGT_C, up.row));
 +      drain();
++
++      // no local address in the header slots on both sides of every other reason, in two random orders
++      by_reason[REASON_FORWARD] = up;
++      by_reason[REASON_MISMATCH] = downlink_rule({8'd100, 24'($urandom)}, stimulus::make_action(OP_DECAP, 0, 0, 0, 0, 0,
++                                                 15, 0, 0, 0, 0, 0, 0, 0, 0));
++      by_reason[REASON_ACTION_DROP] = uplink_rule(stimulus::make_action(OP_DROP, 0, 0, 0, 0, 0, 16, 0, 0, 0, 0, 0, 0,
++                                                                        0, 0));
++      by_reason[REASON_RED_DROP] = downlink_rule({8'd100, 24'($urandom)}, stimulus::make_action(OP_FORWARD, 1, 1, 0, 0,
++                                                 0, 17, 0, 0, 1, 1, 0, 0, 0, 0));
++      adjacent.push_back(by_reason[REASON_MISMATCH]);
++      adjacent.push_back(by_reason[REASON_ACTION_DROP]);
++      adjacent.push_back(by_reason[REASON_RED_DROP]);
++      install(adjacent);
++      void'(write_word(by_reason[REASON_RED_DROP].bank, TGT_M, by_reason[REASON_RED_DROP].row,
++                       {64'd0, 20'd100, 20'd100, meter_now()}, by_reason[REASON_RED_DROP].half));
++      drain();
++      foreach (adjacent[i])
++        if (!adjacent[i].placed)
++          report_error("stimulus error: a rule beside no local address found no free slot");
++      order = '{REASON_FORWARD, REASON_MISS, REASON_UNPARSED, REASON_MISMATCH, REASON_ACTION_DROP, REASON_RED_DROP};
++      for (int pass = 0; pass < 2; pass++) begin
++        for (int i = 5; i > 0; i--) begin
++          pick = $urandom_range(0, i);
++          swap = order[i];
++          order[i] = order[pick];
++          order[pick] = swap;
++        end
++        foreach (order[i]) begin
++          handles.push_back(send_reason(by_reason, REASON_NO_LOCAL, pass));
++          handles.push_back(send_reason(by_reason, order[i], pass));
++        end
++      end
++      handles.push_back(send_reason(by_reason, REASON_NO_LOCAL, 0));
++      stated_count += handles.size();
++      drain();
++      for (int i = 1; i < handles.size(); i++)
++        if (!accepted_at.exists(handles[i]) || !accepted_at.exists(handles[i - 1]) ||
++            accepted_at[handles[i]] != accepted_at[handles[i - 1]] + 2)
++          report_error($sformatf("stimulus error: handle %h was not accepted in the header slot after %h", handles[i],
++                                 handles[i - 1]));
 +      check_stated_done(stated_count);
      endtask
  
      task run();
-@@ -1890,6 +2048,11 @@
+@@ -1890,6 +2253,14 @@
        handle_next = $urandom;
        search_steps = 0;
        truncated_outputs = 0;
 +      stated.delete();
 +      stated_checked = 0;
++      accepted_at.delete();
++      stall_handle = 0;
++      stall_left = 0;
 +      first_seen = 0;
 +      first_handle = 0;
 +      first_beat0_cycle = 0;
