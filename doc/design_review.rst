@@ -6,7 +6,10 @@ Every finding below was shown with a failing case and is fixed in the plan and i
 except C2, which stands with its reason. Findings R1 to R10 come from the first review and S1 to S3 from a second
 review of the revised plan. L1 to L3 are changes to the architecture that layout runs forced, reviewed in the same
 way, B1 to B5 come from a review of the bank's new floorplan (L3) by a reviewer who had no part in it, and C1 to C6
-from a review of the spare cells, the scan port budgets with the top's held side, and the bank's grid by column. Tests named ``+test=`` are runs of the top-level
+from a review of the spare cells, the scan port budgets with the top's held side, and the bank's grid by column. E1 to
+E16 come from a review of the release 1.2 ECO plan (*Release 1.2 ECO plan*) by one reviewer who had only the
+requirements and that plan; all of its equations were found correct, and the findings are on what the plan showed
+and tested. Tests named ``+test=`` are runs of the top-level
 testbench, and runs are the records in ``runs/``. The change to four slots a bucket fixed no fault and is a sizing
 decision of the plan.
 
@@ -231,3 +234,93 @@ decision of the plan.
      - low
      - Run 12's record lands with release 1.1, and the comment is gone.
      - this review
+   * - E1
+     - The planned PDU types (0, 2, 15, and type 1 with one low bit set) pass a type check that leaves out bit 5, 6
+       or 7, which would accept type 3, 5 or 9.
+     - medium
+     - The testbench sends every type from 0 to 15, and mutants leave out or stick single bits of the check.
+     - ``+test=punt``, ``make eco-mutants``
+   * - E2
+     - The plan estimated 50 ps for the parse term's two gates, named no path of run 13's miss, and gave no slack for
+       the new path from the type flops through ``eco_pdu_ok``.
+     - medium
+     - Run 13's path is named (``u_input.beat0[187]`` through ``_13523_`` to ``u_parse.parsed[252]``). The slack at
+       ``remap5440/C`` after the ECO, 75.3 ps, is the worst of both inputs of the new NAND2.
+     - run 15, sign-off of ``hdr_pipe`` after the ECO
+   * - E3
+     - The timing table held release 1.1's figures only, and hold on the changed paths and the paths through the
+       eight nets that gain a load was argued, not measured.
+     - medium
+     - The table gives both, and sign-off times the whole level at every corner in both modes.
+     - run 15, sign-off of ``hdr_pipe`` and ``upf_slice`` after the ECO, ``make release-flat-timing``
+   * - E4
+     - A packet of a wrong type whose destination is not local was not tested; were reason 3 to win, it would be
+       dropped instead of punted.
+     - medium
+     - Two of the non-local packets carry type 2 and must come out as reason 2, punted.
+     - ``+test=punt``
+   * - E5
+     - Configuration answers were not in the tests, and their descriptor bits load from the same reason gates.
+     - medium
+     - Answers carry reason 7, which neither set holds in either release. The configuration runs pass unchanged on
+       the patched design.
+     - ``+test=config``, ``+test=config_order``
+   * - E6
+     - Release 1.1's uplink traffic might carry a type other than 1 and stop making lookups, so that the workload and
+       latency runs would measure punted packets.
+     - medium
+     - The uplink stimulus sends type 1. The workload's figures equal release 1.1's, and every bank answers in 8
+       cycles on the ECO's netlists.
+     - ``+test=workload``, ``make release-check-netlist``, sign-off record
+   * - E7
+     - "The released design's tree and the like" did not say that the checks read the ECO's netlist and parasitics.
+     - medium
+     - The plan names each target and what it reads and reports.
+     - run 16
+   * - E8
+     - Other readers of the reason code and of the punt and drop bits were not listed.
+     - low
+     - Only the output descriptor reads the punt and drop sets, and the reason code's other readers do not change.
+     - ``make eco-eq``
+   * - E9
+     - Reason 3 was tested next to hits only.
+     - low
+     - The release 1.1 runs pass on the patched design, and reason 3 is placed back to back with every other reason.
+     - ``+test=punt``, coverage of the patched design
+   * - E10
+     - A packet of a wrong type as the first header after a reset was not tested.
+     - low
+     - The reset run sends one after a reset as well as a non-local one.
+     - ``+test=reset``, ``make release-check-netlist``
+   * - E11
+     - No test held a reason 3 descriptor in the output register through a stall.
+     - low
+     - The backpressure run stalls the output with reason 3, 1 and 5 descriptors held and queued.
+     - ``+test=backpressure``, ``make eco-eq``
+   * - E12
+     - Downlink packets with every value of byte 41's high nibble were not tested.
+     - low
+     - The downlink run sends all 16 values and expects release 1.1's outcome.
+     - ``+test=downlink``
+   * - E13
+     - The plan's fallback covered timing only, and the 24-net bound left no room for a neighbour's detour.
+     - low
+     - The plan gives the metal fix for each kind of miss, and any change of a goal goes into the ``[frozen]`` table
+       with its reason. The router moved no neighbour.
+     - sign-off of ``hdr_pipe`` after the ECO (drc, electrical, frozen)
+   * - E14
+     - The bit-for-bit rebuild of release 1.1 had no check.
+     - low
+     - The release run rebuilds release 1.1 from a clean checkout and compares the layouts' digests with the build
+       that the ECO was planned on.
+     - run 16
+   * - E15
+     - The patched testbench was not shown to fail on release 1.1's RTL.
+     - low
+     - Release 1.1's RTL is one of the mutants, and must fail a run.
+     - ``make eco-mutants``
+   * - E16
+     - The plan did not say which hand-off views are rebuilt after the ECO.
+     - low
+     - The plan lists them.
+     - ``make handoff``, ``make release-flat-timing``

@@ -211,16 +211,20 @@ dont_touch, and their names start with ``spare_``. The plan (Spare cells) gives 
 disconnects a spare's inputs from the tie nets and wires it into the logic, on the layers that the level routes.
 The slice has no spare flip-flops, so a fix that needs a new register is not metal-only.
 
-``build/handoff/<level>/<level>_spares.txt`` lists every spare of a level with its instance name, cell, the lower-left
-corner of the placed cell in um from the level's die origin, and its orientation. The slice's list holds all 2,976, the
-partitions' spares with their instance path (``u_bank2/spare_update0_nand2_0``) and in slice coordinates.
+``<level>_spares.txt`` in the hand-off lists every spare of a level with its instance name, cell, the lower-left
+corner of the placed cell in um from the level's die origin, its orientation and its state: ``used`` where its output
+drives a net, ``free`` otherwise. The slice's list holds all 2,976, the partitions' spares with their instance path
+(``u_bank2/spare_update0_nand2_0``) and in slice coordinates. Release 1.2 uses ten spares of ``hdr_pipe``
+(*Release 1.2 ECO plan*), and 2,966 are free.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the final layouts into ``build/handoff/``, writes the constraints of each level
-for each mode and corner from its final layout, and writes a MANIFEST with the commit, whether the tree was clean, and
-the source and SHA-256 of each view. The ``rule_bank`` views serve all four banks.
+``make handoff`` copies the views of the released design's final layouts into ``build/eco/handoff/``, writes the
+constraints of each level for each mode and corner from its final layout, and writes a MANIFEST with the commit,
+whether the tree was clean, and the source and SHA-256 of each view. In release 1.2 the views of ``hdr_pipe`` come from
+the layout after the ECO, the slice's GDS merges it, and the other views are release 1.1's. The ``rule_bank`` views
+serve all four banks.
 
 =======  =============================================  ======================================================
 view     files                                          contents
@@ -248,7 +252,7 @@ Hand-off constraints
 Each level has six constraint files, one for each mode (``func`` and ``shift``) and corner (SS, TT and FF), named
 ``<level>_<corner>.<mode>.sdc``. They are the committed constraints of the level with the clock reference resolved on
 its final layout, and they read no other file. A file is loaded in a timing session of its own corner with the views
-below, all from ``build/handoff/`` except the kit's and the platform's Liberty.
+below, all from the hand-off except the kit's and the platform's Liberty.
 
 =============  ==================  =====================  ===================================================
 level          netlist             parasitics             Liberty at the corner

@@ -41,13 +41,22 @@ signoff_step() {
 
 levels="rule_bank hdr_pipe upf_slice"
 
-# testbench, coverage and mutants at every level, side by side. A partition's run
-# writes beside its own folder for the level above, so each run gets a
-# folder of its own.
+# release 1.2's patch must apply to a copy of release 1.1's design
+step eco_source make eco-source
+
+# testbench, coverage and mutants at every level, side by side, and the
+# patched design's testbench beside them. A partition's run writes beside
+# its own folder for the level above, so each run gets a folder of its own.
 for level in $levels; do
   step "bench_$level" signoff_step "$build/bench_$level" "signoff/$level.toml" \
     --only lock,design,bench,coverage,mutants --out "$build/bench_$level/signoff" &
 done
+if [ -f build/eco/source/applied ]; then
+  for level in hdr_pipe upf_slice; do
+    step "bench_${level}_eco" signoff_step "$build/bench_${level}_eco" "signoff/${level}_eco.toml" \
+      --only lock,design,bench --out "$build/bench_${level}_eco/signoff" &
+  done
+fi
 wait
 
 # hdr_pipe flow and its checks
@@ -80,7 +89,7 @@ for verdict in "$build"/*.verdict; do
 done
 
 # a step that left no verdict did not run, which fails too
-expected=13
+expected=16
 if [ $((passed + failed)) -ne $expected ]; then
   failed=$((expected - passed))
   failures+=("$((expected - passed)) steps without a pass")
