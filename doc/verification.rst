@@ -61,39 +61,40 @@ Runs
 ----
 
 A run is selected with ``+test=NAME``. ``+seed=N`` reseeds the stimulus, ``+headers=N`` sets the workload's length
-and ``+cycles=N`` the cycle limit. Cycles and wall times below are for seed 1 at 1 ns in Verilator.
+and ``+cycles=N`` the cycle limit. Cycles below are release 1.1's, for seed 1 at 1 ns in Verilator as sign-off runs
+them, and wall times are for seed 1.
 
 ================  ======  =====  ==========================================================================
 run               cycles  s      checks
 ================  ======  =====  ==========================================================================
-``workload``      13,908  0.27   6,000 headers at the full beat rate, 5% of them misses, over 128 metered
+``workload``      13,913  0.27   6,000 headers at the full beat rate, 5% of them misses, over 128 metered
                                  rules in every slot and both candidates, with overlapping masks and
                                  precedence ties between rows and between candidates. Throughput, the
                                  lookup latency of every bank and the activity for power.
-``config``         1,202  0.03   every word of every bank written amid traffic and read back, every
+``config``         1,217  0.03   every word of every bank written amid traffic and read back, every
                                  register, refused commands, and a local address rewritten between two
                                  headers of one rule
-``backpressure``   6,688  0.09   ``hout_ready`` random in every cycle, low after most first beats, and in
+``backpressure``   6,465  0.09   ``hout_ready`` random in every cycle, low after most first beats, and in
                                  long random runs, with counter reads in the stream
-``reset``          4,294  0.07   five resets cutting a header between its beats, with beat 1 late, and
+``reset``          4,305  0.07   five resets cutting a header between its beats, with beat 1 late, and
                                  after beat 0 has left. The stray beat is dropped, settings return to their
                                  reset values and a beat waits for the first cycle of ``hin_ready``.
-``row_merge``      1,384  0.02   two rules in one row hit alternately at full rate, and a rule installed
+``row_merge``      1,383  0.02   two rules in one row hit alternately at full rate, and a rule installed
                                  into the other half of a row in use
-``config_order``   1,694  0.03   a counter read straight after four hits, a rule removed and reinstalled
+``config_order``   1,695  0.03   a counter read straight after four hits, a rule removed and reinstalled
                                  after a hit, both counts wrapping, and counter and meter reads and writes
                                  amid full-rate traffic to one bank with no collision in the status
-``sweep``         51,454  0.72   the cycle whose time meters a header, the empty slots of a busy bank, and
+``sweep``         51,455  0.72   the cycle whose time meters a header, the empty slots of a busy bank, and
                                  idle rules after more than one wrap of the meter time (see below)
-``downlink``       1,906  0.04   16 downlink rules, six of them sharing a first candidate, every header
+``downlink``       1,907  0.04   16 downlink rules, six of them sharing a first candidate, every header
                                  a hit
-``dscp``             798  0.01   a known inner header marked in all three colours, and every operation
+``dscp``             797  0.01   a known inner header marked in all three colours, and every operation
                                  marked in all three colours
-``punt``           2,322  0.02   misses, every unparsed case, short windows, no local address, action
+``punt``           2,317  0.02   misses, every unparsed case, short windows, no local address, action
                                  mismatch, action drop and red drop, with gaps and late beats
-``refill``        11,138  0.18   the meter refill to the byte over tick counts whose leading one is on
+``refill``        11,137  0.18   the meter refill to the byte over tick counts whose leading one is on
                                  every bit (see below)
-``precedence``     2,256  0.05   the choice between two candidates that both hit (see below)
+``precedence``     2,253  0.05   the choice between two candidates that both hit (see below)
 ================  ======  =====  ==========================================================================
 
 All twelve runs take about 1.6 s, well inside the 40 s that sign-off allows for the runs together.
