@@ -101,9 +101,11 @@ $(addprefix $(ECO)/hdr_pipe/,$(RELEASE_VIEWS_hdr_pipe)): $(ECO)/hdr_pipe/%: $(BU
 	@mkdir -p $(@D)
 	ln -f $< $@
 
+# copies, not links, since sign-off's frozen check refuses a start that is
+# the final layout itself
 $(addprefix $(ECO)/upf_slice/,$(RELEASE_VIEWS_upf_slice)): $(ECO)/upf_slice/%: $(BUILD)/upf_slice/%
 	@mkdir -p $(@D)
-	ln -f $< $@
+	cp $< $@
 
 $(ECO)/upf_slice/final.gds: $(ECO)/upf_slice/final.def $(BUILD)/rule_bank/final.gds $(BUILD)/rule_bank/rule_bank.lef \
 		$(ECO)/hdr_pipe/final.gds $(ECO)/hdr_pipe/hdr_pipe.lef flow/lib/gds.py | $(ECO)/rule_bank

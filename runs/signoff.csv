@@ -21,6 +21,28 @@ hdr_pipe,setup_slack_ns,0.046106
 hdr_pipe,synth_cells,24151
 hdr_pipe,timed_endpoints,58543
 hdr_pipe,wire_length_um,316471
+hdr_pipe_eco,bench_cycles,13913
+hdr_pipe_eco,bench_cycles_per_header,2
+hdr_pipe_eco,bench_headers,6000
+hdr_pipe_eco,bench_lookup_cycles_bank0,8
+hdr_pipe_eco,bench_lookup_cycles_bank1,8
+hdr_pipe_eco,bench_lookup_cycles_bank2,8
+hdr_pipe_eco,bench_lookup_cycles_bank3,8
+hdr_pipe_eco,bench_lookup_cycles_max,8
+hdr_pipe_eco,bench_lookup_cycles_min,8
+hdr_pipe_eco,bench_sweep_cycles_per_header,2.0751
+hdr_pipe_eco,cell_area_um2,5884.18
+hdr_pipe_eco,core_area_um2,10076.6
+hdr_pipe_eco,die_area_um2,17684
+hdr_pipe_eco,excepted_endpoints,0
+hdr_pipe_eco,exceptions,1
+hdr_pipe_eco,hold_slack_ns,0.011974
+hdr_pipe_eco,period_ns,1
+hdr_pipe_eco,power_mw,38.7797
+hdr_pipe_eco,setup_slack_ns,0.046117
+hdr_pipe_eco,synth_cells,24230
+hdr_pipe_eco,timed_endpoints,58543
+hdr_pipe_eco,wire_length_um,316672
 rule_bank,bench_cycles,13913
 rule_bank,bench_cycles_per_header,2
 rule_bank,bench_headers,6000
@@ -67,3 +89,27 @@ upf_slice,setup_slack_ns,0.079015
 upf_slice,synth_cells,3198
 upf_slice,timed_endpoints,9113
 upf_slice,wire_length_um,129321
+upf_slice_eco,bench_cycles,13913
+upf_slice_eco,bench_cycles_per_header,2
+upf_slice_eco,bench_headers,6000
+upf_slice_eco,bench_lookup_cycles_bank0,8
+upf_slice_eco,bench_lookup_cycles_bank1,8
+upf_slice_eco,bench_lookup_cycles_bank2,8
+upf_slice_eco,bench_lookup_cycles_bank3,8
+upf_slice_eco,bench_lookup_cycles_max,8
+upf_slice_eco,bench_lookup_cycles_min,8
+upf_slice_eco,bench_sweep_cycles_per_header,2.0751
+upf_slice_eco,cell_area_um2,809.7
+upf_slice_eco,core_area_um2,108571
+upf_slice_eco,die_area_um2,110006
+upf_slice_eco,excepted_endpoints,4
+upf_slice_eco,exceptions,5
+upf_slice_eco,hold_slack_ns,0.014628
+upf_slice_eco,lookup_cycles_spread,0
+upf_slice_eco,max_delays_ns,1
+upf_slice_eco,period_ns,1
+upf_slice_eco,power_mw,206.106
+upf_slice_eco,setup_slack_ns,0.079021
+upf_slice_eco,synth_cells,3198
+upf_slice_eco,timed_endpoints,9113
+upf_slice_eco,wire_length_um,129321
