@@ -181,10 +181,12 @@ from the type flops through ``eco_pdu_ok`` as well.
 The parse term loses 54 ps to a NAND2, an inverter and their wires. The ``load`` path, which sets drop's slack of
 73.9 ps, is not touched. Sign-off times the level again at every corner and in both modes.
 
-Misses of any kind are mended in metal in the same stage: a setup or slew miss by a spare buffer or inverter pair in
-series, or by a nearer cluster, a hold miss by a spare buffer, and a DRC by routing the changed nets again. ASAP7's
-technology LEF has no antenna rules. The stage stops on any miss that is left, and writes the database beside its
-report for inspection. Any change of the goals goes into the ``[frozen]`` table with its reason. If a changed path
+The stage times every moved pin and the whole level on the extracted new wires, and stops on any setup or hold miss,
+writing the database beside its report for inspection. Sign-off then judges slew, capacitance and DRC. Run 15 has no
+miss of any kind, so the stage mends none. A miss would be mended in metal in the change script: a setup or slew miss
+by a spare buffer or inverter pair in series or by a nearer cluster, a hold miss by a spare buffer, and a DRC by
+routing the changed nets again. ASAP7's technology LEF has no antenna rules. Any change of the goals would go into the
+``[frozen]`` table with its reason. If a changed path
 missed timing with spares and metal alone after three attempts, each recorded in the run record, the change would be
 made as an all-layer ECO on the same database instead.
 

@@ -24,7 +24,15 @@ $(ECO)/designs/%.json: designs/%.json $(ECO_SOURCE)/applied scripts/eco_design.p
 
 eco-source: $(foreach level,$(ECO_LEVELS),$(ECO)/designs/$(level).json)
 
-.PHONY: eco-source
+# a patch that no longer fits release 1.1's design must stop the copy
+eco-source-case:
+	@mkdir -p $(ECO)
+	$(MAKE) ECO=$(ECO)/case ECO_PATCH=tests/cases/eco_patch_stale.patch eco-source > $(ECO)/source_case.log 2>&1; test $$? -ne 0
+	grep -q "^eco: tests/cases/eco_patch_stale.patch does not apply$$" $(ECO)/source_case.log
+	test ! -e $(ECO)/case/source/applied
+	@echo "the patched copy is refused for tests/cases/eco_patch_stale.patch, as it must be"
+
+.PHONY: eco-source eco-source-case
 
 include tools/eco.mk
 

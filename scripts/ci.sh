@@ -41,8 +41,10 @@ signoff_step() {
 
 levels="rule_bank hdr_pipe upf_slice"
 
-# release 1.2's patch must apply to a copy of release 1.1's design
+# release 1.2's patch must apply to a copy of release 1.1's design, and a
+# stale patch must stop the copy
 step eco_source make eco-source
+step eco_source_case make eco-source-case
 
 # testbench, coverage and mutants at every level, side by side, and the
 # patched design's testbench beside them. A partition's run writes beside
@@ -89,7 +91,7 @@ for verdict in "$build"/*.verdict; do
 done
 
 # a step that left no verdict did not run, which fails too
-expected=16
+expected=17
 if [ $((passed + failed)) -ne $expected ]; then
   failed=$((expected - passed))
   failures+=("$((expected - passed)) steps without a pass")

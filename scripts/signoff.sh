@@ -67,6 +67,7 @@ netlist_case() {
 
 # the project's checks must each fail on their bad inputs
 step equivalence_case make eco-eq-case
+step eco_source_case make eco-source-case
 step eco_mutants_cases make eco-mutants-case
 step flat_timing_cases make release-flat-timing-case
 step targets_cases make release-check-targets-cases
