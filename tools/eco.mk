@@ -19,3 +19,14 @@ define prove_copy
 	cd $$(realpath $(4)) && $(EQUIV) --config job.yaml > eq.log 2>&1; \
 		status=$$?; tail -5 eq.log; exit $$status
 endef
+
+# a netlist that must differ from the reference: $(call disprove_copy,LEVEL,NETLIST,REFERENCE_FOLDER,FOLDER)
+# only the checker's answer that they differ passes, never an undecided one
+define disprove_copy
+	@mkdir -p $(4)
+	$(EQUIV_JOB) top=$(1) netlist=$(2) ref=$(3)/ref.v stages=$(3)/stages \
+		folder=$(4) clock=clk hold=scan_en:0 strip=scan_out budget=$(EQUIV_BUDGET_S) \
+		$(addprefix lib=,$(SYNTH_LIBS))
+	cd $$(realpath $(4)) && { $(EQUIV) --config job.yaml > eq.log 2>&1; status=$$?; tail -3 eq.log; \
+		test $$status -eq 1 && grep -q "Verdict: NOT-EQUIVALENT" eq.log; }
+endef
