@@ -14,7 +14,7 @@ The change
 Both rules are stated in *Gwyniad-UPF interface*.
 
 #. An uplink tunnel packet must carry UL PDU session information: the PDU type, bits 7:4 of header byte 41, must be 1
-   (3GPP TS 38.415, PDU session user plane protocol, section 5.5.2.2, UL PDU SESSION INFORMATION). Any other type
+   (3GPP TS 38.415, PDU session user plane protocol, the UL PDU SESSION INFORMATION format). Any other type
    makes the packet unparsed (reason 2, punted). Bits 3:0 stay free. In the RTL, ``uplink`` in ``hp_parse`` takes
    one more term.
 #. An uplink packet whose outer destination is not a local address (reason 3) is dropped: ``drop`` set, ``punt``
@@ -193,8 +193,9 @@ made as an all-layer ECO on the same database instead.
 Checks
 ------
 
-* The equivalence checker proves the ECO's netlist equal to the patched RTL, and finds release 1.1's netlist unequal
-  to it (``make eco-eq``, ``make eco-eq-case``).
+* The equivalence checker proves the ECO's netlist equal to the patched RTL (``make eco-eq``), and finds a copy with
+  one ECO wire on the wrong net (``tests/cases/eco_miswired.txt``) unequal to it (``make eco-eq-case``). Only its
+  answer that the two differ passes that case, never an undecided one.
 * Sign-off runs ``hdr_pipe`` after the ECO (``signoff/hdr_pipe_eco.toml``) and the top with it
   (``signoff/upf_slice_eco.toml``). Each includes its level's locked limits and has a ``[frozen]`` table against
   release 1.1's layout with the goals above. ``rule_bank`` keeps its configuration.

@@ -65,8 +65,8 @@ $(ECO)/hdr_pipe/final.def $(ECO)/hdr_pipe/final.spef $(ECO)/hdr_pipe/final.v &: 
 		$(call eco_step,STAGE=final MODE=$${run%_*} CORNER=$${run#*_},timing,timing_final_$$run); \
 	done
 
-# the ECO's netlist against the patched RTL, and release 1.1's against it,
-# which must differ
+# the ECO's netlist against the patched RTL, and a copy with one ECO wire on
+# the wrong net, which must differ
 $(ECO)/hdr_pipe/eq.stamp: FORCE $(ECO)/hdr_pipe/final.v $(ECO)/hdr_pipe/ref.v
 	$(call content_stamp,$(ECO)/hdr_pipe/final.v $(ECO)/hdr_pipe/ref.v tools/eq_job.tcl tools/tools.mk tools/eco.mk,$(EQUIV_VERSION) $(EQUIV_JOB))
 
@@ -77,10 +77,10 @@ $(ECO)/hdr_pipe/eq/pass: $(ECO)/hdr_pipe/eq.stamp
 
 eco-eq: $(ECO)/hdr_pipe/eq/pass
 
-eco-eq-case: $(BUILD)/hdr_pipe/final.v $(ECO)/hdr_pipe/ref.v
-	$(call prove_copy,hdr_pipe,$(BUILD)/hdr_pipe/final.v,$(ECO)/hdr_pipe,$(ECO)/hdr_pipe/eq_case); test $$? -ne 0
-	grep -q "Verdict: NOT-EQUIVALENT" $(ECO)/hdr_pipe/eq_case/eq.log
-	@echo "the equivalence check finds release 1.1's hdr_pipe unlike the patched RTL, as it must"
+eco-eq-case: $(ECO)/hdr_pipe/final.v $(ECO)/hdr_pipe/ref.v
+	python3 scripts/netlist_edit.py tests/cases/eco_miswired.txt $(ECO)/hdr_pipe/final.v $(ECO)/hdr_pipe/miswired.v
+	$(call disprove_copy,hdr_pipe,$(ECO)/hdr_pipe/miswired.v,$(ECO)/hdr_pipe,$(ECO)/hdr_pipe/eq_case)
+	@echo "the equivalence check finds tests/cases/eco_miswired.txt unlike the patched RTL, as it must"
 
 # the ECO's GDS and its views, one corner a session
 $(ECO)/hdr_pipe/final.gds: $(ECO)/hdr_pipe/final.def flow/lib/gds.py

@@ -73,6 +73,18 @@ if operation == "swap":
     edits.append((*pin_span(b[0], b[1][pin]), net_a))
     print(f"netlist_edit: {a[0].group(2).strip()}.{pin} now {net_b.strip()}, {b[0].group(2).strip()}.{pin} now {net_a.strip()}")
 
+# one input pin of an instance moved to the net that drives another pin
+elif operation == "rewire":
+    instance, pin, source_instance, source_pin = operands
+    found = {match.group(2).strip(): (match, pins) for match, pins in instances()
+             if match.group(2).strip() in (instance, source_instance)}
+    if instance not in found or source_instance not in found:
+        sys.exit(f"netlist_edit: {instance} or {source_instance} is not in the netlist")
+    match, pins = found[instance]
+    net = found[source_instance][1][source_pin].group(2)
+    edits.append((*pin_span(match, pins[pin]), net))
+    print(f"netlist_edit: {instance}.{pin} now {net.strip()}, from {source_instance}.{source_pin}")
+
 # a register without reset, by tying off the reset input of the gate at its D
 elif operation == "drop-reset":
     register, pin, value = operands
