@@ -102,7 +102,8 @@ reads the slice's hand-off constraints, meets setup by 36.2 ps at SS and hold by
 both sides. The least margin is on the top's side of ``u_hdr_pipe/hout_ready`` (518.7 ps of 540 ps) and of
 ``hin_data[174]`` (521.4 ps of 550 ps). The scan ports' top side took up to 482.0 ps into a bank's ``scan_in`` (650 ps),
 464.8 ps out of its ``scan_out`` (600 ps), 411.8 ps into ``hdr_pipe``'s (550 ps) and 388.3 ps on ``scan_en`` (450 ps).
-Every boundary keeps at least 157.7 ps of setup slack and 35.8 ps of hold slack. The clock reaches every register of
+Every boundary keeps at least 75.5 ps of setup slack (from the top into ``hdr_pipe``'s output register, through
+``hout_ready``) and 35.8 ps of hold slack; this record first gave 157.7 ps, the least out of a partition. The clock reaches every register of
 the slice between 338.1 and 433.0 ps at SS and between 204.2 and 260.8 ps at FF.
 
 ``make check-targets`` passes every target: SLVT 0% at every level, the die's aspect ratio 1.218, the start

@@ -46,18 +46,32 @@ run                        commit   level          stage reached  setup WNS, SS 
 12-release.rst             75ea952  ``rule_bank``  sign-off       +45.5               0             +8.9               0             0             169.938 x 92.340   59.9%
 12-release.rst             75ea952  ``hdr_pipe``   sign-off       +46.1               0             +12.0              3             0             183.978 x 96.120   58.4%
 12-release.rst             75ea952  ``upf_slice``  sign-off       +79.0               0             +14.6              0             0             366.066 x 300.510  3.2%
+13-eco-one-cluster.rst     0138ff6  ``hdr_pipe``   ECO            -19.7, flow         not measured  +12.2, flow        not measured  0             183.978 x 96.120   not measured
+14-eco-split-clusters.rst  0138ff6  ``hdr_pipe``   ECO            +36.2, flow         not measured  +12.2, flow        not measured  0             183.978 x 96.120   not measured
+15-eco.rst                 0138ff6  ``hdr_pipe``   sign-off       +46.1               0             +12.0              not measured  0             183.978 x 96.120   not measured
+15-eco.rst                 c6ec6cb  ``upf_slice``  sign-off       +79.0               0             +14.6              not measured  0             366.066 x 300.510  not measured
+16-release-attempt.rst     3148b0c  ``rule_bank``  sign-off       +45.5               0             +8.9               not measured  0             169.938 x 92.340   not measured
+16-release-attempt.rst     3148b0c  ``hdr_pipe``   sign-off       +46.1               0             +12.0              not measured  0             183.978 x 96.120   not measured
+16-release-attempt.rst     3148b0c  ``upf_slice``  sign-off       +79.0               0             +14.6              not measured  0             366.066 x 300.510  not measured
+17-release.rst             8b5eb81  ``rule_bank``  sign-off       +45.5               0             +8.9               not measured  0             169.938 x 92.340   not measured
+17-release.rst             8b5eb81  ``hdr_pipe``   sign-off       +46.1               0             +12.0              not measured  0             183.978 x 96.120   not measured
+17-release.rst             8b5eb81  ``upf_slice``  sign-off       +79.0               0             +14.6              not measured  0             366.066 x 300.510  not measured
 =========================  =======  =============  =============  ==================  ============  =================  ============  ============  =================  ============
 
-Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure there
-guessed the partition pins. Runs 02 to 04 time the placed design with placement parasitics and ideal clocks. Run 04
-placed the partitions at commit 3fdb636, after the four-slot change of commits afab78d to 37ffccd, and synthesized the
-top without placing it. Run 05 times the final layouts with extracted parasitics and propagated clocks, and its
+Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
+there guessed the partition pins. Runs 02 to 04 time the placed design with placement parasitics and ideal clocks. Run
+04 placed the partitions at commit 3fdb636, after the four-slot change of commits afab78d to 37ffccd, and synthesized
+the top without placing it. Run 05 times the final layouts with extracted parasitics and propagated clocks, and its
 record also gives each level at placement. Runs 06 to 08 give the sign-off command's figures, at SS for setup and FF
 for hold, from its own extraction, and run 08 is the release run of release 1.0. Run 09 gives sign-off's timing checks
 of the partitions and the top's own flow figure, which holds the top's side of the port budgets and so reads lower
 than sign-off. Run 10 gives sign-off's figures from runs of some of its checks, run 11 a whole sign-off of the bank,
-and run 12 is the release run of release 1.1. Every figure rests on typical-only
-SRAM models derated by 10%, so it is an estimate.
+and run 12 is the release run of release 1.1. Runs 13 to 15 are the ECO of release 1.2 on release 1.1's routed
+``hdr_pipe``: runs 13 and 14 give the ECO stage's own figures, both corners in one session, with an earlier cluster
+choice than the stage of commit 0138ff6 (the stage stopped in run 13; run 14 left rows beyond the spares' reach), and
+run 15 gives sign-off's, whose run of the top failed only its frozen check (the record says why). Run 16 was the first
+release run of release 1.2, which failed only a bad input, and run 17 is its release run. Every figure rests on
+typical-only SRAM models derated by 10%, so it is an estimate.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
 select as a tree. Run 05's record gives the bank's hold slack at placement as -5.9 ps, while the placement report of a
@@ -67,7 +81,8 @@ Sign-off
 --------
 
 Sign-off results are recorded by the sign-off command itself. Each level's report, with every check and its verdict,
-is written to ``runs/signoff/`` (those of run 12 now), and the run's main figures to ``runs/signoff.csv``. A later sign-off run fails its
-record check when one of those figures moves by more than 2% from the file (a slack by more than 2% of the period), so
-the file is written again and committed after a change that moves them. ``make signoff`` runs the command on every
-level.
+is written to ``runs/signoff/``, and the run's main figures to ``runs/signoff.csv``. ``rule_bank.txt``,
+``hdr_pipe_eco.txt`` and ``upf_slice_eco.txt`` are run 17's, the released design of release 1.2, and ``hdr_pipe.txt``
+and ``upf_slice.txt`` stay run 12's, release 1.1's levels. A later sign-off run fails its record check when one of
+those figures moves by more than 2% from the file (a slack by more than 2% of the period), so the file is written
+again and committed after a change that moves them. ``make signoff`` runs the command on every level.
