@@ -276,7 +276,7 @@ decision of the plan.
      - "The released design's tree and the like" did not say that the checks read the ECO's netlist and parasitics.
      - medium
      - The plan names each target and what it reads and reports.
-     - run 16
+     - run 17
    * - E8
      - Other readers of the reason code and of the punt and drop bits were not listed.
      - low
@@ -313,7 +313,7 @@ decision of the plan.
      - low
      - The release run rebuilds release 1.1 from a clean checkout and compares the layouts' digests with the build
        that the ECO was planned on.
-     - run 16
+     - run 17
    * - E15
      - The patched testbench was not shown to fail on release 1.1's RTL.
      - low

@@ -1,12 +1,41 @@
-Gwyniad-UPF release 1.1
+Gwyniad-UPF release 1.2
 =======================
 
-Release 1.1 of the Gwyniad-UPF slice is commit 75ea952. Like release 1.0 it passes sign-off at all three levels,
-``rule_bank``, ``hdr_pipe`` and ``upf_slice``, in one ``make signoff`` from a clean checkout, and the figures below come
-from that run (``runs/12-release.rst``). The RTL is the same as in release 1.0.
+Release 1.2 of the Gwyniad-UPF slice is commit 8b5eb81. It makes the first late change of the specification after
+release 1.1 in the metal layers alone: ``hdr_pipe`` is release 1.1's routed layout with ten spare gates rewired and 24
+nets routed again, and ``rule_bank`` and the top's layout are release 1.1's. It passes sign-off at ``rule_bank``,
+``hdr_pipe`` after the ECO and ``upf_slice`` with it, in one ``make signoff`` from a clean checkout that rebuilds
+release 1.1 and applies the ECO, and the figures below come from that run (``runs/17-release.rst``).
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
+
+- Parsing. An uplink tunnel packet must carry PDU type 1 (UL PDU SESSION INFORMATION) in bits 7:4 of byte 41, or it is
+  unparsed (reason 2, punted). Bits 3:0 stay free.
+- Reason 3. An uplink packet whose outer destination is not a local address is dropped (``drop`` set, ``punt`` clear,
+  sent unedited) instead of punted.
+- Nothing else changes at the ports: other packets, configuration answers, lookups, counters, meters, latency,
+  throughput and output order are release 1.1's. The workload gives the same figures.
+- Implementation. The RTL, model and testbench change is ``eco/release_1.2.patch``, applied by make to a copy of
+  release 1.1's design, whose ``rtl/``, ``tb/``, ``constraints/`` and flow scripts are unchanged. A scripted stage
+  (``flow/lib/step_metal_eco.tcl`` with ``flow/hdr_pipe/release_1.2.tcl``) finds the logic and the spares by query
+  on release 1.1's routed ``hdr_pipe``, rewires the spares and routes the changed nets incrementally. No cell is
+  added, removed, moved or resized (*Release 1.2 ECO plan*). The equivalence checker proves the ECO's netlist equal to
+  the patched RTL.
+- Sign-off runs ``hdr_pipe`` after the ECO (``signoff/hdr_pipe_eco.toml``) and the top with it
+  (``signoff/upf_slice_eco.toml``), each with the level's locked limits and a ``[frozen]`` table against release 1.1.
+- The hand-off (``make handoff``, in ``build/eco/handoff/``) carries ``hdr_pipe``'s views from the ECO's layout, the
+  slice's GDS with it, and spare lists that mark the ten used spares. The target check counts the spares left and
+  measures their reach without the used ones.
+- The testbench sends every PDU type, non-local packets among hits, beside every other reason, through output stalls
+  and as the first header after a reset, and downlink packets with every value of byte 41. ``make eco-mutants``
+  plants eleven faults of the change, release 1.1's RTL among them, and each fails a run.
+
+Release 1.1 and its changes from release 1.0
+--------------------------------------------
+
+Release 1.1 is commit 75ea952 (``runs/12-release.rst``). It changed the following from release 1.0, with the same RTL.
+
 
 - Spare cells. Every level carries clusters of spare gates (NAND2, NOR2, INV, BUF, AOI21, OAI21, AOI22, OAI22, RVT)
   with tie cells of their own, placed by a stage of the flow before placement, FIRM and dont_touch, named
@@ -34,15 +63,18 @@ Contents
 =====================================  ==================================================================================
 item                                   where
 =====================================  ==================================================================================
-RTL, SystemVerilog                     ``rtl/``, frozen since commit 3fdb636
-testbench and reference model          ``tb/``, with the known answers in ``tests/cases/``
+RTL, SystemVerilog                     ``rtl/``, frozen since commit 3fdb636, with release 1.2's change in
+                                       ``eco/release_1.2.patch``
+testbench and reference model          ``tb/``, with the known answers in ``tests/cases/``, and release 1.2's
+                                       change in the same patch
 constraints by mode                    ``constraints/``, ``func`` and ``shift`` for every level
 layout flow                            ``flow/``: synthesis, scan, floorplan, power grid, spare cells, placement, clock
-                                       tree, routing and ECO, driven by make
+                                       tree, routing and ECO, driven by make, and the release 1.2 ECO stage
+                                       (``flow/eco.mk``)
 sign-off configuration                 ``signoff/``, with the locked limits of every level and an empty pending list
 specification                          ``doc/``: plan, interface, design review, verification, integration notes
 run records                            ``runs/``, with the sign-off excerpts, the recorded figures and the pictures
-hand-off views                         built by ``make handoff`` into ``build/handoff/`` with a ``MANIFEST``
+hand-off views                         built by ``make handoff`` into ``build/eco/handoff/`` with a ``MANIFEST``
 =====================================  ==================================================================================
 
 The hand-off views are the GDS, the LEF abstract, Liberty timing views at SS, TT and FF, the routed netlist, the SPEF,
@@ -53,33 +85,49 @@ Figures
 -------
 
 ==========================  ==================  ==================  ==================
-figure (run 12)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
+figure (run 17)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
 ==========================  ==================  ==================  ==================
 verdict                     SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+configuration               ``rule_bank``       ``hdr_pipe_eco``    ``upf_slice_eco``
 die (um)                    169.938 x 92.340    183.978 x 96.120    366.066 x 300.510
 start utilization           52.4%               52.0%               not sized by it
 setup WNS at SS, ``func``   +45.5 ps            +46.1 ps            +79.0 ps
 hold WNS at FF              +8.9 ps             +12.0 ps            +14.6 ps
 static IR drop              0.19%               0.75%               1.44%
 placed cells                13,268              30,895              6,281
-spare cells                 400                 1,216               160
+cells added, removed,       (release 1.1)       0, 0, 0, 0          0, 0, 0 (netlist)
+resized, moved
+nets rerouted               (release 1.1)       24, bound 24        none (a copy)
+spare cells, used           400, 0              1,216, 10           160, 0
 ==========================  ==================  ==================  ==================
 
-Flat timing across the three levels meets setup by +36.2 ps at SS and hold by +12.2 ps at FF, and every partition port
-keeps both sides within its budget. Every bank answers a lookup in 8 cycles on the routed netlist, as candidate A and
-B. The slice is 110,007 um2 with an aspect ratio of 1.218, and no SLVT cell is used.
+Flat timing across the three levels with the ECO's ``hdr_pipe`` meets setup by +36.2 ps at SS and hold by +12.2 ps at
+FF, and every partition port keeps both sides within its budget, as in release 1.1. Every bank answers a lookup in 8
+cycles on the routed netlists, as candidate A and B. The slice is 110,007 um2 with an aspect ratio of 1.218, and no
+SLVT cell is used. Release 1.1's figures (run 12) are the same at every level, since the ECO moved no path that bounds
+them.
 
-Building release 1.0
---------------------
+Building release 1.1 and release 1.0
+------------------------------------
 
-Release 1.0 stays buildable from its own commit, f6f6fb9, with the same tools: check that commit out into a clean
-tree, link ``build/`` to an empty folder and run ``make signoff``. Its ``runs/signoff.csv`` holds release 1.0's figures,
-so the sign-off command's record check passes there, and ``runs/08-release.rst`` gives what that run should read.
+Release 1.1 and release 1.0 stay buildable from their own commits, 75ea952 and f6f6fb9, with the same tools: check the
+commit out into a clean tree, link ``build/`` to an empty folder and run ``make signoff``. Each commit's
+``runs/signoff.csv`` holds that release's figures, so the sign-off command's record check passes there, and
+``runs/12-release.rst`` and ``runs/08-release.rst`` give what those runs should read. Release 1.2's ``make signoff``
+rebuilds release 1.1's databases on the way, and they come out bit for bit as release 1.1's own build.
 
 Open items
 ----------
 
-These stay open in release 1.1, each for the reason given.
+These stay open in release 1.2, each for the reason given.
+
+- Sign-off's frozen check refuses a start layout that equals the final one, and the top's layout in release 1.2 is
+  release 1.1's, copied. The top's ``[frozen]`` table therefore compares its ports, netlist, clock tree and logic with
+  release 1.1's routed netlist; placement, pins, outline and base layers rest on the copy (tool: the check cannot take
+  an unchanged layout as its own start).
+- The ECO stage times every changed pin and the whole level on its new wires and stops on a miss, but has no scripted
+  fix for one: release 1.2 caused no miss, and a later metal fix that misses would need the buffers or the reroute
+  that the plan names written into its change script.
 
 - The SRAM views are typical only and are derated by 10% at every corner, so the macros' timing and power are
   estimates.

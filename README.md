@@ -13,12 +13,13 @@ from one abstract, with 32 SRAM macros in all.
 
 The specification is in [doc/](doc/): the plan with its floorplan and clocking ([doc/plan.rst](doc/plan.rst)), the
 ports and registers ([doc/interface.rst](doc/interface.rst)), the design review
-([doc/design_review.rst](doc/design_review.rst)), verification ([doc/verification.rst](doc/verification.rst)) and
-integration notes ([doc/integration.rst](doc/integration.rst)). Runs are recorded in [runs/](runs/).
+([doc/design_review.rst](doc/design_review.rst)), verification ([doc/verification.rst](doc/verification.rst)),
+integration notes ([doc/integration.rst](doc/integration.rst)) and the release 1.2 ECO plan
+([doc/eco.rst](doc/eco.rst)). Runs are recorded in [runs/](runs/).
 
 ## Release 1.2
 
-Release 1.2 is commit 3148b0c. It changes two rules of `hdr_pipe`: an uplink packet needs PDU type 1 in byte 41, or it
+Release 1.2 is commit 8b5eb81. It changes two rules of `hdr_pipe`: an uplink packet needs PDU type 1 in byte 41, or it
 is unparsed and punted, and a packet with no local address (reason 3) is dropped instead of punted
 ([doc/interface.rst](doc/interface.rst)). The change is a metal-only ECO on release 1.1's routed `hdr_pipe`, planned
 in [doc/eco.rst](doc/eco.rst): ten spare gates rewired and 24 nets routed again, with no cell added, removed, moved or
@@ -27,7 +28,8 @@ change is the patch [eco/release_1.2.patch](eco/release_1.2.patch), which make a
 [doc/release.rst](doc/release.rst) says what changed from release 1.1. One `make signoff` from a clean checkout of
 that commit, with an empty `build/`, rebuilt release 1.1, applied the ECO and gave SIGNOFF PASS at `rule_bank`,
 `hdr_pipe` after the ECO and `upf_slice` with it, and passed every check of the project's own
-([runs/16-release.rst](runs/16-release.rst)).
+([runs/17-release.rst](runs/17-release.rst)). A first release run, on commit 3148b0c, failed only the equivalence
+check's bad input and is recorded as run 16.
 
 Release 1.1 is commit 75ea952 ([runs/12-release.rst](runs/12-release.rst)) and release 1.0 is commit f6f6fb9
 ([runs/08-release.rst](runs/08-release.rst)). Each builds from its own checkout with `make signoff` into an empty
@@ -35,7 +37,7 @@ Release 1.1 is commit 75ea952 ([runs/12-release.rst](runs/12-release.rst)) and r
 
 ## Targets and results
 
-Every figure comes from run 16, the release run of release 1.2 at commit 3148b0c, unless the row names another source.
+Every figure comes from run 17, the release run of release 1.2 at commit 8b5eb81, unless the row names another source.
 Sign-off figures are the sign-off command's own (`report.json` of each level), with excerpts in
 [runs/signoff/](runs/signoff/) and the recorded figures in [runs/signoff.csv](runs/signoff.csv); `hdr_pipe` is the
 level after the ECO (`hdr_pipe_eco`) and the top the one with it (`upf_slice_eco`). Layout runs are tabled in
@@ -66,11 +68,11 @@ level after the ECO (`hdr_pipe_eco`) and the top the one with it (`upf_slice_eco
 | spare cells | (hand-off) | 400 a bank, 1,216 in hdr_pipe, 160 at the top, 1.7 to 1.8% of the final cell area; 10 used in hdr_pipe by release 1.2; every row within 14.4 um (bank), 13.2 um (hdr_pipe) and 101.4 um (top) of a free spare of each type | `make release-check-targets`, `build/eco/handoff/LEVEL/LEVEL_spares.txt` |
 | scan | every flop on a chain | 16 chains at the top: 2 of 1,230 a bank, 4 of 2,728 in hdr_pipe, 236 or 237 at the top, shifted through on the ECO's netlists | `make release-check-scan` |
 | sign-off | SIGNOFF PASS at every level | rule_bank PASS, hdr_pipe after the ECO PASS, upf_slice with it PASS | sign-off |
-| CI | within about 20 minutes | 17 passed, 0 failed in 601 s on a clean clone of commit bfbbd6f with an empty HOME; 16 of 16 in 508 s on the release commit, run beside the release run | `.ci/run` |
+| CI | within about 20 minutes | 17 passed, 0 failed in 553 s on a clean clone of the release commit with an empty HOME, run beside the release run | `.ci/run` |
 
 ### Lookup latency per bank
 
-Measured by `make release-check-latency` on the routed netlists of release 1.2 (run 16), with the ECO's `hdr_pipe`,
+Measured by `make release-check-latency` on the routed netlists of release 1.2 (run 17), with the ECO's `hdr_pipe`,
 from `req_valid` at `u_hdr_pipe` to its response register, and flat timing holds at every bank instance in the same
 run.
 
