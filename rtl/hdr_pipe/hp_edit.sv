@@ -223,8 +223,8 @@ module hp_edit
   always_comb begin
     beat_desc = '0;
     beat_desc[ODESC_CONFIG] = config_answer;
-    beat_desc[ODESC_PUNT] = out_reason inside {REASON_MISS, REASON_UNPARSED, REASON_NO_LOCAL, REASON_MISMATCH};
-    beat_desc[ODESC_DROP] = out_reason inside {REASON_ACTION_DROP, REASON_RED_DROP};
+    beat_desc[ODESC_PUNT] = out_reason inside {REASON_MISS, REASON_UNPARSED, REASON_MISMATCH};
+    beat_desc[ODESC_DROP] = out_reason inside {REASON_NO_LOCAL, REASON_ACTION_DROP, REASON_RED_DROP};
     beat_desc[ODESC_COLOR_HI:ODESC_COLOR_LO] = out_colour;
     beat_desc[ODESC_REASON_HI:ODESC_REASON_LO] = out_reason;
     beat_desc[ODESC_WLEN_HI:ODESC_WLEN_LO] = wlen;

@@ -39,6 +39,7 @@ module hp_parse
   localparam int GTP_TEID = GTP + 4;
   localparam int GTP_NEXT_TYPE = GTP + 11;
   localparam int PDU_LENGTH = GTP + 12;
+  localparam int PDU_TYPE = GTP + 13;
   localparam int PDU_QFI = GTP + 14;
   localparam int PDU_NEXT_TYPE = GTP + 15;
   localparam int INNER = GTP + 16;
@@ -54,6 +55,7 @@ module hp_parse
   localparam logic [7:0]  EXT_PDU_SESSION = 8'h85;
   localparam logic [7:0]  EXT_ONE_WORD = 8'd1;
   localparam logic [7:0]  EXT_NONE = 8'd0;
+  localparam logic [3:0]  PDU_UPLINK_INFO = 4'd1;
 
   // configuration command
   localparam int CFG_OP = 0;
@@ -82,6 +84,7 @@ module hp_parse
   logic                  gtp_ok;
   logic                  inner_ok;
   logic                  inner_ports;
+  logic [7:0]            pdu_type_byte;
   logic                  uplink;
   logic                  downlink;
   logic [31:0]           teid;
@@ -149,7 +152,9 @@ module hp_parse
                   & (has_inner_ports | ~inner_ports);
 
   // classification
-  assign uplink = ~desc_config & outer_ok & tunnel & has_tunnel & gtp_ok & inner_ok;
+  assign pdu_type_byte = field8(header, PDU_TYPE);
+  assign uplink = ~desc_config & outer_ok & tunnel & has_tunnel & gtp_ok & inner_ok
+                & pdu_type_byte[7:4] == PDU_UPLINK_INFO;
   assign downlink = ~desc_config & outer_ok & ~tunnel & (has_ports | ~outer_l4);
 
   // key fields
