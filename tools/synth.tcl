@@ -1,9 +1,9 @@
 # settings as key=value words, the rest are rtl files
-set settings [dict create box {} view {} threads 1]
+set settings [dict create box {} view {} vt {} threads 1]
 set rtl_files {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
-        if {$key in {box view}} {
+        if {$key in {box view vt}} {
             dict lappend settings $key $value
         } else {
             dict set settings $key $value
@@ -23,10 +23,14 @@ file mkdir $out
 
 set_thread_count [dict get $settings threads]
 
-# slow corner, lvt and rvt
+# slow corner, the thresholds named by vt= in their order
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT} {
+set thresholds [dict get $settings vt]
+if {$thresholds eq ""} {
+    set thresholds {LVT RVT}
+}
+foreach vt $thresholds {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
@@ -47,6 +51,7 @@ foreach view [dict get $settings view] {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 flow_source $platform/setRC.tcl

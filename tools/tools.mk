@@ -1,6 +1,7 @@
 TOOL_THREADS := 4
 
-SYNTH := gatesyn tools/synth.tcl threads=$(TOOL_THREADS)
+SYNTH_VT ?= LVT RVT
+SYNTH := gatesyn tools/synth.tcl threads=$(TOOL_THREADS) $(addprefix vt=,$(SYNTH_VT))
 SYNTH_REF := gatesyn ref --threads $(TOOL_THREADS)
 SYNTH_VERSION = $(shell gatesyn --version)
 
@@ -16,7 +17,7 @@ EQUIV_VERSION = $(shell eqcheck --version)
 EQUIV_BUDGET_S := 3600
 
 # libraries that the reference and the equivalence check read
-SYNTH_LIBS = $(foreach vt,LVT RVT,\
+SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
