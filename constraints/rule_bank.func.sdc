@@ -1,4 +1,4 @@
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -22,14 +22,14 @@ set outside [at_mean_arrival clk]
 # both ends of every spine port are registers, so the top keeps 600 ps for its
 # register, wire and repeaters and the bank gets the remaining 370 ps
 set crossbar_inputs [get_ports {rst req_* meter_time* sweep_limit*}]
-set_input_delay {*}$outside -max 600 $crossbar_inputs
+set_input_delay {*}$outside -max 500 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
 
 # the return registers stand in the spine below the crossbar, up to 86 um
 # away, and the top's side of a response took 610 ps in flat timing (run 07),
 # so the top keeps 650 ps and the bank 320 ps
 set crossbar_outputs [get_ports {rsp_* ready sweep_due}]
-set_output_delay {*}$outside -max 650 $crossbar_outputs
+set_output_delay {*}$outside -max 540 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
 # scan is timed at speed so that the shift paths get hold repair. The slice's
@@ -40,9 +40,9 @@ set_output_delay {*}$outside -min 0 $crossbar_outputs
 # bank used at most 217 ps) and 600 ps of scan_out (the bank used at most 323
 # ps). scan_en keeps 450 ps, of which the top's buffer tree used 381 ps and
 # the bank's own 431 ps of its 520 ps.
-set_input_delay {*}$outside -max 450 [get_ports scan_en]
+set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 650 [get_ports scan_in*]
+set_input_delay {*}$outside -max 540 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -48,6 +48,8 @@ proc flow::placement_blockages {} {
 set placement_padding {{AO332x* AO333x* AO222x* AO221x* AO32x* AO33x*} 1}
 
 # clock tree and repair
+# setup repair may swap to SLVT, within the 25% share
+set slvt_repair 1
 # 10 ps of hold margin on the global routes as well, because with 5 ps
 # hin_data missed hold at the top by 1.9 ps
 set clock_skew_limit 30

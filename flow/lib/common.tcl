@@ -81,10 +81,13 @@ proc flow::read_timing {} {
   flow::read_constraints
   source $platform/setRC.tcl
 
-  # repair keeps to LVT and RVT so that SLVT stays within its share. The weak
-  # cells stay barred except the hold delay cells, because with plain buffers
-  # alone hold repair put 8,200 cells into hdr_pipe and with them 6,100.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4*}
+  # The weak cells stay barred except the hold delay cells, because with plain
+  # buffers alone hold repair put 8,200 cells into hdr_pipe and with them 6,100.
+  # SLVT is open to setup repair only where a level's setup.tcl allows it.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  if {![info exists ::slvt_repair] || !$::slvt_repair} {
+    set_dont_use {*_ASAP7_75t_SL}
+  }
   unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 }
 

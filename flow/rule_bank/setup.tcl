@@ -39,6 +39,8 @@ set pin_layers(vertical) {M3 M5}
 set place_density 0.70
 
 # clock tree and repair
+# setup repair may swap to SLVT, within the 25% share
+set slvt_repair 1
 # hold is repaired to 10 ps behind the tree and to 5 ps on the global routes,
 # where the margin covers what flat timing reads worse than the partition
 # alone (4 to 6 ps)

@@ -39,12 +39,12 @@ set place_density 0.55
 # repair would otherwise let the top spend what a partition leaves over.
 set partition_budgets {
   rule_bank {
-    in {scan_en {450 520} scan_in* {650 320} * {600 370}}
-    out {scan_out* {600 370} * {650 320}}
+    in {scan_en {400 403} scan_in* {540 263} * {500 303}}
+    out {scan_out* {500 303} * {540 263}}
   }
   hdr_pipe {
-    in {scan_en {450 520} scan_in* {550 420} hin_* {550 420} hout_ready {540 430} * {600 370}}
-    out {scan_out* {550 420} hin_ready {640 330} hout_* {640 330} * {700 270}}
+    in {scan_en {400 403} scan_in* {480 323} hin_* {545 258} hout_ready {530 273} * {500 303}}
+    out {scan_out* {480 323} hin_ready {560 243} hout_* {560 243} * {620 183}}
   }
 }
 
@@ -53,6 +53,8 @@ set partition_budgets {
 set budget_margin 5
 
 # clock tree and repair
+# setup repair may swap to SLVT, within the 25% share
+set slvt_repair 1
 # hold is repaired to 10 ps behind the tree and to 5 ps on the global routes
 set clock_skew_limit 30
 set hold_margin 10
