@@ -149,11 +149,7 @@ map_lefs_rule_bank = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 map_lefs_hdr_pipe = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 map_lefs_upf_slice = $(BUILD)/rule_bank/rule_bank.lef $(BUILD)/hdr_pipe/hdr_pipe.lef
 
-# the released design's tree holds finished layouts only, and is built by
-# flow/eco.mk
-ifndef RELEASE_TREE
 $(foreach level,rule_bank hdr_pipe upf_slice,$(eval $(call layout_rules,$(level))))
-endif
 
 # hand-off views, the flat netlist and the manifest
 HANDOFF := $(BUILD)/handoff
@@ -186,9 +182,9 @@ include flow/spares.mk
 $(HANDOFF)/MANIFEST: FORCE $(foreach level,$(LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/upf_slice_flat.v $(SPARE_LISTS)
 	scripts/handoff_manifest.sh $(HANDOFF)
 
-ifdef RELEASE_TREE
+# every level from a clean build to its hand-off views; flow/targets.mk ends
+# it with the check of the hand-off constraints
 handoff: $(HANDOFF)/MANIFEST
-endif
 
 .PHONY: handoff
 

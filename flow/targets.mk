@@ -124,9 +124,7 @@ check-handoff-sdc: $(HANDOFF)/MANIFEST
 		grep -q "^check_handoff_sdc $$level $$mode $$corner: all passed$$" $$log || failed=1; \
 	done; done; done; exit $$failed
 
-ifdef RELEASE_TREE
 handoff: check-handoff-sdc
-endif
 
 # each bad input must fail the check with its own message
 HANDOFF_CASES := $(HANDOFF_CHECKS)/case

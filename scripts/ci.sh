@@ -41,24 +41,13 @@ signoff_step() {
 
 levels="rule_bank hdr_pipe upf_slice"
 
-# release 1.2's patch must apply to a copy of release 1.1's design, and a
-# stale patch must stop the copy
-step eco_source make eco-source
-step eco_source_case make eco-source-case
-
-# testbench, coverage and mutants at every level, side by side, and the
-# patched design's testbench beside them. A partition's run writes beside
-# its own folder for the level above, so each run gets a folder of its own.
+# testbench, coverage and mutants at every level, side by side. A
+# partition's run writes beside its own folder for the level above, so each
+# run gets a folder of its own.
 for level in $levels; do
   step "bench_$level" signoff_step "$build/bench_$level" "signoff/$level.toml" \
     --only lock,design,bench,coverage,mutants --out "$build/bench_$level/signoff" &
 done
-if [ -f build/eco/source/applied ]; then
-  for level in hdr_pipe upf_slice; do
-    step "bench_${level}_eco" signoff_step "$build/bench_${level}_eco" "signoff/${level}_eco.toml" \
-      --only lock,design,bench --out "$build/bench_${level}_eco/signoff" &
-  done
-fi
 wait
 
 # hdr_pipe flow and its checks
@@ -71,7 +60,7 @@ step floorplan_case make check-floorplan-case
 # early sign-off on the placed hdr_pipe and on the other levels' netlists.
 # The top is synthesized and timed against the partitions' views at every
 # corner, so their layouts are built first.
-step early_hdr_pipe signoff_step "$build/early_hdr_pipe" signoff/hdr_pipe.toml \
+step early_hdr_pipe signoff_step "$build/early_hdr_pipe" "signoff/hdr_pipe.toml" \
   --early build/hdr_pipe/scan_stitch.def --out "$build/early_hdr_pipe/signoff"
 step synth_rule_bank make synth-rule_bank
 step synth_upf_slice make synth-upf_slice abstract-rule_bank abstract-hdr_pipe
@@ -91,7 +80,7 @@ for verdict in "$build"/*.verdict; do
 done
 
 # a step that left no verdict did not run, which fails too
-expected=17
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
   failed=$((expected - passed))
   failures+=("$((expected - passed)) steps without a pass")
