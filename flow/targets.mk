@@ -36,15 +36,22 @@ flat-timing-case: $(final_views)
 # targets of the final layouts, and the IR split over the sign-off reports
 target_check = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) $(PNR) scripts/check_targets.tcl
 
+# check_targets.tcl reads the report of each level's sign-off run in
+# SIGNOFF_REPORTS/LEVEL/, and each run of release 2.0 writes to
+# build/signoff/CONFIG, named LEVEL$(SIGNOFF_GRADE), so links name them by level
+SIGNOFF_GRADE := _1g2
+SIGNOFF_RUNS := $(TARGET_CHECKS)/signoff
+
 check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(HANDOFF)/upf_slice/upf_slice.lef
-	@mkdir -p $(TARGET_CHECKS)
+	@mkdir -p $(TARGET_CHECKS) $(SIGNOFF_RUNS)
+	@for level in $(LEVELS); do ln -sfn ../../signoff/$${level}$(SIGNOFF_GRADE) $(SIGNOFF_RUNS)/$$level; done
 	@failed=0; for level in $(LEVELS); do \
 		if [ $$level != upf_slice ]; then \
 			$(call target_check,$$level,STAGE=scan_swap) > $(TARGET_CHECKS)/targets_$${level}_start.log 2>&1 || failed=1; \
 			grep -E '^(PASS|FAIL)' $(TARGET_CHECKS)/targets_$${level}_start.log; \
 			grep -q "^check_targets $$level: all passed" $(TARGET_CHECKS)/targets_$${level}_start.log || failed=1; \
 		fi; \
-		$(call target_check,$$level) > $(TARGET_CHECKS)/targets_$$level.log 2>&1 || failed=1; \
+		$(call target_check,$$level,SIGNOFF_REPORTS=$(SIGNOFF_RUNS)) > $(TARGET_CHECKS)/targets_$$level.log 2>&1 || failed=1; \
 		grep -E '^(PASS|FAIL)|utilization' $(TARGET_CHECKS)/targets_$$level.log; \
 		grep -q "^check_targets $$level: all passed" $(TARGET_CHECKS)/targets_$$level.log || failed=1; \
 	done; exit $$failed

@@ -40,12 +40,14 @@ signoff_step() {
 }
 
 levels="rule_bank hdr_pipe upf_slice"
+# release 2.0's configurations, the 1.2 GHz grade, named LEVEL$grade
+grade=_1g2
 
 # testbench, coverage and mutants at every level, side by side. A
 # partition's run writes beside its own folder for the level above, so each
 # run gets a folder of its own.
 for level in $levels; do
-  step "bench_$level" signoff_step "$build/bench_$level" "signoff/$level.toml" \
+  step "bench_$level" signoff_step "$build/bench_$level" "signoff/$level$grade.toml" \
     --only lock,design,bench,coverage,mutants --out "$build/bench_$level/signoff" &
 done
 wait
@@ -60,12 +62,12 @@ step floorplan_case make check-floorplan-case
 # early sign-off on the placed hdr_pipe and on the other levels' netlists.
 # The top is synthesized and timed against the partitions' views at every
 # corner, so their layouts are built first.
-step early_hdr_pipe signoff_step "$build/early_hdr_pipe" "signoff/hdr_pipe.toml" \
+step early_hdr_pipe signoff_step "$build/early_hdr_pipe" "signoff/hdr_pipe$grade.toml" \
   --early build/hdr_pipe/scan_stitch.def --out "$build/early_hdr_pipe/signoff"
 step synth_rule_bank make synth-rule_bank
 step synth_upf_slice make synth-upf_slice abstract-rule_bank abstract-hdr_pipe
 for level in rule_bank upf_slice; do
-  step "early_$level" signoff_step "$build/early_$level" "signoff/$level.toml" \
+  step "early_$level" signoff_step "$build/early_$level" "signoff/$level$grade.toml" \
     --early "build/$level/synth.v" --out "$build/early_$level/signoff"
 done
 

@@ -25,9 +25,10 @@ step() {
   fi
 }
 
-# only SIGNOFF PASS is signed off. Each level is signed off by its whole run
-# into build/signoff/CONFIG, where the top's run finds the partitions'
-# reports, so the top comes last.
+# only SIGNOFF PASS is signed off. Release 2.0 is every level at the 1.2 GHz
+# grade, each signed off by its whole run into build/signoff/CONFIG, where the
+# top's run finds the partitions' reports, so the top comes last.
+grade=_1g2
 levels="rule_bank hdr_pipe upf_slice"
 
 signoff_level() {
@@ -42,7 +43,7 @@ signoff_level() {
 # check of the hand-off constraints
 step handoff make handoff
 for level in $levels; do
-  step "signoff_$level" signoff_level "$level"
+  step "signoff_$level$grade" signoff_level "$level$grade"
 done
 for level in $levels; do
   step "floorplan_$level" make "check-floorplan-$level"

@@ -1,4 +1,4 @@
-include = "signoff/rule_bank.limits.toml"
+include = "signoff/rule_bank_1g2.limits.toml"
 design = "designs/rule_bank.json"
 
 [files]
@@ -15,20 +15,49 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
-# port budgets of the partition, as derived in the plan
+# port budgets of the partition, as the constraints set them in each mode
 # the first entry that matches binds
-# scan budgets from the routed top, as the constraints derive them
+
+# mode func, constraints/rule_bank.func.sdc: the first split at 833 ps
+# scan_en, which mode shift holds at 1
 [[timing.port]]
 name = "scan_en"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func", "shift"]
+modes = ["func"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# the spine: requests, meter time and sweep limit in, responses, ready and
+# sweep_due out
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# mode shift, constraints/rule_bank.shift.sdc: still the 1.0 GHz split
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
@@ -36,7 +65,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
@@ -44,7 +73,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"

@@ -1,4 +1,4 @@
-include = "signoff/hdr_pipe.limits.toml"
+include = "signoff/hdr_pipe_1g2.limits.toml"
 design = "designs/hdr_pipe.json"
 
 [files]
@@ -15,11 +15,74 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# port budgets of the partition, as derived in the plan
+# port budgets of the partition, as the constraints set them in each mode
 # the first entry that matches binds
+
+# mode func, constraints/hdr_pipe.func.sdc: the first split at 833 ps
+# the header streams through the top's port buffers, hout_ready first
 [[timing.port]]
 name = "hout_ready"
-modes = ["func", "shift"]
+modes = ["func"]
+input_ns = [-0.015, 0.53]
+output_ns = [-0.01, 0.56]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "hin_*"
+modes = ["func"]
+input_ns = [-0.015, 0.545]
+output_ns = [-0.01, 0.56]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "hout_*"
+modes = ["func"]
+input_ns = [-0.015, 0.545]
+output_ns = [-0.01, 0.56]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# scan, whose enable mode shift holds at 1
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# the crossbar: reset, bank ready, sweep, error and responses in, requests,
+# updates and the sweep limit out
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.62]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# mode shift, constraints/hdr_pipe.shift.sdc: still the 1.0 GHz split
+[[timing.port]]
+name = "hout_ready"
+modes = ["shift"]
 input_ns = [-0.015, 0.54]
 output_ns = [-0.01, 0.64]
 driver = "BUFx4_ASAP7_75t_L"
@@ -27,7 +90,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "hin_*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [-0.015, 0.55]
 output_ns = [-0.01, 0.64]
 driver = "BUFx4_ASAP7_75t_L"
@@ -35,24 +98,15 @@ load_ff = 5
 
 [[timing.port]]
 name = "hout_*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [-0.015, 0.55]
 output_ns = [-0.01, 0.64]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# scan budgets from the routed top, as the constraints derive them
-[[timing.port]]
-name = "scan_en"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
 [[timing.port]]
 name = "scan_in*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
@@ -60,7 +114,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
@@ -68,7 +122,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_L"

@@ -1,8 +1,9 @@
-include = "signoff/upf_slice.limits.toml"
+include = "signoff/upf_slice_1g2.limits.toml"
 design = "designs/upf_slice.json"
 
 [vars]
-# where the partitions' own sign-off runs are
+# where the partitions' own sign-off runs are, each in the folder of its
+# configuration's name
 blocks = "build/signoff"
 # where the partitions' abstracts, timing views and GDS are
 views = "build"
@@ -67,14 +68,14 @@ name = "hdr_pipe"
 lef = "$views/hdr_pipe/hdr_pipe.lef"
 gds = "$views/hdr_pipe/final.gds"
 lib = { slow = "$views/hdr_pipe/hdr_pipe_SS.lib", typical = "$views/hdr_pipe/hdr_pipe_TT.lib", fast = "$views/hdr_pipe/hdr_pipe_FF.lib" }
-report = "$blocks/hdr_pipe/report.json"
+report = "$blocks/hdr_pipe_1g2/report.json"
 
 [[macro]]
 name = "rule_bank"
 lef = "$views/rule_bank/rule_bank.lef"
 gds = "$views/rule_bank/final.gds"
 lib = { slow = "$views/rule_bank/rule_bank_SS.lib", typical = "$views/rule_bank/rule_bank_TT.lib", fast = "$views/rule_bank/rule_bank_FF.lib" }
-report = "$blocks/rule_bank/report.json"
+report = "$blocks/rule_bank_1g2/report.json"
 
 [[mode]]
 name = "func"
