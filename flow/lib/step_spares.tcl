@@ -5,6 +5,17 @@ set block [flow::block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
+# clock and scan enable of the spare flip-flops
+set clock_ports [lmap port [get_property [all_clocks] sources] {get_full_name $port}]
+if {[llength $clock_ports] != 1} {
+  error "spares: [llength $clock_ports] clock ports ($clock_ports), the spare flops need exactly one"
+}
+set clock_net [[$block findBTerm [lindex $clock_ports 0]] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
+  error "spares: no net on [lindex $clock_ports 0] or scan_en"
+}
+
 # row segments, and the fixed cells already in each row
 set row_segments {}
 foreach row [$block getRows] {
@@ -86,6 +97,16 @@ proc spare_cluster {name x y} {
     for {set i 0} {$i < $count} {incr i} {
       set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${kind}_$i]
       spare_place $inst $x $y
+
+      # a flop is clocked from the root, so that the tree builder takes it as
+      # a sink, and it gets no dont_touch, which would stop the tree builder.
+      # Its scan input is wired once every cluster stands.
+      if {[[$inst getMaster] isSequential]} {
+        [$inst findITerm D] connect [dict get $ties lo]
+        [$inst findITerm SE] connect $::scan_enable
+        [$inst findITerm CLK] connect $::clock_net
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm connect $net
@@ -97,6 +118,26 @@ proc spare_cluster {name x y} {
   dict for {level net} $ties {
     $net setDoNotTouch 1
   }
+}
+
+proc spare_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the one scan input that a chain net feeds, a flop's SI or a chain's tail
+proc spare_scan_load {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_end_* [[$iterm getInst] getName]]} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] > 1} {
+    error "spares: [$net getName] feeds [llength $found] scan inputs"
+  }
+  return [lindex $found 0]
 }
 
 # bounding box of the rows within a window, clipped to it, in dbu
@@ -223,6 +264,81 @@ proc spare_unit {name pattern} {
 }
 
 source $flow::level_dir/spares.tcl
+
+# each spare flop joins the chain of the stitched flop nearest to it, right
+# after that flop, so that its scan hops stay short until the re-stitch by
+# clock leaf orders the chain again
+set chain_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend chain_flops [list $inst {*}[spare_center $inst]]
+  }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  lassign [spare_center $inst] x y
+  set nearest ""
+  set nearest_distance inf
+  foreach flop $chain_flops {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [lindex $flop 0]
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "spares: no stitched flop for [$inst getName]"
+  }
+  set link [[$nearest findITerm QN] getNet]
+  set next [spare_scan_load $link]
+  if {$next eq ""} {
+    error "spares: [$nearest getName] drives no scan input"
+  }
+  $next disconnect
+  [$inst findITerm SI] connect $link
+  set output [odb::dbNet_create $block "[$inst getName]_scan"]
+  [$inst findITerm QN] connect $output
+  $next connect $output
+  incr spare_flops
+}
+
+# chains of the level traced again. A spare flop changes its chain's
+# parity, so the tail cell becomes an inverter on an odd chain and a buffer
+# on an even one, and scan_out still repeats scan_in.
+set lengths {}
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} continue
+  set net [$port getNet]
+  set length 0
+  set tail ""
+  while {$net ne "NULL"} {
+    set load [spare_scan_load $net]
+    if {$load eq ""} break
+    set inst [$load getInst]
+    if {[string match scan_end_* [$inst getName]]} {
+      set tail $inst
+      break
+    }
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$tail eq ""} {
+    if {$length} {
+      error "spares: chain $index stops after $length flops"
+    }
+    continue
+  }
+  if {[$tail getName] ne "scan_end_$index"} {
+    error "spares: chain $index ends at [$tail getName]"
+  }
+  set tail_master [expr {$length % 2 ? "INVx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+  if {[[$tail getMaster] getName] ne $tail_master} {
+    $tail swapMaster [[ord::get_db] findMaster $tail_master]
+  }
+  lappend lengths "$index:$length"
+}
+puts "spares: $spare_flops spare flops on the chains, index:length [lsort -dictionary $lengths]"
 global_connect
 
 set cells 0
