@@ -37,6 +37,7 @@ set spare_mix {
   OAI21x1_ASAP7_75t_R 1
   AOI22x1_ASAP7_75t_R 1
   OAI22x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1
   TIEHIx1_ASAP7_75t_R 1
   TIELOx1_ASAP7_75t_R 1
 }
@@ -117,8 +118,9 @@ check [expr {$cells > 0 && $share <= $max_slvt_share}] [format "SLVT %d of %d ce
 # spares: the planned count of every type, and a free spare of every type
 # near every row point, sampled each micron along the rows, by Manhattan
 # distance between the point on the row's middle line and the spare's centre
-# a spare whose Y drives a net belongs to a metal fix, so it still counts as
-# placed but gives no reach
+# a spare gate whose Y drives a net, or a spare flop whose D has left its
+# tie net, belongs to a metal fix, so it still counts as placed but gives no
+# reach
 set spares [dict create]
 set used [dict create]
 foreach master [dict keys $spare_mix] {
@@ -133,6 +135,12 @@ foreach inst [$block getInsts] {
     dict set used $master 0
   }
   set output [$inst findITerm Y]
+  set data [$inst findITerm D]
+  if {$data ne "NULL" && ([$data getNet] eq "NULL" || ![string match spare_*_lo [[$data getNet] getName]])} {
+    dict incr used $master
+    puts "      $design [$inst getName] used, D on [expr {[$data getNet] eq "NULL" ? "no net" : [[$data getNet] getName]}]"
+    continue
+  }
   if {$output ne "NULL" && [$output getNet] ne "NULL"} {
     dict incr used $master
     puts "      $design [$inst getName] used, drives [[$output getNet] getName]"
@@ -188,8 +196,9 @@ dict for {master places} $spares {
       $master [llength $places] $planned $taken $reach $point $reach_limit]
 }
 
-# spares as the spares stage placed them, fixed and dont_touch, so that no
-# repair or legalization has moved or resized one since
+# spares as the spares stage placed them and fixed, so that no repair or
+# legalization has moved or resized one since. Gates and ties carry
+# dont_touch and flops must not, because it stops the tree builder.
 set stage_def [file join $flow::build spares.def]
 if {![file exists $stage_def]} {
   check 0 "spares: no layout of the spares stage at $stage_def"
@@ -212,7 +221,7 @@ if {![file exists $stage_def]} {
     } else {
       lappend changed $name
     }
-    if {[$inst getPlacementStatus] in {FIRM LOCKED} && [$inst isDoNotTouch]} {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} && [$inst isDoNotTouch] != [[$inst getMaster] isSequential]} {
       incr held
     }
     dict unset placed $name
@@ -220,8 +229,83 @@ if {![file exists $stage_def]} {
   set total [expr {$same + [dict size $placed]}]
   lappend changed {*}[dict keys $placed]
   check [expr {$total > 0 && [llength $changed] == 0 && $held == $total}] [string trimright \
-    "spares as the spares stage placed them: $same of $total with their master, place and orientation, $held fixed and dont_touch [lrange $changed 0 3]"]
+    "spares as the spares stage placed them: $same of $total with their master, place and orientation, $held fixed, the gates with dont_touch [lrange $changed 0 3]"]
 }
+
+# spare flops hang on the clock tree and sit on a level's own chain, traced
+# from scan_in through buffers and inverters as the shift test walks it
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[scan_loads [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+set on_chain [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1 || [dict exists $on_chain [[lindex $loads 0] getName]]} break
+    set inst [lindex $loads 0]
+    dict set on_chain [$inst getName] 1
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+set clock_ports {}
+foreach {- port} [regexp -all -inline -line {^create_clock .*\[get_ports \{?([^\]\}]+)\}?\]} [flow::read_text $sdc_file]] {
+  lappend clock_ports [string trim $port]
+}
+set flops 0
+set clocked 0
+set chained 0
+set astray {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  incr flops
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  set ok [expr {$source ne "" && $source in $clock_ports}]
+  incr clocked $ok
+  if {[dict exists $on_chain [$inst getName]]} {
+    incr chained
+  } else {
+    set ok 0
+  }
+  if {!$ok} {
+    lappend astray [$inst getName]
+  }
+}
+set planned_flops [expr {[dict get $target spare_clusters] * [dict get $spare_mix SDFHx1_ASAP7_75t_R]}]
+check [expr {$flops == $planned_flops && $clocked == $flops && $chained == $flops}] [string trimright \
+  "spare flops: $flops of $planned_flops planned, $clocked clocked from [join $clock_ports {, }] through the tree, $chained on a scan chain [lrange $astray 0 3]"]
 
 # outline
 if {[dict exists $target aspect]} {

@@ -29,8 +29,11 @@ COMPONENT = re.compile(
     re.M,
 )
 
-# a spare is used once a fix has wired its output Y to a net
+# a spare gate is used once a fix has wired its output Y to a net, and a
+# spare flop once its D has left the low tie net of its cluster
 USED = re.compile(r"\(\s*(spare_\S+)\s+Y\s*\)")
+NET = re.compile(r"^\s*-\s+(\S+)(.*?)(?=^\s*-\s|\Z)", re.M | re.S)
+TIED_DATA = re.compile(r"\(\s*(spare_\S+)\s+D\s*\)")
 
 
 def fail(message):
@@ -54,15 +57,26 @@ def read_def(path):
     if not nets:
         fail(f"{path} has no nets")
     used = set(USED.findall(nets.group(1)))
+    tied = set()
+    for name, body in NET.findall(nets.group(1)):
+        if name.startswith("spare_") and name.endswith("_lo"):
+            tied.update(TIED_DATA.findall(body))
+    flops = {component[0] for component in components if component[0].startswith("spare_") and component[1] in FLOPS}
+    used |= flops - tied
     return int(units.group(1)), tuple(int(value) for value in die.groups()), components, used
 
 
 def cell_sizes(paths):
     sizes = {}
+    flops = set()
     for path in paths:
-        for name, width, height in re.findall(r"^MACRO (\S+)\n(?:(?!^END).*\n)*?\s*SIZE (\S+) BY (\S+) ;", open(path).read(), re.M):
+        text = open(path).read()
+        for name, width, height in re.findall(r"^MACRO (\S+)\n(?:(?!^END).*\n)*?\s*SIZE (\S+) BY (\S+) ;", text, re.M):
             sizes[name] = (float(width), float(height))
-    return sizes
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1$", text, re.M | re.S):
+            if re.search(r"^\s*USE CLOCK ;", body, re.M):
+                flops.add(name)
+    return sizes, flops
 
 
 def multiply(a, b):
@@ -86,7 +100,7 @@ def box_in_parent(box, orient, location, size):
     return (min(x for x, _ in turned) + shift_x, min(y for _, y in turned) + shift_y)
 
 
-sizes = cell_sizes(args.lef)
+sizes, FLOPS = cell_sizes(args.lef)
 units, die, components, used = read_def(f"{args.build}/{args.level}/final.def")
 rows = []
 for name, master, x, y, orient in components:
@@ -127,7 +141,8 @@ if args.partition and placed == 0:
 with open(args.out, "w") as out:
     out.write(f"# spare cells of {args.level}, written by scripts/spare_list.py from the final layouts\n")
     out.write("# location is the lower-left corner of the placed cell, in um from the die's lower-left corner\n")
-    out.write("# state is used where a fix has wired the output Y to a net and free where Y is open\n")
+    out.write("# state is used where a fix has wired the output Y to a net and free where Y is open,\n")
+    out.write("# and for a flop used where D has left its cluster's low tie net\n")
     out.write("# (tie cells have no Y and are always free)\n")
     out.write(f"# {'level':<10} {'instance':<40} {'type':<22} {'x':>10} {'y':>10}  orient  state\n")
     for level, name, cell, x, y, orient, is_used in rows:
