@@ -102,11 +102,14 @@ puts [format "      %s utilization %.1f%% in the final layout, of which spares %
   [expr {100 * [flow::std_cell_area] / [row_area]}] $spare_area [expr {100 * $spare_area / [flow::std_cell_area]}]]
 
 # threshold mix, counted over logic cells without taps, decap and fill
+proc is_logic {master} {
+  return [expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER} && [$master getName] ni $flow::physical_cells}]
+}
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [$master getName] in $flow::physical_cells} continue
+  if {![is_logic $master]} continue
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
@@ -114,6 +117,74 @@ foreach inst [$block getInsts] {
 }
 set share [expr {$cells ? double($slvt) / $cells : 1.0}]
 check [expr {$cells > 0 && $share <= $max_slvt_share}] [format "SLVT %d of %d cells (%.1f%%), at most %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $max_slvt_share}]]
+
+# the same mix across the slice, with every partition instance counted from
+# its own final layout. The session holds one layout, so a partition's cells
+# are read from its DEF and looked up among the libraries' masters. A master
+# that no library holds is one of the partition's macros.
+proc partition_mix {path} {
+  set text [flow::read_text $path]
+  if {![regexp -line {^COMPONENTS (\d+) ;$} $text -> declared] || ![regexp {\nCOMPONENTS \d+ ;\n(.*?)\nEND COMPONENTS} $text -> section]} {
+    return [list 0 0 "no COMPONENTS section"]
+  }
+  set db [ord::get_db]
+  set cells 0
+  set slvt 0
+  set problems {}
+  set components [regexp -all -inline -line {^\s*- (\S+) (\S+)} $section]
+  foreach {- name master_name} $components {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      if {[string match *_ASAP7_75t_* $master_name]} {
+        lappend problems "$name has no master $master_name"
+      }
+      continue
+    }
+    if {![is_logic $master]} continue
+    incr cells
+    if {[string match *_SL $master_name]} {
+      incr slvt
+    }
+  }
+  if {[llength $components] / 3 != $declared} {
+    lappend problems "[expr {[llength $components] / 3}] of $declared components read"
+  }
+  return [list $cells $slvt [lrange $problems 0 2]]
+}
+
+if {$design eq "upf_slice"} {
+  set layouts [expr {[info exists ::env(PARTITION_DEFS)] ? $::env(PARTITION_DEFS) : {}}]
+  set copies [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict incr copies [[$inst getMaster] getName]
+    }
+  }
+  set slice_cells $cells
+  set slice_slvt $slvt
+  set sources [list [format "the top %d of %d" $slvt $cells]]
+  set complete [expr {[dict size $copies] > 0}]
+  dict for {part count} $copies {
+    set path [expr {[dict exists $layouts $part] ? [dict get $layouts $part] : [file join [file dirname $flow::build] $part final.def]}]
+    if {![file exists $path]} {
+      check 0 "slice SLVT: no layout of $part at $path"
+      set complete 0
+      continue
+    }
+    lassign [partition_mix $path] part_cells part_slvt problems
+    if {[llength $problems] || !$part_cells} {
+      check 0 "slice SLVT: [file tail $path] of $part unread, $part_cells cells [join $problems {, }]"
+      set complete 0
+      continue
+    }
+    incr slice_cells [expr {$count * $part_cells}]
+    incr slice_slvt [expr {$count * $part_slvt}]
+    lappend sources [format "%d x %s %d of %d" $count $part $part_slvt $part_cells]
+  }
+  set slice_share [expr {$slice_cells ? double($slice_slvt) / $slice_cells : 1.0}]
+  check [expr {$complete && $slice_share <= $max_slvt_share}] [format "slice SLVT %d of %d cells (%.1f%%), at most %.0f%%, %s" \
+    $slice_slvt $slice_cells [expr {100 * $slice_share}] [expr {100 * $max_slvt_share}] [join $sources ", "]]
+}
 
 # spares: the planned count of every type, and a free spare of every type
 # near every row point, sampled each micron along the rows, by Manhattan
