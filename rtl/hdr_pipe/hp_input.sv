@@ -57,6 +57,8 @@ module hp_input
   logic                      credit_free;
   logic                      sweep_take;
   logic                      ready_next;
+  logic                      load0;
+  logic                      load1;
   logic                      beat0_clk;
   logic                      beat1_clk;
 
@@ -119,9 +121,16 @@ module hp_input
   end
 
   // beat registers
+  // The gates open whenever the port is ready for that beat, valid or not,
+  // because hin_valid arrives too late in the cycle for a clock gate's
+  // enable. A beat is only read after its write strobe, which still takes
+  // hin_valid.
+  assign load0 = hin_ready & ~waiting_q;
+  assign load1 = hin_ready & waiting_q;
+
   upf_clock_gate u_beat0_gate (
     .clk         (clk),
-    .enable      (take0),
+    .enable      (load0),
     .test_enable (scan_en),
     .gated_clk   (beat0_clk)
   );
@@ -135,7 +144,7 @@ module hp_input
 
   upf_clock_gate u_beat1_gate (
     .clk         (clk),
-    .enable      (take1),
+    .enable      (load1),
     .test_enable (scan_en),
     .gated_clk   (beat1_clk)
   );
