@@ -81,14 +81,24 @@ proc flow::read_timing {} {
   flow::read_constraints
   source $platform/setRC.tcl
 
-  # The weak cells stay barred except the hold delay cells, because with plain
-  # buffers alone hold repair put 8,200 cells into hdr_pipe and with them 6,100.
+  # The weak cells stay barred, the hold delay cells too outside hold repair.
   # SLVT is open to setup repair only where a level's setup.tcl allows it.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
   if {![info exists ::slvt_repair] || !$::slvt_repair} {
     set_dont_use {*_ASAP7_75t_SL}
   }
-  unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+}
+
+# setup repair, then hold repair with the hold delay cells, because with plain
+# buffers alone hold repair put 8,200 cells into hdr_pipe and with them 6,100.
+# Left free for every repair, the delay cells served as port buffers and slew
+# repeaters too, and a stream input of hdr_pipe took four of them in a row.
+proc flow::repair_setup_hold {hold_margin} {
+  set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+  repair_timing -setup
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $delay_cells
 }
 
 proc flow::read_constraints {} {

@@ -19,7 +19,7 @@ flow::read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin $hold_margin
+flow::repair_setup_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

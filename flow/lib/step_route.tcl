@@ -20,7 +20,7 @@ global_route -verbose -congestion_iterations 50 -congestion_report_file $flow::b
 # repair on the global routes, then route again around the moved cells
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $route_hold_margin
+flow::repair_setup_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 # the router writes its congestion report only where it finds congestion
