@@ -21,7 +21,7 @@ check-netlist: check-scan check-reset-x check-latency
 # static drop of the bank with every cell at the default activity, an
 # estimate beside sign-off's ir check, which runs on the workload
 IR_DEFAULT := $(BUILD)/rule_bank/ir_default
-ir_default = LEVEL=rule_bank BUILD_DIR=$(BUILD)/rule_bank OUT_DIR=$(IR_DEFAULT)$(1) $(2) $(PNR) scripts/ir_default_activity.tcl
+ir_default = LEVEL=rule_bank BUILD_DIR=$(BUILD)/rule_bank OUT_DIR=$(IR_DEFAULT)$(1) LIMITS=signoff/rule_bank$(SIGNOFF_GRADE).limits.toml $(2) $(PNR) scripts/ir_default_activity.tcl
 
 ir-default-activity: $(BUILD)/rule_bank/final.def $(BUILD)/rule_bank/final.spef
 	@mkdir -p $(IR_DEFAULT)

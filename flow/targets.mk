@@ -71,12 +71,12 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	$(call target_check,rule_bank,STAGE=scan_swap EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% at the start, +1\.[2-9] points from the planned 52%, within 1 point$$" $(CASES)/targets_start_overfull.log
 	$(call target_check,rule_bank,EDIT=tests/cases/targets_spares_removed.tcl) > $(CASES)/targets_spares_removed.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  rule_bank spare NAND2x1_ASAP7_75t_R: 60 of 75 planned left, 0 used by ECO, every row within [0-9.]* um of a free one (at 168\.9, [0-9.]*), at most 16\.0 um$$" $(CASES)/targets_spares_removed.log
-	grep -q "^FAIL  rule_bank spares: 320 of 400 planned left, 0 used by ECO$$" $(CASES)/targets_spares_removed.log
-	grep -q "^FAIL  rule_bank spares as the spares stage placed them: 320 of 400 with their master, place and orientation, 320 fixed and dont_touch spare_port0_" $(CASES)/targets_spares_removed.log
+	grep -q "^FAIL  rule_bank spare NAND2x1_ASAP7_75t_R: 60 of 75 planned left, 0 used by ECO, every row within [0-9.]* um of a free one (at 170\.6, [0-9.]*), at most 16\.0 um$$" $(CASES)/targets_spares_removed.log
+	grep -q "^FAIL  rule_bank spares: 340 of 425 planned left, 0 used by ECO$$" $(CASES)/targets_spares_removed.log
+	grep -q "^FAIL  rule_bank spares as the spares stage placed them: 340 of 425 with their master, place and orientation, 340 fixed, the gates with dont_touch spare_port0_" $(CASES)/targets_spares_removed.log
 	$(call target_check,hdr_pipe,EDIT=tests/cases/targets_spares_used.tcl) > $(CASES)/targets_spares_used.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  hdr_pipe spare AOI21x1_ASAP7_75t_R: 71 of 76 planned left, 5 used by ECO, every row within 23\.8 um of a free one (at 92\.3, 47\.9), at most 15\.0 um$$" $(CASES)/targets_spares_used.log
-	grep -q "^PASS  hdr_pipe spares as the spares stage placed them: 1216 of 1216 with their master, place and orientation, 1216 fixed and dont_touch$$" $(CASES)/targets_spares_used.log
+	grep -q "^FAIL  hdr_pipe spare AOI21x1_ASAP7_75t_R: 71 of 76 planned left, 5 used by ECO, every row within 2[0-9]\.[0-9] um of a free one (at 92\.3, 47\.9), at most 15\.0 um$$" $(CASES)/targets_spares_used.log
+	grep -q "^PASS  hdr_pipe spares as the spares stage placed them: 1292 of 1292 with their master, place and orientation, 1292 fixed, the gates with dont_touch$$" $(CASES)/targets_spares_used.log
 	tclsh tests/cases/targets_lef_east_pin.tcl $(HANDOFF)/upf_slice/upf_slice.lef $(CASES)/targets_lef_east_pin.lef
 	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/targets_lef_east_pin.lef) > $(CASES)/targets_lef_east_pin.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  upf_slice LEF hin_\* pins on the bottom edge: 578 of 579, 579 in the layout hin_valid$$" $(CASES)/targets_lef_east_pin.log
@@ -88,11 +88,24 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	grep -q "^FAIL  upf_slice LEF targets_lef_unparsed.lef: 1259 pins, 1 lines unparsed {[0-9]*: POLYGON  10 10 10.032 10 10.032 20 10 20 ;}$$" $(CASES)/targets_lef_unparsed.log
 	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/no_abstract.lef) > $(CASES)/targets_lef_missing.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  upf_slice LEF: no abstract at $(CASES)/no_abstract.lef" $(CASES)/targets_lef_missing.log
+	$(call target_check,rule_bank,EDIT=tests/cases/targets_spare_flop_astray.tcl) > $(CASES)/targets_spare_flop_astray.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rule_bank spare flops: 25 of 25 planned, 24 clocked from clk through the tree, 24 on a scan chain spare_key0_sdfh_0 spare_port0_sdfh_0$$" $(CASES)/targets_spare_flop_astray.log
+	test $$(grep -c "^FAIL" $(CASES)/targets_spare_flop_astray.log) -eq 1
+	tclsh tests/cases/targets_slice_slvt_heavy.tcl $(BUILD)/rule_bank/final.def $(CASES)/targets_slice_slvt_heavy.def
+	$(call target_check,upf_slice,PARTITION_DEFS="rule_bank $(CASES)/targets_slice_slvt_heavy.def") > $(CASES)/targets_slice_slvt_heavy.log 2>&1; test $$? -eq 1
+	grep -q "^PASS  upf_slice SLVT [0-9]* of [0-9]* cells" $(CASES)/targets_slice_slvt_heavy.log
+	grep -q "^FAIL  upf_slice slice SLVT [0-9]* of [0-9]* cells ([3-9][0-9]\.[0-9]%), at most 25%, the top [0-9]* of [0-9]*, 4 x rule_bank [0-9]* of [0-9]*, 1 x hdr_pipe [0-9]* of [0-9]*$$" $(CASES)/targets_slice_slvt_heavy.log
+	tclsh scripts/abstract_pins.tcl $(HANDOFF)/upf_slice/upf_slice.lef $(CASES)/upf_slice_as_built.pins
+	tclsh tests/cases/targets_lef_shifted_pin.tcl $(HANDOFF)/upf_slice/upf_slice.lef $(CASES)/targets_lef_shifted_pin.lef
+	$(call target_check,upf_slice,RELEASE_PINS=$(CASES)/upf_slice_as_built.pins SLICE_LEF=$(CASES)/targets_lef_shifted_pin.lef) > $(CASES)/targets_lef_shifted_pin.log 2>&1; test $$? -eq 1
+	grep -q "^PASS  upf_slice LEF hin_\* pins on the bottom edge: 579 of 579, 579 in the layout $$" $(CASES)/targets_lef_shifted_pin.log
+	grep -q "^PASS  upf_slice LEF size [0-9.]* x [0-9.]* um against upf_slice_as_built.pins" $(CASES)/targets_lef_shifted_pin.log
+	grep -q "^FAIL  upf_slice LEF pins against upf_slice_as_built.pins: 1258 of 1259 with the same direction, layer and place, 1 changed {hin_valid M[0-9] [0-9.]* 0\.000 [0-9.]* [0-9.]*, was M[0-9] [0-9.]* 0\.000 [0-9.]* [0-9.]*}$$" $(CASES)/targets_lef_shifted_pin.log
 	rm -rf $(CASES)/handoff && cp -rs $(abspath $(HANDOFF)) $(CASES)/handoff
 	rm $(CASES)/handoff/$$(cat tests/cases/targets_handoff_missing_view.txt)
 	scripts/handoff_manifest.sh $(CASES)/handoff > $(CASES)/targets_handoff_missing_view.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank/rule_bank_FF.lib missing" $(CASES)/targets_handoff_missing_view.log
-	@echo "check_targets and the hand-off manifest fail on each of the eleven bad inputs"
+	@echo "check_targets and the hand-off manifest fail on each of the fourteen bad inputs"
 
 .PHONY: flat-timing flat-timing-case check-targets check-targets-cases
 

@@ -24,7 +24,7 @@ proc finish {} {
 }
 
 # share of the drop and the memories' extra power, from the sign-off limits
-set limits_file [file join $flow::root signoff $design.limits.toml]
+set limits_file [file join $flow::root $::env(LIMITS)]
 set limits [flow::read_text $limits_file]
 if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} $limits -> limit_pct]} {
   check 0 "limits: no ir_drop_pct in $limits_file"

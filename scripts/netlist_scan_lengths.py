@@ -10,11 +10,18 @@ parser.add_argument("netlists", nargs="+", help="the netlists that the bench rea
 args = parser.parse_args()
 
 
+# the spares stage puts its spare flops on the chains and writes the lengths
+# again, so its log is read where it has them
 def stitched(level):
-    text = open(f"{args.build}/{level}/scan_stitch.log").read()
-    found = re.findall(r"index:length ((?:\d+:\d+ ?)+)", text)
+    found = []
+    for stage in ("scan_stitch", "spares"):
+        try:
+            text = open(f"{args.build}/{level}/{stage}.log").read()
+        except FileNotFoundError:
+            continue
+        found += re.findall(r"index:length ((?:\d+:\d+ ?)+)", text)
     if not found:
-        sys.exit(f"netlist_scan_lengths: no chain lengths in {args.build}/{level}/scan_stitch.log")
+        sys.exit(f"netlist_scan_lengths: no chain lengths in the stitch or spares log of {args.build}/{level}")
     return {int(index): int(length) for index, length in (pair.split(":") for pair in found[-1].split())}
 
 
