@@ -25,14 +25,14 @@ set outside [at_mean_arrival clk]
 # the inputs (run 07). hout_ready reaches the output register's load enables
 # in the same cycle, so it keeps more of the period.
 set stream_inputs [get_ports {hin_valid hin_last hin_data* hin_desc*}]
-set_input_delay {*}$outside -max 545 $stream_inputs
-set_input_delay {*}$outside -max 530 [get_ports hout_ready]
+set_input_delay {*}$outside -max 520 $stream_inputs
+set_input_delay {*}$outside -max 520 [get_ports hout_ready]
 
 # the top drives these pins through its own port buffers with no register
 # between, and in flat timing at FF they arrive up to 6 ps before this
 # partition's mean clock arrival (run 07), so the partition pads them for
 # 15 ps of early arrival
-set_input_delay {*}$outside -min -15 [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
+set_input_delay {*}$outside -min -10 [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
 
 # the top's port buffer adds at least 10 ps at FF before the slice's pin, so
 # the slice's own hold requirement is left to the top's repair. With 0 here
@@ -40,13 +40,13 @@ set_input_delay {*}$outside -min -15 [get_ports {hin_valid hin_last hin_data* hi
 # at each level, about 100 ps at SS. With one, the top's side took up to
 # 618 ps in flat timing (run 07).
 set stream_outputs [get_ports {hin_ready hout_valid hout_last hout_data* hout_desc*}]
-set_output_delay {*}$outside -max 560 $stream_outputs
+set_output_delay {*}$outside -max 620 $stream_outputs
 set_output_delay {*}$outside -min -10 $stream_outputs
 
 # both ends of every north port are registers, so the top keeps 600 ps for its
 # register, wire and repeaters and the pipeline gets the remaining 370 ps
 set crossbar_inputs [get_ports {rst bank_ready sweep_due xbar_error rsp_*}]
-set_input_delay {*}$outside -max 500 $crossbar_inputs
+set_input_delay {*}$outside -max 470 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
 
 # a request runs up to 224 um to the crossbar and through the bank select
@@ -54,7 +54,7 @@ set_input_delay {*}$outside -min 0 $crossbar_inputs
 # so the top keeps 700 ps. The pipeline's request registers stand by the pins
 # and used 118 ps of their 370 ps.
 set crossbar_outputs [get_ports {sweep_limit* req_* upd_*}]
-set_output_delay {*}$outside -max 620 $crossbar_outputs
+set_output_delay {*}$outside -max 590 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
 # scan is timed at speed so that the shift paths get hold repair. The slice's
@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 0 $crossbar_outputs
 # partition used at most 236 ps of scan_in and 353 ps of scan_out. scan_en
 # keeps 450 ps, of which the top used 388 ps and this partition 413 ps of its
 # 520 ps.
-set_input_delay {*}$outside -max 400 [get_ports scan_en]
+set_input_delay {*}$outside -max 380 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 480 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]

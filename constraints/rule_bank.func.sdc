@@ -40,7 +40,7 @@ set_output_delay {*}$outside -min 0 $crossbar_outputs
 # bank used at most 217 ps) and 600 ps of scan_out (the bank used at most 323
 # ps). scan_en keeps 450 ps, of which the top's buffer tree used 381 ps and
 # the bank's own 431 ps of its 520 ps.
-set_input_delay {*}$outside -max 400 [get_ports scan_en]
+set_input_delay {*}$outside -max 440 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 540 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]

@@ -11,3 +11,37 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   {*}[flow::tool_options clock_tree_synthesis]
+
+# hdr_pipe's registers are brought level with the top's own. The tree builder
+# leaves them about 30 ps earlier, and the stream inputs, which reach them
+# from the slice's pins after the 450 ps input delay, cannot spare that. The
+# stream outputs, which leave them for the slice's pins, can.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc flow::register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::partitions} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+set pipe_latency [string trim [flow::read_text [file join [file dirname $flow::build] hdr_pipe hdr_pipe_SS.latency]]]
+set pipe_clock [get_pins u_hdr_pipe/clk]
+set lag [expr {[flow::register_arrival] - [get_property $pipe_clock arrival_max_rise] - $pipe_latency}]
+puts [format "clock: hdr_pipe's registers %.1f ps before the top's" $lag]
+set delays 0
+while {$lag > $pipe_clock_step / 2} {
+  set net [get_full_name [get_nets -of_objects $pipe_clock]]
+  insert_buffer -net $net -load_pins [list $pipe_clock] -buffer_cell $pipe_clock_buffer \
+    -buffer_name pipe_clock_delay -net_name pipe_clock_net
+  estimate_parasitics -placement
+  set lag [expr {[flow::register_arrival] - [get_property $pipe_clock arrival_max_rise] - $pipe_latency}]
+  incr delays
+  puts [format "clock: %d delay buffers, hdr_pipe's registers %.1f ps before the top's" $delays $lag]
+  if {$delays == 4} {
+    error "clock: hdr_pipe's registers still $lag ps early after four delay buffers"
+  }
+}

@@ -1,18 +1,42 @@
-# outline from the partitions' abstracts
+# the slice keeps the outline and pins of its abstract, so that either speed
+# grade fits the same place in the chip
+set abstract_pins {}
+set channel [open [file join $flow::root $pin_table]]
+foreach line [split [read $channel] "\n"] {
+  switch [lindex $line 0] {
+    size {
+      lassign [lrange $line 1 2] die_width die_height
+    }
+    pin {
+      lappend abstract_pins [lrange $line 1 end]
+    }
+  }
+}
+close $channel
+
+# the partitions from their abstracts, with the spine taking the width that
+# the banks leave
 lassign [flow::master_size rule_bank] bank_width bank_height
 lassign [flow::master_size hdr_pipe] pipe_width pipe_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set spine_width [expr {$core_width - 2 * $bank_width}]
+if {$spine_width < $min_spine_width} {
+  error [format "floorplan: banks of %.3f um leave a spine of %.3f um, less than %.1f um" $bank_width $spine_width $min_spine_width]
+}
 
 # place_macro moves a block up to one M4 pitch to bring its pins on track,
 # so each bank row keeps that much room above it
 set track_shift 0.048
-set core_width [flow::snap_up [expr {2 * $bank_width + $spine_width}] 0.054]
 set stacked [expr {$port_strip + $pipe_height + $channel_height + 2 * ($bank_height + $track_shift)}]
-set core_height [flow::snap_up [expr {max($stacked, $core_width / $max_aspect)}] 0.27]
+if {$stacked > $core_height} {
+  error [format "floorplan: the stack needs %.3f um of the core's %.3f um" $stacked $core_height]
+}
 flow::outline $core_width $core_height $core_margin
 
 # height beyond the stack goes to the crossbar between the bank rows
 set gap [expr {$core_height - $stacked}]
-puts [format "aspect %.3f, spare height %.2f um at the crossbar" [expr {$core_width / $core_height}] $gap]
+puts [format "aspect %.3f, spine %.3f um, spare height %.2f um at the crossbar" [expr {$core_width / $core_height}] $spine_width $gap]
 
 # banks on both sides of the spine, mirrored so that every port edge faces
 # the spine and the inner half of it, which carries the pins, faces the crossbar
@@ -32,16 +56,18 @@ foreach {name x y orient} [list \
   $inst setPlacementStatus FIRM
 }
 
-# header streams straight below hdr_pipe's own pins
-set pipe [flow::find_macro u_hdr_pipe]
-foreach port [flow::ports hin_* hout_*] {
-  set iterm [$pipe findITerm $port]
-  set box [$iterm getBBox]
-  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-  set x [flow::microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  place_pin -pin_name $port -layer [[$shape getTechLayer] getName] -location [list $x 0] -force_to_die_boundary
+# every signal pin where the abstract has it: the header streams on the south
+# edge below hdr_pipe, clock, reset, timestamp and scan on the west edge
+set placed 0
+foreach pin $abstract_pins {
+  lassign $pin name direction layer x1 y1 x2 y2
+  if {$direction eq "INOUT"} continue
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  incr placed
 }
-
-# clock, reset, timestamp and scan enter at the south-west corner
-set corner_top [expr {$core_margin + $port_strip + $pipe_height + $channel_height}]
-set_io_pin_constraint -pin_names [flow::ports clk rst_n ts_ns* scan_*] -region left:[expr {$core_margin + 1.0}]-$corner_top
+if {$placed != [llength [get_ports *]]} {
+  error "floorplan: $placed of [llength [get_ports *]] ports placed from $pin_table"
+}
+puts "floorplan: $placed pins placed from $pin_table"

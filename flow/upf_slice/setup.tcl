@@ -9,7 +9,12 @@ proc flow::macro_libraries {corner} {
 set top_signal_layer M7
 
 # floorplan
-set spine_width 24.0
+# outline and pins of release 1.2's abstract
+set pin_table tests/fixtures/upf_slice_release_1.2.pins
+
+# the spine carries 545 hdr_pipe signals on its M3 and M5 tracks, which at
+# 18 um would be 62% used
+set min_spine_width 18.0
 
 # rows between the south edge and hdr_pipe for the stream ports' own buffers
 set port_strip 6.48
@@ -17,7 +22,6 @@ set port_strip 6.48
 # 40 rows, because at 10 um the channel overflowed global routing by a track
 # where it turns into the foot of the spine
 set channel_height 10.8
-set max_aspect 1.25
 set macro_halo {2.0 2.0}
 set core_margin 1.08
 set pin_layers(horizontal) {M4 M6}
@@ -39,12 +43,12 @@ set place_density 0.55
 # repair would otherwise let the top spend what a partition leaves over.
 set partition_budgets {
   rule_bank {
-    in {scan_en {400 403} scan_in* {540 263} * {500 303}}
+    in {scan_en {440 363} scan_in* {540 263} * {500 303}}
     out {scan_out* {500 303} * {540 263}}
   }
   hdr_pipe {
-    in {scan_en {400 403} scan_in* {480 323} hin_* {545 258} hout_ready {530 273} * {500 303}}
-    out {scan_out* {480 323} hin_ready {560 243} hout_* {560 243} * {620 183}}
+    in {scan_en {380 423} scan_in* {480 323} hin_* {520 283} hout_ready {520 283} * {470 333}}
+    out {scan_out* {480 323} hin_ready {620 183} hout_* {620 183} * {590 213}}
   }
 }
 
@@ -53,6 +57,10 @@ set partition_budgets {
 set budget_margin 5
 
 # clock tree and repair
+# the buffer that brings hdr_pipe's clock level with the top's registers,
+# about 25 ps at SS
+set pipe_clock_buffer BUFx4_ASAP7_75t_L
+set pipe_clock_step 25.0
 # setup repair may swap to SLVT, within the 25% share
 set slvt_repair 1
 # hold is repaired to 10 ps behind the tree and to 5 ps on the global routes
