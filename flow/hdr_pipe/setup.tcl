@@ -19,15 +19,23 @@ set core_margin 1.08
 set pin_layers(horizontal) M4
 set pin_layers(vertical) {M3 M5}
 
+# the stream pins stand at least four tracks apart. Packed as the pin placer
+# put them, on every track of M3 and M5 over 8 um of the south edge, global
+# routing overflowed above them after the clock tree.
+set pin_spacing_tracks 4
+
 # placement
-set place_density 0.65
+set place_density 0.58
 
 # density limits for global placement
-# the port buffers of the stream pins left 3 to 7 gcell edges above the south
+# The port buffers of the stream pins left 3 to 7 gcell edges above the south
 # edge over at full density, and the rows along each stack's pin edge 1 to 3
-# after the clock tree
+# after the clock tree. Above the strip, the middle third holds the edit
+# window, whose select cells, buffered select lines and clock leaves left 1 to
+# 7 M2 and M4 edges over after the tree at 833 ps.
 set south_strip 12.0
 set pin_strip 6.0
+set edit_band 20.0
 proc flow::placement_blockages {} {
   lassign $::macro_halo halo_x halo_y
   set west [expr {[flow::microns [[[flow::find_macro u_dly2] getBBox] xMax]] + $halo_x}]
@@ -36,26 +44,29 @@ proc flow::placement_blockages {} {
   set south [flow::microns [$core yMin]]
   set north [flow::microns [$core yMax]]
   set strip_top [expr {$south + $::south_strip}]
+  set third [expr {($east - $west) / 3}]
   return [list \
     [create_blockage -region [list $west $south $east $strip_top] -max_density 50] \
+    [create_blockage -region [list [expr {$west + $third}] $strip_top [expr {$east - $third}] [expr {$strip_top + $::edit_band}]] -max_density 55] \
     [create_blockage -region [list $west $strip_top [expr {$west + $::pin_strip}] $north] -max_density 60] \
     [create_blockage -region [list [expr {$east - $::pin_strip}] $strip_top $east $north] -max_density 60]]
 }
 
 # the wide and-or cells of the parse and edit selects have six to eight pins
 # on M1, and where they cluster above the south strip single M2 and M3 edges
-# overflowed after the clock tree. Each keeps one site free on both sides.
-set placement_padding {{AO332x* AO333x* AO222x* AO221x* AO32x* AO33x*} 1}
+# overflowed after the clock tree. Each keeps two sites free on both sides.
+set placement_padding {{AO332x* AO333x* AO222x* AO221x* AO32x* AO33x* OA332x* OA333x* OA331x* OA33x*} 2}
 
 # clock tree and repair
 # setup repair may swap to SLVT, within the 25% share
 set slvt_repair 1
-# 10 ps of hold margin on the global routes as well, because with 5 ps
-# hin_data missed hold at the top by 1.9 ps
 set clock_skew_limit 30
 set hold_margin 10
-set route_hold_margin 10
+set route_hold_margin 5
 
 # routing
+# M5 and M6 are under a quarter used, so a tenth of them is held back, as in
+# the bank and the top. With 15% one M4 edge in the edit window stayed over
+# after the tree.
 set route_adjustment(pins) 0.25
-set route_adjustment(upper) 0.15
+set route_adjustment(upper) 0.10

@@ -18,7 +18,11 @@ if {$design eq "upf_slice"} {
   flow::partition_grid
 }
 
-place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical)
+set pin_spacing {}
+if {[info exists pin_spacing_tracks]} {
+  set pin_spacing [list -min_distance $pin_spacing_tracks -min_distance_in_tracks]
+}
+place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical) {*}$pin_spacing
 
 flow::report_utilization
 flow::save_stage floorplan
