@@ -9,7 +9,7 @@ script=$build/handoff/flat_netlist.ys
 mkdir -p "$build/handoff"
 
 {
-  for lib in "$platform"/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_*.lib*; do
+  for lib in "$platform"/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_*.lib*; do
     echo "read_liberty -lib $lib"
   done
   for lib in "$platform"/lib/NLDM/fakeram_256x128.lib "$platform"/lib/NLDM/fakeram7_64x256.lib; do
