@@ -165,3 +165,11 @@ check-handoff-sdc-cases: $(HANDOFF)/MANIFEST
 	@echo "check_handoff_sdc fails on each of the four bad inputs"
 
 .PHONY: check-handoff-sdc check-handoff-sdc-cases
+
+# every failing setup endpoint of a level's final layout, classed by the unit
+# and kind of its start and end
+timing-classes-%: $(BUILD)/%/final.def
+	@mkdir -p $(TARGET_CHECKS)
+	@LEVEL=$* BUILD_DIR=$(BUILD)/$* OUT=$(TARGET_CHECKS)/classes_$*.tsv $(PNR) scripts/timing_classes.tcl \
+		> $(TARGET_CHECKS)/classes_$*.log 2>&1 || { tail -20 $(TARGET_CHECKS)/classes_$*.log; exit 1; }
+	python3 scripts/timing_classes.py $(TARGET_CHECKS)/classes_$*.tsv
