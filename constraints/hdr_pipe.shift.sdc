@@ -23,45 +23,49 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # the header streams pass through the top's port buffers to its south pins,
-# so they carry the top's budgets plus the buffers, the strip's wires and the
-# top's hold cells. In flat timing at SS the top's side took up to 537 ps on
-# the inputs (run 07). hout_ready reaches the output register's load enables
-# in the same cycle, so it keeps more of the period.
+# so the top's side holds the slice's own I/O delays, the buffers, the strip's
+# wires and the delay buffer in front of this partition's clock pin. In flat
+# timing at SS the top's side took up to 488 ps on the inputs and this
+# partition up to 273 ps, with one hold cell on each input (run 20).
+# hout_ready reaches the output register's load enables in the same cycle.
 set stream_inputs [get_ports {hin_valid hin_last hin_data* hin_desc*}]
-set_input_delay {*}$outside -max 550 $stream_inputs
-set_input_delay {*}$outside -max 540 [get_ports hout_ready]
+set_input_delay {*}$outside -max 520 $stream_inputs
+set_input_delay {*}$outside -max 520 [get_ports hout_ready]
 
 # the top drives these pins through its own port buffers with no register
-# between, and in flat timing at FF they arrive up to 6 ps before this
-# partition's mean clock arrival (run 07), so the partition pads them for
-# 15 ps of early arrival
-set_input_delay {*}$outside -min -15 [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
+# between, and behind the top's delay buffer on this partition's clock pin
+# they arrive before its mean clock arrival. At -5 ps flat hold across the
+# boundary was 3.8 ps at FF (run 20), so the partition pads them for 10 ps.
+set_input_delay {*}$outside -min -10 [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
 
 # the top's port buffer adds at least 10 ps at FF before the slice's pin, so
 # the slice's own hold requirement is left to the top's repair. With 0 here
 # both levels padded the same outputs, and a stream output took a delay cell
-# at each level, about 100 ps at SS. With one, the top's side took up to
-# 618 ps in flat timing (run 07).
+# at each level (run 07). The outputs leave this partition's output registers
+# by one buffer and used up to 174 ps, and the top's side, which carries the
+# slice's 500 ps output delay and the clock delay buffer, up to 562 ps in
+# flat timing (run 20).
 set stream_outputs [get_ports {hin_ready hout_valid hout_last hout_data* hout_desc*}]
-set_output_delay {*}$outside -max 640 $stream_outputs
+set_output_delay {*}$outside -max 620 $stream_outputs
 set_output_delay {*}$outside -min -10 $stream_outputs
 
-# both ends of every north port are registers, so the top keeps 600 ps for its
-# register, wire and repeaters and the pipeline gets the remaining 370 ps
+# both ends of every north port are registers. The responses and the bank
+# status come from the return registers in the spine, and the top's side took
+# up to 301 ps in flat timing, this partition's up to 293 ps (run 20).
 set crossbar_inputs [get_ports {rst bank_ready sweep_due xbar_error rsp_*}]
-set_input_delay {*}$outside -max 600 $crossbar_inputs
+set_input_delay {*}$outside -max 470 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
 
 # a request runs up to 224 um to the crossbar and through the bank select
-# before its register, and its top side took 648 ps in flat timing (run 07),
-# so the top keeps 700 ps. The pipeline's request registers stand by the pins
-# and used 118 ps of their 370 ps.
+# before its register, and its top side took up to 458 ps in flat timing. The
+# pipeline's request registers stand by the pins and used up to 170 ps of
+# their 213 ps (run 20).
 set crossbar_outputs [get_ports {sweep_limit* req_* upd_*}]
-set_output_delay {*}$outside -max 700 $crossbar_outputs
+set_output_delay {*}$outside -max 590 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
-# the scan budgets of mode func, which derives them from the routed top
-set_input_delay {*}$outside -max 550 [get_ports scan_in*]
+# the scan budgets of mode func
+set_input_delay {*}$outside -max 480 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 550 [get_ports scan_out*]
+set_output_delay {*}$outside -max 480 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -19,28 +19,29 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# both ends of every spine port are registers, so the top keeps 600 ps for its
-# register, wire and repeaters and the bank gets the remaining 370 ps
+# both ends of every spine port are registers. The top's requests, meter time
+# and sweep limit took up to 382 ps of the top's side in flat timing and the
+# bank up to 243 ps of its own (run 20).
 set crossbar_inputs [get_ports {rst req_* meter_time* sweep_limit*}]
 set_input_delay {*}$outside -max 500 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
 
 # the return registers stand in the spine below the crossbar, up to 86 um
-# away, and the top's side of a response took 610 ps in flat timing (run 07),
-# so the top keeps 650 ps and the bank 320 ps
+# away, and the top's side of a response took up to 484 ps in flat timing,
+# the bank's up to 219 ps (run 20)
 set crossbar_outputs [get_ports {rsp_* ready sweep_due}]
 set_output_delay {*}$outside -max 540 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
 # scan is timed at speed so that the shift paths get hold repair. The slice's
 # scan pins stand on its west edge, 230 to 325 um of wire from a bank's scan
-# pins on the spine (261 to 290 um from scan_in), and with the 200 ps outside
-# the slice the top's side took up to 590 ps into scan_in and 536 ps out of
-# scan_out in flat timing (run 08). So the top keeps 650 ps of scan_in (the
-# bank used at most 217 ps) and 600 ps of scan_out (the bank used at most 323
-# ps). scan_en keeps 450 ps, of which the top's buffer tree used 381 ps and
-# the bank's own 431 ps of its 520 ps.
-set_input_delay {*}$outside -max 440 [get_ports scan_en]
+# pins on the spine, and the top's side holds the 200 ps outside the slice.
+# In flat timing the top's side took up to 444 ps into scan_in and 422 ps out
+# of scan_out, and the bank up to 191 ps and 242 ps. scan_en runs through
+# seven repeaters to the upper banks, where the top's side took up to 420 ps
+# of 440 ps, and the bank's own tree 311 ps, so the top now keeps 455 ps
+# (run 20).
+set_input_delay {*}$outside -max 455 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 540 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]

@@ -22,21 +22,22 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# both ends of every spine port are registers, so the top keeps 600 ps for its
-# register, wire and repeaters and the bank gets the remaining 370 ps
+# both ends of every spine port are registers. The top's requests, meter time
+# and sweep limit took up to 382 ps of the top's side in flat timing and the
+# bank up to 243 ps of its own (run 20).
 set crossbar_inputs [get_ports {rst req_* meter_time* sweep_limit*}]
-set_input_delay {*}$outside -max 600 $crossbar_inputs
+set_input_delay {*}$outside -max 500 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
 
 # the return registers stand in the spine below the crossbar, up to 86 um
-# away, and the top's side of a response took 610 ps in flat timing (run 07),
-# so the top keeps 650 ps and the bank 320 ps
+# away, and the top's side of a response took up to 484 ps in flat timing,
+# the bank's up to 219 ps (run 20)
 set crossbar_outputs [get_ports {rsp_* ready sweep_due}]
-set_output_delay {*}$outside -max 650 $crossbar_outputs
+set_output_delay {*}$outside -max 540 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
-# the scan budgets of mode func, which derives them from the routed top
-set_input_delay {*}$outside -max 650 [get_ports scan_in*]
+# the scan budgets of mode func
+set_input_delay {*}$outside -max 540 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -15,47 +15,47 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# port budgets of the partition, as the constraints set them in each mode
+# port budgets of the partition, as the constraints set them, the same in
+# both modes but for scan_en, which mode shift holds at 1
 # the first entry that matches binds
 
-# mode func, constraints/hdr_pipe.func.sdc: the first split at 833 ps
 # the header streams through the top's port buffers, hout_ready first
 [[timing.port]]
 name = "hout_ready"
-modes = ["func"]
-input_ns = [-0.015, 0.53]
-output_ns = [-0.01, 0.56]
+modes = ["func", "shift"]
+input_ns = [-0.01, 0.52]
+output_ns = [-0.01, 0.62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "hin_*"
-modes = ["func"]
-input_ns = [-0.015, 0.545]
-output_ns = [-0.01, 0.56]
+modes = ["func", "shift"]
+input_ns = [-0.01, 0.52]
+output_ns = [-0.01, 0.62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "hout_*"
-modes = ["func"]
-input_ns = [-0.015, 0.545]
-output_ns = [-0.01, 0.56]
+modes = ["func", "shift"]
+input_ns = [-0.01, 0.52]
+output_ns = [-0.01, 0.62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# scan, whose enable mode shift holds at 1
+# scan, timed at speed
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.48]
 driver = "BUFx4_ASAP7_75t_L"
@@ -63,68 +63,18 @@ load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.48]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# the crossbar: reset, bank ready, sweep, error and responses in, requests,
-# updates and the sweep limit out
+# the north ports: responses and bank status in, requests and updates out
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.62]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-# mode shift, constraints/hdr_pipe.shift.sdc: still the 1.0 GHz split
-[[timing.port]]
-name = "hout_ready"
-modes = ["shift"]
-input_ns = [-0.015, 0.54]
-output_ns = [-0.01, 0.64]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "hin_*"
-modes = ["shift"]
-input_ns = [-0.015, 0.55]
-output_ns = [-0.01, 0.64]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "hout_*"
-modes = ["shift"]
-input_ns = [-0.015, 0.55]
-output_ns = [-0.01, 0.64]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.7]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.59]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

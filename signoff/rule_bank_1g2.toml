@@ -15,22 +15,22 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
-# port budgets of the partition, as the constraints set them in each mode
+# port budgets of the partition, as the constraints set them, the same in
+# both modes but for scan_en, which mode shift holds at 1
 # the first entry that matches binds
 
-# mode func, constraints/rule_bank.func.sdc: the first split at 833 ps
-# scan_en, which mode shift holds at 1
+# scan, timed at speed
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.54]
 output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_L"
@@ -38,7 +38,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
@@ -48,34 +48,9 @@ load_ff = 5
 # sweep_due out
 [[timing.port]]
 name = "*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.54]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-# mode shift, constraints/rule_bank.shift.sdc: still the 1.0 GHz split
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

@@ -35,6 +35,10 @@ set core_margin 1.08
 set pin_layers(horizontal) M4
 set pin_layers(vertical) {M3 M5}
 
+# the port pins stand at least two M4 tracks apart. Packed on every track,
+# global routing left two M6 edges over beside them after the clock tree.
+set pin_spacing_tracks 2
+
 # placement
 set place_density 0.70
 

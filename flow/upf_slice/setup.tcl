@@ -43,7 +43,7 @@ set place_density 0.55
 # repair would otherwise let the top spend what a partition leaves over.
 set partition_budgets {
   rule_bank {
-    in {scan_en {440 363} scan_in* {540 263} * {500 303}}
+    in {scan_en {455 348} scan_in* {540 263} * {500 303}}
     out {scan_out* {500 303} * {540 263}}
   }
   hdr_pipe {
