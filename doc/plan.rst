@@ -3,8 +3,8 @@ Gwyniad-UPF plan
 
 Gwyniad-UPF is the user-plane rule-match and GTP-U edit engine of a DPU. One slice serves one 400 Gb/s port, and
 the DPU carries two. Rules for elephant flows are offloaded to the slice by software, and every packet that no rule
-covers is punted to the Arm cores. The slice takes one 128-byte header every two cycles (500 Mpps) at 1.0 GHz in
-ASAP7. It is built in three levels: the top ``upf_slice``, the header pipeline partition ``hdr_pipe``, and the rule
+covers is punted to the Arm cores. The slice takes one 128-byte header every two cycles (600 Mpps) at 1.2 GHz in
+ASAP7, line rate for 400 Gb/s of 64-byte frames. Release 1.2 is the same function at 1.0 GHz. It is built in three levels: the top ``upf_slice``, the header pipeline partition ``hdr_pipe``, and the rule
 bank partition ``rule_bank``, which is placed four times from one abstract.
 
 Everything seen at the ports and registers (stream framing, descriptors, key and hash, memory words, configuration
@@ -185,7 +185,7 @@ Clocks, resets and modes
 =====  =========  ==================================================
 mode   ``clk``    conditions
 =====  =========  ==================================================
-func   1.0 GHz    ``scan_en`` low
+func   1.2 GHz    ``scan_en`` low
 shift  100 MHz    ``scan_en`` high, every chain shifts one bit a cycle
 =====  =========  ==================================================
 
@@ -526,20 +526,45 @@ cell (RVT)      count  area (um2)  inputs
 ``OAI22x1``     1      0.146       high
 ``TIELOx1``     1      0.044
 ``TIEHIx1``     1      0.044
-cluster         16     1.371       5.08 um of row
+``SDFHx1``      1      0.365       D low
+cluster         17     1.736       6.43 um of row
 ==============  =====  ==========  ========
 
 The spares are RVT, the threshold that synthesis maps the logic to, so that a patch mapped from changed RTL lands on
 them cell for cell, and they leak less than LVT. They have the x1 and x2 drives that repair also uses, because a
 weaker cell would make a patched path slower than the logic around it.
 
-No level has spare flip-flops. A spare flop would have to hang on the clock tree without dont_touch, because a flop
-under dont_touch stops the tree builder, and it must stay off the chains, so that an ECO which uses it leaves every
-chain and its shift test as they were. Sign-off takes such flops: a bank with one ``SDFHx1`` a cluster on ``clk``, its
-data, scan and enable inputs tied low, passed the structure, equivalence, RTL, crossing, clock, constraint and slack
-checks. The project's scan checks do not, because ``make check-floorplan-LEVEL`` and the scan shift of ``make
-check-netlist`` hold every scan flop of a level on a chain, and that bank had 2,460 of its 2,485 on chains. A fix that
-needs a new register is therefore not metal-only.
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+Every cluster also holds one ``SDFHx1`` (RVT), the scan flip-flop that every register of the design already is, so
+that a fix that needs a new register can be made in the metal layers. Its D is tied low by the cluster's own TIELO,
+its SE is on ``scan_en`` and its clock pin is on the root net of ``clk``, so the clock tree builder takes it as a sink
+like any other register. It is placed FIRM with the gates of its cluster but carries no dont_touch, because a
+dont_touch flip-flop stops the tree builder. Repair cannot resize it, since scan flip-flops are barred from repair.
+
+The spare flip-flops sit on the scan chains. The spares stage splices each one into the chain of the stitched
+flip-flop nearest to it, right after that flip-flop. It gives the chain's tail cell the parity of the new length (an
+inverter on an odd chain, a buffer on an even one), so that ``scan_out`` still repeats ``scan_in``, and writes the
+chain lengths again. The re-stitch after the clock tree then orders them by clock leaf with the rest. The checks that
+hold every scan flip-flop of a level on a chain therefore hold, and a register that a fix puts to use is tested by the
+shift like any other. A fix rewires D and adds loads to QN, but leaves SI, SE and CLK alone, so the chains and their
+lengths stay as they were. ``SDFH`` has no reset, so a fix that needs a register with reset gates its D with a spare
+NAND or NOR.
+
+One flip-flop a cluster gives every row a free spare flip-flop within the reach of each single gate of the mix. Most
+fixes that need a register add one or two bits (a flag, or one more stage of a control signal), and a wider fix takes
+flip-flops from the neighbouring clusters, one pitch away (11 to 18 um in a bank, about 13 um in ``hdr_pipe``). A
+second flip-flop in every cluster would add another 0.365 um2 a cluster, half a point of each level's function
+cells, for a need that few fixes have. The slice carries 186 spare flip-flops, 100 of them in the four banks.
+
+=============  ===========  ===============================  ==============
+level          spare flops  chain lengths with them          reach (um)
+=============  ===========  ===============================  ==============
+``rule_bank``  25           1,238 and 1,247                  14.7 of 16
+``hdr_pipe``   76           2,745, 2,747, 2,749 and 2,747    13.5 of 15
+``upf_slice``  10           239, 239, 240 and 238            102.2 of 110
+=============  ===========  ===============================  ==============
 
 Spares take about 2% of each level's function cells, which are the cells with scan flip-flops that the start
 utilization counts (see `Budgets`_).
@@ -624,13 +649,13 @@ Budgets
 ======================================  =========================================================================
 budget                                  figure
 ======================================  =========================================================================
-clock, ``func`` at SS 0.63 V 100 C      1000 ps, 30 ps setup uncertainty, 8 ps hold uncertainty (also at FF
+clock, ``func`` at SS 0.63 V 100 C      833 ps, 30 ps setup uncertainty, 8 ps hold uncertainty (also at FF
                                         0.77 V 0 C), 5% OCV
-SRAM read stage                         1000 - 30 uncertainty - 240 clock to output (218 ps typical-only model
-                                        plus 10%) - 50 OCV - 30 setup leaves about 650 ps of logic (estimate)
-``hout_ready`` to output enables        1000 - 540 input delay - 30 uncertainty leaves 430 ps, about 409 ps after
+SRAM read stage                         833 - 30 uncertainty - 240 clock to output (218 ps typical-only model
+                                        plus 10%) - 42 OCV - 30 setup leaves about 490 ps of logic (estimate)
+``hout_ready`` to output enables        833 - 520 input delay - 30 uncertainty leaves 283 ps, about 270 ps after
                                         OCV, for 578 loads
-``ts_ns`` to its pin register           1000 - 550 input delay - 30 uncertainty leaves 420 ps
+``ts_ns`` to its pin register           833 - 550 input delay - 30 uncertainty leaves 253 ps
 meter loop                              two cycles, never more
 lookup                                  8 cycles, identical for every bank
 throughput                              one header every two cycles, less at most 1.9 ppm of sweep slots
@@ -640,39 +665,42 @@ IR drop                                 1% in each partition, 2% in the top
 
 Every partition port is registered on both sides, with the partition's register next to its pin and the top's register
 in the spine or the channel. The top wire is the long part (up to 224 um routed from a ``hdr_pipe`` pin to the
-crossbar in run 07), so it gets most of the period. Each port's 1000 ps are split between the two sides, with 30 ps of
+crossbar in run 07), so it gets most of the period. Each port's 833 ps are split between the two sides, with 30 ps of
 setup uncertainty on top. A partition is constrained with the top's side as its input or output delay in ``func``.
+The split follows flat timing of the trial builds at 833 ps (runs 19 and 20). The last two columns give each side's
+largest use in flat timing at SS of run 20.
 
-==============================================  ========  ==============  =================================
-ports                                           top (ps)  partition (ps)  top's side measured, run 12 (ps)
-==============================================  ========  ==============  =================================
-crossbar and spine inputs of every partition    600       370             455 (``meter_time`` into a bank)
-``hdr_pipe`` requests to the crossbar           700       270             551 (``req_valid``)
-bank responses to the return registers          650       320             523 (``rsp_valid``)
-``hdr_pipe`` stream inputs                      550       420             521 (``hin_data``)
-``hout_ready``                                  540       430             519
-``hdr_pipe`` stream outputs                     640       330             586 (``hout_data``)
-``scan_en``, every partition                    450       520             388 (into ``hdr_pipe``)
-bank ``scan_in``                                650       320             482
-bank ``scan_out``                               600       370             465
-``hdr_pipe`` ``scan_in`` and ``scan_out``       550       420             412 (``scan_in``)
-==============================================  ========  ==============  =================================
+==============================================  ========  ==============  ====================  ====================
+ports                                           top (ps)  partition (ps)  top's side used (ps)  partition's used (ps)
+==============================================  ========  ==============  ====================  ====================
+bank inputs: requests, meter time, sweep limit  500       303             382                   243
+``hdr_pipe`` inputs: responses, bank status     470       333             301                   293
+``hdr_pipe`` requests to the crossbar           590       213             458                   170
+bank responses to the return registers          540       263             484                   219
+``hdr_pipe`` stream inputs                      520       283             488                   273
+``hout_ready``                                  520       283             481                   266
+``hdr_pipe`` stream outputs and ``hin_ready``   620       183             562                   174
+bank ``scan_en``                                455       348             420                   311
+``hdr_pipe`` ``scan_en``                        380       423             326                   371
+bank ``scan_in``                                540       263             444                   191
+bank ``scan_out``                               500       303             422                   242
+``hdr_pipe`` ``scan_in`` and ``scan_out``       480       323             359                   264
+==============================================  ========  ==============  ====================  ====================
 
-The split was 600 and 370 ps on every port until the review of the new bank floorplan (B1 in
-*Gwyniad-UPF design review*) found the top's side of the partition outputs over its share, where the requests run to
-the crossbar and through the bank select, and the responses through the return path's hold cells. The stream ports'
-top side holds the slice's own I/O delays, the top's port buffers, the strip's wires and the top's hold cells. A
-stream output once took a delay cell at each level, because both levels held it to a minimum output delay of 0, so
-``hdr_pipe`` now leaves the slice's hold requirement to the top with a minimum output delay of -10 ps. The split is
-the same for all four bank copies.
+The stream ports' top side holds the slice's own I/O delays, the top's port buffers, the strip's wires and the delay
+buffer in front of ``hdr_pipe``'s clock pin (see `Speed grade 1.2 GHz`_). That buffer moves about 31 ps from the
+stream outputs to the stream inputs, whose two sides together needed 818 ps of the 803 ps without it. A stream output
+once took a delay cell at each level, because both levels held it to a minimum output delay of 0, so ``hdr_pipe``
+leaves the slice's hold requirement to the top with a minimum output delay of -10 ps. The stream inputs take a
+minimum input delay of -10 ps, because behind the delay buffer they reach ``hdr_pipe`` before its mean clock arrival,
+and at -5 ps flat hold across the boundary was 3.8 ps at FF. The split is the same for all four bank copies.
 
 The slice's scan pins stand on its west edge at y = 103 to 114 um, and the partitions' scan pins face the spine. A
 bank's scan pins lie 230 to 325 um of Manhattan distance from the slice's (261 to 290 um for ``scan_in``), and
-``hdr_pipe``'s 237 um (``scan_in``) and 155 um (``scan_out``). Scan is
-timed at the functional clock, so that the shift paths get hold repair, and the top's side holds the 200 ps that the
-slice keeps outside its own scan pins plus that wire. Run 08 read up to 590 ps on a bank's ``scan_in`` and 536 ps on
-its ``scan_out`` against 450 ps, so the shares were derived again from those lengths (run 09). In ``shift`` the
-period is 10 ns, and the partitions take the same budgets.
+``hdr_pipe``'s 237 um (``scan_in``) and 155 um (``scan_out``). Scan is timed at the functional clock, so that the
+shift paths get hold repair, and the top's side holds the 200 ps that the slice keeps outside its own scan pins plus
+that wire. ``scan_en`` reaches the upper banks through seven repeaters. In ``shift`` the period is 10 ns, and the
+partitions take the same budgets.
 
 The partitions' constraints hold their side of each budget. The top's flow holds its own side in ``func`` with a
 required time at every partition input pin and an arrival at every output pin, placed at the partition's share after
@@ -756,6 +784,83 @@ sign-off does not measure (see `Layers and power`_), and ``make check-handoff-sd
 alone in OpenSTA (*Gwyniad-UPF integration*, Hand-off constraints). ``make flat-timing-case``, ``make
 check-targets-cases``, ``make check-handoff-sdc-cases`` and ``make ir-default-activity-case`` must fail on the bad
 inputs in ``tests/cases/``, and ``make signoff`` runs them all.
+
+
+Speed grade 1.2 GHz
+-------------------
+
+The DPU's faster part needs line rate at the minimum frame: 400 Gb/s of 64-byte frames, 84 bytes on the wire with
+preamble and gap, is 595.24 Mpps. One header every two cycles at 1.2 GHz (833 ps) gives 600 Mpps. Release 2.0 is the
+function of release 1.2 closed at that clock, as new base layers of every level. Latency in cycles (8 for a lookup at
+every bank, two for the meter loop), the throughput per cycle, the port delays in picoseconds at the slice's pins, the
+layers, the IR-drop shares and the slice's outline and pins stay as they were. Each memory's power is taken at 1.2
+times its 1.0 GHz figure, 3.0 mW.
+
+Misses at 833 ps
+~~~~~~~~~~~~~~~~
+
+Release 1.2's routed levels were timed at 833 ps with everything else unchanged, report only (run 18). Every failing
+endpoint was classed by its start, its end and the cause of its worst path. No hold check failed, and no class needs
+more than 16% of its path's delay back.
+
+=================================  =================  ===========  ======================================================
+class                              endpoints          worst (ps)   cause
+=================================  =================  ===========  ======================================================
+meter loop                         bank 239           -126.5       22 cells of refill, colour and subtraction, mapped
+                                                                   for 1000 ps
+lookup and compare                 bank 131           -85.5        slot compare and precedence select into the response
+SRAM read into logic, and address  bank 17, pipe 14   -71.0        the queue's read pointer into the delay macros'
+                                                                   address, and reads of K and M
+header parse and edit              pipe 816           -130.8       resolve into the edit stage's checksum, and the
+                                                                   beat registers into the parse
+crossbar and partition boundaries  top 120            -63.3        return and arbiter registers, with the 1.0 GHz split
+input and output ports             bank 390, pipe     -167.9       the 1.0 GHz budgets, ``hin_valid`` into the beat
+                                   3,298, top 1,265                registers' clock gates, ``ts_ns`` and ``scan_en``
+hold at FF                         none               +36.2        (least slack)
+=================================  =================  ===========  ======================================================
+
+The internal classes are the netlists' own: synthesis mapped each level for 1000 ps and used LVT and RVT only.
+Synthesized again at 833 ps and placed once with SLVT open to setup repair, every level came within 5% of the period
+at placement (bank +46.0 ps, ``hdr_pipe`` +5.0 ps, top -28.7 ps against its held budgets), and after routing every
+internal path of every level met timing (run 19). The meter loop, the lookup and compare, the SRAM paths, the parse
+and edit and the crossbar therefore needed no RTL change, and the loop stays at two cycles.
+
+What remained were the ports, and one structure that the clock could not carry.
+
+The fixes
+~~~~~~~~~
+
+Synthesis maps every level for 833 ps with LVT and RVT, as before. Setup repair may swap a cell to SLVT, and hold
+repair and the clock tree may not. Repair first closes setup with the delay cells barred and then hold with them free,
+because with them free in every repair they became port buffers and slew repeaters, and one stream input took four of
+them in a row. `Flat timing and targets`_ gives the SLVT share of each level and of the slice.
+
+``hin_valid`` reached the enables of the beat registers' clock gates 18 ps late. A gate is clocked near the tree's
+root, 166 ps before the registers that it feeds, and its setup is 65 ps, so a port cannot reach its enable in the same
+cycle after a 540 ps input delay. The gates now open whenever the port is ready for their beat, valid or not. A beat
+is read only after its write strobe, which still takes ``hin_valid``, so nothing seen at a port changes, and the bench
+and its mutants pass as before. This is the one RTL change of the grade.
+
+The stream inputs run from the slice's pins, after the 450 ps input delay, through the top's port buffers into the
+beat registers of ``hdr_pipe``, and were 15 ps short across both levels in flat timing. The top's tree clocked the
+registers of ``hdr_pipe`` about 31 ps before its own, which the inputs lost and the outputs gained. The top's clock
+step now measures that lag after the tree and puts delay buffers in front of ``u_hdr_pipe/clk`` until it is less than
+half a buffer, one BUFx4 in practice. The stream outputs, whose real margin was 37 ps, pay for it.
+
+``hdr_pipe``'s stream pins stand at least four tracks apart, its cells are placed at a lower density, and its wide
+and-or cells keep a site free on both sides, because global routing overflowed after the tree by 3 to 7 tracks where
+the pin placer had packed the pins, and in the edit window, whose clock leaves and select buffers meet in the middle of
+the south edge.
+
+The slice keeps the outline and pins of release 1.2, so that either grade fits the same place in the DPU. The top's
+floorplan takes its die and every pin from release 1.2's abstract, and the spine takes the width that the banks leave.
+The bank, sized for 52% of its cells synthesized at 833 ps, is 171.720 um wide, 1.782 um more than before, so the
+spine narrows from 24.03 to 20.47 um. It carries the 545 ``hdr_pipe`` signals on 55% of its M3 and M5 tracks.
+
+The clock trees keep their 30 ps skew bound, 3.6% of the new period and under the 5% that sign-off allows between the
+registers of a port. The meter time still counts ticks of ``ts_ns`` and does not follow the clock. A sweep pass at
+2^19 slots takes 256 x 2^19 x 1.667 ns = 224 ms, 2^21.7 ticks, so the bound of 19 keeps its margin, and one slot in
+2^19 + 1 still leaves 599.999 Mpps.
 
 
 RTL freeze
