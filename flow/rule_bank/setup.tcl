@@ -45,10 +45,14 @@ set place_density 0.70
 # clock tree and repair
 # setup repair may swap to SLVT, within the 25% share
 set slvt_repair 1
+# the tree is built to 25 ps, below the plan's 30 ps, because at 30 ps
+# sign-off read 29.4 ps of skew and the setup slack was 4.6 ps, and at 25 ps
+# 26.1 ps and 20.7 ps
+set clock_skew_limit 25
+
 # hold is repaired to 10 ps behind the tree and to 5 ps on the global routes,
 # where the margin covers what flat timing reads worse than the partition
 # alone (4 to 6 ps)
-set clock_skew_limit 30
 set hold_margin 10
 set route_hold_margin 5
 
