@@ -9,7 +9,11 @@ way, B1 to B5 come from a review of the bank's new floorplan (L3) by a reviewer 
 from a review of the spare cells, the scan port budgets with the top's held side, and the bank's grid by column. E1 to
 E16 come from a review of the release 1.2 ECO plan (*Release 1.2 ECO plan*) by one reviewer who had only the
 requirements and that plan; all of its equations were found correct, and the findings are on what the plan showed
-and tested. Tests named ``+test=`` are runs of the top-level
+and tested. They were covered in release 1.2, whose ``eco-*`` and ``release-*`` make targets stay in its own commit.
+G1 to G6 come from a review of the 1.2 GHz grade (section *Speed grade 1.2 GHz* of the plan) by one reviewer who had
+only the requirements and the plan; it found the budgets, the line rate, the sweep bound, the spine's tracks and the
+beat registers' loading sound, and the findings are on margins that the plan did not show. Tests named ``+test=`` are
+runs of the top-level
 testbench, and runs are the records in ``runs/``. The change to four slots a bucket fixed no fault and is a sizing
 decision of the plan.
 
@@ -324,3 +328,48 @@ decision of the plan.
      - low
      - The plan lists them.
      - ``make handoff``, ``make release-flat-timing``
+   * - G1
+     - The delay buffer in front of ``hdr_pipe``'s clock pin is added while the lag exceeds half a buffer, so up to
+       16 ps of lag can be left either way. With the plan's figures of the trial (stream outputs 37 ps of margin, 31 ps
+       moved to the inputs) an overshoot of more than 6 ps would fail the outputs, and the text's margins did not match
+       the budget table.
+     - medium
+     - The plan gives the lag left (2.3 ps in run 21) and the margins of run 21 across both levels, 42 ps on the inputs
+       and 71 ps on the outputs, which hold the 16 ps either way. The skew between the two levels of a stream port is
+       judged by flat timing against the budgets, and each level's sign-off holds its own port registers.
+     - ``make flat-timing``; sign-off ``clocks`` at every level
+   * - G2
+     - At a minimum input delay of -5 ps flat hold on the stream inputs was 3.8 ps, so they reach ``hdr_pipe`` more than
+       10 ps before its mean clock arrival once its repair margin is counted, and the plan still gave release 1.2's
+       -15 ps with 9 ps of room. ``hout_ready`` takes the same path.
+     - medium
+     - The stream inputs and ``hout_ready`` take -10 ps, and flat hold across that boundary is the bound: 11.5 ps at FF
+       in run 21. The plan's text of release 1.2 is replaced.
+     - ``make flat-timing`` (hold at FF, top to ``u_hdr_pipe``)
+   * - G3
+     - The plan's only figure for the bank's clock skew was 30.0 ps, at the 30 ps bound, and nothing in the grade
+       lowered it.
+     - medium
+     - The bank's tree is built to a skew of 25 ps, below the 30 ps of the plan.
+     - sign-off ``clocks`` of ``rule_bank_1g2`` (``clock_skew_ns``)
+   * - G4
+     - The spare flip-flops were said to carry no dont_touch while the check held every spare to it, they had no name,
+       and the spare area table left them out (a bank's spares are 43.4 um2, not 34.3).
+     - medium
+     - The plan states the check as the script makes it: gates and ties FIRM with dont_touch, flip-flops FIRM without
+       it, clocked through the tree and on a chain. The flip-flops are named ``spare_CLUSTER_sdfh_0`` and counted.
+     - ``make check-targets``, ``make check-targets-cases`` (a spare flop off its chain)
+   * - G5
+     - The RTL freeze and the top's floorplan table gave release 1.2's figures (bank 169.938 um, spine 24.03 um, 47% of
+       its tracks), and the SLVT shares that the grade relies on were not stated.
+     - low
+     - The plan gives the 2.0 outlines, the spine at 20.466 um (55%), the RTL change and the SLVT share of each level
+       and of the slice.
+     - ``make check-targets`` (outline and pins against release 1.2, SLVT per level and across the slice)
+   * - G6
+     - Hold is repaired to 5 ps on the routes, while flat timing reads hold 4 to 6 ps worse than a partition alone, so a
+       path can pass alone and fail flat.
+     - low
+     - No change: flat timing judges every path of the slice at FF and must pass. It reads 10.8 ps at worst in run 21,
+       so the 5 ps margin stands.
+     - ``make flat-timing`` (hold at FF)
