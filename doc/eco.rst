@@ -4,9 +4,13 @@ Release 1.2 ECO plan
 Release 1.2 changes two rules of ``hdr_pipe`` after release 1.1 (commit 75ea952) was signed off. The change is made
 in the metal and via layers of release 1.1's routed ``hdr_pipe`` alone, with spare gates placed by the spare cell
 stage, so that ``rule_bank``, the top's layout and every cell of ``hdr_pipe`` stay where release 1.1 put them.
-Release 1.1's RTL, testbench, constraints and flow scripts are unchanged, and make still rebuilds its databases bit
-for bit. The change of the RTL, the reference model and the testbench is the patch ``eco/release_1.2.patch``, which
-make applies to a copy of the design.
+Release 1.1's RTL, testbench, constraints and flow scripts are unchanged, and make rebuilds its databases bit for
+bit. The change of the RTL, the reference model and the testbench is the patch ``eco/release_1.2.patch``, which make
+applies to a copy of the design.
+
+This plan is the record of release 1.2 (commit 8b5eb81), and the files, targets and runs that it names are those of
+that commit. Release 2.0 carries the change in its RTL and testbench and builds every level anew at 1.2 GHz, so the
+patch, the ECO stage and their checks are not part of it.
 
 The change
 ----------

@@ -22,7 +22,7 @@ Top-level ports (``upf_slice``)
 ============  =====  =========  ===========================================================================
 port          width  direction  function
 ============  =====  =========  ===========================================================================
-clk           1      in         clock, 1.0 GHz in ``func`` and 100 MHz in ``shift``
+clk           1      in         clock, 1.2 GHz in ``func`` (1.0 GHz up to release 1.2) and 100 MHz in ``shift``
 rst_n         1      in         asynchronous reset, active low, synchronized inside the slice
 ts_ns         64     in         time of day in ns, synchronous to ``clk``
 hin_valid     1      in         header input beat valid
