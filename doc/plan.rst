@@ -4,8 +4,10 @@ Gwyniad-UPF plan
 Gwyniad-UPF is the user-plane rule-match and GTP-U edit engine of a DPU. One slice serves one 400 Gb/s port, and
 the DPU carries two. Rules for elephant flows are offloaded to the slice by software, and every packet that no rule
 covers is punted to the Arm cores. The slice takes one 128-byte header every two cycles (600 Mpps) at 1.2 GHz in
-ASAP7, line rate for 400 Gb/s of 64-byte frames. Release 1.2 is the same function at 1.0 GHz. It is built in three levels: the top ``upf_slice``, the header pipeline partition ``hdr_pipe``, and the rule
-bank partition ``rule_bank``, which is placed four times from one abstract.
+ASAP7, line rate for 400 Gb/s of 64-byte frames. This is release 2.0. Release 1.2 has the same function at 1.0 GHz, in
+the same outline and with the same pins. The slice is built in three levels: the top ``upf_slice``, the header
+pipeline partition ``hdr_pipe``, and the rule bank partition ``rule_bank``, which is placed four times from one
+abstract.
 
 Everything seen at the ports and registers (stream framing, descriptors, key and hash, memory words, configuration
 packets, edits and reset behaviour) is specified in *Gwyniad-UPF interface* and is not repeated here.
@@ -167,13 +169,15 @@ holds them, and refills both halves of the row in the slot's update cycle nine c
 packet of that slot went to other banks.
 
 A bank whose sweep has not advanced for 2^N header slots (N = 19 at reset) raises ``sweep_due``, and ``hdr_pipe`` leaves
-one header slot empty. Under the worst load a bank therefore advances one row every 2^19 slots, and a full pass over
-256 rows takes 256 x 2^19 x 2 ns = 268 ms, or 2^22 ticks. That is half the 2^23 bound. The empty slot frees every
-bank at once, so at most one slot in 2^19 + 1 is lost (1.9 ppm), even when the two candidate banks of one elephant
-flow are both saturated.
+one header slot empty. Under the worst load a bank therefore advances one row every 2^19 slots. A header slot is two
+cycles, 1.667 ns at 1.2 GHz, so a full pass over 256 rows takes 256 x 2^19 x 1.667 ns = 224 ms, or 2^21.74 ticks,
+well under the 2^23 bound. The empty slot frees every bank at once, so at most one slot in 2^19 + 1 is lost
+(1.9 ppm), even when the two candidate banks of one elephant flow are both saturated.
 
-With N = 20 the pass would reach the 2^23 bound, and from N = 21 an idle meter could alias. The banks therefore take
-any value of register 7 above 19 as 19.
+The banks take any value of register 7 above 19 as 19. The limit was set at 1.0 GHz, where a pass at N = 20 took
+2^23 ticks and reached the bound. At 1.2 GHz it would take 2^22.74 ticks and stay under the bound, and only N = 21
+(2^23.74 ticks) would exceed it. The RTL keeps the limit at 19, which is now one step more cautious than the clock
+needs.
 
 The sweep leaves the colours unchanged only while a rule's rates stay the same, because a step refills the time
 before it with the rates it read. Software that changes the rates of a live rule must write the rule's meter word
@@ -193,8 +197,9 @@ There is one clock. ``clk`` enters on the west edge in the south-west corner and
 channel to the foot of the spine, where ``hdr_pipe`` has its clock pin on its north edge, and up the spine to the
 crossbar, where each bank has its clock pin on the inner half of its port edge. Each partition builds its own tree
 from its pin. The top balances its tree against the partitions' insertion delays, and any skew left between the two
-registers of a partition port is taken from the top's share of the port budget. `Clock tree and routing`_ describes
-the trees as they are built.
+registers of a partition port is taken from the top's share of the port budget. After the tree the top puts a delay
+buffer in front of ``hdr_pipe``'s clock pin, which brings ``hdr_pipe``'s registers level with the top's own.
+`Clock tree and routing`_ describes the trees as they are built.
 
 ``rst_n`` is synchronized once at the top in the south-west corner. A top register drives ``rst`` to each partition,
 each partition registers it once at its port, and the top delays its local copy by the same cycle, so that all levels
@@ -223,79 +228,85 @@ placement order and balanced in length. The longest chain sets the shift time at
 Floorplan
 ---------
 
-The data flow sets the plan. Headers enter and leave on the south edge, requests go north to a crossbar between the
-two rows of banks, and the four banks stand around it so that their port edges are equally far from ``hdr_pipe``.
-Every outline is derived by the floorplan script of its level from the macros and the synthesized cell area, and the
-partitions' outlines set the top's. Each partition is sized for 52% utilization as `Budgets`_ defines it, counting the
-scan flip-flops that the scan swap puts in after the floorplan. The first estimates, made at about 0.12 um2 a cell
-before any synthesis, and the first routed outlines are kept below for comparison. Coordinates are in um from the
-south-west corner of the die, and every level has a 1.08 um margin between die and core. A run cited by number is the
-record of that number in ``runs/``, and *Runs* lists them all.
+The data flow sets the plan. Headers enter and leave on the south edge, requests go north to a crossbar between the two
+rows of banks, and the four banks stand around it so that their port edges are equally far from ``hdr_pipe``. The
+outline of each partition is derived by its floorplan script from the macros and the synthesized cell area. Each
+partition is sized for 52% utilization as `Budgets`_ defines it, counting the scan flip-flops that the scan swap puts in
+after the floorplan. The top keeps the outline and pins of release 1.2, and the partitions are placed inside it. The
+first estimates, made at about 0.12 um2 a cell before any synthesis, and the first routed outlines are kept below for
+comparison. Coordinates are in um from the south-west corner of the die, and every level has a 1.08 um margin between
+die and core. A run cited by number is the record of that number in ``runs/``, and *Runs* lists them all.
 
 =============  ===================  =================  =================  ==================  =======
 level          first estimate (um)  first routed (um)  outline (um)       goal, area (um2)    source
 =============  ===================  =================  =================  ==================  =======
-``upf_slice``  348 x 285            381.078 x 357.210  366.066 x 300.510  110,007 of 122,400  run 07
-``hdr_pipe``   233 x 57             175.338 x 96.120   183.978 x 96.120   17,684 of 17,800    run 07
-``rule_bank``  162 x 109            177.444 x 123.930  169.938 x 92.340   15,692 of 18,600    run 07
+``upf_slice``  348 x 285            381.078 x 357.210  366.066 x 300.510  110,007 of 122,400  run 21
+``hdr_pipe``   233 x 57             175.338 x 96.120   184.356 x 96.120   17,720 of 19,600    run 21
+``rule_bank``  162 x 109            177.444 x 123.930  171.720 x 92.340   15,857 of 18,600    run 21
 =============  ===================  =================  =================  ==================  =======
 
 Top
 ~~~
 
-The die is two banks and the spine wide, 2 x 169.938 + 24 = 363.876 um, which the site grid takes to 363.906 um of
-core. It is the port strip, ``hdr_pipe``, the top channel and two rows of banks tall,
-6.48 + 96.12 + 10.8 + 2 x (92.34 + 0.048) = 298.18 um, which the row grid takes to 298.35 um of core. Each bank row
-keeps one M4 pitch (0.048 um) above it, because a partition can move that far onto the track grid when it is placed.
-With the margins the die is 366.066 x 300.510 um, an aspect ratio of 1.218. The stack sets the height, because the
-1.25 limit needs only 291.12 um, and the 0.17 um left over lies between the bank rows.
+The die is release 1.2's, 366.066 x 300.510 um with a core of 363.906 x 298.350 um, and every signal pin stands where
+release 1.2's abstract has it, so that either speed grade fits the same place in the DPU. The floorplan script reads
+the size and the pins from a table of that abstract (``tests/fixtures/upf_slice_release_1.2.pins``). The spine takes
+the width that two banks leave, 363.906 - 2 x 171.720 = 20.466 um, and the script stops if that falls below 18 um,
+where the ``hdr_pipe`` signals would fill 62% of the spine's tracks. The port strip, ``hdr_pipe``, the top channel and
+two rows of banks take 6.48 + 96.12 + 10.8 + 2 x (92.34 + 0.048) = 298.18 um of the core's height. Each bank row
+keeps one M4 pitch (0.048 um) above it, because a partition can move that far onto the track grid when it is placed,
+and the 0.17 um left over lies between the bank rows. Release 1.2 derived this die from two banks and a 24 um spine
+and from the same stack, which sets the height, because the 1.25 limit needs only 291.12 um. The aspect ratio is
+1.218.
 
 ==============  ===========  =======  =======  ===============
 object          orientation  x        y        size
 ==============  ===========  =======  =======  ===============
-port strip                   91.01    1.08     183.98 x 6.48
-``hdr_pipe``    R0           91.01    7.56     183.98 x 96.12
+port strip                   90.86    1.08     184.36 x 6.48
+``hdr_pipe``    R0           90.86    7.56     184.36 x 96.12
 top channel                  1.08     103.68   363.91 x 10.84
-``u_bank2``     MX           1.08     114.52   169.94 x 92.34
-``u_bank3``     R180         195.05   114.52   169.94 x 92.34
-``u_bank0``     R0           1.08     207.07   169.94 x 92.34
-``u_bank1``     MY           195.05   207.07   169.94 x 92.34
-spine                        171.02   114.52   24.03 x 184.90
-entry corner                 1.08     1.08     89.93 x 102.60
-east corner                  274.99   1.08     90.00 x 102.60
+``u_bank2``     MX           1.08     114.52   171.72 x 92.34
+``u_bank3``     R180         193.27   114.52   171.72 x 92.34
+``u_bank0``     R0           1.08     207.07   171.72 x 92.34
+``u_bank1``     MY           193.27   207.07   171.72 x 92.34
+spine                        172.80   114.52   20.47 x 184.90
+entry corner                 1.08     1.08     89.78 x 102.60
+east corner                  275.22   1.08     89.77 x 102.60
 ==============  ===========  =======  =======  ===============
 
 The orientations put every bank's port edge against the spine and the inner half of that edge, which carries the
 bank's pins, against the crossbar near y = 207, where the arbiters and the return path sit. The configuration
-steering sits below them in the spine. The ``hin_*`` and ``hout_*`` pins stand on the south edge straight below the
-matching pins of ``hdr_pipe``, so the data bits 511 to 256 of both streams lie under its west half and bits 255 to 0
-under its east half. Between the pins and ``hdr_pipe`` the port strip holds the top's own buffer for each of the 1,158
-stream ports, and the hold buffers that those paths need, so no stream port meets a partition pin directly.
+steering sits below them in the spine. The ``hin_*`` and ``hout_*`` pins stand on the south edge under ``hdr_pipe``,
+with the data bits 511 to 256 of both streams under its west half and bits 255 to 0 under its east half. They keep
+release 1.2's places, while ``hdr_pipe``'s own stream pins now stand four tracks apart, so a partition pin lies up to
+44 um along the edge from its slice pin (5.8 um on average, run 21). Between the pins and ``hdr_pipe`` the port strip
+holds the top's own buffer for each of the 1,158 stream ports, so no stream port meets a partition pin directly.
 
 Over a partition the top has only M7, which is vertical, so every partition pin must face top-level area. The top
 channel joins the entry corner, the foot of the spine and the east corner. It carries the clock, the reset copies,
 ``meter_time`` and scan, and the ``hdr_pipe`` ports that lie beside the spine. At 10 um the channel overflowed global
 route by 2 tracks where it turns into the foot of the spine, so it is 10.8 um (40 rows) tall (run 03).
 
-The corners beside ``hdr_pipe`` hold 18,460 um2, 17% of the die. Their size follows from the bank rows, which are
-180 um wider than ``hdr_pipe``, so no floorplan of this arrangement removes them, and they are now 5,500 um2 smaller
-than with the first routed banks. The entry corner holds the reset synchronizer, the timestamp registers, the root of
-the clock tree and the west pins (``clk``, ``rst_n``, ``ts_ns`` and scan, between y = 2.1 and 114.5). The east corner
-holds no logic of its own. Both are filled with decap cells, which serve the supply of ``hdr_pipe`` and the spine.
+The corners beside ``hdr_pipe`` hold 18,420 um2, 17% of the die. Their size follows from the bank rows, which are 180 um
+wider than ``hdr_pipe``, so no floorplan of this arrangement removes them. The entry corner holds the reset
+synchronizer, the timestamp registers, the root of the clock tree and the west pins (``clk``, ``rst_n``, ``ts_ns`` and
+scan, between y = 2.1 and 114.5). The east corner holds no logic of its own. Both are filled with decap cells, which
+serve the supply of ``hdr_pipe`` and the spine.
 
 =====================================================  ==============================================
 check                                                  figure
 =====================================================  ==============================================
-``hdr_pipe`` north signals up the spine                545 on 1,167 M3 and M5 tracks (47%)
+``hdr_pipe`` north signals up the spine                545 on 994 M3 and M5 tracks (55%)
 signals along the channel beside the spine foot        about 225 on 393 M4 and M6 tracks (57%)
-top cells, 3,200 at synthesis (run 04), in the spine   469 of 4,443 um2 (11%)
-stream-port buffers in the port strip                  1,158 BUFx2, 101 um2 of 795 um2 of rows (13%)
+top cells, 3,219 at synthesis (run 21), in the spine   469 of 3,784 um2 (12%)
+stream-port buffers in the port strip                  1,158, 140 um2 of 796 um2 of rows (18%)
 =====================================================  ==============================================
 
-The spine is 24.03 um wide, which gives 667 M3 and 500 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
-168 M6 tracks. The top's cells grow to 810 um2 by the end of routing (run 12), the port strip's buffers and the top's
-spare cells among them.
-The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32 um) of its 6.48 um hold cells.
+The spine is 20.466 um wide, which gives 568 M3 and 426 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
+168 M6 tracks. The top's cells grow to 828 um2 by the end of routing (run 21), the port strip's buffers and the top's
+spare cells among them. Setup repair moves the stream-port buffers onto SLVT and sizes most of them up, so they take 140
+um2 where 1,158 BUFx2 would take 84 um2. The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32
+um) of its 6.48 um hold cells.
 
 ``rule_bank``
 ~~~~~~~~~~~~~
@@ -311,45 +322,48 @@ macros stand back to back and abut exactly (M and A0, A1 and K0, K1 and T), beca
 strip without rows above and below them. The sizes below are for the R0 copy, whose port edge is east, and every
 signal pin stands on the inner (south) half of that edge.
 
-The rows that 52% of the cell area with scan flip-flops needs (3,312 um2 for 1,722.2 um2) are shared out over the
-four columns by weight: 0.43 for the update unit, 0.23 for the action column, 0.16 for the key compare and 0.18 for
-the port column. The weights follow the units' register counts (1,318 in the update unit, about 700 in the lookup and
-341 at the ports) and were set at global route, where a key column of 4.4 um was full and the action column half
-empty (run 07).
+The rows that 52% of the cell area with scan flip-flops needs (3,473 um2 for 1,806.1 um2 synthesized at 833 ps) are
+shared out over the four columns by weight: 0.43 for the update unit, 0.23 for the action column, 0.16 for the key
+compare and 0.18 for the port column. The weights follow the units' register counts (1,318 in the update unit, about 700
+in the lookup and 341 at the ports) and were set at global route, where a key column of 4.4 um was full and the action
+column half empty (run 07).
 
 ==============================================================  ===============
 item                                                            figure
 ==============================================================  ===============
 macro row, 7 x 16.72 um                                         117.04 um
 halos at the pin edges, 7 x 2 um                                14.0 um
-update column (C and M)                                         15.79 um
-action column (A0 and A1)                                       8.45 um
-key column (K0 and K1)                                          5.88 um
-port column (T)                                                 6.61 um
-core width, on the 0.054 um site grid                           167.778 um
+update column (C and M)                                         16.56 um
+action column (A0 and A1)                                       8.86 um
+key column (K0 and K1)                                          6.16 um
+port column (T)                                                 6.93 um
+core width, on the 0.054 um site grid                           169.560 um
 strip without rows below the macros                             4.0 um
 macro height                                                    84.0 um
 strip without rows above the macros                             2.17 um
 core height, on the 0.27 um row grid                            90.18 um
-die, with the margins                                           169.938 x 92.340 um (15,692 um2)
-rows                                                            3,287 um2
-cells at floorplan, with scan flip-flops                        1,722.2 um2 (52.4%)
+die, with the margins                                           171.720 x 92.340 um (15,857 um2)
+rows                                                            3,448 um2
+cells at floorplan, with scan flip-flops                        1,806.1 um2 (52.4%)
 ==============================================================  ===============
 
-The macros stand at y = 5.088 um. Every column is a plain stack of rows from the bottom of the core to its top, and
-the taps stand at both ends of each row segment, so the narrow columns need no rule of their own. The memories'
-clock, enable and address pins stand at the top of each pin edge, so the clock leaves that drive them stand in the
-column rows beside them and the ten rows of clock strip above the macros are no longer needed.
+The figures are those of run 21. Synthesized at 833 ps the bank's cells with scan flip-flops take 84 um2 more than at
+1.0 GHz, which makes the core 1.782 um wider than release 1.2's 167.778 um. The macros stand at y = 5.088 um. Every
+column is a plain stack of rows from the bottom of the core to its top, and the taps stand at both ends of each row
+segment, so the narrow columns need no rule of their own. The memories' clock, enable and address pins stand at the top
+of each pin edge, so the clock leaves that drive them stand in the column rows beside them and the ten rows of clock
+strip above the macros are no longer needed.
 
-Signals between the columns cross the macros on M6, the only free horizontal layer over them, and along the strips
-above and below them on M2 and M4. Every lookup word register takes its bit from all five lookup memories, so about
-500 nets cross the macros. The strip below the macros is 4 um (halo 3.78 um), because with a band of rows there the
-band filled with cells and overflowed global route by 19 tracks, and with no strip at all 5 to 11 edges at the macro
-edges did. The strip above is 2.16 um, because with the macros against the core edge the address and enable nets
-along the top overflowed 7 edges. Global routing keeps 10% of the M5 and M6 tracks back, less than the other levels'
-15%, because over the macros those layers carry only the column-to-column wires. Spreading the pins over the whole port
-edge was tried and gave 14 overflowing edges after the clock tree instead of 9, so the pins stay on the inner half.
-Global route then overflows nowhere, at placement or after the tree (run 07).
+Signals between the columns cross the macros on M6, the only free horizontal layer over them, and along the strips above
+and below them on M2 and M4. Every lookup word register takes its bit from all five lookup memories, so about 500 nets
+cross the macros. The strip below the macros is 4 um (halo 3.78 um), because with a band of rows there the band filled
+with cells and overflowed global route by 19 tracks, and with no strip at all 5 to 11 edges at the macro edges did. The
+strip above is 2.16 um, because with the macros against the core edge the address and enable nets along the top
+overflowed 7 edges. Global routing keeps only 10% of the M5 and M6 tracks back, because over the macros those layers
+carry only the column-to-column wires. Spreading the pins over the whole port edge was tried and gave 14 overflowing
+edges after the clock tree instead of 9, so the pins stay on the inner half. There they stand at least two M4 tracks
+apart, because packed on every track at 833 ps global route left 2 M6 edges over beside them after the tree (run 20).
+Global route then overflows nowhere, at placement or after the tree (runs 07 and 21).
 
 The bank's grid keeps the platform's M1 and M2 rails and its M6 stripes, which are the bank's supply pins, but its
 M5 pairs are placed by query. A pair stands at each end of every column of rows and over each run of abutting
@@ -358,8 +372,9 @@ macros, inset so that it lands on the rails or on the macros' M4 supply pins, an
 5.4 um pitch across the core, pairs fell in the macros' halos, where neither rails nor macro pins run, and the action
 and key columns had one pair each, so their rails carried the bank's worst drop. With every cell at the default
 activity (``make ir-default-activity``) the worst static drop went from 0.69% to 0.32% on VDD and from 0.62% to
-0.30% on VSS, and on the testbench's activity sign-off reads 0.18% and 0.19%. The via stacks under the new pairs
-take M3 from 40.3% to 41.6% of its tracks after the clock tree, and global route still overflows nowhere.
+0.30% on VSS, and on the testbench's activity sign-off read 0.18% and 0.19% (run 11). At 1.2 GHz, with 3.0 mW a
+memory, sign-off reads 0.20% on VDD and 0.22% on VSS (run 21). The via stacks under the new pairs take M3 from 40.3%
+to 41.6% of its tracks after the clock tree, and global route still overflows nowhere.
 
 ``hdr_pipe``
 ~~~~~~~~~~~~
@@ -371,7 +386,9 @@ macro, so no pin net has to cross one. The two macros of a stack stand six M4 tr
 track their obstructions broke the M4 spacing rule, and abutted, the wires into the pins next to the joint did
 (run 05). The west stack holds the upper half of both beats and the east stack the lower half, and the data pins of
 ``hin`` and ``hout`` are placed by beat half along the south edge, each half on the side of the logic next to the
-stack that holds it. The other stream pins spread over the whole logic width. The request, response and register
+stack that holds it. The other stream pins spread over the whole logic width. Every stream pin stands at least four
+tracks from the next, because packed on every track of M3 and M5, as the pin placer put them over 8 um of the south
+edge, they left global route over above them after the tree at 833 ps (run 20). The request, response and register
 ports, clock, reset and scan spread along the north edge of the logic.
 
 ==============================================================  ===============
@@ -381,20 +398,26 @@ stack, 2 x 46.8 um, the 0.288 um gap and one M4 track           93.936 um
 core height, on the 0.27 um row grid                            93.96 um
 delay macros, 2 x 33.25 um                                      66.5 um
 halos beside the pin edges, 2 x 4 um                            8.0 um
-logic width, 5,243 um2 of cells with scan at 52% over 93.96 um  107.3 um
-core width, on the 0.054 um site grid                           181.818 um
-die, with the margins                                           183.978 x 96.120 um (17,684 um2)
-rows                                                            10,077 um2
+logic width, 5,260 um2 of cells with scan at 52% over 93.96 um  107.7 um
+core width, on the 0.054 um site grid                           182.196 um
+die, with the margins                                           184.356 x 96.120 um (17,720 um2)
+rows                                                            10,112 um2
 ==============================================================  ===============
 
-The stacks set the height and the cell area sets the width. The extra M4 track lets the lower macro step up onto the
-track grid, and the macros stand at y = 1.104 and 48.192 um. At 52% global placement packed the port buffers of the
-1,158 stream pins and their wires into the rows above the south edge, and 3 edges overflowed at placement and 10 after
-the clock tree. Global placement therefore fills a 12 um strip above the south edge to half and a 6 um strip along
-each stack's pin edge to 60%, and detailed placement and repair see no such limit. After the tree global route leaves
-3 tracks over on M2 and M3 at x = 39 to 42 um, y = 28 to 32 um, a few um west of a spare cluster, and detailed routing
-is clean (run 12). The back-to-back
-pairs of the first floorplan overflowed global route by 1,175 tracks (run 02), which the design review records as L1.
+The figures are those of run 21, with the cells synthesized at 833 ps. The stacks set the height and the cell area
+sets the width. The extra M4 track lets the lower macro step up onto the track grid, and the macros stand at
+y = 1.104 and 48.192 um.
+
+At 52% global placement packed the port buffers of the 1,158 stream pins and their wires into the rows above the south
+edge, and 3 edges overflowed at placement and 10 after the clock tree. Global placement therefore fills a 12 um strip
+above the south edge to half and a 6 um strip along each stack's pin edge to 60%. Above the south strip the middle
+third of the logic holds the edit window, whose select cells, buffered select lines and gated clock leaves share the
+M2 and M4 tracks, so a 20 um band there is filled to 55%. Global placement aims at 58% elsewhere, and the wide and-or
+cells of the parse and edit selects (``AO332``, ``AO221`` and their kin, with six to eight pins on M1) keep two sites
+free on either side. Detailed placement and repair see no such limit. At 833 ps without the band, the padding and the
+pin spacing, global route after the tree overflowed by 3 to 7 tracks above the pins and in the edit window, and with
+them it overflows nowhere, at placement or after the tree (runs 20 and 21). The back-to-back pairs of the first
+floorplan overflowed global route by 1,175 tracks (run 02), which the design review records as L1.
 
 Layers and power
 ----------------
@@ -402,7 +425,7 @@ Layers and power
 Partitions route on M1 to M6 and have their supply pins on M6, as stripes across their whole width, so that the top's
 straps cross every stripe of every copy whatever its orientation. The top routes on M1 to M7 and keeps every third M7
 track, counted from the die's west edge, under a routing blockage over the whole die for the DPU's buses. The
-floorplan reserves 1,985 of the 5,955 M7 tracks.
+floorplan reserves 1,907 of the 5,720 M7 tracks.
 
 The M7 width table allows 32 nm or at least 160 nm, and a 160 nm strap would cover a reserved track, so the top's M7
 straps are single 32 nm tracks placed off the reserved ones. They are fed from the chip's M8 mesh, whose crossings
@@ -432,11 +455,11 @@ one ``fakeram_256x128`` alone, 2.5 mW over 16.72 x 84 um           1.78 uW/um2  
 
 Spread over the partitions, the macros leave about 2.1 to 7.9 mV of the top's 14 mV for the cells, the V6 vias and the
 top's lower grid. The smaller bank of run 07 packs the same memories into 71% of the area, which raises its density by
-40%, so the banks take most of the top's share at the 12 um pitch. Over a macro alone the drop would exceed the top's share, so the pitch relies on each partition's M5
-and M6 grid to spread a macro's current to the straps around it. The cell power is not known until the sustained
-testbench run gives its activity, and these figures stay estimates until sign-off reports the static drop of each
-level in ``runs/signoff/``. If the routed design's analysis exceeds 2% in the top, the pitch halves to 6 um a rail,
-which gives 9.5 mV over a macro.
+40%, so the banks take most of the top's share at the 12 um pitch. Over a macro alone the drop would exceed the top's
+share, so the pitch relies on each partition's M5 and M6 grid to spread a macro's current to the straps around it. The
+cell power is not known until the sustained testbench run gives its activity, and these figures stay estimates until
+sign-off reports the static drop of each level in ``runs/signoff/``. If the routed design's analysis exceeds 2% in the
+top, the pitch halves to 6 um a rail, which gives 9.5 mV over a macro.
 
 Sign-off of the routed top read 2.20% on VSS (15.4 mV at ``hdr_pipe``'s centre) at the 186-track pitch, so the pitch
 is now 90 tracks (5.76 um) a rail, still on tracks 1 mod 3, with 66 straps of each rail. The top then reads 1.27%
@@ -444,15 +467,23 @@ is now 90 tracks (5.76 um) a rail, still on tracks 1 mod 3, with 66 straps of ea
 (run 06). The sign-off command feeds each rail over the whole length of its M7 straps, which are the
 top's supply pins, not at the 20 um crossings of the M8 mesh, so the top's figure assumes a mesh at least that dense.
 
-Cells are RVT and LVT. SLVT is used only on paths that need it and is held to at most 25% of the cells of each level.
+At 1.2 GHz each memory is taken at 3.0 mW, 1.2 times the 2.5 mW above, so the macros' part of every drop grows by a
+fifth. Sign-off of the partitions in run 21 reads 0.78% on VDD and 0.94% on VSS in ``hdr_pipe`` (6.55 mV at the port
+buffers of the stream inputs on the south edge), and 0.20% and 0.22% in a bank, each within its 1%. The top was not
+signed off in run 21, so its drop and the sum through ``hdr_pipe`` and the top are not measured at 1.2 GHz.
+
+Synthesis maps the logic to RVT and LVT. Setup repair may swap a cell to SLVT where a path needs it, and the share of
+SLVT is held to at most 25% of the logic cells of each level and of the whole slice (see `Flat timing and targets`_).
 
 Clock tree and routing
 ----------------------
 
 Every level builds its tree after placement with the same settings. The root buffer is a BUFx12f, the tree uses LVT
-buffers of drive 4, 8 and 12, and a cluster has at most 24 sinks within 40 um. The skew bound is 30 ps at every level.
-Clock wires are priced as M5, where the tree is routed, because the platform's figure is the average of all layers and
-nearly three times the resistance of M5. The router then keeps clock nets on M4 and above.
+buffers of drive 4, 8 and 12, and a cluster has at most 24 sinks within 40 um. The skew bound is 30 ps at every level,
+and the bank's tree is built to 25 ps. Built to 30 ps at 833 ps it read 29.4 ps of skew at sign-off, with 4.6 ps of
+setup slack (run 21), and a trial at 25 ps read 26.1 ps and 20.7 ps (commit d708527). Clock wires are priced as M5,
+where the tree is routed, because the platform's figure is the average of all layers and nearly three times the
+resistance of M5. The router then keeps clock nets on M4 and above.
 
 The memories stay on the tree as ordinary sinks. Taken off and hung on the nearest leaf afterwards, they loaded leaves
 50 to 90 um away and were clocked about 180 ps after the registers, and hold repair stopped at -61 ps after 2,535
@@ -469,49 +500,65 @@ order of the chain's path. That took the hold cells of ``hdr_pipe`` from 6,862 t
 1,361 to 855, with every chain as long as before (run 07).
 
 At the top the partitions' clock pins are sinks whose insertion delay is the latency in their timing views. The top's
-tree therefore reaches them early, at about 160 ps, and its own registers at 430 to 457 ps, so that the two registers
-of every partition port line up.
+tree therefore reaches the banks' clock pins early, at about 145 ps at SS, and its own registers at 351 to 435 ps, so
+that the two registers of every partition port line up (run 21).
+
+The tree builder clocks ``hdr_pipe``'s registers about 30 ps before the top's own, which the stream inputs cannot
+spare, since they reach ``hdr_pipe`` from the slice's pins after the 450 ps input delay. After the tree the top's clock
+step therefore measures the difference, as the mean arrival at the top's registers less the arrival at
+``u_hdr_pipe/clk`` and the partition's latency. It puts a BUFx4 (LVT) in front of ``u_hdr_pipe/clk`` while the
+difference exceeds half a buffer (12.5 ps), and stops with an error after four buffers. In run 21 the difference was
+32.9 ps, and one buffer left 2.3 ps. The stream outputs, which leave ``hdr_pipe`` for the slice's pins, give up the
+same time.
 
 Once a tree stands, the constraints are read again with the clock propagated, so that the port budgets count from its
-mean arrival. Setup at SS and hold at FF are then repaired together, in one session that times both corners. Hold is
-repaired to a margin of 10 ps behind the tree and 5 ps on the global routes, which covers what flat timing reads worse
-than a partition alone (4 to 6 ps). ``hdr_pipe`` keeps 10 ps on the routes as well. Its stream inputs come from the
-top's port buffers with no register between, and with 5 ps and no such buffers ``hin_data`` missed hold at the top by
-1.9 ps (run 05).
+mean arrival. Setup at SS and hold at FF are then repaired in one session that times both corners, setup first with
+the hold delay cells (``HB*``) barred and hold after it with them free. Left free for every repair, the delay cells
+served as port buffers and slew repeaters too, and one stream input of ``hdr_pipe`` took four of them in a row, 180 ps
+at SS (run 20). Hold is repaired to a margin of 10 ps behind the tree and 5 ps on the global routes at every level,
+which covers what flat timing reads worse than a partition alone (4 to 6 ps). ``hdr_pipe`` kept 10 ps on the routes
+until release 2.0, because its stream inputs come from the top's port buffers with no register between, and with 5 ps
+and no such buffers ``hin_data`` missed hold at the top by 1.9 ps (run 05). The stream inputs and ``hout_ready`` now
+carry that margin in their minimum input delay of -10 ps (see `Budgets`_).
 
-Global routing holds back a quarter of the tracks on M2 to M4, which reach cell and macro pins, and 15% on M5 and
-above, where wires only pass. The bank and the top hold back 10% there, because over the bank's macros and in the
-spine M5 and M6 carry only long wires (see `rule_bank`_). With a quarter everywhere, 3 to 14 edges stayed over on M2
-to M4 while M5 and M6 were 28% used. Global routing runs every one of its 50 congestion rounds. Design and timing repair then run on the global
+Global routing holds back a quarter of the tracks on M2 to M4, which reach cell and macro pins, and 10% on M5 and
+above, where wires only pass. Over the bank's macros and in the spine M5 and M6 carry only long wires (see
+`rule_bank`_), and in ``hdr_pipe`` they are under a quarter used, where 15% left one M4 edge over in the edit window
+after the tree at 833 ps. With a quarter everywhere, 3 to 14 edges stayed over on M2 to M4 while M5 and M6 were 28%
+used. Global routing runs every one of its 50 congestion rounds. Design and timing repair then run on the global
 routes' parasitics, the moved cells are legalized and routed again, and decap and filler cells go in before detailed
 routing, so that the router sees their rails. Detailed routing runs up to 64 iterations, and the layout is extracted.
 An ECO stage repairs the routed layout where it misses setup at either corner or keeps less than the 5 ps of hold
-margin, and otherwise the routed layout is the final one. In run 12 it ran at the top only, whose flow read -0.7 ps
-of setup against its held budgets after routing.
+margin, and otherwise the routed layout is the final one. In run 21 it ran at every level. The routed bank read
+-1.6 ps of setup, ``hdr_pipe`` -8.6 ps on its stream inputs and the top -27.4 ps against its held budgets, and
+the stage's repair closed each (the top's own flow to +1.3 ps).
 
 =============  ==========  ====================  ==============  =============  =====================  =========
 level          clock skew  clock arrival, SS     setup WNS (SS)  hold WNS (FF)  global-route overflow  route DRC
 =============  ==========  ====================  ==============  =============  =====================  =========
-``rule_bank``  30.0 ps     342.9 to 429.4 ps     +45.5 ps        +8.9 ps        0                      0
-``hdr_pipe``   25.3 ps     338.1 to 424.0 ps     +46.1 ps        +12.0 ps       3                      0
-``upf_slice``  8.3 ps      364.8 to 433.0 ps     +79.0 ps        +14.6 ps       0                      0
+``rule_bank``  29.4 ps     347.2 to 433.8 ps     +4.6 ps         +14.9 ps       0                      0
+``hdr_pipe``   25.5 ps     372.3 to 460.0 ps     +5.5 ps         +10.3 ps       0                      0
+``upf_slice``  not run     350.8 to 435.4 ps     not run         not run        1                      0
 =============  ==========  ====================  ==============  =============  =====================  =========
 
-The figures are those of the release run (run 12), with extracted parasitics and the typical-only SRAM models derated
-by 10%, so the timing is an estimate. Skew, slack and route DRC are the sign-off command's, each level alone. The
-clock arrival is that of flat timing at the registers of each level, counted from the slice's ``clk`` pin with the 5%
-OCV derates, over all four banks for ``rule_bank``, and its spread holds the derates too. Global routing overflows
-nowhere at placement, and after the tree only by 3 tracks in ``hdr_pipe``. In run 05 the top's worst hold path was
-on ``hin_data`` into ``hdr_pipe``, whose nets then ran from the top's pins without a repeater, and hold repair put about 6,200 cells into ``hdr_pipe``,
-2,716 after the re-stitch by clock leaf (run 07).
+The figures are those of run 21, the build and sign-off of commit c1d03b2 at 833 ps, with extracted parasitics and
+the typical-only SRAM models derated by 10%, so the timing is an estimate. Skew, slack and route DRC of the
+partitions are the sign-off command's, each level alone. The top was not signed off in run 21, and its route DRC is
+the router's. The clock arrival is that of flat timing at the registers of each level, counted from the slice's
+``clk`` pin with the 5% OCV derates, over all four banks for ``rule_bank``, and its spread holds the derates too.
+Flat timing across the three levels met setup by 1.3 ps at SS and hold by 10.8 ps at FF. Global routing overflows
+nowhere at placement, and after the tree only by 1 track on M4 in the top's spine beside the crossbar, which detailed
+routing clears. In release 1.1 (run 12) the partitions met setup by 45.5 and 46.1 ps at 1000 ps. In run 05 the top's
+worst hold path was on ``hin_data`` into ``hdr_pipe``, whose nets then ran from the top's pins without a repeater, and
+hold repair put about 6,200 cells into ``hdr_pipe``, 2,716 after the re-stitch by clock leaf (run 07).
 
 Spare cells
 -----------
 
-Every level carries clusters of spare gates, so that a functional fix found after tape-out can be made in the metal
-layers alone. A cluster holds 14 gates and a tie pair of its own. Every input of a spare is tied and every output is
-left open. NAND, AOI and inverter inputs are tied low and NOR, OAI and buffer inputs high, so that the series stack of
-each spare is off. The kit has no mux, and an AOI22 with one of the inverters makes one.
+Every level carries clusters of spare cells, so that a functional fix found after tape-out can be made in the metal
+layers alone. A cluster holds 14 gates, one scan flip-flop and a tie pair of its own. Every input of a spare gate is
+tied and every output is left open. NAND, AOI and inverter inputs are tied low and NOR, OAI and buffer inputs high, so
+that the series stack of each spare is off. The kit has no mux, and an AOI22 with one of the inverters makes one.
 
 ==============  =====  ==========  ========
 cell (RVT)      count  area (um2)  inputs
@@ -530,9 +577,9 @@ cell (RVT)      count  area (um2)  inputs
 cluster         17     1.736       6.43 um of row
 ==============  =====  ==========  ========
 
-The spares are RVT, the threshold that synthesis maps the logic to, so that a patch mapped from changed RTL lands on
-them cell for cell, and they leak less than LVT. They have the x1 and x2 drives that repair also uses, because a
-weaker cell would make a patched path slower than the logic around it.
+The spares are RVT, one of the two thresholds that synthesis maps the logic to, so that a patch mapped from changed RTL
+lands on them cell for cell, and they leak less than LVT. They have the x1 and x2 drives that repair also uses, because
+a weaker cell would make a patched path slower than the logic around it.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
@@ -558,24 +605,27 @@ flip-flops from the neighbouring clusters, one pitch away (11 to 18 um in a bank
 second flip-flop in every cluster would add another 0.365 um2 a cluster, half a point of each level's function
 cells, for a need that few fixes have. The slice carries 186 spare flip-flops, 100 of them in the four banks.
 
-=============  ===========  ===============================  ==============
-level          spare flops  chain lengths with them          reach (um)
-=============  ===========  ===============================  ==============
-``rule_bank``  25           1,238 and 1,247                  14.7 of 16
-``hdr_pipe``   76           2,745, 2,747, 2,749 and 2,747    13.5 of 15
-``upf_slice``  10           239, 239, 240 and 238            102.2 of 110
-=============  ===========  ===============================  ==============
+=============  ===========  ===============================  ===========================
+level          spare flops  chain lengths with them          chain lengths without them
+=============  ===========  ===============================  ===========================
+``rule_bank``  25           1,242 and 1,243                  1,230 each
+``hdr_pipe``   76           2,746, 2,746, 2,749 and 2,747    2,728 each
+``upf_slice``  10           241, 239, 239 and 237            236, 237, 236 and 237
+=============  ===========  ===============================  ===========================
 
-Spares take about 2% of each level's function cells, which are the cells with scan flip-flops that the start
-utilization counts (see `Budgets`_).
+The chain lengths are those of run 21, after the re-stitch by clock leaf.
 
-=============  ==============  =============  ========  ==============  ==========
-level          function cells  2% (um2)       clusters  spares (um2)    reach (um)
-=============  ==============  =============  ========  ==============  ==========
-``rule_bank``  1,722 um2       34.4           25        34.3 (2.0%)     16
-``hdr_pipe``   5,243 um2       104.9          76        104.2 (2.0%)    15
-``upf_slice``  538 um2         10.8           10        13.7 (2.5%)     110
-=============  ==============  =============  ========  ==============  ==========
+The cluster counts were set for about 2% of each level's function cells with the gates alone, which are the cells
+with scan flip-flops that the start utilization counts (see `Budgets`_). With the flip-flop a cluster takes 1.736 um2
+instead of 1.371 um2, and the spares take about 2.5%.
+
+=============  ==============  ========  ==============  ==========
+level          function cells  clusters  spares (um2)    reach (um)
+=============  ==============  ========  ==============  ==========
+``rule_bank``  1,806 um2       25        43.4 (2.4%)     16
+``hdr_pipe``   5,260 um2       76        131.9 (2.5%)    15
+``upf_slice``  538 um2         10        17.4 (3.2%)     110
+=============  ==============  ========  ==============  ==========
 
 The reach is the bound on the distance from any point of any row to the nearest spare of each type, measured from the
 point on the row's middle line to the spare's centre, along x plus along y.
@@ -588,14 +638,14 @@ by 1.7 um, so a cell of one type can stand up to 2 um from its cluster's middle,
 =======  ==========  ========  ==========  ==========
 column   width (um)  clusters  pitch (um)  reach (um)
 =======  ==========  ========  ==========  ==========
-update   15.71       8         11.3        13.5
-action   8.32        7         12.9        10.6
-key      5.78        5         18.0        11.9
-port     6.64        5         18.0        12.3
+update   16.47       8         11.3        13.9
+action   8.75        7         12.9        10.8
+key      6.05        5         18.0        12.0
+port     6.97        5         18.0        12.5
 =======  ==========  ========  ==========  ==========
 
-``hdr_pipe`` has 64 clusters on an 8 by 8 grid over the 107.24 x 93.96 um of logic between the stacks, at a pitch of
-13.4 by 11.7 um, so that every row point lies within 6.7 + 5.9 = 12.6 um of a cluster's middle. The parse, edit and
+``hdr_pipe`` has 64 clusters on an 8 by 8 grid over the 107.68 x 93.96 um of logic between the stacks, at a pitch of
+13.5 by 11.7 um, so that every row point lies within 6.7 + 5.9 = 12.6 um of a cluster's middle. The parse, edit and
 output units take 4 more each. A unit's flip-flops are split into quarters at their median x and y, and a cluster
 stands at the middle of each quarter. The bound is 15 um.
 
@@ -610,14 +660,15 @@ hold is the slice's tightest, and with a cluster among them flat hold at FF fell
 The spares go in at a stage of their own, after the scan stitch and before placement's repair and legalization. Each
 level's spares script gives its mix and finds its cluster points by query, from the macros, the rows and the units'
 flip-flops, whose names keep the RTL's hierarchy. Every cell is placed FIRM on the free sites nearest its cluster's
-point, in the orientation of its row, and the cells and their tie nets carry dont_touch, so that no repair sizes,
-moves or buffers them. The start utilization is counted on the layout of the scan swap, before the spares, so it
-stays at 52% of the function cells.
+point, in the orientation of its row. The gates, the tie cells and the tie nets carry dont_touch, so that no repair
+sizes, moves or buffers them, and the flip-flops do not, as said above. The start utilization is counted on the layout
+of the scan swap, before the spares, so it stays at 52% of the function cells.
 
 =======================  =======================================
 object                   name
 =======================  =======================================
 spare gate               ``spare_CLUSTER_TYPE_N``, for example ``spare_update3_nand2_1``
+spare flip-flop          ``spare_CLUSTER_sdfh_0``, for example ``spare_update6_sdfh_0``
 tie cells                ``spare_CLUSTER_tielo``, ``spare_CLUSTER_tiehi``
 tie nets                 ``spare_CLUSTER_lo``, ``spare_CLUSTER_hi``
 =======================  =======================================
@@ -626,22 +677,29 @@ An ECO finds every spare by the pattern ``spare_*``. ``make handoff`` writes a l
 (``LEVEL_spares.txt``), one line a cell with its level, instance, type, the lower-left corner of the placed cell in um
 and its orientation. The slice's list holds the top's own spares and those of every partition instance in slice
 coordinates, with the instance path (``u_bank2/spare_update0_nand2_0``), turned and moved as the top's DEF places the
-instance. The last column marks a spare as used once a metal fix has wired its output ``Y`` to a net, and as free
-while ``Y`` is open.
+instance. The last column marks a spare gate as used once a metal fix has wired its output ``Y`` to a net, and a
+spare flip-flop once its D has left its cluster's low tie net. Every other spare is free.
 
-``make check-targets`` checks at each level the count of every type against the clusters and the mix above, and the
-reach of every type against the level's bound, sampling every row each micron along its length. A used spare still
-counts as placed, but the reach is measured to the free spares alone, against the same bounds. It compares every
-spare of the final layout with the layout of the spares stage (master, place and orientation) and holds each one
-FIRM and dont_touch, so a repair that had moved or resized a spare would fail it. It reports the spares' own share of
-the final cell area beside the final utilization. ``make check-targets-cases`` must fail on a bank whose port column
-has lost its spares, and on an ``hdr_pipe`` whose AOI21 spares near the middle of the die are used. Sign-off needs no
-entry for the spares: its structure check takes open outputs and tied inputs, and equivalence leaves out logic that
-drives nothing.
+``make check-targets`` checks at each level the count of every type against the clusters and the mix above, the
+flip-flop included, and the reach of every type against the level's bound, sampling every row each micron along its
+length. A spare counts as used by the same rules as in the hand-off list. A used spare still counts as placed, but
+the reach is measured to the free spares alone, against the same bounds. The check compares every spare of the final
+layout with the layout of the spares stage (master, place and orientation), so a repair that had moved or resized a
+spare would fail it. It holds every spare FIRM, the gates and tie cells with dont_touch and the flip-flops without
+it. It also checks that every spare flip-flop is clocked from ``clk`` through the tree, tracing its clock net back
+through buffers and inverters to the clock port, and that it sits on one of the level's chains, traced from a
+``scan_in`` as the shift test walks it. It reports the spares' own share of the final cell area beside the final
+utilization. ``make check-targets-cases`` must fail on a bank whose port column has lost its spares, on an
+``hdr_pipe`` whose AOI21 spares near the middle of the die are used, and on a bank with one spare flip-flop off its
+chain and another on an undriven clock net.
+
+Sign-off needs no entry for the spares. Its structure check takes the gates' open outputs and tied inputs, and
+equivalence leaves out logic that drives nothing. A spare flip-flop is a register like any other, since its QN drives
+the next flip-flop's scan input and its SI, SE and CLK are live. Only its D is tied.
 
 The spares take sites that legalization would otherwise give to the cells around them, so the clock tree and repair
 end differently and the worst paths move by tens of ps either way. Run 10 records the trials that decided the mix and
-the places, and run 12 the figures of release 1.1.
+the places, run 12 the figures of release 1.1 and run 21 those of release 2.0, the first with spare flip-flops.
 
 Budgets
 -------
@@ -717,31 +775,36 @@ adds the area that each flip-flop's scan twin will take and sizes the rows for 5
 check-targets`` holds each partition to 52% within one point on the layout right after the scan swap, which holds
 exactly those cells. Placement, the clock tree and
 repair add cells after that, and the spare cells come in before placement. The last two columns give the flow's own
-figure at those stages, spares included (run 12). The first
+figure at those stages, spares included (run 21). The first
 routed partitions were sized otherwise, ``hdr_pipe`` for 48% without scan flip-flops (56.6% with them) and the bank by
 its band and clock strip (25.6%).
 
 =============  ==============================  =========================  ====================  ======  ======
 level          sized for                       floorplan, without scan    with scan flip-flops  placed  routed
 =============  ==============================  =========================  ====================  ======  ======
-``hdr_pipe``   52% with scan flip-flops        44.1%                      52.0%                 55.1%   58.4%
-``rule_bank``  52% with scan flip-flops        46.9%                      52.4%                 56.7%   59.9%
+``hdr_pipe``   52% with scan flip-flops        44.1%                      52.0%                 55.3%   59.5%
+``rule_bank``  52% with scan flip-flops        47.2%                      52.4%                 56.4%   59.8%
 =============  ==============================  =========================  ====================  ======  ======
 
 Cells at first synthesis
 ------------------------
 
 Cells are counted as synthesis wrote them, at the slow corner with LVT and RVT, before scan flip-flops, taps and
-repair. The top's count is its own logic, with the partitions as black boxes.
+repair. The top's count is its own logic, with the partitions as black boxes. Runs 01 and 04 synthesized for 1000 ps,
+and run 21 for 833 ps with release 2.0's RTL.
 
-=============  =========  ========================  ====================  ======================
-level          instances  estimate per instance     two slots (run 01)    four slots (run 04)
-=============  =========  ========================  ====================  ======================
-``upf_slice``  1          13,000                    3,192                 3,200
-``hdr_pipe``   1          22,000                    24,156                24,240
-``rule_bank``  4          19,000                    10,884                10,417
-slice                     about 111,000             about 70,900          69,108
-=============  =========  ========================  ====================  ======================
+=============  =========  ===============  ==================  ==================  ====================
+level          instances  estimate         two slots, 1.0 GHz  four slots,         four slots, 1.2 GHz
+                          per instance     (run 01)            1.0 GHz (run 04)    (run 21)
+=============  =========  ===============  ==================  ==================  ====================
+``upf_slice``  1          13,000           3,192               3,200               3,219
+``hdr_pipe``   1          22,000           24,156              24,240              24,274
+``rule_bank``  4          19,000           10,884              10,417              11,278
+slice                     about 111,000    about 70,900        69,108              72,605
+=============  =========  ===============  ==================  ==================  ====================
+
+Mapped for 833 ps the bank takes 8% more cells, and ``hdr_pipe`` and the top stay within 1% of their counts at
+1000 ps.
 
 The estimate was wrong. ``hdr_pipe`` came close to it, but the bank came to little more than half of its figure and
 the top to a quarter, because the top holds little more than the crossbar and the registers are in ``hdr_pipe``. The
@@ -765,23 +828,44 @@ buffer, inverter, register or memory in front of an output).
 The first flat run found hold at FF 7.8 ps short on ``hin_data`` into ``hdr_pipe``, where the top alone read +1.3 ps.
 These inputs then came straight from the slice's pins, and they reached ``hdr_pipe`` up to 16.5 ps before its mean
 clock arrival, so ``hdr_pipe`` took a -25 ps minimum input delay on them (run 06). With the top's own port buffers in
-the port strip they arrive at most 6 ps before that mean, so the minimum input delay is now -15 ps, which leaves 9 ps
-for the top's tree to move between layouts (run 07). The script also reports the clock arrival at the registers of
-every level, and across the whole slice, which the sign-off command does not measure.
+the port strip they arrive at most 6 ps before that mean, so the minimum input delay became -15 ps (run 07). At
+1.2 GHz the top's delay buffer in front of ``hdr_pipe``'s clock pin brings the partition's registers level with the
+top's own, and the stream inputs and ``hout_ready`` then reach ``hdr_pipe`` ahead of its mean clock arrival again.
+They take a minimum input delay of -10 ps (see `Budgets`_), and flat hold across that boundary is 11.5 ps at FF
+(run 21). The script also reports the clock arrival at the registers of every level, and across the whole slice,
+which the sign-off command does not measure.
 
 ``make check-targets`` reads the final layout of each level. It checks that SLVT cells are at most 25% of the logic
-cells, the aspect ratio of the top die, the pin edges of the streams, clock, reset, timestamp and scan, that no signal
-is routed above M6 in a partition or above M7 at the top, and that every third M7 track is blocked over the whole die
-and carries no signal wire. It holds each partition's utilization, as defined above, to 52% within one point on the
-layout right after the scan swap. It reads the slice's LEF from the hand-off and checks that every pin lies on its
-planned edge, that the supply pins are on M7, and that no pin shape or obstruction covers a reserved M7 track or its
-spacing to the neighbouring tracks. It reads the IR drop of each level from that level's sign-off report, and checks
-each against its own share and every partition's drop plus the top's against 3%. A missing report fails. It also
-checks the spare cells of each level (see `Spare cells`_).
+cells, at each level and across the slice, where every partition instance is counted from that partition's final layout
+(the top, four banks and ``hdr_pipe``). It checks the aspect ratio of the top die, the pin edges of the streams, clock,
+reset, timestamp and scan, that no signal is routed above M6 in a partition or above M7 at the top, and that every third
+M7 track is blocked over the whole die and carries no signal wire. It holds each partition's utilization, as defined
+above, to 52% within one point on the layout right after the scan swap. It reads the slice's LEF from the hand-off and
+checks that every pin lies on its planned edge, that the supply pins are on M7, and that no pin shape or obstruction
+covers a reserved M7 track or its spacing to the neighbouring tracks. It compares that LEF with release 1.2's abstract
+(the table in ``tests/fixtures/upf_slice_release_1.2.pins``) and requires the same size and every pin with the same
+direction, layer and shape. It reads the IR drop of each level from that level's sign-off report, and checks each
+against its own share and every partition's drop plus the top's against 3%. A missing report fails. It also checks the
+spare cells of each level (see `Spare cells`_).
+
+The SLVT shares below are counted from the final layouts of run 21 as the check counts them, over the logic cells
+without taps, decap and fill, because ``make check-targets`` was not run on that build.
+
+=============  ====================  =========
+level          SLVT cells            share
+=============  ====================  =========
+``rule_bank``  840 of 14,229         5.9%
+``hdr_pipe``   1,712 of 32,349       5.3%
+``upf_slice``  1,366 of 6,060        22.5%
+slice          6,438 of 95,325       6.8%
+=============  ====================  =========
+
+The top's share is the highest because setup repair moves the stream-port buffers onto SLVT, and about 1,160 of its
+1,366 SLVT cells are those buffers. Across the slice, with the four banks counted, the share is 6.8%.
 
 ``make ir-default-activity`` estimates the bank's static drop with every cell at the timer's default activity, which
-sign-off does not measure (see `Layers and power`_), and ``make check-handoff-sdc`` loads every hand-off constraints file
-alone in OpenSTA (*Gwyniad-UPF integration*, Hand-off constraints). ``make flat-timing-case``, ``make
+sign-off does not measure (see `Layers and power`_), and ``make check-handoff-sdc`` loads every hand-off constraints
+file alone in OpenSTA (*Gwyniad-UPF integration*, Hand-off constraints). ``make flat-timing-case``, ``make
 check-targets-cases``, ``make check-handoff-sdc-cases`` and ``make ir-default-activity-case`` must fail on the bad
 inputs in ``tests/cases/``, and ``make signoff`` runs them all.
 
@@ -866,10 +950,15 @@ registers of a port. The meter time still counts ticks of ``ts_ns`` and does not
 RTL freeze
 ----------
 
-The RTL is frozen as commit 3fdb636 left it, the last commit to change it. The routed sign-off runs of every level
-called for no RTL change, coverage is above 90% of lines and branches at every level, and coverage runs in CI with
-the bench and the mutants. From here an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 3fdb636, and the routed sign-off runs of releases 1.0 and 1.1 called for no RTL change.
+Release 1.2's change was made as a patch beside the RTL, and release 2.0 folds it into the RTL (commit f9e9fb0). For
+the 1.2 GHz grade the RTL changed once more, in commit 26598d7: at 833 ps the timing of ``hdr_pipe`` read
+``hin_valid`` 17.5 ps late at the enables of the beat registers' clock gates (run 20), and the gates now open on ready
+alone (see `Speed grade 1.2 GHz`_). Coverage is above 90% of lines and branches at every level, and coverage runs in
+CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
 
-The outline of the slice is 366.066 x 300.510 um (110,007 um2, aspect 1.218), with ``hdr_pipe`` at
-183.978 x 96.120 um and each bank at 169.938 x 92.340 um, each partition sized for 52% utilization (see
-`Floorplan`_). The first routed outline, 381.078 x 357.210 um, gave way to it without an RTL change.
+The outline of the slice is 366.066 x 300.510 um (110,007 um2, aspect 1.218), the same as in release 1.2. ``hdr_pipe``
+is 184.356 x 96.120 um and each bank 171.720 x 92.340 um, each partition sized for 52% utilization of its cells
+synthesized at 833 ps (see `Floorplan`_). The first routed outline, 381.078 x 357.210 um, gave way to release 1.0's
+without an RTL change, and release 1.2's partitions (183.978 x 96.120 and 169.938 x 92.340 um) gave way to these in
+the same way.
