@@ -1,11 +1,17 @@
 Gwyniad-UPF verification
 ========================
 
-The slice is verified by one self-checking testbench at the ports of ``upf_slice``, written from
-*Gwyniad-UPF interface* alone. It drives the header input at the full beat rate, the timestamp and the output ready, and
-a reference model predicts every output beat, descriptor and configuration answer from the headers that the slice has
-accepted. Nothing inside the design is probed, so the same bench checks the RTL, the synthesized netlists and the
-final netlist. Each partition is signed off through the same bench, with the rest of the slice as RTL around it.
+The slice is verified by one self-checking testbench at the ports of ``upf_slice``, written from *Gwyniad-UPF interface*
+alone. It drives the header input at the full beat rate, the timestamp and the output ready, and a reference model
+predicts every output beat, descriptor and configuration answer from the headers that the slice has accepted. Nothing
+inside the design is probed, so the same bench checks the RTL, the synthesized netlists and the final netlist. Each
+partition is signed off through the same bench, with the rest of the slice as RTL around it.
+
+The bench is locked. ``tb/`` is the locked copy, which sign-off's lock check compares file by file, so the project
+cannot change it, and the project's open items stand in ``tb/pending``. The bench takes its clock period from the
+design description of each level, 0.833 ns in release 2.0, and runs at that period on the RTL and on the gate-level
+netlists of every level through the level's 1.2 GHz configuration (``signoff/LEVEL_1g2.toml``). With the simulator's
+1 ps precision each half cycle is rounded to 417 ps, so the runs apply 0.834 ns, which sign-off reports and accepts.
 
 Testbench structure
 -------------------
@@ -61,8 +67,8 @@ Runs
 ----
 
 A run is selected with ``+test=NAME``. ``+seed=N`` reseeds the stimulus, ``+headers=N`` sets the workload's length
-and ``+cycles=N`` the cycle limit. Cycles below are release 1.1's, for seed 1 at 1 ns in Verilator as sign-off runs
-them, and wall times are for seed 1.
+and ``+cycles=N`` the cycle limit. Cycles and wall times below are release 2.0's, for seed 1 at 0.833 ns in Verilator
+as sign-off runs them (run 21). A run takes the same cycles at any period.
 
 ================  ======  =====  ==========================================================================
 run               cycles  s      checks
@@ -71,30 +77,33 @@ run               cycles  s      checks
                                  rules in every slot and both candidates, with overlapping masks and
                                  precedence ties between rows and between candidates. Throughput, the
                                  lookup latency of every bank and the activity for power.
-``config``         1,217  0.03   every word of every bank written amid traffic and read back, every
+``config``         1,217  0.02   every word of every bank written amid traffic and read back, every
                                  register, refused commands, and a local address rewritten between two
                                  headers of one rule
-``backpressure``   6,465  0.09   ``hout_ready`` random in every cycle, low after most first beats, and in
-                                 long random runs, with counter reads in the stream
-``reset``          4,305  0.07   five resets cutting a header between its beats, with beat 1 late, and
+``backpressure``   6,725  0.10   ``hout_ready`` random in every cycle, low after most first beats, and in
+                                 long random runs, with counter reads in the stream, and dropped
+                                 headers held through output stalls (see `The change of release 1.2`_)
+``reset``          6,284  0.08   five resets cutting a header between its beats, with beat 1 late, and
                                  after beat 0 has left. The stray beat is dropped, settings return to their
-                                 reset values and a beat waits for the first cycle of ``hin_ready``.
-``row_merge``      1,383  0.02   two rules in one row hit alternately at full rate, and a rule installed
+                                 reset values and a beat waits for the first cycle of ``hin_ready``. Three
+                                 more resets with a non-local or wrongly typed header first after them.
+``row_merge``      1,383  0.03   two rules in one row hit alternately at full rate, and a rule installed
                                  into the other half of a row in use
 ``config_order``   1,695  0.03   a counter read straight after four hits, a rule removed and reinstalled
                                  after a hit, both counts wrapping, and counter and meter reads and writes
                                  amid full-rate traffic to one bank with no collision in the status
-``sweep``         51,455  0.72   the cycle whose time meters a header, the empty slots of a busy bank, and
+``sweep``         51,455  0.75   the cycle whose time meters a header, the empty slots of a busy bank, and
                                  idle rules after more than one wrap of the meter time (see below)
-``downlink``       1,907  0.04   16 downlink rules, six of them sharing a first candidate, every header
-                                 a hit
+``downlink``       2,147  0.03   16 downlink rules, six of them sharing a first candidate, every header
+                                 a hit, and every value of byte 41 in downlink hits and misses
 ``dscp``             797  0.01   a known inner header marked in all three colours, and every operation
                                  marked in all three colours
-``punt``           2,317  0.02   misses, every unparsed case, short windows, no local address, action
-                                 mismatch, action drop and red drop, with gaps and late beats
+``punt``           2,717  0.04   misses, every unparsed case, short windows, no local address, action
+                                 mismatch, action drop and red drop, with gaps and late beats, every PDU
+                                 type, and non-local packets beside every other reason
 ``refill``        11,137  0.18   the meter refill to the byte over tick counts whose leading one is on
                                  every bit (see below)
-``precedence``     2,253  0.05   the choice between two candidates that both hit (see below)
+``precedence``     2,253  0.04   the choice between two candidates that both hit (see below)
 ================  ======  =====  ==========================================================================
 
 All twelve runs take about 1.6 s, well inside the 40 s that sign-off allows for the runs together.
@@ -176,9 +185,11 @@ register 8 cycles later, so 21 of the 29 cycles lie outside the lookup.
 Coverage
 --------
 
-The sign-off coverage check of ``upf_slice`` counts every module of the slice. The twelve runs together reach all
-817 lines and all 315 branch arms of the RTL, against a bar of 90%, with no exclusion. Toggle coverage is not
-measured, because every module has procedures and branches. The partitions were not measured on their own.
+The sign-off coverage check of each level counts the modules of that level, against a bar of 90% of lines and of
+branch arms, with no exclusion. The check of ``upf_slice`` counts every module of the slice, and in release 1.2 the
+twelve runs reached all 817 lines and all 315 branch arms (run 17). In run 21 they reached all 283 lines and 111
+branch arms of ``rule_bank`` and all 431 lines and 192 branch arms of ``hdr_pipe``. The top was not signed off in
+run 21. Toggle coverage is not measured, because every module has procedures and branches.
 
 Mutants
 -------
@@ -189,13 +200,18 @@ through this bench. The table gives the results with all twelve runs. Mutants th
 output, or that only change a RAM's idle pins, are redrawn and not counted (one in ``hdr_pipe``, four in
 ``rule_bank`` and one in ``upf_slice``).
 
-=============  ===========  ===============  ==============
-level          all          control          survivors
-=============  ===========  ===============  ==============
-``rule_bank``  29 of 30     15 of 20         6
-``hdr_pipe``   30 of 30     19 of 20         1
-``upf_slice``  30 of 30     18 of 20         2
-=============  ===========  ===============  ==============
+=============  ========================  ===========  ===============  ==============
+level          release (run)             all          control          survivors
+=============  ========================  ===========  ===============  ==============
+``rule_bank``  1.1 (run 12)              29 of 30     15 of 20         6
+``hdr_pipe``   1.1 (run 12)              30 of 30     19 of 20         1
+``upf_slice``  1.1 (run 12)              30 of 30     18 of 20         2
+``rule_bank``  2.0 at 1.2 GHz (run 21)   29 of 30     15 of 20         6
+``hdr_pipe``   2.0 at 1.2 GHz (run 21)   30 of 30     19 of 20         1
+=============  ========================  ===========  ===============  ==============
+
+In run 21 the survivors are the same mutants as in release 1.1 and are described below. The top was not signed off in
+run 21.
 
 The ``sweep``, ``refill`` and ``precedence`` runs were written for mutants that had survived the first ten runs.
 
@@ -274,9 +290,10 @@ Netlist checks
 The project's own checks simulate the routed netlists of every level with cell models taken from the typical Liberty
 of each Vt and with the macro models of ``tb/models/``. ``make check-scan`` holds ``scan_en`` high with a 10 ns clock
 and shifts a walking one followed by a random word, twice as long as the longest chain, into every ``scan_in``. Each
-``scan_out`` must repeat its own input after exactly the length that the stitch reported, and those lengths must add
-up to the number of scan flops. The chains are 1,230 flops in ``rule_bank``, 2,728 in ``hdr_pipe``, and 236 or 237 in
-the top's own logic.
+``scan_out`` must repeat its own input after exactly the length that the spares stage wrote once it had put the spare
+flip-flops on the chains, and those lengths must add up to the number of scan flops. With the spare flip-flops the
+chains of run 21 are 1,242 and 1,243 flops in ``rule_bank``, 2,746 to 2,749 in ``hdr_pipe``, and 237 to 241 in the
+top's own logic.
 
 ``make check-reset-x`` starts the whole slice from unknown values and holds ``rst_n`` low for 16 cycles, with
 ``hout_ready`` low, then sends 48 headers while ``hout_ready`` changes at random. From the fifth cycle of reset on,
@@ -287,7 +304,10 @@ registers, which reset leaves alone.
 ``make check-latency`` sends downlink headers that miss, one at a time, until every bank has answered at least four
 lookups as candidate A and four as candidate B. It counts the cycles from ``req_valid`` at ``u_hdr_pipe`` to its
 response register, and every count must be 8. On the routed netlists of release 1.1 (commit 75ea952, run 12) all
-54 lookups took 8 cycles, as they did in release 1.0 (run 08).
+54 lookups took 8 cycles, as they did in release 1.0 (run 08). The table below is release 1.1's. The netlist checks
+were not run on the build of run 21. At 1.2 GHz the sign-off bench measured 8 lookup cycles at every bank on the
+RTL, and passed all twelve runs on the synthesized and final netlists of the bank and of ``hdr_pipe`` from four
+starting states, with its check that beat 0 leaves 29 cycles after ``a1``.
 
 ==============  ==============  ==============  ===============  ===============
 bank instance   candidate A     lookups as A    candidate B      lookups as B
@@ -300,38 +320,129 @@ bank instance   candidate A     lookups as A    candidate B      lookups as B
 
 Flat timing holds across every bank instance on the same netlists (``make flat-timing`` in run 12). Each bank's
 ports keep at least 47.2 ps of hold slack at FF and 211.0 ps of setup slack at SS across the boundary, and the whole
-slice meets setup by 36.2 ps and hold by 12.2 ps.
+slice meets setup by 36.2 ps and hold by 12.2 ps. On the netlists of run 21, at 833 ps, the whole slice meets setup by
+1.3 ps and hold by 10.8 ps, and each bank's ports keep at least 47.9 ps of hold slack and 75.9 ps of setup slack
+across the boundary.
 
-Each check fails on a faulty netlist copy described in ``tests/cases/netlist_*.txt``: two scan links swapped, a
-control register without its reset, and one bank's response a cycle late
-(``make check-latency CASE=tests/cases/netlist_bank_delay.txt``). ``make signoff`` runs all three copies, and each must
-fail with the check's own verdict. The reset and latency traffic is misses, unparsed
-headers and status reads only, and the latency is measured on the valid bits without contention. Hits, updates and a
-reset in mid-traffic are covered by the testbench on RTL and by the sign-off command's gate simulation, not here.
+Each check fails on a faulty netlist copy described in ``tests/cases/netlist_*.txt``: two scan links swapped, a control
+register without its reset, and one bank's response a cycle late (``make check-latency
+CASE=tests/cases/netlist_bank_delay.txt``). ``make signoff`` runs all three copies, and each must fail with the check's
+own verdict. The reset and latency traffic is misses, unparsed headers and status reads only, and the latency is
+measured on the valid bits without contention. Hits, updates and a reset in mid-traffic are covered by the testbench on
+RTL and by the sign-off command's gate simulation, not here.
 
 Flat timing and target checks
 -----------------------------
 
 ``make flat-timing`` and ``make check-targets`` are described in *Gwyniad-UPF plan*, under Flat timing and
-targets. Each of their checks fails on a bad input of ``tests/cases/``. ``make flat-timing-case`` slows the top's
-wire into ``u_bank3/req_addr[1]`` by
-600 ps, which must fail flat setup at that bank and its port budget on the top's side, and ``make
-check-targets-cases`` runs nine cases (a stream pin moved off its edge in the layout and in the slice's LEF, an SLVT
-share above 25%, a missing sign-off report, rows removed until the start utilization is over 53%, an M7 obstruction on
-a reserved track, an unparsed LEF line, a missing LEF and a missing hand-off view). The flat script's check that every
-partition port resolves to its buffer has no case of its own. It failed once on the real netlists, on 15 descriptor
-bits that ``hdr_pipe`` never reads, which led to its rule for ports that nothing inside reads or drives.
+targets. Each of their checks fails on a bad input of ``tests/cases/``, and each case must fail with the check's own
+message.
 
-Release 1.2
------------
+``make flat-timing-case`` runs two cases. One slows the top's wire into ``u_bank3/req_addr[1]`` by 600 ps, which must
+fail flat setup at that bank and its port budget on the top's side. The other moves a gate onto a bank's port net,
+which must fail that port's resolution to its buffer and nothing else. That check also failed once on the real
+netlists, on 15 descriptor bits that ``hdr_pipe`` never reads, which led to its rule for ports that nothing inside
+reads or drives.
 
-Release 1.2 changes two rules of *Gwyniad-UPF interface*. An uplink tunnel packet whose PDU type (bits 7:4 of
-``b[41]``) is not 1 is unparsed, and a packet with no local address (reason 3) is dropped instead of punted. The RTL,
-the model and the testbench of release 1.1 stay as they are, and ``eco/release_1.2.patch`` holds the change of all
-three. ``make eco-source`` applies it to a copy of the design, on which ``signoff/hdr_pipe_eco.toml`` and
-``signoff/upf_slice_eco.toml`` run.
+``make check-targets-cases`` runs fourteen cases. The spare flip-flop, the slice's SLVT share and the moved slice
+pin came with release 2.0.
 
-The patched model checks the PDU type with the other fields of the PDU session container and sets the drop flag for
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - bad input
+     - check that must fail
+   * - a stream pin of ``hdr_pipe`` moved to its north edge
+     - pin edges in the layout
+   * - a bank with every second logic cell on SLVT
+     - SLVT share of the level
+   * - a missing sign-off report
+     - IR drop of a level and through the levels
+   * - rows removed until the start utilization is over 53%
+     - start utilization
+   * - a bank whose port column has lost its spares
+     - spare count, reach and places
+   * - ``hdr_pipe`` with its AOI21 spares near the middle used
+     - spare reach without the used spares
+   * - a stream pin moved to the east edge of the slice's LEF
+     - pin edges in the LEF
+   * - an M7 obstruction on a reserved track in the LEF
+     - reserved M7 tracks
+   * - an unparsed LEF line
+     - LEF reader
+   * - a missing LEF
+     - LEF reader
+   * - a bank with one spare flip-flop off its chain and another on an undriven clock net
+     - spare flip-flops on the tree and on a chain, and no other check
+   * - a bank with every second logic cell on SLVT, read as all four banks of the slice
+     - SLVT share of the slice, while the top's own share passes
+   * - a slice pin moved 0.576 um along its own edge in the LEF
+     - pins against release 1.2's abstract, here a table of the abstract as built, while the edge and size checks pass
+   * - a missing hand-off view
+     - hand-off manifest
+
+Continuous integration
+----------------------
+
+CI runs ``scripts/ci.sh`` (``make ci``) on every landing, in 13 steps, each with its own verdict, and fails when any
+step fails or leaves no verdict. Every sign-off step uses the level's 1.2 GHz configuration and passes only on its own
+verdict line, ``SIGNOFF PARTIAL`` for a run of some checks and never ``FAIL`` or ``ERROR`` in any check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - what it runs
+   * - ``bench_LEVEL``, one for each level
+     - sign-off's lock, design, bench, coverage and mutants checks, the three levels side by side
+   * - ``flow``
+     - ``hdr_pipe`` from synthesis through global placement and the scan stitch, checked in both modes, which fails on
+       an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
+   * - ``equivalence``
+     - the last netlist of that flow against the RTL
+   * - ``floorplan``
+     - the floorplan and scan targets of that layout
+   * - ``flow_cases``
+     - the flow check's four bad inputs, one for each failure above
+   * - ``floorplan_case``
+     - the floorplan check's bad input, a bank whose tag macro is turned to face the key macro
+   * - ``early_hdr_pipe``
+     - sign-off's early check on the stitched placement of ``hdr_pipe``
+   * - ``synth_rule_bank``
+     - synthesis of the bank
+   * - ``synth_upf_slice``
+     - synthesis of the top, after the partitions' abstracts
+   * - ``early_rule_bank`` and ``early_upf_slice``
+     - sign-off's early check on each synthesized netlist
+
+``make signoff`` runs outside CI. It builds every level and the hand-off, signs off the three levels one after the
+other with the top last, and runs the project's checks and every bad input above, each as a step of its own.
+
+The RTL change of release 2.0
+-----------------------------
+
+In release 2.0 the clock gates of ``hdr_pipe``'s beat registers open whenever the port is ready for their beat, instead
+of only when a beat is taken (commit 26598d7), because ``hin_valid`` arrives too late in the 833 ps cycle for a gate's
+enable. The registers then also load in ready cycles without a transfer. A beat is read only after its write strobe,
+which still takes ``hin_valid``, so nothing at the ports changes and no run was added. The runs that hold ``hin_valid``
+low while the slice is ready cover it, ``punt`` with its gaps and late beats and ``reset`` with beat 1 late and a beat
+waiting for the first cycle of ``hin_ready``. A register whose stray load was read would corrupt that header, and the
+model would see it. The bench, its coverage and its mutants passed on the changed RTL in run 20, and in run 21
+``hdr_pipe`` reads 431 of 431 lines, 192 of 192 branch arms and 30 of 30 and 19 of 20 mutants.
+
+The change of release 1.2
+--------------------------
+
+Release 1.2 changed two rules of *Gwyniad-UPF interface*. An uplink tunnel packet whose PDU type (bits 7:4 of
+``b[41]``) is not 1 is unparsed, and a packet with no local address (reason 3) is dropped instead of punted. In
+release 1.2 the RTL, the model and the testbench of release 1.1 stayed as they were, and a patch beside them held the
+change of all three, which make applied to a copy of the design for the sign-off of the ECO (commit 8b5eb81). Release
+2.0 carries the change in ``rtl/`` and ``tb/``, so the runs below are part of the bench, and every level's sign-off
+runs them.
+
+The model checks the PDU type with the other fields of the PDU session container and sets the drop flag for
 reason 3, so every run expects the new outcome wherever reason 3 occurs (``config``, ``backpressure``, ``reset`` and
 ``punt``). The new tests also state the outcome of each header they send: the reason, the punt and drop flags, the
 colour, and ``wlen`` and ``rlen`` equal to ``in_valid``. None of these headers is edited, so the valid bytes of both
@@ -392,19 +503,19 @@ header with a stated outcome has left and been checked.
        and miss (reason 1, punted, colour none), all unedited.
 
 Types 0, 2 and 15 alone would not catch bit 7 of the type stuck at 0, which only type 9 shows, so every type is
-sent. Four runs take more cycles with the patch.
+sent. Four runs take more cycles with the change.
 
-================  ===========  ===========
-run               release 1.1  release 1.2
-================  ===========  ===========
-``backpressure``  6,465        6,725
-``reset``         4,305        6,284
-``downlink``      1,907        2,147
-``punt``          2,317        2,717
-================  ===========  ===========
+================  ===========  ===========  ===========
+run               release 1.1  release 1.2  release 2.0
+================  ===========  ===========  ===========
+``backpressure``  6,465        6,725        6,725
+``reset``         4,305        6,284        6,284
+``downlink``      1,907        2,147        2,147
+``punt``          2,317        2,717        2,717
+================  ===========  ===========  ===========
 
 The other runs take the cycles they took in release 1.1, and every figure of ``workload`` (13,913 cycles, 2.0 cycles
-per header, 8 lookup cycles in every bank) and of ``sweep`` is unchanged. All twelve runs take about 1.3 s.
+per header, 8 lookup cycles in every bank) and of ``sweep`` is unchanged.
 
 Each of the last four cases was seen to fail on a faulty copy of the RTL, with the stated outcome reported as well
 as the model's. A reason 3 header punted when the header before it was a mismatch or a drop failed ``punt`` alone.
@@ -416,26 +527,29 @@ headers alone. The earlier downlink traffic, whose byte 41 is random, reaches th
 counts were taken with the limit raised in a copy of the testbench. Only the downlink fault is kept as a mutant
 (``pdu_type_on_downlink``), because the others add registers to the change or alter logic outside it.
 
-The sign-off command's checks on the patched copy gave these results.
+The sign-off command's checks on the patched copy gave these results in release 1.2 (run 17).
 
 ===================  ======  ================  ================  =============  ================
 configuration        cycles  lines             branches          mutants, all   mutants, control
 ===================  ======  ================  ================  =============  ================
 ``hdr_pipe_eco``     13,913  431 of 431        192 of 192        30 of 30       19 of 20
 ``upf_slice_eco``    13,913  817 of 817        315 of 315        30 of 30       18 of 20
+``hdr_pipe_1g2``     13,913  431 of 431        192 of 192        30 of 30       19 of 20
 ===================  ======  ================  ================  =============  ================
 
-The survivors are ``hdr_pipe`` 105 and ``upf_slice`` 104 and 107, described above. The command draws its mutants
-from the whole RTL, and none of those drawn lies in the changed lines, so the change has a mutant check of its own.
+The last row is release 2.0's ``hdr_pipe`` in run 21, with the change in its RTL and the beat gates of commit 26598d7.
+The survivors are ``hdr_pipe`` 105 and ``upf_slice`` 104 and 107, described above. In release 1.2 the command drew
+its mutants from the whole RTL, and none of those drawn lay in the changed lines, so the change had a mutant check of
+its own.
 
 Mutants of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-mutants`` takes each patch in ``tests/eco_mutants/``, applies it to its own copy of the patched design,
-writes a design description for the copy with ``scripts/eco_design.py`` and runs all twelve runs through the
-sign-off command's bench check with ``signoff/hdr_pipe_eco.toml``. A mutant is killed when every run was built and
-ran and at least one failed. The check prints one line for each mutant and fails unless every mutant is killed, so a
-survivor and a mutant that does not apply or does not build both fail it.
+Release 1.2 planted its own mutants in the changed lines with ``make eco-mutants``, which took each mutant patch,
+applied it to its own copy of the patched design and ran all twelve runs through the sign-off command's bench check.
+A mutant was killed when every run was built and ran and at least one failed, and the check failed on a survivor and
+on a mutant that did not apply or did not build. The target, its mutants and its bad inputs stay at commit 8b5eb81.
+In release 2.0 the changed lines are ordinary RTL, from which the sign-off mutation check draws like any other.
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +592,6 @@ survivor and a mutant that does not apply or does not build both fail it.
      - release 1.1's RTL under the patched testbench
      - ``backpressure``, ``config``, ``punt``, ``reset``
 
-All eleven mutants are killed. ``make eco-mutants-case`` runs the same check on the patches in
-``tests/eco_mutants/cases/``: a comment added, which must survive, a patch made against release 1.1, which does not
-apply, and a syntax error, which does not elaborate. The check must fail on each with its own verdict, and it does.
+All eleven mutants were killed. ``make eco-mutants-case`` ran the same check on three bad patches: a comment added,
+which must survive, a patch made against release 1.1, which does not apply, and a syntax error, which does not
+elaborate. The check failed on each with its own verdict.
