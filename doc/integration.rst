@@ -1,16 +1,20 @@
 Gwyniad-UPF integration
 =======================
 
-The slice is a hard block of the DPU in ASAP7 at 1.0 GHz. A DPU carries two slices, one for each 400 Gb/s port, and
-each slice faces its port's packet buffer with its header streams. The slice is built in three levels (the top
-``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``) and is handed over as one block with one abstract.
-The two slices share no signal. The ports and registers are specified in Gwyniad-UPF interface and the floorplan and
-budgets in Gwyniad-UPF plan. Figures come from the sign-off of release 1.1, run 12 (see `Sources of the figures`_).
+The slice is a hard block of the DPU in ASAP7 at 1.2 GHz, release 2.0. A DPU carries two slices, one for each
+400 Gb/s port, and each slice faces its port's packet buffer with its header streams. The slice is built in three
+levels (the top ``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``) and is handed over as one block
+with one abstract. The two slices share no signal. The ports and registers are specified in Gwyniad-UPF interface and
+the floorplan and budgets in Gwyniad-UPF plan. Release 2.0 keeps the outline and every pin of release 1.2, the
+1.0 GHz grade, so a slice of either grade drops into the same place in the DPU. Figures come from run 21, the build
+and sign-off of commit c1d03b2 (see `Sources of the figures`_).
 
 Placement in the DPU
 --------------------
 
-The abstract of run 12 is 366.066 x 300.510 um (aspect ratio 1.218). Coordinates are from its south-west corner.
+The abstract is 366.066 x 300.510 um (aspect ratio 1.218), as in release 1.2. The top's floorplan places every signal
+pin from a table of release 1.2's abstract, and ``make check-targets`` holds the size and every pin shape of the new
+abstract to that table. Coordinates are from its south-west corner.
 
 ===========================================  =====  ======  ==========================================
 pins                                         edge   layers  position (um)
@@ -60,53 +64,57 @@ straps densely. The plan takes a crossing at least every 20 um along each strap.
 that lie in different places and bounds the drop from above.
 
 =================================  =====  ===============  ===============
-level (run 12 sign-off)            share  VDD              VSS
+level (run 21 sign-off)            share  VDD              VSS
 =================================  =====  ===============  ===============
-``hdr_pipe``                       1%     0.67% (4.69 mV)  0.75% (5.25 mV)
-``rule_bank``                      1%     0.17% (1.19 mV)  0.19% (1.33 mV)
-``upf_slice``                      2%     1.44% (10.1 mV)  1.28% (8.96 mV)
-worst partition plus the top       3%     2.11%            2.03%
+``hdr_pipe``                       1%     0.78% (5.48 mV)  0.94% (6.55 mV)
+``rule_bank``                      1%     0.20% (1.40 mV)  0.22% (1.53 mV)
+``upf_slice``                      2%     not run          not run
+worst partition plus the top       3%     not measured     not measured
 =================================  =====  ===============  ===============
 
-The grid was planned for 2.5 mW a macro. Sign-off counted each macro at its Liberty power under the workload's
-activity (2.89 mW for a ``fakeram_256x128`` and 3.12 mW for a ``fakeram7_64x256`` on average) plus the 2.5 mW
-that the sign-off limits state, on average 5.39 mW for a bank memory and 5.62 mW for a delay memory. The power of one
-slice on the sustained workload (6,000 headers at one every two cycles, mode ``func``, TT 0.70 V 25 C) is below.
+The grid was planned for 2.5 mW a macro. At 1.2 GHz the sign-off limits state 3.0 mW a macro, 1.2 times the 1.0 GHz
+figure. Sign-off counts each macro at its Liberty power under the workload's activity plus that 3.0 mW, on average
+6.45 mW for a bank memory and 6.71 mW for a delay memory. The power of one slice on the sustained
+workload (6,000 headers at one every two cycles, mode ``func``, TT 0.70 V 25 C) is below.
 
-===============================  ==========  ===========  ==========
-level (run 12 sign-off)          total (mW)  macros (mW)  cells (mW)
-===============================  ==========  ===========  ==========
-``rule_bank``, each copy         41.09       37.76        3.32
-``hdr_pipe``                     38.78       22.48        16.30
-``upf_slice``, its own cells     2.99                     2.99
-slice                            206.10      173.52       32.59
-===============================  ==========  ===========  ==========
+=================================  ==========  ===========  ==========
+level (run 21 sign-off)            total (mW)  macros (mW)  cells (mW)
+=================================  ==========  ===========  ==========
+``rule_bank``, each copy           49.42       45.16        4.26
+``hdr_pipe``                       47.35       26.82        20.53
+``upf_slice``, its own cells       not run                  not run
+partitions of one slice            245.03      207.48       37.57
+=================================  ==========  ===========  ==========
 
 The bank's M5 straps stand in every column of its rows (Gwyniad-UPF design review, finding B2), so its drop stays
-well inside its share at higher activity too. With every cell at the timer's default activity, which gives the
-bank's cells 10.13 mW in place of the workload's 3.32 mW, ``make ir-default-activity`` reads 0.42% on VDD, an estimate
-beside sign-off's own check.
+well inside its share at higher activity too. With every cell at the timer's default activity, which gave the bank's
+cells 10.13 mW in place of the workload's 3.32 mW at 1.0 GHz, ``make ir-default-activity`` read 0.42% on VDD in
+run 12, an estimate beside sign-off's own check.
 
 Clock
 -----
 
-``clk`` is the only clock, at 1.0 GHz in mode ``func`` and 100 MHz in mode ``shift``. The slice builds its tree from
-the ``clk`` pin, and its Liberty views include the insertion delay in their arcs. The budgets assume a setup
+``clk`` is the only clock, at 1.2 GHz (833 ps) in mode ``func`` and 100 MHz in mode ``shift``. The slice builds its
+tree from the ``clk`` pin, and its Liberty views include the insertion delay in their arcs. The budgets assume a setup
 uncertainty of 30 ps, a hold uncertainty of 8 ps at all corners, and 5% OCV (derates of 0.95 and 1.05 on cells and
 nets). The SRAM cells take 0.90 and 1.10 instead, because their models are typical only.
 
 =================  ==========================================  ========================================
 corner             latency, mean at the top's registers        all registers of the slice (flat run)
 =================  ==========================================  ========================================
-SS 0.63 V 100 C    397 ps                                      338 to 433 ps
-TT 0.70 V 25 C     296 ps                                      not measured
-FF 0.77 V 0 C      239 ps                                      204 to 261 ps
+SS 0.63 V 100 C    400.6 ps                                    347.2 to 460.0 ps
+TT 0.70 V 25 C     293.5 ps                                    not measured
+FF 0.77 V 0 C      233.2 ps                                    207.9 to 271.1 ps
 =================  ==========================================  ========================================
 
-The latencies are those that the hand-off constraints give in their comments. Sign-off measured a skew of 8.3 ps in
-the top's tree, 25.3 ps in ``hdr_pipe`` and 30.0 ps in a bank, against the plan's bound of 30 ps a level, and at most
-18.1 ps between a port register and its level's mean arrival (limit 50 ps). Across the whole slice the flat run reads
-arrival times spread over 94.9 ps at SS and 56.6 ps at FF.
+The latencies are those that the hand-off constraints give in their comments. Sign-off measured a skew of 25.5 ps in
+``hdr_pipe`` and 29.4 ps in a bank, against the plan's bound of 30 ps a level, and at most 17.3 ps between a port
+register and its level's mean arrival (limit 41.65 ps, 5% of the period). The top was not signed off in run 21. Across
+the whole slice the flat run reads arrival times spread over 112.8 ps at SS and 63.2 ps at FF.
+
+Inside the slice the top puts one delay buffer (a BUFx4) in front of ``hdr_pipe``'s clock pin after its tree, which
+brings ``hdr_pipe``'s registers level with the top's own. It is part of the slice's tree and of its timing views, so
+the DPU sees only the ``clk`` pin and the slice's insertion delay.
 
 The external delays in the constraints count from the mean arrival of ``clk`` at the slice's registers, not from the
 ``clk`` pin. In the hand-off constraints that arrival is the clock pin of one register (see `Hand-off constraints`_).
@@ -133,34 +141,39 @@ pins                                                                        dir 
 ``rst_n``, to its synchronizer, clock latency ignored                       in    1000          no check
 ==========================================================================  ====  ============  ============
 
-Each partition port is registered on both sides, and its 1000 ps less 30 ps of uncertainty are split between the two
-as the plan (Budgets) gives, the same for all four banks. A partition takes the top's side as its external delay. The
-top's port buffers drive the stream inputs of ``hdr_pipe`` with no register between, and the partition is padded for
-15 ps of early arrival on them. The slice's hold requirement on the stream outputs is left to the top.
+Each partition port is registered on both sides, and its 833 ps less 30 ps of uncertainty are split between the two
+as the plan (Budgets) gives, the same for all four banks and in both modes. A partition takes the top's side as its
+external delay. The top's port buffers drive the stream inputs of ``hdr_pipe`` and ``hout_ready`` with no register
+between, and behind the delay buffer on ``hdr_pipe``'s clock they reach it before its mean clock arrival, so the
+partition is padded for 10 ps of early arrival on them. The slice's hold requirement on the stream outputs is left to
+the top.
 
 ==============================================  ========  ==============  ============
 ports                                           top (ps)  partition (ps)  minimum (ps)
 ==============================================  ========  ==============  ============
-crossbar and spine inputs of every partition    600       370             0
-``hdr_pipe`` requests to the crossbar           700       270             0
-bank responses to the return registers          650       320             0
-``hdr_pipe`` stream inputs                      550       420             -15
-``hout_ready``                                  540       430             -15
-``hdr_pipe`` stream outputs                     640       330             -10
-``scan_en``, every partition                    450       520             0
-bank ``scan_in``                                650       320             0
-bank ``scan_out``                               600       370             0
-``hdr_pipe`` ``scan_in`` and ``scan_out``       550       420             0
+bank inputs: requests, meter time, sweep limit  500       303             0
+``hdr_pipe`` inputs: responses, bank status     470       333             0
+``hdr_pipe`` requests to the crossbar           590       213             0
+bank responses to the return registers          540       263             0
+``hdr_pipe`` stream inputs                      520       283             -10
+``hout_ready``                                  520       283             -10
+``hdr_pipe`` stream outputs and ``hin_ready``   620       183             -10
+bank ``scan_en``                                455       348             0
+``hdr_pipe`` ``scan_en``                        380       423             0
+bank ``scan_in``                                540       263             0
+bank ``scan_out``                               500       303             0
+``hdr_pipe`` ``scan_in`` and ``scan_out``       480       323             0
 ==============================================  ========  ==============  ============
 
 ``make flat-timing`` checks these budgets. It reads the final netlists of the three levels with each level's SPEF (the
 bank's once for each instance), times setup at SS and hold at FF in both modes with the slice's hand-off constraints,
-and requires positive slack on all paths. It also measures both sides of each partition pin at the partition's own
-port buffer and fails in mode ``func`` where either side of any port exceeds its share. The top's flow holds its own
-side of every port, so the shares hold by construction and not by the partitions' leftover time. The flat run of run
-12 passed with +36.2 ps of setup at SS and +12.2 ps of hold at FF, and no share was exceeded. The least margin is
-21.3 ps, on the top's side of ``u_hdr_pipe/hout_ready`` (518.7 ps of 540 ps). The scan ports' top side took up to
-482.0 ps into a bank's ``scan_in`` and 464.8 ps out of its ``scan_out``.
+and requires positive slack on all paths. It also measures both sides of each partition pin at the partition's own port
+buffer and fails in mode ``func`` where either side of any port exceeds its share. The top's flow holds its own side of
+every port, so the shares hold by construction and not by the partitions' leftover time. The flat run of run 21 passed
+with +1.3 ps of setup at SS and +10.8 ps of hold at FF, and no share was exceeded. The least margin is 10.1 ps, on
+``hdr_pipe``'s side of its stream outputs (172.9 ps of 183 ps at ``hout_data[204]``), and its side of the stream inputs
+keeps 10.5 ps (272.5 ps of 283 ps). The scan ports' top side took up to 436.7 ps into a bank's ``scan_in`` and 426.3 ps
+out of its ``scan_out``.
 
 Reset
 -----
@@ -181,13 +194,14 @@ straight to its pair of slice pins, and no chain crosses a level boundary, so no
 ========  ==================================  ==========================
 chains    level                               flip-flops per chain
 ========  ==================================  ==========================
-0 to 3    ``hdr_pipe``                        2,728
-4 to 11   ``u_bank0`` to ``u_bank3``, 2 each  1,230
-12 to 15  ``upf_slice``                       236, 237, 236 and 237
+0 to 3    ``hdr_pipe``                        2,746 to 2,749
+4 to 11   ``u_bank0`` to ``u_bank3``, 2 each  1,242 and 1,243
+12 to 15  ``upf_slice``                       237 to 241
 ========  ==================================  ==========================
 
+The counts include the spare flip-flops, one in each spare cluster, which sit on the chains like any other register.
 With ``scan_en`` high every chain shifts one bit a cycle, in mode ``shift`` at 10 ns a bit, and one load of the longest
-chain takes 27.3 us. ``scan_en`` is also the test enable of the clock gates, so that gated flip-flops shift, and it
+chain takes 27.5 us. ``scan_en`` is also the test enable of the clock gates, so that gated flip-flops shift, and it
 must be low in mode ``func``.
 
 Configuration
@@ -203,28 +217,29 @@ that the packet buffer must follow (Header input, Header output).
 Spare cells
 -----------
 
-Every level carries clusters of spare gates for a functional fix in the metal layers alone: 400 in each bank, 1,216
-in ``hdr_pipe`` and 160 at the top, 2,976 in the slice. A cluster holds three NAND2x1, three NOR2x1, two INVx1, two
-BUFx2 and one each of AOI21x1, OAI21x1, AOI22x1 and OAI22x1, all RVT, with a TIEHIx1 and a TIELOx1 of its own. Every
-input of a spare is tied to its cluster's tie cells and every output is open. The cells are placed FIRM and marked
-dont_touch, and their names start with ``spare_``. The plan (Spare cells) gives where the clusters stand. A fix
-disconnects a spare's inputs from the tie nets and wires it into the logic, on the layers that the level routes.
-The slice has no spare flip-flops, so a fix that needs a new register is not metal-only.
+Every level carries clusters of spare cells for a functional fix in the metal layers alone: 425 in each bank, 1,292
+in ``hdr_pipe`` and 170 at the top, 3,162 in the slice. A cluster holds three NAND2x1, three NOR2x1, two INVx1, two
+BUFx2 and one each of AOI21x1, OAI21x1, AOI22x1 and OAI22x1, one SDFHx1 scan flip-flop, all RVT, and a TIEHIx1 and a
+TIELOx1 of its own. Every input of a spare gate is tied to its cluster's tie cells and every output is open. The
+flip-flop has its D tied low, its clock on the slice's tree, its SE on ``scan_en`` and its scan input and output on a
+chain, so a fix that needs a new register can be made in metal too. The cells are placed FIRM, the gates and tie cells
+with dont_touch and the flip-flops without it, and their names start with ``spare_`` (``spare_CLUSTER_sdfh_0`` for a
+flip-flop). The plan (Spare cells) gives where the clusters stand. A fix disconnects a spare's inputs from the tie
+nets and wires it into the logic, on the layers that the level routes, and leaves a flip-flop's scan connections as
+they are.
 
 ``<level>_spares.txt`` in the hand-off lists every spare of a level with its instance name, cell, the lower-left
-corner of the placed cell in um from the level's die origin, its orientation and its state: ``used`` where its output
-drives a net, ``free`` otherwise. The slice's list holds all 2,976, the partitions' spares with their instance path
-(``u_bank2/spare_update0_nand2_0``) and in slice coordinates. Release 1.2 uses ten spares of ``hdr_pipe``
-(*Release 1.2 ECO plan*), and 2,966 are free.
+corner of the placed cell in um from the level's die origin, its orientation and its state: ``used`` where a gate's
+output drives a net or a flip-flop's D has left its cluster's low tie net, ``free`` otherwise. The slice's list holds
+all 3,162, the partitions' spares with their instance path (``u_bank2/spare_update0_nand2_0``) and in slice
+coordinates. Release 2.0 uses none of them.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the released design's final layouts into ``build/eco/handoff/``, writes the
+``make handoff`` builds every level and copies the views of their final layouts into ``build/handoff/``, writes the
 constraints of each level for each mode and corner from its final layout, and writes a MANIFEST with the commit,
-whether the tree was clean, and the source and SHA-256 of each view. In release 1.2 the views of ``hdr_pipe`` come from
-the layout after the ECO, the slice's GDS merges it, and the other views are release 1.1's. The ``rule_bank`` views
-serve all four banks.
+whether the tree was clean, and the source and SHA-256 of each view. The ``rule_bank`` views serve all four banks.
 
 =======  =============================================  ======================================================
 view     files                                          contents
@@ -294,18 +309,44 @@ netlist, or when ``check_setup`` reports an unclocked register or an endpoint th
 the reset synchronizer counts as constrained, because the maximum delay from ``rst_n`` bounds it. ``make handoff`` ends
 with this check, and ``make check-handoff-sdc-cases`` shows it failing on the bad inputs in ``tests/cases/``.
 
+Threshold voltages
+------------------
+
+Synthesis maps every level to LVT and RVT. At 1.2 GHz repair may swap a cell to SLVT where a path needs it, and the
+clock tree uses LVT buffers. The requirement allows SLVT on at most 25% of the cells, and ``make check-targets``
+holds each level and the whole slice to it, counting every partition instance.
+
+=============  ====================  =========
+level          SLVT cells (run 21)   share
+=============  ====================  =========
+``rule_bank``  840 of 14,229         5.9%
+``hdr_pipe``   1,712 of 32,349       5.3%
+``upf_slice``  1,366 of 6,060        22.5%
+slice          6,438 of 95,325       6.8%
+=============  ====================  =========
+
+The shares are counted from the final layouts over the logic cells without taps, decap and fill, as the check counts
+them, with each bank counted four times for the slice. Most of the top's SLVT cells are the buffers of the 1,158
+stream ports.
+
+A timer that reads the hand-off netlists needs the SL libraries beside the R and L ones (see `Hand-off constraints`_).
+
 Estimates
 ---------
 
 All timing and power figures above rest on the typical-only SRAM models and are estimates. The power and IR drop also
 rest on the 2.5 mW added to each macro, on activity without cell delays (no glitch power) and on ideal supplies along
 the straps. Power was measured at TT only, and the whole-slice clock arrival at TT, the dynamic IR drop and the drop in
-the DPU's M8 mesh were not measured. The routed netlist gave a lookup of 8 cycles at each bank.
+the DPU's M8 mesh were not measured. In run 21 the sign-off bench measured a lookup of 8 cycles at each bank on the RTL,
+and its runs on the netlists of the bank and of ``hdr_pipe`` passed, with the check that beat 0 leaves 29 cycles after
+``a1``. The project's netlist checks were not run on that build.
 
 Sources of the figures
 ----------------------
 
-Every figure comes from run 12, the one ``make signoff`` of release 1.1 from a clean checkout of commit 75ea952
-(Gwyniad-UPF release 1.1): the sign-off command's report of each level, ``make flat-timing``, ``make check-targets``,
-``make check-netlist``, ``make ir-default-activity``, the abstracts and the hand-off views of that build. Every level
-passed sign-off in that run.
+Every figure comes from run 21, the build of commit c1d03b2 with its hand-off and the sign-off of both partitions
+through their 1.2 GHz configurations, unless the text names another run. The sources are the sign-off command's report
+of each partition, ``make flat-timing``, the final layouts, the abstracts and the hand-off views of that build. The
+top was not signed off in run 21, and ``make check-targets``, ``make check-netlist`` and ``make ir-default-activity``
+were not run on that build, so the figures that only they give are missing or come from the run that the text names.
+Both partitions passed sign-off.
