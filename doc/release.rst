@@ -1,14 +1,103 @@
-Gwyniad-UPF release 1.2
+Gwyniad-UPF release 2.0
 =======================
+
+Release 2.0
+-----------
+
+Release 2.0 is the Gwyniad-UPF slice at 1.2 GHz, one header every two cycles at 600 Mpps, which carries 400 Gb/s of
+64-byte frames (595.24 Mpps with preamble and gap). It has the function of release 1.2, with that release's change in
+its RTL, and is built as new base layers of every level at 833 ps, in the outline and with the pins of release 1.2.
+Its release run is run 22, one ``make signoff`` from a clean checkout of the release commit, which gives the commit
+and the figures of the release. The figures below are those of run 21, the build and sign-off of commit c1d03b2.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock. ``clk`` runs at 1.2 GHz (833 ps) in mode ``func``. The port delays in picoseconds at the slice's pins, the
+  latency and throughput in cycles, the layers and the IR-drop shares are those of release 1.2, and each memory is
+  taken at 3.0 mW, 1.2 times its 1.0 GHz figure (*Gwyniad-UPF plan*, Speed grade 1.2 GHz).
+- Function. Nothing changes at the ports. Release 1.2's two rules (PDU type 1 on uplink, reason 3 dropped) stand in
+  ``rtl/`` and ``tb/`` instead of a patch, and the testbench is release 1.2's patched bench.
+- RTL. The clock gates of ``hdr_pipe``'s beat registers open on ready alone (commit 26598d7), because ``hin_valid``
+  reached their enables 17.5 ps late at 833 ps. A beat is read only after its write strobe, which still takes
+  ``hin_valid``.
+- Synthesis and repair. Every level is synthesized for 833 ps with LVT and RVT. Repair may swap a cell to SLVT, and
+  it closes setup with the hold delay cells barred and then hold with them free.
+- Floorplan. The slice keeps release 1.2's outline and every pin. The bank, sized for its cells at 833 ps, is
+  171.720 um wide, and the spine narrows to 20.466 um. ``hdr_pipe`` is 184.356 um wide, its stream pins stand four
+  tracks apart, its edit window band is placed at 55% density, its wide and-or cells keep two sites free, and global
+  routing holds back 10% of its M5 and M6. The bank's pins stand two tracks apart.
+- Clock tree. The top puts a delay buffer in front of ``hdr_pipe``'s clock pin, which brings ``hdr_pipe``'s registers
+  level with the top's own. The bank's tree is built to 25 ps of skew.
+- Budgets. The partition budgets are derived again from flat timing at 833 ps, one set for both modes. The stream
+  inputs and ``hout_ready`` of ``hdr_pipe`` take a minimum input delay of -10 ps, and hold on the routes is repaired to
+  5 ps at every level.
+- Spare flip-flops. Every spare cluster holds one ``SDFHx1`` on a scan chain, so a fix that needs a register can be
+  made in metal. The spare lists mark a flip-flop as used once its D has left its cluster's low tie net.
+- Checks. ``make check-targets`` holds the SLVT share across the slice and compares the slice's abstract with
+  release 1.2's, outline and every pin shape, and it checks that every spare flip-flop is clocked through the tree and
+  on a chain. ``make timing-classes-LEVEL`` classes the failing setup endpoints of a level.
+- Sign-off. Every level is signed off through ``signoff/LEVEL_1g2.toml``, which includes the locked
+  ``LEVEL_1g2.limits.toml``. The testbench in ``tb/`` is locked, and the open items stand in ``tb/pending``.
+- ECO machinery. Release 1.2's patch, its metal-only ECO stage with its make targets, and the released tree in
+  ``build/eco`` are no longer in the head. ``make handoff`` builds every level in ``build/`` and writes
+  ``build/handoff/``.
+
+Figures
+~~~~~~~
+
+==========================  ==================  ==================  ==================
+figure (run 21)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
+==========================  ==================  ==================  ==================
+verdict                     SIGNOFF PASS        SIGNOFF PASS        not run
+configuration               ``rule_bank_1g2``   ``hdr_pipe_1g2``    ``upf_slice_1g2``
+die (um)                    171.720 x 92.340    184.356 x 96.120    366.066 x 300.510
+start utilization           52.4%               52.0%               not sized by it
+setup WNS at SS, ``func``   +4.6 ps             +5.5 ps             +1.3 ps, flow
+hold WNS at FF              +14.9 ps            +10.3 ps            not recorded
+clock skew                  29.4 ps             25.5 ps             not run
+static IR drop, worst rail  0.22%               0.94%               not run
+placed cells                14,229              32,349              6,060
+SLVT share                  5.9%                5.3%                22.5%
+spare cells, used           425, 0              1,292, 0            170, 0
+==========================  ==================  ==================  ==================
+
+The top's setup figure is its own flow's, against its held budgets. Flat timing across the three levels meets setup
+by +1.3 ps at SS and hold by +10.8 ps at FF, and every partition port keeps both sides within its budget, the least
+by 10.1 ps. The sign-off bench gives 2.0 cycles a header over 6,000 headers, 600 Mpps at 833 ps, and 8 lookup cycles
+at every bank. The slice is 110,007 um2 with an aspect ratio of 1.218, release 1.2's outline, and its SLVT share is
+6.8% with the four banks counted. After run 21 the bank's tree is built to 25 ps of skew (commit d708527).
+
+Open items
+~~~~~~~~~~
+
+These stay open in release 2.0, each for the reason given.
+
+- The SRAM views are typical only and are derated by 10% at every corner, so the macros' timing and power are
+  estimates.
+- Dynamic IR drop, power at SS and FF, and the clock arrival across the slice at TT were not measured.
+- The top's flow holds its side of the port budgets with the slow corner's partition latency at every corner, so its
+  own setup figures at FF read a few ps short where sign-off and flat timing, which judge the budgets at SS, pass
+  (design review C2).
+- Setup margins are thin at 833 ps. Flat timing met setup by 1.3 ps and the partitions by 4.6 and 5.5 ps at sign-off
+  (run 21). Built to 25 ps of skew, a trial of the bank read 20.7 ps.
+- ``hdr_pipe``'s static drop reads 0.94% on VSS against its 1% share, at the port buffers of the stream inputs on the
+  south edge, with each memory at 3.0 mW.
+- After the clock tree, global route leaves 1 track over on M4 in the top's spine beside the crossbar. Detailed
+  routing clears it with no DRC.
+
+Release 1.2
+-----------
 
 Release 1.2 of the Gwyniad-UPF slice is commit 8b5eb81. It makes the first late change of the specification after
 release 1.1 in the metal layers alone: ``hdr_pipe`` is release 1.1's routed layout with ten spare gates rewired and 24
 nets routed again, and ``rule_bank`` and the top's layout are release 1.1's. It passes sign-off at ``rule_bank``,
 ``hdr_pipe`` after the ECO and ``upf_slice`` with it, in one ``make signoff`` from a clean checkout that rebuilds
-release 1.1 and applies the ECO, and the figures below come from that run (``runs/17-release.rst``).
+release 1.1 and applies the ECO, and the figures below come from that run (``runs/17-release.rst``). The files and
+make targets that this section names for release 1.2 stand in that commit.
 
 Changes from release 1.1
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Parsing. An uplink tunnel packet must carry PDU type 1 (UL PDU SESSION INFORMATION) in bits 7:4 of byte 41, or it is
   unparsed (reason 2, punted). Bits 3:0 stay free.
@@ -31,58 +120,8 @@ Changes from release 1.1
   and as the first header after a reset, and downlink packets with every value of byte 41. ``make eco-mutants``
   plants eleven faults of the change, release 1.1's RTL among them, and each fails a run.
 
-Release 1.1 and its changes from release 1.0
---------------------------------------------
-
-Release 1.1 is commit 75ea952 (``runs/12-release.rst``). It changed the following from release 1.0, with the same RTL.
-
-
-- Spare cells. Every level carries clusters of spare gates (NAND2, NOR2, INV, BUF, AOI21, OAI21, AOI22, OAI22, RVT)
-  with tie cells of their own, placed by a stage of the flow before placement, FIRM and dont_touch, named
-  ``spare_*``: 400 in a bank, 1,216 in ``hdr_pipe`` and 160 at the top, about 2% of the function cells. The hand-off
-  lists every spare with its place, and ``make check-targets`` checks their count, their reach from every row and
-  that no later stage moved or resized one. There are no spare flip-flops (the plan, Spare cells, says why).
-- Hand-off constraints. ``make handoff`` writes each level's ``func`` and ``shift`` constraints for each corner from
-  its final layout, with the clock reference written out as a register clock pin, so that they load in a plain timer
-  with the hand-off netlist, SPEF and Liberty. ``make check-handoff-sdc`` loads every file so, and the hand-off ends
-  with it.
-- The bank's grid. Its M5 pairs are placed by query in every column of rows and over every run of macros, which
-  closes design review B2: the bank's static drop is 0.19% on the workload at sign-off (0.51% in release 1.0) and
-  0.32% with every cell at the default activity (``make ir-default-activity``).
-- Scan port budgets. The partitions' scan ports carry budgets derived from the routed distances to the slice's scan
-  pins (650/320 ps for a bank's ``scan_in``, 600/370 ps for its ``scan_out``, 550/420 ps for ``hdr_pipe``'s), and
-  ``make flat-timing`` judges every partition port, scan and stream ports included. Release 1.0's documents quoted a
-  scan port's top side as 454 ps against 450 ps; a bank's read up to 590 ps in the same run.
-- The top's flow holds its own side of every partition port budget, counted from each partition's mean clock arrival,
-  because repair otherwise spent what a partition left unused.
-- ``make signoff`` also runs the default-activity drop and every project check's bad inputs.
-
-Contents
---------
-
-=====================================  ==================================================================================
-item                                   where
-=====================================  ==================================================================================
-RTL, SystemVerilog                     ``rtl/``, frozen since commit 3fdb636, with release 1.2's change in
-                                       ``eco/release_1.2.patch``
-testbench and reference model          ``tb/``, with the known answers in ``tests/cases/``, and release 1.2's
-                                       change in the same patch
-constraints by mode                    ``constraints/``, ``func`` and ``shift`` for every level
-layout flow                            ``flow/``: synthesis, scan, floorplan, power grid, spare cells, placement, clock
-                                       tree, routing and ECO, driven by make, and the release 1.2 ECO stage
-                                       (``flow/eco.mk``)
-sign-off configuration                 ``signoff/``, with the locked limits of every level and an empty pending list
-specification                          ``doc/``: plan, interface, design review, verification, integration notes
-run records                            ``runs/``, with the sign-off excerpts, the recorded figures and the pictures
-hand-off views                         built by ``make handoff`` into ``build/eco/handoff/`` with a ``MANIFEST``
-=====================================  ==================================================================================
-
-The hand-off views are the GDS, the LEF abstract, Liberty timing views at SS, TT and FF, the routed netlist, the SPEF,
-the constraints of both modes at each corner and the spare cell list of every level, and the slice's flat netlist.
-One abstract and one set of views serve the four bank instances.
-
 Figures
--------
+~~~~~~~
 
 ==========================  ==================  ==================  ==================
 figure (run 17)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
@@ -107,28 +146,18 @@ cycles on the routed netlists, as candidate A and B. The slice is 110,007 um2 wi
 SLVT cell is used. Release 1.1's figures (run 12) are the same at every level, since the ECO moved no path that bounds
 them.
 
-Building release 1.1 and release 1.0
-------------------------------------
-
-Release 1.1 and release 1.0 stay buildable from their own commits, 75ea952 and f6f6fb9, with the same tools: check the
-commit out into a clean tree, link ``build/`` to an empty folder and run ``make signoff``. Each commit's
-``runs/signoff.csv`` holds that release's figures, so the sign-off command's record check passes there, and
-``runs/12-release.rst`` and ``runs/08-release.rst`` give what those runs should read. Release 1.2's ``make signoff``
-rebuilds release 1.1's databases on the way, and they come out bit for bit as release 1.1's own build.
-
 Open items
-----------
+~~~~~~~~~~
 
 These stay open in release 1.2, each for the reason given.
 
 - Sign-off's frozen check refuses a start layout that equals the final one, and the top's layout in release 1.2 is
   release 1.1's, copied. The top's ``[frozen]`` table therefore compares its ports, netlist, clock tree and logic with
-  release 1.1's routed netlist; placement, pins, outline and base layers rest on the copy (tool: the check cannot take
-  an unchanged layout as its own start).
+  release 1.1's routed netlist, and placement, pins, outline and base layers rest on the copy (tool: the check cannot
+  take an unchanged layout as its own start).
 - The ECO stage times every changed pin and the whole level on its new wires and stops on a miss, but has no scripted
-  fix for one: release 1.2 caused no miss, and a later metal fix that misses would need the buffers or the reroute
+  fix for one. Release 1.2 caused no miss, and a later metal fix that misses would need the buffers or the reroute
   that the plan names written into its change script.
-
 - The SRAM views are typical only and are derated by 10% at every corner, so the macros' timing and power are
   estimates.
 - Dynamic IR drop, power at SS and FF, and the clock arrival across the slice at TT were not measured.
@@ -140,4 +169,73 @@ These stay open in release 1.2, each for the reason given.
   50 ps).
 - After the clock tree, global route leaves 3 tracks over in ``hdr_pipe``, a few um west of a spare cluster, where
   release 1.0 had none. Detailed routing clears them with no DRC, and sign-off's routing and DRC checks pass.
-- GDS files differ between builds in their time stamps only; DEF, SPEF and netlists rebuild bit for bit.
+- GDS files differ between builds in their time stamps only, and DEF, SPEF and netlists rebuild bit for bit.
+
+Release 1.1 and its changes from release 1.0
+--------------------------------------------
+
+Release 1.1 is commit 75ea952 (``runs/12-release.rst``). It changed the following from release 1.0, with the same RTL.
+
+
+- Spare cells. Every level carries clusters of spare gates (NAND2, NOR2, INV, BUF, AOI21, OAI21, AOI22, OAI22, RVT)
+  with tie cells of their own, placed by a stage of the flow before placement, FIRM and dont_touch, named
+  ``spare_*``: 400 in a bank, 1,216 in ``hdr_pipe`` and 160 at the top, about 2% of the function cells. The hand-off
+  lists every spare with its place, and ``make check-targets`` checks their count, their reach from every row and
+  that no later stage moved or resized one. Release 1.1 has no spare flip-flops, which release 2.0 adds.
+- Hand-off constraints. ``make handoff`` writes each level's ``func`` and ``shift`` constraints for each corner from
+  its final layout, with the clock reference written out as a register clock pin, so that they load in a plain timer
+  with the hand-off netlist, SPEF and Liberty. ``make check-handoff-sdc`` loads every file so, and the hand-off ends
+  with it.
+- The bank's grid. Its M5 pairs are placed by query in every column of rows and over every run of macros, which
+  closes design review B2: the bank's static drop is 0.19% on the workload at sign-off (0.51% in release 1.0) and
+  0.32% with every cell at the default activity (``make ir-default-activity``).
+- Scan port budgets. The partitions' scan ports carry budgets derived from the routed distances to the slice's scan
+  pins (650/320 ps for a bank's ``scan_in``, 600/370 ps for its ``scan_out``, 550/420 ps for ``hdr_pipe``'s), and
+  ``make flat-timing`` judges every partition port, scan and stream ports included. Release 1.0's documents quoted a
+  scan port's top side as 454 ps against 450 ps; a bank's read up to 590 ps in the same run.
+- The top's flow holds its own side of every partition port budget, counted from each partition's mean clock arrival,
+  because repair otherwise spent what a partition left unused.
+- ``make signoff`` also runs the default-activity drop and every project check's bad inputs.
+
+Contents
+--------
+
+=====================================  ==================================================================================
+item                                   where
+=====================================  ==================================================================================
+RTL, SystemVerilog                     ``rtl/``, with release 1.2's change and the beat gates of commit 26598d7
+testbench and reference model          ``tb/``, locked, with the open items in ``tb/pending`` and the known answers
+                                       in ``tests/cases/``
+constraints by mode                    ``constraints/``, ``func`` and ``shift`` for every level, at 833 ps
+layout flow                            ``flow/``: synthesis, scan, floorplan, power grid, spare cells, placement, clock
+                                       tree, routing and the routed repair stage, driven by make
+sign-off configuration                 ``signoff/``, ``LEVEL_1g2.toml`` with the locked ``LEVEL_1g2.limits.toml`` of
+                                       every level
+specification                          ``doc/``: plan, interface, design review, verification, integration notes, and
+                                       the ECO plan of release 1.2
+run records                            ``runs/``, with the sign-off excerpts, the recorded figures and the pictures
+hand-off views                         built by ``make handoff`` into ``build/handoff/`` with a ``MANIFEST``
+=====================================  ==================================================================================
+
+The hand-off views are the GDS, the LEF abstract, Liberty timing views at SS, TT and FF, the routed netlist, the SPEF,
+the constraints of both modes at each corner and the spare cell list of every level, and the slice's flat netlist.
+One abstract and one set of views serve the four bank instances.
+
+Building earlier releases
+-------------------------
+
+Release 1.2, release 1.1 and release 1.0 stay buildable from their own commits, 8b5eb81, 75ea952 and f6f6fb9, with
+the same tools. Check the commit out into a clean tree, link ``build/`` to an empty folder and run ``make signoff``.
+Each commit's ``runs/signoff.csv`` holds that release's figures, so the sign-off command's record check passes there,
+and ``runs/17-release.rst``, ``runs/12-release.rst`` and ``runs/08-release.rst`` give what those runs should read.
+Release 1.2's ``make signoff`` rebuilds release 1.1's databases on the way, and they come out bit for bit as release
+1.1's own build.
+
+Every check of such a build runs as it did, except sign-off's lock check, which now fails at every level. The lock
+check compares the checkout's locked files, the testbench and the limits files, with the project's locked copies, and
+since release 2.0 those are release 2.0's: the testbench with release 1.2's change folded in and the
+``LEVEL_1g2.limits.toml`` files of the 1.2 GHz grade. Release 1.2's tree holds release 1.1's testbench, with the
+change only in its patch, and the 1.0 GHz limits, so its files differ from the locked ones and the 1.2 GHz limits
+are missing. The earlier commits differ in the same way. Their ``make signoff`` therefore ends in a failure, though
+the design, its layouts and every other check come out as before.
+
