@@ -952,8 +952,8 @@ RTL freeze
 
 The RTL was frozen at commit 3fdb636, and the routed sign-off runs of releases 1.0 and 1.1 called for no RTL change.
 Release 1.2's change was made as a patch beside the RTL, and release 2.0 folds it into the RTL (commit f9e9fb0). For
-the 1.2 GHz grade the RTL changed once more, in commit 26598d7: at 833 ps the timing of ``hdr_pipe`` read
-``hin_valid`` 17.5 ps late at the enables of the beat registers' clock gates (run 20), and the gates now open on ready
+the 1.2 GHz grade the RTL changed once more, in commit 26598d7. At 833 ps the timing of ``hdr_pipe`` read
+``hin_valid`` 17.5 ps late at the enables of the beat registers' clock gates (run 20), so the gates now open on ready
 alone (see `Speed grade 1.2 GHz`_). Coverage is above 90% of lines and branches at every level, and coverage runs in
 CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
 

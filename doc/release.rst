@@ -192,7 +192,7 @@ Release 1.1 is commit 75ea952 (``runs/12-release.rst``). It changed the followin
 - Scan port budgets. The partitions' scan ports carry budgets derived from the routed distances to the slice's scan
   pins (650/320 ps for a bank's ``scan_in``, 600/370 ps for its ``scan_out``, 550/420 ps for ``hdr_pipe``'s), and
   ``make flat-timing`` judges every partition port, scan and stream ports included. Release 1.0's documents quoted a
-  scan port's top side as 454 ps against 450 ps; a bank's read up to 590 ps in the same run.
+  scan port's top side as 454 ps against 450 ps, while a bank's read up to 590 ps in the same run.
 - The top's flow holds its own side of every partition port budget, counted from each partition's mean clock arrival,
   because repair otherwise spent what a partition left unused.
 - ``make signoff`` also runs the default-activity drop and every project check's bad inputs.
@@ -233,7 +233,7 @@ Release 1.2's ``make signoff`` rebuilds release 1.1's databases on the way, and 
 
 Every check of such a build runs as it did, except sign-off's lock check, which now fails at every level. The lock
 check compares the checkout's locked files, the testbench and the limits files, with the project's locked copies, and
-since release 2.0 those are release 2.0's: the testbench with release 1.2's change folded in and the
+since release 2.0 those are release 2.0's, the testbench with release 1.2's change folded in and the
 ``LEVEL_1g2.limits.toml`` files of the 1.2 GHz grade. Release 1.2's tree holds release 1.1's testbench, with the
 change only in its patch, and the 1.0 GHz limits, so its files differ from the locked ones and the 1.2 GHz limits
 are missing. The earlier commits differ in the same way. Their ``make signoff`` therefore ends in a failure, though
