@@ -7,6 +7,17 @@ estimate_parasitics -placement
 # meets logic, and req_valid and sweep_limit went straight into gates
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# where a level asks for it, repair may resize each input's port buffer but
+# not put cells between the port and it
+if {[info exists ::hold_port_nets] && $::hold_port_nets} {
+  foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne "" && [get_full_name $port] ne "clk"} {
+      set_dont_touch $net
+    }
+  }
+}
+
 # an output driven by a gate gets one too, such as hin_ready and hout_valid,
 # which the reset gates after their registers, and so does one driven
 # straight by a partition's pin

@@ -35,4 +35,4 @@ flow::place_row $core_margin $row_y [list \
 
 # every signal pin on the port (east) edge, on its inner half
 set die_height [expr {$core_height + 2 * $core_margin}]
-set_io_pin_constraint -pin_names [flow::ports *] -region right:[expr {$core_margin + 1.0}]-[expr {$die_height / 2}]
+set_io_pin_constraint -pin_names [flow::ports *] -region right:[expr {$core_margin + $pin_corner_gap}]-[expr {$die_height / 2}]

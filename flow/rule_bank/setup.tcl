@@ -39,6 +39,10 @@ set pin_layers(vertical) {M3 M5}
 # global routing left two M6 edges over beside them after the clock tree.
 set pin_spacing_tracks 2
 
+# the lowest port pins stand 6 um from the corner, away from where the spine
+# meets the gap between the bank rows at the top
+set pin_corner_gap 6.0
+
 # placement
 set place_density 0.70
 
@@ -49,6 +53,11 @@ set slvt_repair 1
 # sign-off read 29.4 ps of skew and the setup slack was 4.6 ps, and at 25 ps
 # 26.1 ps and 20.7 ps
 set clock_skew_limit 25
+
+# repair may resize an input's port buffer but puts nothing between the port
+# and it. With the tree at 25 ps, setup repair drove meter_time[8] from a pair
+# of inverters, and the port had no buffer of its own.
+set hold_port_nets 1
 
 # hold is repaired to 10 ps behind the tree and to 5 ps on the global routes,
 # where the margin covers what flat timing reads worse than the partition
