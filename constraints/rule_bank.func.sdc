@@ -30,7 +30,7 @@ set_input_delay {*}$outside -min 0 $crossbar_inputs
 # away, and the top's side of a response took up to 484 ps in flat timing,
 # the bank's up to 219 ps (run 20)
 set crossbar_outputs [get_ports {rsp_* ready sweep_due}]
-set_output_delay {*}$outside -max 540 $crossbar_outputs
+set_output_delay {*}$outside -max 530 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
 # scan is timed at speed so that the shift paths get hold repair. The slice's

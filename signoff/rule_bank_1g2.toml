@@ -50,7 +50,7 @@ load_ff = 5
 name = "*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.54]
+output_ns = [0.0, 0.53]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

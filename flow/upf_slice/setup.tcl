@@ -44,7 +44,7 @@ set place_density 0.55
 set partition_budgets {
   rule_bank {
     in {scan_en {455 348} scan_in* {540 263} * {500 303}}
-    out {scan_out* {500 303} * {540 263}}
+    out {scan_out* {500 303} * {530 273}}
   }
   hdr_pipe {
     in {scan_en {380 423} scan_in* {480 323} hin_* {520 283} hout_ready {520 283} * {470 333}}
