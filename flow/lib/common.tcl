@@ -16,6 +16,11 @@ namespace eval flow {
   variable physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 }
 
+# regions that hold groups of cells from global placement on, kept by a
+# level's setup.tcl
+proc flow::placement_regions {} {
+}
+
 # options that only the installed layout tool takes come from tools/, so the
 # flow reads the same with another tool
 proc flow::tool_options {command} {

@@ -2,14 +2,18 @@
 # figure is the average of all layers and nearly three times M5's resistance.
 set_wire_rc -clock -layer M5
 
-# the partitions' clock pins are sinks whose insertion delay is the latency
-# in their timing views, so the port registers here are balanced against
-# the partitions' own registers
+# The partitions' clock pins are sinks whose insertion delay is the latency
+# in their timing views, so the port registers here are balanced against the
+# partitions' own registers. The top's 950 registers and five partition pins
+# spread over the whole die, so the tree takes only drive 8 and 12 buffers and
+# clusters sinks within 80 um. With drive 4 and 40 um clusters, as in the
+# partitions, its registers came 25 to 50 ps later from one bank layout to the
+# next, and the slice's ports and the return path lost that to the derates.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_max_diameter 80 \
   {*}[flow::tool_options clock_tree_synthesis]
 
 # hdr_pipe's registers are brought level with the top's own. The tree builder

@@ -35,6 +35,38 @@ set strap_tracks 90
 # placement
 set place_density 0.55
 
+# the timestamp registers stay in a strip along the west edge, beside their
+# pins. Placed freely they stood toward the meter time registers, and the
+# wire from a pin took 47 ps and a repeater 68 ps of the 253 ps that the
+# 550 ps input delay leaves.
+set timestamp_strip 12.0
+proc flow::placement_regions {} {
+  set block [flow::block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set west [$core xMin]
+  set east [expr {$west + round($::timestamp_strip * $dbu)}]
+  set south [$core yMin]
+  set north 0
+  foreach port [$block getBTerms] {
+    if {[string match ts_ns* [$port getName]]} {
+      set north [expr {max($north, [[$port getBBox] yMax])}]
+    }
+  }
+  set region [odb::dbRegion_create $block timestamp_strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $west $south $east $north
+  set group [odb::dbGroup_create $region timestamp_strip]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^ts_q\\?\[} [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "placement: $count timestamp registers in the strip along the west edge"
+}
+
 # port budgets of the partitions, by direction and port, as {top partition}
 # in ps with the 30 ps of setup uncertainty on top of both. The partitions'
 # constraints hold their own side. The top's side is held in mode func by a
