@@ -113,6 +113,25 @@ proc scan_restitch_hops {order} {
   return [list $same [format %.0f [flow::microns $length]]]
 }
 
+# a chain's order with every spare flop moved in from either end, next to
+# the nearest function flop, and the count of those moved
+proc scan_restitch_spare_ends {order} {
+  set names [lmap inst $order {$inst getName}]
+  set first [lsearch -not -glob $names spare_*]
+  set last [lindex [lsearch -all -not -glob $names spare_*] end]
+  if {$first < 0} {
+    error "scan restitch: a chain of spare flops only"
+  }
+  if {$first == $last} {
+    error "scan restitch: a chain of one function flop and [expr {[llength $order] - 1}] spare flops"
+  }
+  set head [lrange $order 0 [expr {$first - 1}]]
+  set tail [lrange $order [expr {$last + 1}] end]
+  set middle [lrange $order $first $last]
+  set middle [concat [lrange $middle 0 0] $head [lrange $middle 1 end-1] $tail [lrange $middle end end]]
+  return [list $middle [expr {[llength $head] + [llength $tail]}]]
+}
+
 proc scan_restitch {} {
   set block [ord::get_db_block]
   set chains 0
@@ -170,6 +189,12 @@ proc scan_restitch {} {
       }
     }
 
+    # A spare flop never starts or ends a chain. There it would be a port
+    # register, which sign-off holds to the port's clock window, and alone in
+    # a corner the tree clocks it up to 48 ps before the level's mean.
+    set spare_ends [scan_restitch_spare_ends $new_order]
+    set new_order [lindex $spare_ends 0]
+
     # scan_in to the first flop, QN to SI, and the last QN to the tail
     set before [scan_restitch_hops $order]
     set old_nets {}
@@ -193,7 +218,8 @@ proc scan_restitch {} {
 
     set after [scan_restitch_hops $new_order]
     puts "scan restitch: chain $index, [llength $order] flops on [dict size $groups] leaves,\
-      same-leaf hops [lindex $before 0] -> [lindex $after 0], hop wire [lindex $before 1] -> [lindex $after 1] um"
+      same-leaf hops [lindex $before 0] -> [lindex $after 0], hop wire [lindex $before 1] -> [lindex $after 1] um,\
+      [lindex $spare_ends 1] spare flops moved in from the ends"
   }
   puts "scan restitch: $chains chains ordered by clock leaf"
 }
