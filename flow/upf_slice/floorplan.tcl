@@ -87,4 +87,28 @@ foreach pin $abstract_pins {
 if {$placed != [llength [get_ports *]]} {
   error "floorplan: $placed of [llength [get_ports *]] ports placed from $pin_table"
 }
+
+# place_pin rounds a pin's centre to the database grid, which made the 69 nm
+# pins on the west edge 70 nm long, so every shape is set to the table's
+set tech [[ord::get_db] getTech]
+set dbu [[flow::block] getDbUnitsPerMicron]
+set reshaped 0
+foreach pin $abstract_pins {
+  lassign $pin name direction layer x1 y1 x2 y2
+  if {$direction eq "INOUT"} continue
+  set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+  foreach bpin [[[flow::block] findBTerm $name] getBPins] {
+    set shapes [$bpin getBoxes]
+    if {[llength $shapes] != 1} {
+      error "floorplan: pin $name has [llength $shapes] shapes"
+    }
+    set shape [lindex $shapes 0]
+    if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ne $box} {
+      odb::dbBox_destroy $shape
+      odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+      incr reshaped
+    }
+  }
+}
+puts "floorplan: $reshaped pin shapes set to the table's"
 puts "floorplan: $placed pins placed from $pin_table"
