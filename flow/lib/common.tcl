@@ -21,6 +21,10 @@ namespace eval flow {
 proc flow::placement_regions {} {
 }
 
+# delay cells that a level puts at its input ports, kept by its setup.tcl
+proc flow::port_delays {} {
+}
+
 # options that only the installed layout tool takes come from tools/, so the
 # flow reads the same with another tool
 proc flow::tool_options {command} {

@@ -18,6 +18,8 @@ if {[info exists ::hold_port_nets] && $::hold_port_nets} {
   }
 }
 
+flow::port_delays
+
 # an output driven by a gate gets one too, such as hin_ready and hout_valid,
 # which the reset gates after their registers, and so does one driven
 # straight by a partition's pin

@@ -67,6 +67,37 @@ proc flow::placement_regions {} {
   puts "placement: $count timestamp registers in the strip along the west edge"
 }
 
+# each timestamp input reaches its register through its port buffer and one
+# delay cell, which repair leaves alone. The 0 ps minimum input delay counts
+# from the slice's mean clock arrival, and the derates on the registers' own
+# branches left hold 38 ps short at FF, against 158 ps of setup at SS. Hold
+# repair closed that with 110 to 163 ps of cells at SS, from a tree that the
+# clock step timed up to 44 ps late, and missed setup by up to 7.6 ps.
+set timestamp_delay_cell HB4xp67_ASAP7_75t_R
+proc flow::port_delays {} {
+  set count 0
+  foreach port [get_ports ts_ns*] {
+    set net [get_nets -of_objects $port]
+    set buffer_pins [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $buffer_pins] == 0} continue
+    if {[llength $buffer_pins] != 1} {
+      error "port delays: [get_full_name $port] has [llength $buffer_pins] loads"
+    }
+    set buffer [get_cells -of_objects $buffer_pins]
+    set buffered [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    set registers [get_pins -of_objects $buffered -filter "direction == input"]
+    if {[llength $registers] != 1 || ![string match ts_q* [get_full_name [get_cells -of_objects $registers]]]} {
+      error "port delays: [get_full_name $port] does not reach one timestamp register"
+    }
+    insert_buffer -buffer_cell $::timestamp_delay_cell -load_pins $registers \
+      -buffer_name timestamp_delay -net_name timestamp_delayed
+    set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $registers] -filter "direction == output"]]
+    set_dont_touch [list $net $buffered [get_nets -of_objects $registers] $buffer $delay]
+    incr count
+  }
+  puts "placement: $count timestamp inputs through a port buffer and a [set ::timestamp_delay_cell]"
+}
+
 # port budgets of the partitions, by direction and port, as {top partition}
 # in ps with the 30 ps of setup uncertainty on top of both. The partitions'
 # constraints hold their own side. The top's side is held in mode func by a
