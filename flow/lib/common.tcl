@@ -25,6 +25,10 @@ proc flow::placement_regions {} {
 proc flow::port_delays {} {
 }
 
+# routing obstructions of a level, put in once its grid stands
+proc flow::routing_obstructions {} {
+}
+
 # options that only the installed layout tool takes come from tools/, so the
 # flow reads the same with another tool
 proc flow::tool_options {command} {

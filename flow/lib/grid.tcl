@@ -136,7 +136,9 @@ proc flow::top_grid {} {
 
   pdngen
 
-  # the reserved tracks are blocked only once the grid stands, because pdngen
+  # the reserved tracks and the level's own obstructions are put in only once
+  # the grid stands, because pdngen cuts its straps at an obstruction and
   # leaves the partitions unconnected with blockages beside its straps
   flow::reserve_tracks M7 $::reserved_track_period
+  flow::routing_obstructions
 }

@@ -59,19 +59,24 @@ foreach {name x y orient} [list \
 # the height left over from the stack lies between the bank rows, a gap too
 # thin to route in. Global routing took it for one or two M4 tracks where it
 # meets the spine, and overflowed there after the clock tree, so it is
-# blocked on every routing layer beside the spine.
+# blocked on every routing layer over the banks' width. The grid is built
+# first: with the M7 blockage in place, pdngen cut the straps over the gap and
+# left the upper banks off the supplies.
 set gap_bottom [expr {$lower + $bank_height}]
 set gap_top $upper
-set block [flow::block]
-set dbu [$block getDbUnitsPerMicron]
-set tech [[ord::get_db] getTech]
-foreach {west east} [list $core_margin [expr {$core_margin + $bank_width}] $right [expr {$right + $bank_width}]] {
-  foreach layer_name {M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-      [expr {round($west * $dbu)}] [expr {round($gap_bottom * $dbu)}] [expr {round($east * $dbu)}] [expr {round($gap_top * $dbu)}]
+set gap_columns [list $core_margin [expr {$core_margin + $bank_width}] $right [expr {$right + $bank_width}]]
+proc flow::routing_obstructions {} {
+  set block [flow::block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  foreach {west east} $::gap_columns {
+    foreach layer_name {M2 M3 M4 M5 M6 M7} {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [expr {round($west * $dbu)}] [expr {round($::gap_bottom * $dbu)}] [expr {round($east * $dbu)}] [expr {round($::gap_top * $dbu)}]
+    }
   }
+  puts [format "floorplan: %.3f um between the bank rows blocked over the banks' width" [expr {$::gap_top - $::gap_bottom}]]
 }
-puts [format "floorplan: %.3f um between the bank rows blocked beside the spine" [expr {$gap_top - $gap_bottom}]]
 
 # every signal pin where the abstract has it: the header streams on the south
 # edge below hdr_pipe, clock, reset, timestamp and scan on the west edge
