@@ -240,24 +240,28 @@ die and core. A run cited by number is the record of that number in ``runs/``, a
 =============  ===================  =================  =================  ==================  =======
 level          first estimate (um)  first routed (um)  outline (um)       goal, area (um2)    source
 =============  ===================  =================  =================  ==================  =======
-``upf_slice``  348 x 285            381.078 x 357.210  366.066 x 300.510  110,007 of 122,400  run 21
-``hdr_pipe``   233 x 57             175.338 x 96.120   184.356 x 96.120   17,720 of 19,600    run 21
-``rule_bank``  162 x 109            177.444 x 123.930  171.720 x 92.340   15,857 of 18,600    run 21
+``upf_slice``  348 x 285            381.078 x 357.210  366.066 x 300.510  110,007 of 122,400  run 22
+``hdr_pipe``   233 x 57             175.338 x 96.120   184.356 x 96.120   17,720 of 19,600    run 22
+``rule_bank``  162 x 109            177.444 x 123.930  171.612 x 92.340   15,847 of 18,600    run 22
 =============  ===================  =================  =================  ==================  =======
 
 Top
 ~~~
 
 The die is release 1.2's, 366.066 x 300.510 um with a core of 363.906 x 298.350 um, and every signal pin stands where
-release 1.2's abstract has it, so that either speed grade fits the same place in the DPU. The floorplan script reads
-the size and the pins from a table of that abstract (``tests/fixtures/upf_slice_release_1.2.pins``). The spine takes
-the width that two banks leave, 363.906 - 2 x 171.720 = 20.466 um, and the script stops if that falls below 18 um,
-where the ``hdr_pipe`` signals would fill 62% of the spine's tracks. The port strip, ``hdr_pipe``, the top channel and
-two rows of banks take 6.48 + 96.12 + 10.8 + 2 x (92.34 + 0.048) = 298.18 um of the core's height. Each bank row
-keeps one M4 pitch (0.048 um) above it, because a partition can move that far onto the track grid when it is placed,
-and the 0.17 um left over lies between the bank rows. Release 1.2 derived this die from two banks and a 24 um spine
-and from the same stack, which sets the height, because the 1.25 limit needs only 291.12 um. The aspect ratio is
-1.218.
+release 1.2's abstract has it, so that either speed grade fits the same place in the DPU. The floorplan script reads the
+size and the pins from a table of that abstract (``tests/fixtures/upf_slice_release_1.2.pins``), and after placing each
+pin it sets the pin's shape exactly as the table gives it, because ``place_pin`` rounds a pin's centre to the database
+grid and made 43 pins on the west edge 70 nm long where the table has 69 nm (run 22). The spine takes the width that two
+banks leave, 363.906 - 2 x 171.612 = 20.682 um, and the script stops if that falls below 18 um, where the ``hdr_pipe``
+signals would fill 62% of the spine's tracks. The port strip, ``hdr_pipe``, the top channel and two rows of banks take
+6.48 + 96.12 + 10.8 + 2 x (92.34 + 0.048) = 298.18 um of the core's height. Each bank row keeps one M4 pitch (0.048 um)
+above it, because a partition can move that far onto the track grid when it is placed, and the 0.17 um left over lies
+between the bank rows. That gap, 0.22 um in all, is too thin to route in, but global routing took it for one or two M4
+tracks where it meets the spine and overflowed there after the tree, so it is blocked on M2 to M7 over the width of both
+bank rows (run 22). The obstructions go in once the grid stands, because pdngen cut the M7 straps at them and left the
+upper banks' supply pins off the grid. Release 1.2 derived this die from two banks and a 24 um spine and from the same
+stack, which sets the height, because the 1.25 limit needs only 291.12 um. The aspect ratio is 1.218.
 
 ==============  ===========  =======  =======  ===============
 object          orientation  x        y        size
@@ -265,11 +269,11 @@ object          orientation  x        y        size
 port strip                   90.86    1.08     184.36 x 6.48
 ``hdr_pipe``    R0           90.86    7.56     184.36 x 96.12
 top channel                  1.08     103.68   363.91 x 10.84
-``u_bank2``     MX           1.08     114.52   171.72 x 92.34
-``u_bank3``     R180         193.27   114.52   171.72 x 92.34
-``u_bank0``     R0           1.08     207.07   171.72 x 92.34
-``u_bank1``     MY           193.27   207.07   171.72 x 92.34
-spine                        172.80   114.52   20.47 x 184.90
+``u_bank2``     MX           1.08     114.52   171.61 x 92.34
+``u_bank3``     R180         193.37   114.52   171.61 x 92.34
+``u_bank0``     R0           1.08     207.07   171.61 x 92.34
+``u_bank1``     MY           193.37   207.07   171.61 x 92.34
+spine                        172.69   114.52   20.68 x 184.90
 entry corner                 1.08     1.08     89.78 x 102.60
 east corner                  275.22   1.08     89.77 x 102.60
 ==============  ===========  =======  =======  ===============
@@ -290,20 +294,23 @@ route by 2 tracks where it turns into the foot of the spine, so it is 10.8 um (4
 The corners beside ``hdr_pipe`` hold 18,420 um2, 17% of the die. Their size follows from the bank rows, which are 180 um
 wider than ``hdr_pipe``, so no floorplan of this arrangement removes them. The entry corner holds the reset
 synchronizer, the timestamp registers, the root of the clock tree and the west pins (``clk``, ``rst_n``, ``ts_ns`` and
-scan, between y = 2.1 and 114.5). The east corner holds no logic of its own. Both are filled with decap cells, which
+scan, between y = 2.1 and 114.5). The 24 timestamp registers are held in a strip 12 um wide along the west edge, from
+the core's foot to the highest ``ts_ns`` pin (y = 113.6), by a placement region. Placed freely they stood toward the
+meter time registers, and the wire from a pin took 47 ps and a repeater 68 ps of the 253 ps that the 550 ps input
+delay leaves (run 22). The east corner holds no logic of its own. Both are filled with decap cells, which
 serve the supply of ``hdr_pipe`` and the spine.
 
 =====================================================  ==============================================
 check                                                  figure
 =====================================================  ==============================================
-``hdr_pipe`` north signals up the spine                545 on 994 M3 and M5 tracks (55%)
+``hdr_pipe`` north signals up the spine                545 on 1,004 M3 and M5 tracks (54%)
 signals along the channel beside the spine foot        about 225 on 393 M4 and M6 tracks (57%)
-top cells, 3,219 at synthesis (run 21), in the spine   469 of 3,784 um2 (12%)
+top cells at synthesis (run 21), in the spine          469 of 3,824 um2 (12%)
 stream-port buffers in the port strip                  1,158, 140 um2 of 796 um2 of rows (18%)
 =====================================================  ==============================================
 
-The spine is 20.466 um wide, which gives 568 M3 and 426 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
-168 M6 tracks. The top's cells grow to 828 um2 by the end of routing (run 21), the port strip's buffers and the top's
+The spine is 20.682 um wide, which gives 574 M3 and 430 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
+168 M6 tracks. The top's cells grow to 811 um2 by the end of routing (run 22), the port strip's buffers and the top's
 spare cells among them. Setup repair moves the stream-port buffers onto SLVT and sizes most of them up, so they take 140
 um2 where 1,158 BUFx2 would take 84 um2. The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32
 um) of its 6.48 um hold cells.
@@ -322,7 +329,7 @@ macros stand back to back and abut exactly (M and A0, A1 and K0, K1 and T), beca
 strip without rows above and below them. The sizes below are for the R0 copy, whose port edge is east, and every
 signal pin stands on the inner (south) half of that edge.
 
-The rows that 52% of the cell area with scan flip-flops needs (3,473 um2 for 1,806.1 um2 synthesized at 833 ps) are
+The rows that 52% of the cell area with scan flip-flops needs (3,462 um2 for 1,800.0 um2 synthesized at 833 ps) are
 shared out over the four columns by weight: 0.43 for the update unit, 0.23 for the action column, 0.16 for the key
 compare and 0.18 for the port column. The weights follow the units' register counts (1,318 in the update unit, about 700
 in the lookup and 341 at the ports) and were set at global route, where a key column of 4.4 um was full and the action
@@ -333,22 +340,23 @@ item                                                            figure
 ==============================================================  ===============
 macro row, 7 x 16.72 um                                         117.04 um
 halos at the pin edges, 7 x 2 um                                14.0 um
-update column (C and M)                                         16.56 um
-action column (A0 and A1)                                       8.86 um
-key column (K0 and K1)                                          6.16 um
-port column (T)                                                 6.93 um
-core width, on the 0.054 um site grid                           169.560 um
+update column (C and M)                                         16.51 um
+action column (A0 and A1)                                       8.83 um
+key column (K0 and K1)                                          6.14 um
+port column (T)                                                 6.91 um
+core width, on the 0.054 um site grid                           169.452 um
 strip without rows below the macros                             4.0 um
 macro height                                                    84.0 um
 strip without rows above the macros                             2.17 um
 core height, on the 0.27 um row grid                            90.18 um
-die, with the margins                                           171.720 x 92.340 um (15,857 um2)
-rows                                                            3,448 um2
-cells at floorplan, with scan flip-flops                        1,806.1 um2 (52.4%)
+die, with the margins                                           171.612 x 92.340 um (15,847 um2)
+rows                                                            3,438 um2
+cells at floorplan, with scan flip-flops                        1,800.0 um2 (52.4%)
 ==============================================================  ===============
 
-The figures are those of run 21. Synthesized at 833 ps the bank's cells with scan flip-flops take 84 um2 more than at
-1.0 GHz, which makes the core 1.782 um wider than release 1.2's 167.778 um. The macros stand at y = 5.088 um. Every
+The figures are those of run 22. Synthesized at 833 ps the bank's cells with scan flip-flops take about 78 um2 more
+than at 1.0 GHz, which makes the core 1.674 um wider than release 1.2's 167.778 um. In run 21, with the responses'
+inside share at 263 ps, they took 1,806.1 um2 and the die was 171.720 um wide. The macros stand at y = 5.088 um. Every
 column is a plain stack of rows from the bottom of the core to its top, and the taps stand at both ends of each row
 segment, so the narrow columns need no rule of their own. The memories' clock, enable and address pins stand at the top
 of each pin edge, so the clock leaves that drive them stand in the column rows beside them and the ten rows of clock
@@ -363,7 +371,9 @@ overflowed 7 edges. Global routing keeps only 10% of the M5 and M6 tracks back, 
 carry only the column-to-column wires. Spreading the pins over the whole port edge was tried and gave 14 overflowing
 edges after the clock tree instead of 9, so the pins stay on the inner half. There they stand at least two M4 tracks
 apart, because packed on every track at 833 ps global route left 2 M6 edges over beside them after the tree (run 20).
-Global route then overflows nowhere, at placement or after the tree (runs 07 and 21).
+The lowest pins stand 6 um above the core's corner (y = 7.08 um in the R0 copy), away from the gap between the bank
+rows where it meets the spine. Global route then overflows nowhere, at placement or after the tree (runs 07, 21 and
+22).
 
 The bank's grid keeps the platform's M1 and M2 rails and its M6 stripes, which are the bank's supply pins, but its
 M5 pairs are placed by query. A pair stands at each end of every column of rows and over each run of abutting
@@ -373,7 +383,8 @@ macros, inset so that it lands on the rails or on the macros' M4 supply pins, an
 and key columns had one pair each, so their rails carried the bank's worst drop. With every cell at the default
 activity (``make ir-default-activity``) the worst static drop went from 0.69% to 0.32% on VDD and from 0.62% to
 0.30% on VSS, and on the testbench's activity sign-off read 0.18% and 0.19% (run 11). At 1.2 GHz, with 3.0 mW a
-memory, sign-off reads 0.20% on VDD and 0.22% on VSS (run 21). The via stacks under the new pairs take M3 from 40.3%
+memory, sign-off reads 0.19% on VDD and 0.18% on VSS, and with every cell at the default activity the estimate reads
+0.81% and 0.89%, worst in the update column (run 22). The via stacks under the new pairs take M3 from 40.3%
 to 41.6% of its tracks after the clock tree, and global route still overflows nowhere.
 
 ``hdr_pipe``
@@ -404,9 +415,9 @@ die, with the margins                                           184.356 x 96.120
 rows                                                            10,112 um2
 ==============================================================  ===============
 
-The figures are those of run 21, with the cells synthesized at 833 ps. The stacks set the height and the cell area
-sets the width. The extra M4 track lets the lower macro step up onto the track grid, and the macros stand at
-y = 1.104 and 48.192 um.
+The figures are those of runs 21 and 22, with the cells synthesized at 833 ps. The stacks set the height and the cell
+area sets the width. The extra M4 track lets the lower macro step up onto the track grid, and the macros stand at y =
+1.104 and 48.192 um.
 
 At 52% global placement packed the port buffers of the 1,158 stream pins and their wires into the rows above the south
 edge, and 3 edges overflowed at placement and 10 after the clock tree. Global placement therefore fills a 12 um strip
@@ -468,22 +479,35 @@ is now 90 tracks (5.76 um) a rail, still on tracks 1 mod 3, with 66 straps of ea
 top's supply pins, not at the 20 um crossings of the M8 mesh, so the top's figure assumes a mesh at least that dense.
 
 At 1.2 GHz each memory is taken at 3.0 mW, 1.2 times the 2.5 mW above, so the macros' part of every drop grows by a
-fifth. Sign-off of the partitions in run 21 reads 0.78% on VDD and 0.94% on VSS in ``hdr_pipe`` (6.55 mV at the port
-buffers of the stream inputs on the south edge), and 0.20% and 0.22% in a bank, each within its 1%. The top was not
-signed off in run 21, so its drop and the sum through ``hdr_pipe`` and the top are not measured at 1.2 GHz.
+fifth. Sign-off in run 22 reads 0.78% on VDD and 0.94% on VSS in ``hdr_pipe`` (6.55 mV at the port buffers of the
+stream inputs on the south edge), 0.19% and 0.18% in a bank, each within its 1%, and 1.59% and 1.72% at the top
+(12.0 mV over ``u_bank0``), within its 2%. Through ``hdr_pipe`` and the top the drop adds up to 2.65% on VSS, and
+through a bank and the top to 1.91%, both within 3%.
 
-Synthesis maps the logic to RVT and LVT. Setup repair may swap a cell to SLVT where a path needs it, and the share of
-SLVT is held to at most 25% of the logic cells of each level and of the whole slice (see `Flat timing and targets`_).
+Synthesis maps the logic to RVT and LVT. In the layout flow SLVT is barred unless a level's settings open it, and at
+1.2 GHz all three levels do. It is then open to every repair step (design repair of slew, capacitance and fanout,
+setup repair and hold repair alike), while the clock tree takes only its listed LVT buffers. In run 22 none of the
+cells that hold repair put in is SLVT. The share of SLVT is held to at most 25% of the logic cells of each level and
+of the whole slice (see `Flat timing and targets`_).
 
 Clock tree and routing
 ----------------------
 
-Every level builds its tree after placement with the same settings. The root buffer is a BUFx12f, the tree uses LVT
-buffers of drive 4, 8 and 12, and a cluster has at most 24 sinks within 40 um. The skew bound is 30 ps at every level,
-and the bank's tree is built to 25 ps. Built to 30 ps at 833 ps it read 29.4 ps of skew at sign-off, with 4.6 ps of
-setup slack (run 21), and a trial at 25 ps read 26.1 ps and 20.7 ps (commit d708527). Clock wires are priced as M5,
-where the tree is routed, because the platform's figure is the average of all layers and nearly three times the
-resistance of M5. The router then keeps clock nets on M4 and above.
+Every level builds its tree after placement from a BUFx12f root with LVT buffers, and a cluster has at most 24
+sinks. In the partitions the tree takes buffers of drive 4, 8 and 12 and clusters sinks within 40 um. The top's
+registers and its five partition clock pins are spread over the whole die, and with the partitions' settings its
+registers came 25 to 50 ps later from one bank layout to the next, which the slice's ports and the return path lost to
+the derates. The top's tree therefore takes only the drive 8 and 12 buffers and clusters sinks within 80 um (run 22).
+The tree builder is bounded to 30 ps of skew at the top and in ``hdr_pipe``, and to 25 ps in the bank. Built to 30 ps at
+833 ps the bank read 29.4 ps of skew at sign-off, with 4.6 ps of setup slack (run 21). Built to 25 ps it reads
+24.5 ps, with 17.8 ps of setup slack (run 22).
+
+With the bank's tree at 25 ps, setup repair drove ``meter_time[8]`` from a pair of inverters and left the port without
+a buffer of its own, which sign-off fails. The bank therefore holds the net of every input port but ``clk`` from
+repair, so that repair may resize the port buffer but puts no cell between the port and it (run 22).
+
+Clock wires are priced as M5, where the tree is routed, because the platform's figure is the average of all layers and
+nearly three times the resistance of M5. The router then keeps clock nets on M4 and above.
 
 The memories stay on the tree as ordinary sinks. Taken off and hung on the nearest leaf afterwards, they loaded leaves
 50 to 90 um away and were clocked about 180 ps after the registers, and hold repair stopped at -61 ps after 2,535
@@ -497,18 +521,21 @@ chain often hang on different clock leaves. Launch and capture of such a hop dif
 few ps are a shared clock path, and hold repair padded every one of them. Once the tree stands, each chain is
 therefore stitched again over the same flip-flops and ports, with the flip-flops of one leaf taken together, in the
 order of the chain's path. That took the hold cells of ``hdr_pipe`` from 6,862 to 2,716 and those of a bank from
-1,361 to 855, with every chain as long as before (run 07).
+1,361 to 855, with every chain as long as before (run 07). No spare flip-flop starts or ends a chain, because there it
+is a port register, which sign-off holds to the port's clock window. Alone in a corner of the top, one was clocked
+48 ps before the level's mean (48.2 ps of port skew against 41.65 ps), so the re-stitch moves such a spare in from
+the end, next to the nearest function flip-flop (run 22). In run 22 no chain needed it.
 
 At the top the partitions' clock pins are sinks whose insertion delay is the latency in their timing views. The top's
-tree therefore reaches the banks' clock pins early, at about 145 ps at SS, and its own registers at 351 to 435 ps, so
-that the two registers of every partition port line up (run 21).
+tree therefore reaches the banks' clock pins early, at about 170 ps at SS, and its own registers at 365 to 465 ps, so
+that the two registers of every partition port line up (run 22).
 
 The tree builder clocks ``hdr_pipe``'s registers about 30 ps before the top's own, which the stream inputs cannot
 spare, since they reach ``hdr_pipe`` from the slice's pins after the 450 ps input delay. After the tree the top's clock
 step therefore measures the difference, as the mean arrival at the top's registers less the arrival at
 ``u_hdr_pipe/clk`` and the partition's latency. It puts a BUFx4 (LVT) in front of ``u_hdr_pipe/clk`` while the
-difference exceeds half a buffer (12.5 ps), and stops with an error after four buffers. In run 21 the difference was
-32.9 ps, and one buffer left 2.3 ps. The stream outputs, which leave ``hdr_pipe`` for the slice's pins, give up the
+difference exceeds half a buffer (12.5 ps), and stops with an error after four buffers. In run 22 the difference was
+37.3 ps, and one buffer left 4.7 ps. The stream outputs, which leave ``hdr_pipe`` for the slice's pins, give up the
 same time.
 
 Once a tree stands, the constraints are read again with the clock propagated, so that the port budgets count from its
@@ -529,28 +556,33 @@ used. Global routing runs every one of its 50 congestion rounds. Design and timi
 routes' parasitics, the moved cells are legalized and routed again, and decap and filler cells go in before detailed
 routing, so that the router sees their rails. Detailed routing runs up to 64 iterations, and the layout is extracted.
 An ECO stage repairs the routed layout where it misses setup at either corner or keeps less than the 5 ps of hold
-margin, and otherwise the routed layout is the final one. In run 21 it ran at every level. The routed bank read
--1.6 ps of setup, ``hdr_pipe`` -8.6 ps on its stream inputs and the top -27.4 ps against its held budgets, and
-the stage's repair closed each (the top's own flow to +1.3 ps).
+margin, and otherwise the routed layout is the final one. In run 22 the routed bank met setup by 12.6 ps, so its
+routed layout is final. ``hdr_pipe`` read -6.7 ps and the top -31.7 ps against its held budgets, and the stage's
+repair brought both to +0.1 ps in their own flows.
 
 =============  ==========  ====================  ==============  =============  =====================  =========
 level          clock skew  clock arrival, SS     setup WNS (SS)  hold WNS (FF)  global-route overflow  route DRC
 =============  ==========  ====================  ==============  =============  =====================  =========
-``rule_bank``  29.4 ps     347.2 to 433.8 ps     +4.6 ps         +14.9 ps       0                      0
-``hdr_pipe``   25.5 ps     372.3 to 460.0 ps     +5.5 ps         +10.3 ps       0                      0
-``upf_slice``  not run     350.8 to 435.4 ps     not run         not run        1                      0
+``rule_bank``  24.5 ps     363.7 to 450.2 ps     +17.8 ps        +10.2 ps       0                      0
+``hdr_pipe``   25.5 ps     397.4 to 489.1 ps     +5.5 ps         +10.3 ps       0                      0
+``upf_slice``  42.5 ps     365.2 to 464.9 ps     +12.9 ps        +7.1 ps        1                      0
 =============  ==========  ====================  ==============  =============  =====================  =========
 
-The figures are those of run 21, the build and sign-off of commit c1d03b2 at 833 ps, with extracted parasitics and
-the typical-only SRAM models derated by 10%, so the timing is an estimate. Skew, slack and route DRC of the
-partitions are the sign-off command's, each level alone. The top was not signed off in run 21, and its route DRC is
-the router's. The clock arrival is that of flat timing at the registers of each level, counted from the slice's
-``clk`` pin with the 5% OCV derates, over all four banks for ``rule_bank``, and its spread holds the derates too.
-Flat timing across the three levels met setup by 1.3 ps at SS and hold by 10.8 ps at FF. Global routing overflows
-nowhere at placement, and after the tree only by 1 track on M4 in the top's spine beside the crossbar, which detailed
+The figures are those of run 22, the build and sign-off of commit ede84b9 at 833 ps, with extracted parasitics and
+the typical-only SRAM models derated by 10%, so the timing is an estimate. Skew, slack and route DRC are the sign-off
+command's, each level alone, the top with the partitions' timing views. The clock arrival is that of flat timing at
+the registers of each level, counted from the slice's ``clk`` pin with the 5% OCV derates, over all four banks for
+``rule_bank``, and its spread holds the derates too. Flat timing across the three levels met setup by 7.2 ps at SS
+and hold by 10.2 ps at FF. Global routing overflows nowhere at placement, and after the tree only by 1 track on one
+edge at the south-east corner of ``u_bank2`` beside the spine, where the channel's wires turn north, which detailed
 routing clears. In release 1.1 (run 12) the partitions met setup by 45.5 and 46.1 ps at 1000 ps. In run 05 the top's
 worst hold path was on ``hin_data`` into ``hdr_pipe``, whose nets then ran from the top's pins without a repeater, and
 hold repair put about 6,200 cells into ``hdr_pipe``, 2,716 after the re-stitch by clock leaf (run 07).
+
+The top's tree reads 42.5 ps of skew at sign-off, above the 30 ps that it is built to (8.3 ps in release 1.2 at
+1.0 GHz, run 17). Sign-off holds the top's port registers to 5% of the period from the level's mean, and they keep
+within 34.9 ps of those 41.65 ps. Flat timing judges every path across the levels and passes. The top's skew is
+therefore left open, as a figure of the plan that the build does not meet.
 
 Spare cells
 -----------
@@ -593,7 +625,8 @@ dont_touch flip-flop stops the tree builder. Repair cannot resize it, since scan
 The spare flip-flops sit on the scan chains. The spares stage splices each one into the chain of the stitched
 flip-flop nearest to it, right after that flip-flop. It gives the chain's tail cell the parity of the new length (an
 inverter on an odd chain, a buffer on an even one), so that ``scan_out`` still repeats ``scan_in``, and writes the
-chain lengths again. The re-stitch after the clock tree then orders them by clock leaf with the rest. The checks that
+chain lengths again. The re-stitch after the clock tree then orders them by clock leaf with the rest, never at
+either end of a chain (see `Clock tree and routing`_). The checks that
 hold every scan flip-flop of a level on a chain therefore hold, and a register that a fix puts to use is tested by the
 shift like any other. A fix rewires D and adds loads to QN, but leaves SI, SE and CLK alone, so the chains and their
 lengths stay as they were. ``SDFH`` has no reset, so a fix that needs a register with reset gates its D with a spare
@@ -608,12 +641,12 @@ cells, for a need that few fixes have. The slice carries 186 spare flip-flops, 1
 =============  ===========  ===============================  ===========================
 level          spare flops  chain lengths with them          chain lengths without them
 =============  ===========  ===============================  ===========================
-``rule_bank``  25           1,242 and 1,243                  1,230 each
+``rule_bank``  25           1,238 and 1,247                  1,230 each
 ``hdr_pipe``   76           2,746, 2,746, 2,749 and 2,747    2,728 each
-``upf_slice``  10           241, 239, 239 and 237            236, 237, 236 and 237
+``upf_slice``  10           242, 238, 239 and 237            236, 237, 236 and 237
 =============  ===========  ===============================  ===========================
 
-The chain lengths are those of run 21, after the re-stitch by clock leaf.
+The chain lengths are those of run 22, after the re-stitch by clock leaf.
 
 The cluster counts were set for about 2% of each level's function cells with the gates alone, which are the cells
 with scan flip-flops that the start utilization counts (see `Budgets`_). With the flip-flop a cluster takes 1.736 um2
@@ -622,7 +655,7 @@ instead of 1.371 um2, and the spares take about 2.5%.
 =============  ==============  ========  ==============  ==========
 level          function cells  clusters  spares (um2)    reach (um)
 =============  ==============  ========  ==============  ==========
-``rule_bank``  1,806 um2       25        43.4 (2.4%)     16
+``rule_bank``  1,800 um2       25        43.4 (2.4%)     16
 ``hdr_pipe``   5,260 um2       76        131.9 (2.5%)    15
 ``upf_slice``  538 um2         10        17.4 (3.2%)     110
 =============  ==============  ========  ==============  ==========
@@ -654,7 +687,7 @@ the port strip and both corners. It takes 10. In the spine one stands at each ba
 registers and one at the request source registers, which steer a configuration access, so that the crossbar, the
 arbiters and the configuration unit have 6. One stands in the middle of the rows of each corner, of the port strip and
 of the channel above ``hdr_pipe``. The farthest row points, the two ends of the channel, lie 44 + 57 = 101 um from the
-corner clusters, and the bound is 110 um. No cluster stands at the timestamp registers in the channel. Their input
+corner clusters, and the bound is 110 um. No cluster stands at the timestamp registers. Their input
 hold is the slice's tightest, and with a cluster among them flat hold at FF fell from 12.2 to 6.7 ps.
 
 The spares go in at a stage of their own, after the scan stitch and before placement's repair and legalization. Each
@@ -699,7 +732,8 @@ the next flip-flop's scan input and its SI, SE and CLK are live. Only its D is t
 
 The spares take sites that legalization would otherwise give to the cells around them, so the clock tree and repair
 end differently and the worst paths move by tens of ps either way. Run 10 records the trials that decided the mix and
-the places, run 12 the figures of release 1.1 and run 21 those of release 2.0, the first with spare flip-flops.
+the places, run 12 the figures of release 1.1, run 21 the first with spare flip-flops and run 22 those of release
+2.0.
 
 Budgets
 -------
@@ -725,33 +759,37 @@ Every partition port is registered on both sides, with the partition's register 
 in the spine or the channel. The top wire is the long part (up to 224 um routed from a ``hdr_pipe`` pin to the
 crossbar in run 07), so it gets most of the period. Each port's 833 ps are split between the two sides, with 30 ps of
 setup uncertainty on top. A partition is constrained with the top's side as its input or output delay in ``func``.
-The split follows flat timing of the trial builds at 833 ps (runs 19 and 20). The last two columns give each side's
-largest use in flat timing at SS of run 20.
+The split follows flat timing of the trial builds at 833 ps (runs 19 and 20). Since run 22 the bank's responses are
+split 530 and 273 ps, 10 ps more for the bank than the 540 and 263 ps of the trials, in which the bank's side had taken
+up to 231 ps in flat timing. The last two columns give each side's largest use in flat timing at SS of run 22, over all
+four banks for a bank's ports.
 
 ==============================================  ========  ==============  ====================  ====================
 ports                                           top (ps)  partition (ps)  top's side used (ps)  partition's used (ps)
 ==============================================  ========  ==============  ====================  ====================
-bank inputs: requests, meter time, sweep limit  500       303             382                   243
-``hdr_pipe`` inputs: responses, bank status     470       333             301                   293
-``hdr_pipe`` requests to the crossbar           590       213             458                   170
-bank responses to the return registers          540       263             484                   219
-``hdr_pipe`` stream inputs                      520       283             488                   273
-``hout_ready``                                  520       283             481                   266
-``hdr_pipe`` stream outputs and ``hin_ready``   620       183             562                   174
-bank ``scan_en``                                455       348             420                   311
-``hdr_pipe`` ``scan_en``                        380       423             326                   371
-bank ``scan_in``                                540       263             444                   191
-bank ``scan_out``                               500       303             422                   242
-``hdr_pipe`` ``scan_in`` and ``scan_out``       480       323             359                   264
+bank inputs: requests, meter time, sweep limit  500       303             429.6                 267.0
+``hdr_pipe`` inputs: responses, bank status     470       333             301.0                 286.2
+``hdr_pipe`` requests to the crossbar           590       213             519.6                 175.0
+bank responses to the return registers          530       273             507.3                 248.2
+``hdr_pipe`` stream inputs                      520       283             491.5                 273.5
+``hout_ready``                                  520       283             485.4                 266.9
+``hdr_pipe`` stream outputs and ``hin_ready``   620       183             563.4                 175.0
+bank ``scan_en``                                455       348             424.4                 318.1
+``hdr_pipe`` ``scan_en``                        380       423             323.7                 377.3
+bank ``scan_in``                                540       263             497.7                 211.4
+bank ``scan_out``                               500       303             466.9                 249.5
+``hdr_pipe`` ``scan_in`` and ``scan_out``       480       323             360.8                 266.2
 ==============================================  ========  ==============  ====================  ====================
 
 The stream ports' top side holds the slice's own I/O delays, the top's port buffers, the strip's wires and the delay
 buffer in front of ``hdr_pipe``'s clock pin (see `Speed grade 1.2 GHz`_). That buffer moves about 31 ps from the
-stream outputs to the stream inputs, whose two sides together needed 818 ps of the 803 ps without it. A stream output
-once took a delay cell at each level, because both levels held it to a minimum output delay of 0, so ``hdr_pipe``
-leaves the slice's hold requirement to the top with a minimum output delay of -10 ps. The stream inputs take a
-minimum input delay of -10 ps, because behind the delay buffer they reach ``hdr_pipe`` before its mean clock arrival,
-and at -5 ps flat hold across the boundary was 3.8 ps at FF. The split is the same for all four bank copies.
+stream outputs to the stream inputs, whose two sides together needed 818 ps of the 803 ps without it (run 19). In
+run 22 the worst stream input path keeps 42.7 ps of setup across both levels and the worst stream output 73.2 ps. A
+stream output once took a delay cell at each level, because both levels held it to a minimum output delay of 0, so
+``hdr_pipe`` leaves the slice's hold requirement to the top with a minimum output delay of -10 ps. The stream inputs
+and ``hout_ready`` take a minimum input delay of -10 ps, because behind the delay buffer they reach ``hdr_pipe`` before
+its mean clock arrival. At -5 ps flat hold across the boundary was 3.8 ps at FF (run 20), and at -10 ps it is 10.2 ps
+(run 22). The split is the same for all four bank copies.
 
 The slice's scan pins stand on its west edge at y = 103 to 114 um, and the partitions' scan pins face the spine. A
 bank's scan pins lie 230 to 325 um of Manhattan distance from the slice's (261 to 290 um for ``scan_in``), and
@@ -775,7 +813,7 @@ adds the area that each flip-flop's scan twin will take and sizes the rows for 5
 check-targets`` holds each partition to 52% within one point on the layout right after the scan swap, which holds
 exactly those cells. Placement, the clock tree and
 repair add cells after that, and the spare cells come in before placement. The last two columns give the flow's own
-figure at those stages, spares included (run 21). The first
+figure at those stages, spares included (run 22). The first
 routed partitions were sized otherwise, ``hdr_pipe`` for 48% without scan flip-flops (56.6% with them) and the bank by
 its band and clock strip (25.6%).
 
@@ -783,7 +821,7 @@ its band and clock strip (25.6%).
 level          sized for                       floorplan, without scan    with scan flip-flops  placed  routed
 =============  ==============================  =========================  ====================  ======  ======
 ``hdr_pipe``   52% with scan flip-flops        44.1%                      52.0%                 55.3%   59.5%
-``rule_bank``  52% with scan flip-flops        47.2%                      52.4%                 56.4%   59.8%
+``rule_bank``  52% with scan flip-flops        47.1%                      52.4%                 58.5%   60.8%
 =============  ==============================  =========================  ====================  ======  ======
 
 Cells at first synthesis
@@ -791,16 +829,16 @@ Cells at first synthesis
 
 Cells are counted as synthesis wrote them, at the slow corner with LVT and RVT, before scan flip-flops, taps and
 repair. The top's count is its own logic, with the partitions as black boxes. Runs 01 and 04 synthesized for 1000 ps,
-and run 21 for 833 ps with release 2.0's RTL.
+and run 22 for 833 ps with release 2.0's RTL.
 
 =============  =========  ===============  ==================  ==================  ====================
 level          instances  estimate         two slots, 1.0 GHz  four slots,         four slots, 1.2 GHz
-                          per instance     (run 01)            1.0 GHz (run 04)    (run 21)
+                          per instance     (run 01)            1.0 GHz (run 04)    (run 22)
 =============  =========  ===============  ==================  ==================  ====================
-``upf_slice``  1          13,000           3,192               3,200               3,219
+``upf_slice``  1          13,000           3,192               3,200               3,214
 ``hdr_pipe``   1          22,000           24,156              24,240              24,274
-``rule_bank``  4          19,000           10,884              10,417              11,278
-slice                     about 111,000    about 70,900        69,108              72,605
+``rule_bank``  4          19,000           10,884              10,417              11,219
+slice                     about 111,000    about 70,900        69,108              72,364
 =============  =========  ===============  ==================  ==================  ====================
 
 Mapped for 833 ps the bank takes 8% more cells, and ``hdr_pipe`` and the top stay within 1% of their counts at
@@ -831,8 +869,8 @@ clock arrival, so ``hdr_pipe`` took a -25 ps minimum input delay on them (run 06
 the port strip they arrive at most 6 ps before that mean, so the minimum input delay became -15 ps (run 07). At
 1.2 GHz the top's delay buffer in front of ``hdr_pipe``'s clock pin brings the partition's registers level with the
 top's own, and the stream inputs and ``hout_ready`` then reach ``hdr_pipe`` ahead of its mean clock arrival again.
-They take a minimum input delay of -10 ps (see `Budgets`_), and flat hold across that boundary is 11.5 ps at FF
-(run 21). The script also reports the clock arrival at the registers of every level, and across the whole slice,
+They take a minimum input delay of -10 ps (see `Budgets`_), and flat hold across that boundary is 10.2 ps at FF
+(run 22). The script also reports the clock arrival at the registers of every level, and across the whole slice,
 which the sign-off command does not measure.
 
 ``make check-targets`` reads the final layout of each level. It checks that SLVT cells are at most 25% of the logic
@@ -848,20 +886,21 @@ direction, layer and shape. It reads the IR drop of each level from that level's
 against its own share and every partition's drop plus the top's against 3%. A missing report fails. It also checks the
 spare cells of each level (see `Spare cells`_).
 
-The SLVT shares below are counted from the final layouts of run 21 as the check counts them, over the logic cells
-without taps, decap and fill, because ``make check-targets`` was not run on that build.
+The SLVT shares below are those of ``make check-targets`` on the final layouts of run 22, over the logic cells without
+taps, decap and fill.
 
 =============  ====================  =========
 level          SLVT cells            share
 =============  ====================  =========
-``rule_bank``  840 of 14,229         5.9%
+``rule_bank``  1,702 of 14,603       11.7%
 ``hdr_pipe``   1,712 of 32,349       5.3%
-``upf_slice``  1,366 of 6,060        22.5%
-slice          6,438 of 95,325       6.8%
+``upf_slice``  1,392 of 6,398        21.8%
+slice          9,912 of 97,159       10.2%
 =============  ====================  =========
 
 The top's share is the highest because setup repair moves the stream-port buffers onto SLVT, and about 1,160 of its
-1,366 SLVT cells are those buffers. Across the slice, with the four banks counted, the share is 6.8%.
+1,392 SLVT cells are those buffers. The bank's share rose from 5.9% in run 21 (840 of 14,229 cells), and across the
+slice, with the four banks counted, the share is 10.2%.
 
 ``make ir-default-activity`` estimates the bank's static drop with every cell at the timer's default activity, which
 sign-off does not measure (see `Layers and power`_), and ``make check-handoff-sdc`` loads every hand-off constraints
@@ -914,10 +953,11 @@ What remained were the ports, and one structure that the clock could not carry.
 The fixes
 ~~~~~~~~~
 
-Synthesis maps every level for 833 ps with LVT and RVT, as before. Setup repair may swap a cell to SLVT, and hold
-repair and the clock tree may not. Repair first closes setup with the delay cells barred and then hold with them free,
-because with them free in every repair they became port buffers and slew repeaters, and one stream input took four of
-them in a row. `Flat timing and targets`_ gives the SLVT share of each level and of the slice.
+Synthesis maps every level for 833 ps with LVT and RVT, as before. The layout flow opens SLVT to every repair step at
+every level, and the clock tree keeps to LVT (see `Layers and power`_). Repair first closes setup with the delay cells
+barred and then hold with them free, because with them free in every repair they became port buffers and slew repeaters,
+and one stream input took four of them in a row. `Flat timing and targets`_ gives the SLVT share of each level and of
+the slice.
 
 ``hin_valid`` reached the enables of the beat registers' clock gates 18 ps late. A gate is clocked near the tree's
 root, 166 ps before the registers that it feeds, and its setup is 65 ps, so a port cannot reach its enable in the same
@@ -925,11 +965,14 @@ cycle after a 540 ps input delay. The gates now open whenever the port is ready 
 is read only after its write strobe, which still takes ``hin_valid``, so nothing seen at a port changes, and the bench
 and its mutants pass as before. This is the one RTL change of the grade.
 
-The stream inputs run from the slice's pins, after the 450 ps input delay, through the top's port buffers into the
-beat registers of ``hdr_pipe``, and were 15 ps short across both levels in flat timing. The top's tree clocked the
-registers of ``hdr_pipe`` about 31 ps before its own, which the inputs lost and the outputs gained. The top's clock
-step now measures that lag after the tree and puts delay buffers in front of ``u_hdr_pipe/clk`` until it is less than
-half a buffer, one BUFx4 in practice. The stream outputs, whose real margin was 37 ps, pay for it.
+The stream inputs run from the slice's pins, after the 450 ps input delay, through the top's port buffers into the beat
+registers of ``hdr_pipe``, and were 15 ps short across both levels in flat timing. The top's tree clocked the registers
+of ``hdr_pipe`` about 31 ps before its own, which the inputs lost and the outputs gained. The top's clock step now
+measures that lag after the tree and puts delay buffers in front of ``u_hdr_pipe/clk`` until it is less than half a
+buffer, one BUFx4 of about 31 ps in practice, so what is left lies within 16 ps either way (4.7 ps in run 22). The
+stream outputs pay for it. In flat timing of run 22 the inputs keep 42.7 ps across both levels and the outputs 73.2 ps,
+so either way the rest of the lag stays inside both. Each level's sign-off holds its own port registers to 5% of the
+period from its mean, and the skew between the two levels of a stream port is judged by flat timing and the budgets.
 
 ``hdr_pipe``'s stream pins stand at least four tracks apart, its cells are placed at a lower density, and its wide
 and-or cells keep a site free on both sides, because global routing overflowed after the tree by 3 to 7 tracks where
@@ -938,13 +981,28 @@ the south edge.
 
 The slice keeps the outline and pins of release 1.2, so that either grade fits the same place in the DPU. The top's
 floorplan takes its die and every pin from release 1.2's abstract, and the spine takes the width that the banks leave.
-The bank, sized for 52% of its cells synthesized at 833 ps, is 171.720 um wide, 1.782 um more than before, so the
-spine narrows from 24.03 to 20.47 um. It carries the 545 ``hdr_pipe`` signals on 55% of its M3 and M5 tracks.
+The bank, sized for 52% of its cells synthesized at 833 ps, is 171.612 um wide, 1.674 um more than before, so the
+spine narrows from 24.03 to 20.68 um. It carries the 545 ``hdr_pipe`` signals on 54% of its M3 and M5 tracks.
 
-The clock trees keep their 30 ps skew bound, 3.6% of the new period and under the 5% that sign-off allows between the
-registers of a port. The meter time still counts ticks of ``ts_ns`` and does not follow the clock. A sweep pass at
-2^19 slots takes 256 x 2^19 x 1.667 ns = 224 ms, 2^21.7 ticks, so the bound of 19 keeps its margin, and one slot in
-2^19 + 1 still leaves 599.999 Mpps.
+``hdr_pipe``'s tree keeps its 30 ps skew bound, 3.6% of the new period and under the 5% that sign-off allows between the
+registers of a port, and the bank's is built to 25 ps. The top's tree reads 42.5 ps at sign-off, over its bound, while
+its port registers stay within that 5% (see `Clock tree and routing`_). The meter time still counts ticks of ``ts_ns``
+and does not follow the clock. A sweep pass at 2^19 slots takes 256 x 2^19 x 1.667 ns = 224 ms, 2^21.7 ticks, so the
+bound of 19 keeps its margin, and one slot in 2^19 + 1 still leaves 599.999 Mpps.
+
+Closure of the top
+~~~~~~~~~~~~~~~~~~
+
+The top was signed off at 833 ps after a series of builds (run 22). Its tree takes only drive 8 and 12 buffers in
+clusters of up to 80 um (see `Clock tree and routing`_), the gap between the bank rows is blocked and the timestamp
+registers stand in their strip along the west edge (see `Top`_), and a spare flip-flop no longer ends a chain.
+
+With the registers beside their pins, the timestamp inputs needed delay for hold instead. The minimum input delay of
+0 ps counts from the slice's mean clock arrival, and the derates on the registers' own clock branches leave about
+38 ps of hold to find at FF, against 158 ps of setup slack at SS. Hold repair found it from a tree that the clock step,
+on placement parasitics, timed up to 44 ps late at FF, and put in 110 to 163 ps of cells at SS, so setup missed by 0.1
+to 7.6 ps from one build to the next. Each timestamp input now runs through its port buffer and one HB4xp67 (RVT),
+both put in at placement and held with their nets from repair. At placement the delay cell takes 103 ps at SS.
 
 
 RTL freeze
@@ -958,7 +1016,7 @@ alone (see `Speed grade 1.2 GHz`_). Coverage is above 90% of lines and branches 
 CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
 
 The outline of the slice is 366.066 x 300.510 um (110,007 um2, aspect 1.218), the same as in release 1.2. ``hdr_pipe``
-is 184.356 x 96.120 um and each bank 171.720 x 92.340 um, each partition sized for 52% utilization of its cells
+is 184.356 x 96.120 um and each bank 171.612 x 92.340 um, each partition sized for 52% utilization of its cells
 synthesized at 833 ps (see `Floorplan`_). The first routed outline, 381.078 x 357.210 um, gave way to release 1.0's
 without an RTL change, and release 1.2's partitions (183.978 x 96.120 and 169.938 x 92.340 um) gave way to these in
 the same way.
