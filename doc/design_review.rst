@@ -334,23 +334,24 @@ decision of the plan.
        moved to the inputs) an overshoot of more than 6 ps would fail the outputs, and the text's margins did not match
        the budget table.
      - medium
-     - The plan gives the lag left (2.3 ps in run 21) and the margins of run 21 across both levels, 42 ps on the inputs
-       and 71 ps on the outputs, which hold the 16 ps either way. The skew between the two levels of a stream port is
-       judged by flat timing against the budgets, and each level's sign-off holds its own port registers.
+     - The plan gives the lag left (4.7 ps in run 22) and the margins of run 22 across both levels, 42.7 ps on the
+       inputs and 73.2 ps on the outputs, which hold the 16 ps either way. The skew between the two levels of a stream
+       port is judged by flat timing against the budgets, and each level's sign-off holds its own port registers.
      - ``make flat-timing``; sign-off ``clocks`` at every level
    * - G2
      - At a minimum input delay of -5 ps flat hold on the stream inputs was 3.8 ps, so they reach ``hdr_pipe`` more than
        10 ps before its mean clock arrival once its repair margin is counted, and the plan still gave release 1.2's
        -15 ps with 9 ps of room. ``hout_ready`` takes the same path.
      - medium
-     - The stream inputs and ``hout_ready`` take -10 ps, and flat hold across that boundary is the bound: 11.5 ps at FF
-       in run 21. The plan's text of release 1.2 is replaced.
+     - The stream inputs and ``hout_ready`` take -10 ps, and flat hold across that boundary is the bound: 10.2 ps at FF
+       in run 22. The plan's text of release 1.2 is replaced.
      - ``make flat-timing`` (hold at FF, top to ``u_hdr_pipe``)
    * - G3
      - The plan's only figure for the bank's clock skew was 30.0 ps, at the 30 ps bound, and nothing in the grade
        lowered it.
      - medium
-     - The bank's tree is built to a skew of 25 ps, below the 30 ps of the plan.
+     - The bank's tree is built to a skew of 25 ps, below the 30 ps of the plan. Sign-off reads 24.5 ps in run 22,
+       with 17.8 ps of setup slack.
      - sign-off ``clocks`` of ``rule_bank_1g2`` (``clock_skew_ns``)
    * - G4
      - The spare flip-flops were said to carry no dont_touch while the check held every spare to it, they had no name,
@@ -363,13 +364,13 @@ decision of the plan.
      - The RTL freeze and the top's floorplan table gave release 1.2's figures (bank 169.938 um, spine 24.03 um, 47% of
        its tracks), and the SLVT shares that the grade relies on were not stated.
      - low
-     - The plan gives the 2.0 outlines, the spine at 20.466 um (55%), the RTL change and the SLVT share of each level
-       and of the slice.
+     - The plan gives the 2.0 outlines, the spine at 20.682 um (54% of its tracks in run 22), the RTL change and the
+       SLVT share of each level and of the slice.
      - ``make check-targets`` (outline and pins against release 1.2, SLVT per level and across the slice)
    * - G6
      - Hold is repaired to 5 ps on the routes, while flat timing reads hold 4 to 6 ps worse than a partition alone, so a
        path can pass alone and fail flat.
      - low
-     - No change: flat timing judges every path of the slice at FF and must pass. It reads 10.8 ps at worst in run 21,
+     - No change: flat timing judges every path of the slice at FF and must pass. It reads 10.2 ps at worst in run 22,
        so the 5 ps margin stands.
      - ``make flat-timing`` (hold at FF)

@@ -6,8 +6,8 @@ The slice is a hard block of the DPU in ASAP7 at 1.2 GHz, release 2.0. A DPU car
 levels (the top ``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``) and is handed over as one block
 with one abstract. The two slices share no signal. The ports and registers are specified in Gwyniad-UPF interface and
 the floorplan and budgets in Gwyniad-UPF plan. Release 2.0 keeps the outline and every pin of release 1.2, the
-1.0 GHz grade, so a slice of either grade drops into the same place in the DPU. Figures come from run 21, the build
-and sign-off of commit c1d03b2 (see `Sources of the figures`_).
+1.0 GHz grade, so a slice of either grade drops into the same place in the DPU. Figures come from run 22, the build
+and sign-off of commit ede84b9 (see `Sources of the figures`_).
 
 Placement in the DPU
 --------------------
@@ -64,32 +64,33 @@ straps densely. The plan takes a crossing at least every 20 um along each strap.
 that lie in different places and bounds the drop from above.
 
 =================================  =====  ===============  ===============
-level (run 21 sign-off)            share  VDD              VSS
+level (run 22 sign-off)            share  VDD              VSS
 =================================  =====  ===============  ===============
 ``hdr_pipe``                       1%     0.78% (5.48 mV)  0.94% (6.55 mV)
-``rule_bank``                      1%     0.20% (1.40 mV)  0.22% (1.53 mV)
-``upf_slice``                      2%     not run          not run
-worst partition plus the top       3%     not measured     not measured
+``rule_bank``                      1%     0.19% (1.35 mV)  0.18% (1.29 mV)
+``upf_slice``                      2%     1.59% (11.1 mV)  1.72% (12.0 mV)
+worst partition plus the top       3%     2.38%            2.65%
 =================================  =====  ===============  ===============
 
 The grid was planned for 2.5 mW a macro. At 1.2 GHz the sign-off limits state 3.0 mW a macro, 1.2 times the 1.0 GHz
 figure. Sign-off counts each macro at its Liberty power under the workload's activity plus that 3.0 mW, on average
-6.45 mW for a bank memory and 6.71 mW for a delay memory. The power of one slice on the sustained
+6.44 mW for a bank memory and 6.71 mW for a delay memory. The power of one slice on the sustained
 workload (6,000 headers at one every two cycles, mode ``func``, TT 0.70 V 25 C) is below.
 
 =================================  ==========  ===========  ==========
-level (run 21 sign-off)            total (mW)  macros (mW)  cells (mW)
+level (run 22 sign-off)            total (mW)  macros (mW)  cells (mW)
 =================================  ==========  ===========  ==========
-``rule_bank``, each copy           49.42       45.16        4.26
+``rule_bank``, each copy           49.57       45.10        4.47
 ``hdr_pipe``                       47.35       26.82        20.53
-``upf_slice``, its own cells       not run                  not run
-partitions of one slice            245.03      207.48       37.57
+``upf_slice``, its own cells       3.92                     3.92
+one slice                          249.53      207.21       42.32
 =================================  ==========  ===========  ==========
 
 The bank's M5 straps stand in every column of its rows (Gwyniad-UPF design review, finding B2), so its drop stays
 well inside its share at higher activity too. With every cell at the timer's default activity, which gave the bank's
 cells 10.13 mW in place of the workload's 3.32 mW at 1.0 GHz, ``make ir-default-activity`` read 0.42% on VDD in
-run 12, an estimate beside sign-off's own check.
+run 12, an estimate beside sign-off's own check. At 1.2 GHz with 3.0 mW a memory it reads 0.81% on VDD and 0.89% on
+VSS (run 22).
 
 Clock
 -----
@@ -102,15 +103,16 @@ nets). The SRAM cells take 0.90 and 1.10 instead, because their models are typic
 =================  ==========================================  ========================================
 corner             latency, mean at the top's registers        all registers of the slice (flat run)
 =================  ==========================================  ========================================
-SS 0.63 V 100 C    400.6 ps                                    347.2 to 460.0 ps
-TT 0.70 V 25 C     293.5 ps                                    not measured
-FF 0.77 V 0 C      233.2 ps                                    207.9 to 271.1 ps
+SS 0.63 V 100 C    426.2 ps                                    363.7 to 489.1 ps
+TT 0.70 V 25 C     318.0 ps                                    not measured
+FF 0.77 V 0 C      256.5 ps                                    216.3 to 293.3 ps
 =================  ==========================================  ========================================
 
 The latencies are those that the hand-off constraints give in their comments. Sign-off measured a skew of 25.5 ps in
-``hdr_pipe`` and 29.4 ps in a bank, against the plan's bound of 30 ps a level, and at most 17.3 ps between a port
-register and its level's mean arrival (limit 41.65 ps, 5% of the period). The top was not signed off in run 21. Across
-the whole slice the flat run reads arrival times spread over 112.8 ps at SS and 63.2 ps at FF.
+``hdr_pipe``, 24.5 ps in a bank and 42.5 ps at the top, against the plan's bound of 30 ps in ``hdr_pipe`` and the top
+and 25 ps in the bank, so the top's is over its bound. Every port register lies within 34.9 ps of its level's mean
+arrival (limit 41.65 ps, 5% of the period), the top's the farthest. Across the whole slice the flat run reads arrival
+times spread over 125.4 ps at SS and 76.9 ps at FF.
 
 Inside the slice the top puts one delay buffer (a BUFx4) in front of ``hdr_pipe``'s clock pin after its tree, which
 brings ``hdr_pipe``'s registers level with the top's own. It is part of the slice's tree and of its timing views, so
@@ -154,7 +156,7 @@ ports                                           top (ps)  partition (ps)  minimu
 bank inputs: requests, meter time, sweep limit  500       303             0
 ``hdr_pipe`` inputs: responses, bank status     470       333             0
 ``hdr_pipe`` requests to the crossbar           590       213             0
-bank responses to the return registers          540       263             0
+bank responses to the return registers          530       273             0
 ``hdr_pipe`` stream inputs                      520       283             -10
 ``hout_ready``                                  520       283             -10
 ``hdr_pipe`` stream outputs and ``hin_ready``   620       183             -10
@@ -169,11 +171,11 @@ bank ``scan_out``                               500       303             0
 bank's once for each instance), times setup at SS and hold at FF in both modes with the slice's hand-off constraints,
 and requires positive slack on all paths. It also measures both sides of each partition pin at the partition's own port
 buffer and fails in mode ``func`` where either side of any port exceeds its share. The top's flow holds its own side of
-every port, so the shares hold by construction and not by the partitions' leftover time. The flat run of run 21 passed
-with +1.3 ps of setup at SS and +10.8 ps of hold at FF, and no share was exceeded. The least margin is 10.1 ps, on
-``hdr_pipe``'s side of its stream outputs (172.9 ps of 183 ps at ``hout_data[204]``), and its side of the stream inputs
-keeps 10.5 ps (272.5 ps of 283 ps). The scan ports' top side took up to 436.7 ps into a bank's ``scan_in`` and 426.3 ps
-out of its ``scan_out``.
+every port, so the shares hold by construction and not by the partitions' leftover time. The flat run of run 22 passed
+with +7.2 ps of setup at SS and +10.2 ps of hold at FF, and no share was exceeded. The least margin is 8.0 ps, on
+``hdr_pipe``'s side of its stream outputs (175.0 ps of 183 ps at ``hout_data[204]``), and its side of the stream inputs
+keeps 9.5 ps (273.5 ps of 283 ps at ``hin_data[396]``). The scan ports' top side took up to 497.7 ps into a bank's
+``scan_in`` and 466.9 ps out of its ``scan_out``.
 
 Reset
 -----
@@ -195,8 +197,8 @@ straight to its pair of slice pins, and no chain crosses a level boundary, so no
 chains    level                               flip-flops per chain
 ========  ==================================  ==========================
 0 to 3    ``hdr_pipe``                        2,746 to 2,749
-4 to 11   ``u_bank0`` to ``u_bank3``, 2 each  1,242 and 1,243
-12 to 15  ``upf_slice``                       237 to 241
+4 to 11   ``u_bank0`` to ``u_bank3``, 2 each  1,238 and 1,247
+12 to 15  ``upf_slice``                       237 to 242
 ========  ==================================  ==========================
 
 The counts include the spare flip-flops, one in each spare cluster, which sit on the chains like any other register.
@@ -312,17 +314,17 @@ with this check, and ``make check-handoff-sdc-cases`` shows it failing on the ba
 Threshold voltages
 ------------------
 
-Synthesis maps every level to LVT and RVT. At 1.2 GHz repair may swap a cell to SLVT where a path needs it, and the
-clock tree uses LVT buffers. The requirement allows SLVT on at most 25% of the cells, and ``make check-targets``
+Synthesis maps every level to LVT and RVT. At 1.2 GHz every repair step of the layout flow may use SLVT cells, and
+the clock tree uses LVT buffers. The requirement allows SLVT on at most 25% of the cells, and ``make check-targets``
 holds each level and the whole slice to it, counting every partition instance.
 
 =============  ====================  =========
-level          SLVT cells (run 21)   share
+level          SLVT cells (run 22)   share
 =============  ====================  =========
-``rule_bank``  840 of 14,229         5.9%
+``rule_bank``  1,702 of 14,603       11.7%
 ``hdr_pipe``   1,712 of 32,349       5.3%
-``upf_slice``  1,366 of 6,060        22.5%
-slice          6,438 of 95,325       6.8%
+``upf_slice``  1,392 of 6,398        21.8%
+slice          9,912 of 97,159       10.2%
 =============  ====================  =========
 
 The shares are counted from the final layouts over the logic cells without taps, decap and fill, as the check counts
@@ -335,18 +337,18 @@ Estimates
 ---------
 
 All timing and power figures above rest on the typical-only SRAM models and are estimates. The power and IR drop also
-rest on the 2.5 mW added to each macro, on activity without cell delays (no glitch power) and on ideal supplies along
+rest on the 3.0 mW added to each macro, on activity without cell delays (no glitch power) and on ideal supplies along
 the straps. Power was measured at TT only, and the whole-slice clock arrival at TT, the dynamic IR drop and the drop in
-the DPU's M8 mesh were not measured. In run 21 the sign-off bench measured a lookup of 8 cycles at each bank on the RTL,
-and its runs on the netlists of the bank and of ``hdr_pipe`` passed, with the check that beat 0 leaves 29 cycles after
-``a1``. The project's netlist checks were not run on that build.
+the DPU's M8 mesh were not measured. In run 22 the sign-off bench measured a lookup of 8 cycles at each bank and its
+runs on the netlists of every level passed, with the check that beat 0 leaves 29 cycles after ``a1``. On the routed
+netlists the project's checks shifted every chain, found no control output unknown after reset and read 8 cycles at
+every bank as candidate A and B.
 
 Sources of the figures
 ----------------------
 
-Every figure comes from run 21, the build of commit c1d03b2 with its hand-off and the sign-off of both partitions
-through their 1.2 GHz configurations, unless the text names another run. The sources are the sign-off command's report
-of each partition, ``make flat-timing``, the final layouts, the abstracts and the hand-off views of that build. The
-top was not signed off in run 21, and ``make check-targets``, ``make check-netlist`` and ``make ir-default-activity``
-were not run on that build, so the figures that only they give are missing or come from the run that the text names.
-Both partitions passed sign-off.
+Every figure comes from run 22, the build of commit ede84b9 with its hand-off and the sign-off of every level through
+its 1.2 GHz configuration, unless the text names another run. The sources are the sign-off command's report of each
+level, ``make flat-timing``, ``make check-targets``, ``make check-netlist``, ``make ir-default-activity``, the final
+layouts, the abstracts and the hand-off views of that build. All three levels passed sign-off. The release run of
+release 2.0 is run 23.

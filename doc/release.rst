@@ -7,8 +7,9 @@ Release 2.0
 Release 2.0 is the Gwyniad-UPF slice at 1.2 GHz, one header every two cycles at 600 Mpps, which carries 400 Gb/s of
 64-byte frames (595.24 Mpps with preamble and gap). It has the function of release 1.2, with that release's change in
 its RTL, and is built as new base layers of every level at 833 ps, in the outline and with the pins of release 1.2.
-Its release run is run 22, one ``make signoff`` from a clean checkout of the release commit, which gives the commit
-and the figures of the release. The figures below are those of run 21, the build and sign-off of commit c1d03b2.
+Its release run is run 23, one ``make signoff`` from a clean checkout of the release commit. The figures below are
+those of run 22, the closure of the top and the build and sign-off of every level at commit ede84b9
+(``runs/22-closure-top-833ps.rst``).
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -21,17 +22,23 @@ Changes from release 1.2
 - RTL. The clock gates of ``hdr_pipe``'s beat registers open on ready alone (commit 26598d7), because ``hin_valid``
   reached their enables 17.5 ps late at 833 ps. A beat is read only after its write strobe, which still takes
   ``hin_valid``.
-- Synthesis and repair. Every level is synthesized for 833 ps with LVT and RVT. Repair may swap a cell to SLVT, and
-  it closes setup with the hold delay cells barred and then hold with them free.
-- Floorplan. The slice keeps release 1.2's outline and every pin. The bank, sized for its cells at 833 ps, is
-  171.720 um wide, and the spine narrows to 20.466 um. ``hdr_pipe`` is 184.356 um wide, its stream pins stand four
-  tracks apart, its edit window band is placed at 55% density, its wide and-or cells keep two sites free, and global
-  routing holds back 10% of its M5 and M6. The bank's pins stand two tracks apart.
-- Clock tree. The top puts a delay buffer in front of ``hdr_pipe``'s clock pin, which brings ``hdr_pipe``'s registers
-  level with the top's own. The bank's tree is built to 25 ps of skew.
-- Budgets. The partition budgets are derived again from flat timing at 833 ps, one set for both modes. The stream
-  inputs and ``hout_ready`` of ``hdr_pipe`` take a minimum input delay of -10 ps, and hold on the routes is repaired to
-  5 ps at every level.
+- Synthesis and repair. Every level is synthesized for 833 ps with LVT and RVT. SLVT is open to every repair step of
+  the layout flow at every level, and the clock tree keeps to LVT buffers. Repair closes setup with the hold delay
+  cells barred and then hold with them free. The bank's input port nets are held from repair, which may resize a port
+  buffer but puts no cell between the port and it. Each timestamp input of the top runs through its port buffer and
+  one HB4xp67 delay cell, both held from repair.
+- Floorplan. The slice keeps release 1.2's outline and every pin, each pin shape written exactly as release 1.2's
+  abstract has it. The bank, sized for its cells at 833 ps, is 171.612 um wide, and the spine narrows to 20.682 um.
+  The gap between the bank rows is blocked on M2 to M7 once the grid stands, and the 24 timestamp registers are held
+  in a 12 um strip along the west edge. ``hdr_pipe`` is 184.356 um wide, its stream pins stand four tracks apart, its
+  edit window band is placed at 55% density, its wide and-or cells keep two sites free, and global routing holds back
+  10% of its M5 and M6. The bank's pins stand two tracks apart, the lowest 6 um from its corner.
+- Clock tree. The top's tree takes drive 8 and 12 buffers and clusters sinks within 80 um, and the top puts a delay
+  buffer in front of ``hdr_pipe``'s clock pin, which brings ``hdr_pipe``'s registers level with the top's own. The
+  bank's tree is built to 25 ps of skew. No spare flip-flop starts or ends a scan chain.
+- Budgets. The partition budgets are derived again from flat timing at 833 ps, one set for both modes, and the bank's
+  responses are split 530 ps outside and 273 ps inside. The stream inputs and ``hout_ready`` of ``hdr_pipe`` take a
+  minimum input delay of -10 ps, and hold on the routes is repaired to 5 ps at every level.
 - Spare flip-flops. Every spare cluster holds one ``SDFHx1`` on a scan chain, so a fix that needs a register can be
   made in metal. The spare lists mark a flip-flop as used once its D has left its cluster's low tie net.
 - Checks. ``make check-targets`` holds the SLVT share across the slice and compares the slice's abstract with
@@ -47,26 +54,28 @@ Figures
 ~~~~~~~
 
 ==========================  ==================  ==================  ==================
-figure (run 21)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
+figure (run 22)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
 ==========================  ==================  ==================  ==================
-verdict                     SIGNOFF PASS        SIGNOFF PASS        not run
+verdict                     SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
 configuration               ``rule_bank_1g2``   ``hdr_pipe_1g2``    ``upf_slice_1g2``
-die (um)                    171.720 x 92.340    184.356 x 96.120    366.066 x 300.510
+die (um)                    171.612 x 92.340    184.356 x 96.120    366.066 x 300.510
 start utilization           52.4%               52.0%               not sized by it
-setup WNS at SS, ``func``   +4.6 ps             +5.5 ps             +1.3 ps, flow
-hold WNS at FF              +14.9 ps            +10.3 ps            not recorded
-clock skew                  29.4 ps             25.5 ps             not run
-static IR drop, worst rail  0.22%               0.94%               not run
-placed cells                14,229              32,349              6,060
-SLVT share                  5.9%                5.3%                22.5%
+setup WNS at SS, ``func``   +17.8 ps            +5.5 ps             +12.9 ps
+hold WNS at FF              +10.2 ps            +10.3 ps            +7.1 ps
+clock skew                  24.5 ps             25.5 ps             42.5 ps
+static IR drop, worst rail  0.19%               0.94%               1.72%
+power at TT, workload       49.6 mW             47.4 mW             249.5 mW, slice
+placed cells                14,603              32,349              6,398
+SLVT share                  11.7%               5.3%                21.8%
 spare cells, used           425, 0              1,292, 0            170, 0
 ==========================  ==================  ==================  ==================
 
-The top's setup figure is its own flow's, against its held budgets. Flat timing across the three levels meets setup
-by +1.3 ps at SS and hold by +10.8 ps at FF, and every partition port keeps both sides within its budget, the least
-by 10.1 ps. The sign-off bench gives 2.0 cycles a header over 6,000 headers, 600 Mpps at 833 ps, and 8 lookup cycles
-at every bank. The slice is 110,007 um2 with an aspect ratio of 1.218, release 1.2's outline, and its SLVT share is
-6.8% with the four banks counted. After run 21 the bank's tree is built to 25 ps of skew (commit d708527).
+Flat timing across the three levels meets setup by +7.2 ps at SS and hold by +10.2 ps at FF, and every partition port
+keeps both sides within its budget, the least by 8.0 ps. The sign-off bench gives 2.0 cycles a header over 6,000
+headers, 600.24 Mpps at 833 ps, and 8 lookup cycles at every bank, and on the routed netlists every bank answers in 8
+cycles as candidate A and B. The slice is 110,007 um2 with an aspect ratio of 1.218, and its LEF equals release 1.2's
+in size and every pin shape. Its SLVT share is 10.2% with the four banks counted, and the static drop adds up to 2.65%
+at worst, through ``hdr_pipe`` and the top.
 
 Open items
 ~~~~~~~~~~
@@ -76,15 +85,20 @@ These stay open in release 2.0, each for the reason given.
 - The SRAM views are typical only and are derated by 10% at every corner, so the macros' timing and power are
   estimates.
 - Dynamic IR drop, power at SS and FF, and the clock arrival across the slice at TT were not measured.
-- The top's flow holds its side of the port budgets with the slow corner's partition latency at every corner, so its
-  own setup figures at FF read a few ps short where sign-off and flat timing, which judge the budgets at SS, pass
-  (design review C2).
-- Setup margins are thin at 833 ps. Flat timing met setup by 1.3 ps and the partitions by 4.6 and 5.5 ps at sign-off
-  (run 21). Built to 25 ps of skew, a trial of the bank read 20.7 ps.
+- The top's flow holds its side of the port budgets with the slow corner's partition latency at every corner (design
+  review C2). Its own figures read +0.1 ps of setup at SS (``u_bank2/scan_out[0]`` to ``scan_out[8]``) and -23.3 ps
+  at FF (``hout_data[49]``), where sign-off and flat timing, which judge the budgets at SS, pass.
+- Margins are thin at 833 ps. Flat timing meets setup by 7.2 ps, ``hdr_pipe`` meets it by 5.5 ps at sign-off, and
+  the top meets hold by 7.1 ps on the timestamp inputs.
+- The top's tree reads 42.5 ps of skew at sign-off, above the 30 ps of the plan. Its port registers keep within
+  34.9 ps of the level's mean (limit 41.65 ps), and flat timing passes.
 - ``hdr_pipe``'s static drop reads 0.94% on VSS against its 1% share, at the port buffers of the stream inputs on the
-  south edge, with each memory at 3.0 mW.
-- After the clock tree, global route leaves 1 track over on M4 in the top's spine beside the crossbar. Detailed
-  routing clears it with no DRC.
+  south edge, with each memory at 3.0 mW, and through ``hdr_pipe`` and the top the drop adds up to 2.65% of 3%.
+- After the clock tree, global route of the top leaves 1 track over on one edge at the south-east corner of
+  ``u_bank2`` beside the spine. Detailed routing clears it with no DRC.
+- Sign-off's equivalence of a partition's routed netlist to its RTL rests on random simulation for a few compare
+  points: 84 of 8,526 in the bank (the meter refill registers ``u_update.s3_refill_c``) and 2 of 34,676 in
+  ``hdr_pipe`` (``u_back.u_result.outer_sum[14]`` and ``[16]``), with no difference in 64 runs of 20,000 cycles.
 
 Release 1.2
 -----------

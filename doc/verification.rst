@@ -187,9 +187,9 @@ Coverage
 
 The sign-off coverage check of each level counts the modules of that level, against a bar of 90% of lines and of
 branch arms, with no exclusion. The check of ``upf_slice`` counts every module of the slice, and in release 1.2 the
-twelve runs reached all 817 lines and all 315 branch arms (run 17). In run 21 they reached all 283 lines and 111
-branch arms of ``rule_bank`` and all 431 lines and 192 branch arms of ``hdr_pipe``. The top was not signed off in
-run 21. Toggle coverage is not measured, because every module has procedures and branches.
+twelve runs reached all 817 lines and all 315 branch arms (run 17). In run 22, at 1.2 GHz, they reached all 283 lines
+and 111 branch arms of ``rule_bank``, all 431 lines and 192 branch arms of ``hdr_pipe`` and all 817 lines and 315
+branch arms of the slice. Toggle coverage is not measured, because every module has procedures and branches.
 
 Mutants
 -------
@@ -206,12 +206,12 @@ level          release (run)             all          control          survivors
 ``rule_bank``  1.1 (run 12)              29 of 30     15 of 20         6
 ``hdr_pipe``   1.1 (run 12)              30 of 30     19 of 20         1
 ``upf_slice``  1.1 (run 12)              30 of 30     18 of 20         2
-``rule_bank``  2.0 at 1.2 GHz (run 21)   29 of 30     15 of 20         6
-``hdr_pipe``   2.0 at 1.2 GHz (run 21)   30 of 30     19 of 20         1
+``rule_bank``  2.0 at 1.2 GHz (run 22)   29 of 30     15 of 20         6
+``hdr_pipe``   2.0 at 1.2 GHz (run 22)   30 of 30     19 of 20         1
+``upf_slice``  2.0 at 1.2 GHz (run 22)   30 of 30     18 of 20         2
 =============  ========================  ===========  ===============  ==============
 
-In run 21 the survivors are the same mutants as in release 1.1 and are described below. The top was not signed off in
-run 21.
+In run 22 the survivors are the same mutants as in release 1.1 and are described below.
 
 The ``sweep``, ``refill`` and ``precedence`` runs were written for mutants that had survived the first ten runs.
 
@@ -292,8 +292,8 @@ of each Vt and with the macro models of ``tb/models/``. ``make check-scan`` hold
 and shifts a walking one followed by a random word, twice as long as the longest chain, into every ``scan_in``. Each
 ``scan_out`` must repeat its own input after exactly the length that the spares stage wrote once it had put the spare
 flip-flops on the chains, and those lengths must add up to the number of scan flops. With the spare flip-flops the
-chains of run 21 are 1,242 and 1,243 flops in ``rule_bank``, 2,746 to 2,749 in ``hdr_pipe``, and 237 to 241 in the
-top's own logic.
+chains of run 22 are 1,238 and 1,247 flops in ``rule_bank``, 2,746 to 2,749 in ``hdr_pipe``, and 237 to 242 in the
+top's own logic, 5,562 bits in all.
 
 ``make check-reset-x`` starts the whole slice from unknown values and holds ``rst_n`` low for 16 cycles, with
 ``hout_ready`` low, then sends 48 headers while ``hout_ready`` changes at random. From the fifth cycle of reset on,
@@ -303,11 +303,11 @@ registers, which reset leaves alone.
 
 ``make check-latency`` sends downlink headers that miss, one at a time, until every bank has answered at least four
 lookups as candidate A and four as candidate B. It counts the cycles from ``req_valid`` at ``u_hdr_pipe`` to its
-response register, and every count must be 8. On the routed netlists of release 1.1 (commit 75ea952, run 12) all
-54 lookups took 8 cycles, as they did in release 1.0 (run 08). The table below is release 1.1's. The netlist checks
-were not run on the build of run 21. At 1.2 GHz the sign-off bench measured 8 lookup cycles at every bank on the
-RTL, and passed all twelve runs on the synthesized and final netlists of the bank and of ``hdr_pipe`` from four
-starting states, with its check that beat 0 leaves 29 cycles after ``a1``.
+response register, and every count must be 8. On the routed netlists of release 2.0 (commit ede84b9, run 22) all
+54 lookups took 8 cycles, as they did in releases 1.0 and 1.1 (runs 08 and 12), and the table below is run 22's. The
+sign-off bench also measured 8 lookup cycles at every bank on the RTL, and passed all twelve runs on the synthesized
+and final netlists of every level from four starting states, with its check that beat 0 leaves 29 cycles after
+``a1``.
 
 ==============  ==============  ==============  ===============  ===============
 bank instance   candidate A     lookups as A    candidate B      lookups as B
@@ -318,11 +318,11 @@ bank instance   candidate A     lookups as A    candidate B      lookups as B
 ``u_bank3``     8 cycles        4               8 cycles         8
 ==============  ==============  ==============  ===============  ===============
 
-Flat timing holds across every bank instance on the same netlists (``make flat-timing`` in run 12). Each bank's
+Flat timing (``make flat-timing``) holds across every bank instance. On the netlists of release 1.1 (run 12) each bank's
 ports keep at least 47.2 ps of hold slack at FF and 211.0 ps of setup slack at SS across the boundary, and the whole
-slice meets setup by 36.2 ps and hold by 12.2 ps. On the netlists of run 21, at 833 ps, the whole slice meets setup by
-1.3 ps and hold by 10.8 ps, and each bank's ports keep at least 47.9 ps of hold slack and 75.9 ps of setup slack
-across the boundary.
+slice meets setup by 36.2 ps and hold by 12.2 ps. On the netlists of run 22, at 833 ps, the whole slice meets setup by
+7.2 ps and hold by 10.2 ps, and each bank's ports keep at least 47.9 ps of hold slack and 60.6 ps of setup slack across
+the boundary.
 
 Each check fails on a faulty netlist copy described in ``tests/cases/netlist_*.txt``: two scan links swapped, a control
 register without its reset, and one bank's response a cycle late (``make check-latency
@@ -429,7 +429,7 @@ enable. The registers then also load in ready cycles without a transfer. A beat 
 which still takes ``hin_valid``, so nothing at the ports changes and no run was added. The runs that hold ``hin_valid``
 low while the slice is ready cover it, ``punt`` with its gaps and late beats and ``reset`` with beat 1 late and a beat
 waiting for the first cycle of ``hin_ready``. A register whose stray load was read would corrupt that header, and the
-model would see it. The bench, its coverage and its mutants passed on the changed RTL in run 20, and in run 21
+model would see it. The bench, its coverage and its mutants passed on the changed RTL in run 20, and in run 22
 ``hdr_pipe`` reads 431 of 431 lines, 192 of 192 branch arms and 30 of 30 and 19 of 20 mutants.
 
 The change of release 1.2
@@ -537,7 +537,7 @@ configuration        cycles  lines             branches          mutants, all   
 ``hdr_pipe_1g2``     13,913  431 of 431        192 of 192        30 of 30       19 of 20
 ===================  ======  ================  ================  =============  ================
 
-The last row is release 2.0's ``hdr_pipe`` in run 21, with the change in its RTL and the beat gates of commit 26598d7.
+The last row is release 2.0's ``hdr_pipe`` in run 22, with the change in its RTL and the beat gates of commit 26598d7.
 The survivors are ``hdr_pipe`` 105 and ``upf_slice`` 104 and 107, described above. In release 1.2 the command drew
 its mutants from the whole RTL, and none of those drawn lay in the changed lines, so the change had a mutant check of
 its own.
