@@ -5,7 +5,7 @@ Every run that decided something has its own record in this folder. The table gi
 stage that the run reached, and a cell that the run did not measure says so, or says that its record does not give
 the figure. Setup and TNS are taken in mode ``func`` at SS, hold in mode ``func`` at FF. Overflow counts the tracks by
 which global route exceeds its capacity, at placement in runs 02 to 04, after detailed routing in run 05 and after the
-clock tree in runs 07 to 12 and 20 to 21, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
+clock tree in runs 07 to 12 and 20 to 22, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
@@ -68,6 +68,9 @@ run                          commit   level          stage reached    setup WNS,
 21                           c1d03b2  ``rule_bank``  sign-off         +4.6                0             +14.9              0             0             171.720 x 92.340   59.8%
 21                           c1d03b2  ``hdr_pipe``   sign-off         +5.5                0             +10.3              0             0             184.356 x 96.120   59.5%
 21                           c1d03b2  ``upf_slice``  routed to GDS    +1.3, flow          0             not recorded       1             0             366.066 x 300.510  3.4%
+22-closure-top-833ps.rst     ede84b9  ``rule_bank``  sign-off         +17.8               0             +10.2              0             0             171.612 x 92.340   60.8%
+22-closure-top-833ps.rst     ede84b9  ``hdr_pipe``   sign-off         +5.5                0             +10.3              0             0             184.356 x 96.120   59.5%
+22-closure-top-833ps.rst     ede84b9  ``upf_slice``  sign-off         +12.9               0             +7.1               1             0             366.066 x 300.510  3.3%
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
@@ -85,15 +88,19 @@ run 15 gives sign-off's, whose run of the top failed only its frozen check (the 
 release run of release 1.2, which failed only a bad input, and run 17 is its release run. Every figure rests on
 typical-only SRAM models derated by 10%, so it is an estimate.
 
-Runs 18 to 21 are the 1.2 GHz grade of release 2.0, at 833 ps. Run 18 times release 1.2's routed levels (the layouts
+Runs 18 to 22 are the 1.2 GHz grade of release 2.0, at 833 ps. Run 18 times release 1.2's routed levels (the layouts
 of run 17, commit 8b5eb81) with the classing scripts of commit c422434, report only, and its figures are the flow
 timer's. Run 19 gives the flow's figures of the first trial build of every level, in the variant that the grade kept,
 with SLVT open to setup repair alone. Run 20 is the series of builds that closed the stream inputs and global route
 after the tree, and its rows give the first build of every level in one tree. Its bank passed sign-off, whose figures
 the record does not give, and its top read -1.6 ps against its held budget of the bank's ``scan_en``. Run 21 is the
-build and sign-off of commit c1d03b2, whose figures the documents of release 2.0 give, and it has no record of its
-own. Both partitions passed sign-off, the top was not signed off, and flat timing across the three levels met setup
-by 1.3 ps at SS and hold by 10.8 ps at FF.
+build and sign-off of commit c1d03b2, and it has no record of its own. Both partitions passed sign-off, the top was not
+signed off, and flat timing across the three levels met setup by 1.3 ps at SS and hold by 10.8 ps at FF. Run 22 is the
+series of builds from commit 7d67b09 to commit ede84b9 that closed the top, and the build and sign-off of every level
+at commit ede84b9, whose figures the documents of release 2.0 give. Its rows give that build. All three levels passed
+sign-off, flat timing across the three levels met setup by 7.2 ps at SS and hold by 10.2 ps at FF, and the one track
+over after the tree lies at the top, which detailed routing clears. Run 23 is the release run of release 2.0, one
+``make signoff`` from a clean checkout of the release commit.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
 select as a tree. Run 05's record gives the bank's hold slack at placement as -5.9 ps, while the placement report of a
@@ -104,8 +111,9 @@ Sign-off
 
 Sign-off results are recorded by the sign-off command itself. Each level's report, with every check and its verdict,
 is written to ``runs/signoff/``, and the run's main figures to ``runs/signoff.csv``, under the name of the
-configuration (``rule_bank_1g2`` and so on for release 2.0). ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
+configuration (``rule_bank_1g2`` and so on for release 2.0). ``rule_bank_1g2.txt``, ``hdr_pipe_1g2.txt`` and
+``upf_slice_1g2.txt`` are run 22's, release 2.0's levels. ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
 ``upf_slice_eco.txt`` are run 17's, the released design of release 1.2, and ``hdr_pipe.txt`` and ``upf_slice.txt``
-stay run 12's, release 1.1's levels. A later sign-off run fails its record check when one of
-those figures moves by more than 2% from the file (a slack by more than 2% of the period), so the file is written
-again and committed after a change that moves them. ``make signoff`` runs the command on every level.
+stay run 12's, release 1.1's levels. A later sign-off run fails its record check when one of those figures moves by
+more than 2% from the file (a slack by more than 2% of the period), so the file is written again and committed after a
+change that moves them. ``make signoff`` runs the command on every level.
