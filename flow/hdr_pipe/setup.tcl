@@ -58,7 +58,7 @@ proc flow::placement_blockages {} {
 set placement_padding {{AO332x* AO333x* AO222x* AO221x* AO32x* AO33x* OA332x* OA333x* OA331x* OA33x*} 2}
 
 # clock tree and repair
-# setup repair may swap to SLVT, within the 25% share
+# repair may swap to SLVT, within the 25% share
 set slvt_repair 1
 set clock_skew_limit 30
 set hold_margin 10

@@ -95,7 +95,8 @@ proc flow::read_timing {} {
   source $platform/setRC.tcl
 
   # The weak cells stay barred, the hold delay cells too outside hold repair.
-  # SLVT is open to setup repair only where a level's setup.tcl allows it.
+  # SLVT is open to repair (design, setup and hold) only where a level's
+  # setup.tcl allows it. The clock tree takes its own LVT buffers.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
   if {![info exists ::slvt_repair] || !$::slvt_repair} {
     set_dont_use {*_ASAP7_75t_SL}

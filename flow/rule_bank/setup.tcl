@@ -47,7 +47,7 @@ set pin_corner_gap 6.0
 set place_density 0.70
 
 # clock tree and repair
-# setup repair may swap to SLVT, within the 25% share
+# repair may swap to SLVT, within the 25% share
 set slvt_repair 1
 # the tree is built to 25 ps, below the plan's 30 ps, because at 30 ps
 # sign-off read 29.4 ps of skew and the setup slack was 4.6 ps, and at 25 ps

@@ -124,7 +124,7 @@ set budget_margin 5
 # about 25 ps at SS
 set pipe_clock_buffer BUFx4_ASAP7_75t_L
 set pipe_clock_step 25.0
-# setup repair may swap to SLVT, within the 25% share
+# repair may swap to SLVT, within the 25% share
 set slvt_repair 1
 # hold is repaired to 10 ps behind the tree and to 5 ps on the global routes
 set clock_skew_limit 30
