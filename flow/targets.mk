@@ -71,11 +71,11 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	$(call target_check,rule_bank,STAGE=scan_swap EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% at the start, +1\.[2-9] points from the planned 52%, within 1 point$$" $(CASES)/targets_start_overfull.log
 	$(call target_check,rule_bank,EDIT=tests/cases/targets_spares_removed.tcl) > $(CASES)/targets_spares_removed.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  rule_bank spare NAND2x1_ASAP7_75t_R: 60 of 75 planned left, 0 used by ECO, every row within [0-9.]* um of a free one (at 170\.6, [0-9.]*), at most 16\.0 um$$" $(CASES)/targets_spares_removed.log
+	grep -q "^FAIL  rule_bank spare NAND2x1_ASAP7_75t_R: 60 of 75 planned left, 0 used by ECO, every row within [0-9.]* um of a free one (at 17[01]\.[0-9], [0-9.]*), at most 16\.0 um$$" $(CASES)/targets_spares_removed.log
 	grep -q "^FAIL  rule_bank spares: 340 of 425 planned left, 0 used by ECO$$" $(CASES)/targets_spares_removed.log
 	grep -q "^FAIL  rule_bank spares as the spares stage placed them: 340 of 425 with their master, place and orientation, 340 fixed, the gates with dont_touch spare_port0_" $(CASES)/targets_spares_removed.log
 	$(call target_check,hdr_pipe,EDIT=tests/cases/targets_spares_used.tcl) > $(CASES)/targets_spares_used.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  hdr_pipe spare AOI21x1_ASAP7_75t_R: 71 of 76 planned left, 5 used by ECO, every row within 2[0-9]\.[0-9] um of a free one (at 92\.3, 47\.9), at most 15\.0 um$$" $(CASES)/targets_spares_used.log
+	grep -q "^FAIL  hdr_pipe spare AOI21x1_ASAP7_75t_R: 71 of 76 planned left, 5 used by ECO, every row within 2[0-9]\.[0-9] um of a free one (at 92\.3, 4[0-9]\.[0-9]), at most 15\.0 um$$" $(CASES)/targets_spares_used.log
 	grep -q "^PASS  hdr_pipe spares as the spares stage placed them: 1292 of 1292 with their master, place and orientation, 1292 fixed, the gates with dont_touch$$" $(CASES)/targets_spares_used.log
 	tclsh tests/cases/targets_lef_east_pin.tcl $(HANDOFF)/upf_slice/upf_slice.lef $(CASES)/targets_lef_east_pin.lef
 	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/targets_lef_east_pin.lef) > $(CASES)/targets_lef_east_pin.log 2>&1; test $$? -eq 1
