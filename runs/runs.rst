@@ -5,7 +5,7 @@ Every run that decided something has its own record in this folder. The table gi
 stage that the run reached, and a cell that the run did not measure says so, or says that its record does not give
 the figure. Setup and TNS are taken in mode ``func`` at SS, hold in mode ``func`` at FF. Overflow counts the tracks by
 which global route exceeds its capacity, at placement in runs 02 to 04, after detailed routing in run 05 and after the
-clock tree in runs 07 to 12 and 20 to 22, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
+clock tree in runs 07 to 12 and 20 to 24, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
@@ -71,6 +71,12 @@ run                          commit   level          stage reached    setup WNS,
 22-closure-top-833ps.rst     ede84b9  ``rule_bank``  sign-off         +17.8               0             +10.2              0             0             171.612 x 92.340   60.8%
 22-closure-top-833ps.rst     ede84b9  ``hdr_pipe``   sign-off         +5.5                0             +10.3              0             0             184.356 x 96.120   59.5%
 22-closure-top-833ps.rst     ede84b9  ``upf_slice``  sign-off         +12.9               0             +7.1               1             0             366.066 x 300.510  3.3%
+23-release-attempt.rst       57b8647  ``rule_bank``  sign-off         +17.8               0             +10.2              0             0             171.612 x 92.340   60.8%
+23-release-attempt.rst       57b8647  ``hdr_pipe``   sign-off         +5.5                0             +10.3              0             0             184.356 x 96.120   59.5%
+23-release-attempt.rst       57b8647  ``upf_slice``  sign-off         +12.9               0             +7.1               1             0             366.066 x 300.510  3.3%
+24-release.rst               a9094d0  ``rule_bank``  sign-off         +17.8               0             +10.2              0             0             171.612 x 92.340   60.8%
+24-release.rst               a9094d0  ``hdr_pipe``   sign-off         +5.5                0             +10.3              0             0             184.356 x 96.120   59.5%
+24-release.rst               a9094d0  ``upf_slice``  sign-off         +12.9               0             +7.1               1             0             366.066 x 300.510  3.3%
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
@@ -99,8 +105,10 @@ signed off, and flat timing across the three levels met setup by 1.3 ps at SS an
 series of builds from commit 7d67b09 to commit ede84b9 that closed the top, and the build and sign-off of every level
 at commit ede84b9, whose figures the documents of release 2.0 give. Its rows give that build. All three levels passed
 sign-off, flat timing across the three levels met setup by 7.2 ps at SS and hold by 10.2 ps at FF, and the one track
-over after the tree lies at the top, which detailed routing clears. Run 23 is the release run of release 2.0, one
-``make signoff`` from a clean checkout of the release commit.
+over after the tree lies at the top, which detailed routing clears. Run 23 was the first release run of release 2.0,
+on commit 57b8647, and failed only the bad inputs of the target and reset checks, whose expectations still followed
+release 1.2's layouts. Run 24 is the release run of release 2.0, one ``make signoff`` from a clean clone of commit
+a9094d0, which passed all 19 steps. Runs 23 and 24 built every level bit for bit as run 22.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
 select as a tree. Run 05's record gives the bank's hold slack at placement as -5.9 ps, while the placement report of a
