@@ -351,4 +351,4 @@ Every figure comes from run 22, the build of commit ede84b9 with its hand-off an
 its 1.2 GHz configuration, unless the text names another run. The sources are the sign-off command's report of each
 level, ``make flat-timing``, ``make check-targets``, ``make check-netlist``, ``make ir-default-activity``, the final
 layouts, the abstracts and the hand-off views of that build. All three levels passed sign-off. The release run of
-release 2.0 is run 23.
+release 2.0, run 24 at commit a9094d0, rebuilt every level bit for bit and passed again.

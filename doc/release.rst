@@ -7,9 +7,10 @@ Release 2.0
 Release 2.0 is the Gwyniad-UPF slice at 1.2 GHz, one header every two cycles at 600 Mpps, which carries 400 Gb/s of
 64-byte frames (595.24 Mpps with preamble and gap). It has the function of release 1.2, with that release's change in
 its RTL, and is built as new base layers of every level at 833 ps, in the outline and with the pins of release 1.2.
-Its release run is run 23, one ``make signoff`` from a clean checkout of the release commit. The figures below are
+Release 2.0 is commit a9094d0. Its release run is run 24 (``runs/24-release.rst``), one ``make signoff`` from a clean
+clone of that commit, which passed all 19 steps and rebuilt every level bit for bit as run 22. The figures below are
 those of run 22, the closure of the top and the build and sign-off of every level at commit ede84b9
-(``runs/22-closure-top-833ps.rst``).
+(``runs/22-closure-top-833ps.rst``). A first release run on commit 57b8647 failed two bad inputs only (run 23).
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,8 +29,13 @@ stand in the RTL and the testbench instead of a patch. The one RTL change of the
 The figures below are those of run 22, the closure of the top at 833 ps and the build and sign-off of every level at
 commit ede84b9 ([runs/22-closure-top-833ps.rst](runs/22-closure-top-833ps.rst)). All three levels gave SIGNOFF PASS
 through their 1.2 GHz configurations, and flat timing, the target check, the netlist checks and the floorplan checks
-passed on the same build. The release run of release 2.0 is run 23, one `make signoff` from a clean checkout of the
-release commit into an empty `build/`.
+passed on the same build.
+
+Release 2.0 is commit a9094d0. Its release run, run 24 ([runs/24-release.rst](runs/24-release.rst)), is one
+`make signoff` from a clean clone of that commit into an empty `build/`. It rebuilt every level bit for bit as run 22,
+gave SIGNOFF PASS at all three levels with their lock and record checks, passed every check of the project's own and
+made each fail on its bad inputs: "19 passed, 0 failed" in 69 minutes. A first release run, on commit 57b8647, failed
+only two bad inputs, whose expected messages still followed release 1.2's layouts, and is recorded as run 23.
 
 Release 1.2 is commit 8b5eb81, the same function at 1.0 GHz ([runs/17-release.rst](runs/17-release.rst)). It stays
 buildable from its own commit with `make signoff` into an empty `build/`, and so do release 1.1 (commit 75ea952) and
@@ -66,8 +71,8 @@ Layout runs are tabled in [runs/runs.rst](runs/runs.rst).
 | spare cells | (hand-off) gates and one scan flip-flop in every cluster | 425 a bank, 1,292 in hdr_pipe, 170 at the top, none used; every row within 14.7 um (bank), 13.5 um (hdr_pipe) and 101.4 um (top) of a free spare of each type; every spare flip-flop clocked through the tree and on a chain | `make check-targets`, `build/handoff/LEVEL/LEVEL_spares.txt` |
 | scan | every flop on a chain | 16 chains: 1,238 and 1,247 a bank, 2,746 to 2,749 in hdr_pipe, 237 to 242 at the top, spare flip-flops included; 5,562 bits shifted through the routed netlists | `make check-scan` |
 | reset | no control output unknown after reset | none from cycle 5 of reset to cycle 622, over 48 headers, on the routed netlists | `make check-reset-x` |
-| sign-off | SIGNOFF PASS at every level | rule_bank_1g2 PASS, hdr_pipe_1g2 PASS, upf_slice_1g2 PASS | sign-off |
-| CI | within about 20 minutes | not run on commit ede84b9 | `.ci/run` |
+| sign-off | SIGNOFF PASS at every level | rule_bank_1g2 PASS, hdr_pipe_1g2 PASS, upf_slice_1g2 PASS, in run 22 and again in the release run (run 24), with the lock and record checks | sign-off |
+| CI | within about 20 minutes | 13 passed, 0 failed in 890 s on a clean clone of commit a9094d0 with an empty HOME, run beside the release run (run 24) | `.ci/run` |
 
 ### Lookup latency per bank
 
