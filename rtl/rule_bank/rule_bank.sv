@@ -177,6 +177,7 @@ module rule_bank
 
   upf_sram_256x128 u_k0 (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (k0_ce),
     .we    (k0_we),
     .addr  (lookup_addr),
@@ -186,6 +187,7 @@ module rule_bank
 
   upf_sram_256x128 u_k1 (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (k1_ce),
     .we    (k1_we),
     .addr  (lookup_addr),
@@ -195,6 +197,7 @@ module rule_bank
 
   upf_sram_256x128 u_t (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (t_ce || clear_t),
     .we    (t_we || clear_t),
     .addr  (clear_t ? clear_row : lookup_addr),
@@ -204,6 +207,7 @@ module rule_bank
 
   upf_sram_256x128 u_a0 (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (a0_ce),
     .we    (a0_we),
     .addr  (lookup_addr),
@@ -213,6 +217,7 @@ module rule_bank
 
   upf_sram_256x128 u_a1 (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (a1_ce),
     .we    (a1_we),
     .addr  (lookup_addr),
@@ -222,6 +227,7 @@ module rule_bank
 
   upf_sram_256x128 u_c (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (update_ce || clear_c),
     .we    (update_we || clear_c),
     .addr  (clear_c ? clear_row : update_addr),
@@ -231,6 +237,7 @@ module rule_bank
 
   upf_sram_256x128 u_m (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (update_ce || clear_m),
     .we    (update_we || clear_m),
     .addr  (clear_m ? clear_row : update_addr),
