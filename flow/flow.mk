@@ -221,12 +221,17 @@ ci-flow-cases: $(BUILD)/$(CI_LEVEL)/scan_stitch.def
 .PHONY: ci-flow ci-eq ci-floorplan ci-flow-cases
 
 # the floorplan check must fail on a bank whose tag macro is turned back so
-# that its pins face the key macro
+# that its pins face the key macro, and on a global route after the tree
+# with a track over
 check-floorplan-case: $(BUILD)/rule_bank/placed.def
 	LEVEL=rule_bank BUILD_DIR=$(BUILD)/rule_bank EDIT=tests/cases/check_floorplan_turned_macro.tcl \
 		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/rule_bank/check_case.log 2>&1; test $$? -eq 1
 	grep -q "FAIL  u_t orientation R0, planned MY" $(BUILD)/rule_bank/check_case.log
 	grep -q "FAIL  u_t.u_macro pins (left) face standard cells" $(BUILD)/rule_bank/check_case.log
 	@echo "check_floorplan fails on tests/cases/check_floorplan_turned_macro.tcl as it must"
+	LEVEL=rule_bank BUILD_DIR=$(BUILD)/rule_bank TREE_ROUTE_REPORT=tests/cases/tree_route_overflow.rpt \
+		$(PNR) scripts/check_floorplan.tcl > $(BUILD)/rule_bank/check_case_tree.log 2>&1; test $$? -eq 1
+	grep -q "FAIL  global route overflow after the clock tree 1 tracks" $(BUILD)/rule_bank/check_case_tree.log
+	@echo "check_floorplan fails on tests/cases/tree_route_overflow.rpt as it must"
 
 .PHONY: check-floorplan-case

@@ -309,6 +309,16 @@ if {$stage eq "placed"} {
     regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [flow::read_text $route_report] -> overflow
   }
   check [expr {$overflow eq "0"}] "global route overflow [expr {$overflow eq "" ? "unknown, no report" : "$overflow tracks"}]"
+
+  # and again once the tree stands, from the route step's global route
+  if {[file exists [file join $flow::build clock.odb]]} {
+    set tree_overflow ""
+    set tree_report [expr {[info exists ::env(TREE_ROUTE_REPORT)] ? $::env(TREE_ROUTE_REPORT) : [file join $flow::build reports global_route.rpt]}]
+    if {[file exists $tree_report]} {
+      regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [flow::read_text $tree_report] -> tree_overflow
+    }
+    check [expr {$tree_overflow eq "0"}] "global route overflow after the clock tree [expr {$tree_overflow eq "" ? "unknown, no report" : "$tree_overflow tracks"}]"
+  }
 }
 
 # scan chains, traced from each scan input through buffers and inverters
