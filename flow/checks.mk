@@ -41,3 +41,41 @@ ir-default-activity-case: $(BUILD)/rule_bank/final.def $(BUILD)/rule_bank/final.
 	@echo "ir_default_activity fails on tests/cases/ir_strap_removed.tcl and a missing SPEF as it must"
 
 .PHONY: ir-default-activity ir-default-activity-case
+
+# power of every level split by unit and category, from the sign-off runs in
+# SIGNOFF_DIR (each level's in LEVEL$(SIGNOFF_GRADE)/), which may be another
+# build's
+SIGNOFF_DIR ?= $(BUILD)/signoff
+POWER := $(BUILD)/power
+POWER_LEVELS := rule_bank hdr_pipe upf_slice
+upf_slice_POWER_PARTITIONS := rule_bank hdr_pipe
+power_breakdown = python3 scripts/power_breakdown.py --level $(1) --signoff-dir $(2)/$(1)$(SIGNOFF_GRADE) \
+	--limits $(or $(3),signoff/$(1)$(SIGNOFF_GRADE).limits.toml) \
+	$(foreach partition,$($(1)_POWER_PARTITIONS),--partition $(partition)=$(2)/$(partition)$(SIGNOFF_GRADE))
+
+power-breakdown: $(addprefix power-breakdown-,$(POWER_LEVELS))
+
+$(addprefix power-breakdown-,$(POWER_LEVELS)): power-breakdown-%:
+	@mkdir -p $(POWER)
+	@$(call power_breakdown,$*,$(SIGNOFF_DIR)) --out $(POWER)/breakdown_$*.txt > $(POWER)/breakdown_$*.log 2>&1 \
+		|| { cat $(POWER)/breakdown_$*.log; exit 1; }
+	@grep -E '^  (agrees|DIFFERS) ' $(POWER)/breakdown_$*.txt
+
+# a bank run with an unparsed activity line, and one priced at 2.0 mW a
+# memory against its sign-off at 3.0 mW, must fail
+POWER_CASES := $(POWER)/case
+
+power-breakdown-case:
+	@rm -rf $(POWER_CASES) && mkdir -p $(POWER_CASES)/rule_bank$(SIGNOFF_GRADE)/activity
+	@cd $(POWER_CASES)/rule_bank$(SIGNOFF_GRADE) && for item in report.json power layout; do \
+		ln -s $(abspath $(SIGNOFF_DIR))/rule_bank$(SIGNOFF_GRADE)/$$item $$item; done
+	@cat $(SIGNOFF_DIR)/rule_bank$(SIGNOFF_GRADE)/activity/activity.tcl tests/cases/power_activity_unparsed.tcl \
+		> $(POWER_CASES)/rule_bank$(SIGNOFF_GRADE)/activity/activity.tcl
+	$(call power_breakdown,rule_bank,$(POWER_CASES)) > $(POWER_CASES)/unparsed.log 2>&1; test $$? -eq 1
+	grep -q "activity.tcl:[0-9]*: unparsed line: set ::so::activity(u_k0.u_macro.clk) 2.39808e+09$$" $(POWER_CASES)/unparsed.log
+	$(call power_breakdown,rule_bank,$(SIGNOFF_DIR),tests/cases/power_locked_2mw.limits.toml) > $(POWER_CASES)/locked.log 2>&1; test $$? -eq 1
+	grep -q "^  DIFFERS  breakdown total against power_mw: 42.566 against 49.566 mW$$" $(POWER_CASES)/locked.log
+	grep -q "differs from the sign-off report by more than 1%$$" $(POWER_CASES)/locked.log
+	@echo "power_breakdown fails on an unparsed activity line and on a locked memory power unlike sign-off's, as it must"
+
+.PHONY: power-breakdown $(addprefix power-breakdown-,$(POWER_LEVELS)) power-breakdown-case
