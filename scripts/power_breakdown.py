@@ -2,7 +2,6 @@
 import argparse
 import gzip
 import json
-import math
 import os
 import re
 import sys
@@ -395,9 +394,9 @@ class Level:
         block = self.blocks.get(cell, "")
         if cell in self.partitions:
             return "partition"
-        if cell.startswith("fakeram"):
+        if re.search(r"\bmemory\s*\(", block):
             return "memory"
-        if re.search(r"\bclock_gating_integrated_cell\s*:", block) or cell.startswith("ICG"):
+        if re.search(r"\bclock_gating_integrated_cell\s*:", block):
             return "gate"
         if re.search(r"\bff\s*\(", block):
             return "register"
