@@ -68,6 +68,12 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_missing_report) > $(CASES)/targets_missing_report.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  upf_slice IR drop of hdr_pipe: no report" $(CASES)/targets_missing_report.log
 	grep -q "^FAIL  upf_slice IR drop through hdr_pipe and the top: a figure is missing" $(CASES)/targets_missing_report.log
+	grep -q "^FAIL  upf_slice power of hdr_pipe: no report at tests/cases/targets_missing_report/hdr_pipe/report.json$$" $(CASES)/targets_missing_report.log
+	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_power_reports) > $(CASES)/targets_power_reports.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  upf_slice power of rule_bank 50\.40 mW, at most 49\.6 mW$$" $(CASES)/targets_power_reports.log
+	grep -q "^FAIL  upf_slice power of hdr_pipe: tests/cases/targets_power_reports/hdr_pipe/report.json is the report of rule_bank$$" $(CASES)/targets_power_reports.log
+	grep -q "^FAIL  upf_slice power of the slice: tests/cases/targets_power_reports/upf_slice/report.json holds no power_mw$$" $(CASES)/targets_power_reports.log
+	test $$(grep -c "^FAIL" $(CASES)/targets_power_reports.log) -eq 3
 	$(call target_check,rule_bank,STAGE=scan_swap EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% at the start, +1\.[2-9] points from the planned 52%, within 1 point$$" $(CASES)/targets_start_overfull.log
 	$(call target_check,rule_bank,EDIT=tests/cases/targets_spares_removed.tcl) > $(CASES)/targets_spares_removed.log 2>&1; test $$? -eq 1
@@ -105,7 +111,7 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	rm $(CASES)/handoff/$$(cat tests/cases/targets_handoff_missing_view.txt)
 	scripts/handoff_manifest.sh $(CASES)/handoff > $(CASES)/targets_handoff_missing_view.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank/rule_bank_FF.lib missing" $(CASES)/targets_handoff_missing_view.log
-	@echo "check_targets and the hand-off manifest fail on each of the fourteen bad inputs"
+	@echo "check_targets and the hand-off manifest fail on each of the fifteen bad inputs"
 
 .PHONY: flat-timing flat-timing-case check-targets check-targets-cases
 

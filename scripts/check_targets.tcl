@@ -48,6 +48,11 @@ set spare_mix {
 set ir_limits {rule_bank 1.0 hdr_pipe 1.0 upf_slice 2.0}
 set ir_path_limit 3.0
 
+# power at TT on the workload, of each partition and of the whole slice,
+# whose top report counts its partitions' own runs
+set power_limits {rule_bank 49.6 hdr_pipe 47.4}
+set slice_power_limit 224.5
+
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 set target [dict get $targets $design]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
@@ -695,6 +700,32 @@ if {$design eq "upf_slice"} {
     } else {
       check 0 "IR drop through $part and the top: a figure is missing"
     }
+  }
+}
+
+# power from each level's sign-off report, which must be that level's own
+if {$design eq "upf_slice"} {
+  set levels [concat [dict keys $power_limits] upf_slice]
+  foreach level $levels {
+    set name [expr {$level eq "upf_slice" ? "the slice" : $level}]
+    set limit [expr {$level eq "upf_slice" ? $slice_power_limit : [dict get $power_limits $level]}]
+    set path [file join $reports $level report.json]
+    if {![file exists $path]} {
+      check 0 "power of $name: no report at $path"
+      continue
+    }
+    set text [flow::read_text $path]
+    set top ""
+    regexp {"top":\s*"([^"]*)"} $text -> top
+    if {$top ne $level} {
+      check 0 "power of $name: $path is the report of [expr {$top eq "" ? "no level" : $top}]"
+      continue
+    }
+    if {![regexp {"power_mw":\s*([-+0-9.eE]+)} $text -> power]} {
+      check 0 "power of $name: $path holds no power_mw"
+      continue
+    }
+    check [expr {$power <= $limit}] [format "power of %s %.2f mW, at most %.1f mW" $name $power $limit]
   }
 }
 
