@@ -883,7 +883,10 @@ checks that every pin lies on its planned edge, that the supply pins are on M7, 
 covers a reserved M7 track or its spacing to the neighbouring tracks. It compares that LEF with release 1.2's abstract
 (the table in ``tests/fixtures/upf_slice_release_1.2.pins``) and requires the same size and every pin with the same
 direction, layer and shape. It reads the IR drop of each level from that level's sign-off report, and checks each
-against its own share and every partition's drop plus the top's against 3%. A missing report fails. It also checks the
+against its own share and every partition's drop plus the top's against 3%. It reads the power of each level from the
+same reports, at TT on the workload, and holds the slice to 224.5 mW and each partition to its release 2.0 figure,
+49.6 mW for ``rule_bank`` and 47.4 mW for ``hdr_pipe``. The top's report counts its partitions' own runs, so its
+figure is the slice's. A missing report or figure fails, and so does a report of another level. It also checks the
 spare cells of each level (see `Spare cells`_).
 
 The SLVT shares below are those of ``make check-targets`` on the final layouts of run 22, over the logic cells without

@@ -344,8 +344,8 @@ which must fail that port's resolution to its buffer and nothing else. That chec
 netlists, on 15 descriptor bits that ``hdr_pipe`` never reads, which led to its rule for ports that nothing inside
 reads or drives.
 
-``make check-targets-cases`` runs fourteen cases. The spare flip-flop, the slice's SLVT share and the moved slice
-pin came with release 2.0.
+``make check-targets-cases`` runs fifteen cases. The spare flip-flop, the slice's SLVT share and the moved slice
+pin came with release 2.0, and the power reports with release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ pin came with release 2.0.
    * - a bank with every second logic cell on SLVT
      - SLVT share of the level
    * - a missing sign-off report
-     - IR drop of a level and through the levels
+     - IR drop of a level and through the levels, and power of a level
    * - rows removed until the start utilization is over 53%
      - start utilization
    * - a bank whose port column has lost its spares
@@ -381,6 +381,9 @@ pin came with release 2.0.
      - pins against release 1.2's abstract, here a table of the abstract as built, while the edge and size checks pass
    * - a missing hand-off view
      - hand-off manifest
+   * - sign-off reports with a bank over its figure, a bank's report in place of ``hdr_pipe``'s and a top report
+       without ``power_mw``
+     - power of each level and of the slice, and no other check
 
 Continuous integration
 ----------------------
