@@ -385,6 +385,51 @@ pin came with release 2.0, and the power reports with release 2.1.
        without ``power_mw``
      - power of each level and of the slice, and no other check
 
+Power estimate
+--------------
+
+Sign-off measures power at TT on the final layout alone. ``make power-estimate-LEVEL`` estimates the power of one
+level at a layout stage and corner, where ``STAGE`` is ``placed`` or ``final`` (the default) and ``CORNER`` is ``SS``,
+``TT`` (the default) or ``FF``::
+
+    make power-estimate-rule_bank STAGE=placed CORNER=SS
+
+The estimate runs the testbench's ``workload`` run at 0.833 ns with that stage's netlist of the level in place of its
+RTL, the rest of the slice as RTL, and records the activity of the level's instance (``u_bank0``, ``u_hdr_pipe`` or the
+slice's top) as SAIF. A router session then reads the corner's cell Liberty, the stage's layout, the ``func``
+constraints with their port loads and drivers, the stage's wires and that activity. The final stage takes the flow's
+extracted SPEF. The placed stage estimates its wires from the placement and has no clock tree, so its clock power
+counts only the registers' clock pins on ideal nets, and the output says so. An estimate fails when the workload fails
+on the netlist or when fewer than 95% of the pins take their activity from the run.
+
+The memories have one typical Liberty view, which every corner reads, so their part is the same at SS, TT and FF. Each
+memory also takes the 3.0 mW that the specification adds to it, as sign-off does. The top's figure is its own cells,
+because its partitions' pins and the nets that they drive are counted in their own estimates. ``make power-corners``
+runs the three levels on their final layouts at every corner and writes ``build/power/corners.rst``, with the slice as
+four banks, ``hdr_pipe`` and the top, beside the sign-off reports' TT figures.
+
+The table below is ``make power-corners`` on release 2.0's final layouts (commit a9094d0, run 24), with the scripts of
+commit d32ccad. Every figure is an estimate in mW, and sign-off's top figure is the slice's less its partitions'.
+
+=============  ======  ======  ======  ===========  ===================
+level          SS      TT      FF      sign-off TT  TT against sign-off
+=============  ======  ======  ======  ===========  ===================
+``rule_bank``  47.25   47.68   48.53   49.57        -3.8%
+``hdr_pipe``   44.06   47.96   53.91   47.35        +1.3%
+``upf_slice``  3.36    3.98    5.08    3.92         +1.5%
+slice          236.40  242.66  253.09  249.53       -2.8%
+=============  ======  ======  ======  ===========  ===================
+
+At TT the slice comes within 2.8% of sign-off. The bank is 3.8% under sign-off's figure, and the cause is the traffic,
+not the power model. The testbench draws its headers with ``$urandom``, whose sequence differs between the simulator
+of the estimate and the one that sign-off builds the testbench with, so the two runs carry different mixes of the same
+6,000 headers. In the estimate's run ``req_valid`` of ``u_bank0`` toggles 5,510 times, against 6,464 in sign-off's, and
+the bank's combinational power is 0.84 mW against 1.77 mW, while its memories differ by 0.5 mW in 45 mW.
+``hdr_pipe`` and the top carry every header and lie 1.3% and 1.5% over. The estimate's activity also includes the
+12.5 ns of reset, which sign-off leaves out, and sign-off reads its own TT extraction where the estimate reads the
+flow's SPEF. On the placed bank the estimate is 46.68 mW at TT, 1.0 mW under the final layout, most of it the clock
+tree that the placed stage lacks (its clock group is 0.16 mW, against 1.11 mW on the final layout).
+
 Continuous integration
 ----------------------
 
