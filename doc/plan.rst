@@ -886,7 +886,8 @@ direction, layer and shape. It reads the IR drop of each level from that level's
 against its own share and every partition's drop plus the top's against 3%. It reads the power of each level from the
 same reports, at TT on the workload, and holds the slice to 224.5 mW and each partition to its release 2.0 figure,
 49.6 mW for ``rule_bank`` and 47.4 mW for ``hdr_pipe``. The top's report counts its partitions' own runs, so its
-figure is the slice's. A missing report or figure fails, and so does a report of another level. It also checks the
+figure is the slice's. A missing report or figure fails, and so does a report of another level. Release 2.0's
+reports give the slice 249.53 mW, so this check fails until release 2.1 cuts the slice's power. It also checks the
 spare cells of each level (see `Spare cells`_).
 
 The SLVT shares below are those of ``make check-targets`` on the final layouts of run 22, over the logic cells without
