@@ -190,6 +190,7 @@ module hdr_pipe
   hp_parse u_parse (
     .clk          (clk),
     .rst          (rst_q),
+    .scan_en      (scan_en),
     .header_valid (beat1_write),
     .beat0        (beat0),
     .beat1        (beat1),
@@ -206,6 +207,7 @@ module hdr_pipe
   hp_regs u_regs (
     .clk         (clk),
     .rst         (rst_q),
+    .scan_en     (scan_en),
     .access      (reg_access),
     .write       (reg_write),
     .number      (reg_number),
@@ -221,6 +223,7 @@ module hdr_pipe
   hp_request u_request (
     .clk            (clk),
     .rst            (rst_q),
+    .scan_en        (scan_en),
     .parsed         (parsed),
     .parsed_dst     (parsed_dst),
     .parsed_high    (parsed_high),

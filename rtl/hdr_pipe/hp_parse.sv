@@ -4,6 +4,7 @@ module hp_parse
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   input  logic                      header_valid,
   input  logic [BEAT_BITS-1:0]      beat0,
@@ -240,16 +241,38 @@ module hp_parse
     end
   end
 
-  // the lookup's high half has its address index filled in at the next stage
+  // the record loads only with a header, and its valid bit in every cycle
+  logic         parsed_valid;
+  slot_record_t parsed_q;
+  logic         clk_record;
+
   always_ff @(posedge clk) begin
-    parsed <= record;
+    if (rst)
+      parsed_valid <= 1'b0;
+    else
+      parsed_valid <= header_valid;
+  end
+
+  upf_clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (header_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_record)
+  );
+
+  // the lookup's high half has its address index filled in at the next stage
+  always_ff @(posedge clk_record) begin
+    parsed_q <= record;
     parsed_dst <= field32(header, IP_DST);
     if (desc_config)
       parsed_high <= header[WINDOW_BITS - 1 - 8*CFG_DATA -: WORD_BITS/2];
     else
       parsed_high <= {(WORD_BITS - TAG_BITS - VALUE_BITS)'(0), teid, qfi, 3'd0};
-    if (rst)
-      parsed.valid <= 1'b0;
+  end
+
+  always_comb begin
+    parsed = parsed_q;
+    parsed.valid = parsed_valid;
   end
 
 endmodule

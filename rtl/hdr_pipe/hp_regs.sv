@@ -3,6 +3,7 @@ module hp_regs
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
 
   input  logic                             access,
   input  logic                             write,
@@ -24,8 +25,17 @@ module hp_regs
     xbar_error_q <= xbar_error;
   end
 
-  // writes
-  always_ff @(posedge clk) begin
+  // writes, clocked only in reset and register writes
+  logic clk_write;
+
+  upf_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (rst | access & write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
     if (rst) begin
       local_addr_q <= '0;
       sweep_limit_q <= SWEEP_LIMIT_RESET;

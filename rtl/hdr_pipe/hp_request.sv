@@ -4,6 +4,7 @@ module hp_request
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   input  slot_record_t                 parsed,
   input  logic [31:0]                  parsed_dst,
@@ -98,25 +99,73 @@ module hp_request
     end
   end
 
-  // two stages of delay place the request register at beat 1 plus 5
+  // two stages of delay place the request register at beat 1 plus 5. Each
+  // stage loads only behind a valid record, and only the valid bits move in
+  // every cycle.
+  logic key_valid;
+  logic key_request_valid;
+  logic hold_valid;
+  logic hold_request_valid;
+  logic slot_valid;
+  logic clk_key;
+  logic clk_hold;
+  logic clk_slot;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      key_valid <= 1'b0;
+      key_request_valid <= 1'b0;
+      hold_valid <= 1'b0;
+      hold_request_valid <= 1'b0;
+      slot_valid <= 1'b0;
+      req_valid <= 1'b0;
+    end
+    else begin
+      key_valid <= record.valid;
+      key_request_valid <= request.valid;
+      hold_valid <= key_valid;
+      hold_request_valid <= key_request_valid;
+      slot_valid <= hold_valid;
+      req_valid <= hold_request_valid;
+    end
+  end
+
+  upf_clock_gate u_gate_key (
+    .clk         (clk),
+    .enable      (parsed.valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_key)
+  );
+
+  always_ff @(posedge clk_key) begin
     key_request <= request;
     key_record <= record;
+  end
+
+  upf_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (key_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_hold)
+  );
+
+  always_ff @(posedge clk_hold) begin
     hold_request <= key_request;
     hold_record <= key_record;
+  end
+
+  upf_clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (hold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_slot)
+  );
+
+  always_ff @(posedge clk_slot) begin
     slot_record <= hold_record;
-    req_valid <= hold_request.valid;
     req_op <= hold_request.op;
     req_sel <= hold_request.sel;
     req_high <= hold_request.high;
-    if (rst) begin
-      key_request.valid <= 1'b0;
-      key_record.valid <= 1'b0;
-      hold_request.valid <= 1'b0;
-      hold_record.valid <= 1'b0;
-      slot_record.valid <= 1'b0;
-      req_valid <= 1'b0;
-    end
   end
 
   // the record register also drives the buckets and the low half of the word
@@ -125,6 +174,9 @@ module hp_request
   assign req_bank_b = slot_record.bank_b;
   assign req_addr_b = slot_record.addr_b;
   assign req_data = {req_high, slot_record.cfg_half};
-  assign rec = slot_record;
+  always_comb begin
+    rec = slot_record;
+    rec.valid = slot_valid;
+  end
 
 endmodule
