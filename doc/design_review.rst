@@ -12,8 +12,10 @@ requirements and that plan; all of its equations were found correct, and the fin
 and tested. They were covered in release 1.2, whose ``eco-*`` and ``release-*`` make targets stay in its own commit.
 G1 to G6 come from a review of the 1.2 GHz grade (section *Speed grade 1.2 GHz* of the plan) by one reviewer who had
 only the requirements and the plan; it found the budgets, the line rate, the sweep bound, the spine's tracks and the
-beat registers' loading sound, and the findings are on margins that the plan did not show. Tests named ``+test=`` are
-runs of the top-level
+beat registers' loading sound, and the findings are on margins that the plan did not show. P1 to P6 come from a review
+of the plan's section *Power* for release 2.1 by one reviewer who had only the requirements and the plan; it
+recomputed the memory clock power, the totals, the savings of every recovery and the enables' time at 833 ps, and the
+findings are on what the section left unstated or miscounted. Tests named ``+test=`` are runs of the top-level
 testbench, and runs are the records in ``runs/``. The change to four slots a bucket fixed no fault and is a sizing
 decision of the plan.
 
@@ -374,3 +376,45 @@ decision of the plan.
      - No change: flat timing judges every path of the slice at FF and must pass. It reads 10.2 ps at worst in run 22,
        so the 5 ps margin stands.
      - ``make flat-timing`` (hold at FF)
+   * - P1
+     - The section said both that the memory's clock gate is a sink of the tree and that the macro's clock pin stays
+       balanced with the registers. A gate on the sink side would clock each macro one gate delay late, about 31 ps
+       at SS, against the bank's 17.8 ps of setup on the memory reads and 10.2 ps of hold on their inputs.
+     - high
+     - The plan says how the tree is built: the gated net below each gate is balanced with the registers, and the
+       gate is early by its own delay and one buffer's. Run 27 gives the macro pins between 267.3 and 278.0 ps at SS,
+       inside the registers' 264.7 to 282.0 ps, and the gates about 73 ps ahead.
+     - sign-off ``slack`` and ``clocks`` of ``rule_bank_1g2`` (run 28); run 27
+   * - P2
+     - Each new gate adds a test-enable endpoint to ``scan_en``, whose bank side had 29.9 ps left, and an early gate
+       with 65 ps of setup could overrun it.
+     - medium
+     - No change to the budgets: ``scan_en`` reaches the gates within the partition's side, which flat timing judges
+       at every bank instance and at ``hdr_pipe``.
+     - ``make flat-timing`` (port budgets in mode ``func``); sign-off ``slack`` in ``func``
+   * - P3
+     - Sign-off counts one bank's run four times. Once a bank's memories are clocked only with its accesses, a busy
+       bank counted four times over-counts the slice and an idle one under-counts it.
+     - medium
+     - ``make power-banks`` estimates each bank instance from its own activity and compares the sum with four copies
+       of ``u_bank0``. The target stays sign-off's figure.
+     - ``make power-banks`` (run 28)
+   * - P4
+     - The section called the workload's stream full while a header enters in 48.5% of its cycles, so either the
+       throughput or the power was measured below the line rate.
+     - medium
+     - The plan states the workload: rules installed, 6,000 headers back to back at 2.0 cycles a header, then a drain
+       and read-back, and power averaged over all 13,914 cycles, of which about 86% run at the full rate.
+     - sign-off ``goals`` (``bench_cycles_per_header``)
+   * - P5
+     - The slice's clock row read 19.776 mW where the levels give 18.776 mW, and the repair cells that C2 can recover
+       were given as the slice's 1.50 mW, of which 1.17 mW lies in ``hdr_pipe``.
+     - low
+     - The row is corrected, and recovery 8 is bounded by the top's own 0.33 mW.
+     - ``make power-breakdown`` (run 25)
+   * - P6
+     - The power check held the bank to 49.6 mW and ``hdr_pipe`` to 47.4 mW against release 2.0's 49.566 and
+       47.351 mW, and the top's own cells to nothing.
+     - low
+     - The check takes the exact figures and holds the top's own cells to 3.917 mW.
+     - ``make check-targets``; ``make check-targets-cases`` (a bank at 49.580 mW, a top at 4.000 mW)

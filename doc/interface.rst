@@ -349,6 +349,9 @@ Both partitions take ``clk`` and ``rst``, a synchronous active-high reset that t
 registers ``rst`` once at its port, and the top delays its own copy by the same cycle, so that every level enters
 reset together.
 
+Every request and response field of a partition port is read only in a cycle in which its valid bit is high, and
+its value in other cycles is undefined. A partition may hold the last value or change it.
+
 ``rule_bank``
 ~~~~~~~~~~~~~
 

@@ -155,6 +155,10 @@ keep their counts.
 Memories are not reset. Each bank writes zero to every row of T, C and M after reset (256 cycles) before it raises
 ``ready``.
 
+Each bank memory is clocked through a clock gate in its wrapper, opened by its chip enable, so that it sees a clock
+edge only in a cycle with an access (see `Power`_). The delay memories of ``hdr_pipe``, accessed in almost every
+cycle, take the free clock.
+
 Meter loop and sweep
 --------------------
 
@@ -1007,6 +1011,125 @@ With the registers beside their pins, the timestamp inputs needed delay for hold
 on placement parasitics, timed up to 44 ps late at FF, and put in 110 to 163 ps of cells at SS, so setup missed by 0.1
 to 7.6 ps from one build to the next. Each timestamp input now runs through its port buffer and one HB4xp67 (RVT),
 both put in at placement and held with their nets from repair. At placement the delay cell takes 103 ps at SS.
+
+
+Power
+-----
+
+Power is judged as sign-off's power check measures it: the final netlist of each level with its extracted parasitics,
+on the sustained workload of the bench at the signed-off period, at TT in mode ``func``. Each memory counts with what
+its Liberty charges plus the 3.0 mW that the specification adds to it, and the top counts each partition with the
+figure of that partition's own run. Release 2.0 drew 249.5 mW (run 22), 1.21 times release 1.2's 206.1 mW at
+1.0 GHz, which is the ratio of the clocks. The workload installs 104 rules, sends 6,000 headers back to back (one
+every 2.0 cycles, 12,000 cycles), drains and reads back counters, 13,914 cycles in all, and power is the average over
+the whole run, so about 86% of its cycles are at the full header rate. Release 2.1 holds the slice to 224.5 mW, 10% below release 2.0, and no
+level above its release 2.0 figure (``rule_bank`` 49.6 mW, ``hdr_pipe`` 47.4 mW), with the function, speed, outline
+and pins of release 2.0. ``make check-targets`` holds every level, the top's own cells (3.917 mW) and the slice to these figures, to the
+microwatt. Sign-off counts each bank with the figure of one bank's own run, that of ``u_bank0``. Once a bank's
+memories are clocked only with its own accesses, its power follows its traffic, so ``make power-banks`` estimates each
+of the four instances from its own activity and compares the sum with four copies of ``u_bank0``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run 25 splits release 2.0's sign-off power by unit and category (``make power-breakdown``). The memories draw 83% of
+the slice. Their Liberty charges 1.345 pJ on every clock edge, with no condition on the chip enable, so each memory
+draws 3.225 mW at its clock pin in every cycle, accessed or not.
+
+================================  ===========  ===========  ===========  ===========
+category (mW, run 25)             rule_bank    hdr_pipe     top's own    slice
+================================  ===========  ===========  ===========  ===========
+memory clock pins                 22.578       12.902       0            103.214
+memory, locked 3.0 mW each        21.000       12.000       0            96.000
+memory, rest of Liberty           1.519        1.921        0            7.997
+clock tree and register clocks    2.151        8.945        1.227        18.776
+register data and logic           1.646        7.612        0.788        14.984
+repair, hold and port buffers     0.636        3.861        1.887        8.292
+spares, fill and tap              0.037        0.110        0.015        0.273
+total                             49.566       47.351       3.917        249.530
+================================  ===========  ===========  ===========  ===========
+
+A bank's seven memories are accessed in 44% (K0, K1) to 59% (A0, A1) of the workload's cycles, so more than half of
+their clock pin power is spent in cycles without an access. The delay memories of ``hdr_pipe`` are accessed in 97% of
+cycles. Of the logic, the parse and request registers of ``hdr_pipe`` (1,376 flip-flops) have no clock gate and are
+clocked in every cycle, while a header enters in 48.5% of them, and the configuration registers (224 flip-flops of
+local addresses) are clocked in every cycle and written once.
+
+Recoveries
+~~~~~~~~~~
+
+Each recovery below answers one line of run 25's causes, with its expected saving in the slice at TT.
+
+==  ==================================================  ===========  ====================================================
+#   recovery                                            expected     decision
+==  ==================================================  ===========  ====================================================
+1   clock each bank memory only in cycles with an       43.6 mW      taken: a clock gate in the memory wrapper, opened by
+    access                                                           the chip enable
+2   load ``hdr_pipe``'s parse and request registers     0.97 mW      taken: three gates on the request stages and one on
+    only behind a valid record                                       the parse record, each opened by a registered valid
+3   clock the configuration registers only in reset     0.33 mW      taken: one gate opened by reset or a register write
+    and register writes
+4   clock the delay memories only with an access        0.38 mW      not taken: accessed in 97% of cycles, and the gate's
+                                                                     delay would fall on the edit stage's read
+5   open the beat registers' gates with ``hin_valid``   0.004 mW     not taken: a trial missed setup at the stream
+    again                                                            inputs, see below
+6   hold the wide compares, muxes and sums still when   see below    follows from 1 and 2
+    unused
+7   the clock tree's own power                          see below    follows from 1 to 3
+8   repair and hold cells at the top                    at most      follows from design review C2, see below
+                                                        0.33 mW
+9   sizing and Vt recovery after routing                part of      not taken, see below
+                                                        4.3 mW
+==  ==================================================  ===========  ====================================================
+
+Recovery 1 saves 10.9 mW a bank. The saving follows the macro's Liberty, which charges the clock pin in every cycle,
+and a real SRAM of this kind may draw far less in a cycle without an access, so it is an estimate like every memory
+figure here. The clock gate stands in the memory wrapper beside the macro, whose clock pin is on its north end, and
+its enable is the chip enable itself, two to four gates from the lookup and update units' registers. The tree builder
+builds the gated net below each gate (one buffer to the macro's pin) and balances the macro's clock pin with the
+registers, so the gate itself is clocked early by its own delay and that buffer's. In the routed bank of run 27 the
+seven macro pins are clocked between 267.3 and 278.0 ps at SS, within the registers' 264.7 to 282.0 ps (mean 275.6),
+and the gates between 193.8 and 203.7 ps, about 73 ps ahead of them. The read paths out of the memories therefore keep
+their timing, and the enable and the test enable pay the gate's earliness. The enable is a few gates from registers,
+so it keeps about 500 ps. ``scan_en`` reaches the gates' test enables from the bank's port, within the budget of the
+port's partition side, which flat timing judges at every bank instance. In mode ``shift`` the gate is held open by
+``scan_en``. The gated clock also holds the
+memory's read port still in cycles without an access, where the model drives an unknown word, so the key compare and
+the action mux downstream no longer toggle on it (recovery 6 in the bank).
+
+Recovery 2 gates the payload of the parse record and of the three request stages (key, hold, slot) behind the valid
+bit of the stage before, which is a register in every case, so each enable has nearly a whole cycle to reach its gate.
+The valid bits themselves stay on the free clock, because they must fall. The payload of a stage without a valid
+record is never read: the bank request, the register access and the result queue all take it with its valid bit,
+and a partition port's fields are undefined without theirs (*Gwyniad-UPF interface*, Partition ports), so nothing seen
+at a port changes. The crossbar's request wires at the top
+then toggle only with a request.
+
+Recovery 3 gates the local address and sweep limit registers, which load only in reset and in a register write. The
+enable is the decoded access of the parse record, a few gates from its registers.
+
+Recovery 5 would open each beat register's gate only when the beat is taken. Release 2.0 opens it whenever the port is
+ready, because ``hin_valid`` reached the enable 18 ps late: a single gate for 561 registers is clocked 166 ps before
+them, near the root of the tree. Over the workload's run the gates open in 49.0% and 48.5% of cycles against 48.5% with
+``hin_valid``, because the stream is full while the 6,000 headers are sent and the port is seldom ready without a beat
+during the install and the drain, and the saving is 0.004 mW. On a sparse stream the gates would still open in
+about half the cycles, at up to 0.70 mW of clock pins. A trial split each beat register into eight groups of 64
+bits behind gates of their own, opened by ``take0`` and ``take1``, so that each gate stands among its registers with a
+shallow tree below it (run 27). The gates were then clocked 80 to 110 ps before their registers, and ``hin_valid``
+reached them with 7.9 ps to spare at SS. The registers themselves came about 40 ps ahead of the partition's mean clock
+arrival, from which the stream inputs' budgets count, so hold repair padded the stream inputs and their setup missed
+by 1.9 ps. Recovery 5 would need the beat registers' clock balanced by hand against the stream budgets, at the level
+with the least setup margin, for 0.004 mW on the workload that sets the target, so it is not taken.
+
+The clock tree's own power (8.6 mW in the slice) is mostly the leaf buffers under each gate. Recoveries 1 to 3 stop
+the leaves under the new gates in cycles without a load, and no other change is made to the tree. Hold repair put
+1.50 mW of cells into the slice, 1.17 mW of it in ``hdr_pipe``, whose own flow times its own paths. Of the top's
+0.33 mW some repaired misses at FF that do not exist, because the top's flow timed every corner with the slow corner's
+partition latency. The top's flow now times each corner with that corner's partition views (design review C2), which
+can recover at most that 0.33 mW. Leakage is
+0.93 mW a bank, 0.55 mW in ``hdr_pipe`` and 0.02 mW at the top at TT, so swapping SLVT and LVT cells with slack to
+spare for slower ones after routing could recover at most a part of 4.3 mW across the slice, against the thin hold
+and setup margins that such swaps erode. It is not taken.
 
 
 RTL freeze
