@@ -75,14 +75,42 @@ module hp_result
     return sum[15:0] + 16'(sum[16]);
   endfunction
 
-  // outer header sum without its first word, s+9
+  function automatic logic [18:0] row_sum(input logic [18:0] a, input logic [18:0] b, input logic [18:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [18:0] row_carry(input logic [18:0] a, input logic [18:0] b, input logic [18:0] c);
+    return {a[17:0] & b[17:0] | a[17:0] & c[17:0] | b[17:0] & c[17:0], 1'b0};
+  endfunction
+
+  // outer header sum without its first word, s+9. The first carry-save
+  // levels are written out so that synthesis keeps them. As one sum it moved
+  // the constant into its own tree, which the equivalence proof could not
+  // follow at bits 14 and 16.
+  logic [18:0] outer_rows [6];
+  logic [18:0] outer_level1 [4];
+  logic [18:0] outer_level2 [3];
   logic [18:0] outer_sum;
+
+  assign outer_rows[0] = 19'(res_outer_length);
+  assign outer_rows[1] = 19'(res_source[31:16]);
+  assign outer_rows[2] = 19'(res_source[15:0]);
+  assign outer_rows[3] = 19'(res_peer[31:16]);
+  assign outer_rows[4] = 19'(res_peer[15:0]);
+  assign outer_rows[5] = 19'(TTL_PROTOCOL);
+
+  assign outer_level1[0] = row_sum(outer_rows[0], outer_rows[1], outer_rows[2]);
+  assign outer_level1[1] = row_carry(outer_rows[0], outer_rows[1], outer_rows[2]);
+  assign outer_level1[2] = row_sum(outer_rows[3], outer_rows[4], outer_rows[5]);
+  assign outer_level1[3] = row_carry(outer_rows[3], outer_rows[4], outer_rows[5]);
+
+  assign outer_level2[0] = row_sum(outer_level1[0], outer_level1[1], outer_level1[2]);
+  assign outer_level2[1] = row_carry(outer_level1[0], outer_level1[1], outer_level1[2]);
+  assign outer_level2[2] = outer_level1[3];
 
   always_ff @(posedge clk) begin
     if (!even_cycle && res_valid)
-      outer_sum <= 19'(res_outer_length) + 19'(TTL_PROTOCOL) +
-                   19'(res_source[31:16]) + 19'(res_source[15:0]) +
-                   19'(res_peer[31:16]) + 19'(res_peer[15:0]);
+      outer_sum <= outer_level2[0] + outer_level2[1] + outer_level2[2];
   end
 
   // partial sums, s+10
