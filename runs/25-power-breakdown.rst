@@ -5,7 +5,7 @@ Release 2.0 is signed off at 249.5 mW at TT on the sustained workload: four bank
 47.35 mW and 3.92 mW in the top's own cells. Run 25 splits that figure by unit and by category, so that the next
 release can recover power where it arises. It changes no design file and builds nothing. It reads the sign-off
 outputs of run 22 (commit ede84b9), whose layouts run 24 rebuilt bit for bit at commit a9094d0, as release 2.0's build
-keeps them, with ``scripts/power_breakdown.py`` at commit 61ce3af:
+keeps them, with ``scripts/power_breakdown.py`` at commit 29dfb03:
 
 .. code-block:: text
 

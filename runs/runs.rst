@@ -77,9 +77,11 @@ run                          commit   level          stage reached    setup WNS,
 24-release.rst               a9094d0  ``rule_bank``  sign-off         +17.8               0             +10.2              0             0             171.612 x 92.340   60.8%
 24-release.rst               a9094d0  ``hdr_pipe``   sign-off         +5.5                0             +10.3              0             0             184.356 x 96.120   59.5%
 24-release.rst               a9094d0  ``upf_slice``  sign-off         +12.9               0             +7.1               1             0             366.066 x 300.510  3.3%
-25-power-breakdown.rst       61ce3af  ``rule_bank``  power breakdown  not measured        not measured  not measured       not measured  not measured  not measured       not measured
-25-power-breakdown.rst       61ce3af  ``hdr_pipe``   power breakdown  not measured        not measured  not measured       not measured  not measured  not measured       not measured
-25-power-breakdown.rst       61ce3af  ``upf_slice``  power breakdown  not measured        not measured  not measured       not measured  not measured  not measured       not measured
+25-power-breakdown.rst       29dfb03  ``rule_bank``  power breakdown  not measured        not measured  not measured       not measured  not measured  not measured       not measured
+25-power-breakdown.rst       29dfb03  ``hdr_pipe``   power breakdown  not measured        not measured  not measured       not measured  not measured  not measured       not measured
+25-power-breakdown.rst       29dfb03  ``upf_slice``  power breakdown  not measured        not measured  not measured       not measured  not measured  not measured       not measured
+28-equivalence-proof.rst     596d9ea  ``rule_bank``  sign-off checks  +19.7               0             +10.7              not measured  0             172.908 x 92.340   not measured
+28-equivalence-proof.rst     596d9ea  ``hdr_pipe``   sign-off checks  +17.0               0             +6.8               not measured  0             184.302 x 96.120   not measured
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
@@ -113,7 +115,9 @@ on commit 57b8647, and failed only the bad inputs of the target and reset checks
 release 1.2's layouts. Run 24 is the release run of release 2.0, one ``make signoff`` from a clean clone of commit
 a9094d0, which passed all 19 steps. Runs 23 and 24 built every level bit for bit as run 22. Run 25 builds nothing.
 It splits release 2.0's power at TT by unit and by category, from run 22's sign-off outputs, with the script of commit
-61ce3af, and measures no figure of this table.
+29dfb03, and measures no figure of this table. Run 28 rebuilt both partitions of release 2.0 with the refill product
+and the outer header sum of commits 316374d and 596d9ea, which the equivalence check proves in full, and ran only the sign-off
+checks that its record names, so its rows give those checks' figures.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
 select as a tree. Run 05's record gives the bank's hold slack at placement as -5.9 ps, while the placement report of a
