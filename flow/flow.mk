@@ -25,8 +25,10 @@ endef
 abstract_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 partition_gds = $(foreach part,$($(1)_PARTITIONS),$(BUILD)/$(part)/final.gds)
 
-# a partition's views and clock latency, which the top times at every stage
-partition_views = $(foreach part,$($(1)_PARTITIONS),$(call abstract_views,$(part)) $(BUILD)/$(part)/$(part)_SS.latency)
+# a partition's views and clock latency at each corner, which the top times
+# at every stage
+partition_views = $(foreach part,$($(1)_PARTITIONS),$(call abstract_views,$(part)) \
+	$(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(part)/$(part)_$(corner).latency))
 
 # each stage keeps a stamp of its inputs' content, so a stage reruns only when
 # the stage before it wrote a different layout or its own scripts changed
@@ -114,6 +116,7 @@ $(BUILD)/$(1)/abstract.stamp: FORCE $(BUILD)/$(1)/$(ABSTRACT_SOURCE).def
 # one session a corner, because a view written with several corners loaded
 # takes the slow clock-to-output at every corner
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_SS.lib
+$(BUILD)/$(1)/$(1)_%.latency: $(BUILD)/$(1)/$(1)_%.lib ;
 
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/abstract.stamp
 	$$(call layout_step,$(1),abstract,CORNER=$$* SOURCE=$(ABSTRACT_SOURCE),abstract_$$*)

@@ -81,6 +81,16 @@ proc flow::read_libraries {{corners ""}} {
     }
     return
   }
+  # a level that holds partition budgets gets a scene a corner once the
+  # layout is read (flow::define_scenes)
+  if {[info exists ::partition_budgets]} {
+    foreach corner $corners {
+      foreach lib [concat [flow::cell_libraries $corner] [flow::macro_libraries $corner]] {
+        read_liberty $lib
+      }
+    }
+    return
+  }
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [concat [flow::cell_libraries $corner] [flow::macro_libraries $corner]] {
@@ -115,10 +125,39 @@ proc flow::repair_setup_hold {hold_margin} {
   set_dont_use $delay_cells
 }
 
+# A level that holds partition budgets times each corner of a repair session
+# as a scene of its own mode, because a delay in the constraints has no
+# corner, and the held delays must count from that corner's latency. The
+# extracted wires are read once the scenes stand.
+proc flow::define_scenes {corners} {
+  if {[llength $corners] < 2 || ![info exists ::partition_budgets]} return
+  foreach corner $corners {
+    set_mode ${::mode}_$corner
+    define_scene $corner -mode ${::mode}_$corner \
+      -liberty [concat [flow::cell_libraries $corner] [flow::macro_libraries $corner]]
+  }
+  set ::scene_corners $corners
+}
+
 proc flow::read_constraints {} {
+  if {![info exists ::scene_corners]} {
+    flow::read_corner_constraints $::corner
+    return
+  }
+  foreach corner $::scene_corners {
+    set_mode ${::mode}_$corner
+    flow::read_corner_constraints $corner
+  }
+  set_mode ${::mode}_[lindex $::scene_corners 0]
+}
+
+proc flow::read_corner_constraints {corner} {
   read_sdc $::sdc_file
   if {[info exists ::partition_budgets] && $::mode eq "func"} {
-    flow::hold_top_budgets
+    flow::hold_top_budgets $corner
+  }
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
   }
 }
 
@@ -128,9 +167,8 @@ proc flow::read_constraints {} {
 # partition's clk pin plus the latency inside it, which its abstract step
 # writes beside the views. Before the tree every register is clocked at the
 # ideal edge, the top's and the slice's reference too, so the share counts
-# from that edge. The delays serve every corner of a session, and the slow
-# corner's latency is taken, because the budgets bind at SS.
-proc flow::hold_top_budgets {} {
+# from that edge.
+proc flow::hold_top_budgets {corner} {
   variable build
   set count 0
   foreach inst [[flow::block] getInsts] {
@@ -140,7 +178,7 @@ proc flow::hold_top_budgets {} {
     set latency 0.0
     set reference [list -clock clk]
     if {[info exists ::clock_tree_built]} {
-      set latency [string trim [flow::read_text [file join [file dirname $build] $level ${level}_SS.latency]]]
+      set latency [string trim [flow::read_text [file join [file dirname $build] $level ${level}_$corner.latency]]]
       lappend reference -reference_pin [get_pins $name/clk]
     }
     foreach pin [get_pins $name/*] {
@@ -165,7 +203,7 @@ proc flow::hold_top_budgets {} {
       incr count
     }
   }
-  puts "budgets: the top's side held at $count partition pins"
+  puts "budgets: the top's side held at $count partition pins at $corner"
 }
 
 proc flow::load_netlist {} {
@@ -181,6 +219,7 @@ proc flow::load_stage {stage {corners ""} {spef ""}} {
   variable build
   flow::read_libraries $corners
   read_db [file join $build $stage.odb]
+  flow::define_scenes $corners
   if {[info exists ::placement_padding]} {
     lassign $::placement_padding masters sites
     set_placement_padding -masters [get_lib_cells $masters] -left $sites -right $sites
