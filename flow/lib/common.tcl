@@ -228,7 +228,19 @@ proc flow::load_stage {stage {corners ""} {spef ""}} {
     read_spef $spef
   }
   flow::read_timing
-  set_routing_layers -signal M2-$::top_signal_layer -clock M2-$::top_signal_layer
+  set_routing_layers -signal M2-$::top_signal_layer -clock [flow::clock_layers M2]
+}
+
+# the layers of the clock tree's trunks, from the lowest given up to the top
+# layer unless a level names its own. The estimates, and the tree builder
+# with them, price a trunk by the layers that it may be routed on, whatever
+# set_wire_rc -clock says, so a level that names them has its tree balanced
+# on the layers that the router gives it.
+proc flow::clock_layers {bottom} {
+  if {[info exists ::clock_trunk_layers]} {
+    return $::clock_trunk_layers
+  }
+  return $bottom-$::top_signal_layer
 }
 
 proc flow::save_stage {stage} {

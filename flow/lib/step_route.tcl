@@ -5,8 +5,8 @@ flow::load_stage clock {SS FF}
 set_propagated_clock [all_clocks]
 file mkdir $flow::build/reports
 
-# clock nets are kept to M4 and above, near the M5 that the tree was built for
-set_routing_layers -signal M2-$::top_signal_layer -clock M4-$::top_signal_layer
+# clock trunks are kept to M4 and above, unless a level names their layers
+set_routing_layers -signal M2-$::top_signal_layer -clock [flow::clock_layers M4]
 
 # global route keeps less of the upper layers back than of M2 to M4, because
 # with a quarter everywhere 3 to 14 edges stayed over on M2 to M4 while M5 and

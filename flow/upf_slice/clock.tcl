@@ -1,7 +1,3 @@
-# clock wires are priced as M5, where the tree is routed. The platform's
-# figure is the average of all layers and nearly three times M5's resistance.
-set_wire_rc -clock -layer M5
-
 # The partitions' clock pins are sinks whose insertion delay is the latency
 # in their timing views, so the port registers here are balanced against the
 # partitions' own registers. The top's 950 registers and five partition pins

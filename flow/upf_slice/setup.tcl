@@ -128,6 +128,13 @@ set pipe_clock_step 25.0
 set slvt_repair 1
 # hold is repaired to 10 ps behind the tree and to 5 ps on the global routes
 set clock_skew_limit 30
+
+# The clock trunks run on M5 and up, so that the tree is balanced on the M6
+# and M5 that they take along the channel and up the spine. Priced over M2 to
+# M7, the trunks along the channel came out up to 28 ps faster than those up
+# the spine once routed, and the tree read 42.5 ps of skew at sign-off. On M4
+# a trunk also took the last track where the channel turns into the spine.
+set clock_trunk_layers M5-$top_signal_layer
 set hold_margin 10
 set route_hold_margin 5
 
