@@ -14,8 +14,13 @@ set_routing_layers -signal M2-$::top_signal_layer -clock [flow::clock_layers M4]
 set_global_routing_layer_adjustment M2-M4 $route_adjustment(pins)
 set_global_routing_layer_adjustment M5-$::top_signal_layer $route_adjustment(upper)
 
-# every round of the router, without its early end
+# every round of the router, without its early end. The router writes its
+# congestion report only where it finds congestion.
+file delete $flow::build/reports/congestion_first.rpt
 global_route -verbose -congestion_iterations 50 -congestion_report_file $flow::build/reports/congestion_first.rpt
+if {![file exists $flow::build/reports/congestion_first.rpt]} {
+  close [open $flow::build/reports/congestion_first.rpt w]
+}
 
 # repair on the global routes, then route again around the moved cells
 estimate_parasitics -global_routing
