@@ -5,7 +5,7 @@ Every run that decided something has its own record in this folder. The table gi
 stage that the run reached, and a cell that the run did not measure says so, or says that its record does not give
 the figure. Setup and TNS are taken in mode ``func`` at SS, hold in mode ``func`` at FF. Overflow counts the tracks by
 which global route exceeds its capacity, at placement in runs 02 to 04, after detailed routing in run 05 and after the
-clock tree in runs 07 to 12 and 20 to 24, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
+clock tree in runs 07 to 12, 20 to 24 and 26, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
@@ -80,6 +80,9 @@ run                          commit   level          stage reached    setup WNS,
 25-power-breakdown.rst       29dfb03  ``rule_bank``  power breakdown  not measured        not measured  not measured       not measured  not measured  not measured       not measured
 25-power-breakdown.rst       29dfb03  ``hdr_pipe``   power breakdown  not measured        not measured  not measured       not measured  not measured  not measured       not measured
 25-power-breakdown.rst       29dfb03  ``upf_slice``  power breakdown  not measured        not measured  not measured       not measured  not measured  not measured       not measured
+26-top-flow.rst              d9c44e3  ``upf_slice``  timing sign-off  +24.9               0             +4.6               0             0             366.066 x 300.510  3.4%
+27-power-trial.rst           b01b0f3  ``rule_bank``  routed           +21.4, flow         0             +9.0, flow         2             0             171.774 x 92.340   not measured
+27-power-trial.rst           b01b0f3  ``hdr_pipe``   routed           +6.9, flow          0             +7.0, flow         0             0             184.518 x 96.120   not measured
 28-equivalence-proof.rst     596d9ea  ``rule_bank``  sign-off checks  +19.7               0             +10.7              not measured  0             172.908 x 92.340   not measured
 28-equivalence-proof.rst     596d9ea  ``hdr_pipe``   sign-off checks  +17.0               0             +6.8               not measured  0             184.302 x 96.120   not measured
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
@@ -113,11 +116,16 @@ sign-off, flat timing across the three levels met setup by 7.2 ps at SS and hold
 over after the tree lies at the top, which detailed routing clears. Run 23 was the first release run of release 2.0,
 on commit 57b8647, and failed only the bad inputs of the target and reset checks, whose expectations still followed
 release 1.2's layouts. Run 24 is the release run of release 2.0, one ``make signoff`` from a clean clone of commit
-a9094d0, which passed all 19 steps. Runs 23 and 24 built every level bit for bit as run 22. Run 25 builds nothing.
-It splits release 2.0's power at TT by unit and by category, from run 22's sign-off outputs, with the script of commit
-29dfb03, and measures no figure of this table. Run 28 rebuilt both partitions of release 2.0 with the refill product
-and the outer header sum of commits 316374d and 596d9ea, which the equivalence check proves in full, and ran only the sign-off
-checks that its record names, so its rows give those checks' figures.
+a9094d0, which passed all 19 steps. Runs 23 and 24 built every level bit for bit as run 22. Run 25 builds nothing. It
+splits release 2.0's power at TT by unit and by category, from run 22's sign-off outputs, with the script of commit
+29dfb03, and measures no figure of this table. Run 26 is the series of builds from release 2.0 to commit d9c44e3 that
+timed the top's repair at each corner with that corner's partition latency and put its clock trunks on M5 to M7. Its
+row gives the top at commit d9c44e3, timed by the timing group of sign-off alone, with the partitions bit for bit as
+in run 22. Flat timing met setup by 12.6 ps at SS and hold by 10.8 ps at FF. Run 27 built the partitions with the
+power recoveries, placed, routed and measured by sign-off's power check, and its rows give the flow's own figures of
+the routed partitions. Run 28 rebuilt both partitions of release 2.0 with the refill product and the outer header sum
+of commits 316374d and 596d9ea, which the equivalence check proves in full, and ran only the sign-off checks that its
+record names, so its rows give those checks' figures.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
 select as a tree. Run 05's record gives the bank's hold slack at placement as -5.9 ps, while the placement report of a
