@@ -2,22 +2,21 @@ Gwyniad-UPF design review
 =========================
 
 The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases through it.
-Every finding below was shown with a failing case and is fixed in the plan and in the interface specification,
-except C2, which stands with its reason. Findings R1 to R10 come from the first review and S1 to S3 from a second
-review of the revised plan. L1 to L3 are changes to the architecture that layout runs forced, reviewed in the same
-way, B1 to B5 come from a review of the bank's new floorplan (L3) by a reviewer who had no part in it, and C1 to C6
-from a review of the spare cells, the scan port budgets with the top's held side, and the bank's grid by column. E1 to
-E16 come from a review of the release 1.2 ECO plan (*Release 1.2 ECO plan*) by one reviewer who had only the
-requirements and that plan; all of its equations were found correct, and the findings are on what the plan showed
-and tested. They were covered in release 1.2, whose ``eco-*`` and ``release-*`` make targets stay in its own commit.
-G1 to G6 come from a review of the 1.2 GHz grade (section *Speed grade 1.2 GHz* of the plan) by one reviewer who had
-only the requirements and the plan; it found the budgets, the line rate, the sweep bound, the spine's tracks and the
-beat registers' loading sound, and the findings are on margins that the plan did not show. P1 to P6 come from a review
-of the plan's section *Power* for release 2.1 by one reviewer who had only the requirements and the plan; it
-recomputed the memory clock power, the totals, the savings of every recovery and the enables' time at 833 ps, and the
-findings are on what the section left unstated or miscounted. Tests named ``+test=`` are runs of the top-level
-testbench, and runs are the records in ``runs/``. The change to four slots a bucket fixed no fault and is a sizing
-decision of the plan.
+Every finding below was shown with a failing case and is fixed in the plan and in the interface specification.
+Findings R1 to R10 come from the first review and S1 to S3 from a second review of the revised plan. L1 to L3 are
+changes to the architecture that layout runs forced, reviewed in the same way, B1 to B5 come from a review of the
+bank's new floorplan (L3) by a reviewer who had no part in it, and C1 to C6 from a review of the spare cells, the scan
+port budgets with the top's held side, and the bank's grid by column. E1 to E16 come from a review of the release 1.2
+ECO plan (*Release 1.2 ECO plan*) by one reviewer who had only the requirements and that plan; all of its equations
+were found correct, and the findings are on what the plan showed and tested. They were covered in release 1.2, whose
+``eco-*`` and ``release-*`` make targets stay in its own commit. G1 to G6 come from a review of the 1.2 GHz grade
+(section *Speed grade 1.2 GHz* of the plan) by one reviewer who had only the requirements and the plan; it found the
+budgets, the line rate, the sweep bound, the spine's tracks and the beat registers' loading sound, and the findings
+are on margins that the plan did not show. P1 to P6 come from a review of the plan's section *Power* for release 2.1
+by one reviewer who had only the requirements and the plan; it recomputed the memory clock power, the totals, the
+savings of every recovery and the enables' time at 833 ps, and the findings are on what the section left unstated or
+miscounted. Tests named ``+test=`` are runs of the top-level testbench, and runs are the records in ``runs/``. The
+change to four slots a bucket fixed no fault and is a sizing decision of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +100,9 @@ decision of the plan.
        keep the channel mouths clear.
      - global route of both partitions after macro placement and the power grid, without overflow. In run 05
        neither partition overflows at placement. After routing ``rule_bank`` has none, ``hdr_pipe`` one track
-       over on 2 edges and the top on 1, with detailed routing clean.
+       over on 2 edges and the top on 1, with detailed routing clean. After the tree the top overflowed by one M4
+       track below the corner of ``u_bank2`` beside the spine until its clock trunks kept off M4, and since run 26
+       the global route that detailed routing follows overflows at no level.
    * - S1
      - A packet dropped by its action or its meter is punted like a miss, so the Arm cores receive line-rate
        traffic that should be discarded.
@@ -206,9 +207,10 @@ decision of the plan.
        77.7 ps late (``hdr_pipe``'s FF latency is 113.1 ps), and the top's flow read -7.1 ps of setup at FF on
        ``hout_data[19]``.
      - low
-     - None in the flow, because an SDC delay has no corner and the budgets bind at SS. Sign-off and flat timing judge
-       setup at SS, and the top's flow figures at FF say so in run 12.
-     - ``make flat-timing``, sign-off of ``upf_slice``, run 12
+     - Each corner of the top's repair sessions has constraints of its own, whose held delays count from that
+       corner's latency, and the top's timing at each corner reads that corner's latency. The top's own setup at FF
+       went from -23.3 to +29.4 ps, and its ECO no longer upsized 978 cells.
+     - ``make flat-timing``, sign-off of ``upf_slice`` with ``--only timing``, runs 12 and 26
    * - C3
      - On ``hout_ready`` the top's flow read -8.3 ps where flat timing gave 32.9 ps of margin. 18.2 ps came from the
        reference of the slice's own delays, which flat timing took from every register of the slice and the top's

@@ -510,8 +510,12 @@ With the bank's tree at 25 ps, setup repair drove ``meter_time[8]`` from a pair 
 a buffer of its own, which sign-off fails. The bank therefore holds the net of every input port but ``clk`` from
 repair, so that repair may resize the port buffer but puts no cell between the port and it (run 22).
 
-Clock wires are priced as M5, where the tree is routed, because the platform's figure is the average of all layers and
-nearly three times the resistance of M5. The router then keeps clock nets on M4 and above.
+The tree builder and the placement estimates price a clock trunk by the layers that it may be routed on, and the wire
+setting for clocks does not change that. In the partitions the trunks are priced over M2 to M6 and routed on M4 to M6.
+At the top they are priced and routed on M5 to M7 at every stage, which puts them on M6 along the channel and on M5 up
+the spine. Priced over M2 to M7 and routed on M4 to M7, the long trunks along the channel to the timestamp strip and
+the spare flip-flops in the corners came out up to 28 ps faster than those up the spine, and the top's tree read
+42.5 ps of skew at sign-off (run 26).
 
 The memories stay on the tree as ordinary sinks. Taken off and hung on the nearest leaf afterwards, they loaded leaves
 50 to 90 um away and were clocked about 180 ps after the registers, and hold repair stopped at -61 ps after 2,535
@@ -544,7 +548,10 @@ same time.
 
 Once a tree stands, the constraints are read again with the clock propagated, so that the port budgets count from its
 mean arrival. Setup at SS and hold at FF are then repaired in one session that times both corners, setup first with
-the hold delay cells (``HB*``) barred and hold after it with them free. Left free for every repair, the delay cells
+the hold delay cells (``HB*``) barred and hold after it with them free. At the top each corner of that session has
+constraints of its own, whose held partition budgets count from that corner's latency, because a delay in the
+constraints has no corner. With the slow corner's latency at both, the top's own timing read -23.3 ps of setup at FF
+that sign-off did not see, and repair upsized 978 cells for it (run 26). Left free for every repair, the delay cells
 served as port buffers and slew repeaters too, and one stream input of ``hdr_pipe`` took four of them in a row, 180 ps
 at SS (run 20). Hold is repaired to a margin of 10 ps behind the tree and 5 ps on the global routes at every level,
 which covers what flat timing reads worse than a partition alone (4 to 6 ps). ``hdr_pipe`` kept 10 ps on the routes
@@ -572,21 +579,22 @@ level          clock skew  clock arrival, SS     setup WNS (SS)  hold WNS (FF)  
 ``upf_slice``  42.5 ps     365.2 to 464.9 ps     +12.9 ps        +7.1 ps        1                      0
 =============  ==========  ====================  ==============  =============  =====================  =========
 
-The figures are those of run 22, the build and sign-off of commit ede84b9 at 833 ps, with extracted parasitics and
-the typical-only SRAM models derated by 10%, so the timing is an estimate. Skew, slack and route DRC are the sign-off
+The figures are those of run 22, the build and sign-off of commit ede84b9 at 833 ps, with extracted parasitics and the
+typical-only SRAM models derated by 10%, so the timing is an estimate. Skew, slack and route DRC are the sign-off
 command's, each level alone, the top with the partitions' timing views. The clock arrival is that of flat timing at
 the registers of each level, counted from the slice's ``clk`` pin with the 5% OCV derates, over all four banks for
-``rule_bank``, and its spread holds the derates too. Flat timing across the three levels met setup by 7.2 ps at SS
-and hold by 10.2 ps at FF. Global routing overflows nowhere at placement, and after the tree only by 1 track on one
-edge at the south-east corner of ``u_bank2`` beside the spine, where the channel's wires turn north, which detailed
-routing clears. In release 1.1 (run 12) the partitions met setup by 45.5 and 46.1 ps at 1000 ps. In run 05 the top's
-worst hold path was on ``hin_data`` into ``hdr_pipe``, whose nets then ran from the top's pins without a repeater, and
-hold repair put about 6,200 cells into ``hdr_pipe``, 2,716 after the re-stitch by clock leaf (run 07).
+``rule_bank``, and its spread holds the derates too. Flat timing across the three levels met setup by 7.2 ps at SS and
+hold by 10.2 ps at FF. Global routing overflows nowhere at placement, and after the tree only by 1 track on one edge
+at the south-east corner of ``u_bank2`` beside the spine, where the channel's wires turn north, which detailed routing
+clears. With the clock trunks on M5 to M7 the top overflows nowhere after the tree (run 26). In release 1.1 (run 12)
+the partitions met setup by 45.5 and 46.1 ps at 1000 ps. In run 05 the top's worst hold path was on ``hin_data`` into
+``hdr_pipe``, whose nets then ran from the top's pins without a repeater, and hold repair put about 6,200 cells into
+``hdr_pipe``, 2,716 after the re-stitch by clock leaf (run 07).
 
-The top's tree reads 42.5 ps of skew at sign-off, above the 30 ps that it is built to (8.3 ps in release 1.2 at
-1.0 GHz, run 17). Sign-off holds the top's port registers to 5% of the period from the level's mean, and they keep
-within 34.9 ps of those 41.65 ps. Flat timing judges every path across the levels and passes. The top's skew is
-therefore left open, as a figure of the plan that the build does not meet.
+In run 22 the top's tree read 42.5 ps of skew at sign-off, above the 30 ps that it is built to (8.3 ps in release 1.2
+at 1.0 GHz, run 17), because its trunks were priced over M2 to M7. Priced and routed on M5 to M7, the same tree reads
+17.5 ps, its port registers keep within 11.0 ps of the 41.65 ps that sign-off allows, and the top meets setup at SS by
+24.9 ps and hold at FF by 4.6 ps at sign-off (run 26).
 
 Spare cells
 -----------
@@ -805,11 +813,11 @@ partitions take the same budgets.
 The partitions' constraints hold their side of each budget. The top's flow holds its own side in ``func`` with a
 required time at every partition input pin and an arrival at every output pin, placed at the partition's share after
 its mean clock arrival. That arrival is the clock at the partition's ``clk`` pin plus the latency inside the
-partition, which each partition's abstract step writes beside its timing views, and 5 ps are kept for the wire from a
-pin to the partition's port buffer. Without this, repair let the top spend what a partition left unused (run 09). The
-budget table is a setting of the top's flow. *Gwyniad-UPF integration* lists the budgets by port. ``make
-flat-timing`` measures both sides of every partition pin with extracted parasitics across both levels and fails in
-``func`` where either side of any port exceeds its share.
+partition, which each partition's abstract step writes beside its timing view at each corner, and every corner is
+timed with its own. 5 ps are kept for the wire from a pin to the partition's port buffer. Without this, repair let the
+top spend what a partition left unused (run 09). The budget table is a setting of the top's flow. *Gwyniad-UPF
+integration* lists the budgets by port. ``make flat-timing`` measures both sides of every partition pin with extracted
+parasitics across both levels and fails in ``func`` where either side of any port exceeds its share.
 
 Utilization is the standard-cell area after synthesis with scan flip-flops, before the clock tree and repair, divided
 by the core area left after macros, halos and plain channels. The floorplan runs before the scan swap, so its script
@@ -992,11 +1000,12 @@ floorplan takes its die and every pin from release 1.2's abstract, and the spine
 The bank, sized for 52% of its cells synthesized at 833 ps, is 171.612 um wide, 1.674 um more than before, so the
 spine narrows from 24.03 to 20.68 um. It carries the 545 ``hdr_pipe`` signals on 54% of its M3 and M5 tracks.
 
-``hdr_pipe``'s tree keeps its 30 ps skew bound, 3.6% of the new period and under the 5% that sign-off allows between the
-registers of a port, and the bank's is built to 25 ps. The top's tree reads 42.5 ps at sign-off, over its bound, while
-its port registers stay within that 5% (see `Clock tree and routing`_). The meter time still counts ticks of ``ts_ns``
-and does not follow the clock. A sweep pass at 2^19 slots takes 256 x 2^19 x 1.667 ns = 224 ms, 2^21.7 ticks, so the
-bound of 19 keeps its margin, and one slot in 2^19 + 1 still leaves 599.999 Mpps.
+``hdr_pipe``'s tree keeps its 30 ps skew bound, 3.6% of the new period and under the 5% that sign-off allows between
+the registers of a port, and the bank's is built to 25 ps. The top's tree read 42.5 ps at sign-off in run 22, over its
+bound, and reads 17.5 ps with its trunks priced on the layers that they are routed on (see `Clock tree and routing`_).
+The meter time still counts ticks of ``ts_ns`` and does not follow the clock. A sweep pass at 2^19 slots takes 256 x
+2^19 x 1.667 ns = 224 ms, 2^21.7 ticks, so the bound of 19 keeps its margin, and one slot in 2^19 + 1 still leaves
+599.999 Mpps.
 
 Closure of the top
 ~~~~~~~~~~~~~~~~~~
