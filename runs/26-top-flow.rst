@@ -1,5 +1,5 @@
 Run 26: the top's flow at each corner, its tree and the corner of ``u_bank2``
-============================================================================
+=============================================================================
 
 Run 26 is the series of builds from commit 46c541c (release 2.0) to commit 0981a3e that mended three faults of the
 top's own flow, and the build of the top at commit 0981a3e. The partitions came out of every build byte for byte as
@@ -140,10 +140,15 @@ closed the routed layout at SS (+6.4 ps) and the ECO did not run, where release 
 Open
 ----
 
-Sign-off reads the top's hold at FF 6.4 ps lower than the top's own timing, on ``ts_ns[29]`` to ``ts_q[23]``
-(+4.6 ps). The flow's extraction gives the vias no resistance, because the technology LEF has none, and sign-off
-gives each cut its resistance. Timed with sign-off's parasitics, the top's own FF view reads +6.5 ps. The partitions
+Sign-off reads the top's hold at FF 6.4 ps lower than the top's own timing, on ``ts_ns[29]`` to ``ts_q[23]`` (+4.6
+ps), where the timestamp registers stand on the long trunk to the west edge. Timed with sign-off's own extraction of
+the same layout, the top's FF view reads +6.5 ps, so 4.5 ps of that lie in the extraction. Giving the flow's
+extraction each cut's resistance, as sign-off does, left it at +11.0 ps, and the cause was not found. The partitions
 price their trunks over M2 to M6 and route them on M4 to M6 as before, and their skew at sign-off (24.5 and 25.5 ps)
 is unchanged. The bank's first global route in its route step, before the repair on the global routes, ends 3 tracks
-over on 3 edges, as in release 2.0, and the global route that its detailed routing follows overflows nowhere. Only the
-``timing`` group of sign-off was run on these layouts, and the GDS and the rest of the checks were not judged.
+over on 3 edges, as in release 2.0, and the global route that its detailed routing follows overflows nowhere.
+
+Of sign-off, only the ``timing``, ``placement``, ``routing`` and ``drc`` checks were run on the layout of commit
+0981a3e, and all passed (``build/signoff/top_timing``, ``top_layout`` and ``top_drc``, the deck on 230 of the die's
+1,147 windows). The rest, the equivalence of the repaired netlist, the grid and the static drop among them, was not
+run, and ``make check-targets`` still reads the drop from run 22's reports.
