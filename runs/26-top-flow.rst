@@ -150,5 +150,5 @@ over on 3 edges, as in release 2.0, and the global route that its detailed routi
 
 Of sign-off, only the ``timing``, ``placement``, ``routing`` and ``drc`` checks were run on the layout of commit
 0981a3e, and all passed (``build/signoff/top_timing``, ``top_layout`` and ``top_drc``, the deck on 230 of the die's
-1,147 windows). The rest, the equivalence of the repaired netlist, the grid and the static drop among them, was not
-run, and ``make check-targets`` still reads the drop from run 22's reports.
+1,147 windows). ``make eq-upf_slice`` proved the top's final netlist equal to its RTL. The rest of sign-off, the grid
+and the static drop among them, was not run, and ``make check-targets`` still reads the drop from run 22's reports.
