@@ -1,10 +1,11 @@
 Run 26: the top's flow at each corner, its tree and the corner of ``u_bank2``
 =============================================================================
 
-Run 26 is the series of builds from commit 46c541c (release 2.0) to commit 0981a3e that mended three faults of the
-top's own flow, and the build of the top at commit 0981a3e. The partitions came out of every build byte for byte as
-in release 2.0, so only the top changed. Each build ran the top from its floorplan to the final layout, and the top
-was timed by sign-off with ``--only timing`` in a folder of its own and by ``make flat-timing``.
+Run 26 is the series of builds from release 2.0 (commit 46c541c) that mended three faults of the top's own flow, with
+the flow changes of commits 90f6cf4, bb6c252 and d9c44e3 applied to release 2.0 in a build of their own, and the build
+of the top with all three. The partitions came out of every build byte for byte as in release 2.0, so only the top
+changed. Each build ran the top from its floorplan to the final layout, and the top was timed by sign-off with
+``--only timing`` in a folder of its own and by ``make flat-timing``.
 
 The partition latency at FF
 ---------------------------
@@ -26,7 +27,7 @@ upsized, and added 50 buffers, and its worst end stayed ``hout_data[49]`` (-30.9
 sign-off and flat timing did not see.
 
 A level that holds partition budgets now times each corner of a repair session as a scene of its own mode, whose
-constraints hold the budgets with that corner's latency (commit 3d5dff9). The single-corner timing reads the latency
+constraints hold the budgets with that corner's latency (commit 90f6cf4). The single-corner timing reads the latency
 of its own corner, and the top's stages depend on every corner's latency file. Each view is still written in a
 session of its own. The first try left the corners that ``define_corners`` makes beside the new scenes, so the FF
 libraries were still timed against the SS delays and the ECO read -30.3 ps. The libraries are now read without a
@@ -73,7 +74,7 @@ Release 2.0's drive 8 and 12 buffers in 80 um clusters could not reach the far s
 left the east corner's spare flop 40 ps late by its own estimate. The delay cells on ``ts_ns`` lie outside the tree,
 and the gap obstructions lie over the banks, not in the spine or the channel. The plan's 30 ps bound is right. A
 level may now name its trunk layers, which every stage then uses for the estimates and the route step for routing,
-and the top's are M5 to M7 (commit 5daf3e1). The tree keeps its drive 8 and 12 buffers and 80 um clusters.
+and the top's are M5 to M7 (commit bb6c252). The tree keeps its drive 8 and 12 buffers and 80 um clusters.
 
 The corner of ``u_bank2``
 -------------------------
@@ -92,23 +93,23 @@ The congestion map shows the channel's traffic in a band along its top, under th
 the spine. At the corner the bank's edge (y = 114.52 um) cuts the top gcell of the channel, and two clock trunks with
 their wider rule crossed it, ``clknet_8_1__f_clk`` on M4 and ``clknet_6_0__f_clk`` on M6. At placement, with no
 tree, the corner stayed within its tracks. With the trunks on M5 to M7 no clock crosses that gcell edge, which now
-carries 9 M2, 6 M4 and 6 M6 wires, and global route overflows nowhere after the tree (commit 5daf3e1). The edge is
-full, so more channel traffic at that corner would bring it back. At commit 3d5dff9, whose trunks could still take
+carries 9 M2, 6 M4 and 6 M6 wires, and global route overflows nowhere after the tree (commit bb6c252). The edge is
+full, so more channel traffic at that corner would bring it back. At commit 90f6cf4, whose trunks could still take
 M4, the last global route also ended within its tracks, after a repair that left other cells at the corner.
 
 The route step wrote the first global route's congestion report only where it found congestion, so a build without
-any left the report of release 2.0 in place. It is now cleared first (commit 0981a3e).
+any left the report of release 2.0 in place. It is now cleared first (commit d9c44e3).
 
 Figures
 -------
 
 The top's own figures are from ``reports/timing_final_func_{SS,FF}.rpt``. Sign-off is ``signoff run
-signoff/upf_slice_1g2.toml --only timing``, in ``build/signoff/top_timing_c2`` for commit 3d5dff9 and
-``build/signoff/top_timing`` for commit 0981a3e; release 2.0's figures are run 22's. The top's flow holds its side of
+signoff/upf_slice_1g2.toml --only timing``, in ``build/signoff/top_timing_c2`` for commit 90f6cf4 and
+``build/signoff/top_timing`` for commit d9c44e3; release 2.0's figures are run 22's. The top's flow holds its side of
 the partition budgets, which sign-off does not, so its setup reads lower.
 
 =====================================  ================  ================  ================
-figure                                 release 2.0       commit 3d5dff9    commit 0981a3e
+figure                                 release 2.0       commit 90f6cf4    commit d9c44e3
 =====================================  ================  ================  ================
 top's own setup, SS                    +0.1 ps           -1.6 ps           +6.4 ps
 top's own setup, FF                    -23.3 ps          +29.2 ps          +29.4 ps
@@ -126,7 +127,7 @@ cells at the end, without fill         6,403             6,502             6,322
 What repair did at each stage (setup resized, of them upsized, buffers added; hold buffers):
 
 ===============  =============================  =============================  =============================
-stage            release 2.0                    commit 3d5dff9                 commit 0981a3e
+stage            release 2.0                    commit 90f6cf4                 commit d9c44e3
 ===============  =============================  =============================  =============================
 clock            2,868, 162 up, 53; hold 12     923, 42 up, 0; hold 11         2,342, 132 up, 52; hold 9
 route            setup taken back; hold 363     setup taken back; hold 384     1,083, 918 up, 0; hold 298
@@ -134,7 +135,7 @@ ECO              1,517, 978 up, 50; hold 16     1,407, 637 up, 40; hold 50     n
 ===============  =============================  =============================  =============================
 
 Design repair on the global routes added 420, 490 and 469 buffers in the three builds. With the figures at FF right,
-the clock step's setup repair worked on the misses at SS alone. At commit 0981a3e the route step's setup repair
+the clock step's setup repair worked on the misses at SS alone. At commit d9c44e3 the route step's setup repair
 closed the routed layout at SS (+6.4 ps) and the ECO did not run, where release 2.0's ECO upsized 978 cells.
 
 Open
@@ -149,6 +150,6 @@ is unchanged. The bank's first global route in its route step, before the repair
 over on 3 edges, as in release 2.0, and the global route that its detailed routing follows overflows nowhere.
 
 Of sign-off, only the ``timing``, ``placement``, ``routing`` and ``drc`` checks were run on the layout of commit
-0981a3e, and all passed (``build/signoff/top_timing``, ``top_layout`` and ``top_drc``, the deck on 230 of the die's
+d9c44e3, and all passed (``build/signoff/top_timing``, ``top_layout`` and ``top_drc``, the deck on 230 of the die's
 1,147 windows). ``make eq-upf_slice`` proved the top's final netlist equal to its RTL. The rest of sign-off, the grid
 and the static drop among them, was not run, and ``make check-targets`` still reads the drop from run 22's reports.
