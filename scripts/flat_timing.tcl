@@ -68,10 +68,11 @@ foreach line [split $annotation \n] {
 }
 verdict [expr {[llength $loaded] == 0}] "parasitics: [llength $loaded] loaded drivers unannotated [lrange $loaded 0 4]"
 
-# whole design
+# whole design, with the 5 ps of margin that every level keeps at SS and FF
+set slack_margin 5.0
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 set slack [expr {$side eq "max" ? "setup" : "hold"}]
-verdict [expr {$worst >= 0}] [format "flat %s slack %.1f ps, mode %s, corner %s" $slack $worst $mode $corner]
+verdict [expr {$worst >= $slack_margin}] [format "flat %s slack %.1f ps, mode %s, corner %s, at least %.1f ps" $slack $worst $mode $corner $slack_margin]
 report_tns -$side -digits 1
 report_checks -path_delay $side -digits 1 -format full_clock
 
@@ -168,7 +169,7 @@ foreach {instance level} $partitions {
     }
     set end [lindex $ends 0]
     set worst_path [format "%.1f" [sta::time_sta_ui [$end slack]]]
-    verdict [expr {$worst_path >= 0}] "$label: worst $slack slack $worst_path ps, to [get_full_name [$end pin]]"
+    verdict [expr {$worst_path >= $slack_margin}] "$label: worst $slack slack $worst_path ps, to [get_full_name [$end pin]]"
     report_checks -path_delay $side -through $pins -digits 1 -format full_clock
 
     # each side's share of every pin
