@@ -70,10 +70,14 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	grep -q "^FAIL  upf_slice IR drop through hdr_pipe and the top: a figure is missing" $(CASES)/targets_missing_report.log
 	grep -q "^FAIL  upf_slice power of hdr_pipe: no report at tests/cases/targets_missing_report/hdr_pipe/report.json$$" $(CASES)/targets_missing_report.log
 	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_power_reports) > $(CASES)/targets_power_reports.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  upf_slice power of rule_bank 50\.40 mW, at most 49\.6 mW$$" $(CASES)/targets_power_reports.log
+	grep -q "^FAIL  upf_slice power of rule_bank 49\.580 mW, at most 49\.566 mW$$" $(CASES)/targets_power_reports.log
 	grep -q "^FAIL  upf_slice power of hdr_pipe: tests/cases/targets_power_reports/hdr_pipe/report.json is the report of rule_bank$$" $(CASES)/targets_power_reports.log
 	grep -q "^FAIL  upf_slice power of the slice: tests/cases/targets_power_reports/upf_slice/report.json holds no power_mw$$" $(CASES)/targets_power_reports.log
-	test $$(grep -c "^FAIL" $(CASES)/targets_power_reports.log) -eq 3
+	grep -q "^FAIL  upf_slice power of the top's own cells: a figure is missing$$" $(CASES)/targets_power_reports.log
+	test $$(grep -c "^FAIL" $(CASES)/targets_power_reports.log) -eq 4
+	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_power_top) > $(CASES)/targets_power_top.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  upf_slice power of the top's own cells 4\.000 mW, at most 3\.917 mW$$" $(CASES)/targets_power_top.log
+	test $$(grep -c "^FAIL" $(CASES)/targets_power_top.log) -eq 1
 	$(call target_check,rule_bank,STAGE=scan_swap EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% at the start, +1\.[2-9] points from the planned 52%, within 1 point$$" $(CASES)/targets_start_overfull.log
 	$(call target_check,rule_bank,EDIT=tests/cases/targets_spares_removed.tcl) > $(CASES)/targets_spares_removed.log 2>&1; test $$? -eq 1

@@ -48,9 +48,10 @@ set spare_mix {
 set ir_limits {rule_bank 1.0 hdr_pipe 1.0 upf_slice 2.0}
 set ir_path_limit 3.0
 
-# power at TT on the workload, of each partition and of the whole slice,
-# whose top report counts its partitions' own runs
-set power_limits {rule_bank 49.6 hdr_pipe 47.4}
+# power at TT on the workload: no level above release 2.0's figure, and the
+# slice, whose top report counts its partitions' own runs, at most 224.5 mW
+set power_limits {rule_bank 49.566 hdr_pipe 47.351}
+set top_power_limit 3.917
 set slice_power_limit 224.5
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
@@ -725,7 +726,16 @@ if {$design eq "upf_slice"} {
       check 0 "power of $name: $path holds no power_mw"
       continue
     }
-    check [expr {$power <= $limit}] [format "power of %s %.2f mW, at most %.1f mW" $name $power $limit]
+    check [expr {$power <= $limit}] [format "power of %s %.3f mW, at most %.3f mW" $name $power $limit]
+    dict set level_power $level $power
+  }
+
+  # the top's own cells, what the slice's figure holds beyond its partitions
+  if {[info exists level_power] && [dict size $level_power] == 3} {
+    set own [expr {[dict get $level_power upf_slice] - 4 * [dict get $level_power rule_bank] - [dict get $level_power hdr_pipe]}]
+    check [expr {$own <= $top_power_limit}] [format "power of the top's own cells %.3f mW, at most %.3f mW" $own $top_power_limit]
+  } else {
+    check 0 "power of the top's own cells: a figure is missing"
   }
 }
 
