@@ -50,3 +50,34 @@ power-corners: $(foreach level,$(LEVELS),$(foreach corner,$(POWER_CORNERS),$(POW
 	@cat $(POWER_TABLE)
 
 .PHONY: $(addprefix power-estimate-,$(LEVELS)) power-corners
+
+# each bank instance from its own activity, because a bank's memories are
+# clocked only with its own accesses and the four banks see different traffic
+BANK_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
+POWER_BANKS := $(POWER)/banks.txt
+
+define power_bank_rule
+$(POWER)/rule_bank/final/$(1)/activity.saif: $(BUILD)/rule_bank/final.v $(POWER_SOURCES)
+	@mkdir -p $$(@D)
+	python3 scripts/power_sources.py --out $$(@D) rule_bank $(BUILD)/rule_bank/final.v
+	$$(call record_activity,$$(@D)/sources.f,$(POWER_BENCH),upf_tb.dut.$(1),$$@.new,$$(@D)/sim.log)
+	@grep -q '^BENCH PASS' $$(@D)/sim.log && ! grep -q 'BENCH FAIL' $$(@D)/sim.log \
+		|| { tail -20 $$(@D)/sim.log; echo "the workload did not pass on $(BUILD)/rule_bank/final.v" >&2; exit 1; }
+	@mv $$@.new $$@
+
+$(POWER)/rule_bank/final/$(1)/TT/power.txt: $(POWER)/rule_bank/final/$(1)/activity.saif $(BUILD)/rule_bank/final.def scripts/power_estimate.tcl $(FLOW_LIB) flow/rule_bank/setup.tcl signoff/rule_bank$(SIGNOFF_GRADE).limits.toml
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@LEVEL=rule_bank STAGE=final CORNER=TT BUILD_DIR=$(BUILD)/rule_bank SAIF=$$< SCOPE=upf_tb/dut/$(1) \
+		LIMITS=signoff/rule_bank$(SIGNOFF_GRADE).limits.toml OUT_DIR=$$(@D) $(PNR) scripts/power_estimate.tcl > $$(@D)/power.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $$(@D)/power.log || tail -20 $$(@D)/power.log; exit 1; }
+endef
+
+$(foreach bank,$(BANK_INSTANCES),$(eval $(call power_bank_rule,$(bank))))
+
+power-banks: $(foreach bank,$(BANK_INSTANCES),$(POWER)/rule_bank/final/$(bank)/TT/power.txt)
+	tclsh scripts/power_banks.tcl $(POWER)/rule_bank/final "$(BANK_INSTANCES)" > $(POWER_BANKS).new
+	@mv $(POWER_BANKS).new $(POWER_BANKS)
+	@cat $(POWER_BANKS)
+
+.PHONY: power-banks
