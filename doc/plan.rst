@@ -869,7 +869,7 @@ Flat timing and the targets that sign-off does not measure are checked by two sc
 flat-timing`` reads the final netlists of all three levels, links the top and reads each level's SPEF, that of
 ``rule_bank`` once for each bank instance. The flow extracts one SPEF per level, so it serves both corners. Setup is
 judged at SS and hold at FF, in both modes, one corner a session, with the top's constraints. Every path must have
-positive slack. The script also reports the worst path across each side of every partition boundary, and measures
+at least 5 ps of slack, the margin that every level keeps. The script also reports the worst path across each side of every partition boundary, and measures
 both sides of every partition pin against its budget, counted from the mean clock arrival at the partition's
 registers, at the partition's own port buffer. In mode ``func`` it fails where either side of any port exceeds its
 share, and where a port does not end at one cell of its own inside the partition (a buffer behind an input, and a

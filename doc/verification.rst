@@ -344,7 +344,7 @@ which must fail that port's resolution to its buffer and nothing else. That chec
 netlists, on 15 descriptor bits that ``hdr_pipe`` never reads, which led to its rule for ports that nothing inside
 reads or drives.
 
-``make check-targets-cases`` runs fifteen cases. The spare flip-flop, the slice's SLVT share and the moved slice
+``make check-targets-cases`` runs sixteen cases. The spare flip-flop, the slice's SLVT share and the moved slice
 pin came with release 2.0, and the power reports with release 2.1.
 
 .. list-table::
@@ -381,9 +381,11 @@ pin came with release 2.0, and the power reports with release 2.1.
      - pins against release 1.2's abstract, here a table of the abstract as built, while the edge and size checks pass
    * - a missing hand-off view
      - hand-off manifest
-   * - sign-off reports with a bank over its figure, a bank's report in place of ``hdr_pipe``'s and a top report
+   * - sign-off reports with a bank at 49.580 mW, a bank's report in place of ``hdr_pipe``'s and a top report
        without ``power_mw``
-     - power of each level and of the slice, and no other check
+     - power of each level, of the slice and of the top's own cells, and no other check
+   * - sign-off reports that leave 4.000 mW to the top's own cells
+     - power of the top's own cells, and no other check
 
 Power estimate
 --------------
@@ -430,6 +432,10 @@ the bank's combinational power is 0.84 mW against 1.77 mW, while its memories di
 flow's SPEF. On the placed bank the estimate is 46.68 mW at TT, 1.0 mW under the final layout, most of it the clock
 tree that the placed stage lacks (its clock group is 0.16 mW, against 1.11 mW on the final layout).
 
+Sign-off counts each bank with the figure of one bank's run. ``make power-banks`` estimates the four bank instances at
+TT on the final layout, each from its own activity in the same workload, and prints their sum beside four copies of
+``u_bank0``, because a bank whose memories are clocked only with its own accesses draws power with its own traffic.
+
 Continuous integration
 ----------------------
 
@@ -455,7 +461,8 @@ verdict line, ``SIGNOFF PARTIAL`` for a run of some checks and never ``FAIL`` or
    * - ``flow_cases``
      - the flow check's four bad inputs, one for each failure above
    * - ``floorplan_case``
-     - the floorplan check's bad input, a bank whose tag macro is turned to face the key macro
+     - the floorplan check's bad inputs, a bank whose tag macro is turned to face the key macro, and a global route
+       after the tree with one track over
    * - ``early_hdr_pipe``
      - sign-off's early check on the stitched placement of ``hdr_pipe``
    * - ``synth_rule_bank``

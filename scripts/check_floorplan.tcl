@@ -311,7 +311,7 @@ if {$stage eq "placed"} {
   check [expr {$overflow eq "0"}] "global route overflow [expr {$overflow eq "" ? "unknown, no report" : "$overflow tracks"}]"
 
   # and again once the tree stands, from the route step's global route
-  if {[file exists [file join $flow::build clock.odb]]} {
+  if {[info exists ::env(TREE_ROUTE_REPORT)] || [file exists [file join $flow::build clock.odb]]} {
     set tree_overflow ""
     set tree_report [expr {[info exists ::env(TREE_ROUTE_REPORT)] ? $::env(TREE_ROUTE_REPORT) : [file join $flow::build reports global_route.rpt]}]
     if {[file exists $tree_report]} {
