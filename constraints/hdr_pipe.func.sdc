@@ -32,8 +32,10 @@ set_input_delay {*}$outside -max 520 [get_ports hout_ready]
 # the top drives these pins through its own port buffers with no register
 # between, and behind the top's delay buffer on this partition's clock pin
 # they arrive before its mean clock arrival. At -5 ps flat hold across the
-# boundary was 3.8 ps at FF (run 20), so the partition pads them for 10 ps.
-set_input_delay {*}$outside -min -10 [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
+# boundary was 3.8 ps at FF (run 20), and at -10 ps 2.0 ps once the beat
+# registers came 17 ps after this partition's mean (run 29), so the partition
+# pads them for 15 ps.
+set_input_delay {*}$outside -min -15 [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
 
 # the top's port buffer adds at least 10 ps at FF before the slice's pin, so
 # the slice's own hold requirement is left to the top's repair. With 0 here

@@ -557,7 +557,7 @@ at SS (run 20). Hold is repaired to a margin of 10 ps behind the tree and 5 ps o
 which covers what flat timing reads worse than a partition alone (4 to 6 ps). ``hdr_pipe`` kept 10 ps on the routes
 until release 2.0, because its stream inputs come from the top's port buffers with no register between, and with 5 ps
 and no such buffers ``hin_data`` missed hold at the top by 1.9 ps (run 05). The stream inputs and ``hout_ready`` now
-carry that margin in their minimum input delay of -10 ps (see `Budgets`_).
+carry that margin in their minimum input delay of -15 ps (see `Budgets`_).
 
 Global routing holds back a quarter of the tracks on M2 to M4, which reach cell and macro pins, and 10% on M5 and
 above, where wires only pass. Over the bank's macros and in the spine M5 and M6 carry only long wires (see
@@ -799,9 +799,11 @@ stream outputs to the stream inputs, whose two sides together needed 818 ps of t
 run 22 the worst stream input path keeps 42.7 ps of setup across both levels and the worst stream output 73.2 ps. A
 stream output once took a delay cell at each level, because both levels held it to a minimum output delay of 0, so
 ``hdr_pipe`` leaves the slice's hold requirement to the top with a minimum output delay of -10 ps. The stream inputs
-and ``hout_ready`` take a minimum input delay of -10 ps, because behind the delay buffer they reach ``hdr_pipe`` before
-its mean clock arrival. At -5 ps flat hold across the boundary was 3.8 ps at FF (run 20), and at -10 ps it is 10.2 ps
-(run 22). The split is the same for all four bank copies.
+and ``hout_ready`` take a minimum input delay of -15 ps, because behind the delay buffer they reach ``hdr_pipe`` before
+its mean clock arrival. At -5 ps flat hold across the boundary was 3.8 ps at FF (run 20), and at -10 ps 10.2 ps in
+run 22. With release 2.1's gates in ``hdr_pipe`` the beat registers came 17 ps after the partition's mean clock
+arrival, and at -10 ps flat hold fell to 2.0 ps, under the 5 ps margin, with the top's side unable to pad the stream
+inputs without missing their setup. At -15 ps it is 6.6 ps (run 29). The split is the same for all four bank copies.
 
 The slice's scan pins stand on its west edge at y = 103 to 114 um, and the partitions' scan pins face the spine. A
 bank's scan pins lie 230 to 325 um of Manhattan distance from the slice's (261 to 290 um for ``scan_in``), and
