@@ -30,11 +30,13 @@ set place_density 0.58
 # density limits for global placement
 # The port buffers of the stream pins left 3 to 7 gcell edges above the south
 # edge over at full density, and the rows along each stack's pin edge 1 to 3
-# after the clock tree. Above the strip, the middle third holds the edit
+# after the clock tree. With a strip of 6 um the M3 edges just beyond it were
+# 3 tracks over after the tree in release 2.1's first builds, so the strip is
+# 9 um wide. Above the strip, the middle third holds the edit
 # window, whose select cells, buffered select lines and clock leaves left 1 to
 # 7 M2 and M4 edges over after the tree at 833 ps.
 set south_strip 12.0
-set pin_strip 6.0
+set pin_strip 9.0
 set edit_band 20.0
 proc flow::placement_blockages {} {
   lassign $::macro_halo halo_x halo_y
