@@ -23,11 +23,14 @@ set outside [at_mean_arrival clk]
 # so the top's side holds the slice's own I/O delays, the buffers, the strip's
 # wires and the delay buffer in front of this partition's clock pin. In flat
 # timing at SS the top's side took up to 488 ps on the inputs and this
-# partition up to 273 ps, with one hold cell on each input (run 20).
+# partition up to 273 ps, with one hold cell on each input (run 20). With the
+# inputs padded for 15 ps of early arrival this partition's sign-off kept
+# only 2.7 ps, while the top's side used 492 of its 520 ps (run 29), so the
+# top gives 8 ps of its share.
 # hout_ready reaches the output register's load enables in the same cycle.
 set stream_inputs [get_ports {hin_valid hin_last hin_data* hin_desc*}]
-set_input_delay {*}$outside -max 520 $stream_inputs
-set_input_delay {*}$outside -max 520 [get_ports hout_ready]
+set_input_delay {*}$outside -max 512 $stream_inputs
+set_input_delay {*}$outside -max 512 [get_ports hout_ready]
 
 # the top drives these pins through its own port buffers with no register
 # between, and behind the top's delay buffer on this partition's clock pin

@@ -1,13 +1,13 @@
 Gwyniad-UPF plan
 ================
 
-Gwyniad-UPF is the user-plane rule-match and GTP-U edit engine of a DPU. One slice serves one 400 Gb/s port, and
-the DPU carries two. Rules for elephant flows are offloaded to the slice by software, and every packet that no rule
-covers is punted to the Arm cores. The slice takes one 128-byte header every two cycles (600 Mpps) at 1.2 GHz in
-ASAP7, line rate for 400 Gb/s of 64-byte frames. This is release 2.0. Release 1.2 has the same function at 1.0 GHz, in
-the same outline and with the same pins. The slice is built in three levels: the top ``upf_slice``, the header
-pipeline partition ``hdr_pipe``, and the rule bank partition ``rule_bank``, which is placed four times from one
-abstract.
+Gwyniad-UPF is the user-plane rule-match and GTP-U edit engine of a DPU. One slice serves one 400 Gb/s port, and the
+DPU carries two. Rules for elephant flows are offloaded to the slice by software, and every packet that no rule covers
+is punted to the Arm cores. The slice takes one 128-byte header every two cycles (600 Mpps) at 1.2 GHz in ASAP7, line
+rate for 400 Gb/s of 64-byte frames. This is release 2.1, release 2.0's function and speed at less power. Release 1.2
+has the same function at 1.0 GHz, in the same outline and with the same pins. The slice is built in three levels: the
+top ``upf_slice``, the header pipeline partition ``hdr_pipe``, and the rule bank partition ``rule_bank``, which is
+placed four times from one abstract.
 
 Everything seen at the ports and registers (stream framing, descriptors, key and hash, memory words, configuration
 packets, edits and reset behaviour) is specified in *Gwyniad-UPF interface* and is not repeated here.
@@ -757,7 +757,7 @@ clock, ``func`` at SS 0.63 V 100 C      833 ps, 30 ps setup uncertainty, 8 ps ho
                                         0.77 V 0 C), 5% OCV
 SRAM read stage                         833 - 30 uncertainty - 240 clock to output (218 ps typical-only model
                                         plus 10%) - 42 OCV - 30 setup leaves about 490 ps of logic (estimate)
-``hout_ready`` to output enables        833 - 520 input delay - 30 uncertainty leaves 283 ps, about 270 ps after
+``hout_ready`` to output enables        833 - 512 input delay - 30 uncertainty leaves 291 ps, about 278 ps after
                                         OCV, for 578 loads
 ``ts_ns`` to its pin register           833 - 550 input delay - 30 uncertainty leaves 253 ps
 meter loop                              two cycles, never more
@@ -773,7 +773,9 @@ crossbar in run 07), so it gets most of the period. Each port's 833 ps are split
 setup uncertainty on top. A partition is constrained with the top's side as its input or output delay in ``func``.
 The split follows flat timing of the trial builds at 833 ps (runs 19 and 20). Since run 22 the bank's responses are
 split 530 and 273 ps, 10 ps more for the bank than the 540 and 263 ps of the trials, in which the bank's side had taken
-up to 231 ps in flat timing. The last two columns give each side's largest use in flat timing at SS of run 22, over all
+up to 231 ps in flat timing. In release 2.1 the stream inputs and ``hout_ready`` are split 512 and 291 ps, 8 ps more for
+``hdr_pipe`` than before, because padding them for 15 ps of early arrival left ``hdr_pipe``'s own sign-off 2.7 ps of
+setup on them while the top's side used 492 of its 520 ps (run 29). The last two columns give each side's largest use in flat timing at SS of run 22, over all
 four banks for a bank's ports.
 
 ==============================================  ========  ==============  ====================  ====================
@@ -783,8 +785,8 @@ bank inputs: requests, meter time, sweep limit  500       303             429.6 
 ``hdr_pipe`` inputs: responses, bank status     470       333             301.0                 286.2
 ``hdr_pipe`` requests to the crossbar           590       213             519.6                 175.0
 bank responses to the return registers          530       273             507.3                 248.2
-``hdr_pipe`` stream inputs                      520       283             491.5                 273.5
-``hout_ready``                                  520       283             485.4                 266.9
+``hdr_pipe`` stream inputs                      512       291             491.5                 273.5
+``hout_ready``                                  512       291             485.4                 266.9
 ``hdr_pipe`` stream outputs and ``hin_ready``   620       183             563.4                 175.0
 bank ``scan_en``                                455       348             424.4                 318.1
 ``hdr_pipe`` ``scan_en``                        380       423             323.7                 377.3
@@ -1150,8 +1152,13 @@ The RTL was frozen at commit 3fdb636, and the routed sign-off runs of releases 1
 Release 1.2's change was made as a patch beside the RTL, and release 2.0 folds it into the RTL (commit f9e9fb0). For
 the 1.2 GHz grade the RTL changed once more, in commit 26598d7. At 833 ps the timing of ``hdr_pipe`` read
 ``hin_valid`` 17.5 ps late at the enables of the beat registers' clock gates (run 20), so the gates now open on ready
-alone (see `Speed grade 1.2 GHz`_). Coverage is above 90% of lines and branches at every level, and coverage runs in
-CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
+alone (see `Speed grade 1.2 GHz`_). Release 2.1 changes the RTL for power, each change on a line of run 25's
+breakdown (see `Power`_): the bank's memory wrapper gates the macro's clock with its chip enable (commit d3f6202), and
+``hdr_pipe`` gates its parse record, request stages and configuration registers (commit b01b0f3). For the
+equivalence proof ``hdr_pipe`` writes out the carry-save levels of the outer header sum (commit 596d9ea), and the bank
+builds its refill product from written booth rows on registered digits (commit 316374d), which the proof matches point
+for point (run 28). Nothing seen at a port changes. Coverage is above 90% of lines and branches at every level, and
+coverage runs in CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
 
 The outline of the slice is 366.066 x 300.510 um (110,007 um2, aspect 1.218), the same as in release 1.2. ``hdr_pipe``
 is 184.356 x 96.120 um and each bank 171.612 x 92.340 um, each partition sized for 52% utilization of its cells

@@ -23,7 +23,7 @@ model = ["tb/models/fakeram_256x128.v"]
 [[timing.port]]
 name = "hout_ready"
 modes = ["func", "shift"]
-input_ns = [-0.015, 0.52]
+input_ns = [-0.015, 0.512]
 output_ns = [-0.01, 0.62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
@@ -31,7 +31,7 @@ load_ff = 5
 [[timing.port]]
 name = "hin_*"
 modes = ["func", "shift"]
-input_ns = [-0.015, 0.52]
+input_ns = [-0.015, 0.512]
 output_ns = [-0.01, 0.62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5

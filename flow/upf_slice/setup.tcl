@@ -110,7 +110,7 @@ set partition_budgets {
     out {scan_out* {500 303} * {530 273}}
   }
   hdr_pipe {
-    in {scan_en {380 423} scan_in* {480 323} hin_* {520 283} hout_ready {520 283} * {470 333}}
+    in {scan_en {380 423} scan_in* {480 323} hin_* {512 291} hout_ready {512 291} * {470 333}}
     out {scan_out* {480 323} hin_ready {620 183} hout_* {620 183} * {590 213}}
   }
 }
