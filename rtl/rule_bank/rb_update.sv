@@ -51,28 +51,11 @@ module rb_update
   localparam int PKT_BITS = C_PKTS_HI - C_PKTS_LO + 1;
   localparam int BYTE_BITS = C_BYTES_HI - C_BYTES_LO + 1;
   localparam int BURST_SCALE = 6;
-  localparam int DIGITS = RATE_BITS / 2;
 
   function automatic logic [TOKEN_BITS-1:0] burst_bytes(input logic [BURST_BITS-1:0] code);
     if (int'(code) + BURST_SCALE >= TOKEN_BITS)
       return '1;
     return TOKEN_BITS'(1) << (int'(code) + BURST_SCALE);
-  endfunction
-
-  // radix-4 digits of a rate, as selects of one and two times the ticks and
-  // a sign, which is clear for a digit of 0
-  function automatic logic [2:0][DIGITS-1:0] rate_digits(input logic [RATE_BITS-1:0] rate);
-    logic [2:0][DIGITS-1:0] digits;
-    logic [RATE_BITS:0]     bits;
-    logic [2:0]             group;
-    bits = {rate, 1'b0};
-    for (int k = 0; k < DIGITS; k++) begin
-      group = bits[2*k +: 3];
-      digits[0][k] = group[1] ^ group[0];
-      digits[1][k] = group == 3'b011 || group == 3'b100;
-      digits[2][k] = group[2] && group[1:0] != 2'b11;
-    end
-    return digits;
   endfunction
 
   // requests enter in odd cycles only, so every stage register holds its
@@ -112,8 +95,6 @@ module rb_update
   logic [1:0][TOKEN_BITS-1:0] s2_ticks;
   logic [1:0]                 s2_ticks_over;
   logic [1:0][TIME_BITS-1:0]  s2_last;
-  logic [1:0][2:0][DIGITS-1:0] s2_digits_c;
-  logic [1:0][2:0][DIGITS-1:0] s2_digits_p;
 
   logic                       s3_update;
   logic                       s3_write;
@@ -252,15 +233,6 @@ module rb_update
     s2_last <= last_out;
   end
 
-  // the rates stand in s1 a cycle before the ticks, so their digits are
-  // registered then and the refill product starts from them
-  always_ff @(posedge clk_s2) begin
-    for (int s = 0; s < 2; s++) begin
-      s2_digits_c[s] <= rate_digits(s1_cir[s]);
-      s2_digits_p[s] <= rate_digits(s1_pir[s]);
-    end
-  end
-
   // refill and burst sizes
   logic [1:0][TOKEN_BITS:0] refill_c;
   logic [1:0][TOKEN_BITS:0] refill_p;
@@ -268,9 +240,6 @@ module rb_update
   for (genvar s = 0; s < 2; s++) begin : g_refill
     rb_refill u_refill_c (
       .rate       (s1_cir[s]),
-      .one        (s2_digits_c[s][0]),
-      .two        (s2_digits_c[s][1]),
-      .negative   (s2_digits_c[s][2]),
       .ticks      (s2_ticks[s]),
       .ticks_over (s2_ticks_over[s]),
       .refill     (refill_c[s])
@@ -278,9 +247,6 @@ module rb_update
 
     rb_refill u_refill_p (
       .rate       (s1_pir[s]),
-      .one        (s2_digits_p[s][0]),
-      .two        (s2_digits_p[s][1]),
-      .negative   (s2_digits_p[s][2]),
       .ticks      (s2_ticks[s]),
       .ticks_over (s2_ticks_over[s]),
       .refill     (refill_p[s])
