@@ -13,8 +13,8 @@ set top_signal_layer M7
 set pin_table tests/fixtures/upf_slice_release_1.2.pins
 
 # the spine carries 545 hdr_pipe signals on its M3 and M5 tracks, which at
-# 17.8 um would be 63% used
-set min_spine_width 17.8
+# 18 um would be 62% used
+set min_spine_width 18.0
 
 # rows between the south edge and hdr_pipe for the stream ports' own buffers
 set port_strip 6.48
