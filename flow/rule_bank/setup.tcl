@@ -68,6 +68,8 @@ set route_hold_margin 5
 # routing
 # over the macros M5 and M6 carry only the wires between the columns, so
 # fewer of their tracks are held back than at the other levels. At 15%, 1 to
-# 3 edges at the macro edges overflowed after the clock tree.
+# 3 edges at the macro edges overflowed after the clock tree, and at 10% with
+# the memory clock gates an M6 edge over K0 near the lowest port pins kept 2
+# tracks over.
 set route_adjustment(pins) 0.25
-set route_adjustment(upper) 0.10
+set route_adjustment(upper) 0.05
