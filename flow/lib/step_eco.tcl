@@ -17,6 +17,32 @@ if {$setup < 0 || $hold < $route_hold_margin} {
   puts "setup met and hold at its margin or more, so the ECO does not run"
 }
 
+# nets that detailed routing left with a violation lose their wires and are
+# routed again on fresh global routes
+set drc_nets {}
+foreach line [split [flow::read_text [file join $flow::build reports route_drc.rpt]] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend drc_nets $name
+      }
+    }
+  }
+}
+set drc_nets [lsort -unique $drc_nets]
+if {[llength $drc_nets] > 0} {
+  puts "routed: [llength $drc_nets] nets with violations are routed again: [lrange $drc_nets 0 9]"
+  global_route -start_incremental
+  foreach name $drc_nets {
+    set net [[flow::block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $flow::build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 flow::save_stage final
 write_verilog -remove_cells $flow::physical_cells $flow::build/final.v
 extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules
