@@ -26,8 +26,8 @@ NO_UNIT = "no unit"
 # units by instance name, first match wins
 UNITS = {
     "rule_bank": [
-        ("lookup and compare", r"^u_lookup\.|^u_(k0|k1|t|a0|a1)\.u_macro$"),
-        ("update and refill", r"^u_update\.|^u_(c|m)\.u_macro$"),
+        ("lookup and compare", r"^u_lookup\.|^u_(k0|k1|t|a0|a1)\.(u_macro$|u_gate\.)"),
+        ("update and refill", r"^u_update\.|^u_(c|m)\.(u_macro$|u_gate\.)"),
         ("sweep", r"^u_sweep\."),
         ("request/response registers and clear",
          r"^(req_\w+|rsp_\w+|time_q|clear_\w+|even|ready|rst_q|sweep_limit_q)[\[$]|^u_gate_(request|response)\."),
@@ -792,14 +792,21 @@ class Level:
                 cycles = self.report["checks"]["power"]["figures"]["workload_ns"]["value"]
             seconds = cycles * 1e-9
             say("")
-            say("memories: cycles clocked and accessed (ce_in high) on the workload")
+            # a gated memory is clocked only in its accessed cycles, so both
+            # counts are taken against the cycles of the level's own clock
+            clock_rate, _ = self.rate("clk")
+            total = clock_rate / 2.0 * seconds
+            say("memories: cycles clocked and accessed (ce_in high) on the workload of "
+                f"{total:.0f} cycles")
             say("memory".ljust(18) + "unit".ljust(width) + "clocked".rjust(10) + "accessed".rjust(10)
                 + "share".rjust(8) + "clock pin mW".rjust(14) + "without access".rjust(16))
             for name, unit, cell, frequency, enable, clock in sorted(self.memories):
                 clocked = frequency * seconds
+                accessed = total * enable
+                idle = max(clock * (clocked - accessed) / clocked, 0.0) if clocked > 0 else 0.0
                 say(name.ljust(18) + unit.ljust(width) + f"{clocked:.0f}".rjust(10)
-                    + f"{clocked * enable:.0f}".rjust(10) + f"{enable:.3f}".rjust(8) + f"{clock:.3f}".rjust(14)
-                    + f"{clock * (1 - enable):.3f}".rjust(16))
+                    + f"{accessed:.0f}".rjust(10) + f"{enable:.3f}".rjust(8) + f"{clock:.3f}".rjust(14)
+                    + f"{idle:.3f}".rjust(16))
         say("")
         say("largest ungated register groups by clock pin power")
         ranked = sorted(self.ungated_groups.items(), key=lambda item: -item[1][1])[:12]
