@@ -10,7 +10,10 @@ set_propagated_clock [all_clocks]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
-if {$setup < 0 || $hold < $route_hold_margin} {
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $route_hold_margin
+}
+if {$setup < 0 || $hold < $eco_hold_margin} {
   source $flow::level_dir/eco.tcl
   check_placement -verbose
 } else {

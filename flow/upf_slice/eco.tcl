@@ -1,7 +1,7 @@
 # repair on the extracted wires, then route the changed nets again
 remove_fillers
 global_route -start_incremental
-flow::repair_setup_hold $route_hold_margin
+flow::repair_setup_hold $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 filler_placement $flow::fill_cells

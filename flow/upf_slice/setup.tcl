@@ -138,6 +138,12 @@ set clock_trunk_layers M5-$top_signal_layer
 set hold_margin 10
 set route_hold_margin 5
 
+# Sign-off read the top's hold at FF 2 to 6 ps below the flow's own figure on
+# the scan and timestamp inputs at the west edge (runs 26 and 29), and 4.5 ps
+# in all, under the 5 ps margin, so the ECO on the extracted wires repairs
+# hold to 10 ps.
+set eco_hold_margin 10
+
 # routing
 set route_adjustment(pins) 0.25
 
