@@ -1155,9 +1155,11 @@ the 1.2 GHz grade the RTL changed once more, in commit 26598d7. At 833 ps the ti
 alone (see `Speed grade 1.2 GHz`_). Release 2.1 changes the RTL for power, each change on a line of run 25's
 breakdown (see `Power`_): the bank's memory wrapper gates the macro's clock with its chip enable (commit d3f6202), and
 ``hdr_pipe`` gates its parse record, request stages and configuration registers (commit b01b0f3). For the
-equivalence proof ``hdr_pipe`` writes out the carry-save levels of the outer header sum (commit 596d9ea), and the bank
-builds its refill product from written booth rows on registered digits (commit 316374d), which the proof matches point
-for point (run 28). Nothing seen at a port changes. Coverage is above 90% of lines and branches at every level, and
+equivalence proof ``hdr_pipe`` writes out the carry-save levels of the outer header sum (commit 596d9ea), which the
+proof then matches point for point (run 28). The bank's refill product written the same way (commit 316374d) was also
+proved in full, but its 66 um2 of cells widen the bank by 1.4 um, and the spine that the fixed outline then leaves
+(17.874 um) overflowed global route after the tree, so the bank keeps release 2.0's product (commit 1dc99ee, run 29).
+Nothing seen at a port changes. Coverage is above 90% of lines and branches at every level, and
 coverage runs in CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
 
 The outline of the slice is 366.066 x 300.510 um (110,007 um2, aspect 1.218), the same as in release 1.2. ``hdr_pipe``

@@ -209,9 +209,14 @@ level          release (run)             all          control          survivors
 ``rule_bank``  2.0 at 1.2 GHz (run 22)   29 of 30     15 of 20         6
 ``hdr_pipe``   2.0 at 1.2 GHz (run 22)   30 of 30     19 of 20         1
 ``upf_slice``  2.0 at 1.2 GHz (run 22)   30 of 30     18 of 20         2
+``rule_bank``  2.1 (run 29)              30 of 30     15 of 20         5
+``hdr_pipe``   2.1 (run 29)              30 of 30     18 of 20         2
 =============  ========================  ===========  ===============  ==============
 
-In run 22 the survivors are the same mutants as in release 1.1 and are described below.
+In run 22 the survivors are the same mutants as in release 1.1 and are described below. In run 29 the bank's five
+survivors are release 2.0's 100, 105, 107, 110 and 113, on lines that release 2.1 did not change. The two survivors of
+``hdr_pipe`` lie in the request stages that release 2.1 rewrote for its clock gates, and both change only the first
+cycles of reset, as release 2.0's 105 did.
 
 The ``sweep``, ``refill`` and ``precedence`` runs were written for mutants that had survived the first ten runs.
 
@@ -272,6 +277,19 @@ ports can catch them. Each was run against all twelve runs and checked by readin
      - A slot request is sent in the first cycle after reset. Its record is computed from held data through the
        hash, which never names one bank for both candidates, so the crossbar sees no collision, and it reaches
        the banks while they clear, which ignore it.
+   * - ``hdr_pipe``
+     - 105 (2.1)
+     - reset of ``hold_request_valid`` removed
+     - The register takes ``key_request_valid`` in every cycle of reset instead of a zero. Reset clears
+       ``key_request_valid`` at its first edge, so from the second cycle of reset on both are clear. After a reset
+       of one cycle the old value reaches ``req_valid`` a cycle later, as a request that arrives while the banks
+       clear, which ignore it, as for 106.
+   * - ``hdr_pipe``
+     - 106 (2.1)
+     - ``req_valid`` set instead of cleared by reset
+     - Release 2.0's survivor 105 on the rewritten register: a slot request is sent in the cycles of reset, from
+       held data that the hash never gives one bank for both candidates, so the crossbar sees no collision, and it
+       reaches the banks while they clear, which ignore it.
    * - ``upf_slice``
      - 104
      - bit 7 of the sweep row's reset value inverted in ``u_bank1``

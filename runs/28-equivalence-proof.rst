@@ -70,3 +70,7 @@ with its cell area, so its outline is 1.296 um wider, and the top's spine betwee
 
 Not run: a whole sign-off of either partition (its record check will see the bank's synthesized cells 3.2% above
 ``runs/signoff.csv``), gatesim, coverage and mutants, the top's layout with the new abstracts, and flat timing.
+
+Release 2.1 keeps ``hdr_pipe``'s outer sum of this run and release 2.0's refill product in the bank. With the power
+recoveries the written refill made the bank 173.016 um wide, and the two banks left the top a spine of 17.874 um,
+whose global route after the tree kept 2 to 3 tracks over, where 869 nets must cross about 905 tracks (run 29).
