@@ -2,6 +2,19 @@
 remove_fillers
 global_route -start_incremental
 flow::repair_setup_hold $eco_hold_margin
+
+# The stream-port buffers take 1.26 mW, sized up for the top's side of the
+# stream inputs, and many keep setup to spare. Power recovery may size them
+# down, and leaves every other cell as it is.
+set held {}
+foreach inst [[flow::block] getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [string match input* [$inst getName]]} continue
+  lappend held [$inst getName]
+}
+set held [get_cells $held]
+set_dont_touch $held
+repair_timing -recover_power 100 -setup_margin 0
+unset_dont_touch $held
 detailed_placement
 global_route -end_incremental
 filler_placement $flow::fill_cells
