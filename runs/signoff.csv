@@ -31,18 +31,18 @@ hdr_pipe_1g2,bench_lookup_cycles_bank3,8
 hdr_pipe_1g2,bench_lookup_cycles_max,8
 hdr_pipe_1g2,bench_lookup_cycles_min,8
 hdr_pipe_1g2,bench_sweep_cycles_per_header,2.0751
-hdr_pipe_1g2,cell_area_um2,6020.45
-hdr_pipe_1g2,core_area_um2,10112.2
-hdr_pipe_1g2,die_area_um2,17720.3
+hdr_pipe_1g2,cell_area_um2,6028.44
+hdr_pipe_1g2,core_area_um2,10127.4
+hdr_pipe_1g2,die_area_um2,17735.9
 hdr_pipe_1g2,excepted_endpoints,0
 hdr_pipe_1g2,exceptions,1
-hdr_pipe_1g2,hold_slack_ns,0.010342
+hdr_pipe_1g2,hold_slack_ns,0.011774
 hdr_pipe_1g2,period_ns,0.833
-hdr_pipe_1g2,power_mw,47.3506
-hdr_pipe_1g2,setup_slack_ns,0.00545
-hdr_pipe_1g2,synth_cells,24270
-hdr_pipe_1g2,timed_endpoints,58771
-hdr_pipe_1g2,wire_length_um,328240
+hdr_pipe_1g2,power_mw,45.4896
+hdr_pipe_1g2,setup_slack_ns,0.006995
+hdr_pipe_1g2,synth_cells,24347
+hdr_pipe_1g2,timed_endpoints,58786
+hdr_pipe_1g2,wire_length_um,329360
 hdr_pipe_eco,bench_cycles,13913
 hdr_pipe_eco,bench_cycles_per_header,2
 hdr_pipe_eco,bench_headers,6000
@@ -97,18 +97,18 @@ rule_bank_1g2,bench_lookup_cycles_bank3,8
 rule_bank_1g2,bench_lookup_cycles_max,8
 rule_bank_1g2,bench_lookup_cycles_min,8
 rule_bank_1g2,bench_sweep_cycles_per_header,2.0751
-rule_bank_1g2,cell_area_um2,2091.95
-rule_bank_1g2,core_area_um2,13591.4
-rule_bank_1g2,die_area_um2,15846.7
+rule_bank_1g2,cell_area_um2,2083.16
+rule_bank_1g2,core_area_um2,13606
+rule_bank_1g2,die_area_um2,15861.6
 rule_bank_1g2,excepted_endpoints,0
 rule_bank_1g2,exceptions,1
-rule_bank_1g2,hold_slack_ns,0.010158
+rule_bank_1g2,hold_slack_ns,0.011089
 rule_bank_1g2,period_ns,0.833
-rule_bank_1g2,power_mw,49.5657
-rule_bank_1g2,setup_slack_ns,0.017786
-rule_bank_1g2,synth_cells,11212
-rule_bank_1g2,timed_endpoints,14652
-rule_bank_1g2,wire_length_um,206764
+rule_bank_1g2,power_mw,37.9555
+rule_bank_1g2,setup_slack_ns,0.029984
+rule_bank_1g2,synth_cells,11245
+rule_bank_1g2,timed_endpoints,14673
+rule_bank_1g2,wire_length_um,203436
 upf_slice,bench_cycles,13913
 upf_slice,bench_cycles_per_header,2
 upf_slice,bench_headers,6000
@@ -143,21 +143,21 @@ upf_slice_1g2,bench_lookup_cycles_bank3,8
 upf_slice_1g2,bench_lookup_cycles_max,8
 upf_slice_1g2,bench_lookup_cycles_min,8
 upf_slice_1g2,bench_sweep_cycles_per_header,2.0751
-upf_slice_1g2,cell_area_um2,811.027
+upf_slice_1g2,cell_area_um2,787.13
 upf_slice_1g2,core_area_um2,108571
 upf_slice_1g2,die_area_um2,110006
 upf_slice_1g2,excepted_endpoints,4
 upf_slice_1g2,exceptions,5
 upf_slice_1g2,header_rate_mpps,600.24
-upf_slice_1g2,hold_slack_ns,0.007066
+upf_slice_1g2,hold_slack_ns,0.009449
 upf_slice_1g2,lookup_cycles_spread,0
 upf_slice_1g2,max_delays_ns,1
 upf_slice_1g2,period_ns,0.833
-upf_slice_1g2,power_mw,249.53
-upf_slice_1g2,setup_slack_ns,0.012897
-upf_slice_1g2,synth_cells,3209
+upf_slice_1g2,power_mw,201.032
+upf_slice_1g2,setup_slack_ns,0.016276
+upf_slice_1g2,synth_cells,3205
 upf_slice_1g2,timed_endpoints,9143
-upf_slice_1g2,wire_length_um,137438
+upf_slice_1g2,wire_length_um,137353
 upf_slice_eco,bench_cycles,13913
 upf_slice_eco,bench_cycles_per_header,2
 upf_slice_eco,bench_headers,6000
