@@ -101,8 +101,8 @@ change to four slots a bucket fixed no fault and is a sizing decision of the pla
      - global route of both partitions after macro placement and the power grid, without overflow. In run 05
        neither partition overflows at placement. After routing ``rule_bank`` has none, ``hdr_pipe`` one track
        over on 2 edges and the top on 1, with detailed routing clean. After the tree the top overflowed by one M4
-       track below the corner of ``u_bank2`` beside the spine until its clock trunks kept off M4, and since run 26
-       the global route that detailed routing follows overflows at no level.
+       track below the corner of ``u_bank2`` beside the spine until its clock trunks kept off M4 (run 26). In run 29
+       global route after the tree overflows at no level, and the floorplan check fails on any track over there.
    * - S1
      - A packet dropped by its action or its meter is punted like a miss, so the Arm cores receive line-rate
        traffic that should be discarded.
@@ -210,7 +210,7 @@ change to four slots a bucket fixed no fault and is a sizing decision of the pla
      - Each corner of the top's repair sessions has constraints of its own, whose held delays count from that
        corner's latency, and the top's timing at each corner reads that corner's latency. The top's own setup at FF
        went from -23.3 to +29.4 ps, and its ECO no longer upsized 978 cells.
-     - ``make flat-timing``, sign-off of ``upf_slice`` with ``--only timing``, runs 12 and 26
+     - ``make flat-timing``, sign-off of ``upf_slice`` with ``--only timing``, runs 12, 26 and 29
    * - C3
      - On ``hout_ready`` the top's flow read -8.3 ps where flat timing gave 32.9 ps of margin. 18.2 ps came from the
        reference of the slice's own delays, which flat timing took from every register of the slice and the top's

@@ -1,13 +1,13 @@
 Gwyniad-UPF integration
 =======================
 
-The slice is a hard block of the DPU in ASAP7 at 1.2 GHz, release 2.0. A DPU carries two slices, one for each
+The slice is a hard block of the DPU in ASAP7 at 1.2 GHz, release 2.1. A DPU carries two slices, one for each
 400 Gb/s port, and each slice faces its port's packet buffer with its header streams. The slice is built in three
 levels (the top ``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``) and is handed over as one block
 with one abstract. The two slices share no signal. The ports and registers are specified in Gwyniad-UPF interface and
-the floorplan and budgets in Gwyniad-UPF plan. Release 2.0 keeps the outline and every pin of release 1.2, the
-1.0 GHz grade, so a slice of either grade drops into the same place in the DPU. Figures come from run 22, the build
-and sign-off of commit ede84b9 (see `Sources of the figures`_).
+the floorplan and budgets in Gwyniad-UPF plan. Releases 2.0 and 2.1 keep the outline and every pin of release 1.2, the
+1.0 GHz grade, so a slice of either grade drops into the same place in the DPU. Figures come from run 29, the build
+and sign-off of commit 20068b2 (see `Sources of the figures`_).
 
 Placement in the DPU
 --------------------
@@ -64,33 +64,42 @@ straps densely. The plan takes a crossing at least every 20 um along each strap.
 that lie in different places and bounds the drop from above.
 
 =================================  =====  ===============  ===============
-level (run 22 sign-off)            share  VDD              VSS
+level (run 29 sign-off)            share  VDD              VSS
 =================================  =====  ===============  ===============
-``hdr_pipe``                       1%     0.78% (5.48 mV)  0.94% (6.55 mV)
-``rule_bank``                      1%     0.19% (1.35 mV)  0.18% (1.29 mV)
-``upf_slice``                      2%     1.59% (11.1 mV)  1.72% (12.0 mV)
-worst partition plus the top       3%     2.38%            2.65%
+``hdr_pipe``                       1%     0.92% (6.47 mV)  0.65% (4.58 mV)
+``rule_bank``                      1%     0.20% (1.40 mV)  0.19% (1.36 mV)
+``upf_slice``                      2%     1.52% (10.6 mV)  1.32% (9.26 mV)
+worst partition plus the top       3%     2.44%            1.98%
 =================================  =====  ===============  ===============
 
 The grid was planned for 2.5 mW a macro. At 1.2 GHz the sign-off limits state 3.0 mW a macro, 1.2 times the 1.0 GHz
-figure. Sign-off counts each macro at its Liberty power under the workload's activity plus that 3.0 mW, on average
-6.44 mW for a bank memory and 6.71 mW for a delay memory. The power of one slice on the sustained
-workload (6,000 headers at one every two cycles, mode ``func``, TT 0.70 V 25 C) is below.
+figure. Sign-off counts each macro at its Liberty power under the workload's activity plus that 3.0 mW. Since release
+2.1 each bank memory is clocked only in its accessed cycles, so a bank memory draws about 4.6 to 5.1 mW on the workload
+and a delay memory 6.71 mW. The power of one slice on the sustained workload (6,000 headers at one every two cycles,
+mode ``func``, TT 0.70 V 25 C) is below, with the project's estimates at SS and FF from the same workload on each
+level's final netlist.
 
-=================================  ==========  ===========  ==========
-level (run 22 sign-off)            total (mW)  macros (mW)  cells (mW)
-=================================  ==========  ===========  ==========
-``rule_bank``, each copy           49.57       45.10        4.47
-``hdr_pipe``                       47.35       26.82        20.53
-``upf_slice``, its own cells       3.92                     3.92
-one slice                          249.53      207.21       42.32
-=================================  ==========  ===========  ==========
+=================================  ==========  ===========  ==========  ==============  ==============
+level (run 29)                     total (mW)  macros (mW)  cells (mW)  SS, estimate    FF, estimate
+=================================  ==========  ===========  ==========  ==============  ==============
+``rule_bank``, each copy           37.96       33.92        4.04        34.75           35.98
+``hdr_pipe``                       45.49       26.81        18.68       42.46           51.43
+``upf_slice``, its own cells       3.72                     3.72        3.07            4.80
+one slice                          201.03      162.49       38.54       184.54          200.16
+=================================  ==========  ===========  ==========  ==============  ==============
+
+The estimates come from ``make power-corners``, which runs the workload on each level's final netlist and reads each
+corner's Liberty with the memories' typical view. They count one bank's traffic four times, as sign-off does, and at
+TT they read the slice 5% under sign-off, most of it in the bank, whose traffic differs between the two simulators'
+random sequences. With each bank instance's own traffic the four banks draw 5% more than four copies of ``u_bank0``
+(``make power-banks``), so a supply should be sized with that margin on the bank figures. Release 2.0 drew 249.5 mW
+on the same workload.
 
 The bank's M5 straps stand in every column of its rows (Gwyniad-UPF design review, finding B2), so its drop stays
 well inside its share at higher activity too. With every cell at the timer's default activity, which gave the bank's
 cells 10.13 mW in place of the workload's 3.32 mW at 1.0 GHz, ``make ir-default-activity`` read 0.42% on VDD in
-run 12, an estimate beside sign-off's own check. At 1.2 GHz with 3.0 mW a memory it reads 0.81% on VDD and 0.89% on
-VSS (run 22).
+run 12, an estimate beside sign-off's own check. At 1.2 GHz with 3.0 mW a memory it read 0.81% on VDD and 0.89% on
+VSS in run 22, and with release 2.1's gated memories 0.48% and 0.49% (run 29).
 
 Clock
 -----
@@ -103,16 +112,16 @@ nets). The SRAM cells take 0.90 and 1.10 instead, because their models are typic
 =================  ==========================================  ========================================
 corner             latency, mean at the top's registers        all registers of the slice (flat run)
 =================  ==========================================  ========================================
-SS 0.63 V 100 C    426.2 ps                                    363.7 to 489.1 ps
-TT 0.70 V 25 C     318.0 ps                                    not measured
-FF 0.77 V 0 C      256.5 ps                                    216.3 to 293.3 ps
+SS 0.63 V 100 C    386.4 ps                                    344.8 to 450.5 ps
+TT 0.70 V 25 C     287.7 ps                                    not measured
+FF 0.77 V 0 C      232.4 ps                                    205.9 to 267.8 ps
 =================  ==========================================  ========================================
 
-The latencies are those that the hand-off constraints give in their comments. Sign-off measured a skew of 25.5 ps in
-``hdr_pipe``, 24.5 ps in a bank and 42.5 ps at the top, against the plan's bound of 30 ps in ``hdr_pipe`` and the top
-and 25 ps in the bank, so the top's is over its bound. Every port register lies within 34.9 ps of its level's mean
-arrival (limit 41.65 ps, 5% of the period), the top's the farthest. Across the whole slice the flat run reads arrival
-times spread over 125.4 ps at SS and 76.9 ps at FF.
+The latencies are those that the hand-off constraints give in their comments. Sign-off measured a skew of 22.7 ps in
+``hdr_pipe``, 18.3 ps in a bank and 28.3 ps at the top, each within the plan's bound of 30 ps in ``hdr_pipe`` and the
+top and 25 ps in the bank. Every port register lies within 24.3 ps of its level's mean arrival (limit 41.65 ps, 5% of
+the period), the top's the farthest. Across the whole slice the flat run reads arrival times spread over 105.7 ps at
+SS and 61.9 ps at FF.
 
 Inside the slice the top puts one delay buffer (a BUFx4) in front of ``hdr_pipe``'s clock pin after its tree, which
 brings ``hdr_pipe``'s registers level with the top's own. It is part of the slice's tree and of its timing views, so
@@ -147,7 +156,7 @@ Each partition port is registered on both sides, and its 833 ps less 30 ps of un
 as the plan (Budgets) gives, the same for all four banks and in both modes. A partition takes the top's side as its
 external delay. The top's port buffers drive the stream inputs of ``hdr_pipe`` and ``hout_ready`` with no register
 between, and behind the delay buffer on ``hdr_pipe``'s clock they reach it before its mean clock arrival, so the
-partition is padded for 10 ps of early arrival on them. The slice's hold requirement on the stream outputs is left to
+partition is padded for 15 ps of early arrival on them. The slice's hold requirement on the stream outputs is left to
 the top.
 
 ==============================================  ========  ==============  ============
@@ -157,8 +166,8 @@ bank inputs: requests, meter time, sweep limit  500       303             0
 ``hdr_pipe`` inputs: responses, bank status     470       333             0
 ``hdr_pipe`` requests to the crossbar           590       213             0
 bank responses to the return registers          530       273             0
-``hdr_pipe`` stream inputs                      520       283             -10
-``hout_ready``                                  520       283             -10
+``hdr_pipe`` stream inputs                      512       291             -15
+``hout_ready``                                  512       291             -15
 ``hdr_pipe`` stream outputs and ``hin_ready``   620       183             -10
 bank ``scan_en``                                455       348             0
 ``hdr_pipe`` ``scan_en``                        380       423             0
@@ -169,12 +178,12 @@ bank ``scan_out``                               500       303             0
 
 ``make flat-timing`` checks these budgets. It reads the final netlists of the three levels with each level's SPEF (the
 bank's once for each instance), times setup at SS and hold at FF in both modes with the slice's hand-off constraints,
-and requires positive slack on all paths. It also measures both sides of each partition pin at the partition's own port
+and requires at least 5 ps of slack on all paths. It also measures both sides of each partition pin at the partition's own port
 buffer and fails in mode ``func`` where either side of any port exceeds its share. The top's flow holds its own side of
-every port, so the shares hold by construction and not by the partitions' leftover time. The flat run of run 22 passed
-with +7.2 ps of setup at SS and +10.2 ps of hold at FF, and no share was exceeded. The least margin is 8.0 ps, on
-``hdr_pipe``'s side of its stream outputs (175.0 ps of 183 ps at ``hout_data[204]``), and its side of the stream inputs
-keeps 9.5 ps (273.5 ps of 283 ps at ``hin_data[396]``). The scan ports' top side took up to 497.7 ps into a bank's
+every port, so the shares hold by construction and not by the partitions' leftover time. The flat run of run 29 passed
+with +8.4 ps of setup at SS and +11.3 ps of hold at FF, and no share was exceeded. The least margin is 9.9 ps, on
+``hdr_pipe``'s side of its stream inputs (281.1 ps of 291 ps at ``hin_data[97]``), whose split release 2.1 moved by
+8 ps toward ``hdr_pipe``. In run 22 the scan ports' top side took up to 497.7 ps into a bank's
 ``scan_in`` and 466.9 ps out of its ``scan_out``.
 
 Reset
@@ -319,17 +328,17 @@ the clock tree uses LVT buffers. The requirement allows SLVT on at most 25% of t
 holds each level and the whole slice to it, counting every partition instance.
 
 =============  ====================  =========
-level          SLVT cells (run 22)   share
+level          SLVT cells (run 29)   share
 =============  ====================  =========
-``rule_bank``  1,702 of 14,603       11.7%
-``hdr_pipe``   1,712 of 32,349       5.3%
-``upf_slice``  1,392 of 6,398        21.8%
-slice          9,912 of 97,159       10.2%
+``rule_bank``  1,611 of 14,504       11.1%
+``hdr_pipe``   1,728 of 32,613       5.3%
+``upf_slice``  221 of 6,056          3.6%
+slice          8,393 of 96,685       8.7%
 =============  ====================  =========
 
 The shares are counted from the final layouts over the logic cells without taps, decap and fill, as the check counts
-them, with each bank counted four times for the slice. Most of the top's SLVT cells are the buffers of the 1,158
-stream ports.
+them, with each bank counted four times for the slice. In release 2.0 most of the top's 1,392 SLVT cells were the buffers
+of the 1,158 stream ports, which release 2.1's power recovery sizes down or moves to a slower Vt where setup allows.
 
 A timer that reads the hand-off netlists needs the SL libraries beside the R and L ones (see `Hand-off constraints`_).
 
@@ -338,17 +347,21 @@ Estimates
 
 All timing and power figures above rest on the typical-only SRAM models and are estimates. The power and IR drop also
 rest on the 3.0 mW added to each macro, on activity without cell delays (no glitch power) and on ideal supplies along
-the straps. Power was measured at TT only, and the whole-slice clock arrival at TT, the dynamic IR drop and the drop in
-the DPU's M8 mesh were not measured. In run 22 the sign-off bench measured a lookup of 8 cycles at each bank and its
-runs on the netlists of every level passed, with the check that beat 0 leaves 29 cycles after ``a1``. On the routed
+the straps. Sign-off measures power at TT only; the SS and FF figures are the project's estimates. The whole-slice
+clock arrival at TT, the dynamic IR drop and the drop in the DPU's M8 mesh were not measured. In run 29 the sign-off
+bench measured a lookup of 8 cycles at each bank and its runs on the netlists of every level passed. On the routed
 netlists the project's checks shifted every chain, found no control output unknown after reset and read 8 cycles at
 every bank as candidate A and B.
 
 Sources of the figures
 ----------------------
 
-Every figure comes from run 22, the build of commit ede84b9 with its hand-off and the sign-off of every level through
+Every figure comes from run 29, the build of commit 20068b2 with its hand-off and the sign-off of every level through
 its 1.2 GHz configuration, unless the text names another run. The sources are the sign-off command's report of each
-level, ``make flat-timing``, ``make check-targets``, ``make check-netlist``, ``make ir-default-activity``, the final
-layouts, the abstracts and the hand-off views of that build. All three levels passed sign-off. The release run of
-release 2.0, run 24 at commit a9094d0, rebuilt every level bit for bit and passed again.
+level, ``make flat-timing``, ``make check-targets``, ``make check-netlist``, ``make power-corners``, ``make
+power-banks``, the final layouts, the abstracts and the hand-off views of that build. All three levels passed
+sign-off. All three levels gave SIGNOFF PASS through their 1.2 GHz configurations, the
+top in a whole run before its last ECO change (hold +4.5 ps, its own cells 3.98 mW) and in sign-off's slack,
+placement, routing and power checks after it; flat timing, the netlist checks and the floorplan checks passed on the
+same build. The release run, one ``make signoff`` from a clean clone of commit 20068b2 into an empty ``build/``, is run
+30.

@@ -245,8 +245,8 @@ die and core. A run cited by number is the record of that number in ``runs/``, a
 level          first estimate (um)  first routed (um)  outline (um)       goal, area (um2)    source
 =============  ===================  =================  =================  ==================  =======
 ``upf_slice``  348 x 285            381.078 x 357.210  366.066 x 300.510  110,007 of 122,400  run 22
-``hdr_pipe``   233 x 57             175.338 x 96.120   184.356 x 96.120   17,720 of 19,600    run 22
-``rule_bank``  162 x 109            177.444 x 123.930  171.612 x 92.340   15,847 of 18,600    run 22
+``hdr_pipe``   233 x 57             175.338 x 96.120   184.518 x 96.120   17,736 of 19,600    run 29
+``rule_bank``  162 x 109            177.444 x 123.930  171.774 x 92.340   15,862 of 18,600    run 29
 =============  ===================  =================  =================  ==================  =======
 
 Top
@@ -257,7 +257,7 @@ release 1.2's abstract has it, so that either speed grade fits the same place in
 size and the pins from a table of that abstract (``tests/fixtures/upf_slice_release_1.2.pins``), and after placing each
 pin it sets the pin's shape exactly as the table gives it, because ``place_pin`` rounds a pin's centre to the database
 grid and made 43 pins on the west edge 70 nm long where the table has 69 nm (run 22). The spine takes the width that two
-banks leave, 363.906 - 2 x 171.612 = 20.682 um, and the script stops if that falls below 18 um, where the ``hdr_pipe``
+banks leave, 363.906 - 2 x 171.774 = 20.358 um, and the script stops if that falls below 18 um, where the ``hdr_pipe``
 signals would fill 62% of the spine's tracks. The port strip, ``hdr_pipe``, the top channel and two rows of banks take
 6.48 + 96.12 + 10.8 + 2 x (92.34 + 0.048) = 298.18 um of the core's height. Each bank row keeps one M4 pitch (0.048 um)
 above it, because a partition can move that far onto the track grid when it is placed, and the 0.17 um left over lies
@@ -270,16 +270,16 @@ stack, which sets the height, because the 1.25 limit needs only 291.12 um. The a
 ==============  ===========  =======  =======  ===============
 object          orientation  x        y        size
 ==============  ===========  =======  =======  ===============
-port strip                   90.86    1.08     184.36 x 6.48
-``hdr_pipe``    R0           90.86    7.56     184.36 x 96.12
+port strip                   90.86    1.08     184.52 x 6.48
+``hdr_pipe``    R0           90.86    7.56     184.52 x 96.12
 top channel                  1.08     103.68   363.91 x 10.84
-``u_bank2``     MX           1.08     114.52   171.61 x 92.34
-``u_bank3``     R180         193.37   114.52   171.61 x 92.34
-``u_bank0``     R0           1.08     207.07   171.61 x 92.34
-``u_bank1``     MY           193.37   207.07   171.61 x 92.34
-spine                        172.69   114.52   20.68 x 184.90
+``u_bank2``     MX           1.08     114.52   171.77 x 92.34
+``u_bank3``     R180         193.21   114.52   171.77 x 92.34
+``u_bank0``     R0           1.08     207.07   171.77 x 92.34
+``u_bank1``     MY           193.21   207.07   171.77 x 92.34
+spine                        172.85   114.52   20.36 x 184.90
 entry corner                 1.08     1.08     89.78 x 102.60
-east corner                  275.22   1.08     89.77 x 102.60
+east corner                  275.38   1.08     89.60 x 102.60
 ==============  ===========  =======  =======  ===============
 
 The orientations put every bank's port edge against the spine and the inner half of that edge, which carries the
@@ -307,13 +307,13 @@ serve the supply of ``hdr_pipe`` and the spine.
 =====================================================  ==============================================
 check                                                  figure
 =====================================================  ==============================================
-``hdr_pipe`` north signals up the spine                545 on 1,004 M3 and M5 tracks (54%)
+``hdr_pipe`` north signals up the spine                545 on 989 M3 and M5 tracks (55%)
 signals along the channel beside the spine foot        about 225 on 393 M4 and M6 tracks (57%)
 top cells at synthesis (run 21), in the spine          469 of 3,824 um2 (12%)
 stream-port buffers in the port strip                  1,158, 140 um2 of 796 um2 of rows (18%)
 =====================================================  ==============================================
 
-The spine is 20.682 um wide, which gives 574 M3 and 430 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
+The spine is 20.358 um wide, which gives 565 M3 and 424 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
 168 M6 tracks. The top's cells grow to 811 um2 by the end of routing (run 22), the port strip's buffers and the top's
 spare cells among them. Setup repair moves the stream-port buffers onto SLVT and sizes most of them up, so they take 140
 um2 where 1,158 BUFx2 would take 84 um2. The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32
@@ -344,18 +344,18 @@ item                                                            figure
 ==============================================================  ===============
 macro row, 7 x 16.72 um                                         117.04 um
 halos at the pin edges, 7 x 2 um                                14.0 um
-update column (C and M)                                         16.51 um
-action column (A0 and A1)                                       8.83 um
-key column (K0 and K1)                                          6.14 um
-port column (T)                                                 6.91 um
-core width, on the 0.054 um site grid                           169.452 um
+update column (C and M)                                         16.58 um
+action column (A0 and A1)                                       8.87 um
+key column (K0 and K1)                                          6.17 um
+port column (T)                                                 6.94 um
+core width, on the 0.054 um site grid                           169.614 um
 strip without rows below the macros                             4.0 um
 macro height                                                    84.0 um
 strip without rows above the macros                             2.17 um
 core height, on the 0.27 um row grid                            90.18 um
-die, with the margins                                           171.612 x 92.340 um (15,847 um2)
-rows                                                            3,438 um2
-cells at floorplan, with scan flip-flops                        1,800.0 um2 (52.4%)
+die, with the margins                                           171.774 x 92.340 um (15,862 um2)
+rows                                                            3,478 um2
+cells at floorplan, with scan flip-flops                        1,808.6 um2 (52.4%)
 ==============================================================  ===============
 
 The figures are those of run 22. Synthesized at 833 ps the bank's cells with scan flip-flops take about 78 um2 more
@@ -413,10 +413,10 @@ stack, 2 x 46.8 um, the 0.288 um gap and one M4 track           93.936 um
 core height, on the 0.27 um row grid                            93.96 um
 delay macros, 2 x 33.25 um                                      66.5 um
 halos beside the pin edges, 2 x 4 um                            8.0 um
-logic width, 5,260 um2 of cells with scan at 52% over 93.96 um  107.7 um
-core width, on the 0.054 um site grid                           182.196 um
-die, with the margins                                           184.356 x 96.120 um (17,720 um2)
-rows                                                            10,112 um2
+logic width, 5,268 um2 of cells with scan at 52% over 93.96 um  107.8 um
+core width, on the 0.054 um site grid                           182.358 um
+die, with the margins                                           184.518 x 96.120 um (17,736 um2)
+rows                                                            10,127 um2
 ==============================================================  ===============
 
 The figures are those of runs 21 and 22, with the cells synthesized at 833 ps. The stacks set the height and the cell
@@ -900,27 +900,26 @@ covers a reserved M7 track or its spacing to the neighbouring tracks. It compare
 (the table in ``tests/fixtures/upf_slice_release_1.2.pins``) and requires the same size and every pin with the same
 direction, layer and shape. It reads the IR drop of each level from that level's sign-off report, and checks each
 against its own share and every partition's drop plus the top's against 3%. It reads the power of each level from the
-same reports, at TT on the workload, and holds the slice to 224.5 mW and each partition to its release 2.0 figure,
-49.6 mW for ``rule_bank`` and 47.4 mW for ``hdr_pipe``. The top's report counts its partitions' own runs, so its
-figure is the slice's. A missing report or figure fails, and so does a report of another level. Release 2.0's
-reports give the slice 249.53 mW, so this check fails until release 2.1 cuts the slice's power. It also checks the
+same reports, at TT on the workload, and holds the slice to 224.5 mW, each partition to its release 2.0 figure
+(49.566 mW for ``rule_bank``, 47.351 mW for ``hdr_pipe``) and the top's own cells, the slice less four banks and
+``hdr_pipe``, to release 2.0's 3.917 mW. A missing report or figure fails, and so does a report of another level. It also checks the
 spare cells of each level (see `Spare cells`_).
 
-The SLVT shares below are those of ``make check-targets`` on the final layouts of run 22, over the logic cells without
+The SLVT shares below are those of ``make check-targets`` on the final layouts of run 29, over the logic cells without
 taps, decap and fill.
 
 =============  ====================  =========
 level          SLVT cells            share
 =============  ====================  =========
-``rule_bank``  1,702 of 14,603       11.7%
-``hdr_pipe``   1,712 of 32,349       5.3%
-``upf_slice``  1,392 of 6,398        21.8%
-slice          9,912 of 97,159       10.2%
+``rule_bank``  1,611 of 14,504       11.1%
+``hdr_pipe``   1,728 of 32,613       5.3%
+``upf_slice``  221 of 6,056          3.6%
+slice          8,393 of 96,685       8.7%
 =============  ====================  =========
 
-The top's share is the highest because setup repair moves the stream-port buffers onto SLVT, and about 1,160 of its
-1,392 SLVT cells are those buffers. The bank's share rose from 5.9% in run 21 (840 of 14,229 cells), and across the
-slice, with the four banks counted, the share is 10.2%.
+In release 2.0 the top's share was the highest, 21.8%, because setup repair moved the stream-port buffers onto SLVT.
+Release 2.1's ECO at the top recovers power on those buffers where setup allows, which sizes them down or moves them to
+a slower Vt, and the top's share falls to 3.6%.
 
 ``make ir-default-activity`` estimates the bank's static drop with every cell at the timer's default activity, which
 sign-off does not measure (see `Layers and power`_), and ``make check-handoff-sdc`` loads every hand-off constraints
@@ -1145,6 +1144,16 @@ spare for slower ones after routing could recover at most a part of 4.3 mW acros
 and setup margins that such swaps erode. It is not taken.
 
 
+Results
+~~~~~~~
+
+Run 29 measured the taken recoveries at sign-off. A bank draws 37.96 mW, 11.61 mW less, of which 10.90 mW at the
+memories' clock pins. ``hdr_pipe`` draws 45.49 mW, 1.86 mW less: its gated stages draw 1.80 mW less at their clock
+pins and the tree below them, and the tree built anew around them costs the other units a little. The top's own cells
+draw 3.72 mW, after power recovery on its stream-port buffers. The slice draws 201.0 mW, 19% below release 2.0 and
+23.5 mW under the 224.5 mW target. Every level keeps at least 5 ps of setup and hold at sign-off and in flat timing
+(see *Gwyniad-UPF release 2.1*).
+
 RTL freeze
 ----------
 
@@ -1163,7 +1172,7 @@ Nothing seen at a port changes. Coverage is above 90% of lines and branches at e
 coverage runs in CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
 
 The outline of the slice is 366.066 x 300.510 um (110,007 um2, aspect 1.218), the same as in release 1.2. ``hdr_pipe``
-is 184.356 x 96.120 um and each bank 171.612 x 92.340 um, each partition sized for 52% utilization of its cells
+is 184.518 x 96.120 um and each bank 171.774 x 92.340 um, each partition sized for 52% utilization of its cells
 synthesized at 833 ps (see `Floorplan`_). The first routed outline, 381.078 x 357.210 um, gave way to release 1.0's
 without an RTL change, and release 1.2's partitions (183.978 x 96.120 and 169.938 x 92.340 um) gave way to these in
 the same way.

@@ -1,5 +1,95 @@
-Gwyniad-UPF release 2.0
+Gwyniad-UPF release 2.1
 =======================
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's function at 1.2 GHz, one header every two cycles at 600 Mpps, in the outline and with the
+pins of releases 1.2 and 2.0, at less power. On the sustained workload at TT the slice draws 201.0 mW, against
+249.5 mW in release 2.0 and the 224.5 mW that this release is held to. Release 2.1 is commit 20068b2. The figures
+below are those of run 29, the build and sign-off of every level at that commit
+(``runs/29-release-2.1-build.rst``). All three levels gave SIGNOFF PASS through their 1.2 GHz configurations, the
+top in a whole run before its last ECO change (hold +4.5 ps, its own cells 3.98 mW) and in sign-off's slack,
+placement, routing and power checks after it; flat timing, the netlist checks and the floorplan checks passed on the
+same build. The release run, one ``make signoff`` from a clean clone of commit 20068b2 into an empty ``build/``, is run
+30.
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Power. Run 25 split release 2.0's power by unit and category. The memories draw 83% of it, and their model charges
+  the clock pin on every edge, so each bank memory is now clocked through a clock gate in its wrapper, opened by its
+  chip enable (10.9 mW a bank expected, 11.6 mW measured). ``hdr_pipe`` gates its parse record, its three request
+  stages and its configuration registers, each behind the registered valid bit of the stage before or a register
+  write (1.3 mW expected, 1.9 mW measured). Every new gate is held open in mode ``shift`` by ``scan_en``. The plan's
+  section Power gives each recovery, its cause and expected saving, and the ones not taken with their reasons.
+- Function. Nothing changes at the ports. The interface now states that a partition port's fields are undefined
+  without their valid bit, which the gated request stages rely on.
+- Equivalence. ``hdr_pipe`` writes out the carry-save levels of the outer header sum, and sign-off's equivalence check
+  now proves every compare point of ``hdr_pipe`` (run 28). The bank keeps release 2.0's refill product: a written
+  form was proved in full, but it widened the bank by 1.4 um, and the narrower spine overflowed global route.
+- Top flow. Each repair session of the top times every corner with that corner's partition latency and views (design
+  review C2), so the top no longer repairs misses at FF that do not exist. The top's clock trunks are priced and
+  routed on M5 to M7, and its skew at sign-off is 28.3 ps against release 2.0's 42.5 ps (run 26).
+- Global route after the tree. The floorplan check now also holds the route step's global route to no overflow
+  (design review R10). ``hdr_pipe``'s low-density strips along its macro pin edges are 9 um wide, and the bank's global
+  route holds back 5% of M5 and M6. The ECO step routes again any net that detailed routing leaves with a violation.
+- Budgets. ``hdr_pipe``'s stream inputs and ``hout_ready`` take a minimum input delay of -15 ps and are split 512 ps
+  for the top and 291 ps for ``hdr_pipe``, because the gated beat registers came 17 ps after the partition's mean clock
+  arrival.
+- Checks. ``make check-targets`` holds every level's power to release 2.0's figure, the top's own cells to 3.917 mW
+  and the slice to 224.5 mW. ``make flat-timing`` holds every path to 5 ps of slack. ``make power-breakdown`` splits a
+  sign-off's power by unit and category, ``make power-estimate-LEVEL`` and ``make power-corners`` estimate power at a
+  stage and corner, and ``make power-banks`` estimates each bank instance from its own activity.
+
+Figures
+~~~~~~~
+
+==========================  ==================  ==================  ==================
+figure (run 29)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
+==========================  ==================  ==================  ==================
+verdict                     SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+configuration               ``rule_bank_1g2``   ``hdr_pipe_1g2``    ``upf_slice_1g2``
+power at TT, workload       37.96 mW            45.49 mW            201.0 mW, slice
+release 2.0's power         49.57 mW            47.35 mW            249.5 mW, slice
+die (um)                    171.774 x 92.340    184.518 x 96.120    366.066 x 300.510
+start utilization           52.4%               52.0%               not sized by it
+setup WNS at SS, ``func``   +30.0 ps            +7.0 ps             +16.3 ps
+hold WNS at FF              +11.1 ps            +11.8 ps            +9.4 ps
+clock skew                  18.3 ps             22.7 ps             28.3 ps
+static IR drop, worst rail  0.20%               0.92%               1.52%
+placed cells                14,504              32,613              6,056
+SLVT share                  11.1%               5.3%                3.6%
+spare cells, used           425, 0              1,292, 0            170, 0
+==========================  ==================  ==================  ==================
+
+Flat timing across the three levels meets setup by +8.4 ps at SS and hold by +11.3 ps at FF, and every partition port
+keeps both sides within its budget, the least by 9.9 ps. The sign-off bench gives 2.0 cycles a header over 6,000
+headers, 600.24 Mpps at 833 ps, and 8 lookup cycles at every bank, and on the routed netlists every bank answers in 8
+cycles as candidate A and B. Global route after the clock tree overflows at no level. The slice's SLVT share is 8.7%
+with the four banks counted, and the static drop adds up to 2.44% at worst, through ``hdr_pipe`` and the top. The
+project's estimate of the slice's power is 184.5 mW at SS, 190.5 mW at TT and 200.2 mW at FF, from one bank's traffic
+counted four times.
+
+Open items
+~~~~~~~~~~
+
+These stay open in release 2.1, each for the reason given.
+
+- The SRAM views are typical only and are derated by 10% at every corner, so the macros' timing and power are
+  estimates. The saving of the memory clock gates follows the model, which charges the clock pin on every edge.
+- Power at SS and FF is the project's estimate, and the four bank instances draw up to 10.5% apart with their own
+  traffic, which sign-off's count of one bank's run four times leaves out. Dynamic IR drop and the clock arrival
+  across the slice at TT were not measured.
+- Sign-off's equivalence of the bank rests on 64 random runs of 20,000 cycles for 89 of 8,531 compare points, the
+  meter refill registers and the response colour. The proof of a written refill product (run 28) cost the bank 1.4 um
+  of width, which the fixed outline takes from the spine, and the spine then overflowed global route after the tree.
+- The top's own flow times its side of the partition ports against their budgets, so its setup figure (+0.6 ps at
+  SS) lies below sign-off's (+16.3 ps). At FF the two agree within 1 ps.
+- Margins are thinnest on the stream inputs: ``hdr_pipe`` keeps +7.0 ps of setup at sign-off and 9.9 ps of its
+  291 ps share in flat timing.
+- The beat registers' clock gates still open on ready alone (0.004 mW on the workload, up to 0.70 mW on a sparse
+  stream). Gates at their registers missed setup on the stream inputs in a trial (run 27).
 
 Release 2.0
 -----------

@@ -5,7 +5,7 @@ Every run that decided something has its own record in this folder. The table gi
 stage that the run reached, and a cell that the run did not measure says so, or says that its record does not give
 the figure. Setup and TNS are taken in mode ``func`` at SS, hold in mode ``func`` at FF. Overflow counts the tracks by
 which global route exceeds its capacity, at placement in runs 02 to 04, after detailed routing in run 05 and after the
-clock tree in runs 07 to 12, 20 to 24 and 26, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
+clock tree in runs 07 to 12, 20 to 24, 26, 27 and 29, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
@@ -85,6 +85,9 @@ run                          commit   level          stage reached    setup WNS,
 27-power-trial.rst           b01b0f3  ``hdr_pipe``   routed           +6.9, flow          0             +7.0, flow         0             0             184.518 x 96.120   not measured
 28-equivalence-proof.rst     596d9ea  ``rule_bank``  sign-off checks  +19.7               0             +10.7              not measured  0             172.908 x 92.340   not measured
 28-equivalence-proof.rst     596d9ea  ``hdr_pipe``   sign-off checks  +17.0               0             +6.8               not measured  0             184.302 x 96.120   not measured
+29-release-2.1-build.rst     20068b2  ``rule_bank``  sign-off         +30.0               0             +11.1              0             0             171.774 x 92.340   60.3%
+29-release-2.1-build.rst     20068b2  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
+29-release-2.1-build.rst     20068b2  ``upf_slice``  sign-off         +16.3               0             +9.4               0             0             366.066 x 300.510  3.2%
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
@@ -125,7 +128,9 @@ in run 22. Flat timing met setup by 12.6 ps at SS and hold by 10.8 ps at FF. Run
 power recoveries, placed, routed and measured by sign-off's power check, and its rows give the flow's own figures of
 the routed partitions. Run 28 rebuilt both partitions of release 2.0 with the refill product and the outer header sum
 of commits 316374d and 596d9ea, which the equivalence check proves in full, and ran only the sign-off checks that its
-record names, so its rows give those checks' figures.
+record names, so its rows give those checks' figures. Run 29 is the series of builds from commit b01b0f3 to commit 20068b2 that closed release 2.1, and the build and
+sign-off of every level at commit 20068b2, whose figures the documents of release 2.1 give. The top's row gives its
+slack after the last ECO change, from sign-off's slack check, with its whole run in run 30.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
 select as a tree. Run 05's record gives the bank's hold slack at placement as -5.9 ps, while the placement report of a
