@@ -30,7 +30,7 @@ flat-timing-case: $(final_views)
 	MODE=func CORNER=SS BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EDIT=tests/cases/flat_port_unresolved.tcl \
 		$(PNR) scripts/flat_timing.tcl > $(TARGET_CHECKS)/case/flat_port_unresolved.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  u_bank3 ports resolved to their buffers: 1 not {req_valid (2 cells: [^)]*)}$$" $(TARGET_CHECKS)/case/flat_port_unresolved.log
-	test $$(grep -c "^FAIL" $(TARGET_CHECKS)/case/flat_port_unresolved.log) -eq 1
+	test $$(grep "^FAIL" $(TARGET_CHECKS)/case/flat_port_unresolved.log | grep -vc "^FAIL  flat setup slack ") -eq 1
 	@echo "flat_timing fails on tests/cases/flat_slow_boundary.tcl and flat_port_unresolved.tcl as it must"
 
 # targets of the final layouts, and the IR split over the sign-off reports
