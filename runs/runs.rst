@@ -5,7 +5,7 @@ Every run that decided something has its own record in this folder. The table gi
 stage that the run reached, and a cell that the run did not measure says so, or says that its record does not give
 the figure. Setup and TNS are taken in mode ``func`` at SS, hold in mode ``func`` at FF. Overflow counts the tracks by
 which global route exceeds its capacity, at placement in runs 02 to 04, after detailed routing in run 05 and after the
-clock tree in runs 07 to 12, 20 to 24, 26, 27 and 29, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
+clock tree in runs 07 to 12, 20 to 24, 26, 27, 29 and 30, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
@@ -88,6 +88,9 @@ run                          commit   level          stage reached    setup WNS,
 29-release-2.1-build.rst     20068b2  ``rule_bank``  sign-off         +30.0               0             +11.1              0             0             171.774 x 92.340   60.3%
 29-release-2.1-build.rst     20068b2  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
 29-release-2.1-build.rst     20068b2  ``upf_slice``  sign-off         +16.3               0             +9.4               0             0             366.066 x 300.510  3.2%
+30-release.rst               20068b2  ``rule_bank``  sign-off         +30.0               0             +11.1              0             0             171.774 x 92.340   60.3%
+30-release.rst               20068b2  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
+30-release.rst               20068b2  ``upf_slice``  sign-off         +16.3               0             +9.4               0             0             366.066 x 300.510  3.2%
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
@@ -130,7 +133,9 @@ the routed partitions. Run 28 rebuilt both partitions of release 2.0 with the re
 of commits 316374d and 596d9ea, which the equivalence check proves in full, and ran only the sign-off checks that its
 record names, so its rows give those checks' figures. Run 29 is the series of builds from commit b01b0f3 to commit 20068b2 that closed release 2.1, and the build and
 sign-off of every level at commit 20068b2, whose figures the documents of release 2.1 give. The top's row gives its
-slack after the last ECO change, from sign-off's slack check, with its whole run in run 30.
+slack after the last ECO change, from sign-off's slack check, with its whole run in run 30. Run 30 is the release run of release 2.1, one ``make signoff`` from a clean clone of commit 20068b2, which
+built every level bit for bit as run 29, gave SIGNOFF PASS at every level and failed only two bad inputs whose
+expectations still followed release 2.0's netlists (fixed in commit 76c82cb).
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
 select as a tree. Run 05's record gives the bank's hold slack at placement as -5.9 ps, while the placement report of a
@@ -142,7 +147,7 @@ Sign-off
 Sign-off results are recorded by the sign-off command itself. Each level's report, with every check and its verdict,
 is written to ``runs/signoff/``, and the run's main figures to ``runs/signoff.csv``, under the name of the
 configuration (``rule_bank_1g2`` and so on for release 2.0). ``rule_bank_1g2.txt``, ``hdr_pipe_1g2.txt`` and
-``upf_slice_1g2.txt`` are run 22's, release 2.0's levels. ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
+``upf_slice_1g2.txt`` are run 30's, release 2.1's levels. ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
 ``upf_slice_eco.txt`` are run 17's, the released design of release 1.2, and ``hdr_pipe.txt`` and ``upf_slice.txt``
 stay run 12's, release 1.1's levels. A later sign-off run fails its record check when one of those figures moves by
 more than 2% from the file (a slack by more than 2% of the period), so the file is written again and committed after a

@@ -31,11 +31,13 @@ gives the breakdown and each recovery at its cause, and [doc/release.rst](doc/re
 release 2.0.
 
 The figures below are those of run 29, the build and sign-off of every level at commit 20068b2
-([runs/29-release-2.1-build.rst](runs/29-release-2.1-build.rst)). All three levels gave SIGNOFF PASS through their 1.2 GHz configurations, the
-top in a whole run before its last ECO change (hold +4.5 ps, its own cells 3.98 mW) and in sign-off's slack,
-placement, routing and power checks after it; flat timing, the netlist checks and the floorplan checks passed on the
-same build. The release run, one `make signoff` from a clean clone of commit 20068b2 into an empty `build/`, is run
-30.
+([runs/29-release-2.1-build.rst](runs/29-release-2.1-build.rst)). Release 2.1 is commit 20068b2. Its release run, run 30
+([runs/30-release.rst](runs/30-release.rst)), is one `make signoff` from a clean clone of that commit into an empty
+`build/`. It rebuilt every level bit for bit as run 29 and gave SIGNOFF PASS at all three levels with their lock and
+record checks, and every check of the project's own passed on the build: "17 passed, 2 failed" in 71 minutes. The two
+failed steps are bad inputs whose expectations still followed release 2.0's netlists (a gate pin of the reset case,
+and the flat-timing case's count of failures). Both were fixed in commit 76c82cb and fail their checks as they must on
+the same build; the release run was not repeated.
 
 Release 2.0 is commit a9094d0 (run 24) and release 1.2 commit 8b5eb81, the same function at 1.0 GHz
 ([runs/17-release.rst](runs/17-release.rst)). Each stays buildable from its own commit with `make signoff` into an
@@ -74,8 +76,8 @@ Release 2.0's figures are run 22's. Layout runs are tabled in [runs/runs.rst](ru
 | spare cells | (hand-off) gates and one scan flip-flop in every cluster | 425 a bank, 1,292 in hdr_pipe, 170 at the top, none used, each type within reach of every row; every spare flip-flop clocked through the tree and on a chain | the same | `make check-targets` |
 | scan | every flop on a chain | 16 chains: 1,238 and 1,247 a bank, 2,746 to 2,750 in hdr_pipe, 237 to 242 at the top; 5,564 bits shifted through the routed netlists | 5,562 bits | `make check-scan` |
 | reset | no control output unknown after reset | none from cycle 5 of reset to cycle 622, over 48 headers, on the routed netlists | the same | `make check-reset-x` |
-| sign-off | SIGNOFF PASS at every level | rule_bank_1g2 PASS, hdr_pipe_1g2 PASS, upf_slice_1g2 PASS in run 29 (the top before its last ECO change, and its slack, placement, routing and power checks after it) | PASS at every level (run 24) | sign-off |
-| CI | within about 20 minutes | see run 30 | 13 passed in 890 s | `.ci/run` |
+| sign-off | SIGNOFF PASS at every level | rule_bank_1g2 PASS, hdr_pipe_1g2 PASS, upf_slice_1g2 PASS in the release run (run 30), with the lock and record checks | PASS at every level (run 24) | sign-off |
+| CI | within about 20 minutes | 13 passed, 0 failed in 939 s on a clean clone of commit 20068b2 with an empty HOME, beside the release run (run 30) | 13 passed in 890 s | `.ci/run` |
 
 ### Lookup latency per bank
 
@@ -143,7 +145,10 @@ at the default activity). Last, each of these checks must fail on its bad inputs
 Single stages are `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `clock-LEVEL`, `route-LEVEL`, `gds-LEVEL`,
 `abstract-LEVEL` and `eq-LEVEL`, and `make timing-classes-LEVEL` classes the failing setup endpoints of a level's final
 layout. `make gds-picture-LEVEL`, `congestion-map-LEVEL` and `spares-picture-LEVEL` draw the pictures into
-`build/LEVEL/`. `build/` may be a link to a folder with room for about 6 GB.
+`build/LEVEL/`. Power is split by unit and category from a level's sign-off with `make power-breakdown` (its
+sign-off folder in `SIGNOFF_DIR`), estimated at a stage and corner with `make power-estimate-LEVEL STAGE=placed|final
+CORNER=SS|TT|FF`, for every level and corner with `make power-corners`, and for each bank instance from its own
+traffic with `make power-banks`. `build/` may be a link to a folder with room for about 6 GB.
 
 ## Tools
 
