@@ -308,6 +308,7 @@ def net_name(text):
 def read_netlist(path):
     text = read_text(path)
     text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     identifier = r"(?:\\\S+|[A-Za-z_][\w$]*)"
     ports = {}
     instances = {}
