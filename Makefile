@@ -50,6 +50,7 @@ include flow/targets.mk
 include flow/checks.mk
 include tools/activity.mk
 include flow/power.mk
+include flow/area.mk
 
 define level_rules
 $(1)_SYNTH_INPUTS = $$($(1)_RTL) $$($(1)_VIEWS) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk

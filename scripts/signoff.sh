@@ -70,6 +70,7 @@ step flat_timing_cases make flat-timing-case
 step targets_cases make check-targets-cases
 step handoff_sdc_cases make check-handoff-sdc-cases
 step ir_default_activity_cases make ir-default-activity-case
+step area_breakdown_cases make area-breakdown-case
 step netlist_case_scan netlist_case check-scan-rule_bank tests/cases/netlist_scan_swap.txt
 step netlist_case_reset netlist_case check-reset-x tests/cases/netlist_reset_missing.txt
 step netlist_case_latency netlist_case check-latency tests/cases/netlist_bank_delay.txt

@@ -1,0 +1,1 @@
+/^COMPONENTS /a\    - u_update.stray_line_without_master ;
