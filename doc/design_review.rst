@@ -15,7 +15,9 @@ budgets, the line rate, the sweep bound, the spine's tracks and the beat registe
 are on margins that the plan did not show. P1 to P6 come from a review of the plan's section *Power* for release 2.1
 by one reviewer who had only the requirements and the plan; it recomputed the memory clock power, the totals, the
 savings of every recovery and the enables' time at 833 ps, and the findings are on what the section left unstated or
-miscounted. Tests named ``+test=`` are runs of the top-level testbench, and runs are the records in ``runs/``. The
+miscounted. A1 to A8 come from a review of the plan's section *Bank area* for release 2.2 by one reviewer who had only
+the requirements and the plan; it worked back-to-back updates, writes, reads, sweep steps and the write-back through
+the changed update unit, found their values sound, and checked every area figure. Tests named ``+test=`` are runs of the top-level testbench, and runs are the records in ``runs/``. The
 change to four slots a bucket fixed no fault and is a sizing decision of the plan.
 
 .. list-table::
@@ -420,3 +422,65 @@ change to four slots a bucket fixed no fault and is a sizing decision of the pla
      - low
      - The check takes the exact figures and holds the top's own cells to 3.917 mW.
      - ``make check-targets``; ``make check-targets-cases`` (a bank at 49.580 mW, a top at 4.000 mW)
+   * - A1
+     - With ``result_c`` loaded in age 3, an update two cycles behind on the same row reads it through the bypass and
+       loads ``result_c`` again in the same cycle. The counter word gets a loop of one cycle, which the section
+       called no loop, and chaining the two old stages' delays (627 and 697 ps) would miss 833 ps by about 400 ps.
+     - high
+     - The section states the one-cycle counter loop and gives its timing from the placed and routed trial instead
+       of from the old stages: ``result_c`` to ``result_c`` +108.0 ps at SS. The adders now read the current word
+       beside the write merge, so the old s3 stage's delay, most of it in that merge, does not add to theirs.
+     - run 32; sign-off ``slack`` of ``rule_bank_1g2`` (run 33)
+   * - A2
+     - The equality of ``s2_last`` and ``s3_time`` was argued for updates only. A sweep step refills both halves, and
+       a half that the step leaves unmetered would write a stale meter time.
+     - medium
+     - The section states that a sweep step sets ``s1_meter`` for each half whose action word enables the meter, so
+       ``s2_last`` is loaded for exactly the halves whose time is written, for updates and sweep steps alike.
+     - ``+test=sweep``; sign-off ``rtl`` and ``bench`` (run 33)
+   * - A3
+     - The section rejected source 4 because a draw moves the area by 2% either way, yet relied on a net margin of
+       22.4 um2 (1.2%) computed from flip-flop counts alone.
+     - medium
+     - The change is taken on the measured figure with a stated rule: at most 1,808.9 um2 of cells with scan
+       flip-flops, the most that release 2.1's core width holds at 52% on its site grid. Synthesis gives 1,786.2 um2.
+     - run 32; ``make check-targets`` (utilization at the start)
+   * - A4
+     - The timing figures came from release 2.1's netlist, with release 2.0's product, so the claim that the burst
+       decoder adds no delay to the meter loop had no support with the written product.
+     - medium
+     - The section gives the trial's figures with the written product and the decoder: refill +10.3 ps, meter loop
+       +77.0 and +70.2 ps, against +27.6, +53.1 and +98.2 ps in release 2.1.
+     - run 32; sign-off ``slack`` (run 33)
+   * - A5
+     - The section did not say whether the bank keeps release 2.1's outline or is sized again, and so gave no bank
+       size, bank positions or spine width for the integrator.
+     - medium
+     - The bank is sized from its cells as before: 171.342 um wide, the spine 21.222 um, ``u_bank1`` and
+       ``u_bank3`` 0.864 um further east, and the slice's outline, pins and ``hdr_pipe`` unchanged.
+     - ``make check-targets`` (outline and pins); sign-off ``goals`` of ``upf_slice_1g2`` (run 33)
+   * - A6
+     - The section's 17.874 um spine did not follow from its 1.22 um without the site grid, the plan elsewhere said
+       66 um2 and 1.4 um, the spine's floor stopping the floorplan was not told apart from the overflow at 17.8 um,
+       and the track figures led to no conclusion.
+     - low
+     - The figures now name the grid (1.242 um), the floor and the overflow run apart, the RTL section follows the
+       new figures, and the spine paragraph gives the M7 share that the narrow spine would have needed (93%).
+     - ``make spine-tracks`` (run 32)
+   * - A7
+     - The section left unstated which register answers a counter read, where a write's data joins ``result_c``,
+       what ``s4_count`` fed, where the sweep's codes come from, the new scan chain lengths, the update column's
+       weight and how the ports were shown unchanged.
+     - medium
+     - The section states each: the read is answered from ``cur_c`` in age 3, a write joins ``result_c`` through
+       the merge at the end of its age 3, ``s4_count`` selected the adders, the sweep already holds the codes,
+       the chains shorten by 73 flip-flops each and the update column keeps its weight. The bench's row-merge and
+       sweep cases check every response and read-back against the model.
+     - ``+test=row_merge``, ``+test=sweep``; ``make check-scan`` (run 33)
+   * - A8
+     - "An update never writes" read as if the write-back did not happen, and "not needed" gave no reason for a
+       wider spine.
+     - low
+     - The reason is worded as it is meant (an update carries no write data), and a wider spine is not possible
+       because release 1.2's outline fixes the core.
+     - this plan

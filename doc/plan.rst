@@ -1154,6 +1154,121 @@ draw 3.72 mW, after power recovery on its stream-port buffers. The slice draws 2
 23.5 mW under the 224.5 mW target. Every level keeps at least 5 ps of setup and hold at sign-off and in flat timing
 (see *Gwyniad-UPF release 2.1*).
 
+Bank area
+---------
+
+Sign-off's ``rtl`` check proves each compare point of a level against a reference that it builds from the RTL, with
+products as AND rows and an adder tree of its own. Synthesis builds the bank's meter refill ``rate * ticks`` as one
+radix-4 operator, which shares no inner node with that reference, so in release 2.1 the 84 refill register bits and
+the response colour (89 of 8,531 points) rest on random cycles. Run 28 wrote the product out as radix-4 rows with
+their carry-save levels, which synthesis keeps and the check proves in full. The rate's digits are registered in s2,
+a cycle after the rate, so that the rows start from registers. On release 2.1's RTL that text costs 51.9 um2 at
+synthesis and 72 flip-flops (2,532 against 2,460), 57.1 um2 in all of the cell area with scan flip-flops that sizes
+the bank (1,808.6 um2 in release 2.1). At 52% on a core 90.18 um high the bank grows by 57.1 / 0.52 / 90.18 =
+1.22 um, 1.242 um on the 0.054 um site grid, and the top's spine, which takes what the two banks leave of release 1.2's
+fixed core, narrows by twice that, from 20.358 um to 17.874 um. That is under the spine's 18 um floor, at which the
+top's floorplan stops, and with the floor lowered to 17.8 um the top overflowed global route after the tree by 3
+tracks (run 29).
+
+Release 2.2 keeps the written refill and finds its room inside the bank, at the causes that the area breakdown of
+release 2.1 shows (run 32, ``make area-breakdown``).
+
+=====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+stage (um2, run 32)    registers   logic       gates       repair      hold        clock tree  all cells
+=====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+synthesis              718.2       906.4       4.7         0           0           0           1,629.3
+placement              897.5       902.0       4.7         110.5       0           0           1,958.2
+final                  897.5       904.5       4.7         138.0       51.4        43.8        2,083.2
+=====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The outline counts the cells at synthesis, with each flip-flop at the size of its scan twin (0.3645 um2 against
+0.2916 um2), so only registers and logic at synthesis move it. Repair, hold, spare and clock cells come later and
+fill the rows that the 48% left free. The update unit holds 1,318 of the 2,460 registers and 628.6 um2 of the
+904.5 um2 of logic at final. Each source considered is listed with its expected change of the cell area with scan
+flip-flops.
+
+==  ============================================================  ==========  ============================================
+#   source                                                        expected    decision
+==  ============================================================  ==========  ============================================
+1   the counter result a cycle earlier, without the s4 copy of    -47.4 um2   taken
+    the counter word (``s4_c``, ``s4_count``, 130 flip-flops)
+2   the meter time of a refill from ``s2_last`` instead of its    -8.7 um2    taken
+    own copy ``s3_time`` (24 flip-flops)
+3   the burst sizes held as their 4-bit codes in s3 instead of    -23.3 um2   taken
+    20-bit byte counts (``s3_burst_c``, ``s3_burst_p``, 64
+    flip-flops)
+4   logic built smaller where the bank has slack to spare         -10 um2 at  not taken
+                                                                  most
+5   the second lookup row not registered, the precedence select   -51 um2     not taken
+    moved into its arrival cycle
+6   fewer repair and hold cells                                   none        does not move the outline
+7   a wider spine in place of a smaller bank                      none        not possible
+==  ============================================================  ==========  ============================================
+
+Sources 1 to 3 remove 218 flip-flops, 79.5 um2, and leave the written refill 22.4 um2 inside release 2.1's cell area.
+The change is taken only on the measured figure: the bank's cell area with scan flip-flops, synthesized from the
+changed RTL, must be at most 1,808.9 um2, the most that release 2.1's core width of 169.614 um holds at 52% on its
+site grid. Synthesis gives 1,786.2 um2 (run 32).
+
+Source 1 follows from the update unit's stage registers, which each hold an operation for two cycles because updates
+and sweep steps start only in odd cycles. The counter word needs one adder for each half (packets plus one, bytes
+plus the length), yet it passed through two stages, s3 to ``s4_c`` and ``s4_c`` to ``result_c``. With both in one
+cycle, ``result_c`` loads at the end of age 3 instead of age 4, from the same ``clk_s4`` gate as the meter's s4
+registers. The adders read the current word (``cur_c``) directly, since an update carries no write data and a
+counter write adds nothing, and a write's data joins ``result_c`` through the same merge as before, at the end of its
+age 3. ``result_c`` then holds the operation in ages 4 and 5. The write-back at age 5, the bypass into an operation
+two cycles behind (in its age 3, this one's age 5) and the bypass into one four cycles behind (in its age 1, this
+one's age 5) read it in the same cycles as before. The operation two cycles ahead writes back from ``result_c`` in
+this one's age 3, and ``result_c`` is overwritten at the end of that cycle, after the write. The counter word
+therefore gets a loop of one cycle, from ``result_c`` through the bypass and the adders back to ``result_c``, where it
+had two. The meter word keeps its s4 stage and its two-cycle loop.
+
+Source 2 uses the refill's own tick base. ``s2_last`` of a half is loaded in age 1 with the meter time whenever
+``s1_meter`` of that half is set, for an update and for a sweep step alike (a sweep sets it for each half whose action
+word enables the meter), and it holds that value in ages 2 and 3. The meter time is written in age 3 only where
+``s3_meter`` of the half is set, which is ``s1_meter`` of the same operation, so ``s2_last`` then equals the
+``s3_time`` that it replaces, and ``s3_time`` had no other reader.
+
+Source 3 moves the burst decoder (``min(2^(code+6), 2^20 - 1)``) behind the s3 register. The decoder has four inputs
+and works beside the token sum, so it does not lengthen the fill compare. The sweep already holds the codes.
+
+Source 4 was judged by synthesizing the bank with the refill three ways aimed at area or with a smaller share of the
+period for the layout: the cell area fell by 3.4 to 9.8 um2 while the estimated worst slack fell from -31 to -45 and
+-58 ps. Source 5 would put the precedence compare and the 4-to-1 word select behind the second row's key compare in
+one cycle, on a path with 67.3 ps to spare at SS (run 29), where the select alone takes more than that. Source 6 leaves
+the outline as it is, because the outline is set at synthesis. Source 7 is not possible, because release 1.2's outline
+fixes the core, so the spine widens only as the banks narrow.
+
+The bank is sized from its own cells as before, so it comes out 171.342 um wide, 0.432 um narrower than in release
+2.1, and the spine widens by twice that to 21.222 um. The banks stay at the core's outer edges, so ``u_bank1`` and
+``u_bank3`` move 0.864 um east (to x = 194.076 um), and the slice's outline, its pins and ``hdr_pipe`` stay as they
+are. The spine gains 24 M3 and 18 M5 tracks. In release 2.1 at most 57% of its M3, 68% of its M5 and 82% of its open M7
+tracks are used at any cut, and 1,858 nets cross its edges (run 32, ``make spine-tracks``). At 17.874 um the same
+wires would take about 93% of the open M7 tracks.
+
+===========================================  ==============  ==============
+figure, trial of run 32 (SS, flow's timing)  release 2.1     release 2.2
+===========================================  ==============  ==============
+cell area with scan flip-flops               1,808.6 um2     1,786.2 um2
+registers                                    2,460           2,314
+bank, die width                              171.774 um      171.342 um
+spine                                        20.358 um       21.222 um
+refill, s2 to s3                             +27.6 ps        +10.3 ps
+meter loop, first cycle                      +53.1 ps        +77.0 ps
+meter loop, second cycle                     +98.2 ps        +70.2 ps
+counter, s3 to ``s4_c``                      +318.6 ps
+counter, ``s4_c`` to ``result_c``            +133.7 ps
+counter loop, ``result_c`` to ``result_c``                   +108.0 ps
+global-route overflow, bank and top          none            none
+===========================================  ==============  ==============
+
+Nothing seen at a port changes: a counter read is answered from ``cur_c`` in age 3, as before, and the response
+leaves in the same cycle. The testbench checks every response and every counter and meter read-back against its
+model: ``+test=row_merge`` sends one rule's headers every two cycles while the other half of its row is written and
+read, then both halves alternately, and ``+test=sweep`` runs sweep steps between busy flows (sign-off ``bench``, at
+the RTL and on the netlists). The bank's registers fall from 2,460 to 2,314, so its two scan chains shorten by 73 flip-flops each, and
+the update column keeps its weight of 0.43 and gains the room that its 146 fewer flip-flops leave.
+
 RTL freeze
 ----------
 
@@ -1166,8 +1281,10 @@ breakdown (see `Power`_): the bank's memory wrapper gates the macro's clock with
 ``hdr_pipe`` gates its parse record, request stages and configuration registers (commit b01b0f3). For the
 equivalence proof ``hdr_pipe`` writes out the carry-save levels of the outer header sum (commit 596d9ea), which the
 proof then matches point for point (run 28). The bank's refill product written the same way (commit 316374d) was also
-proved in full, but its 66 um2 of cells widen the bank by 1.4 um, and the spine that the fixed outline then leaves
-(17.874 um) overflowed global route after the tree, so the bank keeps release 2.0's product (commit 1dc99ee, run 29).
+proved in full, but its 57.1 um2 of cells with scan flip-flops widen the bank by 1.242 um, and the spine that the
+fixed outline then leaves (17.874 um) overflowed global route after the tree, so release 2.1 keeps release 2.0's
+product (commit 1dc99ee, run 29). Release 2.2 writes the refill out again and removes 218 of the update unit's
+flip-flops (see `Bank area`_), so that every compare point of the bank is proved inside release 2.1's bank outline.
 Nothing seen at a port changes. Coverage is above 90% of lines and branches at every level, and
 coverage runs in CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
 
