@@ -11,6 +11,14 @@ export FLOW_TOOL_OPTIONS := $(CURDIR)/$(PNR_OPTIONS)
 
 SIM := poppy sim --threads $(TOOL_THREADS)
 
+# a model built for a c++ testbench of its own, single-threaded, since the
+# testbench runs its own threads
+SIM_VERILATE := poppy verilate --cc --exe --build -O3 --threads 1 --build-jobs $(TOOL_THREADS) -CFLAGS -O2
+
+# a model and its testbench built into one program in FOLDER
+# $(call sim_program,FOLDER,TOP,PROGRAM,FILES)
+sim_program = $(SIM_VERILATE) -Mdir $(1) --top-module $(2) -o $(3) $(4)
+
 EQUIV := eqcheck
 EQUIV_JOB := tclsh tools/eq_job.tcl threads=$(TOOL_THREADS)
 EQUIV_VERSION = $(shell eqcheck --version)
