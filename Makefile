@@ -48,6 +48,7 @@ synth_netlist = $(BUILD)/$(1)/synth.v
 -include flow/flow.mk
 include flow/targets.mk
 include flow/checks.mk
+include flow/refill.mk
 include tools/activity.mk
 include flow/power.mk
 include flow/area.mk
