@@ -70,13 +70,13 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	grep -q "^FAIL  upf_slice IR drop through hdr_pipe and the top: a figure is missing" $(CASES)/targets_missing_report.log
 	grep -q "^FAIL  upf_slice power of hdr_pipe: no report at tests/cases/targets_missing_report/hdr_pipe/report.json$$" $(CASES)/targets_missing_report.log
 	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_power_reports) > $(CASES)/targets_power_reports.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  upf_slice power of rule_bank 49\.580 mW, at most 49\.566 mW$$" $(CASES)/targets_power_reports.log
+	grep -q "^FAIL  upf_slice power of rule_bank 49\.580 mW, at most 37\.956 mW$$" $(CASES)/targets_power_reports.log
 	grep -q "^FAIL  upf_slice power of hdr_pipe: tests/cases/targets_power_reports/hdr_pipe/report.json is the report of rule_bank$$" $(CASES)/targets_power_reports.log
 	grep -q "^FAIL  upf_slice power of the slice: tests/cases/targets_power_reports/upf_slice/report.json holds no power_mw$$" $(CASES)/targets_power_reports.log
 	grep -q "^FAIL  upf_slice power of the top's own cells: a figure is missing$$" $(CASES)/targets_power_reports.log
 	test $$(grep -c "^FAIL" $(CASES)/targets_power_reports.log) -eq 4
 	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_power_top) > $(CASES)/targets_power_top.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  upf_slice power of the top's own cells 4\.000 mW, at most 3\.917 mW$$" $(CASES)/targets_power_top.log
+	grep -q "^FAIL  upf_slice power of the top's own cells 3\.800 mW, at most 3\.720 mW$$" $(CASES)/targets_power_top.log
 	test $$(grep -c "^FAIL" $(CASES)/targets_power_top.log) -eq 1
 	$(call target_check,rule_bank,STAGE=scan_swap EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% at the start, +1\.[2-9] points from the planned 52%, within 1 point$$" $(CASES)/targets_start_overfull.log
@@ -98,6 +98,8 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	grep -q "^FAIL  upf_slice LEF targets_lef_unparsed.lef: 1259 pins, 1 lines unparsed {[0-9]*: POLYGON  10 10 10.032 10 10.032 20 10 20 ;}$$" $(CASES)/targets_lef_unparsed.log
 	$(call target_check,upf_slice,SLICE_LEF=$(CASES)/no_abstract.lef) > $(CASES)/targets_lef_missing.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  upf_slice LEF: no abstract at $(CASES)/no_abstract.lef" $(CASES)/targets_lef_missing.log
+	$(call target_check,rule_bank,EDIT=tests/cases/targets_bank_wider.tcl) > $(CASES)/targets_bank_wider.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rule_bank die 172\.000 x 92\.340 um, within release 2\.1's 171\.774 x 92\.340 um$$" $(CASES)/targets_bank_wider.log
 	$(call target_check,rule_bank,EDIT=tests/cases/targets_spare_flop_astray.tcl) > $(CASES)/targets_spare_flop_astray.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank spare flops: 25 of 25 planned, 24 clocked from clk through the tree, 24 on a scan chain spare_key0_sdfh_0 spare_port0_sdfh_0$$" $(CASES)/targets_spare_flop_astray.log
 	test $$(grep -c "^FAIL" $(CASES)/targets_spare_flop_astray.log) -eq 1
@@ -115,7 +117,7 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	rm $(CASES)/handoff/$$(cat tests/cases/targets_handoff_missing_view.txt)
 	scripts/handoff_manifest.sh $(CASES)/handoff > $(CASES)/targets_handoff_missing_view.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank/rule_bank_FF.lib missing" $(CASES)/targets_handoff_missing_view.log
-	@echo "check_targets and the hand-off manifest fail on each of the fifteen bad inputs"
+	@echo "check_targets and the hand-off manifest fail on each of the sixteen bad inputs"
 
 .PHONY: flat-timing flat-timing-case check-targets check-targets-cases
 

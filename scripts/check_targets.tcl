@@ -3,6 +3,7 @@ set targets {
   rule_bank {
     signal_layer M6
     start_utilization 0.52
+    max_die {171.774 92.340}
     pins {}
     spare_clusters 25
     spare_reach 16.0
@@ -48,11 +49,12 @@ set spare_mix {
 set ir_limits {rule_bank 1.0 hdr_pipe 1.0 upf_slice 2.0}
 set ir_path_limit 3.0
 
-# power at TT on the workload: no level above release 2.0's figure, and the
-# slice, whose top report counts its partitions' own runs, at most 224.5 mW
-set power_limits {rule_bank 49.566 hdr_pipe 47.351}
-set top_power_limit 3.917
-set slice_power_limit 224.5
+# power at TT on the workload: no level above release 2.1's figure, as its
+# sign-off reports gave them, the slice's top report counting its partitions'
+# own runs
+set power_limits {rule_bank 37.9555 hdr_pipe 45.4896}
+set top_power_limit 3.7204
+set slice_power_limit 201.032
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 set target [dict get $targets $design]
@@ -98,6 +100,15 @@ if {$stage eq "scan_swap"} {
 set block [flow::block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
+
+# a partition whose outline the top was built around may not grow beyond it
+if {[dict exists $target max_die]} {
+  lassign [dict get $target max_die] max_width max_height
+  set width [flow::microns [$die dx]]
+  set height [flow::microns [$die dy]]
+  check [expr {$width <= $max_width + 0.0005 && $height <= $max_height + 0.0005}] [format "die %.3f x %.3f um, within release 2.1's %.3f x %.3f um" \
+    $width $height $max_width $max_height]
+}
 set spare_area 0.0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
