@@ -50,6 +50,7 @@ for level in $levels; do
   step "bench_$level" signoff_step "$build/bench_$level" "signoff/$level$grade.toml" \
     --only lock,design,bench,coverage,mutants --out "$build/bench_$level/signoff" &
 done
+step refill make check-refill &
 wait
 
 # hdr_pipe flow and its checks
@@ -82,7 +83,7 @@ for verdict in "$build"/*.verdict; do
 done
 
 # a step that left no verdict did not run, which fails too
-expected=13
+expected=14
 if [ $((passed + failed)) -ne $expected ]; then
   failed=$((expected - passed))
   failures+=("$((expected - passed)) steps without a pass")

@@ -52,6 +52,7 @@ step flat_timing make flat-timing
 step targets make check-targets
 step netlist make check-netlist
 step ir_default_activity make ir-default-activity
+step refill make check-refill
 
 # a netlist check must fail on its faulty copy, with a verdict of its own
 # and not because the copy could not be made
@@ -71,6 +72,7 @@ step targets_cases make check-targets-cases
 step handoff_sdc_cases make check-handoff-sdc-cases
 step ir_default_activity_cases make ir-default-activity-case
 step area_breakdown_cases make area-breakdown-case
+step refill_case make check-refill-case
 step netlist_case_scan netlist_case check-scan-rule_bank tests/cases/netlist_scan_swap.txt
 step netlist_case_reset netlist_case check-reset-x tests/cases/netlist_reset_missing.txt
 step netlist_case_latency netlist_case check-latency tests/cases/netlist_bank_delay.txt
