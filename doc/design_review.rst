@@ -457,7 +457,7 @@ change to four slots a bucket fixed no fault and is a sizing decision of the pla
        size, bank positions or spine width for the integrator.
      - medium
      - The bank is sized from its cells as before: 171.342 um wide, the spine 21.222 um, ``u_bank1`` and
-       ``u_bank3`` 0.864 um further east, and the slice's outline, pins and ``hdr_pipe`` unchanged.
+       ``u_bank3`` 0.432 um further east, and the slice's outline, pins and ``hdr_pipe`` unchanged.
      - ``make check-targets`` (outline and pins); sign-off ``goals`` of ``upf_slice_1g2`` (run 33)
    * - A6
      - The section's 17.874 um spine did not follow from its 1.22 um without the site grid, the plan elsewhere said

@@ -246,7 +246,7 @@ level          first estimate (um)  first routed (um)  outline (um)       goal, 
 =============  ===================  =================  =================  ==================  =======
 ``upf_slice``  348 x 285            381.078 x 357.210  366.066 x 300.510  110,007 of 122,400  run 22
 ``hdr_pipe``   233 x 57             175.338 x 96.120   184.518 x 96.120   17,736 of 19,600    run 29
-``rule_bank``  162 x 109            177.444 x 123.930  171.774 x 92.340   15,862 of 18,600    run 29
+``rule_bank``  162 x 109            177.444 x 123.930  171.342 x 92.340   15,822 of 18,600    run 33
 =============  ===================  =================  =================  ==================  =======
 
 Top
@@ -257,7 +257,7 @@ release 1.2's abstract has it, so that either speed grade fits the same place in
 size and the pins from a table of that abstract (``tests/fixtures/upf_slice_release_1.2.pins``), and after placing each
 pin it sets the pin's shape exactly as the table gives it, because ``place_pin`` rounds a pin's centre to the database
 grid and made 43 pins on the west edge 70 nm long where the table has 69 nm (run 22). The spine takes the width that two
-banks leave, 363.906 - 2 x 171.774 = 20.358 um, and the script stops if that falls below 18 um, where the ``hdr_pipe``
+banks leave, 363.906 - 2 x 171.342 = 21.222 um, and the script stops if that falls below 18 um, where the ``hdr_pipe``
 signals would fill 62% of the spine's tracks. The port strip, ``hdr_pipe``, the top channel and two rows of banks take
 6.48 + 96.12 + 10.8 + 2 x (92.34 + 0.048) = 298.18 um of the core's height. Each bank row keeps one M4 pitch (0.048 um)
 above it, because a partition can move that far onto the track grid when it is placed, and the 0.17 um left over lies
@@ -273,11 +273,11 @@ object          orientation  x        y        size
 port strip                   90.86    1.08     184.52 x 6.48
 ``hdr_pipe``    R0           90.86    7.56     184.52 x 96.12
 top channel                  1.08     103.68   363.91 x 10.84
-``u_bank2``     MX           1.08     114.52   171.77 x 92.34
-``u_bank3``     R180         193.21   114.52   171.77 x 92.34
-``u_bank0``     R0           1.08     207.07   171.77 x 92.34
-``u_bank1``     MY           193.21   207.07   171.77 x 92.34
-spine                        172.85   114.52   20.36 x 184.90
+``u_bank2``     MX           1.08     114.52   171.34 x 92.34
+``u_bank3``     R180         193.64   114.52   171.34 x 92.34
+``u_bank0``     R0           1.08     207.07   171.34 x 92.34
+``u_bank1``     MY           193.64   207.07   171.34 x 92.34
+spine                        172.42   114.52   21.22 x 184.90
 entry corner                 1.08     1.08     89.78 x 102.60
 east corner                  275.38   1.08     89.60 x 102.60
 ==============  ===========  =======  =======  ===============
@@ -313,8 +313,8 @@ top cells at synthesis (run 21), in the spine          469 of 3,824 um2 (12%)
 stream-port buffers in the port strip                  1,158, 140 um2 of 796 um2 of rows (18%)
 =====================================================  ==============================================
 
-The spine is 20.358 um wide, which gives 565 M3 and 424 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
-168 M6 tracks. The top's cells grow to 811 um2 by the end of routing (run 22), the port strip's buffers and the top's
+The spine is 21.222 um wide (20.358 um in release 2.1), which gives 589 M3 and 442 M5 tracks, and the channel 10.8
+um tall, which gives 225 M4 and 168 M6 tracks. The top's cells grow to 811 um2 by the end of routing (run 22), the port strip's buffers and the top's
 spare cells among them. Setup repair moves the stream-port buffers onto SLVT and sizes most of them up, so they take 140
 um2 where 1,158 BUFx2 would take 84 um2. The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32
 um) of its 6.48 um hold cells.
@@ -333,7 +333,7 @@ macros stand back to back and abut exactly (M and A0, A1 and K0, K1 and T), beca
 strip without rows above and below them. The sizes below are for the R0 copy, whose port edge is east, and every
 signal pin stands on the inner (south) half of that edge.
 
-The rows that 52% of the cell area with scan flip-flops needs (3,462 um2 for 1,800.0 um2 synthesized at 833 ps) are
+The rows that 52% of the cell area with scan flip-flops needs (3,435 um2 for 1,786.2 um2 in release 2.2) are
 shared out over the four columns by weight: 0.43 for the update unit, 0.23 for the action column, 0.16 for the key
 compare and 0.18 for the port column. The weights follow the units' register counts (1,318 in the update unit, about 700
 in the lookup and 341 at the ports) and were set at global route, where a key column of 4.4 um was full and the action
@@ -344,22 +344,23 @@ item                                                            figure
 ==============================================================  ===============
 macro row, 7 x 16.72 um                                         117.04 um
 halos at the pin edges, 7 x 2 um                                14.0 um
-update column (C and M)                                         16.58 um
-action column (A0 and A1)                                       8.87 um
-key column (K0 and K1)                                          6.17 um
-port column (T)                                                 6.94 um
-core width, on the 0.054 um site grid                           169.614 um
+update column (C and M)                                         16.38 um
+action column (A0 and A1)                                       8.76 um
+key column (K0 and K1)                                          6.09 um
+port column (T)                                                 6.86 um
+core width, on the 0.054 um site grid                           169.182 um
 strip without rows below the macros                             4.0 um
 macro height                                                    84.0 um
 strip without rows above the macros                             2.17 um
 core height, on the 0.27 um row grid                            90.18 um
-die, with the margins                                           171.774 x 92.340 um (15,862 um2)
-rows                                                            3,478 um2
-cells at floorplan, with scan flip-flops                        1,808.6 um2 (52.4%)
+die, with the margins                                           171.342 x 92.340 um (15,822 um2)
+rows                                                            3,435 um2
+cells at floorplan, with scan flip-flops                        1,786.2 um2 (52.3%)
 ==============================================================  ===============
 
-The figures are those of run 22. Synthesized at 833 ps the bank's cells with scan flip-flops take about 78 um2 more
-than at 1.0 GHz, which makes the core 1.674 um wider than release 1.2's 167.778 um. In run 21, with the responses'
+The figures are those of run 33. Synthesized at 833 ps the bank's cells with scan flip-flops took about 78 um2 more
+than at 1.0 GHz, which made the core 1.674 um wider than release 1.2's 167.778 um (run 22), and release 2.2's
+recoveries (see `Bank area`_) make it 0.432 um narrower than release 2.1's 169.614 um. In run 21, with the responses'
 inside share at 263 ps, they took 1,806.1 um2 and the die was 171.720 um wide. The macros stand at y = 5.088 um. Every
 column is a plain stack of rows from the bottom of the core to its top, and the taps stand at both ends of each row
 segment, so the narrow columns need no rule of their own. The memories' clock, enable and address pins stand at the top
@@ -1241,8 +1242,8 @@ fixes the core, so the spine widens only as the banks narrow.
 
 The bank is sized from its own cells as before, so it comes out 171.342 um wide, 0.432 um narrower than in release
 2.1, and the spine widens by twice that to 21.222 um. The banks stay at the core's outer edges, so ``u_bank1`` and
-``u_bank3`` move 0.864 um east (to x = 194.076 um), and the slice's outline, its pins and ``hdr_pipe`` stay as they
-are. The spine gains 24 M3 and 18 M5 tracks. In release 2.1 at most 57% of its M3, 68% of its M5 and 82% of its open M7
+``u_bank3`` stand 0.432 um further east (at x = 193.644 um), and the slice's outline, its pins and ``hdr_pipe`` stay as
+they are. The spine gains 24 M3 and 18 M5 tracks. In release 2.1 at most 57% of its M3, 68% of its M5 and 82% of its open M7
 tracks are used at any cut, and 1,858 nets cross its edges (run 32, ``make spine-tracks``). At 17.874 um the same
 wires would take about 93% of the open M7 tracks.
 
@@ -1289,7 +1290,7 @@ Nothing seen at a port changes. Coverage is above 90% of lines and branches at e
 coverage runs in CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
 
 The outline of the slice is 366.066 x 300.510 um (110,007 um2, aspect 1.218), the same as in release 1.2. ``hdr_pipe``
-is 184.518 x 96.120 um and each bank 171.774 x 92.340 um, each partition sized for 52% utilization of its cells
+is 184.518 x 96.120 um and each bank 171.342 x 92.340 um, each partition sized for 52% utilization of its cells
 synthesized at 833 ps (see `Floorplan`_). The first routed outline, 381.078 x 357.210 um, gave way to release 1.0's
 without an RTL change, and release 1.2's partitions (183.978 x 96.120 and 169.938 x 92.340 um) gave way to these in
 the same way.
