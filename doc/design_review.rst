@@ -474,8 +474,8 @@ change to four slots a bucket fixed no fault and is a sizing decision of the pla
      - medium
      - The section states each: the read is answered from ``cur_c`` in age 3, a write joins ``result_c`` through
        the merge at the end of its age 3, ``s4_count`` selected the adders, the sweep already holds the codes,
-       the chains shorten by 73 flip-flops each and the update column keeps its weight. The bench's row-merge and
-       sweep cases check every response and read-back against the model.
+       the chains shorten to 1,168 and 1,171 flip-flops and the update column keeps its weight. The bench's
+       row-merge and sweep cases check every response and read-back against the model.
      - ``+test=row_merge``, ``+test=sweep``; ``make check-scan`` (run 33)
    * - A8
      - "An update never writes" read as if the write-back did not happen, and "not needed" gave no reason for a

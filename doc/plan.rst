@@ -1267,8 +1267,9 @@ Nothing seen at a port changes: a counter read is answered from ``cur_c`` in age
 leaves in the same cycle. The testbench checks every response and every counter and meter read-back against its
 model: ``+test=row_merge`` sends one rule's headers every two cycles while the other half of its row is written and
 read, then both halves alternately, and ``+test=sweep`` runs sweep steps between busy flows (sign-off ``bench``, at
-the RTL and on the netlists). The bank's registers fall from 2,460 to 2,314, so its two scan chains shorten by 73 flip-flops each, and
-the update column keeps its weight of 0.43 and gains the room that its 146 fewer flip-flops leave.
+the RTL and on the netlists). The bank's registers fall from 2,460 to 2,314, so its two scan chains shorten from
+1,238 and 1,247 to 1,168 and 1,171 flip-flops (run 33), and the update column keeps its weight of 0.43 and gains the
+room that its 146 fewer flip-flops leave.
 
 RTL freeze
 ----------
