@@ -73,11 +73,7 @@ proc flow::placement_regions {} {
 # branches left hold 38 ps short at FF, against 158 ps of setup at SS. Hold
 # repair closed that with 110 to 163 ps of cells at SS, from a tree that the
 # clock step timed up to 44 ps late, and missed setup by up to 7.6 ps.
-# The port buffer is an LVT one, about 10 ps faster than the RVT buffer that
-# repair chose, because with the delay cell the path kept only 4.7 ps of
-# setup in flat timing once the spine widened (run 33).
 set timestamp_delay_cell HB4xp67_ASAP7_75t_R
-set timestamp_port_buffer_cell BUFx2_ASAP7_75t_L
 proc flow::port_delays {} {
   set count 0
   foreach port [get_ports ts_ns*] {
@@ -88,7 +84,6 @@ proc flow::port_delays {} {
       error "port delays: [get_full_name $port] has [llength $buffer_pins] loads"
     }
     set buffer [get_cells -of_objects $buffer_pins]
-    replace_cell $buffer $::timestamp_port_buffer_cell
     set buffered [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     set registers [get_pins -of_objects $buffered -filter "direction == input"]
     if {[llength $registers] != 1 || ![string match ts_q* [get_full_name [get_cells -of_objects $registers]]]} {
@@ -100,7 +95,7 @@ proc flow::port_delays {} {
     set_dont_touch [list $net $buffered [get_nets -of_objects $registers] $buffer $delay]
     incr count
   }
-  puts "placement: $count timestamp inputs through a [set ::timestamp_port_buffer_cell] and a [set ::timestamp_delay_cell]"
+  puts "placement: $count timestamp inputs through a port buffer and a [set ::timestamp_delay_cell]"
 }
 
 # port budgets of the partitions, by direction and port, as {top partition}
