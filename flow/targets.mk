@@ -76,7 +76,7 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	grep -q "^FAIL  upf_slice power of the top's own cells: a figure is missing$$" $(CASES)/targets_power_reports.log
 	test $$(grep -c "^FAIL" $(CASES)/targets_power_reports.log) -eq 4
 	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_power_top) > $(CASES)/targets_power_top.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  upf_slice power of the top's own cells 3\.800 mW, at most 3\.720 mW$$" $(CASES)/targets_power_top.log
+	grep -q "^FAIL  upf_slice power of the top's own cells 3\.800 mW, at most 3\.721 mW$$" $(CASES)/targets_power_top.log
 	test $$(grep -c "^FAIL" $(CASES)/targets_power_top.log) -eq 1
 	$(call target_check,rule_bank,STAGE=scan_swap EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% at the start, +1\.[2-9] points from the planned 52%, within 1 point$$" $(CASES)/targets_start_overfull.log

@@ -50,10 +50,10 @@ set ir_limits {rule_bank 1.0 hdr_pipe 1.0 upf_slice 2.0}
 set ir_path_limit 3.0
 
 # power at TT on the workload: no level above release 2.1's figure, as its
-# sign-off reports gave them, the slice's top report counting its partitions'
-# own runs
-set power_limits {rule_bank 37.9555 hdr_pipe 45.4896}
-set top_power_limit 3.7204
+# sign-off reports gave them rounded up to the microwatt, the slice's top
+# report counting its partitions' own runs
+set power_limits {rule_bank 37.956 hdr_pipe 45.490}
+set top_power_limit 3.721
 set slice_power_limit 201.032
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
