@@ -79,7 +79,7 @@ FLOW_NAMES = [
     ("clock_tree", "clock buffer", r"^clkbuf_\w+$"),
     ("clock_tree", "clock delay buffer", r"^pipe_clock_delay\d+$"),
     ("inserted", "hold cell", r"^hold\d+$"),
-    ("inserted", "repair buffer", r"^(rebuffer|load_slew|wire)\d+$"),
+    ("inserted", "repair buffer", r"^(rebuffer|load_slew|wire|max_length)\d+$"),
     ("inserted", "port buffer", r"^(input|port_buffer)\d+$"),
     ("inserted", "timestamp delay cell", r"^timestamp_delay\d+$"),
     ("inserted", "scan chain end", r"^scan_end_\d+$"),
