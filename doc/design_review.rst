@@ -17,7 +17,9 @@ by one reviewer who had only the requirements and the plan; it recomputed the me
 savings of every recovery and the enables' time at 833 ps, and the findings are on what the section left unstated or
 miscounted. A1 to A8 come from a review of the plan's section *Bank area* for release 2.2 by one reviewer who had only
 the requirements and the plan; it worked back-to-back updates, writes, reads, sweep steps and the write-back through
-the changed update unit, found their values sound, and checked every area figure. Tests named ``+test=`` are runs of the top-level testbench, and runs are the records in ``runs/``. The
+the changed update unit, found their values sound, and checked every area figure. The change was built and signed off in run 33 and
+not released, because the top's own cells then drew more power than in release 2.1 (plan, *Bank area*), so its
+tests and runs below are those of run 33. Tests named ``+test=`` are runs of the top-level testbench, and runs are the records in ``runs/``. The
 change to four slots a bucket fixed no fault and is a sizing decision of the plan.
 
 .. list-table::

@@ -246,7 +246,7 @@ level          first estimate (um)  first routed (um)  outline (um)       goal, 
 =============  ===================  =================  =================  ==================  =======
 ``upf_slice``  348 x 285            381.078 x 357.210  366.066 x 300.510  110,007 of 122,400  run 22
 ``hdr_pipe``   233 x 57             175.338 x 96.120   184.518 x 96.120   17,736 of 19,600    run 29
-``rule_bank``  162 x 109            177.444 x 123.930  171.342 x 92.340   15,822 of 18,600    run 33
+``rule_bank``  162 x 109            177.444 x 123.930  171.774 x 92.340   15,862 of 18,600    run 29
 =============  ===================  =================  =================  ==================  =======
 
 Top
@@ -257,7 +257,7 @@ release 1.2's abstract has it, so that either speed grade fits the same place in
 size and the pins from a table of that abstract (``tests/fixtures/upf_slice_release_1.2.pins``), and after placing each
 pin it sets the pin's shape exactly as the table gives it, because ``place_pin`` rounds a pin's centre to the database
 grid and made 43 pins on the west edge 70 nm long where the table has 69 nm (run 22). The spine takes the width that two
-banks leave, 363.906 - 2 x 171.342 = 21.222 um, and the script stops if that falls below 18 um, where the ``hdr_pipe``
+banks leave, 363.906 - 2 x 171.774 = 20.358 um, and the script stops if that falls below 18 um, where the ``hdr_pipe``
 signals would fill 62% of the spine's tracks. The port strip, ``hdr_pipe``, the top channel and two rows of banks take
 6.48 + 96.12 + 10.8 + 2 x (92.34 + 0.048) = 298.18 um of the core's height. Each bank row keeps one M4 pitch (0.048 um)
 above it, because a partition can move that far onto the track grid when it is placed, and the 0.17 um left over lies
@@ -273,11 +273,11 @@ object          orientation  x        y        size
 port strip                   90.86    1.08     184.52 x 6.48
 ``hdr_pipe``    R0           90.86    7.56     184.52 x 96.12
 top channel                  1.08     103.68   363.91 x 10.84
-``u_bank2``     MX           1.08     114.52   171.34 x 92.34
-``u_bank3``     R180         193.64   114.52   171.34 x 92.34
-``u_bank0``     R0           1.08     207.07   171.34 x 92.34
-``u_bank1``     MY           193.64   207.07   171.34 x 92.34
-spine                        172.42   114.52   21.22 x 184.90
+``u_bank2``     MX           1.08     114.52   171.77 x 92.34
+``u_bank3``     R180         193.21   114.52   171.77 x 92.34
+``u_bank0``     R0           1.08     207.07   171.77 x 92.34
+``u_bank1``     MY           193.21   207.07   171.77 x 92.34
+spine                        172.85   114.52   20.36 x 184.90
 entry corner                 1.08     1.08     89.78 x 102.60
 east corner                  275.38   1.08     89.60 x 102.60
 ==============  ===========  =======  =======  ===============
@@ -313,8 +313,8 @@ top cells at synthesis (run 21), in the spine          469 of 3,824 um2 (12%)
 stream-port buffers in the port strip                  1,158, 140 um2 of 796 um2 of rows (18%)
 =====================================================  ==============================================
 
-The spine is 21.222 um wide (20.358 um in release 2.1), which gives 589 M3 and 442 M5 tracks, and the channel 10.8
-um tall, which gives 225 M4 and 168 M6 tracks. The top's cells grow to 811 um2 by the end of routing (run 22), the port strip's buffers and the top's
+The spine is 20.358 um wide, which gives 565 M3 and 424 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
+168 M6 tracks. The top's cells grow to 811 um2 by the end of routing (run 22), the port strip's buffers and the top's
 spare cells among them. Setup repair moves the stream-port buffers onto SLVT and sizes most of them up, so they take 140
 um2 where 1,158 BUFx2 would take 84 um2. The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32
 um) of its 6.48 um hold cells.
@@ -333,7 +333,7 @@ macros stand back to back and abut exactly (M and A0, A1 and K0, K1 and T), beca
 strip without rows above and below them. The sizes below are for the R0 copy, whose port edge is east, and every
 signal pin stands on the inner (south) half of that edge.
 
-The rows that 52% of the cell area with scan flip-flops needs (3,435 um2 for 1,786.2 um2 in release 2.2) are
+The rows that 52% of the cell area with scan flip-flops needs (3,462 um2 for 1,800.0 um2 synthesized at 833 ps) are
 shared out over the four columns by weight: 0.43 for the update unit, 0.23 for the action column, 0.16 for the key
 compare and 0.18 for the port column. The weights follow the units' register counts (1,318 in the update unit, about 700
 in the lookup and 341 at the ports) and were set at global route, where a key column of 4.4 um was full and the action
@@ -344,23 +344,22 @@ item                                                            figure
 ==============================================================  ===============
 macro row, 7 x 16.72 um                                         117.04 um
 halos at the pin edges, 7 x 2 um                                14.0 um
-update column (C and M)                                         16.38 um
-action column (A0 and A1)                                       8.76 um
-key column (K0 and K1)                                          6.09 um
-port column (T)                                                 6.86 um
-core width, on the 0.054 um site grid                           169.182 um
+update column (C and M)                                         16.58 um
+action column (A0 and A1)                                       8.87 um
+key column (K0 and K1)                                          6.17 um
+port column (T)                                                 6.94 um
+core width, on the 0.054 um site grid                           169.614 um
 strip without rows below the macros                             4.0 um
 macro height                                                    84.0 um
 strip without rows above the macros                             2.17 um
 core height, on the 0.27 um row grid                            90.18 um
-die, with the margins                                           171.342 x 92.340 um (15,822 um2)
-rows                                                            3,435 um2
-cells at floorplan, with scan flip-flops                        1,786.2 um2 (52.3%)
+die, with the margins                                           171.774 x 92.340 um (15,862 um2)
+rows                                                            3,478 um2
+cells at floorplan, with scan flip-flops                        1,808.6 um2 (52.4%)
 ==============================================================  ===============
 
-The figures are those of run 33. Synthesized at 833 ps the bank's cells with scan flip-flops took about 78 um2 more
-than at 1.0 GHz, which made the core 1.674 um wider than release 1.2's 167.778 um (run 22), and release 2.2's
-recoveries (see `Bank area`_) make it 0.432 um narrower than release 2.1's 169.614 um. In run 21, with the responses'
+The figures are those of run 22. Synthesized at 833 ps the bank's cells with scan flip-flops take about 78 um2 more
+than at 1.0 GHz, which makes the core 1.674 um wider than release 1.2's 167.778 um. In run 21, with the responses'
 inside share at 263 ps, they took 1,806.1 um2 and the die was 171.720 um wide. The macros stand at y = 5.088 um. Every
 column is a plain stack of rows from the bottom of the core to its top, and the taps stand at both ends of each row
 segment, so the narrow columns need no rule of their own. The memories' clock, enable and address pins stand at the top
@@ -1171,8 +1170,9 @@ fixed core, narrows by twice that, from 20.358 um to 17.874 um. That is under th
 top's floorplan stops, and with the floor lowered to 17.8 um the top overflowed global route after the tree by 3
 tracks (run 29).
 
-Release 2.2 keeps the written refill and finds its room inside the bank, at the causes that the area breakdown of
-release 2.1 shows (run 32, ``make area-breakdown``).
+The room for the written refill was looked for inside the bank, at the causes that the area breakdown of release 2.1
+shows (run 32, ``make area-breakdown``). The recoveries below fit it, and every level met its timing, but the top's own
+cells then drew more power than release 2.1's, so release 2.2 keeps release 2.1's multiplication (see `Outcome`_).
 
 =====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 stage (um2, run 32)    registers   logic       gates       repair      hold        clock tree  all cells
@@ -1248,7 +1248,7 @@ tracks are used at any cut, and 1,858 nets cross its edges (run 32, ``make spine
 wires would take about 93% of the open M7 tracks.
 
 ===========================================  ==============  ==============
-figure, trial of run 32 (SS, flow's timing)  release 2.1     release 2.2
+figure, trial of run 32 (SS, flow's timing)  release 2.1     written refill
 ===========================================  ==============  ==============
 cell area with scan flip-flops               1,808.6 um2     1,786.2 um2
 registers                                    2,460           2,314
@@ -1271,6 +1271,37 @@ the RTL and on the netlists). The bank's registers fall from 2,460 to 2,314, so 
 1,238 and 1,247 to 1,168 and 1,171 flip-flops (run 33), and the update column keeps its weight of 0.43 and gains the
 room that its 146 fewer flip-flops leave.
 
+Outcome
+~~~~~~~
+
+Run 33 built and signed off every level with the written refill and the three recoveries. The bank passed sign-off
+with every compare point proved (8,094 of 8,094), 171.342 um wide, at 37.855 mW (release 2.1: 37.956 mW), with
++7.8 ps of setup at SS and +8.8 ps of hold at FF. ``hdr_pipe`` was release 2.1's. The slice came to 200.80 to
+201.09 mW against release 2.1's 201.03 mW, but in each of five builds of the top its own cells drew more than
+release 2.1's 3.72 mW:
+
+=====================================================================  ==========  ===============
+top build (run 33)                                                     own cells   ``hdr_pipe``'s lag
+=====================================================================  ==========  ===============
+first build with the new bank                                          3.97 mW     +3.7 ps
+timestamp port buffers LVT                                             4.18 mW     +12.2 ps
+one more BUFx2 in front of ``hdr_pipe``'s clock pin                    4.03 mW     -14.2 ps
+a fine delay buffer sized to bring ``hdr_pipe`` near -3 ps             3.90 mW     -2.3 ps
+the same with power recovery over every cell of the top                3.90 mW     -2.3 ps
+=====================================================================  ==========  ===============
+
+The top's flow times its side of every partition port against the budgets, so its repair and its hold cells follow
+the partitions' views and the rest of ``hdr_pipe``'s clock lag left after the tree. The new bank's tree has one more
+level (9 against 8) for fewer sinks, which makes its latency 23 ps later at SS (255.8 against 232.8 ps), and the top
+put 386 to 590 hold cells, most of them on the bank's response paths, where release 2.1 has 79. The stream-port buffers took 1.11 to 1.42
+mW against 1.00 mW. Power recovery in the top's ECO was taken back in full each time, because the flow's own worst
+slack stood within a fraction of a picosecond of zero, while sign-off read +13.0 ps. Release 2.1's 3.72 mW is therefore
+one draw of a top whose own cells came out between 3.90 and 4.18 mW here. The written refill is kept as a test file
+(``tests/refill/rb_refill_written.sv``), which ``make check-refill`` shows equal to the multiplication at every
+input, and the bank keeps release 2.1's RTL, so its 89 refill and colour points still rest on random cycles. The
+next attempt should hold the bank's tree to release 2.1's depth and time the top's recovery against the partitions'
+views rather than their budgets.
+
 RTL freeze
 ----------
 
@@ -1285,13 +1316,14 @@ equivalence proof ``hdr_pipe`` writes out the carry-save levels of the outer hea
 proof then matches point for point (run 28). The bank's refill product written the same way (commit 316374d) was also
 proved in full, but its 57.1 um2 of cells with scan flip-flops widen the bank by 1.242 um, and the spine that the
 fixed outline then leaves (17.874 um) overflowed global route after the tree, so release 2.1 keeps release 2.0's
-product (commit 1dc99ee, run 29). Release 2.2 writes the refill out again and removes 218 of the update unit's
-flip-flops (see `Bank area`_), so that every compare point of the bank is proved inside release 2.1's bank outline.
+product (commit 1dc99ee, run 29). For release 2.2 the update unit gave up 218 flip-flops to make room for the written
+product (commit e898d27), which fitted, but the top's own cells then drew 3.90 mW or more against release 2.1's 3.72 mW,
+so release 2.2 keeps release 2.1's RTL (commit e359857, see `Bank area`_).
 Nothing seen at a port changes. Coverage is above 90% of lines and branches at every level, and
 coverage runs in CI with the bench and the mutants. An RTL change needs a reason from a report, a review or a failing test.
 
 The outline of the slice is 366.066 x 300.510 um (110,007 um2, aspect 1.218), the same as in release 1.2. ``hdr_pipe``
-is 184.518 x 96.120 um and each bank 171.342 x 92.340 um, each partition sized for 52% utilization of its cells
+is 184.518 x 96.120 um and each bank 171.774 x 92.340 um, each partition sized for 52% utilization of its cells
 synthesized at 833 ps (see `Floorplan`_). The first routed outline, 381.078 x 357.210 um, gave way to release 1.0's
 without an RTL change, and release 1.2's partitions (183.978 x 96.120 and 169.938 x 92.340 um) gave way to these in
 the same way.

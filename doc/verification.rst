@@ -144,13 +144,14 @@ more). The low bits of such a product are small, so a refill that missed the sat
 rates are random, and the other bursts small or large, so that some buckets refill only partly and others fill. One
 header in four is between 20,000 and 65,535 bytes long, so that the colour also shows a short refill.
 
-The refill product itself is checked apart from the bench. Release 2.2 writes it out as radix-4 rows and carry-save
-levels (``rb_rate_digits`` and ``rb_refill``), and ``make check-refill`` builds that text beside release 2.1's
-product (``tests/refill/rb_refill_product.sv``) into a simulator model and compares the two at every rate and every
-tick count with ``ticks_over`` clear, and at every rate with 1,062 tick counts (every 1,025th, and 2^k and 2^k - 1)
-with it set: 4,299,317,248 input sets, no difference, in about three minutes on four threads (run 33). It fails when
-the number of input sets checked falls short. ``make check-refill-case`` shifts one row of the written product by one
-bit in a copy and must see the check fail (4,863,312 differences).
+The refill product written out as radix-4 rows and carry-save levels, which sign-off's equivalence check proves
+point for point (run 28), is kept as a test file (``tests/refill/rb_refill_written.sv``) while the bank keeps its
+multiplication (plan, *Bank area*). ``make check-refill`` builds it beside the bank's ``rb_refill`` into a simulator
+model and compares the two at every rate and every tick count with ``ticks_over`` clear, and at every rate with 1,062
+tick counts (every 1,025th, and 2^k and 2^k - 1) with it set: 4,299,317,248 input sets, no difference, in about three
+minutes on four threads (runs 33 and 34). It fails when the number of input sets checked falls short. ``make
+check-refill-case`` shifts one row of the written product by one bit in a copy and must see the check fail (4,863,312
+differences).
 
 Precedence
 ~~~~~~~~~~
@@ -219,19 +220,17 @@ level          release (run)             all          control          survivors
 ``upf_slice``  2.0 at 1.2 GHz (run 22)   30 of 30     18 of 20         2
 ``rule_bank``  2.1 (run 29)              30 of 30     15 of 20         5
 ``hdr_pipe``   2.1 (run 29)              30 of 30     18 of 20         2
-``rule_bank``  2.2 (run 33)              30 of 30     16 of 20         4
+``rule_bank``  written refill (run 33)    30 of 30     16 of 20         4
 =============  ========================  ===========  ===============  ==============
 
 In run 22 the survivors are the same mutants as in release 1.1 and are described below. In run 29 the bank's five
 survivors are release 2.0's 100, 105, 107, 110 and 113, on lines that release 2.1 did not change. The two survivors of
 ``hdr_pipe`` lie in the request stages that release 2.1 rewrote for its clock gates, and both change only the first
 cycles of reset, as release 2.0's 105 did.
-In run 33 the bank's four survivors are 100, 106, 108 and 111, release 2.0's 100, 105, 107 and 110 renumbered, on
-lines of ``rule_bank.sv`` that release 2.2 did not change. 19 of the 30 mutants over all the bank's RTL and 1 of the
-20 in its control logic lay in the update unit, the refill or the rate digits that release 2.2 rewrote, and the bench
-caught all 20. For mutant 100 the result register that C takes at each read now holds the operation four cycles
-ahead, since ``result_c`` loads in age 3; the argument below stands, because that operation's own write-back and the
-bypasses still decide every word that is read.
+In run 33, with the written refill and the update unit's recoveries (not released), the bank's four survivors are
+100, 106, 108 and 111, release 2.0's 100, 105, 107 and 110 renumbered, on lines of ``rule_bank.sv`` that the change
+left alone. 19 of the 30 mutants over all the bank's RTL and 1 of the 20 in its control logic lay in the rewritten
+update unit, refill or rate digits, and the bench caught all 20. Release 2.2's RTL is release 2.1's.
 
 The ``sweep``, ``refill`` and ``precedence`` runs were written for mutants that had survived the first ten runs.
 
