@@ -1,13 +1,14 @@
 Gwyniad-UPF integration
 =======================
 
-The slice is a hard block of the DPU in ASAP7 at 1.2 GHz, release 2.1. A DPU carries two slices, one for each
+The slice is a hard block of the DPU in ASAP7 at 1.2 GHz, release 2.2. A DPU carries two slices, one for each
 400 Gb/s port, and each slice faces its port's packet buffer with its header streams. The slice is built in three
 levels (the top ``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``) and is handed over as one block
 with one abstract. The two slices share no signal. The ports and registers are specified in Gwyniad-UPF interface and
-the floorplan and budgets in Gwyniad-UPF plan. Releases 2.0 and 2.1 keep the outline and every pin of release 1.2, the
-1.0 GHz grade, so a slice of either grade drops into the same place in the DPU. Figures come from run 29, the build
-and sign-off of commit 20068b2 (see `Sources of the figures`_).
+the floorplan and budgets in Gwyniad-UPF plan. Releases 2.0 to 2.2 keep the outline and every pin of release 1.2, the
+1.0 GHz grade, so a slice of either grade drops into the same place in the DPU. Release 2.2's hand-off views are
+release 2.1's bit for bit (run 34). Figures come from run 29, the build and sign-off of commit 20068b2 (see `Sources of
+the figures`_).
 
 Placement in the DPU
 --------------------

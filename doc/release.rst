@@ -1,5 +1,36 @@
-Gwyniad-UPF release 2.1
+Gwyniad-UPF release 2.2
 =======================
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's design, built bit for bit as release 2.1: the same function at 1.2 GHz, one header every
+two cycles at 600 Mpps, in the slice outline and with the pins of releases 1.2 to 2.1, at 201.0 mW. It adds the work
+of an attempt to prove every compare point of the bank, which was not released. Release 2.2 is commit bfa314a. Its release run,
+run 34 (``runs/34-release.rst``), is one ``make signoff`` from a clean clone of that commit into an empty ``build/``:
+every level bit for bit as run 29, SIGNOFF PASS at all three levels with their lock and record checks, and every
+check of the project's own and every bad input passed, "22 passed, 0 failed" in 72 minutes.
+
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Written refill. The bank's meter refill product written out as radix-4 rows and carry-save levels is proved at every
+  compare point by sign-off's equivalence check, and the bank's update unit can give up 218 flip-flops to make room
+  for it inside release 2.1's outline (runs 32 and 33, the plan's section Bank area with review findings A1 to A8).
+  Every level with it passed sign-off and flat timing, but the top's own cells drew 3.90 to 4.18 mW in five builds
+  against release 2.1's 3.72 mW, so the bank keeps release 2.1's RTL and its 89 refill and colour points still rest
+  on random cycles. The written product is kept as ``tests/refill/rb_refill_written.sv``, and ``make check-refill``
+  compares it with the bank's multiplication at 4,299,317,248 inputs (every rate and tick count) and fails on a copy
+  with one row shifted.
+- Checks. ``make check-targets`` holds every level's power to release 2.1's sign-off figures rounded up to the
+  microwatt (bank 37.956 mW, ``hdr_pipe`` 45.490 mW, the top's own cells 3.721 mW, the slice 201.032 mW) and the
+  bank's die to release 2.1's outline. ``make area-breakdown`` splits a level's cell area by unit and kind at
+  synthesis, placement and final, and ``make spine-tracks`` counts the top's spine's tracks and wires by layer.
+  ``make check-refill`` runs in CI and in ``make signoff``, with its bad input in ``make signoff``.
+- Records. Run 31 is release 2.1's release run with every step passed. Run 32 gives the bank's area and the trial at
+  placement, and run 33 the builds with the written refill.
+
+Release 2.2's figures are release 2.1's (below), since every layout is the same.
 
 Release 2.1
 -----------
@@ -14,7 +45,9 @@ below are those of run 29, the build and sign-off of every level at that commit
 record checks, and every check of the project's own passed on the build: "17 passed, 2 failed" in 71 minutes. The two
 failed steps are bad inputs whose expectations still followed release 2.0's netlists (a gate pin of the reset case,
 and the flat-timing case's count of failures). Both were fixed in commit 76c82cb and fail their checks as they must on
-the same build; the release run was not repeated.
+the same build. Run 31 (``runs/31-release-2.1-run.rst``), one ``make signoff`` from a clean clone of commit 597e717,
+release 2.1's design with those fixes, passed all 19 steps and rebuilt every level bit for bit as run 29, so it is
+release 2.1's release run beside run 30.
 
 Changes from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

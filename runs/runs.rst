@@ -5,7 +5,7 @@ Every run that decided something has its own record in this folder. The table gi
 stage that the run reached, and a cell that the run did not measure says so, or says that its record does not give
 the figure. Setup and TNS are taken in mode ``func`` at SS, hold in mode ``func`` at FF. Overflow counts the tracks by
 which global route exceeds its capacity, at placement in runs 02 to 04, after detailed routing in run 05 and after the
-clock tree in runs 07 to 12, 20 to 24, 26, 27, 29 and 30, and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
+clock tree in runs 07 to 12, 20 to 24, 26, 27 and 29 to 34 (at placement for run 32), and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
@@ -91,6 +91,17 @@ run                          commit   level          stage reached    setup WNS,
 30-release.rst               20068b2  ``rule_bank``  sign-off         +30.0               0             +11.1              0             0             171.774 x 92.340   60.3%
 30-release.rst               20068b2  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
 30-release.rst               20068b2  ``upf_slice``  sign-off         +16.3               0             +9.4               0             0             366.066 x 300.510  3.2%
+31-release-2.1-run.rst       597e717  ``rule_bank``  sign-off         +30.0               0             +11.1              0             0             171.774 x 92.340   60.3%
+31-release-2.1-run.rst       597e717  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
+31-release-2.1-run.rst       597e717  ``upf_slice``  sign-off         +16.3               0             +9.4               0             0             366.066 x 300.510  3.2%
+32-bank-area.rst             e898d27  ``rule_bank``  placed           +32.4, flow         0             not measured       0             not measured  171.342 x 92.340   56.8%
+32-bank-area.rst             e898d27  ``upf_slice``  placed           +11.0, flow         0             not measured       0             not measured  366.066 x 300.510  not measured
+33-written-refill-build.rst  e898d27  ``rule_bank``  sign-off         +7.8                0             +8.8               0             0             171.342 x 92.340   60.3%
+33-written-refill-build.rst  e898d27  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
+33-written-refill-build.rst  f33eba9  ``upf_slice``  sign-off         +10.5               0             +17.7              0             0             366.066 x 300.510  not measured
+34-release.rst               bfa314a  ``rule_bank``  sign-off         +30.0               0             +11.1              0             0             171.774 x 92.340   60.3%
+34-release.rst               bfa314a  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
+34-release.rst               bfa314a  ``upf_slice``  sign-off         +16.3               0             +9.4               0             0             366.066 x 300.510  3.2%
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
@@ -135,7 +146,13 @@ record names, so its rows give those checks' figures. Run 29 is the series of bu
 sign-off of every level at commit 20068b2, whose figures the documents of release 2.1 give. The top's row gives its
 slack after the last ECO change, from sign-off's slack check, with its whole run in run 30. Run 30 is the release run of release 2.1, one ``make signoff`` from a clean clone of commit 20068b2, which
 built every level bit for bit as run 29, gave SIGNOFF PASS at every level and failed only two bad inputs whose
-expectations still followed release 2.0's netlists (fixed in commit 76c82cb).
+expectations still followed release 2.0's netlists (fixed in commit 76c82cb). Run 31 is the release run of release 2.1
+at commit 597e717, with those fixes, which passed every step and built every level bit for bit as run 29. Run 32 splits
+release 2.1's bank and spine by unit, kind and layer and tries the bank with the written refill and its recoveries at
+placement; its rows give the flow's own figures at placement. Run 33 built and signed off every level with the written
+refill; its top row is the build with LVT timestamp port buffers, one of five top builds in its record, none of which
+held the top's own cells to release 2.1's power. Run 34 is the release run of release 2.2, which keeps release 2.1's
+design.
 
 Run 02 also records the bank's first placement, which missed setup by 673.7 ps before setup repair rebuilt the clear
 select as a tree. Run 05's record gives the bank's hold slack at placement as -5.9 ps, while the placement report of a
@@ -147,7 +164,7 @@ Sign-off
 Sign-off results are recorded by the sign-off command itself. Each level's report, with every check and its verdict,
 is written to ``runs/signoff/``, and the run's main figures to ``runs/signoff.csv``, under the name of the
 configuration (``rule_bank_1g2`` and so on for release 2.0). ``rule_bank_1g2.txt``, ``hdr_pipe_1g2.txt`` and
-``upf_slice_1g2.txt`` are run 30's, release 2.1's levels. ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
+``upf_slice_1g2.txt`` are run 34's, release 2.2's levels, which are release 2.1's. ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
 ``upf_slice_eco.txt`` are run 17's, the released design of release 1.2, and ``hdr_pipe.txt`` and ``upf_slice.txt``
 stay run 12's, release 1.1's levels. A later sign-off run fails its record check when one of those figures moves by
 more than 2% from the file (a slack by more than 2% of the period), so the file is written again and committed after a

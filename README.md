@@ -8,8 +8,8 @@ tunnel headers with their lengths and checksums. Misses are punted to the Arm co
 levels: the top `upf_slice`, the header pipeline partition `hdr_pipe`, and the rule bank partition `rule_bank`, placed
 four times from one abstract, with 32 SRAM macros in all.
 
-<img src="runs/29/upf_slice_gds.png" width="420" alt="upf_slice GDS of release 2.1, signal metals: four banks around the spine, hdr_pipe on the south edge">
-<img src="runs/29/upf_slice_congestion_routed.png" width="420" alt="upf_slice global route after the clock tree, release 2.1: no edge over">
+<img src="runs/29/upf_slice_gds.png" width="420" alt="upf_slice GDS of releases 2.1 and 2.2, signal metals: four banks around the spine, hdr_pipe on the south edge">
+<img src="runs/29/upf_slice_congestion_routed.png" width="420" alt="upf_slice global route after the clock tree, releases 2.1 and 2.2: no edge over">
 
 The specification is in [doc/](doc/): the plan with its floorplan and clocking ([doc/plan.rst](doc/plan.rst)), the
 ports and registers ([doc/interface.rst](doc/interface.rst)), the design review
@@ -17,27 +17,30 @@ ports and registers ([doc/interface.rst](doc/interface.rst)), the design review
 integration notes ([doc/integration.rst](doc/integration.rst)), the release notes ([doc/release.rst](doc/release.rst))
 and release 1.2's ECO plan ([doc/eco.rst](doc/eco.rst)). Runs are recorded in [runs/](runs/).
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is release 2.0's function at 1.2 GHz (833 ps), in the same outline and with the same pins, at less power:
-on the sustained workload at TT the slice draws 201.0 mW as sign-off measures it, against release 2.0's 249.5 mW and
-the 224.5 mW that this release is held to. Run 25 found that the memories draw 83% of the slice's power and that
-their model charges the clock pin on every edge, accessed or not. The bank now clocks each of its seven memories only
-in cycles with an access, through a clock gate in the memory wrapper opened by the chip enable, and `hdr_pipe` clocks
-its parse record, request stages and configuration registers only with a load. Nothing changes at the ports. The top's
-flow times each corner with that corner's partition views (design review C2), its clock trunks run on M5 to M7, and
-global route after the tree overflows at no level (design review R10). [doc/plan.rst](doc/plan.rst) (section Power)
-gives the breakdown and each recovery at its cause, and [doc/release.rst](doc/release.rst) lists the changes from
-release 2.0.
+Release 2.2 is release 2.1's design, the same function at 1.2 GHz (833 ps) in the same outline and with the same pins,
+built bit for bit as release 2.1, with the work of an attempt to prove every compare point of the bank. Sign-off's
+equivalence check still leaves 89 of the bank's 8,531 compare points (the meter refill registers and the response
+colour) to 64 random runs of 20,000 cycles, because synthesis builds the refill product `rate * ticks` as an operator
+that the check cannot pair with the RTL. The product written out as radix-4 rows and carry-save levels is proved in
+full, and its room was found in the bank at its causes (run 32): the update unit can give up 218 flip-flops, so that
+the bank with the written refill is 0.432 um narrower than release 2.1's. Every level with that change passed sign-off
+and flat timing, and the bank drew less power, but in five builds of the top its own cells drew 3.90 to 4.18 mW
+against release 2.1's 3.72 mW (run 33), so release 2.2 keeps release 2.1's RTL. The written product stays as a test
+file, which `make check-refill` shows equal to the multiplication at every rate and tick count.
+[doc/plan.rst](doc/plan.rst) (section Bank area) gives the area breakdown, each source of room, the review findings A1
+to A8 and the outcome, and [doc/release.rst](doc/release.rst) lists what release 2.2 adds.
 
-The figures below are those of run 29, the build and sign-off of every level at commit 20068b2
-([runs/29-release-2.1-build.rst](runs/29-release-2.1-build.rst)). Release 2.1 is commit 20068b2. Its release run, run 30
-([runs/30-release.rst](runs/30-release.rst)), is one `make signoff` from a clean clone of that commit into an empty
-`build/`. It rebuilt every level bit for bit as run 29 and gave SIGNOFF PASS at all three levels with their lock and
-record checks, and every check of the project's own passed on the build: "17 passed, 2 failed" in 71 minutes. The two
-failed steps are bad inputs whose expectations still followed release 2.0's netlists (a gate pin of the reset case,
-and the flat-timing case's count of failures). Both were fixed in commit 76c82cb and fail their checks as they must on
-the same build; the release run was not repeated.
+Release 2.2 is commit bfa314a. Its release run, run 34 ([runs/34-release.rst](runs/34-release.rst)), is one `make
+signoff` from a clean clone of that commit into an empty `build/`. It rebuilt every level bit for bit as run 29 and
+gave SIGNOFF PASS at all three levels with their lock and record checks, and every check of the project's own and
+every bad input passed: "22 passed, 0 failed" in 72 minutes. The documents and records follow the release commit.
+
+Release 2.1 is commit 20068b2 (run 29). Its first release run, run 30, ended with two bad inputs that still followed
+release 2.0's netlists. Run 31 ([runs/31-release-2.1-run.rst](runs/31-release-2.1-run.rst)), one `make signoff` from
+a clean clone of commit 597e717 (release 2.1's design with those bad inputs fixed), passed all 19 steps and rebuilt
+every level bit for bit as run 29, so it is release 2.1's release run beside run 30.
 
 Release 2.0 is commit a9094d0 (run 24) and release 1.2 commit 8b5eb81, the same function at 1.0 GHz
 ([runs/17-release.rst](runs/17-release.rst)). Each stays buildable from its own commit with `make signoff` into an
@@ -47,14 +50,15 @@ it fails at every level and every other check comes out as before (doc/release.r
 
 ## Targets and results
 
-Every figure comes from run 29 at commit 20068b2 unless the row names another source. Sign-off figures are the
+Release 2.2's layouts are release 2.1's bit for bit (run 34), so every figure comes from run 29 at commit 20068b2
+unless the row names another source, and the result column is release 2.1's as well. Sign-off figures are the
 sign-off command's own (`report.json` of each level) through `signoff/LEVEL_1g2.toml`, with excerpts in
 [runs/signoff/](runs/signoff/) (`LEVEL_1g2.txt`) and the recorded figures in [runs/signoff.csv](runs/signoff.csv).
 Release 2.0's figures are run 22's. Layout runs are tabled in [runs/runs.rst](runs/runs.rst).
 
-| target | specification (2.1) | result (2.1) | release 2.0 | source |
+| target | specification (2.2) | result (2.2, the same as 2.1) | release 2.0 | source |
 |---|---|---|---|---|
-| power | the slice at most 224.5 mW at TT on the workload, no level above release 2.0 | slice 201.0 mW; rule_bank 37.96 mW, hdr_pipe 45.49 mW, the top's own cells 3.72 mW | slice 249.5 mW; 49.57, 47.35 and 3.92 mW | sign-off `power`; `make check-targets` |
+| power | no level above release 2.1 at TT on the workload: bank 37.956 mW, hdr_pipe 45.490 mW, the top's own cells 3.721 mW, slice 201.032 mW | slice 201.0 mW; rule_bank 37.96 mW, hdr_pipe 45.49 mW, the top's own cells 3.72 mW | slice 249.5 mW; 49.57, 47.35 and 3.92 mW | sign-off `power`; `make check-targets` |
 | power at SS and FF | (hand-off) estimates beside sign-off's TT | slice 184.5 mW at SS, 190.5 mW at TT, 200.2 mW at FF (estimates, one bank's traffic four times); the four bank instances 148.0 mW from their own traffic against 140.7 mW as four copies of `u_bank0` | not measured | `make power-corners`, `make power-banks` |
 | clock, `func` | 1.2 GHz (833 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty; at least 5 ps of setup at every level and flat | setup slack at SS: rule_bank +30.0 ps, hdr_pipe +7.0 ps, top +16.3 ps; flat across all levels +8.4 ps | +17.8, +5.5, +12.9; flat +7.2 ps | sign-off; `make flat-timing` |
 | hold | 8 ps uncertainty at SS and FF; at least 5 ps at every level and flat | hold slack at FF: rule_bank +11.1 ps, hdr_pipe +11.8 ps, top +9.4 ps; flat +11.3 ps | +10.2, +10.3, +7.1; flat +10.2 ps | sign-off; `make flat-timing` |
@@ -71,13 +75,14 @@ Release 2.0's figures are run 22's. Layout runs are tabled in [runs/runs.rst](ru
 | Vt mix | SLVT at most 25% at every level and across the slice | rule_bank 11.1%, hdr_pipe 5.3%, top 3.6%; slice 8.7% (8,393 of 96,685 cells) | 11.7%, 5.3%, 21.8%; 10.2% | `make check-targets` |
 | static IR drop | 3% per rail at 3.0 mW a memory: 1% in each partition, 2% at the top | rule_bank 0.20%, hdr_pipe 0.92%, top 1.52%; 2.44% at worst through hdr_pipe and the top | 0.19%, 0.94%, 1.72%; 2.65% | sign-off `ir`; `make check-targets` |
 | global route | no overflow at placement or after the tree (design review R10) | none at any level, at placement and after the tree | 1 track after the tree at the top | `make check-floorplan-LEVEL` |
-| equivalence | every level's routed netlist proved equal to its RTL | `hdr_pipe` and the top proved at every point; the bank at 8,442 of 8,531 points, the 89 others (the meter refill and colour registers) on 64 random runs of 20,000 cycles | bank 84 and hdr_pipe 2 points on random runs | sign-off `rtl` |
+| equivalence | every compare point of every level proved, every routed netlist proved equal to its RTL | `hdr_pipe` and the top proved at every point; the bank at 8,442 of 8,531 points, the 89 others (the meter refill and colour registers) on 64 random runs of 20,000 cycles; the written refill, proved in full (8,094 of 8,094 points in run 33), is not released; every routed netlist equal to its RTL | bank 84 and hdr_pipe 2 points on random runs | sign-off `rtl`; `make eq-LEVEL` |
+| written refill | equal to release 2.1's product at every rate and tick count, seen to fail on a wrong row | 4,299,317,248 input sets, no difference; a row shifted by one bit gives 4,863,312 differences | not measured | `make check-refill`, `make check-refill-case` |
 | cells | about 111,000 placed (estimate) | placed 14,504 a bank, 32,613 hdr_pipe, 6,056 top (96,685) | 97,159 | sign-off; `make check-targets` |
 | spare cells | (hand-off) gates and one scan flip-flop in every cluster | 425 a bank, 1,292 in hdr_pipe, 170 at the top, none used, each type within reach of every row; every spare flip-flop clocked through the tree and on a chain | the same | `make check-targets` |
 | scan | every flop on a chain | 16 chains: 1,238 and 1,247 a bank, 2,746 to 2,750 in hdr_pipe, 237 to 242 at the top; 5,564 bits shifted through the routed netlists | 5,562 bits | `make check-scan` |
 | reset | no control output unknown after reset | none from cycle 5 of reset to cycle 622, over 48 headers, on the routed netlists | the same | `make check-reset-x` |
 | sign-off | SIGNOFF PASS at every level | rule_bank_1g2 PASS, hdr_pipe_1g2 PASS, upf_slice_1g2 PASS in the release run (run 30), with the lock and record checks | PASS at every level (run 24) | sign-off |
-| CI | within about 20 minutes | 13 passed, 0 failed in 939 s on a clean clone of commit 20068b2 with an empty HOME, beside the release run (run 30) | 13 passed in 890 s | `.ci/run` |
+| CI | within about 20 minutes | 14 passed, 0 failed in 893 s on a clean clone of commit bfa314a with an empty HOME, beside the release run (run 34) | 13 passed in 890 s | `.ci/run` |
 
 ### Lookup latency per bank
 
@@ -100,8 +105,10 @@ and pins, spare cells with spare flip-flops, placement, clock trees within their
 at every level, routing, GDS, abstracts and hand-off views at every level, equivalence of every level's routed netlist
 to its RTL, flat timing with 5 ps of margin and both sides of every partition port judged against its budget, the scan
 shift through every chain, the per-bank lookup latency and the reset check on the routed netlists, the IR-drop split,
-the power targets, the top's flow at each corner (design review C2), and SIGNOFF PASS at all three levels. `tb/pending`
-lists no open item.
+the power targets, the top's flow at each corner (design review C2), and SIGNOFF PASS at all three levels. For release
+2.2: the bank's area by unit and kind and the spine's tracks (`make area-breakdown`, `make spine-tracks`), the plan's
+section Bank area with its review (A1 to A8), the written refill's test, and the power targets held to release 2.1's
+figures. `tb/pending` lists no open item.
 
 Open, each for the reason given:
 
@@ -110,10 +117,14 @@ Open, each for the reason given:
 - Power at SS and FF is estimated by the project's own script from one bank's traffic, and the four bank instances
   differ by up to 10.5% with their own traffic (`make power-banks`), which sign-off's count of one bank's run four times
   leaves out. Dynamic IR drop and the clock arrival across the slice at TT were not measured.
-- Sign-off's equivalence of the bank rests on random cycles for 89 of 8,531 compare points, the meter refill
-  registers and the response colour. A refill product written as booth rows was proved in full (run 28), but its
-  66 um2 of cells widened the bank by 1.4 um, and the spine that the fixed outline then leaves overflowed global route
-  after the tree in every try (run 29), so the bank keeps release 2.0's product.
+- Sign-off's equivalence of the bank rests on 64 random runs of 20,000 cycles for 89 of 8,531 compare points, the
+  meter refill registers and the response colour, because synthesis builds the refill product as an operator that the
+  check cannot pair with the RTL. The product written out as radix-4 rows and carry-save levels is proved at every
+  point and fits release 2.1's bank once the update unit gives up 218 flip-flops (runs 32 and 33), and every level
+  then passed sign-off and flat timing, but in five builds of the top its own cells drew 3.90 to 4.18 mW against
+  release 2.1's 3.72 mW, which release 2.2 must hold. The new bank's deeper clock tree moved its views, and the top's
+  flow, which times its side of the partition ports against their budgets, bought the difference back with port
+  buffers and hold cells. The written product stays in `tests/refill/`, and the bank keeps release 2.1's RTL.
 - The top's own flow reads its setup against the partition budgets with its 5 ps margin, so its own figure (+0.6 ps
   at SS) lies below sign-off's +16.3 ps, which times the partitions by their views and not by their budgets.
 - Margins stay thin on the stream inputs: `hdr_pipe` +7.0 ps of setup at sign-off, and 9.9 ps of its 291 ps share left
@@ -123,9 +134,9 @@ Open, each for the reason given:
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls), which runs `scripts/ci.sh` in 13 steps, each with its own
+The test command is `make ci` (what `.ci/run` calls), which runs `scripts/ci.sh` in 14 steps, each with its own
 verdict. It runs the sign-off command's lock, design, bench, coverage and mutant checks of every level's 1.2 GHz
-configuration side by side, takes `hdr_pipe` through global placement and the scan stitch with its constraint, macro
+configuration side by side with `make check-refill`, takes `hdr_pipe` through global placement and the scan stitch with its constraint, macro
 and supply checks, proves that netlist equal to the RTL, runs the floorplan check on it and the bad inputs of the flow
 and floorplan checks, and runs an early sign-off of the placed `hdr_pipe` and of the synthesized bank and top (the top
 after the partitions' abstracts). It ends with the count of steps passed and failed, and fails on any failed step or a
@@ -138,9 +149,10 @@ file in a plain timer. It then signs off `rule_bank_1g2`, `hdr_pipe_1g2` and `up
 `build/signoff/CONFIG`, runs the floorplan check of each level, `make flat-timing` (flat timing across the three
 levels, with both sides of every partition port against its budget), `make check-targets` (SLVT shares, outline and
 pins against release 1.2's abstract, start utilization, pin edges, layers, the M7 reservation, the IR split and the
-spare cells), `make check-netlist` (scan shift through every chain, unknown control outputs after reset, and the
-lookup latency of each bank instance, on the routed netlists) and `make ir-default-activity` (the bank's static drop
-at the default activity). Last, each of these checks must fail on its bad inputs from `tests/cases/`.
+spare cells, power against release 2.1's figures and the bank's die against release 2.1's outline), `make
+check-netlist` (scan shift through every chain, unknown control outputs after reset, and the lookup latency of each
+bank instance, on the routed netlists), `make ir-default-activity` (the bank's static drop at the default activity)
+and `make check-refill`. Last, each of these checks must fail on its bad inputs from `tests/cases/`.
 
 Single stages are `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `clock-LEVEL`, `route-LEVEL`, `gds-LEVEL`,
 `abstract-LEVEL` and `eq-LEVEL`, and `make timing-classes-LEVEL` classes the failing setup endpoints of a level's final
@@ -148,7 +160,9 @@ layout. `make gds-picture-LEVEL`, `congestion-map-LEVEL` and `spares-picture-LEV
 `build/LEVEL/`. Power is split by unit and category from a level's sign-off with `make power-breakdown` (its
 sign-off folder in `SIGNOFF_DIR`), estimated at a stage and corner with `make power-estimate-LEVEL STAGE=placed|final
 CORNER=SS|TT|FF`, for every level and corner with `make power-corners`, and for each bank instance from its own
-traffic with `make power-banks`. `build/` may be a link to a folder with room for about 6 GB.
+traffic with `make power-banks`. `make area-breakdown` splits a level's cell area by unit and kind at synthesis,
+placement and final (`AREA_LEVEL`, the bank by default), and `make spine-tracks` counts the tracks and wires of the
+top's spine by layer. `build/` may be a link to a folder with room for about 6 GB.
 
 ## Tools
 
