@@ -37,4 +37,36 @@ area-breakdown-case:
 	grep -q "missing input $(AREA_CASES)/missing/rule_bank/placed.def$$" $(AREA_CASES)/missing.log
 	@echo "area_breakdown fails on an unknown master, an unparsed component and a missing DEF, as it must"
 
-.PHONY: area-breakdown spine-tracks area-breakdown-case
+# clock tree of a level by depth from its port clk, with the sinks behind
+# each clock gate, from a layout in CLOCK_BUILD (which may be another build's)
+CLOCK_LEVEL ?= rule_bank
+CLOCK_BUILD ?= $(BUILD)
+CLOCK_STAGE ?= final
+clock_tree = python3 scripts/clock_tree.py $(1) --build $(2) --stage $(3) --platform $(PLATFORM_DIR) --out $(4)
+
+clock-tree:
+	@mkdir -p $(BUILD)/$(CLOCK_LEVEL)
+	$(call clock_tree,$(CLOCK_LEVEL),$(CLOCK_BUILD),$(CLOCK_STAGE),$(BUILD)/$(CLOCK_LEVEL)/clock_tree.txt)
+
+# the bank's final layout with a clock buffer of unknown master, one entered
+# on a pin that its master lacks, one that feeds its own input, a clock net
+# with two drivers, no net clk, and no DEF at all must fail
+CLOCK_CASES := $(BUILD)/clock_case
+CLOCK_FIXTURES := master pin loop drivers port
+
+clock-tree-case:
+	@rm -rf $(CLOCK_CASES) && mkdir -p $(CLOCK_CASES)/missing/rule_bank
+	@for item in $(CLOCK_FIXTURES); do mkdir -p $(CLOCK_CASES)/$$item/rule_bank; \
+		sed -f tests/cases/clock_$$item.sed $(CLOCK_BUILD)/rule_bank/final.def > $(CLOCK_CASES)/$$item/rule_bank/final.def; done
+	@for item in $(CLOCK_FIXTURES) missing; do \
+		$(call clock_tree,rule_bank,$(CLOCK_CASES)/$$item,final,$(CLOCK_CASES)/$$item.txt) > $(CLOCK_CASES)/$$item.log 2>&1; \
+		status=$$?; echo "$$item: exit $$status, $$(cat $(CLOCK_CASES)/$$item.log)"; test $$status -eq 1 || exit 1; done
+	grep -q "clock net clk reaches clkbuf_0_clk, whose master BUFx9_ASAP7_75t_R no LEF defines$$" $(CLOCK_CASES)/master.log
+	grep -q "clock net clk reaches pin CLK of clkbuf_0_clk, which its master BUF[^ ]* does not have$$" $(CLOCK_CASES)/pin.log
+	grep -q "clock pins lie off the tree of clk, .*behind a clock loop: clkbuf_0_clk drives clknet_0_clk, which feeds clkbuf_0_clk$$" $(CLOCK_CASES)/loop.log
+	grep -q "clock net clknet_leaf_1_clk has 2 drivers: clkbuf_leaf_1_clk/Y, clkbuf_leaf_0_clk/Y$$" $(CLOCK_CASES)/drivers.log
+	grep -q "final.def: no net clk$$" $(CLOCK_CASES)/port.log
+	grep -q "missing input $(CLOCK_CASES)/missing/rule_bank/final.def$$" $(CLOCK_CASES)/missing.log
+	@echo "clock_tree fails on an unknown master or pin, a clock loop, two drivers, no clk net and a missing DEF, as it must"
+
+.PHONY: area-breakdown spine-tracks area-breakdown-case clock-tree clock-tree-case

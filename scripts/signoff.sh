@@ -72,6 +72,7 @@ step targets_cases make check-targets-cases
 step handoff_sdc_cases make check-handoff-sdc-cases
 step ir_default_activity_cases make ir-default-activity-case
 step area_breakdown_cases make area-breakdown-case
+step clock_tree_cases make clock-tree-case
 step refill_case make check-refill-case
 step netlist_case_scan netlist_case check-scan-rule_bank tests/cases/netlist_scan_swap.txt
 step netlist_case_reset netlist_case check-reset-x tests/cases/netlist_reset_missing.txt

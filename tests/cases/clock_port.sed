@@ -1,0 +1,1 @@
+/^    - clk ( PIN clk )/s/^    - clk /    - clk_moved /
