@@ -39,6 +39,7 @@
       "rtl/common/upf_sram_256x128.sv",
       "rtl/rule_bank/rb_key_match.sv",
       "rtl/rule_bank/rb_lookup.sv",
+      "rtl/rule_bank/rb_rate_digits.sv",
       "rtl/rule_bank/rb_refill.sv",
       "rtl/rule_bank/rb_sweep.sv",
       "rtl/rule_bank/rb_update.sv",

@@ -4,6 +4,7 @@
     "rtl/common/upf_pkg.sv",
     "rtl/rule_bank/rb_key_match.sv",
     "rtl/rule_bank/rb_lookup.sv",
+    "rtl/rule_bank/rb_rate_digits.sv",
     "rtl/rule_bank/rb_refill.sv",
     "rtl/rule_bank/rb_sweep.sv",
     "rtl/rule_bank/rb_update.sv",

@@ -22,6 +22,7 @@
     "rtl/hdr_pipe/hp_result_queue.sv",
     "rtl/rule_bank/rb_key_match.sv",
     "rtl/rule_bank/rb_lookup.sv",
+    "rtl/rule_bank/rb_rate_digits.sv",
     "rtl/rule_bank/rb_refill.sv",
     "rtl/rule_bank/rb_sweep.sv",
     "rtl/rule_bank/rb_update.sv",

@@ -1,9 +1,8 @@
-# the written refill product against the bank's multiplication, at every rate
-# and tick count
+# the bank's written refill product against the plain multiplication, at
+# every rate and tick count
 REFILL := $(BUILD)/refill
-REFILL_WRITTEN := tests/refill/rb_refill_written.sv
-REFILL_RTL := $(PACKAGE) rtl/rule_bank/rb_refill.sv
-REFILL_BENCH := tests/refill/refill_pair.sv tests/refill/refill_check.cpp
+REFILL_RTL := $(PACKAGE) rtl/rule_bank/rb_rate_digits.sv rtl/rule_bank/rb_refill.sv
+REFILL_BENCH := tests/refill/rb_refill_product.sv tests/refill/refill_pair.sv tests/refill/refill_check.cpp
 
 # $(call refill_check,FOLDER,RTL)
 define refill_check
@@ -15,7 +14,7 @@ define refill_check
 endef
 
 check-refill:
-	$(call refill_check,$(REFILL),$(REFILL_RTL) $(REFILL_WRITTEN))
+	$(call refill_check,$(REFILL),$(REFILL_RTL))
 	@test "$$(cat $(REFILL)/status)" -eq 0
 
 # row 3 of the written product shifted one place left must fail
@@ -23,9 +22,9 @@ REFILL_CASE := $(REFILL)/case
 
 check-refill-case:
 	@mkdir -p $(REFILL_CASE)
-	sed -f tests/cases/refill_row_shifted.sed $(REFILL_WRITTEN) > $(REFILL_CASE)/rb_refill_written.sv
-	test "$$(diff $(REFILL_WRITTEN) $(REFILL_CASE)/rb_refill_written.sv | grep -c '^>')" -eq 1
-	$(call refill_check,$(REFILL_CASE),$(REFILL_RTL) $(REFILL_CASE)/rb_refill_written.sv)
+	sed -f tests/cases/refill_row_shifted.sed rtl/rule_bank/rb_refill.sv > $(REFILL_CASE)/rb_refill.sv
+	test "$$(diff rtl/rule_bank/rb_refill.sv $(REFILL_CASE)/rb_refill.sv | grep -c '^>')" -eq 1
+	$(call refill_check,$(REFILL_CASE),$(PACKAGE) rtl/rule_bank/rb_rate_digits.sv $(REFILL_CASE)/rb_refill.sv)
 	test "$$(cat $(REFILL_CASE)/status)" -eq 1
 	grep -q '^mismatch: rate [0-9]* ticks [0-9]* ticks_over [01]: written [0-9]*, product [0-9]*$$' $(REFILL_CASE)/check.log
 	grep -q '^FAIL  refill: written product differs from the multiplication$$' $(REFILL_CASE)/check.log

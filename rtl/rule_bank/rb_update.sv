@@ -51,6 +51,7 @@ module rb_update
   localparam int PKT_BITS = C_PKTS_HI - C_PKTS_LO + 1;
   localparam int BYTE_BITS = C_BYTES_HI - C_BYTES_LO + 1;
   localparam int BURST_SCALE = 6;
+  localparam int DIGITS = RATE_BITS / 2;
 
   function automatic logic [TOKEN_BITS-1:0] burst_bytes(input logic [BURST_BITS-1:0] code);
     if (int'(code) + BURST_SCALE >= TOKEN_BITS)
@@ -95,6 +96,8 @@ module rb_update
   logic [1:0][TOKEN_BITS-1:0] s2_ticks;
   logic [1:0]                 s2_ticks_over;
   logic [1:0][TIME_BITS-1:0]  s2_last;
+  logic [1:0][2:0][DIGITS-1:0] s2_digits_c;
+  logic [1:0][2:0][DIGITS-1:0] s2_digits_p;
 
   logic                       s3_update;
   logic                       s3_write;
@@ -103,18 +106,15 @@ module rb_update
   logic                       s3_meter_word;
   logic [1:0]                 s3_src;
   logic [ROW_BITS-1:0]        s3_row;
-  logic [TIME_BITS-1:0]       s3_time;
   logic [UPD_DATA_BITS-1:0]   s3_data;
   logic [1:0]                 s3_meter;
   logic                       s3_near;
   logic [1:0][TOKEN_BITS:0]   s3_refill_c;
   logic [1:0][TOKEN_BITS:0]   s3_refill_p;
-  logic [1:0][TOKEN_BITS-1:0] s3_burst_c;
-  logic [1:0][TOKEN_BITS-1:0] s3_burst_p;
+  logic [1:0][BURST_BITS-1:0] s3_cbs;
+  logic [1:0][BURST_BITS-1:0] s3_pbs;
 
-  logic [WORD_BITS-1:0]       s4_c;
   logic [WORD_BITS-1:0]       s4_m;
-  logic [1:0]                 s4_count;
   logic [1:0]                 s4_take_c;
   logic [1:0]                 s4_take_p;
 
@@ -233,6 +233,32 @@ module rb_update
     s2_last <= last_out;
   end
 
+  // the rates stand in s1 a cycle before the ticks, so their digits are
+  // registered then and the refill product starts from them
+  for (genvar s = 0; s < 2; s++) begin : g_digits
+    logic [2:0][DIGITS-1:0] digits_c;
+    logic [2:0][DIGITS-1:0] digits_p;
+
+    rb_rate_digits u_digits_c (
+      .rate     (s1_cir[s]),
+      .one      (digits_c[0]),
+      .two      (digits_c[1]),
+      .negative (digits_c[2])
+    );
+
+    rb_rate_digits u_digits_p (
+      .rate     (s1_pir[s]),
+      .one      (digits_p[0]),
+      .two      (digits_p[1]),
+      .negative (digits_p[2])
+    );
+
+    always_ff @(posedge clk_s2) begin
+      s2_digits_c[s] <= digits_c;
+      s2_digits_p[s] <= digits_p;
+    end
+  end
+
   // refill and burst sizes
   logic [1:0][TOKEN_BITS:0] refill_c;
   logic [1:0][TOKEN_BITS:0] refill_p;
@@ -240,6 +266,9 @@ module rb_update
   for (genvar s = 0; s < 2; s++) begin : g_refill
     rb_refill u_refill_c (
       .rate       (s1_cir[s]),
+      .one        (s2_digits_c[s][0]),
+      .two        (s2_digits_c[s][1]),
+      .negative   (s2_digits_c[s][2]),
       .ticks      (s2_ticks[s]),
       .ticks_over (s2_ticks_over[s]),
       .refill     (refill_c[s])
@@ -247,6 +276,9 @@ module rb_update
 
     rb_refill u_refill_p (
       .rate       (s1_pir[s]),
+      .one        (s2_digits_p[s][0]),
+      .two        (s2_digits_p[s][1]),
+      .negative   (s2_digits_p[s][2]),
       .ticks      (s2_ticks[s]),
       .ticks_over (s2_ticks_over[s]),
       .refill     (refill_p[s])
@@ -270,16 +302,13 @@ module rb_update
     s3_meter_word <= s1_meter_word;
     s3_src <= s1_src;
     s3_row <= s1_row;
-    s3_time <= s1_time;
     s3_data <= s1_data;
     s3_meter <= s1_meter;
     s3_near <= s1_near;
     s3_refill_c <= refill_c;
     s3_refill_p <= refill_p;
-    for (int s = 0; s < 2; s++) begin
-      s3_burst_c[s] <= burst_bytes(s1_cbs[s]);
-      s3_burst_p[s] <= burst_bytes(s1_pbs[s]);
-    end
+    s3_cbs <= s1_cbs;
+    s3_pbs <= s1_pbs;
   end
 
   // meter loop, refill and colour
@@ -288,12 +317,15 @@ module rb_update
   logic [LEN_BITS-1:0]        length;
   logic [1:0][TOKEN_BITS:0]   sum_c;
   logic [1:0][TOKEN_BITS:0]   sum_p;
+  logic [1:0][TOKEN_BITS-1:0] burst_c;
+  logic [1:0][TOKEN_BITS-1:0] burst_p;
   logic [1:0][TOKEN_BITS-1:0] fill_c;
   logic [1:0][TOKEN_BITS-1:0] fill_p;
   logic [1:0]                 red;
   logic [1:0]                 yellow;
   logic [WORD_BITS-1:0]       next_c;
   logic [WORD_BITS-1:0]       next_m;
+  logic [WORD_BITS-1:0]       final_c;
   logic [1:0]                 count;
   logic [1:0]                 take_c;
   logic [1:0]                 take_p;
@@ -309,15 +341,17 @@ module rb_update
     for (int s = 0; s < 2; s++) begin
       sum_c[s] = {1'b0, cur_m[s*HALF_BITS+M_TC_LO +: TOKEN_BITS]} + s3_refill_c[s];
       sum_p[s] = {1'b0, cur_m[s*HALF_BITS+M_TP_LO +: TOKEN_BITS]} + s3_refill_p[s];
-      fill_c[s] = sum_c[s] >= {1'b0, s3_burst_c[s]} ? s3_burst_c[s] : sum_c[s][TOKEN_BITS-1:0];
-      fill_p[s] = sum_p[s] >= {1'b0, s3_burst_p[s]} ? s3_burst_p[s] : sum_p[s][TOKEN_BITS-1:0];
+      burst_c[s] = burst_bytes(s3_cbs[s]);
+      burst_p[s] = burst_bytes(s3_pbs[s]);
+      fill_c[s] = sum_c[s] >= {1'b0, burst_c[s]} ? burst_c[s] : sum_c[s][TOKEN_BITS-1:0];
+      fill_p[s] = sum_p[s] >= {1'b0, burst_p[s]} ? burst_p[s] : sum_p[s][TOKEN_BITS-1:0];
       red[s] = fill_p[s] < TOKEN_BITS'(length);
       yellow[s] = fill_c[s] < TOKEN_BITS'(length);
 
       if (s3_meter[s]) begin
         next_m[s*HALF_BITS+M_TC_LO +: TOKEN_BITS] = fill_c[s];
         next_m[s*HALF_BITS+M_TP_LO +: TOKEN_BITS] = fill_p[s];
-        next_m[s*HALF_BITS+M_LAST_LO +: TIME_BITS] = s3_time;
+        next_m[s*HALF_BITS+M_LAST_LO +: TIME_BITS] = s2_last[s];
       end
       if (s3_write && s3_slot == 1'(s)) begin
         if (s3_meter_word)
@@ -326,7 +360,14 @@ module rb_update
           next_c[s*HALF_BITS +: HALF_BITS] = s3_data;
       end
 
+      // an update never writes, so its counts start from the current word
       count[s] = s3_update && s3_slot == 1'(s);
+      final_c[s*HALF_BITS +: HALF_BITS] = next_c[s*HALF_BITS +: HALF_BITS];
+      if (count[s]) begin
+        final_c[s*HALF_BITS+C_PKTS_LO +: PKT_BITS] = cur_c[s*HALF_BITS+C_PKTS_LO +: PKT_BITS] + PKT_BITS'(1);
+        final_c[s*HALF_BITS+C_BYTES_LO +: BYTE_BITS] = cur_c[s*HALF_BITS+C_BYTES_LO +: BYTE_BITS] + BYTE_BITS'(length);
+      end
+
       take_p[s] = s3_update && s3_meter[s] && !red[s];
       take_c[s] = take_p[s] && !yellow[s];
     end
@@ -356,26 +397,21 @@ module rb_update
     .gated_clk   (clk_s4)
   );
 
+  // the counters are done in one cycle, so their result is ready a cycle
+  // before the meter's and holds until the write-back
   always_ff @(posedge clk_s4) begin
-    s4_c <= next_c;
+    result_c <= final_c;
     s4_m <= next_m;
-    s4_count <= count;
     s4_take_c <= take_c;
     s4_take_p <= take_p;
   end
 
-  // meter loop, tokens and counters
-  logic [WORD_BITS-1:0] final_c;
+  // meter loop, tokens
   logic [WORD_BITS-1:0] final_m;
 
   always_comb begin
-    final_c = s4_c;
     final_m = s4_m;
     for (int s = 0; s < 2; s++) begin
-      if (s4_count[s]) begin
-        final_c[s*HALF_BITS+C_PKTS_LO +: PKT_BITS] = s4_c[s*HALF_BITS+C_PKTS_LO +: PKT_BITS] + PKT_BITS'(1);
-        final_c[s*HALF_BITS+C_BYTES_LO +: BYTE_BITS] = s4_c[s*HALF_BITS+C_BYTES_LO +: BYTE_BITS] + BYTE_BITS'(length);
-      end
       if (s4_take_c[s])
         final_m[s*HALF_BITS+M_TC_LO +: TOKEN_BITS] = s4_m[s*HALF_BITS+M_TC_LO +: TOKEN_BITS] - TOKEN_BITS'(length);
       if (s4_take_p[s])
@@ -393,7 +429,6 @@ module rb_update
   );
 
   always_ff @(posedge clk_result) begin
-    result_c <= final_c;
     result_m <= final_m;
     result_row <= s3_row;
   end

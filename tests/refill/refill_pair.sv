@@ -29,7 +29,7 @@ module refill_pair
     .negative (negative)
   );
 
-  rb_refill_written u_written (
+  rb_refill u_written (
     .rate       (rate),
     .one        (one),
     .two        (two),
@@ -39,7 +39,7 @@ module refill_pair
     .refill     (written)
   );
 
-  rb_refill u_product (
+  rb_refill_product u_product (
     .rate       (rate),
     .ticks      (ticks),
     .ticks_over (ticks_over),
