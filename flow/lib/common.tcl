@@ -177,9 +177,11 @@ proc flow::hold_top_budgets {corner} {
     set name [$inst getName]
     set latency 0.0
     set reference [list -clock clk]
+    set credit 0.0
     if {[info exists ::clock_tree_built]} {
       set latency [string trim [flow::read_text [file join [file dirname $build] $level ${level}_$corner.latency]]]
       lappend reference -reference_pin [get_pins $name/clk]
+      set credit [flow::midway_credit $name/clk $corner]
     }
     foreach pin [get_pins $name/*] {
       set port [get_property $pin lib_pin_name]
@@ -196,14 +198,30 @@ proc flow::hold_top_budgets {corner} {
         error "budgets: no share for $name/$port"
       }
       if {$direction eq "input"} {
-        set_output_delay {*}$reference -max [expr {$share - $latency + $::budget_margin}] $pin
+        set_output_delay {*}$reference -max [expr {$share - $latency + $::budget_margin - $credit}] $pin
       } else {
-        set_input_delay {*}$reference -max [expr {$share + $latency + $::budget_margin}] $pin
+        set_input_delay {*}$reference -max [expr {$share + $latency + $::budget_margin - $credit}] $pin
       }
       incr count
     }
   }
   puts "budgets: the top's side held at $count partition pins at $corner"
+}
+
+# The reference pin gives a required time at the partition's clock pin at
+# its early arrival, and an arrival at its late one. Flat timing and the
+# partition's own constraints count each share from the midway arrival, which
+# with the constraints' symmetric derate d lies d/(1+d) of the late arrival
+# before it at SS and d/(1-d) of the early arrival after it at FF. With
+# several corners loaded a pin's late arrival is the slow corner's and its
+# early arrival the fast one's, which are the two that this needs.
+proc flow::midway_credit {pin corner} {
+  set_propagated_clock [all_clocks]
+  set derate $::clock_derate
+  if {$corner eq "FF"} {
+    return [expr {[get_property [get_pins $pin] arrival_min_rise] * $derate / (1 - $derate)}]
+  }
+  return [expr {[get_property [get_pins $pin] arrival_max_rise] * $derate / (1 + $derate)}]
 }
 
 proc flow::load_netlist {} {

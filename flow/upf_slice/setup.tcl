@@ -119,6 +119,10 @@ set partition_budgets {
 # to the top's side
 set budget_margin 5
 
+# the on-chip variation derate of the constraints, by which the held budgets
+# are moved from the clock pin's derated edge to its midway arrival
+set clock_derate 0.05
+
 # clock tree and repair
 # the buffer that brings hdr_pipe's clock level with the top's registers,
 # about 25 ps at SS
