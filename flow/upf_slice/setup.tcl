@@ -130,7 +130,6 @@ set pipe_clock_buffer BUFx4_ASAP7_75t_L
 set pipe_clock_step 25.0
 # repair may swap to SLVT, within the 25% share
 set slvt_repair 1
-# hold is repaired to 10 ps behind the tree and to 5 ps on the global routes
 set clock_skew_limit 30
 
 # The clock trunks run on M5 and up, so that the tree is balanced on the M6
@@ -139,14 +138,27 @@ set clock_skew_limit 30
 # the spine once routed, and the tree read 42.5 ps of skew at sign-off. On M4
 # a trunk also took the last track where the channel turns into the spine.
 set clock_trunk_layers M5-$top_signal_layer
+
+# hold is repaired to 10 ps behind the tree, and on the global routes only
+# where it fails. A margin just under zero keeps repair from padding the ends
+# that it judges met too narrowly, which on the banks' responses took 324
+# hold cells, against 290 in all once the ECO repaired hold on the extracted
+# wires alone (run 35).
 set hold_margin 10
-set route_hold_margin 5
+set route_hold_margin -0.1
 
 # Sign-off read the top's hold at FF 2 to 6 ps below the flow's own figure on
 # the scan and timestamp inputs at the west edge (runs 26 and 29), and 4.5 ps
 # in all, under the 5 ps margin, so the ECO on the extracted wires repairs
 # hold to 10 ps.
 set eco_hold_margin 10
+
+# synthesized gates and those that repair rebuilt, which the ECO's second
+# power recovery may size down to this setup margin. With repair's buffers
+# free too, the stream outputs fell under the margin and the recovery was
+# taken back.
+set logic_recovery_cells {^(_\d+_|remap\d+)$}
+set logic_recovery_margin 10
 
 # routing
 set route_adjustment(pins) 0.25
