@@ -78,6 +78,9 @@ check-targets-cases: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) $(BU
 	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_power_top) > $(CASES)/targets_power_top.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  upf_slice power of the top's own cells 3\.800 mW, at most 3\.721 mW$$" $(CASES)/targets_power_top.log
 	test $$(grep -c "^FAIL" $(CASES)/targets_power_top.log) -eq 1
+	$(call target_check,upf_slice,SIGNOFF_REPORTS=tests/cases/targets_power_partitions) > $(CASES)/targets_power_partitions.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  upf_slice power of the top's own cells: the slice's report counts 151\.600 mW of partitions, their own runs 197\.000 mW$$" $(CASES)/targets_power_partitions.log
+	test $$(grep -c "^FAIL" $(CASES)/targets_power_partitions.log) -eq 1
 	$(call target_check,rule_bank,STAGE=scan_swap EDIT=tests/cases/targets_start_overfull.tcl) > $(CASES)/targets_start_overfull.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank utilization 5[34]\.[0-9]% at the start, +1\.[2-9] points from the planned 52%, within 1 point$$" $(CASES)/targets_start_overfull.log
 	$(call target_check,rule_bank,EDIT=tests/cases/targets_spares_removed.tcl) > $(CASES)/targets_spares_removed.log 2>&1; test $$? -eq 1

@@ -739,12 +739,23 @@ if {$design eq "upf_slice"} {
     }
     check [expr {$power <= $limit}] [format "power of %s %.3f mW, at most %.3f mW" $name $power $limit]
     dict set level_power $level $power
+    dict set level_text $level $text
   }
 
-  # the top's own cells, what the slice's figure holds beyond its partitions
+  # the top's own cells, what the slice's figure holds beyond its partitions.
+  # The slice's run counts a partition only where the partition's own run
+  # judged the same layout, so the partitions that it counted must add up to
+  # those runs' figures.
   if {[info exists level_power] && [dict size $level_power] == 3} {
-    set own [expr {[dict get $level_power upf_slice] - 4 * [dict get $level_power rule_bank] - [dict get $level_power hdr_pipe]}]
-    check [expr {$own <= $top_power_limit}] [format "power of the top's own cells %.3f mW, at most %.3f mW" $own $top_power_limit]
+    set partitions [expr {4 * [dict get $level_power rule_bank] + [dict get $level_power hdr_pipe]}]
+    if {![regexp {"macro_power_mw":\s*([-+0-9.eE]+)} [dict get $level_text upf_slice] -> counted]} {
+      check 0 "power of the top's own cells: the slice's report holds no macro_power_mw"
+    } elseif {abs($counted - $partitions) > 0.01} {
+      check 0 [format "power of the top's own cells: the slice's report counts %.3f mW of partitions, their own runs %.3f mW" $counted $partitions]
+    } else {
+      set own [expr {[dict get $level_power upf_slice] - $partitions}]
+      check [expr {$own <= $top_power_limit}] [format "power of the top's own cells %.3f mW, at most %.3f mW" $own $top_power_limit]
+    }
   } else {
     check 0 "power of the top's own cells: a figure is missing"
   }
