@@ -42,6 +42,14 @@ foreach level $levels {
   }
 }
 if {$signoff(upf_slice) ne "" && $signoff(rule_bank) ne "" && $signoff(hdr_pipe) ne ""} {
+  # the slice's run counts a partition only where the partition's own run
+  # judged the same layout
+  set partitions [expr {4 * $signoff(rule_bank) + $signoff(hdr_pipe)}]
+  set path [file join $signoff_dir upf_slice$grade report.json]
+  if {![regexp {"macro_power_mw":\s*([-+0-9.eE]+)} [read_text $path] -> counted] || abs($counted - $partitions) > 0.01} {
+    puts stderr "power_table: $path does not count the partitions' power of their own runs ($partitions mW)"
+    exit 1
+  }
   set signoff(slice) $signoff(upf_slice)
   set signoff(upf_slice) [expr {$signoff(upf_slice) - 4 * $signoff(rule_bank) - $signoff(hdr_pipe)}]
 } else {
