@@ -19,7 +19,10 @@ miscounted. A1 to A8 come from a review of the plan's section *Bank area* for re
 the requirements and the plan; it worked back-to-back updates, writes, reads, sweep steps and the write-back through
 the changed update unit, found their values sound, and checked every area figure. The change was built and signed off in run 33 and
 not released, because the top's own cells then drew more power than in release 2.1 (plan, *Bank area*), so its
-tests and runs below are those of run 33. Tests named ``+test=`` are runs of the top-level testbench, and runs are the records in ``runs/``. The
+tests and runs below are those of run 33. D1 to D6 come from a review of release 2.3's changes, the bank's tree
+clustered within 60 um and the top's flow with its held budgets counted from the partitions' midway clock arrival, its
+second power recovery and its hold repair on the extracted wires, by one reviewer who had the requirements, the plan
+and the change with its figures, and their tests and runs are those of run 35. Tests named ``+test=`` are runs of the top-level testbench, and runs are the records in ``runs/``. The
 change to four slots a bucket fixed no fault and is a sizing decision of the plan.
 
 .. list-table::
@@ -486,3 +489,47 @@ change to four slots a bucket fixed no fault and is a sizing decision of the pla
      - The reason is worded as it is meant (an update carries no write data), and a wider spine is not possible
        because release 1.2's outline fixes the core.
      - this plan
+   * - D1
+     - The top's flow now counts each partition's share from the clock pin's midway arrival. At ``hdr_pipe``'s pin
+       the early arrival at SS stands 13.4 ps before it, and no level's own check holds that derate of the top's
+       tree: a partition that used its whole share in its own sign-off and a top that used its whole held share
+       would leave a stream input at -8.4 ps in flat timing, against +5.0 ps before the change. At a bank's pin
+       the same gap is about 9 ps.
+     - high
+     - Flat timing counts that derate on the partition's side of the port, so its side check fails such a
+       partition, and its path check holds the +5 ps. Both sides of every port keep margin: ``hdr_pipe``'s side
+       of ``hin_*`` 281.0 of 291 ps and the top's 497.6 of 512 ps. The partitions' own constraints keep their
+       shares, because the derate is the top's tree's.
+     - ``make flat-timing``, side and path checks at SS for ``hdr_pipe`` and every bank instance (run 35)
+   * - D2
+     - If the credit also moved the minimum delays at FF, hold at a partition input would be judged 5% of the
+       pin's arrival away from flat timing, on the stream inputs that keep only a few ps of hold.
+     - medium
+     - The held budgets are maximum delays only. Hold at the partitions' pins is timed through their views in the
+       flow and across both levels in flat timing.
+     - ``make flat-timing`` at FF: +14.0 ps into ``hdr_pipe``, +38.2 ps out of it (run 35)
+   * - D3
+     - With no margin on the global routes, an end left at 5 ps that extraction leaves unchanged gets no repair,
+       and flat timing reads hold 4 to 6 ps worse than a level alone.
+     - medium
+     - The top's ECO runs whenever hold on the extracted wires is under 10 ps and repairs it to 10 ps, so no end
+       stays below 10 ps in the top's own timing.
+     - sign-off hold at FF, +11.3 ps; ``make flat-timing`` at FF, +11.9 ps (run 35)
+   * - D4
+     - The bank's latency grows more at FF than at SS (+3.0 against +0.7 ps), so the top's paths into a bank lose
+       a little hold at FF against release 2.1.
+     - low
+     - None needed: the paths into the banks keep more than 70 ps of hold.
+     - ``make flat-timing`` at FF: 70.1 ps at least into a bank (run 35)
+   * - D5
+     - The top's own cells come to 3.712 mW against 3.721 mW, 9 uW of margin from one build, while builds with
+       other flow settings drew 3.72 to 3.86 mW.
+     - low
+     - The build is repeatable: the release run rebuilds it from a clean clone, and ``make check-targets`` holds the
+       figure. Run 35 gives what moved the top's power between builds.
+     - ``make check-targets``; the release run (run 36)
+   * - D6
+     - The change gave no flat timing, SLVT share or hold cell figures.
+     - high
+     - Run 35 gives them.
+     - ``make flat-timing``, ``make check-targets`` (run 35)

@@ -498,7 +498,9 @@ Clock tree and routing
 ----------------------
 
 Every level builds its tree after placement from a BUFx12f root with LVT buffers, and a cluster has at most 24
-sinks. In the partitions the tree takes buffers of drive 4, 8 and 12 and clusters sinks within 40 um. The top's
+sinks. In the partitions the tree takes buffers of drive 4, 8 and 12 and clusters sinks within 40 um in ``hdr_pipe``
+and 60 um in the bank. With the written refill's update unit the bank's tree at 40 um had 8 to 9 levels and a latency
+of 255.8 ps at SS, against release 2.1's 232.8 ps, and at 60 um it has 7 to 8 levels and 233.5 ps (run 35). The top's
 registers and its five partition clock pins are spread over the whole die, and with the partitions' settings its
 registers came 25 to 50 ps later from one bank layout to the next, which the slice's ports and the return path lost to
 the derates. The top's tree therefore takes only the drive 8 and 12 buffers and clusters sinks within 80 um (run 22).
@@ -553,8 +555,11 @@ constraints of its own, whose held partition budgets count from that corner's la
 constraints has no corner. With the slow corner's latency at both, the top's own timing read -23.3 ps of setup at FF
 that sign-off did not see, and repair upsized 978 cells for it (run 26). Left free for every repair, the delay cells
 served as port buffers and slew repeaters too, and one stream input of ``hdr_pipe`` took four of them in a row, 180 ps
-at SS (run 20). Hold is repaired to a margin of 10 ps behind the tree and 5 ps on the global routes at every level,
-which covers what flat timing reads worse than a partition alone (4 to 6 ps). ``hdr_pipe`` kept 10 ps on the routes
+at SS (run 20). Hold is repaired to a margin of 10 ps behind the tree and 5 ps on the global routes in the
+partitions, which covers what flat timing reads worse than a partition alone (4 to 6 ps). At the top the global
+routes' repair mends only hold that fails, with a margin of -0.1 ps, because with 5 ps it padded 324 ends on the banks'
+responses that it judged met too narrowly, and the ECO, which repairs the top's hold to 10 ps on the extracted wires,
+then puts 290 hold cells in all (run 35). ``hdr_pipe`` kept 10 ps on the routes
 until release 2.0, because its stream inputs come from the top's port buffers with no register between, and with 5 ps
 and no such buffers ``hin_data`` missed hold at the top by 1.9 ps (run 05). The stream inputs and ``hout_ready`` now
 carry that margin in their minimum input delay of -15 ps (see `Budgets`_).
@@ -569,7 +574,10 @@ routing, so that the router sees their rails. Detailed routing runs up to 64 ite
 An ECO stage repairs the routed layout where it misses setup at either corner or keeps less than the 5 ps of hold
 margin, and otherwise the routed layout is the final one. In run 22 the routed bank met setup by 12.6 ps, so its
 routed layout is final. ``hdr_pipe`` read -6.7 ps and the top -31.7 ps against its held budgets, and the stage's
-repair brought both to +0.1 ps in their own flows.
+repair brought both to +0.1 ps in their own flows. The top's ECO then recovers power, first on the stream-port buffers
+down to 0 ps of setup and then on the synthesized gates down to 10 ps with every other cell held. Repair on the global
+routes had moved about 600 of those gates to SLVT for paths that keep 60 ps and more once routed, and recovered
+together with the port buffers the stream inputs fell below zero and the whole recovery was taken back (run 35).
 
 =============  ==========  ====================  ==============  =============  =====================  =========
 level          clock skew  clock arrival, SS     setup WNS (SS)  hold WNS (FF)  global-route overflow  route DRC
@@ -818,7 +826,14 @@ The partitions' constraints hold their side of each budget. The top's flow holds
 required time at every partition input pin and an arrival at every output pin, placed at the partition's share after
 its mean clock arrival. That arrival is the clock at the partition's ``clk`` pin plus the latency inside the
 partition, which each partition's abstract step writes beside its timing view at each corner, and every corner is
-timed with its own. 5 ps are kept for the wire from a pin to the partition's port buffer. Without this, repair let the
+timed with its own. The clock pin is taken at its midway arrival, as flat timing and the partition's own constraints
+take it. The timer gives the pin's early arrival for a required time and its late one for an arrival, so each held
+delay gets back the 5% derate's share of that arrival, 13.5 ps at ``hdr_pipe``'s pin and about 9 ps at a bank's at
+SS. Counted from the derated edge, the flow read ``hin_data[485]`` at -2.7 ps where flat timing gave the top's side
+24.2 ps of its 512 ps, and repair moved the stream-port buffers to SLVT for it (run 35). The derate of the top's tree
+up to the partition's pin then falls on the partition's side of the port, as flat timing counts it, and no level's own
+constraints hold it, so flat timing's side check is what holds it (design review D1). 5 ps are kept for the wire from
+a pin to the partition's port buffer. Without this, repair let the
 top spend what a partition left unused (run 09). The budget table is a setting of the top's flow. *Gwyniad-UPF
 integration* lists the budgets by port. ``make flat-timing`` measures both sides of every partition pin with extracted
 parasitics across both levels and fails in ``func`` where either side of any port exceeds its share.
@@ -1301,6 +1316,17 @@ one draw of a top whose own cells came out between 3.90 and 4.18 mW here. The wr
 input, and the bank keeps release 2.1's RTL, so its 89 refill and colour points still rest on random cycles. The
 next attempt should hold the bank's tree to release 2.1's depth and time the top's recovery against the partitions'
 views rather than their budgets.
+
+Release 2.3 releases the written refill (run 35). The bank's tree clusters its leaves within 60 um, which gives 7 to 8
+levels and a latency of 233.5 ps at SS, and the bank signs off at 37.856 mW with +10.0 ps of setup and +11.7 ps of
+hold. With that bank the top's own cells first drew 3.859 mW. The top's flow now counts the partitions' budgets from
+their clock pins' midway arrival (see `Budgets`_), its ECO recovers power on the synthesized gates as well as on the
+stream-port buffers, and on the global routes it repairs only hold that fails. The top's own cells then draw 3.712 mW,
+the slice 200.627 mW, and every level passes sign-off with every compare point of the bank proved. The top's tree is
+still a level deeper than release 2.1's, its registers about 64 ps later and the banks' registers 46 ps ahead of them,
+which the ECO's 290 hold cells on the banks' responses answer. A delay buffer at each bank's clock pin brought them
+level, but the repair after it left the stream-port buffers nearer the slice's pins and their power higher, so it was
+not kept.
 
 RTL freeze
 ----------

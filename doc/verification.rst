@@ -144,10 +144,10 @@ more). The low bits of such a product are small, so a refill that missed the sat
 rates are random, and the other bursts small or large, so that some buckets refill only partly and others fill. One
 header in four is between 20,000 and 65,535 bytes long, so that the colour also shows a short refill.
 
-The refill product written out as radix-4 rows and carry-save levels, which sign-off's equivalence check proves
-point for point (run 28), is kept as a test file (``tests/refill/rb_refill_written.sv``) while the bank keeps its
-multiplication (plan, *Bank area*). ``make check-refill`` builds it beside the bank's ``rb_refill`` into a simulator
-model and compares the two at every rate and every tick count with ``ticks_over`` clear, and at every rate with 1,062
+Since release 2.3 the bank's ``rb_refill`` is the product written out as radix-4 rows and carry-save levels, with the
+rate digits of ``rb_rate_digits``, which sign-off's equivalence check proves point for point (runs 28 and 35). The
+plain multiplication that releases up to 2.2 used is kept as a test file (``tests/refill/rb_refill_product.sv``).
+``make check-refill`` builds both into a simulator model and compares the two at every rate and every tick count with ``ticks_over`` clear, and at every rate with 1,062
 tick counts (every 1,025th, and 2^k and 2^k - 1) with it set: 4,299,317,248 input sets, no difference, in about three
 minutes on four threads (runs 33 and 34). It fails when the number of input sets checked falls short. ``make
 check-refill-case`` shifts one row of the written product by one bit in a copy and must see the check fail (4,863,312
@@ -221,6 +221,8 @@ level          release (run)             all          control          survivors
 ``rule_bank``  2.1 (run 29)              30 of 30     15 of 20         5
 ``hdr_pipe``   2.1 (run 29)              30 of 30     18 of 20         2
 ``rule_bank``  written refill (run 33)    30 of 30     16 of 20         4
+``rule_bank``  2.3 (run 35)              30 of 30     16 of 20         4
+``upf_slice``  2.3 (run 35)              30 of 30     18 of 20         2
 =============  ========================  ===========  ===============  ==============
 
 In run 22 the survivors are the same mutants as in release 1.1 and are described below. In run 29 the bank's five
@@ -230,7 +232,9 @@ cycles of reset, as release 2.0's 105 did.
 In run 33, with the written refill and the update unit's recoveries (not released), the bank's four survivors are
 100, 106, 108 and 111, release 2.0's 100, 105, 107 and 110 renumbered, on lines of ``rule_bank.sv`` that the change
 left alone. 19 of the 30 mutants over all the bank's RTL and 1 of the 20 in its control logic lay in the rewritten
-update unit, refill or rate digits, and the bench caught all 20. Release 2.2's RTL is release 2.1's.
+update unit, refill or rate digits, and the bench caught all 20. Release 2.2's RTL is release 2.1's. Release 2.3
+takes the RTL of run 33, and in run 35 the bank's survivors are again 100, 106, 108 and 111, and the slice's 105 and
+108, release 1.1's 104 and 107 renumbered. ``hdr_pipe`` is release 2.1's.
 
 The ``sweep``, ``refill`` and ``precedence`` runs were written for mutants that had survived the first ten runs.
 

@@ -5,7 +5,7 @@ Every run that decided something has its own record in this folder. The table gi
 stage that the run reached, and a cell that the run did not measure says so, or says that its record does not give
 the figure. Setup and TNS are taken in mode ``func`` at SS, hold in mode ``func`` at FF. Overflow counts the tracks by
 which global route exceeds its capacity, at placement in runs 02 to 04, after detailed routing in run 05 and after the
-clock tree in runs 07 to 12, 20 to 24, 26, 27 and 29 to 34 (at placement for run 32), and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
+clock tree in runs 07 to 12, 20 to 24, 26, 27 and 29 to 35 (at placement for run 32), and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
@@ -102,6 +102,8 @@ run                          commit   level          stage reached    setup WNS,
 34-release.rst               bfa314a  ``rule_bank``  sign-off         +30.0               0             +11.1              0             0             171.774 x 92.340   60.3%
 34-release.rst               bfa314a  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
 34-release.rst               bfa314a  ``upf_slice``  sign-off         +16.3               0             +9.4               0             0             366.066 x 300.510  3.2%
+35-bank-tree-top-flow.rst    35e3b38  ``rule_bank``  sign-off         +10.0               0             +11.7              0             0             171.342 x 92.340   60.3%
+35-bank-tree-top-flow.rst    35e3b38  ``upf_slice``  sign-off         +10.9               0             +11.3              0             0             366.066 x 300.510  3.3%
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
