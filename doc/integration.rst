@@ -6,8 +6,8 @@ The slice is a hard block of the DPU in ASAP7 at 1.2 GHz, release 2.2. A DPU car
 levels (the top ``upf_slice`` with one ``hdr_pipe`` and four copies of ``rule_bank``) and is handed over as one block
 with one abstract. The two slices share no signal. The ports and registers are specified in Gwyniad-UPF interface and
 the floorplan and budgets in Gwyniad-UPF plan. Releases 2.0 to 2.2 keep the outline and every pin of release 1.2, the
-1.0 GHz grade, so a slice of either grade drops into the same place in the DPU. Release 2.2's hand-off views are
-release 2.1's bit for bit (run 34). Figures come from run 29, the build and sign-off of commit 20068b2 (see `Sources of
+1.0 GHz grade, so a slice of either grade drops into the same place in the DPU, and so does release 2.3, whose bank
+holds the written refill. Figures come from run 36, the release run of release 2.3 at commit 35e3b38 (see `Sources of
 the figures`_).
 
 Placement in the DPU
@@ -65,12 +65,12 @@ straps densely. The plan takes a crossing at least every 20 um along each strap.
 that lie in different places and bounds the drop from above.
 
 =================================  =====  ===============  ===============
-level (run 29 sign-off)            share  VDD              VSS
+level (run 36 sign-off)            share  VDD              VSS
 =================================  =====  ===============  ===============
 ``hdr_pipe``                       1%     0.92% (6.47 mV)  0.65% (4.58 mV)
-``rule_bank``                      1%     0.20% (1.40 mV)  0.19% (1.36 mV)
-``upf_slice``                      2%     1.52% (10.6 mV)  1.32% (9.26 mV)
-worst partition plus the top       3%     2.44%            1.98%
+``rule_bank``                      1%     0.15% (1.06 mV)  0.15% (1.02 mV)
+``upf_slice``                      2%     1.52% (10.6 mV)  1.30% (9.08 mV)
+worst partition plus the top       3%     2.44%            1.95%
 =================================  =====  ===============  ===============
 
 The grid was planned for 2.5 mW a macro. At 1.2 GHz the sign-off limits state 3.0 mW a macro, 1.2 times the 1.0 GHz
@@ -81,18 +81,18 @@ mode ``func``, TT 0.70 V 25 C) is below, with the project's estimates at SS and 
 level's final netlist.
 
 =================================  ==========  ===========  ==========  ==============  ==============
-level (run 29)                     total (mW)  macros (mW)  cells (mW)  SS, estimate    FF, estimate
+level (run 36)                     total (mW)  macros (mW)  cells (mW)  SS, estimate    FF, estimate
 =================================  ==========  ===========  ==========  ==============  ==============
-``rule_bank``, each copy           37.96       33.92        4.04        34.75           35.98
+``rule_bank``, each copy           37.86       33.89        3.97        34.76           35.99
 ``hdr_pipe``                       45.49       26.81        18.68       42.46           51.43
-``upf_slice``, its own cells       3.72                     3.72        3.07            4.80
-one slice                          201.03      162.49       38.54       184.54          200.16
+``upf_slice``, its own cells       3.71                     3.71        3.09            4.80
+one slice                          200.63      162.38       38.25       184.59          200.17
 =================================  ==========  ===========  ==========  ==============  ==============
 
 The estimates come from ``make power-corners``, which runs the workload on each level's final netlist and reads each
 corner's Liberty with the memories' typical view. They count one bank's traffic four times, as sign-off does, and at
 TT they read the slice 5% under sign-off, most of it in the bank, whose traffic differs between the two simulators'
-random sequences. With each bank instance's own traffic the four banks draw 5% more than four copies of ``u_bank0``
+random sequences. With each bank instance's own traffic the four banks draw 5.1% more than four copies of ``u_bank0``
 (``make power-banks``), so a supply should be sized with that margin on the bank figures. Release 2.0 drew 249.5 mW
 on the same workload.
 
@@ -100,7 +100,10 @@ The bank's M5 straps stand in every column of its rows (Gwyniad-UPF design revie
 well inside its share at higher activity too. With every cell at the timer's default activity, which gave the bank's
 cells 10.13 mW in place of the workload's 3.32 mW at 1.0 GHz, ``make ir-default-activity`` read 0.42% on VDD in
 run 12, an estimate beside sign-off's own check. At 1.2 GHz with 3.0 mW a memory it read 0.81% on VDD and 0.89% on
-VSS in run 22, and with release 2.1's gated memories 0.48% and 0.49% (run 29).
+VSS in run 22, and with release 2.1's gated memories 0.48% and 0.49% (run 29). With release 2.3's written refill it
+reads 1.50% and 1.53%, over the bank's share, because the timer adds up transition densities through the written
+product's XOR rows to up to 36 transitions a cycle on one net, and the bank's cells then draw 19.40 mW (run 36). The
+estimate is listed as a miss, and sign-off's check on the workload reads 0.15%.
 
 Clock
 -----
@@ -113,19 +116,20 @@ nets). The SRAM cells take 0.90 and 1.10 instead, because their models are typic
 =================  ==========================================  ========================================
 corner             latency, mean at the top's registers        all registers of the slice (flat run)
 =================  ==========================================  ========================================
-SS 0.63 V 100 C    386.4 ps                                    344.8 to 450.5 ps
-TT 0.70 V 25 C     287.7 ps                                    not measured
-FF 0.77 V 0 C      232.4 ps                                    205.9 to 267.8 ps
+SS 0.63 V 100 C    442.3 ps                                    380.3 to 508.6 ps
+TT 0.70 V 25 C     329.5 ps                                    not measured
+FF 0.77 V 0 C      264.7 ps                                    229.4 to 302.3 ps
 =================  ==========================================  ========================================
 
-The latencies are those that the hand-off constraints give in their comments. Sign-off measured a skew of 22.7 ps in
-``hdr_pipe``, 18.3 ps in a bank and 28.3 ps at the top, each within the plan's bound of 30 ps in ``hdr_pipe`` and the
-top and 25 ps in the bank. Every port register lies within 24.3 ps of its level's mean arrival (limit 41.65 ps, 5% of
-the period), the top's the farthest. Across the whole slice the flat run reads arrival times spread over 105.7 ps at
-SS and 61.9 ps at FF.
+The latencies are those that the hand-off constraints give in their comments (run 36). Sign-off measured a skew of
+22.7 ps in ``hdr_pipe``, 22.1 ps in a bank and 28.5 ps at the top, each within the plan's bound of 30 ps in
+``hdr_pipe`` and the top and 25 ps in the bank. Every port register lies within 21.0 ps of its level's mean arrival
+(limit 41.65 ps, 5% of the period), the top's the farthest. Across the whole slice the flat run reads arrival times
+spread over 128.3 ps at SS and 72.9 ps at FF. Release 2.1's slice had its mean at 386.4 ps at SS, because its top's
+tree had one level fewer (run 35).
 
-Inside the slice the top puts one delay buffer (a BUFx4) in front of ``hdr_pipe``'s clock pin after its tree, which
-brings ``hdr_pipe``'s registers level with the top's own. It is part of the slice's tree and of its timing views, so
+Inside the slice the top puts two delay buffers (BUFx4) in front of ``hdr_pipe``'s clock pin after its tree, which
+bring ``hdr_pipe``'s registers level with the top's own. It is part of the slice's tree and of its timing views, so
 the DPU sees only the ``clk`` pin and the slice's insertion delay.
 
 The external delays in the constraints count from the mean arrival of ``clk`` at the slice's registers, not from the
@@ -181,10 +185,12 @@ bank ``scan_out``                               500       303             0
 bank's once for each instance), times setup at SS and hold at FF in both modes with the slice's hand-off constraints,
 and requires at least 5 ps of slack on all paths. It also measures both sides of each partition pin at the partition's own port
 buffer and fails in mode ``func`` where either side of any port exceeds its share. The top's flow holds its own side of
-every port, so the shares hold by construction and not by the partitions' leftover time. The flat run of run 29 passed
-with +8.4 ps of setup at SS and +11.3 ps of hold at FF, and no share was exceeded. The least margin is 9.9 ps, on
-``hdr_pipe``'s side of its stream inputs (281.1 ps of 291 ps at ``hin_data[97]``), whose split release 2.1 moved by
-8 ps toward ``hdr_pipe``. In run 22 the scan ports' top side took up to 497.7 ps into a bank's
+every port, counted from the partition's midway clock arrival as flat timing counts it, so the shares hold by
+construction and not by the partitions' leftover time. The derate of the top's tree up to a partition's clock pin
+falls on the partition's side, which only flat timing holds. The flat run of run 36 passed with +6.2 ps of setup at SS
+(``ts_ns[15]`` into ``ts_q[9]``) and +11.9 ps of hold at FF, and no share was exceeded. The least margin is 10.0 ps, on
+``hdr_pipe``'s side of its stream inputs (281.0 ps of 291 ps at ``hin_data[299]``), whose split release 2.1 moved by
+8 ps toward ``hdr_pipe``, and the top's side of those inputs takes up to 497.6 of its 512 ps. In run 22 the scan ports' top side took up to 497.7 ps into a bank's
 ``scan_in`` and 466.9 ps out of its ``scan_out``.
 
 Reset
@@ -329,17 +335,18 @@ the clock tree uses LVT buffers. The requirement allows SLVT on at most 25% of t
 holds each level and the whole slice to it, counting every partition instance.
 
 =============  ====================  =========
-level          SLVT cells (run 29)   share
+level          SLVT cells (run 36)   share
 =============  ====================  =========
-``rule_bank``  1,611 of 14,504       11.1%
+``rule_bank``  1,795 of 14,559       12.3%
 ``hdr_pipe``   1,728 of 32,613       5.3%
-``upf_slice``  221 of 6,056          3.6%
-slice          8,393 of 96,685       8.7%
+``upf_slice``  216 of 6,250          3.5%
+slice          9,124 of 97,099       9.4%
 =============  ====================  =========
 
 The shares are counted from the final layouts over the logic cells without taps, decap and fill, as the check counts
 them, with each bank counted four times for the slice. In release 2.0 most of the top's 1,392 SLVT cells were the buffers
 of the 1,158 stream ports, which release 2.1's power recovery sizes down or moves to a slower Vt where setup allows.
+Since release 2.3 the top's ECO also moves the synthesized gates that repair put on SLVT back where setup allows.
 
 A timer that reads the hand-off netlists needs the SL libraries beside the R and L ones (see `Hand-off constraints`_).
 
@@ -349,7 +356,7 @@ Estimates
 All timing and power figures above rest on the typical-only SRAM models and are estimates. The power and IR drop also
 rest on the 3.0 mW added to each macro, on activity without cell delays (no glitch power) and on ideal supplies along
 the straps. Sign-off measures power at TT only; the SS and FF figures are the project's estimates. The whole-slice
-clock arrival at TT, the dynamic IR drop and the drop in the DPU's M8 mesh were not measured. In run 29 the sign-off
+clock arrival at TT, the dynamic IR drop and the drop in the DPU's M8 mesh were not measured. In run 36 the sign-off
 bench measured a lookup of 8 cycles at each bank and its runs on the netlists of every level passed. On the routed
 netlists the project's checks shifted every chain, found no control output unknown after reset and read 8 cycles at
 every bank as candidate A and B.
@@ -357,14 +364,9 @@ every bank as candidate A and B.
 Sources of the figures
 ----------------------
 
-Every figure comes from run 29, the build of commit 20068b2 with its hand-off and the sign-off of every level through
-its 1.2 GHz configuration, unless the text names another run. The sources are the sign-off command's report of each
-level, ``make flat-timing``, ``make check-targets``, ``make check-netlist``, ``make power-corners``, ``make
-power-banks``, the final layouts, the abstracts and the hand-off views of that build. All three levels passed
-sign-off. Release 2.1 is commit 20068b2. Its release run, run 30
-(``runs/30-release.rst``), is one ``make signoff`` from a clean clone of that commit into an empty
-``build/``. It rebuilt every level bit for bit as run 29 and gave SIGNOFF PASS at all three levels with their lock and
-record checks, and every check of the project's own passed on the build: "17 passed, 2 failed" in 71 minutes. The two
-failed steps are bad inputs whose expectations still followed release 2.0's netlists (a gate pin of the reset case,
-and the flat-timing case's count of failures). Both were fixed in commit 76c82cb and fail their checks as they must on
-the same build; the release run was not repeated.
+Every figure comes from run 36, the release run of release 2.3 at commit 35e3b38, whose layouts are those of run 35
+bit for bit, unless the text names another run. ``hdr_pipe``'s layout is release 2.1's, so its figures are also run
+29's. The sources are the sign-off command's report of each level, ``make flat-timing``, ``make check-targets``,
+``make check-netlist``, the final layouts, the abstracts and the hand-off views of that build, and ``make
+power-corners`` and ``make power-banks`` on them. All three levels passed sign-off with their lock and record checks.
+Releases 2.1 and 2.2 are described by run 29 and its release runs 30, 31 and 34.

@@ -1326,7 +1326,9 @@ the slice 200.627 mW, and every level passes sign-off with every compare point o
 still a level deeper than release 2.1's, its registers about 64 ps later and the banks' registers 46 ps ahead of them,
 which the ECO's 290 hold cells on the banks' responses answer. A delay buffer at each bank's clock pin brought them
 level, but the repair after it left the stream-port buffers nearer the slice's pins and their power higher, so it was
-not kept.
+not kept. The project's estimate of the bank's drop with every cell at the timer's default activity reads 1.50%
+against the 1% share, because the timer adds up transition densities through the written product's XOR rows to up
+to 36 transitions a cycle on one net, and it stands as a listed miss beside sign-off's 0.15% on the workload (run 36).
 
 RTL freeze
 ----------

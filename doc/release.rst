@@ -1,5 +1,87 @@
-Gwyniad-UPF release 2.2
+Gwyniad-UPF release 2.3
 =======================
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.1's function at 1.2 GHz, one header every two cycles at 600 Mpps, in the slice outline and
+with the pins of releases 1.2 to 2.2, with every compare point of every level proved by sign-off's equivalence check.
+The bank's meter refill is the product written out as radix-4 rows and carry-save levels, and its update unit gives up
+218 flip-flops to make room for it, so the bank is 171.342 um wide against 171.774 um. The slice draws 200.627 mW on
+the sustained workload at TT, each level at or below release 2.1's figure. Release 2.3 is commit 35e3b38. Its release run,
+run 36 (``runs/36-release.rst``), is one ``make signoff`` from a clean clone of that commit into an empty ``build/``:
+every level bit for bit as run 35, SIGNOFF PASS at all three levels with their lock and record checks, and "21 passed,
+2 failed" in 68 minutes. The two failed steps are the project's estimate of the bank's drop at the timer's default
+activity (1.50% against the 1% share) and its bad-input step, which expects the other rail to pass. The miss is listed
+in ``tb/pending``, so release 2.3 is not signed off in full by the project's definition.
+
+Changes from release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Written refill. The bank's ``rb_refill`` is the written product with the rate digits of ``rb_rate_digits``, and the
+  update unit keeps its counter word in one cycle, its meter time from ``s2_last`` and its burst codes in s3 (the
+  plan's section Bank area, review findings A1 to A8). ``make check-refill`` compares the unit with the plain
+  multiplication, now the test file ``tests/refill/rb_refill_product.sv``, at all 4,299,317,248 input sets.
+- Bank clock tree. The bank clusters its clock leaves within 60 um, which keeps its tree at 7 to 8 levels and its
+  latency at 233.5 ps at SS, against release 2.1's 232.8 ps (run 35). Its clock pin takes 13.5 fF against 10.3 fF.
+- Top's flow. The held partition budgets count from the partition's midway clock arrival, as flat timing does, the
+  ECO recovers power on the synthesized gates down to 10 ps of setup beside the stream-port buffers, and hold on the
+  global routes is repaired only where it fails, with the ECO's repair to 10 ps on the extracted wires (run 35,
+  review findings D1 to D6). The top's own cells draw 3.712 mW against 3.720 mW.
+- Checks. ``make clock-tree`` tabulates a level's clock tree by depth and by clock gate, with its bad inputs. ``make
+  check-targets`` and ``make power-corners`` fail where the slice's sign-off counted a partition whose own run judged
+  another layout.
+- Records. Run 35 gives the bank's tree, the top's builds and their figures, and run 36 is the release run.
+
+Figures
+~~~~~~~
+
+==========================  ==================  ==================  ==================
+figure (run 36)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
+==========================  ==================  ==================  ==================
+verdict                     SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+configuration               ``rule_bank_1g2``   ``hdr_pipe_1g2``    ``upf_slice_1g2``
+power at TT, workload       37.86 mW            45.49 mW            200.63 mW, slice
+release 2.1's power         37.96 mW            45.49 mW            201.03 mW, slice
+die (um)                    171.342 x 92.340    184.518 x 96.120    366.066 x 300.510
+start utilization           52.3%               52.0%               not sized by it
+setup WNS at SS, ``func``   +10.0 ps            +7.0 ps             +10.9 ps
+hold WNS at FF              +11.7 ps            +11.8 ps            +11.3 ps
+clock skew                  22.1 ps             22.7 ps             28.5 ps
+static IR drop, worst rail  0.15%               0.92%               1.52%
+placed cells                14,559              32,613              6,250
+SLVT share                  12.3%               5.3%                3.5%
+spare cells, used           425, 0              1,292, 0            170, 0
+==========================  ==================  ==================  ==================
+
+Flat timing across the three levels meets setup by +6.2 ps at SS and hold by +11.9 ps at FF, and every partition port
+keeps both sides within its budget, the least by 10.0 ps. The sign-off bench gives 2.0 cycles a header over 6,000
+headers, 600.24 Mpps at 833 ps, and 8 lookup cycles at every bank, and on the routed netlists every bank answers in 8
+cycles as candidate A and B. Global route after the clock tree overflows at no level. The slice's SLVT share is 9.4%
+with the four banks counted, and the static drop adds up to 2.44% at worst, through ``hdr_pipe`` and the top. The
+project's estimate of the slice's power is 184.6 mW at SS, 190.5 mW at TT and 200.2 mW at FF, from one bank's traffic
+counted four times.
+
+Open items
+~~~~~~~~~~
+
+These stay open in release 2.3, each for the reason given.
+
+- The SRAM views are typical only and are derated by 10% at every corner, so the macros' timing and power are
+  estimates.
+- Power at SS and FF is the project's estimate, and the four bank instances draw up to 10.3% apart with their own
+  traffic. Dynamic IR drop and the clock arrival across the slice at TT were not measured.
+- The top's own cells keep 9 uW to their limit of 3.721 mW. In run 35 they ran from 3.71 to 3.86 mW across builds,
+  mostly with where repair left the stream-port buffers.
+- The held budgets count from the partitions' midway clock arrival, so the derate of the top's tree up to a
+  partition's pin is held only by flat timing (design review D1).
+- Margins are thinnest on the stream and timestamp inputs: ``hdr_pipe`` keeps +7.0 ps of setup at sign-off and
+  10.0 ps of its 291 ps share in flat timing, and flat setup into ``ts_q[9]`` is +6.2 ps.
+- ``make ir-default-activity`` reads the bank's drop at 1.50% on VDD and 1.53% on VSS against its 1% share with every
+  cell at the timer's default activity. The timer adds up transition densities through the written product's XOR rows
+  to up to 36 transitions a cycle on one net, and the bank's cells come to 19.40 mW against 3.97 mW on the workload,
+  where sign-off's ``ir`` check reads 0.15%. Release 2.1 read 0.48%.
+- The beat registers' clock gates still open on ready alone (0.004 mW on the workload).
 
 Release 2.2
 -----------

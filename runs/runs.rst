@@ -5,7 +5,7 @@ Every run that decided something has its own record in this folder. The table gi
 stage that the run reached, and a cell that the run did not measure says so, or says that its record does not give
 the figure. Setup and TNS are taken in mode ``func`` at SS, hold in mode ``func`` at FF. Overflow counts the tracks by
 which global route exceeds its capacity, at placement in runs 02 to 04, after detailed routing in run 05 and after the
-clock tree in runs 07 to 12, 20 to 24, 26, 27 and 29 to 35 (at placement for run 32), and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
+clock tree in runs 07 to 12, 20 to 24, 26, 27 and 29 to 36 (at placement for run 32), and route DRC counts the violations that detailed routing leaves. Utilization is the cell area over the row area as the flow reports it at
 that stage. The top's figure is small because the corners beside ``hdr_pipe`` hold rows but few cells.
 
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
@@ -104,6 +104,9 @@ run                          commit   level          stage reached    setup WNS,
 34-release.rst               bfa314a  ``upf_slice``  sign-off         +16.3               0             +9.4               0             0             366.066 x 300.510  3.2%
 35-bank-tree-top-flow.rst    35e3b38  ``rule_bank``  sign-off         +10.0               0             +11.7              0             0             171.342 x 92.340   60.3%
 35-bank-tree-top-flow.rst    35e3b38  ``upf_slice``  sign-off         +10.9               0             +11.3              0             0             366.066 x 300.510  3.3%
+36-release.rst               35e3b38  ``rule_bank``  sign-off         +10.0               0             +11.7              0             0             171.342 x 92.340   60.3%
+36-release.rst               35e3b38  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
+36-release.rst               35e3b38  ``upf_slice``  sign-off         +10.9               0             +11.3              0             0             366.066 x 300.510  3.3%
 ===========================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
@@ -166,7 +169,7 @@ Sign-off
 Sign-off results are recorded by the sign-off command itself. Each level's report, with every check and its verdict,
 is written to ``runs/signoff/``, and the run's main figures to ``runs/signoff.csv``, under the name of the
 configuration (``rule_bank_1g2`` and so on for release 2.0). ``rule_bank_1g2.txt``, ``hdr_pipe_1g2.txt`` and
-``upf_slice_1g2.txt`` are run 34's, release 2.2's levels, which are release 2.1's. ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
+``upf_slice_1g2.txt`` are run 36's, release 2.3's levels. ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
 ``upf_slice_eco.txt`` are run 17's, the released design of release 1.2, and ``hdr_pipe.txt`` and ``upf_slice.txt``
 stay run 12's, release 1.1's levels. A later sign-off run fails its record check when one of those figures moves by
 more than 2% from the file (a slack by more than 2% of the period), so the file is written again and committed after a
