@@ -1311,10 +1311,9 @@ level (9 against 8) for fewer sinks, which makes its latency 23 ps later at SS (
 put 386 to 590 hold cells, most of them on the bank's response paths, where release 2.1 has 79. The stream-port buffers took 1.11 to 1.42
 mW against 1.00 mW. Power recovery in the top's ECO was taken back in full each time, because the flow's own worst
 slack stood within a fraction of a picosecond of zero, while sign-off read +13.0 ps. Release 2.1's 3.72 mW is therefore
-one draw of a top whose own cells came out between 3.90 and 4.18 mW here. The written refill is kept as a test file
-(``tests/refill/rb_refill_written.sv``), which ``make check-refill`` shows equal to the multiplication at every
-input, and the bank keeps release 2.1's RTL, so its 89 refill and colour points still rest on random cycles. The
-next attempt should hold the bank's tree to release 2.1's depth and time the top's recovery against the partitions'
+one draw of a top whose own cells came out between 3.90 and 4.18 mW here. Release 2.2 therefore kept the written
+refill as a test file, which ``make check-refill`` showed equal to the multiplication at every input, and the bank
+kept release 2.1's RTL, so its 89 refill and colour points still rested on random cycles. The next attempt was to hold the bank's tree to release 2.1's depth and time the top's recovery against the partitions'
 views rather than their budgets.
 
 Release 2.3 releases the written refill (run 35). The bank's tree clusters its leaves within 60 um, which gives 7 to 8
