@@ -102,7 +102,7 @@ Changes from release 2.1
   Every level with it passed sign-off and flat timing, but the top's own cells drew 3.90 to 4.18 mW in five builds
   against release 2.1's 3.72 mW, so the bank keeps release 2.1's RTL and its 89 refill and colour points still rest
   on random cycles. The written product was kept as a test file in release 2.2, and ``make check-refill`` compared
-  it with the bank's multiplication at 4,299,317,248 inputs (every rate and tick count) and fails on a copy
+  it with the bank's multiplication at 4,299,317,248 inputs (every rate and tick count) and failed on a copy
   with one row shifted.
 - Checks. ``make check-targets`` holds every level's power to release 2.1's sign-off figures rounded up to the
   microwatt (bank 37.956 mW, ``hdr_pipe`` 45.490 mW, the top's own cells 3.721 mW, the slice 201.032 mW) and the
