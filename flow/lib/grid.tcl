@@ -17,7 +17,17 @@ proc flow::partition_grid {} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   if {[info exists ::column_strap_pitch]} {
     flow::strap_pairs M5 0.12 0.072 [flow::macro_runs] 5.4 0.2
-    flow::strap_pairs M5 0.12 0.072 [flow::row_columns] $::column_strap_pitch 0.12
+    # a pitch a column, west to east, where a list is given
+    set columns [flow::row_columns]
+    set pitches $::column_strap_pitch
+    if {[llength $pitches] == 1} {
+      set pitches [lrepeat [llength $columns] $pitches]
+    } elseif {[llength $pitches] != [llength $columns]} {
+      error "grid: [llength $pitches] column strap pitches for [llength $columns] columns of rows"
+    }
+    foreach column $columns pitch $pitches {
+      flow::strap_pairs M5 0.12 0.072 [list $column] $pitch 0.12
+    }
   } else {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   }

@@ -22,10 +22,13 @@ set column_weights {update 0.43 action 0.23 key 0.16 port 0.18}
 set macro_halo {2.0 3.78}
 set sram_grid_halo $macro_halo
 
-# M5 pairs at both ends of every column and at most 5.4 um apart. On the
+# M5 pairs at both ends of every column, at most 1.35 um apart over the
+# update and action columns and 5.4 um over the key and port columns. On the
 # platform's single 5.4 um pitch the action and key columns had one pair each,
-# and the bank's worst static drop lay in their rails.
-set column_strap_pitch 5.4
+# and the bank's worst static drop lay in their rails. The written refill's
+# product rows, in the update and action columns, draw 0.1 to 0.2 mA a cell at
+# the timer's default activity, and at 5.4 um their drop reached 1.5% (run 37).
+set column_strap_pitch {1.35 1.35 5.4 5.4}
 
 # the memories' address, enable and clock pins stand at the top of the
 # macros, and their nets run along the edge above them. With the macros
