@@ -21,6 +21,10 @@ namespace eval flow {
 proc flow::placement_regions {} {
 }
 
+# port buffers that a level places in its floorplan, kept by its floorplan.tcl
+proc flow::port_buffers {} {
+}
+
 # delay cells that a level puts at its input ports, kept by its setup.tcl
 proc flow::port_delays {} {
 }

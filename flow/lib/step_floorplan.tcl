@@ -11,6 +11,7 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo_x \
   -halo_width_y $halo_y
+flow::port_buffers
 
 if {$design eq "upf_slice"} {
   flow::top_grid

@@ -117,3 +117,144 @@ foreach pin $abstract_pins {
 }
 puts "floorplan: $reshaped pin shapes set to the table's"
 puts "floorplan: $placed pins placed from $pin_table"
+
+# Stream and timestamp port buffers are put in here and fixed, so that
+# neither placement nor repair moves them (repair may still size them). A
+# stream input's buffer stands in the row under hdr_pipe's pin that it feeds,
+# so it drives only a short wire; the pin's long wire is the driver's outside
+# the slice. A stream output's buffer and a timestamp input's stand beside
+# the slice's pin. Left to the clock step's repair, these buffers moved from
+# build to build and their output wires ran from 3,111 to 7,170 um (run 35).
+# Each takes a slot of eight sites, room for sizing up to BUFx5.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffer_slot 8
+proc flow::port_buffers {} {
+  set block [flow::block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set slot [expr {$::port_buffer_slot * $site_width}]
+  set pipe_box [[flow::find_macro u_hdr_pipe] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # occupied spans of each row, taps first
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows $row
+    set used($row) {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED} && ![flow::is_macro $inst]} {
+      set box [$inst getBBox]
+      foreach row [flow::rows_at $rows [$box yMin]] {
+        lappend used($row) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  set placed 0
+  set wire 0
+  foreach port [lsort -dictionary [flow::ports hin_* hout_* ts_ns*]] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] \
+        -buffer_name input -net_name port_input]
+      set block_pins {}
+      foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+        if {[[$iterm getInst] getName] eq [[flow::find_macro u_hdr_pipe] getName]} {
+          lappend block_pins $iterm
+        }
+      }
+      if {[llength $block_pins] == 1} {
+        set target_x [lindex [[lindex $block_pins 0] getAvgXY] 1]
+        set target_y [$pipe_box yMin]
+      } else {
+        set target_x $pin_x
+        set target_y $pin_y
+      }
+    } else {
+      set buffer [insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] \
+        -buffer_name port_buffer -net_name port_output]
+      set target_x $pin_x
+      set target_y $pin_y
+    }
+
+    # the free slot nearest the target, in the rows within 10 um of it
+    set best {}
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+      set dy [expr {abs($row_y - $target_y)}]
+      if {$dy > 10 * $dbu || [$row_box yMax] > [$pipe_box yMin] && $target_y == [$pipe_box yMin]} continue
+      set x [flow::free_slot $used($row) [$row_box xMin] [$row_box xMax] $target_x $slot $site_width]
+      if {$x eq ""} continue
+      set cost [expr {abs($x + $slot / 2 - $target_x) + $dy}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x]
+      }
+    }
+    if {$best eq ""} {
+      error "floorplan: no slot for the buffer of $port"
+    }
+    lassign $best cost row x
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend used($row) [list $x [expr {$x + $slot}]]
+    [$bterm getNet] setDoNotTouch 1
+    incr placed
+    set wire [expr {$wire + $cost}]
+  }
+  puts [format "floorplan: %d stream and timestamp port buffers fixed, %.1f um from their targets in all" \
+    $placed [expr {double($wire) / $dbu}]]
+}
+
+proc flow::rows_at {rows y} {
+  set found {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      lappend found $row
+    }
+  }
+  return $found
+}
+
+# left edge of the free span of the given width nearest to x, on the sites
+# of a row, or nothing
+proc flow::free_slot {used row_min row_max x width site_width} {
+  set spans [lsort -integer -index 0 $used]
+  set gaps {}
+  set start $row_min
+  foreach span $spans {
+    lassign $span x0 x1
+    if {$x1 <= $row_min || $x0 >= $row_max} continue
+    if {$x0 - $start >= $width} {
+      lappend gaps [list $start $x0]
+    }
+    set start [expr {max($start, $x1)}]
+  }
+  if {$row_max - $start >= $width} {
+    lappend gaps [list $start $row_max]
+  }
+  set best ""
+  foreach gap $gaps {
+    lassign $gap g0 g1
+    set left [expr {$x - $width / 2}]
+    set left [expr {min(max($left, $g0), $g1 - $width)}]
+    set left [expr {$row_min + (($left - $row_min) / $site_width) * $site_width}]
+    if {$left < $g0} {
+      incr left $site_width
+    }
+    if {$left + $width > $g1} continue
+    if {$best eq "" || abs($left + $width / 2 - $x) < abs($best + $width / 2 - $x)} {
+      set best $left
+    }
+  }
+  return $best
+}
