@@ -18,16 +18,6 @@ clock_tree_synthesis \
 # stream outputs, which leave them for the slice's pins, can.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc flow::register_arrival {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $::partitions} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
 set pipe_latency [string trim [flow::read_text [file join [file dirname $flow::build] hdr_pipe hdr_pipe_SS.latency]]]
 set pipe_clock [get_pins u_hdr_pipe/clk]
 set lag [expr {[flow::register_arrival] - [get_property $pipe_clock arrival_max_rise] - $pipe_latency}]
@@ -45,3 +35,14 @@ while {$lag > $pipe_clock_step / 2} {
     error "clock: hdr_pipe's registers still $lag ps early after four delay buffers"
   }
 }
+
+# a buffer at each bank's clock pin, sized to hold the banks' registers
+# within their lead over the top's, and sized again on the routed wires in
+# the ECO
+foreach bank [flow::banks] {
+  set bank_clock [get_pins $bank/clk]
+  set net [get_full_name [get_nets -of_objects $bank_clock]]
+  insert_buffer -net $net -load_pins [list $bank_clock] -buffer_cell [lindex $bank_clock_buffers 0] \
+    -buffer_name bank_clock_delay -net_name bank_clock_net
+}
+flow::size_bank_clock_buffers {estimate_parasitics -placement}

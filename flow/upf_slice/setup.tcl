@@ -128,6 +128,68 @@ set clock_derate 0.05
 # about 25 ps at SS
 set pipe_clock_buffer BUFx4_ASAP7_75t_L
 set pipe_clock_step 25.0
+
+# The banks' registers are held 15 to 24 ps ahead of the top's, as in release
+# 2.1, by a buffer at each bank's clock pin. Without it the tree builder left
+# them 46 ps ahead, and the ECO put 290 hold cells on the banks' responses
+# (run 35). The buffer is sized at the clock step on the placement's
+# estimates and again in the ECO on the routed wires, because the lead on the
+# final wires came out up to 10 ps off the clock step's figure (run 38).
+set bank_clock_lead {15 24}
+set bank_clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc flow::register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::partitions} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc flow::banks {} {
+  set banks {}
+  foreach inst [[flow::block] getInsts] {
+    if {[[$inst getMaster] getName] eq "rule_bank"} {
+      lappend banks [$inst getName]
+    }
+  }
+  return [lsort $banks]
+}
+
+proc flow::bank_lead {bank} {
+  set latency [string trim [flow::read_text [file join [file dirname $flow::build] rule_bank rule_bank_SS.latency]]]
+  return [expr {[flow::register_arrival] - [get_property [get_pins $bank/clk] arrival_max_rise] - $latency}]
+}
+
+# each bank's clock buffer at the size that brings its registers nearest the
+# middle of the lead, with the parasitics renewed by the given command
+proc flow::size_bank_clock_buffers {renew} {
+  lassign $::bank_clock_lead low high
+  set aim [expr {($low + $high) / 2.0}]
+  foreach bank [flow::banks] {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $bank/clk]] -filter "direction == output"]]
+    if {![string match bank_clock_delay* [get_full_name $driver]]} {
+      error "clock: $bank/clk is not driven by its delay buffer but by [get_full_name $driver]"
+    }
+    set before [get_property $driver ref_name]
+    set best {}
+    foreach cell $::bank_clock_buffers {
+      replace_cell $driver $cell
+      eval $renew
+      set lead [flow::bank_lead $bank]
+      if {$best eq "" || abs($lead - $aim) < abs([lindex $best 1] - $aim)} {
+        set best [list $cell $lead]
+      }
+    }
+    replace_cell $driver [lindex $best 0]
+    eval $renew
+    puts [format "clock: %s's registers %.1f ps ahead of the top's behind a %s, which was a %s" \
+      $bank [flow::bank_lead $bank] [lindex $best 0] $before]
+  }
+}
 # repair may swap to SLVT, within the 25% share
 set slvt_repair 1
 set clock_skew_limit 30
