@@ -79,3 +79,26 @@ power-breakdown-case:
 	@echo "power_breakdown fails on an unparsed activity line and on a locked memory power unlike sign-off's, as it must"
 
 .PHONY: power-breakdown $(addprefix power-breakdown-,$(POWER_LEVELS)) power-breakdown-case
+
+# the top's stream and timestamp port buffers at their floorplan places, and
+# the banks' registers within their lead over the top's
+PORT_BUFFERS := $(BUILD)/upf_slice/port_buffers
+port_buffers = LEVEL=upf_slice BUILD_DIR=$(BUILD)/upf_slice TABLE=$(PORT_BUFFERS)$(1)/port_buffers.txt $(2) $(PNR) scripts/port_buffers.tcl
+
+check-port-buffers: $(BUILD)/upf_slice/final.def $(BUILD)/upf_slice/final.spef
+	@mkdir -p $(PORT_BUFFERS)
+	@$(call port_buffers,,) > $(PORT_BUFFERS)/check.log 2>&1; \
+		grep -E '^(PASS|FAIL|      )' $(PORT_BUFFERS)/check.log; \
+		grep -q '^port_buffers: all passed' $(PORT_BUFFERS)/check.log
+
+# a buffer moved by one site, and a missing floorplan, must fail
+check-port-buffers-case: $(BUILD)/upf_slice/final.def $(BUILD)/upf_slice/final.spef
+	@mkdir -p $(PORT_BUFFERS)/case
+	$(call port_buffers,/case,EDIT=tests/cases/port_buffer_moved.tcl) > $(PORT_BUFFERS)/case/moved.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  1 of [0-9]* port buffers moved or not fixed between floorplan and final$$" $(PORT_BUFFERS)/case/moved.log
+	grep -q "^      moved: hin_data\[0\] " $(PORT_BUFFERS)/case/moved.log
+	$(call port_buffers,/case,START=missing) > $(PORT_BUFFERS)/case/missing.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  no layout .*/missing.def$$" $(PORT_BUFFERS)/case/missing.log
+	@echo "port_buffers fails on tests/cases/port_buffer_moved.tcl and a missing floorplan as it must"
+
+.PHONY: check-port-buffers check-port-buffers-case

@@ -52,6 +52,7 @@ step flat_timing make flat-timing
 step targets make check-targets
 step netlist make check-netlist
 step ir_default_activity make ir-default-activity
+step port_buffers make check-port-buffers
 step refill make check-refill
 
 # a netlist check must fail on its faulty copy, with a verdict of its own
@@ -71,6 +72,7 @@ step flat_timing_cases make flat-timing-case
 step targets_cases make check-targets-cases
 step handoff_sdc_cases make check-handoff-sdc-cases
 step ir_default_activity_cases make ir-default-activity-case
+step port_buffers_cases make check-port-buffers-case
 step area_breakdown_cases make area-breakdown-case
 step clock_tree_cases make clock-tree-case
 step refill_case make check-refill-case
