@@ -51,6 +51,7 @@ include flow/checks.mk
 include flow/refill.mk
 include tools/activity.mk
 include flow/power.mk
+include flow/ir_split.mk
 include flow/area.mk
 
 define level_rules

@@ -1,16 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a static drop over a level: the worst drop of the cell pins in
-each pixel, from the voltage files that the project's drop estimate writes
-(scripts/ir_default_activity.tcl, OUT_DIR/NET.voltage.csv), coloured from
-dark blue at no drop through green and yellow to red at the scale's top, and
-white where the drop passes the share. Pixels with no pin stay grey.
-
-  ir_map.py --voltages DIR --net VDD --supply 0.7 --share-pct 1.0 --out map.png
-
-The scale's top is the share, so two maps drawn with one share compare by
-colour. The legend is written to standard output, with the worst pixel and
-the count of pins over the share; a file with no parsed pin is a failure.
-"""
+# the worst drop of the cell pins in each pixel from a drop estimate's
+# voltage file, on a colour scale whose top is the level's share
 import argparse
 import csv
 import struct
@@ -48,7 +38,7 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="picture of a static drop over a level")
     parser.add_argument("--voltages", required=True, help="folder with NET.voltage.csv")
     parser.add_argument("--net", required=True, choices=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, required=True, help="supply in volts")
