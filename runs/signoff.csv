@@ -97,18 +97,18 @@ rule_bank_1g2,bench_lookup_cycles_bank3,8
 rule_bank_1g2,bench_lookup_cycles_max,8
 rule_bank_1g2,bench_lookup_cycles_min,8
 rule_bank_1g2,bench_sweep_cycles_per_header,2.0751
-rule_bank_1g2,cell_area_um2,2059
+rule_bank_1g2,cell_area_um2,2035.95
 rule_bank_1g2,core_area_um2,13567
 rule_bank_1g2,die_area_um2,15821.7
 rule_bank_1g2,excepted_endpoints,0
 rule_bank_1g2,exceptions,1
-rule_bank_1g2,hold_slack_ns,0.011679
+rule_bank_1g2,hold_slack_ns,0.011523
 rule_bank_1g2,period_ns,0.833
-rule_bank_1g2,power_mw,37.8563
-rule_bank_1g2,setup_slack_ns,0.010036
+rule_bank_1g2,power_mw,37.6738
+rule_bank_1g2,setup_slack_ns,0.017085
 rule_bank_1g2,synth_cells,11361
 rule_bank_1g2,timed_endpoints,13943
-rule_bank_1g2,wire_length_um,191150
+rule_bank_1g2,wire_length_um,190984
 upf_slice,bench_cycles,13913
 upf_slice,bench_cycles_per_header,2
 upf_slice,bench_headers,6000
@@ -143,21 +143,21 @@ upf_slice_1g2,bench_lookup_cycles_bank3,8
 upf_slice_1g2,bench_lookup_cycles_max,8
 upf_slice_1g2,bench_lookup_cycles_min,8
 upf_slice_1g2,bench_sweep_cycles_per_header,2.0751
-upf_slice_1g2,cell_area_um2,808.344
+upf_slice_1g2,cell_area_um2,773.002
 upf_slice_1g2,core_area_um2,108571
 upf_slice_1g2,die_area_um2,110006
 upf_slice_1g2,excepted_endpoints,4
 upf_slice_1g2,exceptions,5
 upf_slice_1g2,header_rate_mpps,600.24
-upf_slice_1g2,hold_slack_ns,0.011285
+upf_slice_1g2,hold_slack_ns,0.012138
 upf_slice_1g2,lookup_cycles_spread,0
 upf_slice_1g2,max_delays_ns,1
 upf_slice_1g2,period_ns,0.833
-upf_slice_1g2,power_mw,200.627
-upf_slice_1g2,setup_slack_ns,0.010948
-upf_slice_1g2,synth_cells,3204
+upf_slice_1g2,power_mw,199.761
+upf_slice_1g2,setup_slack_ns,0.014531
+upf_slice_1g2,synth_cells,3211
 upf_slice_1g2,timed_endpoints,9143
-upf_slice_1g2,wire_length_um,138525
+upf_slice_1g2,wire_length_um,137663
 upf_slice_eco,bench_cycles,13913
 upf_slice_eco,bench_cycles_per_header,2
 upf_slice_eco,bench_headers,6000
