@@ -202,7 +202,8 @@ channel to the foot of the spine, where ``hdr_pipe`` has its clock pin on its no
 crossbar, where each bank has its clock pin on the inner half of its port edge. Each partition builds its own tree
 from its pin. The top balances its tree against the partitions' insertion delays, and any skew left between the two
 registers of a partition port is taken from the top's share of the port budget. After the tree the top puts a delay
-buffer in front of ``hdr_pipe``'s clock pin, which brings ``hdr_pipe``'s registers level with the top's own.
+buffer in front of ``hdr_pipe``'s clock pin, which brings ``hdr_pipe``'s registers level with the top's own, and one
+in front of each bank's clock pin, which holds the banks' registers 15 to 24 ps ahead of the top's.
 `Clock tree and routing`_ describes the trees as they are built.
 
 ``rst_n`` is synchronized once at the top in the south-west corner. A top register drives ``rst`` to each partition,
@@ -315,8 +316,11 @@ stream-port buffers in the port strip                  1,158, 140 um2 of 796 um2
 
 The spine is 20.358 um wide, which gives 565 M3 and 424 M5 tracks, and the channel 10.8 um tall, which gives 225 M4 and
 168 M6 tracks. The top's cells grow to 811 um2 by the end of routing (run 22), the port strip's buffers and the top's
-spare cells among them. Setup repair moves the stream-port buffers onto SLVT and sizes most of them up, so they take 140
-um2 where 1,158 BUFx2 would take 84 um2. The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32
+spare cells among them. The floorplan puts in the 1,182 stream and timestamp port buffers and fixes them, each in a
+slot of eight sites so that repair may size it: a stream input's buffer in the row under the ``hdr_pipe`` pin that it
+feeds, a stream output's and a timestamp input's beside the slice's pin. Placed by repair instead, they moved from
+build to build, and their output wires ran from 3,111 to 7,857 um. Fixed, they keep 3,106 um, every one a BUFx2 (run
+38), and ``make check-port-buffers`` fails any that moves. The strip's rows stop 2 um short of ``hdr_pipe``, at its halo, so 16 rows (4.32
 um) of its 6.48 um hold cells.
 
 ``rule_bank``
@@ -390,6 +394,12 @@ activity (``make ir-default-activity``) the worst static drop went from 0.69% to
 memory, sign-off reads 0.19% on VDD and 0.18% on VSS, and with every cell at the default activity the estimate reads
 0.81% and 0.89%, worst in the update column (run 22). The via stacks under the new pairs take M3 from 40.3%
 to 41.6% of its tracks after the clock tree, and global route still overflows nowhere.
+
+The written refill's product rows, in the update and action columns, draw up to 0.18 mA a cell at the default
+activity, where the timer adds transition densities through their XOR gates to 25 to 45 a cycle. At 5.4 um the
+estimate read 1.50% on VDD and 1.53% on VSS there (release 2.3), split at the worst pin into 3.0 mV along the M5
+strap, 4.3 mV through the via stack from M5 to M2 and 3.2 mV along the rails. The pairs over those two columns
+therefore stand at most 1.35 um apart (13 and 7 pairs), and the estimate reads 0.81% and 0.83% (run 37).
 
 ``hdr_pipe``
 ~~~~~~~~~~~~
@@ -548,6 +558,14 @@ difference exceeds half a buffer (12.5 ps), and stops with an error after four b
 37.3 ps, and one buffer left 4.7 ps. The stream outputs, which leave ``hdr_pipe`` for the slice's pins, give up the
 same time.
 
+The tree builder also clocks the banks' registers early, 46 ps ahead of the top's in release 2.3, which the banks'
+responses into the return registers paid for with 290 hold cells. The clock step puts a buffer in front of each
+bank's clock pin and sizes it, from BUFx2 to BUFx16f, to bring the lead (the top's mean register arrival less the
+pin's arrival and the bank's latency) nearest 19.5 ps, the middle of release 2.1's 15 to 24 ps. On the final wires the
+clock step's choice came out up to 10 ps off, so the ECO sizes each buffer again on the routed wires before its
+repair. The lead then reads 15.1 to 19.8 ps at the four banks, and the top takes 108 hold cells (run 38).
+``make check-port-buffers`` fails a bank outside 15 to 24 ps.
+
 Once a tree stands, the constraints are read again with the clock propagated, so that the port budgets count from its
 mean arrival. Setup at SS and hold at FF are then repaired in one session that times both corners, setup first with
 the hold delay cells (``HB*``) barred and hold after it with them free. At the top each corner of that session has
@@ -559,7 +577,7 @@ at SS (run 20). Hold is repaired to a margin of 10 ps behind the tree and 5 ps o
 partitions, which covers what flat timing reads worse than a partition alone (4 to 6 ps). At the top the global
 routes' repair mends only hold that fails, with a margin of -0.1 ps, because with 5 ps it padded 324 ends on the banks'
 responses that it judged met too narrowly, and the ECO, which repairs the top's hold to 10 ps on the extracted wires,
-then puts 290 hold cells in all (run 35). ``hdr_pipe`` kept 10 ps on the routes
+then put 290 hold cells in all (run 35), and 108 with the banks' clock pins held back (run 38). ``hdr_pipe`` kept 10 ps on the routes
 until release 2.0, because its stream inputs come from the top's port buffers with no register between, and with 5 ps
 and no such buffers ``hin_data`` missed hold at the top by 1.9 ps (run 05). The stream inputs and ``hout_ready`` now
 carry that margin in their minimum input delay of -15 ps (see `Budgets`_).
