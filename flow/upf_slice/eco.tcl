@@ -2,6 +2,7 @@
 remove_fillers
 global_route -start_incremental
 flow::size_bank_clock_buffers {}
+flow::slow_early_leaves
 flow::repair_setup_hold $eco_hold_margin
 
 # The stream-port buffers take 1.26 mW, sized up for the top's side of the

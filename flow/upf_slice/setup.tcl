@@ -190,6 +190,56 @@ proc flow::size_bank_clock_buffers {renew} {
       $bank [flow::bank_lead $bank] [lindex $best 0] $before]
   }
 }
+
+# The routed tree clocks the leaves near the root, on the west edge, up to
+# 20 ps before the top's mean, where the placement's estimates had them
+# within 12 ps of every other leaf, and sign-off read 31.2 ps of skew
+# against the tree's 30 ps (run 38). The ECO therefore sizes down the leaf
+# buffers whose first register comes more than 15 ps before the mean, to the
+# size that brings it nearest 15 ps, on the routed wires.
+set clock_leaf_lead 15.0
+set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc flow::slow_early_leaves {} {
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::partitions} continue
+    dict lappend sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set slowed 0
+  dict for {net pins} $sinks {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    if {![string match clkbuf_leaf_* [get_full_name $driver]]} continue
+    set lead [expr {[flow::register_arrival] - [flow::first_arrival $pins]}]
+    if {$lead <= $::clock_leaf_lead} continue
+    set before [get_property $driver ref_name]
+    set best [list $before $lead]
+    foreach cell $::clock_leaf_buffers {
+      replace_cell $driver $cell
+      set with [expr {[flow::register_arrival] - [flow::first_arrival $pins]}]
+      if {abs($with - $::clock_leaf_lead) < abs([lindex $best 1] - $::clock_leaf_lead)} {
+        set best [list $cell $with]
+      }
+    }
+    replace_cell $driver [lindex $best 0]
+    puts [format "clock: %s's first register %.1f ps before the top's mean, %.1f ps behind a %s, which was a %s" \
+      [get_full_name $driver] $lead [lindex $best 1] [lindex $best 0] $before]
+    incr slowed
+  }
+  puts "clock: $slowed leaf buffers sized for the leaves' lead"
+}
+
+proc flow::first_arrival {pins} {
+  set first {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$first eq "" || $arrival < $first} {
+      set first $arrival
+    }
+  }
+  return $first
+}
+
 # repair may swap to SLVT, within the 25% share
 set slvt_repair 1
 set clock_skew_limit 30
