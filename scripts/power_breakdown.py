@@ -77,7 +77,7 @@ FLOW_NAMES = [
     ("physical", "end cap", r"^PHY_EDGE_ROW_\d+_(\d+_)?(Left|Right)_\d+$"),
     ("physical", "spare", r"^spare_\w+$"),
     ("clock_tree", "clock buffer", r"^clkbuf_\w+$"),
-    ("clock_tree", "clock delay buffer", r"^pipe_clock_delay\d+$"),
+    ("clock_tree", "clock delay buffer", r"^(pipe|bank)_clock_delay\d+$"),
     ("inserted", "hold cell", r"^hold\d+$"),
     ("inserted", "repair buffer", r"^(rebuffer|load_slew|wire|max_length)\d+$"),
     ("inserted", "port buffer", r"^(input|port_buffer)\d+$"),
