@@ -20,14 +20,19 @@ flat-timing: $(final_views) $(flat_constraints)
 
 # one top net into u_bank3 made slow must fail flat setup and the port
 # budget at that bank, and a gate moved onto a bank's port net must fail the
-# port's resolution to its buffer
-flat-timing-case: $(final_views)
+# port's resolution to its buffer. Both run on the hand-off constraints, as
+# flat-timing does: with the top's own constraints the slice's mean clock
+# arrival is taken over every level's registers, and on release 2.4's top
+# the top sides of scan_en at u_bank3 and of 30 hdr_pipe ports then read up
+# to 4.7 ps over, beside the one share the case makes (run 39).
+FLAT_CASE_SDC := $(HANDOFF)/upf_slice/upf_slice_SS.func.sdc
+flat-timing-case: $(final_views) $(FLAT_CASE_SDC)
 	@mkdir -p $(TARGET_CHECKS)/case
-	MODE=func CORNER=SS BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EDIT=tests/cases/flat_slow_boundary.tcl \
+	MODE=func CORNER=SS SDC=$(FLAT_CASE_SDC) BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EDIT=tests/cases/flat_slow_boundary.tcl \
 		$(PNR) scripts/flat_timing.tcl > $(TARGET_CHECKS)/case/flat_slow_boundary.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  top to u_bank3: worst setup slack -" $(TARGET_CHECKS)/case/flat_slow_boundary.log
 	grep -q "^FAIL  u_bank3 port budgets: 1 shares exceeded {top side of req_addr\[1\] by " $(TARGET_CHECKS)/case/flat_slow_boundary.log
-	MODE=func CORNER=SS BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EDIT=tests/cases/flat_port_unresolved.tcl \
+	MODE=func CORNER=SS SDC=$(FLAT_CASE_SDC) BUILD_ROOT=$(BUILD) OUT_DIR=$(TARGET_CHECKS)/case EDIT=tests/cases/flat_port_unresolved.tcl \
 		$(PNR) scripts/flat_timing.tcl > $(TARGET_CHECKS)/case/flat_port_unresolved.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  u_bank3 ports resolved to their buffers: 1 not {req_valid (2 cells: [^)]*)}$$" $(TARGET_CHECKS)/case/flat_port_unresolved.log
 	test $$(grep "^FAIL" $(TARGET_CHECKS)/case/flat_port_unresolved.log | grep -vc "^FAIL  flat setup slack ") -eq 1
