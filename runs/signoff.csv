@@ -143,21 +143,21 @@ upf_slice_1g2,bench_lookup_cycles_bank3,8
 upf_slice_1g2,bench_lookup_cycles_max,8
 upf_slice_1g2,bench_lookup_cycles_min,8
 upf_slice_1g2,bench_sweep_cycles_per_header,2.0751
-upf_slice_1g2,cell_area_um2,773.002
+upf_slice_1g2,cell_area_um2,770.32
 upf_slice_1g2,core_area_um2,108571
 upf_slice_1g2,die_area_um2,110006
 upf_slice_1g2,excepted_endpoints,4
 upf_slice_1g2,exceptions,5
 upf_slice_1g2,header_rate_mpps,600.24
-upf_slice_1g2,hold_slack_ns,0.012138
+upf_slice_1g2,hold_slack_ns,0.012136
 upf_slice_1g2,lookup_cycles_spread,0
 upf_slice_1g2,max_delays_ns,1
 upf_slice_1g2,period_ns,0.833
-upf_slice_1g2,power_mw,199.761
-upf_slice_1g2,setup_slack_ns,0.014531
+upf_slice_1g2,power_mw,199.744
+upf_slice_1g2,setup_slack_ns,0.021662
 upf_slice_1g2,synth_cells,3211
 upf_slice_1g2,timed_endpoints,9143
-upf_slice_1g2,wire_length_um,137663
+upf_slice_1g2,wire_length_um,137640
 upf_slice_eco,bench_cycles,13913
 upf_slice_eco,bench_cycles_per_header,2
 upf_slice_eco,bench_headers,6000
