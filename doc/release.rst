@@ -1,19 +1,96 @@
-Gwyniad-UPF release 2.3
+Gwyniad-UPF release 2.4
 =======================
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3's RTL in a new bank grid and a new top flow. The bank's M5 straps stand 1.35 um apart over
+its update and action columns, where the written refill's product rows lie, in place of 5.4 um, so its static drop with
+every cell at the timer's default activity falls from 1.50% to 0.81% on VDD and from 1.53% to 0.83% on
+VSS, within the bank's 1% share (runs 37 and 40). The top's floorplan places and fixes a BUFx2 on each of the 1,182
+stream and timestamp ports that have a load, and they keep their places through the clock step and the ECO. A sized
+buffer at each bank's clock pin holds the banks' registers 15.3 to 20.0 ps ahead of the top's, against 46 ps, and the
+ECO sizes down the clock leaves that come more than 15 ps before the top's mean, which holds the top's skew at 27.3 ps
+against its tree's 30 ps (run 39). The top then takes 68 hold cells, against 298, and its own cells draw 3.559 mW with
+release 2.4's bank views and 3.584 mW with release 2.3's, both within 3.721 mW.
+
+Release 2.4 is commit 44e6311. Its release run, run 40 (``runs/40-release.rst``), is one ``make signoff`` from a clean
+clone of that commit into an empty ``build/``: SIGNOFF PASS at all three levels and every check of the project's own passed, bad
+inputs included, "25 passed, 0 failed" in 69 minutes. Its layouts are run 39's bit for bit. The documents and records of release 2.4 were committed after
+the release commit.
+
+Changes from release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Bank grid. ``column_strap_pitch {1.35 1.35 5.4 5.4}`` in ``flow/rule_bank/setup.tcl`` sets the M5 pairs' pitch a
+  column (commit 7a04bb4). The drop at the worst instance, split by layer and via from the M6 pin to the rail, is in
+  run 37, with ``make ir-split``. The bank's view latency at SS is 230.4 ps against 233.5 ps, and it draws 37.674 mW
+  against 37.856 mW.
+- Top's port buffers. ``flow::port_buffers`` in ``flow/upf_slice/floorplan.tcl`` finds the ports by query and places
+  their buffers (commit d767f9a); ``make check-port-buffers`` compares them at the final layout with the floorplan's
+  places and gives the banks' lead, with its bad input (commits 88ec67a and 0ea26a8).
+- Top's clock. A buffer at each bank's clock pin is sized at the clock step and again on the routed wires in the ECO
+  (commit 0eb7554), and the ECO sizes down early leaves (commit 47d1837).
+- Checks. ``make flat-timing-case`` reads the hand-off constraints, as ``make flat-timing`` does (commit 6a7f346), and
+  ``make power-breakdown`` counts the banks' clock delay buffers as clock tree cells (commit 7185bdd).
+- Records. Run 37 gives the drop's cause and the bank's grid trials, run 38 the port buffers and the banks' clock pins,
+  run 39 the early leaves and the top built with both bank views, and run 40 is the release run. The README is cut to
+  one page, and the history of releases 1.0 to 2.3 is in this file.
+
+Figures
+~~~~~~~
+
+==========================  ==================  ==================  ==================
+figure (run 40)             ``rule_bank``       ``hdr_pipe``        ``upf_slice``
+==========================  ==================  ==================  ==================
+verdict                     SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+configuration               ``rule_bank_1g2``   ``hdr_pipe_1g2``    ``upf_slice_1g2``
+power at TT, workload       37.67 mW            45.49 mW            199.74 mW, slice
+release 2.3's power         37.86 mW            45.49 mW            200.63 mW, slice
+die (um)                    171.342 x 92.340    184.518 x 96.120    366.066 x 300.510
+start utilization           52.3%               52.0%               not sized by it
+setup WNS at SS, ``func``   +17.1 ps            +7.0 ps             +21.7 ps
+hold WNS at FF              +11.5 ps            +11.8 ps            +12.1 ps
+clock skew                  23.7 ps             22.7 ps             27.3 ps
+static IR drop, worst rail  0.15%               0.92%               1.52%
+placed cells                14,147              32,613              5,976
+SLVT share                  13.5%               5.3%                2.0%
+spare cells, used           425, 0              1,292, 0            170, 0
+==========================  ==================  ==================  ==================
+
+Flat timing across the three levels meets setup by +8.4 ps at SS and hold by +11.9 ps at FF, shift setup by +897.7 ps,
+and every partition port keeps both sides within its budget, the least by 11.2 ps (``hdr_pipe``'s side of
+``hin_data[97]``). The top's own cells are 3.559 mW, the slice's SLVT share 10.0% (9,498 of 95,177 cells) and the
+static drop 2.44% at worst, through ``hdr_pipe`` and the top. The project's estimate of the slice's power is 183.9 mW
+at SS, 189.6 mW at TT and 199.0 mW at FF, and the four bank instances draw 147.196 mW from their own traffic against
+139.980 mW as four copies of ``u_bank0`` (34.995 to 38.613 mW, 10.3% apart). The README's table gives the targets
+against these figures and release 2.3's, and its list of open items stands for release 2.4.
 
 Release 2.3
 -----------
 
-Release 2.3 is release 2.1's function at 1.2 GHz, one header every two cycles at 600 Mpps, in the slice outline and
-with the pins of releases 1.2 to 2.2, with every compare point of every level proved by sign-off's equivalence check.
-The bank's meter refill is the product written out as radix-4 rows and carry-save levels, and its update unit gives up
-218 flip-flops to make room for it, so the bank is 171.342 um wide against 171.774 um. The slice draws 200.627 mW on
-the sustained workload at TT, each level at or below release 2.1's figure. Release 2.3 is commit 35e3b38. Its release run,
-run 36 (``runs/36-release.rst``), is one ``make signoff`` from a clean clone of that commit into an empty ``build/``:
-every level bit for bit as run 35, SIGNOFF PASS at all three levels with their lock and record checks, and "21 passed,
-2 failed" in 68 minutes. The two failed steps are the project's estimate of the bank's drop at the timer's default
-activity (1.50% against the 1% share) and its bad-input step, which expects the other rail to pass. The miss is listed
-in ``tb/pending``, so release 2.3 is not signed off in full by the project's definition.
+Release 2.3 is release 2.1's function at 1.2 GHz (833 ps), one header every two cycles at 600 Mpps, in the slice outline
+and with the pins of releases 1.2 to 2.2, with every compare point of every level proved by sign-off's equivalence
+check. The bank's meter refill is the product ``rate * ticks`` written out as radix-4 rows and carry-save levels, which
+the check pairs with the RTL point for point. With synthesis's operator, 89 of the bank's 8,531 points had been left to
+random runs. The bank's update unit gives up 218 flip-flops to make room for the written product (run 32), so the bank
+is 171.342 um wide against 171.774 um, 0.432 um narrower than release 2.1's. The bank's clock leaves are clustered
+within 60 um, which holds its tree at release 2.1's latency. The top's flow counts the partitions' budgets from their
+midway clock arrival, recovers power on its logic in the ECO and repairs hold once on the extracted wires (run 35). On
+the sustained workload at TT the slice draws 200.627 mW, the bank 37.856 mW and the top's own cells 3.712 mW, each level
+at or below release 2.1's figure. The plan's section Bank area gives the bank's area and the outcome.
+
+Release 2.3 is commit 35e3b38. Its release run, run 36 (``runs/36-release.rst``), is one ``make signoff`` from a clean
+clone of that commit into an empty ``build/``. It rebuilt every level bit for bit as run 35 and gave SIGNOFF PASS at
+all three levels with their lock and record checks, and every check of the project's own passed but one: "21 passed,
+2 failed" in 68 minutes. The two failed steps are the project's estimate of the bank's static drop with every cell at
+the timer's default activity (``make ir-default-activity``), which read 1.50% on VDD and 1.53% on VSS against the
+bank's 1% share, and its bad-input step, which expects the other rail to pass. The timer propagates the default
+activity through the written product's rows of XOR gates to 21 to 36 transitions a cycle on single nets, where
+release 2.1's multiplication read 0.48%. Sign-off's own ``ir`` check on the workload reads 0.15% in the bank and 2.44%
+through ``hdr_pipe`` and the top. The miss is listed in ``tb/pending``, so release 2.3 is not signed off in full by the
+project's definition, which asks that every script of ``make signoff`` pass. The documents and records of release 2.3
+were committed after the release commit.
 
 Changes from release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -62,36 +139,237 @@ with the four banks counted, and the static drop adds up to 2.44% at worst, thro
 project's estimate of the slice's power is 184.6 mW at SS, 190.5 mW at TT and 200.2 mW at FF, from one bank's traffic
 counted four times.
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from release 2.3's release run, run 36 at commit 35e3b38, whose layouts are run 35's bit for
+bit, unless the row names another source. ``hdr_pipe`` is release 2.1's layout, so its figures are also run 29's.
+Sign-off figures are the sign-off command's own (``report.json`` of each level) through ``signoff/LEVEL_1g2.toml``,
+with excerpts in ``runs/signoff/`` (``LEVEL_1g2.txt``) and the recorded figures in ``runs/signoff.csv``. Release 2.1's
+figures are run 29's, and releases 2.1 and 2.2 share them. Layout runs are tabled in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 30 16 16
+
+   * - target
+     - specification (2.3)
+     - result (2.3)
+     - releases 2.1 and 2.2
+     - source
+   * - power
+     - no level above release 2.1 at TT on the workload: bank 37.956 mW, ``hdr_pipe`` 45.490 mW, the top's own cells
+       3.721 mW, slice 201.032 mW
+     - slice 200.627 mW; ``rule_bank`` 37.856 mW, ``hdr_pipe`` 45.490 mW, the top's own cells 3.712 mW
+     - slice 201.032 mW; 37.956, 45.490 and 3.720 mW
+     - sign-off ``power``; ``make check-targets``
+   * - power at SS and FF
+     - (hand-off) estimates beside sign-off's TT
+     - slice 184.6 mW at SS, 190.5 mW at TT, 200.2 mW at FF (estimates, one bank's traffic four times); the four bank
+       instances 147.9 mW from their own traffic against 140.7 mW as four copies of ``u_bank0``
+     - 184.5, 190.5, 200.2 mW; 148.0 against 140.7 mW
+     - ``make power-corners``, ``make power-banks``
+   * - clock, ``func``
+     - 1.2 GHz (833 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty; at least 5 ps of setup at every level and
+       flat
+     - setup slack at SS: ``rule_bank`` +10.0 ps, ``hdr_pipe`` +7.0 ps, top +10.9 ps; flat across all levels +6.2 ps
+       (``ts_ns[15]`` into ``ts_q[9]``)
+     - +30.0, +7.0, +16.3; flat +8.4 ps
+     - sign-off; ``make flat-timing``
+   * - hold
+     - 8 ps uncertainty at SS and FF; at least 5 ps at every level and flat
+     - hold slack at FF: ``rule_bank`` +11.7 ps, ``hdr_pipe`` +11.8 ps, top +11.3 ps; flat +11.9 ps
+     - +11.1, +11.8, +9.4; flat +11.3 ps
+     - sign-off; ``make flat-timing``
+   * - mode ``shift``
+     - scan shift at 100 MHz
+     - setup at SS: flat +887.1 ps; hold as in ``func``
+     - flat +880.1 ps
+     - sign-off; ``make flat-timing``
+   * - I/O
+     - header input 450 ps, header output 500 ps, timestamp input 550 ps, as in release 1.2
+     - constrained so at the slice's pins in both modes; met at every corner
+     - the same
+     - ``constraints/upf_slice.*.sdc``, sign-off
+   * - header rate
+     - one header every two cycles; at least 595.24 Mpps for 400 Gb/s of 64-byte frames
+     - 2.0 cycles a header over 6,000 headers, 600.24 Mpps at 833 ps
+     - the same
+     - bench run ``workload`` at sign-off; sign-off ``goals``
+   * - lookup latency
+     - at most 8 cycles without contention, identical at every bank
+     - 8 cycles at ``u_bank0`` to ``u_bank3``, as candidate A and B, on the routed netlists (table below) and in the
+       sign-off bench
+     - the same
+     - ``make check-latency``; sign-off ``goals``
+   * - port budgets
+     - one abstract and one set of budgets for the four banks, both sides of every partition port within its share in
+       flat timing
+     - every partition port within its share on both sides at every bank instance and ``hdr_pipe``; least margin
+       10.0 ps (``hdr_pipe``'s side of ``hin_data[299]``, 281.0 of 291 ps), the top's side of the stream inputs 497.6
+       of 512 ps; at least 24.7 ps of setup and 14.0 ps of hold across every boundary
+     - least margin 9.9 ps
+     - ``make flat-timing``
+   * - clock tree
+     - one clock; each level's tree built to 30 ps of skew, the bank's to 25 ps
+     - skew at sign-off 22.1 ps (bank), 22.7 ps (``hdr_pipe``), 28.5 ps (top); port registers within 11.1, 12.6 and
+       21.0 ps of their level's mean (limit 41.65 ps); the bank's latency 233.5 ps at SS in its view
+     - 18.3, 22.7, 28.3 ps; port 24.3 ps; 232.8 ps
+     - sign-off; run 35
+   * - outline
+     - release 1.2's outline and pins; the bank within release 2.1's
+     - 366.066 x 300.510 um, all LEF pins as in release 1.2; ``hdr_pipe`` 184.518 x 96.120 um; bank 171.342 x
+       92.340 um
+     - bank 171.774 um wide
+     - sign-off ``goals``; ``make check-targets``
+   * - utilization at the start
+     - 52% in the banks and ``hdr_pipe``
+     - bank 52.3%, ``hdr_pipe`` 52.0%
+     - 52.4%, 52.0%
+     - ``make check-targets``
+   * - plain channels
+     - at most 12 um
+     - none between macros: every pin edge faces rows
+     - the same
+     - the plan, ``make check-floorplan-rule_bank``
+   * - layers
+     - partitions M1 to M6; top M1 to M7, one M7 track in three empty
+     - no signal above M6 in a partition or M7 at the top; every reserved M7 track blocked and unused
+     - the same
+     - ``make check-targets``
+   * - Vt mix
+     - SLVT at most 25% at every level and across the slice
+     - ``rule_bank`` 12.3%, ``hdr_pipe`` 5.3%, top 3.5%; slice 9.4% (9,124 of 97,099 cells)
+     - 11.1%, 5.3%, 3.6%; 8.7%
+     - ``make check-targets``
+   * - static IR drop
+     - 3% per rail at 3.0 mW a memory: 1% in each partition, 2% at the top
+     - ``rule_bank`` 0.15%, ``hdr_pipe`` 0.92%, top 1.52%; 2.44% at worst through ``hdr_pipe`` and the top
+     - 0.20%, 0.92%, 1.52%; 2.44%
+     - sign-off ``ir``; ``make check-targets``
+   * - IR drop at the default activity
+     - (estimate) the bank within its 1% share with every cell at the timer's default activity
+     - missed: 1.50% on VDD, 1.53% on VSS, 19.40 mW of cells, with the written product's XOR rows at up to 36
+       transitions a cycle; listed in ``tb/pending``
+     - 0.48%, 0.49%
+     - ``make ir-default-activity``
+   * - global route
+     - no overflow at placement or after the tree (design review R10)
+     - none at any level, at placement and after the tree
+     - none
+     - ``make check-floorplan-LEVEL``
+   * - equivalence
+     - every compare point of every level proved, every routed netlist proved equal to its RTL
+     - every compare point of every level proved (the bank's 154 outputs, 2,340 next states and 973 macro inputs),
+       none on random runs; every routed netlist equal to its RTL
+     - the bank's 89 refill and colour points on 64 random runs
+     - sign-off ``rtl``; ``make eq-LEVEL``
+   * - written refill
+     - equal to the multiplication at every rate and tick count, seen to fail on a wrong row
+     - 4,299,317,248 input sets, no difference; a row shifted by one bit gives 4,863,312 differences
+     - the same, as a test file
+     - ``make check-refill``, ``make check-refill-case``
+   * - cells
+     - about 111,000 placed (estimate)
+     - placed 14,559 a bank, 32,613 ``hdr_pipe``, 6,250 top (97,099)
+     - 96,685
+     - sign-off; ``make check-targets``
+   * - spare cells
+     - (hand-off) gates and one scan flip-flop in every cluster
+     - 425 a bank, 1,292 in ``hdr_pipe``, 170 at the top, none used, each type within reach of every row; every spare
+       flip-flop clocked through the tree and on a chain
+     - the same
+     - ``make check-targets``
+   * - scan
+     - every flop on a chain
+     - 16 chains: 1,168 and 1,171 a bank, 2,746 to 2,750 in ``hdr_pipe``, 237 to 241 at the top; 5,564 bits shifted
+       through the routed netlists
+     - 1,238 and 1,247 a bank
+     - ``make check-scan``
+   * - reset
+     - no control output unknown after reset
+     - none from cycle 5 of reset to cycle 622, over 48 headers, on the routed netlists
+     - the same
+     - ``make check-reset-x``
+   * - sign-off
+     - SIGNOFF PASS at every level
+     - ``rule_bank_1g2`` PASS, ``hdr_pipe_1g2`` PASS, ``upf_slice_1g2`` PASS in the release run (run 36), with the lock
+       and record checks
+     - PASS at every level (runs 30, 31 and 34)
+     - sign-off
+   * - CI
+     - within about 20 minutes
+     - 14 passed, 0 failed in 1,052 s on a clean clone of commit 924543c with an empty HOME, beside the release run
+       (run 36)
+     - 14 passed in 893 s (run 34)
+     - ``.ci/run``
+
+Lookup latency per bank
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-latency`` measures the latency on the routed netlists of run 36, from ``req_valid`` at ``u_hdr_pipe`` to
+its response register.
+
+=============  ===========  ============  ===========  ============
+bank instance  candidate A  lookups as A  candidate B  lookups as B
+=============  ===========  ============  ===========  ============
+``u_bank0``    8 cycles     9             8 cycles     8
+``u_bank1``    8 cycles     7             8 cycles     7
+``u_bank2``    8 cycles     7             8 cycles     4
+``u_bank3``    8 cycles     4             8 cycles     8
+=============  ===========  ============  ===========  ============
+
+Closed items
+~~~~~~~~~~~~
+
+Release 2.3 closes the specification and its reviews (design review D1 to D6 for release 2.3's changes), the reference
+model, the RTL with release 2.1's clock gates and release 2.3's written refill, the locked testbench, and coverage and
+mutants above their bars at every level. It also closes the constraints for both modes at 833 ps, synthesis, scan,
+floorplans at 52% starting utilization in release 1.2's outline and pins, spare cells with spare flip-flops, placement,
+clock trees within their bounds, global route without overflow at every level, routing, GDS, and the abstracts and
+hand-off views of every level. Sign-off proves every compare point of every level, and the routed netlist of every
+level is equal to its RTL. Flat timing keeps 5 ps of margin and judges both sides of every partition port against its
+budget. The scan shift through every chain, the per-bank lookup latency and the reset check pass on the routed
+netlists. The IR-drop split holds, the power targets are held to release 2.1's figures, and every level gives SIGNOFF
+PASS. ``tb/pending`` lists the one miss below.
+
 Open items
 ~~~~~~~~~~
 
 These stay open in release 2.3, each for the reason given.
 
 - The SRAM views are typical only and are derated by 10% at every corner, so the macros' timing and power are
-  estimates.
-- Power at SS and FF is the project's estimate, and the four bank instances draw up to 10.3% apart with their own
-  traffic. Dynamic IR drop and the clock arrival across the slice at TT were not measured.
-- The top's own cells keep 9 uW to their limit of 3.721 mW. In run 35 they ran from 3.71 to 3.86 mW across builds,
-  mostly with where repair left the stream-port buffers.
+  estimates, and so is the saving of the memory clock gates, which follows the model's charge on every clock edge.
+- Power at SS and FF is the project's estimate from one bank's traffic, and the four bank instances draw up to 10.3%
+  apart with their own traffic (``make power-banks``), which sign-off's count of one bank's run four times leaves
+  out. Dynamic IR drop and the clock arrival across the slice at TT were not measured.
+- The top's own cells draw 3.712 mW and keep 9 uW to their limit of 3.721 mW. In run 35 they ran from 3.71 to
+  3.86 mW across builds, mostly with where repair left the stream-port buffers, which set their output wires between
+  3,111 and 7,170 um. The top's tree is one level deeper than release 2.1's, the banks' registers stand 46 ps ahead of
+  the top's, and the ECO puts 290 hold cells on the banks' responses for it.
 - The held budgets count from the partitions' midway clock arrival, so the derate of the top's tree up to a
-  partition's pin is held only by flat timing (design review D1).
+  partition's pin falls on the partition's side, as flat timing counts it, and is held only by flat timing (design
+  review D1). The top flow's own setup figure (-0.8 ps at SS) lies below sign-off's +10.9 ps, which times the
+  partitions by their views.
 - Margins are thinnest on the stream and timestamp inputs: ``hdr_pipe`` keeps +7.0 ps of setup at sign-off and
   10.0 ps of its 291 ps share in flat timing, and flat setup into ``ts_q[9]`` is +6.2 ps.
 - ``make ir-default-activity`` reads the bank's drop at 1.50% on VDD and 1.53% on VSS against its 1% share with every
   cell at the timer's default activity. The timer adds up transition densities through the written product's XOR rows
-  to up to 36 transitions a cycle on one net, and the bank's cells come to 19.40 mW against 3.97 mW on the workload,
-  where sign-off's ``ir`` check reads 0.15%. Release 2.1 read 0.48%.
-- The beat registers' clock gates still open on ready alone (0.004 mW on the workload).
+  to up to 36 transitions a cycle on one net, which no cycle-based activity reaches, and the bank's cells come to
+  19.40 mW against 3.97 mW on the workload, where sign-off's ``ir`` check reads 0.15%. Release 2.1 read 0.48%. The
+  estimate stays as it is, and the miss and its bad-input step stand in ``tb/pending``.
+- The beat registers' clock gates still open on ready alone (0.004 mW on the workload). A trial with gates at their
+  registers missed setup at the stream inputs (run 27).
 
 Release 2.2
 -----------
 
 Release 2.2 is release 2.1's design, built bit for bit as release 2.1: the same function at 1.2 GHz, one header every
-two cycles at 600 Mpps, in the slice outline and with the pins of releases 1.2 to 2.1, at 201.0 mW. It adds the work
-of an attempt to prove every compare point of the bank, which was not released. Release 2.2 is commit bfa314a. Its release run,
-run 34 (``runs/34-release.rst``), is one ``make signoff`` from a clean clone of that commit into an empty ``build/``:
-every level bit for bit as run 29, SIGNOFF PASS at all three levels with their lock and record checks, and every
-check of the project's own and every bad input passed, "22 passed, 0 failed" in 72 minutes.
+two cycles at 600 Mpps, in the slice outline and with the pins of releases 1.2 to 2.1, at 201.0 mW. It adds the work of
+an attempt to prove every compare point of the bank, which was not released (run 33). Release 2.2 is commit bfa314a. Its
+release run, run 34 (``runs/34-release.rst``), is one ``make signoff`` from a clean clone of that commit into an empty
+``build/``: every level bit for bit as run 29, SIGNOFF PASS at all three levels with their lock and record checks, and
+every check of the project's own and every bad input passed, "22 passed, 0 failed" in 72 minutes.
 
 Changes from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,7 +399,7 @@ Release 2.1 is release 2.0's function at 1.2 GHz, one header every two cycles at
 pins of releases 1.2 and 2.0, at less power. On the sustained workload at TT the slice draws 201.0 mW, against
 249.5 mW in release 2.0 and the 224.5 mW that this release is held to. Release 2.1 is commit 20068b2. The figures
 below are those of run 29, the build and sign-off of every level at that commit
-(``runs/29-release-2.1-build.rst``). Release 2.1 is commit 20068b2. Its release run, run 30
+(``runs/29-release-2.1-build.rst``). Its release run, run 30
 (``runs/30-release.rst``), is one ``make signoff`` from a clean clone of that commit into an empty
 ``build/``. It rebuilt every level bit for bit as run 29 and gave SIGNOFF PASS at all three levels with their lock and
 record checks, and every check of the project's own passed on the build: "17 passed, 2 failed" in 71 minutes. The two
@@ -443,6 +721,46 @@ The hand-off views are the GDS, the LEF abstract, Liberty timing views at SS, TT
 the constraints of both modes at each corner and the spare cell list of every level, and the slice's flat netlist.
 One abstract and one set of views serve the four bank instances.
 
+Building and checking
+---------------------
+
+The test command is ``make ci`` (what ``.ci/run`` calls), which runs ``scripts/ci.sh`` in 14 steps, each with its own
+verdict. It runs the sign-off command's lock, design, bench, coverage and mutant checks of every level's 1.2 GHz
+configuration side by side with ``make check-refill``, and takes ``hdr_pipe`` through global placement and the scan
+stitch with its constraint, macro and supply checks. It proves that netlist equal to the RTL, runs the floorplan check
+on it and the bad inputs of the flow and floorplan checks, and runs an early sign-off of the placed ``hdr_pipe`` and of
+the synthesized bank and top (the top after the partitions' abstracts). It ends with the count of steps passed and
+failed, and fails on any failed step or a step without a verdict.
+
+``make signoff`` runs ``scripts/signoff.sh``. It builds every level from synthesis to GDS with ``make handoff``, which
+writes the hand-off views into ``build/handoff/`` and loads every constraints file in a plain timer. It then signs off
+``rule_bank_1g2``, ``hdr_pipe_1g2`` and ``upf_slice_1g2`` in that order into ``build/signoff/CONFIG`` and runs the
+floorplan check of each level and the project's own checks:
+
+- ``make flat-timing``, flat timing across the three levels, with both sides of every partition port against its
+  budget
+- ``make check-targets``, the SLVT shares, outline and pins against release 1.2's abstract, start utilization, pin
+  edges, layers, the M7 reservation, the IR split and the spare cells, power against release 2.1's figures and the
+  bank's die against release 2.1's outline
+- ``make check-netlist``, the scan shift through every chain, unknown control outputs after reset, and the lookup
+  latency of each bank instance, on the routed netlists
+- ``make ir-default-activity``, the bank's static drop at the default activity
+- ``make check-refill``
+
+Last, each of these checks must fail on its bad inputs from ``tests/cases/``.
+
+Single stages are ``make synth-LEVEL``, ``floorplan-LEVEL``, ``place-LEVEL``, ``clock-LEVEL``, ``route-LEVEL``,
+``gds-LEVEL``, ``abstract-LEVEL`` and ``eq-LEVEL``, and ``make timing-classes-LEVEL`` classes the failing setup
+endpoints of a level's final layout. ``make gds-picture-LEVEL``, ``congestion-map-LEVEL`` and
+``spares-picture-LEVEL`` draw the pictures into ``build/LEVEL/``. Power is split by unit and category from a level's
+sign-off with ``make power-breakdown`` (its sign-off folder in ``SIGNOFF_DIR``), estimated at a stage and corner with
+``make power-estimate-LEVEL STAGE=placed|final CORNER=SS|TT|FF``, for every level and corner with ``make
+power-corners``, and for each bank instance from its own traffic with ``make power-banks``. ``make clock-tree``
+tabulates a level's clock tree by depth and by clock gate (``CLOCK_LEVEL``, ``CLOCK_STAGE``). ``make area-breakdown``
+splits a level's cell area by unit and kind at synthesis, placement and final (``AREA_LEVEL``, the bank by default),
+and ``make spine-tracks`` counts the tracks and wires of the top's spine by layer. ``build/`` may be a link to a folder
+with room for about 6 GB.
+
 Building earlier releases
 -------------------------
 
@@ -452,6 +770,10 @@ Each commit's ``runs/signoff.csv`` holds that release's figures, so the sign-off
 and ``runs/17-release.rst``, ``runs/12-release.rst`` and ``runs/08-release.rst`` give what those runs should read.
 Release 1.2's ``make signoff`` rebuilds release 1.1's databases on the way, and they come out bit for bit as release
 1.1's own build.
+
+Release 2.0 (commit a9094d0, run 24) stays buildable the same way from its own commit, with ``make signoff`` into an
+empty ``build/``. Release 1.2 (commit 8b5eb81, ``runs/17-release.rst``) has the same function at 1.0 GHz. The locked
+testbench and limits are those of release 2.0, so release 2.0's lock check still passes.
 
 Every check of such a build runs as it did, except sign-off's lock check, which now fails at every level. The lock
 check compares the checkout's locked files, the testbench and the limits files, with the project's locked copies, and
