@@ -85,3 +85,33 @@ before commit 6a7f346, fails 30 ``hdr_pipe`` port shares (up to 2.3 ps, on ``hin
 own constraints, the mean clock arrival is taken over every level's registers; flat timing itself reads the hand-off
 constraints, which take it over the top's. The case now reads the hand-off constraints too, and fails only on the
 share it makes, as it must.
+
+The top's tree by level
+-----------------------
+
+``make clock-tree CLOCK_LEVEL=upf_slice`` on the top with release 2.4's bank (run 40's layout, the same database):
+
+::
+
+    level  buffers  gates  sinks  nets  fanout mean  fanout max  diameter mean um  diameter max um  half-perimeter wire um
+    0            0      0      0     1          1.0           1             102.7            102.7                   102.7
+    1            1      0      0     1          1.0           1             152.5            152.5                   152.5
+    2            1      0      0     1          3.0           3             106.2            106.2                   106.2
+    3            3      0      0     3          2.0           2              31.6             61.9                    94.9
+    4            6      0      0     6          1.3           3              38.2            194.1                   229.0
+    5            4      0      4     4          1.0           1              26.4             46.5                   105.7
+    6            3      0      1     3          1.3           2              75.7            153.7                   227.1
+    7            4      0      0     4          2.0           4              15.5             26.7                    62.1
+    8            4      4      0     8          1.2           2              16.6            116.0                   133.1
+    9            8      2      0    10          3.8           7              29.8             68.8                   298.0
+    10          38      0      0    38         17.1          24              25.6            190.5                   971.7
+    11          18      0    631    18         16.5          24              13.4             45.7                   241.9
+    12           5      0    292     5          7.0          19              27.0             42.0                   135.1
+    13           0      0     35     0            -           -                 -                -                       -
+    total       95      6    963   102                                                                              2860.0
+
+    summary  963 sinks, 95 clock buffers, 6 clock gates, 60 leaf buffers (and 2 that drive clock gates only), max level 12, path depth 4 to 12
+
+The five partition sinks (the four banks' and ``hdr_pipe``'s clock pins) sit at levels 5 and 6, behind the banks'
+delay buffers and ``hdr_pipe``'s, and the top's registers at levels 11 to 13. The bank's own tree (``make clock-tree``)
+has 2,346 sinks, 191 clock buffers and 18 clock gates, path depth 6 to 8.
