@@ -12,6 +12,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# functional operation holds scan_en low. scan_in then reaches only SI and
+# has no function, and is held low as well, so that no path starts at it.
+set_case_analysis 0 [get_ports {scan_en scan_in*}]
+
+# with scan_en low every scan flip-flop takes D, but the kit still times SI by
+# an unconditional check arc, so the shift paths are cut where they end
+set_false_path -to [get_pins -hierarchical */SI]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -66,16 +74,9 @@ set crossbar_outputs [get_ports {sweep_limit* req_* upd_*}]
 set_output_delay {*}$outside -max 590 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
-# scan is timed at speed so that the shift paths get hold repair. The slice's
-# scan pins stand on its west edge, 237 um of wire from this partition's
-# scan_in pins and 155 um from its scan_out pins, and the top's side holds the
-# 200 ps outside the slice. In flat timing the top's side took up to 349 ps
-# into scan_in and 359 ps out of scan_out, this partition up to 229 ps and
-# 264 ps, and of scan_en the top took 326 ps and this partition 371 ps
-# (run 20).
-set_input_delay {*}$outside -max 380 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 480 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan_out is driven by the last register of a chain, which still toggles
+# here, so it keeps its budget and hold check. The slice's scan pins are
+# 155 um of wire away, and the top's side took up to 359 ps in flat timing
+# and this partition up to 264 ps (run 20).
 set_output_delay {*}$outside -max 480 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

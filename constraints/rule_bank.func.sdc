@@ -12,6 +12,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# functional operation holds scan_en low. scan_in then reaches only SI and
+# has no function, and is held low as well, so that no path starts at it.
+set_case_analysis 0 [get_ports {scan_en scan_in*}]
+
+# with scan_en low every scan flip-flop takes D, but the kit still times SI by
+# an unconditional check arc, so the shift paths are cut where they end
+set_false_path -to [get_pins -hierarchical */SI]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -33,17 +41,8 @@ set crossbar_outputs [get_ports {rsp_* ready sweep_due}]
 set_output_delay {*}$outside -max 530 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
-# scan is timed at speed so that the shift paths get hold repair. The slice's
-# scan pins stand on its west edge, 230 to 325 um of wire from a bank's scan
-# pins on the spine, and the top's side holds the 200 ps outside the slice.
-# In flat timing the top's side took up to 444 ps into scan_in and 422 ps out
-# of scan_out, and the bank up to 191 ps and 242 ps. scan_en runs through
-# seven repeaters to the upper banks, where the top's side took up to 420 ps
-# of 440 ps, and the bank's own tree 311 ps, so the top now keeps 455 ps
-# (run 20).
-set_input_delay {*}$outside -max 455 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 540 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan_out is driven by the last register of a chain, which still toggles
+# here, so it keeps its budget and hold check. The top's side took up to
+# 422 ps in flat timing and the bank up to 242 ps (run 20).
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

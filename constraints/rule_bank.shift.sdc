@@ -12,9 +12,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# the chains shift while scan_en is high
-set_case_analysis 1 [get_ports scan_en]
-
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -36,8 +33,12 @@ set crossbar_outputs [get_ports {rsp_* ready sweep_due}]
 set_output_delay {*}$outside -max 530 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
-# the scan budgets of mode func
-set_input_delay {*}$outside -max 540 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+# scan at the test clock, where scan_en is timed as a signal, so that the
+# shift, the capture edge and the change of scan_en itself are all checked.
+# The top's side holds the slice's 200 ps outside and the wires to and from
+# the slice's west edge, which took up to 444 ps at 833 ps (run 20).
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 1000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 1000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -12,6 +12,18 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# functional operation holds scan_en low. scan_in then reaches only SI and
+# has no function, and is held low as well, so that no path starts at it.
+set_case_analysis 0 [get_ports {scan_en scan_in*}]
+
+# with scan_en low every scan flip-flop takes D, but the kit still times SI by
+# an unconditional check arc, so the shift paths are cut where they end. The
+# partitions' timing views are written with scan_en free and keep the check
+# on their scan_in pins, which inside the partitions reach only SI, and which
+# their own func constraints cut in the same way.
+set_false_path -to [get_pins -hierarchical */SI]
+set_false_path -to [get_pins {u_bank*/scan_in* u_hdr_pipe/scan_in*}]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -31,10 +43,8 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 set_input_delay {*}$outside -max 550 [get_ports ts_ns*]
 set_input_delay {*}$outside -min 0 [get_ports ts_ns*]
 
-# the scan pins have no budget of their own. They get 200 ps outside, and are
-# timed at speed so that the shift paths get hold repair.
-set_input_delay {*}$outside -max 200 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+# scan_out is driven by the last register of a chain, which still toggles
+# here, so it keeps the 200 ps outside and its hold check
 set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -12,9 +12,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# the chains shift while scan_en is high
-set_case_analysis 1 [get_ports scan_en]
-
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -34,9 +31,10 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 set_input_delay {*}$outside -max 550 [get_ports ts_ns*]
 set_input_delay {*}$outside -min 0 [get_ports ts_ns*]
 
-# the scan pins have no budget of their own and get 200 ps outside
-set_input_delay {*}$outside -max 200 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# the scan pins have no budget of their own and get 200 ps outside. scan_en
+# is timed as a signal, so that its own change is checked too.
+set_input_delay {*}$outside -max 200 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -1,6 +1,6 @@
 ABSTRACT_SOURCE ?= final
 ABSTRACT_CORNERS := SS FF TT
-FLOW_LIB := flow/lib/common.tcl flow/lib/grid.tcl $(PNR_OPTIONS)
+FLOW_LIB := flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/grid.tcl $(PNR_OPTIONS)
 
 upf_slice_PARTITIONS := rule_bank hdr_pipe
 
@@ -111,7 +111,7 @@ $(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.def
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=final IMAGE=routed QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture_routed.log 2>&1
 
 $(BUILD)/$(1)/abstract.stamp: FORCE $(BUILD)/$(1)/$(ABSTRACT_SOURCE).def
-	$$(call content_stamp,$(BUILD)/$(1)/$(ABSTRACT_SOURCE).def constraints/$(1).func.sdc flow/lib/step_abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
+	$$(call content_stamp,$(BUILD)/$(1)/$(ABSTRACT_SOURCE).def constraints/$(1).shift.sdc flow/lib/step_abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(PNR))
 
 # one session a corner, because a view written with several corners loaded
 # takes the slow clock-to-output at every corner

@@ -44,26 +44,36 @@ output_ns = [-0.01, 0.62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# scan, timed at speed
+# scan at the test clock. In mode func scan_en is held low and scan_in
+# reaches only SI, where func cuts its paths, so neither has a budget there.
 [[timing.port]]
 name = "scan_en"
-modes = ["func"]
-input_ns = [0.0, 0.38]
-output_ns = [0.0, 0.38]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func", "shift"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# the last register of a chain still drives scan_out in mode func
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.48]
 driver = "BUFx4_ASAP7_75t_L"

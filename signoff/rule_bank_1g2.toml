@@ -15,30 +15,39 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
-# port budgets of the partition, as the constraints set them, the same in
-# both modes but for scan_en, which mode shift holds at 1
+# port budgets of the partition, as the constraints set them
 # the first entry that matches binds
 
-# scan, timed at speed
+# scan at the test clock. In mode func scan_en is held low and scan_in
+# reaches only SI, where func cuts its paths, so neither has a budget there.
 [[timing.port]]
 name = "scan_en"
-modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.54]
-output_ns = [0.0, 0.54]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func", "shift"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# the last register of a chain still drives scan_out in mode func
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"

@@ -24,9 +24,19 @@ model = ["tb/models/fakeram7_64x256.v"]
 # budgets the locked limits leave to the implementation: scan at its pins, the
 # streams and the timestamp in shift mode as in func, and the drivers of the
 # clock and the reset
+# in mode func scan_en is held low and scan_in reaches only SI and the
+# partitions' scan_in pins, where func cuts its paths
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"

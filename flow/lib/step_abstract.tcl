@@ -3,9 +3,11 @@ source [file join [file dirname [info script]] common.tcl]
 flow::read_libraries
 read_db [file join $flow::build $::env(SOURCE).odb]
 
-# the view is timed without the port driving cells, because the top would
-# otherwise count the driver's delay into every arc twice
-set sdc [open $sdc_file]
+# The view serves both of the top's modes, so it is written from mode shift,
+# where scan_en is free, and keeps the arcs and checks of the scan pins. It
+# is timed without the port driving cells, because the top would otherwise
+# count the driver's delay into every arc twice.
+set sdc [open $flow::root/constraints/$design.shift.sdc]
 set lines [split [read $sdc] \n]
 close $sdc
 set abstract_sdc [file join $flow::build abstract_$corner.sdc]

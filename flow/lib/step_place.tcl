@@ -3,6 +3,14 @@ source [file join [file dirname [info script]] common.tcl]
 flow::load_stage spares
 estimate_parasitics -placement
 
+# Mode func holds scan_en and scan_in low, and port buffering and design
+# repair pass constant nets by. Both switch in shift, so they are freed while
+# their ports get buffers and scan_en gets its tree, and held again for
+# setup repair. Held throughout, scan_en drove 2,300 scan enables from its
+# port at 950 ps of slew.
+set scan_ports [get_ports {scan_en scan_in*}]
+unset_case_analysis $scan_ports
+
 # every input port gets its own buffer, because sign-off fails a port that
 # meets logic, and req_valid and sweep_limit went straight into gates
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
@@ -35,6 +43,7 @@ foreach port [[flow::block] getBTerms] {
   }
 }
 repair_design
+set_case_analysis 0 $scan_ports
 
 # cells are legalized before setup repair. Global placement leaves some in
 # the halos and plain channels, where there are no rows, and legalization
