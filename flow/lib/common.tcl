@@ -55,22 +55,33 @@ source $flow::level_dir/setup.tcl
 set netlist $flow::build/synth.v
 set sdc_file $flow::root/constraints/$design.$mode.sdc
 
+source [file join [file dirname [info script]] liberty.tcl]
+
 proc flow::cell_libraries {corner} {
   variable platform
+  variable build
   set libs {}
   foreach vt {R L SL} {
     foreach group {AO INVBUF OA SIMPLE} {
       # SIMPLE RVT at FF comes in two releases, and the older one matches the rest
       lappend libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]] 0]
     }
-    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    set sequential $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    lappend libs [flow::clock_gate_library $sequential [file join [file dirname $build] liberty]]
   }
   return $libs
 }
 
-# with several corners the session times each of them, and repair works on
-# all at once (setup at SS, hold at FF)
-proc flow::read_libraries {{corners ""}} {
+# A repair session times every scene at once: func at SS for setup, func at
+# FF and shift at FF for hold, so that no hold cell costs the other mode's
+# timing unseen. A scene is MODE_CORNER.
+set repair_scenes {func_SS func_FF shift_FF}
+
+proc flow::scene_corners {scenes} {
+  return [lsort -unique [lmap scene $scenes { lindex [split $scene _] end }]]
+}
+
+proc flow::read_libraries {{scenes ""}} {
   variable platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
@@ -79,26 +90,10 @@ proc flow::read_libraries {{corners ""}} {
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  if {[llength $corners] < 2} {
-    foreach lib [concat [flow::cell_libraries $::corner] [flow::macro_libraries $::corner]] {
-      read_liberty $lib
-    }
-    return
-  }
-  # a level that holds partition budgets gets a scene a corner once the
-  # layout is read (flow::define_scenes)
-  if {[info exists ::partition_budgets]} {
-    foreach corner $corners {
-      foreach lib [concat [flow::cell_libraries $corner] [flow::macro_libraries $corner]] {
-        read_liberty $lib
-      }
-    }
-    return
-  }
-  define_corners {*}$corners
+  set corners [expr {[llength $scenes] < 2 ? $::corner : [flow::scene_corners $scenes]}]
   foreach corner $corners {
     foreach lib [concat [flow::cell_libraries $corner] [flow::macro_libraries $corner]] {
-      read_liberty -corner $corner $lib
+      read_liberty $lib
     }
   }
 }
@@ -129,35 +124,36 @@ proc flow::repair_setup_hold {hold_margin} {
   set_dont_use $delay_cells
 }
 
-# A level that holds partition budgets times each corner of a repair session
-# as a scene of its own mode, because a delay in the constraints has no
-# corner, and the held delays must count from that corner's latency. The
-# extracted wires are read once the scenes stand.
-proc flow::define_scenes {corners} {
-  if {[llength $corners] < 2 || ![info exists ::partition_budgets]} return
-  foreach corner $corners {
-    set_mode ${::mode}_$corner
-    define_scene $corner -mode ${::mode}_$corner \
+# Each scene has a mode of its own, because a delay in the constraints has
+# no corner, and the top's held budgets count from each corner's latency.
+# The extracted wires are read once the scenes stand.
+proc flow::define_scenes {scenes} {
+  if {[llength $scenes] < 2} return
+  foreach scene $scenes {
+    set corner [lindex [split $scene _] end]
+    set_mode $scene
+    define_scene $scene -mode $scene \
       -liberty [concat [flow::cell_libraries $corner] [flow::macro_libraries $corner]]
   }
-  set ::scene_corners $corners
+  set ::scenes $scenes
 }
 
 proc flow::read_constraints {} {
-  if {![info exists ::scene_corners]} {
-    flow::read_corner_constraints $::corner
+  if {![info exists ::scenes]} {
+    flow::read_scene_constraints $::mode $::corner $::sdc_file
     return
   }
-  foreach corner $::scene_corners {
-    set_mode ${::mode}_$corner
-    flow::read_corner_constraints $corner
+  foreach scene $::scenes {
+    lassign [split $scene _] mode corner
+    set_mode $scene
+    flow::read_scene_constraints $mode $corner [file join $flow::root constraints $::design.$mode.sdc]
   }
-  set_mode ${::mode}_[lindex $::scene_corners 0]
+  set_mode [lindex $::scenes 0]
 }
 
-proc flow::read_corner_constraints {corner} {
-  read_sdc $::sdc_file
-  if {[info exists ::partition_budgets] && $::mode eq "func"} {
+proc flow::read_scene_constraints {mode corner sdc} {
+  read_sdc $sdc
+  if {[info exists ::partition_budgets] && $mode eq "func"} {
     flow::hold_top_budgets $corner
   }
   if {[info exists ::clock_tree_built]} {
@@ -175,6 +171,7 @@ proc flow::read_corner_constraints {corner} {
 proc flow::hold_top_budgets {corner} {
   variable build
   set count 0
+  set unheld 0
   foreach inst [[flow::block] getInsts] {
     set level [[$inst getMaster] getName]
     if {$level ni $::partitions} continue
@@ -192,14 +189,20 @@ proc flow::hold_top_budgets {corner} {
       set direction [get_property $pin direction]
       if {$port eq "clk" || $direction ni {input output}} continue
       set share ""
+      set matched 0
       foreach {pattern figure} [dict get $::partition_budgets $level [expr {$direction eq "input" ? "in" : "out"}]] {
         if {[string match $pattern $port]} {
           set share [lindex $figure 1]
+          set matched 1
           break
         }
       }
-      if {$share eq ""} {
+      if {!$matched} {
         error "budgets: no share for $name/$port"
+      }
+      if {$share eq ""} {
+        incr unheld
+        continue
       }
       if {$direction eq "input"} {
         set_output_delay {*}$reference -max [expr {$share - $latency + $::budget_margin - $credit}] $pin
@@ -209,7 +212,7 @@ proc flow::hold_top_budgets {corner} {
       incr count
     }
   }
-  puts "budgets: the top's side held at $count partition pins at $corner"
+  puts "budgets: the top's side held at $count partition pins at $corner, $unheld pins without a share"
 }
 
 # The reference pin gives a required time at the partition's clock pin at
@@ -237,11 +240,11 @@ proc flow::load_netlist {} {
 
 # a stage's extracted wires are read ahead of the constraints, as sign-off
 # reads them, because the constraints pick their clock reference by arrival
-proc flow::load_stage {stage {corners ""} {spef ""}} {
+proc flow::load_stage {stage {scenes ""} {spef ""}} {
   variable build
-  flow::read_libraries $corners
+  flow::read_libraries $scenes
   read_db [file join $build $stage.odb]
-  flow::define_scenes $corners
+  flow::define_scenes $scenes
   if {[info exists ::placement_padding]} {
     lassign $::placement_padding masters sites
     set_placement_padding -masters [get_lib_cells $masters] -left $sites -right $sites

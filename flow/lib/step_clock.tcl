@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-flow::load_stage placed {SS FF}
+flow::load_stage placed $repair_scenes
 estimate_parasitics -placement
 
 # the memories stay on the clock while the tree is built. Hung on the nearest

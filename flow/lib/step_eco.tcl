@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-flow::load_stage routed {SS FF} [file join $flow::build routed.spef]
+flow::load_stage routed $repair_scenes [file join $flow::build routed.spef]
 set_propagated_clock [all_clocks]
 
 # ECO only where the routed layout misses setup, or keeps less hold than

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-flow::load_stage clock {SS FF}
+flow::load_stage clock $repair_scenes
 set_propagated_clock [all_clocks]
 file mkdir $flow::build/reports
 
