@@ -8,11 +8,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set side [dict get {SS max FF min} $corner]
 
 # liberty alone, so the design is linked for timing only
+source flow/lib/liberty.tcl
 foreach vt {R L SL} {
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]] 0]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  read_liberty [flow::clock_gate_library $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib $build/liberty]
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
@@ -25,7 +26,7 @@ link_design upf_slice
 # port budgets from the top's settings, where its flow holds them too
 namespace eval flow [list variable build [file join $build upf_slice]]
 source flow/upf_slice/setup.tcl
-set budgets $partition_budgets
+set budgets [expr {$mode eq "func" ? $partition_budgets : $partition_shift_budgets}]
 
 # the flow extracts one SPEF per level, so it serves both corners
 set partitions {u_hdr_pipe hdr_pipe u_bank0 rule_bank u_bank1 rule_bank u_bank2 rule_bank u_bank3 rule_bank}
@@ -91,14 +92,22 @@ proc mean_arrival {instance} {
   return [expr {$total / $count}]
 }
 
-# the first entry that matches, as {pattern top partition}
+# the first entry that matches, as {pattern top partition}, empty where the
+# entry gives the pin no share in this mode
 proc budget {level direction port} {
   foreach {pattern figure} [dict get $::budgets $level $direction] {
     if {[string match $pattern $port]} {
+      if {[llength $figure] == 0} {
+        return ""
+      }
       return [list $pattern {*}$figure]
     }
   }
 }
+
+# setup shares are judged at SS in func, and in shift, where only the scan
+# pins have shares, at both corners
+set judge_shares [expr {$side eq "max" || $mode eq "shift"}]
 
 set setup_uncertainty 30
 
@@ -175,10 +184,11 @@ foreach {instance level} $partitions {
     # each side's share of every pin
     # a hierarchical pin has no timing of its own, so the boundary is taken at
     # the partition's port buffer beside the pin (its input for an input port,
-    # its output for an output port). Only setup in func is judged.
+    # its output for an output port).
     array unset least
     set least(top\ side) {1e9 ""}
     set least(partition\ side) {1e9 ""}
+    set first_arrival {1e9 ""}
     foreach pin $pins {
       set port [lindex [split [get_full_name $pin] /] end]
       set figure [budget $level [string range $direction 0 end-3] $port]
@@ -211,70 +221,73 @@ foreach {instance level} $partitions {
         lappend unresolved "$port ([llength $buffer_pins] cells: $cells)"
         continue
       }
+      if {$side eq "min"} {
+        set earliest ""
+        foreach buffer_pin $buffer_pins {
+          set pin_arrival [pin_arrival $buffer_pin min]
+          if {$pin_arrival ne "" && ($earliest eq "" || $pin_arrival < $earliest)} {
+            set earliest $pin_arrival
+          }
+        }
+        if {$earliest ne "" && $earliest - $mean < [lindex $first_arrival 0]} {
+          set first_arrival [list [expr {$earliest - $mean}] $port]
+        }
+      }
+      if {!$judge_shares || $figure eq ""} continue
+
       set arrival ""
       set required ""
       foreach buffer_pin $buffer_pins {
-        set pin_arrival [pin_arrival $buffer_pin $side]
+        set pin_arrival [pin_arrival $buffer_pin max]
         if {$pin_arrival eq ""} continue
         if {$arrival eq "" || $pin_arrival > $arrival} {
           set arrival $pin_arrival
         }
-        if {$side eq "max"} {
-          set pin_slack [get_property $buffer_pin slack_max]
-          if {![string is double -strict $pin_slack] || abs($pin_slack) > 1e20} continue
-          set pin_required [expr {$pin_arrival + $pin_slack}]
-          if {$required eq "" || $pin_required < $required} {
-            set required $pin_required
-          }
+        set pin_slack [get_property $buffer_pin slack_max]
+        if {![string is double -strict $pin_slack] || abs($pin_slack) > 1e20} continue
+        set pin_required [expr {$pin_arrival + $pin_slack}]
+        if {$required eq "" || $pin_required < $required} {
+          set required $pin_required
         }
       }
-      if {$figure eq "" || $arrival eq ""} continue
+      if {$arrival eq "" || $required eq ""} continue
       lassign $figure pattern top_share partition_share
-      if {$side eq "max"} {
-        if {$required eq ""} continue
-        set before [expr {$arrival - $mean}]
-        set after [expr {$period - $setup_uncertainty + $mean - $required}]
-        if {$direction eq "input"} {
-          set used(top) $before
-          set used(partition) $after
-        } else {
-          set used(partition) $before
-          set used(top) $after
-        }
-        set class [expr {$pattern eq "*" ? "" : " of $pattern"}]
-        if {[string match scan_* $port]} {
-          puts [format "      %s %s: top side %.1f ps of %s, partition side %.1f ps of %s" \
-            $instance $port $used(top) $top_share $used(partition) $partition_share]
-        }
-        foreach owner {top partition} {
-          set margin [expr {[set ${owner}_share] - $used($owner)}]
-          set kind "$owner side$class"
-          if {![info exists least($kind)] || $margin < [lindex $least($kind) 0]} {
-            set least($kind) [list $margin [format "%s (%.1f ps used of %s)" $port $used($owner) [set ${owner}_share]]]
-          }
-          if {$mode eq "func" && $margin < 0} {
-            lappend over($instance) "$owner side of $port by [format %.1f [expr {-$margin}]] ps"
-          }
-        }
+      set before [expr {$arrival - $mean}]
+      set after [expr {$period - $setup_uncertainty + $mean - $required}]
+      if {$direction eq "input"} {
+        set used(top) $before
+        set used(partition) $after
       } else {
-        set margin [expr {$arrival - $mean}]
-        if {$margin < [lindex $least(top\ side) 0]} {
-          set least(top\ side) [list $margin $port]
+        set used(partition) $before
+        set used(top) $after
+      }
+      set class [expr {$pattern eq "*" ? "" : " of $pattern"}]
+      if {[string match scan_* $port]} {
+        puts [format "      %s %s: top side %.1f ps of %s, partition side %.1f ps of %s" \
+          $instance $port $used(top) $top_share $used(partition) $partition_share]
+      }
+      foreach owner {top partition} {
+        set margin [expr {[set ${owner}_share] - $used($owner)}]
+        set kind "$owner side$class"
+        if {![info exists least($kind)] || $margin < [lindex $least($kind) 0]} {
+          set least($kind) [list $margin [format "%s (%.1f ps used of %s)" $port $used($owner) [set ${owner}_share]]]
+        }
+        if {$margin < 0} {
+          lappend over($instance) "$owner side of $port by [format %.1f [expr {-$margin}]] ps"
         }
       }
     }
-    if {$side eq "max"} {
-      foreach kind [lsort [array names least]] {
-        lassign $least($kind) margin where
-        if {$where eq ""} continue
-        puts [format "      %s budget, %s: least margin %.1f ps at %s" $label $kind $margin $where]
-      }
-    } else {
-      lassign $least(top\ side) margin where
+    foreach kind [lsort [array names least]] {
+      lassign $least($kind) margin where
+      if {$where eq ""} continue
+      puts [format "      %s budget, %s: least margin %.1f ps at %s" $label $kind $margin $where]
+    }
+    if {$side eq "min"} {
+      lassign $first_arrival margin where
       puts [format "      %s: earliest arrival %.1f ps after the mean clock, at %s" $label $margin $where]
     }
   }
-  if {$side eq "max" && $mode eq "func"} {
+  if {$judge_shares} {
     set misses [expr {[info exists over($instance)] ? $over($instance) : {}}]
     verdict [expr {[llength $misses] == 0}] "$instance port budgets: [llength $misses] shares exceeded [lrange $misses 0 3]"
   }
