@@ -35,6 +35,7 @@ while {$lag > $pipe_clock_step / 2} {
     error "clock: hdr_pipe's registers still $lag ps early after four delay buffers"
   }
 }
+flow::size_pipe_clock_buffer {estimate_parasitics -placement}
 
 # a buffer at each bank's clock pin, sized to hold the banks' registers
 # within their lead over the top's, and sized again on the routed wires in

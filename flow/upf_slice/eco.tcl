@@ -1,6 +1,7 @@
 # repair on the extracted wires, then route the changed nets again
 remove_fillers
 global_route -start_incremental
+flow::size_pipe_clock_buffer {}
 flow::size_bank_clock_buffers {}
 flow::slow_early_leaves
 flow::repair_setup_hold $eco_hold_margin

@@ -104,14 +104,29 @@ proc flow::port_delays {} {
 # delay at each partition pin, counted from the partition's mean clock
 # arrival, because the partitions' timing views carry their actual delays and
 # repair would otherwise let the top spend what a partition leaves over.
+# In mode func scan_en is held low and scan_in reaches only SI, so neither
+# has a share there.
 set partition_budgets {
   rule_bank {
-    in {scan_en {455 348} scan_in* {540 263} * {500 303}}
+    in {scan_en {} scan_in* {} * {500 303}}
     out {scan_out* {500 303} * {530 273}}
   }
   hdr_pipe {
-    in {scan_en {380 423} scan_in* {480 323} hin_* {512 291} hout_ready {512 291} * {470 333}}
+    in {scan_en {} scan_in* {} hin_* {512 291} hout_ready {512 291} * {470 333}}
     out {scan_out* {480 323} hin_ready {620 183} hout_* {620 183} * {590 213}}
+  }
+}
+
+# the scan pins' budgets at the test clock, as {top partition} in ps, with the
+# 30 ps of setup uncertainty on top of both
+set partition_shift_budgets {
+  rule_bank {
+    in {scan_en {1000 8970} scan_in* {1000 8970}}
+    out {scan_out* {1000 8970}}
+  }
+  hdr_pipe {
+    in {scan_en {1000 8970} scan_in* {1000 8970}}
+    out {scan_out* {1000 8970}}
   }
 }
 
@@ -162,6 +177,37 @@ proc flow::banks {} {
 proc flow::bank_lead {bank} {
   set latency [string trim [flow::read_text [file join [file dirname $flow::build] rule_bank rule_bank_SS.latency]]]
   return [expr {[flow::register_arrival] - [get_property [get_pins $bank/clk] arrival_max_rise] - $latency}]
+}
+
+proc flow::pipe_lag {} {
+  set latency [string trim [flow::read_text [file join [file dirname $flow::build] hdr_pipe hdr_pipe_SS.latency]]]
+  return [expr {[flow::register_arrival] - [get_property [get_pins u_hdr_pipe/clk] arrival_max_rise] - $latency}]
+}
+
+# The last of hdr_pipe's delay buffers is sized to bring its registers
+# nearest the top's. A whole BUFx4 is 25 ps, and with release 2.5's bank
+# views the tree left hdr_pipe 42.6 ps early, one BUFx4 11.8 ps, and every
+# stream input 13 ps over its top side in the flow's held budgets.
+proc flow::size_pipe_clock_buffer {renew} {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_hdr_pipe/clk]] -filter "direction == output"]]
+  if {![string match pipe_clock_delay* [get_full_name $driver]]} {
+    puts "clock: u_hdr_pipe/clk has no delay buffer to size"
+    return
+  }
+  set before [get_property $driver ref_name]
+  set best {}
+  foreach cell $::bank_clock_buffers {
+    replace_cell $driver $cell
+    eval $renew
+    set lag [flow::pipe_lag]
+    if {$best eq "" || abs($lag) < abs([lindex $best 1])} {
+      set best [list $cell $lag]
+    }
+  }
+  replace_cell $driver [lindex $best 0]
+  eval $renew
+  puts [format "clock: hdr_pipe's registers %.1f ps before the top's behind a %s, which was a %s" \
+    [flow::pipe_lag] [lindex $best 0] $before]
 }
 
 # each bank's clock buffer at the size that brings its registers nearest the
