@@ -954,6 +954,30 @@ In release 2.0 the top's share was the highest, 21.8%, because setup repair move
 Release 2.1's ECO at the top recovers power on those buffers where setup allows, which sizes them down or moves them to
 a slower Vt, and the top's share falls to 3.6%.
 
+``make check-scan-paths`` checks that mode ``func`` times no path that only shift uses. On the final layout of each
+level, with setup at SS and hold at FF, it counts the endpoints of the timed paths that start at ``scan_en`` or a
+``scan_in`` port, or end at the SI or SE pin of a scan flip-flop, at the SE pin of a clock gate or, at the top, at a
+partition's ``scan_en`` or ``scan_in`` pin. It fails where any such endpoint is timed. Paths into ``scan_out`` are
+listed but not judged, because they start at a function flip-flop. The kit's SDFH cells keep an unconditional setup
+and hold check on SI beside the two that apply only with SE high, so a case analysis on ``scan_en`` alone leaves every
+SI timed. ``make scan-paths-report`` writes the counts, the worst slack of each class and its worst paths to
+``build/scan_paths/``, with the cells on the ``scan_en`` networks and on the scan hops of each level, their area and
+their leakage at TT. A hop cell is shift only where its output reaches nothing but scan inputs and ``scan_out``.
+Leakage is each cell's unconditional figure in the Liberty, because the timer weighs a buffer's states as if its input
+and output were independent and reads about half of it. ``make check-scan-paths-case`` must fail on release 2.4's bank
+constraints (``tests/cases/scan_paths_at_speed.sdc``).
+
+Release 2.4 times scan at speed (see `Budgets`_), so the check fails at every level. Its figures are below, the worst
+slack over all classes and the shift-only hop cells.
+
+=============  ===============  ===========  ==========  ==========================
+level          timed endpoints  worst setup  worst hold  shift-only hop cells
+=============  ===============  ===========  ==========  ==========================
+``rule_bank``  4,696            16.9 ps      13.1 ps     35 HB, 68 other repeaters
+``hdr_pipe``   22,056           16.1 ps      11.9 ps     463 HB, 56 other repeaters
+``upf_slice``  1,935            1.7 ps       16.8 ps     52 HB, 111 other repeaters
+=============  ===============  ===========  ==========  ==========================
+
 ``make ir-default-activity`` estimates the bank's static drop with every cell at the timer's default activity, which
 sign-off does not measure (see `Layers and power`_), and ``make check-handoff-sdc`` loads every hand-off constraints
 file alone in OpenSTA (*Gwyniad-UPF integration*, Hand-off constraints). ``make flat-timing-case``, ``make
