@@ -9,3 +9,10 @@ proc flow::tool_options {command} {
     }
   }
 }
+
+# laypnr warns of the partitions' tied scan_en pins, inside their timing
+# models, whenever check_setup runs with scan_en held low. The clock checks
+# show that warning without counting it.
+proc flow::timer_notes {} {
+  return {{*STA-3793*tied pins may make gates within a model*}}
+}
