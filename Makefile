@@ -53,6 +53,7 @@ include tools/activity.mk
 include flow/power.mk
 include flow/ir_split.mk
 include flow/area.mk
+include flow/clocks.mk
 
 define level_rules
 $(1)_SYNTH_INPUTS = $$($(1)_RTL) $$($(1)_VIEWS) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk

@@ -49,6 +49,7 @@ for level in $levels; do
   step "floorplan_$level" make "check-floorplan-$level"
 done
 step flat_timing make flat-timing
+step clocks make check-clocks
 step targets make check-targets
 step netlist make check-netlist
 step ir_default_activity make ir-default-activity
@@ -69,6 +70,7 @@ netlist_case() {
 # the project's checks must each fail on their bad inputs
 step floorplan_case make check-floorplan-case
 step flat_timing_cases make flat-timing-case
+step clocks_cases make check-clocks-cases
 step targets_cases make check-targets-cases
 step handoff_sdc_cases make check-handoff-sdc-cases
 step ir_default_activity_cases make ir-default-activity-case

@@ -1,0 +1,19 @@
+# skew bounds of each level's tree, in ps
+set clock_skew_bound {rule_bank 25 hdr_pipe 30 upf_slice 30}
+
+# insertion delay of each level's tree at its own registers, as {mean latest}
+# in ps, measured on release 2.4's final layouts without the clock port's
+# driving cell. The mean is midway between early and late, the latest a late
+# arrival.
+set clock_insertion {
+  rule_bank {SS {230.4 262.2} FF {137.3 156.9}}
+  hdr_pipe {SS {194.1 223.3} FF {114.1 130.0}}
+  upf_slice {SS {387.4 429.7} FF {243.0 273.3}}
+}
+
+# The top's balance holds the banks' registers in a window 9 ps wide, counted
+# from each partition's latency, so a partition whose tree moves by more than
+# about half of that moves its registers out of the window that the top was
+# built for. The bank's new grid in release 2.4 moved its mean by 3.1 ps at
+# SS, which still passes.
+set clock_insertion_tolerance 5.0

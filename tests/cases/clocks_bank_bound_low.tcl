@@ -1,0 +1,1 @@
+dict set clock_skew_bound rule_bank 20
