@@ -566,6 +566,15 @@ clock step's choice came out up to 10 ps off, so the ECO sizes each buffer again
 repair. The lead then reads 15.1 to 19.8 ps at the four banks, and the top takes 108 hold cells (run 38).
 ``make check-port-buffers`` fails a bank outside 15 to 24 ps.
 
+``make check-clocks`` extracts each level's final layout afresh and times it at SS and FF in mode ``func``, without the
+driving cells of the constraints, as the partitions' views are written. Each arrival is taken midway between early and
+late. It holds the skew over each level's own registers to the bounds above, the mean and latest insertion delay to
+release 2.4's figures in ``flow/clock_targets.tcl`` within 5 ps, and, in flat timing, the lead of each partition (the
+top's mean register arrival less the partition's) to the two windows. On release 2.4 the trees read 22.3, 23.9 and
+29.8 ps of skew at SS, but in flat timing the banks' registers come 1.8 to 6.1 ps after the top's and ``hdr_pipe``'s
+25.0 ps after them. The top's own measure compares its late arrivals with the partitions' latency files, which carry
+no derate, and so reads the banks about 18 ps further ahead (run 41).
+
 Once a tree stands, the constraints are read again with the clock propagated, so that the port budgets count from its
 mean arrival. Setup at SS and hold at FF are then repaired in one session that times both corners, setup first with
 the hold delay cells (``HB*``) barred and hold after it with them free. At the top each corner of that session has

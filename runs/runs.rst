@@ -113,6 +113,9 @@ run                                  commit   level          stage reached    se
 40-release.rst                       44e6311  ``rule_bank``  sign-off         +17.1               0             +11.5              0             0             171.342 x 92.340   59.6%
 40-release.rst                       44e6311  ``hdr_pipe``   sign-off         +7.0                0             +11.8              0             0             184.518 x 96.120   59.5%
 40-release.rst                       44e6311  ``upf_slice``  sign-off         +21.7               0             +12.1              0             0             366.066 x 300.510  3.1%
+41-clock-checks.rst                  dee0a01  ``rule_bank``  clock checks     not measured        not measured  not measured       not measured  not measured  not measured       not measured
+41-clock-checks.rst                  dee0a01  ``hdr_pipe``   clock checks     not measured        not measured  not measured       not measured  not measured  not measured       not measured
+41-clock-checks.rst                  dee0a01  ``upf_slice``  clock checks     not measured        not measured  not measured       not measured  not measured  not measured       not measured
 ===================================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
