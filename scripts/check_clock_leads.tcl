@@ -126,20 +126,46 @@ foreach group [concat top [dict keys $instances]] {
 }
 puts "      registers: [join $counts {, }]"
 
-# The lead of a partition is the top's mean register arrival less the
-# partition's, both midway between early and late, as the port budgets count
-# them. The top's flow takes the top's late mean less the late arrival at the
-# partition's clock pin and its latency file, whose tree carries no derate,
-# and so reads the partition's registers further ahead than this by about
-# the late derate of the partition's tree.
+# The top's flow aims its windows at the top's late mean register arrival
+# less the late arrival at the partition's clock pin and the partition's
+# latency file, measured at SS, so that is what is judged here at SS, on
+# the flat design and fresh wires. The pin's arrival is taken at the first
+# cells inside the partition. The lead with midway arrivals on both sides,
+# as the port budgets count them, is printed beside it and is not judged;
+# it reads the partition's registers about 20 ps less far ahead, because
+# the top's late derate runs over its whole tree and the latency file has
+# none.
 set top_mean [mean $midway(top)]
 set top_late [mean $late(top)]
 lassign $bank_clock_lead bank_low bank_high
 set pipe_half [expr {$pipe_clock_step / 2}]
 foreach {instance level} $instances {
   lassign [expr {$level eq "rule_bank" ? [list $bank_low $bank_high] : [list [expr {-$pipe_half}] $pipe_half]}] low high
-  set lead [expr {$top_mean - [mean $midway($instance)]}]
-  verdict [expr {$lead >= $low && $lead <= $high}] [format "%s %s's registers %.1f ps ahead of the top's, within %s to %s ps: means %.1f and %.1f ps, late %.1f ps ahead" \
-    $name $instance $lead $low $high [mean $midway($instance)] $top_mean [expr {$top_late - [mean $late($instance)]}]]
+  set latency_file [file join [file dirname $flow::build] $level ${level}_$corner.latency]
+  if {![file exists $latency_file]} {
+    verdict 0 "$name $instance: no latency file $latency_file"
+    continue
+  }
+  set latency [string trim [flow::read_text $latency_file]]
+  set pin_late ""
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input && is_hierarchical == 0"] {
+    set time [get_property $load arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e20 && ($pin_late eq "" || $time < $pin_late)} {
+      set pin_late $time
+    }
+  }
+  if {$pin_late eq "" || ![string is double -strict $latency]} {
+    verdict 0 "$name $instance: no clock arrival at its clock pin, or no latency in $latency_file"
+    continue
+  }
+  set lead [expr {$top_late - $pin_late - $latency}]
+  set midway_lead [expr {$top_mean - [mean $midway($instance)]}]
+  set text [format "%s %s's registers %.1f ps ahead of the top's: top's late mean %.1f ps, clock pin %.1f ps, latency %.1f ps; midway %.1f ps ahead" \
+    $name $instance $lead $top_late $pin_late $latency $midway_lead]
+  if {$corner eq "SS"} {
+    verdict [expr {$lead >= $low && $lead <= $high}] "$text, within $low to $high ps"
+  } else {
+    puts "      $text, not judged at $corner"
+  }
 }
 finish

@@ -13,11 +13,17 @@ puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setu
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin $route_hold_margin
 }
-if {$setup < 0 || $hold < $eco_hold_margin} {
+set skew_over 0
+if {[info exists balanced_tree] && $balanced_tree} {
+  set spread [flow::clock_spread [flow::register_clock_pins]]
+  puts [format "routed: registers' late clock arrivals %.1f ps apart, bound %.1f ps" $spread $clock_skew_limit]
+  set skew_over [expr {$spread > $clock_skew_limit}]
+}
+if {$setup < 0 || $hold < $eco_hold_margin || $skew_over} {
   source $flow::level_dir/eco.tcl
   check_placement -verbose
 } else {
-  puts "setup met and hold at its margin or more, so the ECO does not run"
+  puts "setup met, hold at its margin or more and the tree within its bound, so the ECO does not run"
 }
 
 # nets that detailed routing left with a violation lose their wires and are

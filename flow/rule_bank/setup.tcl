@@ -56,6 +56,10 @@ set slvt_repair 1
 # sign-off read 29.4 ps of skew and the setup slack was 4.6 ps, and at 25 ps
 # 26.1 ps and 20.7 ps
 set clock_skew_limit 25
+# the ECO sizes the routed tree's cells where its registers spread wider,
+# keeping 12 ps of setup
+set balanced_tree 1
+set clock_setup_floor 12
 
 # repair may resize an input's port buffer but puts nothing between the port
 # and it. With the tree at 25 ps, setup repair drove meter_time[8] from a pair
