@@ -29,14 +29,16 @@ check-scan-paths: $(scan_paths_views)
 		grep -q "^PASS  scan_paths $$level func $$corner: 0 endpoints" $(SCAN_PATHS)/check_$${level}_$$corner.log || failed=1; \
 	done; done; exit $$failed
 
-# release 2.4's bank constraints time scan_en and scan_in at speed, and a
-# constraints file that is missing must fail as well
+# release 2.4's bank constraints time scan_en and scan_in at speed and leave
+# the scan enables free, and a constraints file that is missing must fail as
+# well
 SCAN_PATH_CASES := $(SCAN_PATHS)/case
 
 check-scan-paths-case: $(BUILD)/rule_bank/final.odb $(BUILD)/rule_bank/final.spef
 	@mkdir -p $(SCAN_PATH_CASES)
 	$(call scan_paths,rule_bank,SS,$(SCAN_PATH_CASES),tests/cases/scan_paths_at_speed.sdc,paths) > $(SCAN_PATH_CASES)/at_speed_SS.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  scan_paths rule_bank func SS: [0-9]* endpoints on shift paths, scan_en port [0-9]* ([^)]*), scan_in ports [0-9]* ([^)]*), flop SI [0-9]* ([^)]*), flop SE [0-9]* ([^)]*), gate SE [0-9]* ([^)]*)$$" $(SCAN_PATH_CASES)/at_speed_SS.log
+	grep -q "^FAIL  scan_paths rule_bank func SS: 0 of [0-9]* scan enables held low " $(SCAN_PATH_CASES)/at_speed_SS.log
 	$(call scan_paths,rule_bank,FF,$(SCAN_PATH_CASES),tests/cases/scan_paths_at_speed.sdc,paths) > $(SCAN_PATH_CASES)/at_speed_FF.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  scan_paths rule_bank func FF: [0-9]* endpoints on shift paths, scan_en port [0-9]* ([^)]*), scan_in ports [0-9]* ([^)]*), flop SI [0-9]* ([^)]*), flop SE [0-9]* ([^)]*), gate SE [0-9]* ([^)]*)$$" $(SCAN_PATH_CASES)/at_speed_FF.log
 	$(call scan_paths,rule_bank,SS,$(SCAN_PATH_CASES),$(SCAN_PATH_CASES)/no_constraints.sdc,paths) > $(SCAN_PATH_CASES)/missing.log 2>&1; test $$? -eq 1

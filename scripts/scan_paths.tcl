@@ -131,9 +131,26 @@ if {$report eq "paths"} {
   }
   close $channel
 
+  # The cut at SI holds only where its flop selects D, so every scan enable,
+  # of the flops, the clock gates and the partitions, must be 0 by the
+  # timer's constant propagation.
+  set enables [concat $flop_se $gate_se [get_pins -quiet -of_objects $partition_cells -filter "lib_pin_name == scan_en"]]
+  set free {}
+  foreach pin $enables {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} {
+      lappend free [get_full_name $pin]
+    }
+  }
+  set held_low [expr {[llength $free] == 0}]
+  puts [format "%-5s %s: %d of %d scan enables held low %s" [expr {$held_low ? "PASS" : "FAIL"}] $label \
+    [expr {[llength $enables] - [llength $free]}] [llength $enables] [lrange $free 0 2]]
+
   set count [dict size $ends]
   if {$count} {
     puts "FAIL  $label: $count endpoints on shift paths, [join $parts {, }]"
+    exit 1
+  }
+  if {!$held_low} {
     exit 1
   }
   set pins [list "[llength $flop_si] flop SI" "[llength $flop_se] flop SE" "[llength $gate_se] gate SE"]

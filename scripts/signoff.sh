@@ -50,6 +50,7 @@ for level in $levels; do
 done
 step flat_timing make flat-timing
 step clocks make check-clocks
+step scan_paths make check-scan-paths
 step targets make check-targets
 step netlist make check-netlist
 step ir_default_activity make ir-default-activity
@@ -71,6 +72,7 @@ netlist_case() {
 step floorplan_case make check-floorplan-case
 step flat_timing_cases make flat-timing-case
 step clocks_cases make check-clocks-cases
+step scan_paths_case make check-scan-paths-case
 step targets_cases make check-targets-cases
 step handoff_sdc_cases make check-handoff-sdc-cases
 step ir_default_activity_cases make ir-default-activity-case

@@ -186,8 +186,10 @@ proc flow::pipe_lag {} {
 
 # The last of hdr_pipe's delay buffers is sized to bring its registers
 # nearest the top's. A whole BUFx4 is 25 ps, and with release 2.5's bank
-# views the tree left hdr_pipe 42.6 ps early, one BUFx4 11.8 ps, and every
-# stream input 13 ps over its top side in the flow's held budgets.
+# views the tree left hdr_pipe 40.5 ps early and one BUFx4 8.1 ps, which
+# left the stream inputs 0.8 ps of the top's side in flat timing. The LVT
+# sizes span only 1.4 ps there, so the RVT ones come first.
+set pipe_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 proc flow::size_pipe_clock_buffer {renew} {
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_hdr_pipe/clk]] -filter "direction == output"]]
   if {![string match pipe_clock_delay* [get_full_name $driver]]} {
@@ -196,7 +198,7 @@ proc flow::size_pipe_clock_buffer {renew} {
   }
   set before [get_property $driver ref_name]
   set best {}
-  foreach cell $::bank_clock_buffers {
+  foreach cell $::pipe_clock_buffers {
     replace_cell $driver $cell
     eval $renew
     set lag [flow::pipe_lag]
