@@ -2,13 +2,13 @@
 set clock_skew_bound {rule_bank 25 hdr_pipe 30 upf_slice 30}
 
 # insertion delay of each level's tree at its own registers, as {mean latest}
-# in ps, measured on release 2.4's final layouts without the clock port's
-# driving cell. The mean is midway between early and late, the latest a late
-# arrival.
+# in ps, measured on release 2.5's final layouts without the clock port's
+# driving cell (run 43). The mean is midway between early and late, the
+# latest a late arrival.
 set clock_insertion {
-  rule_bank {SS {230.4 262.2} FF {137.3 156.9}}
-  hdr_pipe {SS {194.1 223.3} FF {114.1 130.0}}
-  upf_slice {SS {387.4 429.7} FF {243.0 273.3}}
+  rule_bank {SS {217.9 248.2} FF {129.9 151.1}}
+  hdr_pipe {SS {193.8 224.9} FF {112.5 128.0}}
+  upf_slice {SS {394.2 427.6} FF {246.5 266.7}}
 }
 
 # The top's balance holds the banks' registers in a window 9 ps wide, counted

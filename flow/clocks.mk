@@ -54,7 +54,7 @@ check-clocks-cases: $(BUILD)/rule_bank/final.def $(HANDOFF)/upf_slice/upf_slice_
 	$(call check_clocks,rule_bank,$(CLOCK_CASES)/missing/rule_bank,SS,$(CLOCK_CASES)/rule_bank.spef,$(CLOCK_CASES)/missing,) > $(CLOCK_CASES)/missing.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  rule_bank SS inputs: 1 of 4 missing [^ ]*/case/missing/rule_bank/final.odb$$" $(CLOCK_CASES)/missing.log
 	$(call check_clock_leads,SS,$(CLOCK_CASES)/no_wires,$(CLOCK_CASES)/no_wires) > $(CLOCK_CASES)/no_wires.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  flat SS inputs: 3 of 7 missing " $(CLOCK_CASES)/no_wires.log
+	grep -q "^FAIL  flat SS inputs: 4 of 8 missing " $(CLOCK_CASES)/no_wires.log
 	@echo "check_clocks and check_clock_leads fail on a leaf sized down, a low bound, a missing database and missing wires as they must"
 
 .PHONY: check-clocks check-clocks-cases

@@ -18,7 +18,8 @@ proc finish {} {
   exit [expr {$::failures ? 1 : 0}]
 }
 
-set inputs [list $sdc [file join $spef_dir upf_slice.spef]]
+set wire_file [file join $spef_dir upf_slice_${corner}_partition_clock_wires.txt]
+set inputs [list $sdc [file join $spef_dir upf_slice.spef] $wire_file]
 foreach level {rule_bank hdr_pipe upf_slice} {
   lappend inputs [file join $root $level final.v]
 }
@@ -53,16 +54,15 @@ foreach {instance level} $instances {
   read_spef -path $instance [file join $spef_dir $level.spef]
 }
 
-# The slice's hand-off constraints, as flat timing reads them, without the
-# clock port's driver as at every level. The partitions are no cells here,
-# so the top's held budgets have nothing to hold. Without LEF the session
-# has no layers, so the wire estimates of flow::read_timing are left out.
-set lines [split [flow::read_text $sdc] \n]
+# The slice's hand-off constraints, as flat timing reads them, with the
+# slice's clock port driver, as the top's flow measures the lead. Without
+# it the top's registers and the partitions' clock pins move apart by the
+# slew that the driver gives, and the banks read about 5 ps less far ahead
+# than on the top's own final layout. The partitions are no cells here, so
+# the top's held budgets have nothing to hold. Without LEF the session has
+# no layers, so the wire estimates of flow::read_timing are left out.
 file mkdir $out
-set ::sdc_file [file join $out flat_$corner.$mode.sdc]
-set channel [open $::sdc_file w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
-close $channel
+set ::sdc_file $sdc
 unset ::partition_budgets
 set ::clock_tree_built 1
 flow::read_constraints
@@ -129,12 +129,17 @@ puts "      registers: [join $counts {, }]"
 # The top's flow aims its windows at the top's late mean register arrival
 # less the late arrival at the partition's clock pin and the partition's
 # latency file, measured at SS, so that is what is judged here at SS, on
-# the flat design and fresh wires. The pin's arrival is taken at the first
-# cells inside the partition. The lead with midway arrivals on both sides,
-# as the port budgets count them, is printed beside it and is not judged;
-# it reads the partition's registers about 20 ps less far ahead, because
-# the top's late derate runs over its whole tree and the latency file has
-# none.
+# the flat design and fresh wires. The latency file counts from the
+# partition's clock port, with the wire inside, and the port is no cell
+# here, so the pin's arrival is that of the top's cell that drives it and
+# the wire to the pin, which the top's own check writes. Taken at the first
+# cells inside the partition, the banks read up to 10 ps less far ahead,
+# and at the driver alone up to 5 ps further. The lead with midway arrivals
+# on both sides, as the port budgets count them, is printed beside it and
+# is not judged. It reads the partition's registers about 20 ps less far
+# ahead, because the top's late derate runs over its whole tree and the
+# latency file is taken with an ideal edge at the port.
+array set clock_wire [string map {\n " "} [flow::read_text $wire_file]]
 set top_mean [mean $midway(top)]
 set top_late [mean $late(top)]
 lassign $bank_clock_lead bank_low bank_high
@@ -147,21 +152,17 @@ foreach {instance level} $instances {
     continue
   }
   set latency [string trim [flow::read_text $latency_file]]
-  set pin_late ""
-  foreach load [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input && is_hierarchical == 0"] {
-    set time [get_property $load arrival_max_rise]
-    if {[string is double -strict $time] && abs($time) < 1e20 && ($pin_late eq "" || $time < $pin_late)} {
-      set pin_late $time
-    }
-  }
-  if {$pin_late eq "" || ![string is double -strict $latency]} {
-    verdict 0 "$name $instance: no clock arrival at its clock pin, or no latency in $latency_file"
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $instance/clk]] -filter "direction == output && is_hierarchical == 0"]
+  set pin_late [expr {[llength $drivers] == 1 && [info exists clock_wire($instance)] ? [get_property $drivers arrival_max_rise] : ""}]
+  if {![string is double -strict $pin_late] || abs($pin_late) > 1e20 || ![string is double -strict $latency]} {
+    verdict 0 "$name $instance: [llength $drivers] drivers of its clock pin, no wire in [file tail $wire_file], or no latency in $latency_file"
     continue
   }
+  set pin_late [expr {$pin_late + $clock_wire($instance)}]
   set lead [expr {$top_late - $pin_late - $latency}]
   set midway_lead [expr {$top_mean - [mean $midway($instance)]}]
-  set text [format "%s %s's registers %.1f ps ahead of the top's: top's late mean %.1f ps, clock pin %.1f ps, latency %.1f ps; midway %.1f ps ahead" \
-    $name $instance $lead $top_late $pin_late $latency $midway_lead]
+  set text [format "%s %s's registers %.1f ps ahead of the top's: top's late mean %.1f ps, clock pin %.1f ps (%s and %.1f ps of wire), latency %.1f ps; midway %.1f ps ahead" \
+    $name $instance $lead $top_late $pin_late [get_full_name $drivers] $clock_wire($instance) $latency $midway_lead]
   if {$corner eq "SS"} {
     verdict [expr {$lead >= $low && $lead <= $high}] "$text, within $low to $high ps"
   } else {

@@ -123,6 +123,25 @@ foreach {label measured stated} [list mean $mean $stated_mean latest $latest $st
     $name $label $measured $stated $tolerance]
 }
 
+# the wire from the cell that drives each partition's clock pin to the pin,
+# which flat timing, where the pin is no cell, adds to the driver's arrival
+if {[llength $partition_cells]} {
+  set wires {}
+  set instances {}
+  foreach part $partition_cells {
+    lappend instances {*}[get_cells -quiet * -filter "ref_name == $part"]
+  }
+  foreach cell $instances {
+    set pin [get_pins [get_full_name $cell]/clk]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    lappend wires [format "%s %.2f" [get_full_name $cell] [expr {[get_property $pin arrival_max_rise] - [get_property $driver arrival_max_rise]}]]
+  }
+  set channel [open [file join $out ${design}_${corner}_partition_clock_wires.txt] w]
+  puts $channel [join $wires \n]
+  close $channel
+  puts "      partition clock wires: [join $wires {, }] ps"
+}
+
 # the latency file beside the level's timing views must hold the same mean,
 # because the level above counts its side of every port budget from it
 set latency_file [file join $flow::build ${design}_$corner.latency]
