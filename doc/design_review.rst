@@ -17,13 +17,16 @@ by one reviewer who had only the requirements and the plan; it recomputed the me
 savings of every recovery and the enables' time at 833 ps, and the findings are on what the section left unstated or
 miscounted. A1 to A8 come from a review of the plan's section *Bank area* for release 2.2 by one reviewer who had only
 the requirements and the plan; it worked back-to-back updates, writes, reads, sweep steps and the write-back through
-the changed update unit, found their values sound, and checked every area figure. The change was built and signed off in run 33 and
-not released, because the top's own cells then drew more power than in release 2.1 (plan, *Bank area*), so its
-tests and runs below are those of run 33. D1 to D6 come from a review of release 2.3's changes, the bank's tree
+the changed update unit, found their values sound, and checked every area figure. The change was built and signed off
+in run 33 and not released, because the top's own cells then drew more power than in release 2.1 (plan, *Bank area*),
+so its tests and runs below are those of run 33. D1 to D6 come from a review of release 2.3's changes, the bank's tree
 clustered within 60 um and the top's flow with its held budgets counted from the partitions' midway clock arrival, its
 second power recovery and its hold repair on the extracted wires, by one reviewer who had the requirements, the plan
-and the change with its figures, and their tests and runs are those of run 35. Tests named ``+test=`` are runs of the top-level testbench, and runs are the records in ``runs/``. The
-change to four slots a bucket fixed no fault and is a sizing decision of the plan.
+and the change with its figures, and their tests and runs are those of run 35. M1 to M5 come from a review of release
+2.5's plan, the modes' new constraints and the flow's changes, against the flow and the sign-off rules. It was made by
+reading, before the change was built, and their runs are those of run 43. Tests named ``+test=`` are runs of the
+top-level testbench, and runs are the records in ``runs/``. The change to four slots a bucket fixed no fault and is a
+sizing decision of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -533,3 +536,46 @@ change to four slots a bucket fixed no fault and is a sizing decision of the pla
      - high
      - Run 35 gives them.
      - ``make flat-timing``, ``make check-targets`` (run 35)
+   * - M1
+     - One timing view a corner serves both of the top's modes. Written with ``scan_en`` held low, the partitions'
+       views lose the checks of their scan pins, and shift goes untimed across the boundary. Written with it free,
+       they keep the ``scan_in`` checks, and the top's ``func`` times the paths into every partition's ``scan_in``
+       at 833 ps.
+     - high
+     - The views are written from mode ``shift``, and the top's ``func`` cuts the paths to the partitions'
+       ``scan_in`` pins, which inside a partition reach only SI.
+     - sign-off of ``upf_slice`` in ``shift`` at SS and FF, which times the paths into every partition's
+       ``scan_in``; ``make check-scan-paths`` at the top, which finds none in ``func``
+   * - M2
+     - The kit's clock gates hold their falling CLK to GCLK arc under ``(ENA) + (!ENA * SE)``. With ``scan_en``
+       held low in ``func`` a timer reads the condition as ENA, and one that keeps it can lose the clock through
+       every gate, so the gated registers appear unclocked.
+     - high
+     - Every flow session, the view writer, flat timing and the clock checks read the sequential libraries from a
+       copy without the condition, as sign-off reads them.
+     - ``check_setup -no_clock`` in ``make check-clocks`` at every level in ``func``; sign-off's ``constrained``
+       check in both modes
+   * - M3
+     - Once ``func`` cuts SI, the chains' hops are timed in ``shift`` alone. The routed ECO repaired on ``func``
+       alone, so a hop that routing left short of hold at FF stayed so, and a hold cell put in for ``func`` could
+       cost the shift paths their hold unseen.
+     - high
+     - Every repair session after the tree, on the global routes and in the ECO times three scenes, ``func`` at
+       SS, ``func`` at FF and ``shift`` at FF, and the ECO's trigger reads all three.
+     - sign-off's hold in ``shift`` at FF at every level; run 43's hold cells by mode and stage
+   * - M4
+     - Taking every scan pin out of ``func`` would also drop ``scan_out``'s output delay. The last register of each
+       chain still drives ``scan_out`` in ``func``, and a clocked port keeps its hold check.
+     - medium
+     - ``scan_out`` keeps its ``func`` output delays: 500 ps at a bank, 480 ps at ``hdr_pipe`` and 200 ps outside
+       the slice, each with a minimum of 0.
+     - sign-off's ``constrained`` and ``sdc`` checks at every level
+   * - M5
+     - A clock check that holds skew alone, on the wires that the flow extracted for its own repair, passes a tree
+       whose insertion delay has moved, and a bad input that is not shown over its bound can fail the check for
+       another reason.
+     - medium
+     - ``make check-clocks`` holds the mean and latest insertion delay to ``flow/clock_targets.tcl`` within 5 ps,
+       extracts each final layout afresh, and its cases print each bad input's own figure over its bound before
+       the check runs.
+     - ``make check-clocks-cases``

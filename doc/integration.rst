@@ -137,14 +137,47 @@ The external delays in the constraints count from the mean arrival of ``clk`` at
 The DPU's registers that launch into or capture from the slice must be clocked at that arrival, or the external delays
 must be moved by the difference.
 
+Modes
+-----
+
+The slice has two modes, and ``scan_en`` selects between them. Release 2.5 constrains them as below.
+
+=====================  =============================================  =============================================
+                       ``func``                                       ``shift``
+=====================  =============================================  =============================================
+``clk``                1.2 GHz (833 ps)                               100 MHz (10 ns)
+``scan_en``            held low                                       high while the chains shift, low for capture,
+                                                                      timed as a signal with 200 ps outside
+``scan_in``            no function, held low in the constraints       200 ps outside
+``scan_out``           200 ps outside, hold checked                   200 ps outside, hold checked
+clock gates            open with their enable                         open while ``scan_en`` is high
+=====================  =============================================  =============================================
+
+In ``func`` the integrator holds ``scan_en`` low. ``scan_in`` then reaches only the scan inputs (SI) of flip-flops
+that take their D input, and it has no function. The constraints hold it low for timing only, so that no path starts
+at it, and its value in ``func`` does not matter. The kit's scan flip-flop still times SI by a check that does not
+depend on ``scan_en``, so the slice's ``func`` constraints also cut every path that ends at SI, and at the top every
+path into a partition's ``scan_in`` pin. ``scan_out`` is driven by the last register of its chain in both modes, so
+it keeps its output delay and hold check in ``func``.
+
+In ``shift`` the integrator holds ``scan_en`` high while the chains shift and takes it low for each capture. It is
+timed as a signal, not held by case analysis, so that its change before and after the capture edge is checked as
+well as the shift itself.
+
+The timing views of every level are written from mode ``shift``'s constraints, with ``scan_en`` free, so that they
+keep the scan pins' arcs and checks, and one view a corner serves both modes. A DPU that times the slice's view in
+``func`` must therefore hold ``scan_en`` low and cut the paths into ``scan_in``, as the slice's own constraints do
+at its partitions.
+
 Port budgets
 ------------
 
 The slice is built for the external delays below (``upf_slice.func.sdc``), with a BUFx4 driving each input and 5 fF on
 each output. Each input goes to a register and each output comes from one, except ``hout_ready``, which drives the
 load enables of the output register in the same cycle. The stream and timestamp budgets hold in both modes. The
-targets give the scan pins no budget, and the slice keeps 200 ps outside for them. The partitions' scan ports face
-the spine, 155 to 325 um of wire from the slice's scan pins, and their budgets below allow for that wire.
+targets give the scan pins no budget, and the slice keeps 200 ps outside for them in the modes in which they are
+timed (see `Modes`_). The partitions' scan ports face the spine, 155 to 325 um of wire from the slice's scan pins,
+and their budgets below allow for that wire.
 
 ==========================================================================  ====  ============  ============
 pins                                                                        dir   maximum (ps)  minimum (ps)
@@ -152,13 +185,16 @@ pins                                                                        dir 
 ``hin_valid``, ``hin_last``, ``hin_data``, ``hin_desc``, ``hout_ready``     in    450           0
 ``hin_ready``, ``hout_valid``, ``hout_last``, ``hout_data``, ``hout_desc``  out   500           0
 ``ts_ns``                                                                   in    550           0
-``scan_en``, ``scan_in``                                                    in    200           0
-``scan_out``                                                                out   200           0
+``scan_en``, ``scan_in``, in ``shift``                                      in    200           0
+``scan_out``, in both modes                                                 out   200           0
 ``rst_n``, to its synchronizer, clock latency ignored                       in    1000          no check
 ==========================================================================  ====  ============  ============
 
 Each partition port is registered on both sides, and its 833 ps less 30 ps of uncertainty are split between the two
-as the plan (Budgets) gives, the same for all four banks and in both modes. A partition takes the top's side as its
+as the plan (Budgets) gives, the same for all four banks and in both modes. The scan pins are split by mode. In
+``func`` a partition's ``scan_out`` keeps its share below, and ``scan_en`` and ``scan_in`` have none. In ``shift``
+every partition scan pin has 1000 ps on the top's side, which holds the slice's 200 ps outside and the wire to the
+spine, and the 8,970 ps left of the 10 ns period on the partition's side. A partition takes the top's side as its
 external delay. The top's port buffers drive the stream inputs of ``hdr_pipe`` and ``hout_ready`` with no register
 between, and behind the delay buffer on ``hdr_pipe``'s clock they reach it before its mean clock arrival, so the
 partition is padded for 15 ps of early arrival on them. The slice's hold requirement on the stream outputs is left to
@@ -174,24 +210,23 @@ bank responses to the return registers          530       273             0
 ``hdr_pipe`` stream inputs                      512       291             -15
 ``hout_ready``                                  512       291             -15
 ``hdr_pipe`` stream outputs and ``hin_ready``   620       183             -10
-bank ``scan_en``                                455       348             0
-``hdr_pipe`` ``scan_en``                        380       423             0
-bank ``scan_in``                                540       263             0
-bank ``scan_out``                               500       303             0
-``hdr_pipe`` ``scan_in`` and ``scan_out``       480       323             0
+bank ``scan_out``, ``func``                     500       303             0
+``hdr_pipe`` ``scan_out``, ``func``             480       323             0
+every partition scan pin, ``shift``             1000      8970            0
 ==============================================  ========  ==============  ============
 
 ``make flat-timing`` checks these budgets. It reads the final netlists of the three levels with each level's SPEF (the
 bank's once for each instance), times setup at SS and hold at FF in both modes with the slice's hand-off constraints,
-and requires at least 5 ps of slack on all paths. It also measures both sides of each partition pin at the partition's own port
-buffer and fails in mode ``func`` where either side of any port exceeds its share. The top's flow holds its own side of
-every port, counted from the partition's midway clock arrival as flat timing counts it, so the shares hold by
-construction and not by the partitions' leftover time. The derate of the top's tree up to a partition's clock pin
-falls on the partition's side, which only flat timing holds. The flat run of run 36 passed with +6.2 ps of setup at SS
-(``ts_ns[15]`` into ``ts_q[9]``) and +11.9 ps of hold at FF, and no share was exceeded. The least margin is 10.0 ps, on
-``hdr_pipe``'s side of its stream inputs (281.0 ps of 291 ps at ``hin_data[299]``), whose split release 2.1 moved by
-8 ps toward ``hdr_pipe``, and the top's side of those inputs takes up to 497.6 of its 512 ps. In run 22 the scan ports' top side took up to 497.7 ps into a bank's
-``scan_in`` and 466.9 ps out of its ``scan_out``.
+and requires at least 5 ps of slack on all paths. It also measures both sides of each partition pin at the partition's
+own port buffer and fails where either side of any port exceeds its share, in mode ``func`` at SS and at the scan pins
+in mode ``shift`` at SS and FF. The top's flow holds its own side of every port, counted from the partition's midway
+clock arrival as flat timing counts it, so the shares hold by construction and not by the partitions' leftover time.
+The derate of the top's tree up to a partition's clock pin falls on the partition's side, which only flat timing
+holds. The flat run of run 36 passed with +6.2 ps of setup at SS (``ts_ns[15]`` into ``ts_q[9]``) and +11.9 ps of hold
+at FF, and no share was exceeded. The least margin is 10.0 ps, on ``hdr_pipe``'s side of its stream inputs (281.0 ps
+of 291 ps at ``hin_data[299]``), whose split release 2.1 moved by 8 ps toward ``hdr_pipe``, and the top's side of
+those inputs takes up to 497.6 of its 512 ps. In run 22, when scan was timed at 833 ps, the scan ports' top side took
+up to 497.7 ps into a bank's ``scan_in`` and 466.9 ps out of its ``scan_out``.
 
 Reset
 -----
@@ -220,7 +255,7 @@ chains    level                               flip-flops per chain
 The counts include the spare flip-flops, one in each spare cluster, which sit on the chains like any other register.
 With ``scan_en`` high every chain shifts one bit a cycle, in mode ``shift`` at 10 ns a bit, and one load of the longest
 chain takes 27.5 us. ``scan_en`` is also the test enable of the clock gates, so that gated flip-flops shift, and it
-must be low in mode ``func``.
+must be low in mode ``func`` (see `Modes`_).
 
 Configuration
 -------------
@@ -272,8 +307,9 @@ spares   ``<level>_spares.txt``                         every spare cell: level,
 =======  =============================================  ======================================================
 
 Each Liberty view is written in a session of its own at one corner (SS 0.63 V 100 C, TT 0.70 V 25 C or
-FF 0.77 V 0 C) from the final layout and its SPEF, in mode ``func``, with the level's constraints less the port
-driving cells, which name the slow library. The views leave the following out.
+FF 0.77 V 0 C) from the final layout and its SPEF, with the level's constraints less the port driving cells, which
+name the slow library. Since release 2.5 these are the constraints of mode ``shift``, in which ``scan_en`` is free,
+so that one view a corner serves both modes (see `Modes`_). The views leave the following out.
 
 - The SRAM macros have no layout, and the GDS holds them as cells without layout.
 - The SRAM timing and power are typical-only models, derated by 10% for timing, so the timing and power of the
@@ -316,10 +352,12 @@ Sign-off extracts its own parasitics, which differ from the router's in the hand
 mean arrival at SS is 247.9 ps with the hand-off SPEF and 245.9 ps in sign-off, so with the hand-off views the
 reference falls about 2 ps later, and sign-off's pin is another register near its mean.
 
-In mode ``shift`` the kit's clock gates (``ICGx*``) hold their falling CLK to GCLK arc under the condition
-``(ENA) + (!ENA * SE)``. It is always true, but a timer reads it as unknown while ``scan_en`` is held high, so the clock
-is lost through every gate and the gated registers appear unconstrained. Sign-off reads these arcs without the
-condition, and the integrator must do the same.
+The kit's clock gates (``ICGx*``) hold their falling CLK to GCLK arc under the condition ``(ENA) + (!ENA * SE)``.
+It is always true, but a timer reads it as ENA while ``scan_en`` is held low, as in mode ``func``, and as unknown while
+``scan_en`` is held high, and in both cases it can lose the clock through every gate, so that the gated registers
+appear unconstrained. Sign-off reads these arcs without the condition, and so does every session of the layout flow,
+flat timing and the clock checks, from a copy of the sequential libraries in ``build/liberty``. The integrator must do
+the same in both modes.
 
 ``make check-handoff-sdc`` loads every file with OpenSTA in the views above, at every corner and in both modes. It fails
 when a file reads another file, when a name matches nothing (any warning of the reader), when the SPEF does not fit the

@@ -197,6 +197,15 @@ func   1.2 GHz    ``scan_en`` low
 shift  100 MHz    ``scan_en`` high, every chain shifts one bit a cycle
 =====  =========  ==================================================
 
+Mode ``func`` holds ``scan_en`` and ``scan_in`` low by case analysis at every level. ``scan_in`` then reaches only SI
+and has no function, and is held low so that no path starts at it. The kit's SDFH times SI by an unconditional check
+beside the two that depend on SE, so case analysis alone leaves every SI timed (all 2,339 of release 2.4's bank).
+``func`` therefore cuts the paths to every SI pin, and at the top also to the partitions' ``scan_in`` pins, whose
+timing views keep their checks. ``scan_out`` keeps its ``func`` output delay and hold check, because the last register
+of a chain still drives it. Mode ``shift`` times ``scan_en`` as a signal at 100 MHz, with ``scan_in`` and
+``scan_out``, so that its change around the capture edge is checked too (see `Budgets`_). The timing views are
+written from ``shift``'s constraints, with ``scan_en`` free, and one view a corner serves both of the top's modes.
+
 There is one clock. ``clk`` enters on the west edge in the south-west corner and its top tree runs through the top
 channel to the foot of the spine, where ``hdr_pipe`` has its clock pin on its north edge, and up the spine to the
 crossbar, where each bank has its clock pin on the inner half of its port edge. Each partition builds its own tree
@@ -522,6 +531,12 @@ With the bank's tree at 25 ps, setup repair drove ``meter_time[8]`` from a pair 
 a buffer of its own, which sign-off fails. The bank therefore holds the net of every input port but ``clk`` from
 repair, so that repair may resize the port buffer but puts no cell between the port and it (run 22).
 
+Placement buffers every input port and repairs slew and fanout before it repairs setup, and both steps pass by a net
+that case analysis holds constant. Placement therefore frees ``scan_en`` and ``scan_in`` from ``func``'s case analysis
+while it buffers the ports and repairs the design, so that ``scan_en`` gets its port buffer and its buffer tree, and
+holds them low again for setup repair. Held throughout, ``scan_en`` got no port buffer and drove 2,300 scan enables
+from its port at 950 ps of slew in the first build of the bank (run 43).
+
 The tree builder and the placement estimates price a clock trunk by the layers that it may be routed on, and the wire
 setting for clocks does not change that. In the partitions the trunks are priced over M2 to M6 and routed on M4 to M6.
 At the top they are priced and routed on M5 to M7 at every stage, which puts them on M6 along the channel and on M5 up
@@ -556,7 +571,11 @@ step therefore measures the difference, as the mean arrival at the top's registe
 ``u_hdr_pipe/clk`` and the partition's latency. It puts a BUFx4 (LVT) in front of ``u_hdr_pipe/clk`` while the
 difference exceeds half a buffer (12.5 ps), and stops with an error after four buffers. In run 22 the difference was
 37.3 ps, and one buffer left 4.7 ps. The stream outputs, which leave ``hdr_pipe`` for the slice's pins, give up the
-same time.
+same time. A whole BUFx4 is about 25 ps, so the difference left can be up to half of that. With release 2.5's bank
+views the tree left ``hdr_pipe`` 42.6 ps early, one BUFx4 left 11.8 ps, and every stream input stood 13 ps over its
+top side in the flow's held budgets. The clock step therefore sizes the last delay buffer, from BUFx2 to BUFx16f
+(LVT, the sizes of the banks' clock buffers), to the size that brings ``hdr_pipe``'s registers nearest the top's, and
+the ECO sizes it again on the routed wires.
 
 The tree builder also clocks the banks' registers early, 46 ps ahead of the top's in release 2.3, which the banks'
 responses into the return registers paid for with 290 hold cells. The clock step puts a buffer in front of each
@@ -566,30 +585,43 @@ clock step's choice came out up to 10 ps off, so the ECO sizes each buffer again
 repair. The lead then reads 15.1 to 19.8 ps at the four banks, and the top takes 108 hold cells (run 38).
 ``make check-port-buffers`` fails a bank outside 15 to 24 ps.
 
-``make check-clocks`` extracts each level's final layout afresh and times it at SS and FF in mode ``func``, without the
-driving cells of the constraints, as the partitions' views are written. Each arrival is taken midway between early and
-late. It holds the skew over each level's own registers to the bounds above, the mean and latest insertion delay to
-release 2.4's figures in ``flow/clock_targets.tcl`` within 5 ps, and, in flat timing, the lead of each partition (the
-top's mean register arrival less the partition's) to the two windows. On release 2.4 the trees read 22.3, 23.9 and
-29.8 ps of skew at SS, but in flat timing the banks' registers come 1.8 to 6.1 ps after the top's and ``hdr_pipe``'s
-25.0 ps after them. The top's own measure compares its late arrivals with the partitions' latency files, which carry
-no derate, and so reads the banks about 18 ps further ahead (run 41).
+``make check-clocks`` extracts each level's final layout afresh and times it at SS and FF in mode ``func``, without
+the driving cells of the constraints, as the partitions' views are written. Each arrival is taken midway between early
+and late. It holds the skew over each level's own registers to the bounds above, the mean and latest insertion delay
+to release 2.4's figures in ``flow/clock_targets.tcl`` within 5 ps, and, in flat timing at SS, the lead of each
+partition to the two windows. Since release 2.5 the lead is judged as the top's flow measures it (the top's late mean
+register arrival less the late arrival at the partition's clock pin and its latency file), and the lead with midway
+arrivals on both sides is printed beside it. On release 2.4 the trees read 22.3, 23.9 and 29.8 ps of skew at SS, but
+in flat timing the banks' registers come 1.8 to 6.1 ps after the top's and ``hdr_pipe``'s 25.0 ps after them. The
+top's own measure compares its late arrivals with the partitions' latency files, which carry no derate, and so reads
+the banks about 18 ps further ahead (run 41).
+
+The bank's routed tree came out with its registers' late arrivals 42.1 ps apart, where the placement's estimates had
+16 ps, against the 25 ps bound (run 43). The bank's ECO therefore runs whenever that spread exceeds the bound, and
+balances the tree on the extracted wires before its repair. Each buffer of the tree and each clock gate in turn takes
+the size that narrows the spread most, over two rounds, as long as setup keeps 12 ps or what it had, if less. Without
+that floor the first balancing took the spread to 23.9 ps and setup from 23.4 to 3.8 ps. The ECO balances, repairs
+and routes twice, with a fresh extraction between, because the first reroute moved a gated branch by up to 25 ps and
+left the spread 1.6 ps over its bound. ``make check-clocks`` then reads 21.9 ps of skew at SS and 17.8 ps at FF
+(run 43).
 
 Once a tree stands, the constraints are read again with the clock propagated, so that the port budgets count from its
-mean arrival. Setup at SS and hold at FF are then repaired in one session that times both corners, setup first with
-the hold delay cells (``HB*``) barred and hold after it with them free. At the top each corner of that session has
-constraints of its own, whose held partition budgets count from that corner's latency, because a delay in the
-constraints has no corner. With the slow corner's latency at both, the top's own timing read -23.3 ps of setup at FF
-that sign-off did not see, and repair upsized 978 cells for it (run 26). Left free for every repair, the delay cells
-served as port buffers and slew repeaters too, and one stream input of ``hdr_pipe`` took four of them in a row, 180 ps
-at SS (run 20). Hold is repaired to a margin of 10 ps behind the tree and 5 ps on the global routes in the
+mean arrival. The repair sessions after the tree, on the global routes and in the ECO time three scenes together:
+``func`` at SS for setup, and ``func`` at FF and ``shift`` at FF for hold. Setup is repaired first with the hold delay
+cells (``HB*``) barred and hold after it with them free. ``func`` cuts the chains' hops at SI, so their hold is timed
+in ``shift`` alone, and with both modes loaded no hold cell costs the other mode's timing unseen. Each scene has
+constraints of its own, and at the top its held partition budgets count from that corner's latency, because a delay in
+the constraints has no corner. With the slow corner's latency at both corners, the top's own timing read -23.3 ps of
+setup at FF that sign-off did not see, and repair upsized 978 cells for it (run 26). Left free for every repair, the
+delay cells served as port buffers and slew repeaters too, and one stream input of ``hdr_pipe`` took four of them in a
+row, 180 ps at SS (run 20). Hold is repaired to a margin of 10 ps behind the tree and 5 ps on the global routes in the
 partitions, which covers what flat timing reads worse than a partition alone (4 to 6 ps). At the top the global
-routes' repair mends only hold that fails, with a margin of -0.1 ps, because with 5 ps it padded 324 ends on the banks'
-responses that it judged met too narrowly, and the ECO, which repairs the top's hold to 10 ps on the extracted wires,
-then put 290 hold cells in all (run 35), and 108 with the banks' clock pins held back (run 38). ``hdr_pipe`` kept 10 ps on the routes
-until release 2.0, because its stream inputs come from the top's port buffers with no register between, and with 5 ps
-and no such buffers ``hin_data`` missed hold at the top by 1.9 ps (run 05). The stream inputs and ``hout_ready`` now
-carry that margin in their minimum input delay of -15 ps (see `Budgets`_).
+routes' repair mends only hold that fails, with a margin of -0.1 ps, because with 5 ps it padded 324 ends on the
+banks' responses that it judged met too narrowly, and the ECO, which repairs the top's hold to 10 ps on the extracted
+wires, then put 290 hold cells in all (run 35), and 108 with the banks' clock pins held back (run 38). ``hdr_pipe``
+kept 10 ps on the routes until release 2.0, because its stream inputs come from the top's port buffers with no
+register between, and with 5 ps and no such buffers ``hin_data`` missed hold at the top by 1.9 ps (run 05). The stream
+inputs and ``hout_ready`` now carry that margin in their minimum input delay of -15 ps (see `Budgets`_).
 
 Global routing holds back a quarter of the tracks on M2 to M4, which reach cell and macro pins, and 10% on M5 and
 above, where wires only pass. Over the bank's macros and in the spine M5 and M6 carry only long wires (see
@@ -598,13 +630,14 @@ after the tree at 833 ps. With a quarter everywhere, 3 to 14 edges stayed over o
 used. Global routing runs every one of its 50 congestion rounds. Design and timing repair then run on the global
 routes' parasitics, the moved cells are legalized and routed again, and decap and filler cells go in before detailed
 routing, so that the router sees their rails. Detailed routing runs up to 64 iterations, and the layout is extracted.
-An ECO stage repairs the routed layout where it misses setup at either corner or keeps less than the 5 ps of hold
-margin, and otherwise the routed layout is the final one. In run 22 the routed bank met setup by 12.6 ps, so its
-routed layout is final. ``hdr_pipe`` read -6.7 ps and the top -31.7 ps against its held budgets, and the stage's
-repair brought both to +0.1 ps in their own flows. The top's ECO then recovers power, first on the stream-port buffers
-down to 0 ps of setup and then on the synthesized gates down to 10 ps with every other cell held. Repair on the global
-routes had moved about 600 of those gates to SLVT for paths that keep 60 ps and more once routed, and recovered
-together with the port buffers the stream inputs fell below zero and the whole recovery was taken back (run 35).
+An ECO stage repairs the routed layout where it misses setup in any of the three scenes or keeps less than the 5 ps of
+hold margin, and in the bank also where its registers' late clock arrivals spread wider than 25 ps. Otherwise the
+routed layout is the final one. In run 22 the routed bank met setup by 12.6 ps, so its routed layout is final.
+``hdr_pipe`` read -6.7 ps and the top -31.7 ps against its held budgets, and the stage's repair brought both to +0.1
+ps in their own flows. The top's ECO then recovers power, first on the stream-port buffers down to 0 ps of setup and
+then on the synthesized gates down to 10 ps with every other cell held. Repair on the global routes had moved about
+600 of those gates to SLVT for paths that keep 60 ps and more once routed, and recovered together with the port
+buffers the stream inputs fell below zero and the whole recovery was taken back (run 35).
 
 =============  ==========  ====================  ==============  =============  =====================  =========
 level          clock skew  clock arrival, SS     setup WNS (SS)  hold WNS (FF)  global-route overflow  route DRC
@@ -844,10 +877,12 @@ inputs without missing their setup. At -15 ps it is 6.6 ps (run 29). The split i
 
 The slice's scan pins stand on its west edge at y = 103 to 114 um, and the partitions' scan pins face the spine. A
 bank's scan pins lie 230 to 325 um of Manhattan distance from the slice's (261 to 290 um for ``scan_in``), and
-``hdr_pipe``'s 237 um (``scan_in``) and 155 um (``scan_out``). Scan is timed at the functional clock, so that the
-shift paths get hold repair, and the top's side holds the 200 ps that the slice keeps outside its own scan pins plus
-that wire. ``scan_en`` reaches the upper banks through seven repeaters. In ``shift`` the period is 10 ns, and the
-partitions take the same budgets.
+``hdr_pipe``'s 237 um (``scan_in``) and 155 um (``scan_out``). ``scan_en`` reaches the upper banks through seven
+repeaters. Until release 2.4 scan was timed at the functional clock, so that the shift paths got hold repair, with the
+scan rows of the table. Since release 2.5 ``func`` gives ``scan_en`` and ``scan_in`` no share, and only ``scan_out``
+keeps its row. In ``shift`` every partition scan pin has 1000 ps on the top's side, for the 200 ps that the slice
+keeps outside its own scan pins plus the wire, and 8970 ps on the partition's side, the 10 ns period less the top's
+side and 30 ps of setup uncertainty.
 
 The partitions' constraints hold their side of each budget. The top's flow holds its own side in ``func`` with a
 required time at every partition input pin and an arrival at every output pin, placed at the partition's share after
@@ -863,7 +898,8 @@ constraints hold it, so flat timing's side check is what holds it (design review
 a pin to the partition's port buffer. Without this, repair let the
 top spend what a partition left unused (run 09). The budget table is a setting of the top's flow. *Gwyniad-UPF
 integration* lists the budgets by port. ``make flat-timing`` measures both sides of every partition pin with extracted
-parasitics across both levels and fails in ``func`` where either side of any port exceeds its share.
+parasitics across both levels and fails where either side of any port exceeds its share, in ``func`` at SS and at
+the scan pins in ``shift`` at SS and FF.
 
 Utilization is the standard-cell area after synthesis with scan flip-flops, before the clock tree and repair, divided
 by the core area left after macros, halos and plain channels. The floorplan runs before the scan swap, so its script
@@ -919,7 +955,8 @@ at least 5 ps of slack, the margin that every level keeps. The script also repor
 both sides of every partition pin against its budget, counted from the mean clock arrival at the partition's
 registers, at the partition's own port buffer. In mode ``func`` it fails where either side of any port exceeds its
 share, and where a port does not end at one cell of its own inside the partition (a buffer behind an input, and a
-buffer, inverter, register or memory in front of an output).
+buffer, inverter, register or memory in front of an output). In mode ``shift`` only the scan pins have shares, and
+both sides of each are judged at SS and at FF.
 
 The first flat run found hold at FF 7.8 ps short on ``hin_data`` into ``hdr_pipe``, where the top alone read +1.3 ps.
 These inputs then came straight from the slice's pins, and they reached ``hdr_pipe`` up to 16.5 ps before its mean

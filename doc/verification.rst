@@ -423,6 +423,72 @@ pin came with release 2.0, and the power reports with release 2.1.
    * - sign-off reports that leave 4.000 mW to the top's own cells
      - power of the top's own cells, and no other check
 
+Scan paths and clock trees
+--------------------------
+
+``make check-scan-paths`` holds mode ``func`` to timing no path that only shift uses. For each level it reads the final
+layout and its SPEF with the committed ``func`` constraints and times setup at SS and hold at FF, one corner a session.
+It counts the endpoints of the timed paths that start at ``scan_en`` or a ``scan_in`` port, or that end at the SI or SE
+pin of a scan flip-flop, at the SE pin of a clock gate or, at the top, at a partition's ``scan_en`` or ``scan_in`` pin,
+and writes the worst slack and the worst paths of each class to ``build/scan_paths/``. A level passes only with a
+``PASS`` line of 0 endpoints at both corners. Paths into ``scan_out`` are listed but not judged, because they start at
+a function flip-flop. The check cannot run, and fails, on a missing database, SPEF or constraints file, on a level
+without scan flip-flops or scan ports, on a partition instance without its ``scan_en`` and ``scan_in`` pins, and on a
+search that stops at its limit of 100,000 endpoints. A log with no verdict fails too.
+
+``make check-clocks`` holds each level's clock tree and the partitions' place against the top's. Each final layout
+is extracted afresh, not read from the flow's SPEF, and timed at SS and FF in mode ``func`` with the committed
+constraints less their driving cells. The arrival of each register is taken midway between its early and late
+arrival. For each level and corner the check fails on:
+
+- a missing database, SPEF, constraints file or ``flow/clock_targets.tcl``, or targets not read as four figures,
+- any line of ``check_setup -no_clock``, except the layout tool's notes that do not concern clocks, and any register
+  of the level's own without a clock arrival,
+- a skew over the level's own registers above 25 ps in the bank or 30 ps in ``hdr_pipe`` and the top,
+- a mean or latest insertion delay more than 5 ps from its figure in ``flow/clock_targets.tcl``,
+- a latency file beside the level's timing views that is missing or more than 1 ps from the measured mean.
+
+The flat part reads the final netlists of all three levels with the fresh wires of each and the slice's hand-off
+constraints, and fails on a missing input, on any line of ``check_setup -no_clock`` and on a register without a clock
+arrival. At SS it holds each bank's registers 15 to 24 ps ahead of the top's and ``hdr_pipe``'s within 12.5 ps of
+them, measured as the top's flow measures them: the top's late mean register arrival less the late arrival at the
+partition's clock pin and its latency file. The lead with midway arrivals on both sides is printed beside it, and at
+FF both are printed and not judged. Every log must end with its own verdict line.
+
+Each check fails on bad inputs with its own message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - bad input
+     - check that must fail
+   * - ``make check-scan-paths-case``
+     - the bank with release 2.4's constraints, which time ``scan_en`` and ``scan_in`` at 833 ps
+       (``tests/cases/scan_paths_at_speed.sdc``), at SS and at FF
+     - the count of every class: ``scan_en``, ``scan_in``, flop SI, flop SE and gate SE
+   * - ``make check-scan-paths-case``
+     - a constraints file that does not exist
+     - the check cannot run
+   * - ``make check-clocks-cases``
+     - a copy of the bank with the leaf buffer of its latest register sized down to a BUFx2
+       (``tests/cases/clocks_leaf_sized_down.tcl``), whose skew is printed first and must exceed 25 ps
+     - the bank's skew at SS
+   * - ``make check-clocks-cases``
+     - the bank's skew bound lowered to 20 ps (``tests/cases/clocks_bank_bound_low.tcl``), with the bank's own skew
+       printed first, which must exceed 20 ps
+     - the bank's skew at SS, and no other line
+   * - ``make check-clocks-cases``
+     - a missing bank database
+     - the inputs, 1 of 4 missing
+   * - ``make check-clocks-cases``
+     - missing extracted wires in the flat part
+     - the inputs, 3 of 7 missing
+
+In run 41 the leaf copy read 47.5 ps of skew and the bank 22.3 ps. ``make signoff`` runs ``make check-clocks`` and
+``make check-clocks-cases`` as steps of their own.
+
 Power estimate
 --------------
 
