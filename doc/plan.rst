@@ -4,7 +4,7 @@ Gwyniad-UPF plan
 Gwyniad-UPF is the user-plane rule-match and GTP-U edit engine of a DPU. One slice serves one 400 Gb/s port, and the
 DPU carries two. Rules for elephant flows are offloaded to the slice by software, and every packet that no rule covers
 is punted to the Arm cores. The slice takes one 128-byte header every two cycles (600 Mpps) at 1.2 GHz in ASAP7, line
-rate for 400 Gb/s of 64-byte frames. This is release 2.1, release 2.0's function and speed at less power. Release 1.2
+rate for 400 Gb/s of 64-byte frames. This is release 2.5, release 2.0's function and speed at less power. Release 1.2
 has the same function at 1.0 GHz, in the same outline and with the same pins. The slice is built in three levels: the
 top ``upf_slice``, the header pipeline partition ``hdr_pipe``, and the rule bank partition ``rule_bank``, which is
 placed four times from one abstract.
@@ -572,10 +572,11 @@ step therefore measures the difference, as the mean arrival at the top's registe
 difference exceeds half a buffer (12.5 ps), and stops with an error after four buffers. In run 22 the difference was
 37.3 ps, and one buffer left 4.7 ps. The stream outputs, which leave ``hdr_pipe`` for the slice's pins, give up the
 same time. A whole BUFx4 is about 25 ps, so the difference left can be up to half of that. With release 2.5's bank
-views the tree left ``hdr_pipe`` 42.6 ps early, one BUFx4 left 11.8 ps, and every stream input stood 13 ps over its
-top side in the flow's held budgets. The clock step therefore sizes the last delay buffer, from BUFx2 to BUFx16f
-(LVT, the sizes of the banks' clock buffers), to the size that brings ``hdr_pipe``'s registers nearest the top's, and
-the ECO sizes it again on the routed wires.
+views the tree left ``hdr_pipe`` 40.5 ps early and one BUFx4 8.1 ps, and the stream inputs kept 0.8 ps of the top's
+side in flat timing. The clock step therefore sizes the last delay buffer to the size that brings ``hdr_pipe``'s
+registers nearest the top's, and the ECO sizes it again on the routed wires. The LVT sizes from BUFx2 to BUFx6f span
+only 1.4 ps there, so the RVT BUFx2 to BUFx4 are tried as well. A BUFx4 (RVT) leaves 0.3 ps, and the stream inputs
+keep 8.4 ps of the top's side in flat timing (run 43).
 
 The tree builder also clocks the banks' registers early, 46 ps ahead of the top's in release 2.3, which the banks'
 responses into the return registers paid for with 290 hold cells. The clock step puts a buffer in front of each
@@ -588,10 +589,12 @@ repair. The lead then reads 15.1 to 19.8 ps at the four banks, and the top takes
 ``make check-clocks`` extracts each level's final layout afresh and times it at SS and FF in mode ``func``, without
 the driving cells of the constraints, as the partitions' views are written. Each arrival is taken midway between early
 and late. It holds the skew over each level's own registers to the bounds above, the mean and latest insertion delay
-to release 2.4's figures in ``flow/clock_targets.tcl`` within 5 ps, and, in flat timing at SS, the lead of each
-partition to the two windows. Since release 2.5 the lead is judged as the top's flow measures it (the top's late mean
-register arrival less the late arrival at the partition's clock pin and its latency file), and the lead with midway
-arrivals on both sides is printed beside it. On release 2.4 the trees read 22.3, 23.9 and 29.8 ps of skew at SS, but
+to the figures in ``flow/clock_targets.tcl`` within 5 ps, and, in flat timing at SS, the lead of each partition to
+the two windows. The lead is judged as the top's flow measures it (the top's late mean register arrival less the late
+arrival at the partition's clock pin and its latency file), with the pin's arrival taken at the top's cell that
+drives it plus the wire to the pin, since the pin is no cell in flat timing, and the lead with midway arrivals on both
+sides is printed beside it. Taken at the first cells inside the banks, the arrival read the banks up to 10 ps less far
+ahead, because the latency file already holds the wire from the clock port to them (run 43). On release 2.4 the trees read 22.3, 23.9 and 29.8 ps of skew at SS, but
 in flat timing the banks' registers come 1.8 to 6.1 ps after the top's and ``hdr_pipe``'s 25.0 ps after them. The
 top's own measure compares its late arrivals with the partitions' latency files, which carry no derate, and so reads
 the banks about 18 ps further ahead (run 41).
@@ -1013,16 +1016,23 @@ Leakage is each cell's unconditional figure in the Liberty, because the timer we
 and output were independent and reads about half of it. ``make check-scan-paths-case`` must fail on release 2.4's bank
 constraints (``tests/cases/scan_paths_at_speed.sdc``).
 
-Release 2.4 times scan at speed (see `Budgets`_), so the check fails at every level. Its figures are below, the worst
-slack over all classes and the shift-only hop cells.
+The check also requires every scan enable to be 0 by the timer's constant propagation in ``func``, which is what
+makes the cut at SI a true false path. Release 2.4 timed scan at speed, so the check fails there at every level (run
+42). Release 2.5 times no such path at any level, and its ``scan_en`` networks are buffered for slew alone (run 43).
 
-=============  ===============  ===========  ==========  ==========================
-level          timed endpoints  worst setup  worst hold  shift-only hop cells
-=============  ===============  ===========  ==========  ==========================
-``rule_bank``  4,696            16.9 ps      13.1 ps     35 HB, 68 other repeaters
-``hdr_pipe``   22,056           16.1 ps      11.9 ps     463 HB, 56 other repeaters
-``upf_slice``  1,935            1.7 ps       16.8 ps     52 HB, 111 other repeaters
-=============  ===============  ===========  ==========  ==========================
+=============  =========  ===============  ===========  ==========  ========================  ==========================
+level          release    timed endpoints  worst setup  worst hold  ``scan_en`` network       shift-only hop cells
+=============  =========  ===============  ===========  ==========  ========================  ==========================
+``rule_bank``  2.4        4,696            16.9 ps      13.1 ps     233 cells, 29.5 um2       35 HB, 68 other repeaters
+``rule_bank``  2.5        0                none         none        145 cells, 13.6 um2       69 HB, 94 other repeaters
+``hdr_pipe``   2.4        22,056           16.1 ps      11.9 ps     448 cells, 50.6 um2       463 HB, 56 other repeaters
+``hdr_pipe``   2.5        0                none         none        486 cells, 51.3 um2       356 HB, 34 other repeaters
+``upf_slice``  2.4        1,935            1.7 ps       16.8 ps     58 cells, 7.5 um2         52 HB, 111 other repeaters
+``upf_slice``  2.5        0                none         none        50 cells, 5.6 um2         37 HB, 129 other repeaters
+=============  =========  ===============  ===========  ==========  ========================  ==========================
+
+Release 2.4's ``scan_en`` repeaters were mostly SLVT, sized for 833 ps, and leaked 7.7 uW in a bank and 10.6 uW in
+``hdr_pipe`` at TT. Release 2.5's leak 0.06 uW and 0.19 uW.
 
 ``make ir-default-activity`` estimates the bank's static drop with every cell at the timer's default activity, which
 sign-off does not measure (see `Layers and power`_), and ``make check-handoff-sdc`` loads every hand-off constraints

@@ -430,9 +430,11 @@ Scan paths and clock trees
 layout and its SPEF with the committed ``func`` constraints and times setup at SS and hold at FF, one corner a session.
 It counts the endpoints of the timed paths that start at ``scan_en`` or a ``scan_in`` port, or that end at the SI or SE
 pin of a scan flip-flop, at the SE pin of a clock gate or, at the top, at a partition's ``scan_en`` or ``scan_in`` pin,
-and writes the worst slack and the worst paths of each class to ``build/scan_paths/``. A level passes only with a
-``PASS`` line of 0 endpoints at both corners. Paths into ``scan_out`` are listed but not judged, because they start at
-a function flip-flop. The check cannot run, and fails, on a missing database, SPEF or constraints file, on a level
+and writes the worst slack and the worst paths of each class to ``build/scan_paths/``. Because the constraints cut
+the shift paths at SI, which is true only where the flip-flop selects D, the check also requires every scan enable
+(the flip-flops' SE, the clock gates' SE and, at the top, the partitions' ``scan_en`` pins) to be 0 by the timer's
+constant propagation. A level passes only with both ``PASS`` lines at both corners. Paths into ``scan_out`` are listed
+but not judged, because they start at a function flip-flop. The check cannot run, and fails, on a missing database, SPEF or constraints file, on a level
 without scan flip-flops or scan ports, on a partition instance without its ``scan_en`` and ``scan_in`` pins, and on a
 search that stops at its limit of 100,000 endpoints. A log with no verdict fails too.
 
@@ -452,7 +454,9 @@ The flat part reads the final netlists of all three levels with the fresh wires 
 constraints, and fails on a missing input, on any line of ``check_setup -no_clock`` and on a register without a clock
 arrival. At SS it holds each bank's registers 15 to 24 ps ahead of the top's and ``hdr_pipe``'s within 12.5 ps of
 them, measured as the top's flow measures them: the top's late mean register arrival less the late arrival at the
-partition's clock pin and its latency file. The lead with midway arrivals on both sides is printed beside it, and at
+partition's clock pin and its latency file. The clock pin is no cell in the flat netlist, so its arrival is taken as
+that of the top's cell that drives it plus the wire to the pin, which the top's own session of the check measures and
+writes beside its log. The lead with midway arrivals on both sides is printed beside it, and at
 FF both are printed and not judged. Every log must end with its own verdict line.
 
 Each check fails on bad inputs with its own message.
@@ -467,7 +471,8 @@ Each check fails on bad inputs with its own message.
    * - ``make check-scan-paths-case``
      - the bank with release 2.4's constraints, which time ``scan_en`` and ``scan_in`` at 833 ps
        (``tests/cases/scan_paths_at_speed.sdc``), at SS and at FF
-     - the count of every class: ``scan_en``, ``scan_in``, flop SI, flop SE and gate SE
+     - the count of every class: ``scan_en``, ``scan_in``, flop SI, flop SE and gate SE, and the scan enables held
+       low, none of which is
    * - ``make check-scan-paths-case``
      - a constraints file that does not exist
      - the check cannot run
@@ -484,10 +489,10 @@ Each check fails on bad inputs with its own message.
      - the inputs, 1 of 4 missing
    * - ``make check-clocks-cases``
      - missing extracted wires in the flat part
-     - the inputs, 3 of 7 missing
+     - the inputs, 4 of 8 missing
 
-In run 41 the leaf copy read 47.5 ps of skew and the bank 22.3 ps. ``make signoff`` runs ``make check-clocks`` and
-``make check-clocks-cases`` as steps of their own.
+In run 41 the leaf copy read 47.5 ps of skew and the bank 22.3 ps. ``make signoff`` runs ``make check-clocks``,
+``make check-scan-paths`` and both case targets as steps of their own.
 
 Power estimate
 --------------

@@ -143,15 +143,23 @@ proc flow::clock_spread {pins} {
 
 # The routed tree can come out with its branches far apart, where the
 # placement's estimates had them within the builder's bound. Each buffer of
-# the tree and each clock gate, one at a time, takes the size that narrows
-# the spread of the registers' late arrivals most, over two rounds, as long
-# as setup keeps the floor given or what it had. On release 2.5's bank this
-# took the spread from 42.1 to 23.9 ps on the routed wires, and setup from
-# 23.4 to 3.8 ps without the floor.
+# the tree, one at a time, takes the size that narrows the spread of the
+# registers' late arrivals most, over two rounds, as long as setup keeps the
+# floor given or what it had. The clock gates keep their size, because the
+# netlist simulations model only the one that the wrapper instantiates, so
+# the buffers take every LVT size and the smaller RVT ones, for finer steps.
+# With the six sizes of the tree builder alone the bank's spread stayed at
+# 24.7 ps, 25.1 ps on fresh wires (run 43).
 proc flow::balance_clock_tree {setup_floor} {
-  set buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set buffers {}
+  foreach size {2 3 4 5 6f 8 10 12f 16f} {
+    lappend buffers BUFx${size}_ASAP7_75t_L
+  }
+  foreach size {2 3 4 5 6f 8} {
+    lappend buffers BUFx${size}_ASAP7_75t_R
+  }
   set pins [flow::register_clock_pins]
-  set cells [concat [get_cells -quiet clkbuf*] [get_cells -quiet -filter "ref_name =~ ICG*"]]
+  set cells [get_cells -quiet clkbuf*]
   set spread [flow::clock_spread $pins]
   set floor [expr {min($setup_floor, [sta::worst_slack -max])}]
   puts [format "clock: registers' late arrivals %.1f ps apart before balancing, setup kept at %.1f ps or more" $spread $floor]
@@ -159,13 +167,8 @@ proc flow::balance_clock_tree {setup_floor} {
   for {set round 1} {$round <= 2} {incr round} {
     foreach cell $cells {
       set before [get_property $cell ref_name]
-      if {[regexp {^ICGx[0-9]+_ASAP7_75t_(.*)$} $before -> vt]} {
-        set sizes [lmap drive {1 2 3 4 5} { string cat ICGx $drive _ASAP7_75t_ $vt }]
-      } elseif {[regexp {^BUFx} $before]} {
-        set sizes $buffers
-      } else {
-        continue
-      }
+      if {![regexp {^BUFx} $before]} continue
+      set sizes $buffers
       set best [list $before $spread]
       foreach size $sizes {
         if {$size eq $before} continue
