@@ -6,9 +6,9 @@ set clock_skew_bound {rule_bank 25 hdr_pipe 30 upf_slice 30}
 # driving cell (run 43). The mean is midway between early and late, the
 # latest a late arrival.
 set clock_insertion {
-  rule_bank {SS {217.9 248.2} FF {129.9 151.1}}
+  rule_bank {SS {220.7 247.6} FF {130.9 154.3}}
   hdr_pipe {SS {193.8 224.9} FF {112.5 128.0}}
-  upf_slice {SS {394.2 427.6} FF {246.5 266.7}}
+  upf_slice {SS {387.5 424.9} FF {248.2 270.3}}
 }
 
 # The top's balance holds the banks' registers in a window 9 ps wide, counted

@@ -59,6 +59,25 @@ proc flow::placement_blockages {} {
 # overflowed after the clock tree. Each keeps two sites free on both sides.
 set placement_padding {{AO332x* AO333x* AO222x* AO221x* AO32x* AO33x* OA332x* OA333x* OA331x* OA33x*} 2}
 
+# Each stream input's port buffer is a delay cell, which covers the hold
+# that the inputs' -15 ps minimum delay asks for. Release 2.4's repair sized
+# 401 port buffers into delay cells. With func and shift repaired as scenes
+# it put a delay cell after each port buffer instead, and the two cells of
+# every input along the south edge took the static drop to 1.10% (run 43).
+set stream_delay_cell HB1xp67_ASAP7_75t_R
+proc flow::port_delays {} {
+  set count 0
+  foreach port [get_ports {hin_valid hin_last hin_data* hin_desc*}] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] != 1} continue
+    set buffer [get_cells -of_objects $loads]
+    if {![string match input* [get_full_name $buffer]]} continue
+    replace_cell $buffer $::stream_delay_cell
+    incr count
+  }
+  puts "placement: $count stream inputs behind a $::stream_delay_cell"
+}
+
 # clock tree and repair
 # repair may swap to SLVT, within the 25% share
 set slvt_repair 1

@@ -1,10 +1,11 @@
 # repair on the extracted wires, then route the changed nets again
 remove_fillers
 global_route -start_incremental
+flow::slow_early_leaves
 flow::size_pipe_clock_buffer {}
 flow::size_bank_clock_buffers {}
-flow::slow_early_leaves
-flow::repair_setup_hold $eco_hold_margin
+repair_timing -setup
+flow::pad_hold_endpoints $eco_hold_margin
 
 # The stream-port buffers take 1.26 mW, sized up for the top's side of the
 # stream inputs, and many keep setup to spare. Power recovery may size them

@@ -151,7 +151,17 @@ set pipe_clock_step 25.0
 # estimates and again in the ECO on the routed wires, because the lead on the
 # final wires came out up to 10 ps off the clock step's figure (run 38).
 set bank_clock_lead {15 24}
-set bank_clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The ECO sizes them after the leaves, whose sizing moves the top's mean by
+# about 3 ps.
+# The lead is aimed 3 ps under the middle of the window, because flat
+# timing reads each bank about 3 ps further ahead than the top does on its
+# own final layout, where the bank's timing view loads the delay buffer
+# (19.6 to 22.8 ps against 22.3 to 26.1 ps, run 43). A size inside the
+# window comes before one nearer the aim, since a BUFx2 put u_bank2 at
+# 12.2 ps, and the RVT sizes fill the steps between the LVT ones, which at
+# u_bank2 read 12.2, 22.1 and 25.3 ps from BUFx2 to BUFx4 (run 43).
+set bank_clock_aim 16.5
+set bank_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 
 proc flow::register_arrival {} {
   set total 0.0
@@ -215,8 +225,8 @@ proc flow::size_pipe_clock_buffer {renew} {
 # each bank's clock buffer at the size that brings its registers nearest the
 # middle of the lead, with the parasitics renewed by the given command
 proc flow::size_bank_clock_buffers {renew} {
+  set aim $::bank_clock_aim
   lassign $::bank_clock_lead low high
-  set aim [expr {($low + $high) / 2.0}]
   foreach bank [flow::banks] {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $bank/clk]] -filter "direction == output"]]
     if {![string match bank_clock_delay* [get_full_name $driver]]} {
@@ -228,8 +238,10 @@ proc flow::size_bank_clock_buffers {renew} {
       replace_cell $driver $cell
       eval $renew
       set lead [flow::bank_lead $bank]
-      if {$best eq "" || abs($lead - $aim) < abs([lindex $best 1] - $aim)} {
-        set best [list $cell $lead]
+      set miss [expr {$lead < $low ? $low - $lead : ($lead > $high ? $lead - $high : 0)}]
+      set cost [list $miss [expr {abs($lead - $aim)}]]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 2 0] || ([lindex $cost 0] == [lindex $best 2 0] && [lindex $cost 1] < [lindex $best 2 1])} {
+        set best [list $cell $lead $cost]
       }
     }
     replace_cell $driver [lindex $best 0]
@@ -246,7 +258,14 @@ proc flow::size_bank_clock_buffers {renew} {
 # buffers whose first register comes more than 15 ps before the mean, to the
 # size that brings it nearest 15 ps, on the routed wires.
 set clock_leaf_lead 15.0
+# With release 2.5's bank views the leaves of the west strip's and the east
+# corner's spare flip-flops, one register each, stayed 43 and 38 ps ahead at
+# the smallest buffer, and check-clocks read 42.3 ps of skew against 30 (run
+# 43). Such a leaf may take an RVT delay cell, which gives 10 to 20 ps more
+# per size at 22 to 26 ps of slew at its one register.
 set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_delays {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set clock_leaf_delay_sinks 2
 
 proc flow::slow_early_leaves {} {
   set sinks [dict create]
@@ -262,7 +281,11 @@ proc flow::slow_early_leaves {} {
     if {$lead <= $::clock_leaf_lead} continue
     set before [get_property $driver ref_name]
     set best [list $before $lead]
-    foreach cell $::clock_leaf_buffers {
+    set cells $::clock_leaf_buffers
+    if {[llength $pins] <= $::clock_leaf_delay_sinks} {
+      lappend cells {*}$::clock_leaf_delays
+    }
+    foreach cell $cells {
       replace_cell $driver $cell
       set with [expr {[flow::register_arrival] - [flow::first_arrival $pins]}]
       if {abs($with - $::clock_leaf_lead) < abs([lindex $best 1] - $::clock_leaf_lead)} {
@@ -312,6 +335,46 @@ set route_hold_margin -0.1
 # in all, under the 5 ps margin, so the ECO on the extracted wires repairs
 # hold to 10 ps.
 set eco_hold_margin 10
+
+# The layout tool's hold repair put 152 cells, most on the banks' responses,
+# to bring 5 endpoints of the routed top up to the margin, and in trials 350
+# and 297 cells at margins of 8 and 6 ps (run 43). The ECO therefore pads
+# each endpoint under the margin at its own pin, with the first of these
+# cells that brings it to the margin and keeps setup in every scene.
+set hold_pad_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc flow::pad_hold_endpoints {margin} {
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set before [get_property $pin slack_min]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[[[flow::block] findNet $net] isDoNotTouch]} {
+      puts [format "hold: %s at %.1f ps, on a net that repair must not change" $name $before]
+      continue
+    }
+    set pad [insert_buffer -net $net -load_pins [list $pin] -buffer_cell [lindex $::hold_pad_cells 0] \
+      -buffer_name hold_pad -net_name hold_pad_net]
+    set cell [get_cells [$pad getName]]
+    set chosen ""
+    foreach master $::hold_pad_cells {
+      replace_cell $cell $master
+      if {[get_property $pin slack_min] >= $margin && [get_property $pin slack_max] >= 0} {
+        set chosen $master
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "hold: %s at %.1f ps, no pad brings it to %.1f ps with setup kept" $name $before $margin]
+      replace_cell $cell [lindex $::hold_pad_cells 0]
+    } else {
+      puts [format "hold: %s from %.1f to %.1f ps behind a %s" $name $before [get_property $pin slack_min] $chosen]
+    }
+    incr padded
+  }
+  puts "hold: $padded endpoints padded"
+}
 
 # synthesized gates and those that repair rebuilt, which the ECO's second
 # power recovery may size down to this setup margin. With repair's buffers
