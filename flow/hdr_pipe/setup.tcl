@@ -59,23 +59,42 @@ proc flow::placement_blockages {} {
 # overflowed after the clock tree. Each keeps two sites free on both sides.
 set placement_padding {{AO332x* AO333x* AO222x* AO221x* AO32x* AO33x* OA332x* OA333x* OA331x* OA33x*} 2}
 
-# Each stream input's port buffer is a delay cell, which covers the hold
-# that the inputs' -15 ps minimum delay asks for. Release 2.4's repair sized
-# 401 port buffers into delay cells. With func and shift repaired as scenes
-# it put a delay cell after each port buffer instead, and the two cells of
-# every input along the south edge took the static drop to 1.10% (run 43).
-set stream_delay_cell HB1xp67_ASAP7_75t_R
-proc flow::port_delays {} {
-  set count 0
+# Once the tree stands, each stream input's port buffer takes the first of
+# these cells that brings its register to the hold margin with setup kept,
+# and is then held. Release 2.4's hold repair sized 401 port buffers into
+# delay cells. With func and shift repaired as scenes it put a delay cell
+# after each port buffer instead, and the two cells of every input along the
+# south edge took the static drop to 1.10% (run 43).
+set stream_delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+proc flow::size_port_delays {} {
+  set sized 0
   foreach port [get_ports {hin_valid hin_last hin_data* hin_desc*}] {
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
     if {[llength $loads] != 1} continue
     set buffer [get_cells -of_objects $loads]
     if {![string match input* [get_full_name $buffer]]} continue
-    replace_cell $buffer $::stream_delay_cell
-    incr count
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set ends [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $ends] == 0} continue
+    set chosen ""
+    foreach master $::stream_delay_cells {
+      replace_cell $buffer $master
+      set hold [tcl::mathfunc::min {*}[lmap pin $ends { get_property $pin slack_min }]]
+      set setup [tcl::mathfunc::min {*}[lmap pin $ends { get_property $pin slack_max }]]
+      if {$setup < 0} break
+      set chosen $master
+      if {$hold >= $::hold_margin} break
+    }
+    if {$chosen eq ""} {
+      set chosen [lindex $::stream_delay_cells 0]
+    }
+    replace_cell $buffer $chosen
+    set_dont_touch $buffer
+    if {$chosen ne [lindex $::stream_delay_cells 0]} {
+      incr sized
+    }
   }
-  puts "placement: $count stream inputs behind a $::stream_delay_cell"
+  puts "clock: $sized stream input port buffers sized into delay cells"
 }
 
 # clock tree and repair

@@ -29,6 +29,11 @@ proc flow::port_buffers {} {
 proc flow::port_delays {} {
 }
 
+# port buffers that a level sizes for hold once its tree stands, kept by its
+# setup.tcl
+proc flow::size_port_delays {} {
+}
+
 # routing obstructions of a level, put in once its grid stands
 proc flow::routing_obstructions {} {
 }

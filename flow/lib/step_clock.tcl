@@ -19,6 +19,7 @@ flow::read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+flow::size_port_delays
 flow::repair_setup_hold $hold_margin
 detailed_placement
 check_placement -verbose
