@@ -8,7 +8,7 @@ set clock_skew_bound {rule_bank 25 hdr_pipe 30 upf_slice 30}
 set clock_insertion {
   rule_bank {SS {220.7 247.6} FF {130.9 154.3}}
   hdr_pipe {SS {193.8 224.9} FF {112.5 128.0}}
-  upf_slice {SS {387.5 424.9} FF {248.2 270.3}}
+  upf_slice {SS {381.2 415.2} FF {237.4 260.3}}
 }
 
 # The top's balance holds the banks' registers in a window 9 ps wide, counted
