@@ -1,11 +1,7 @@
 # repair on the extracted wires, then route the changed nets again
 remove_fillers
 global_route -start_incremental
-# repair only what the routed layout misses, because on met timing the
-# repair still put 522 hold cells and took back most of the recovery
-if {$setup < 0 || $hold < $route_hold_margin} {
-  flow::repair_setup_hold $route_hold_margin
-}
+flow::repair_setup_hold $route_hold_margin
 set held [get_cells -quiet input*]
 set_dont_touch $held
 repair_timing -recover_power 100 -setup_margin $power_recovery_margin

@@ -108,8 +108,7 @@ set route_hold_margin 5
 # ask for, took hdr_pipe to 45.849 mW against release 2.1's 45.490 mW, 0.24
 # mW of it in combinational cells (run 43). The ECO therefore always runs and
 # recovers power down to this setup margin, with the port buffers held.
-# Sign-off reads hdr_pipe's setup about 1 ps above the flow's figure.
-set power_recovery_margin 6
+set power_recovery_margin 10
 
 # routing
 # M5 and M6 are under a quarter used, so a tenth of them is held back, as in
