@@ -2,10 +2,6 @@
 remove_fillers
 global_route -start_incremental
 flow::repair_setup_hold $route_hold_margin
-set held [get_cells -quiet input*]
-set_dont_touch $held
-repair_timing -recover_power 100 -setup_margin $power_recovery_margin
-unset_dont_touch $held
 detailed_placement
 global_route -end_incremental
 filler_placement $flow::fill_cells

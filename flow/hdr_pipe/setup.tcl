@@ -104,12 +104,6 @@ set clock_skew_limit 30
 set hold_margin 10
 set route_hold_margin 5
 
-# The stream inputs' delay cells, and the hold cells that both modes' scenes
-# ask for, took hdr_pipe to 45.849 mW against release 2.1's 45.490 mW, 0.24
-# mW of it in combinational cells (run 43). The ECO therefore always runs and
-# recovers power down to this setup margin, with the port buffers held.
-set power_recovery_margin 10
-
 # routing
 # M5 and M6 are under a quarter used, so a tenth of them is held back, as in
 # the bank and the top. With 15% one M4 edge in the edit window stayed over

@@ -19,12 +19,11 @@ if {[info exists balanced_tree] && $balanced_tree} {
   puts [format "routed: registers' late clock arrivals %.1f ps apart, bound %.1f ps" $spread $clock_skew_limit]
   set skew_over [expr {$spread > $clock_skew_limit}]
 }
-set recovery [info exists power_recovery_margin]
-if {$setup < 0 || $hold < $eco_hold_margin || $skew_over || $recovery} {
+if {$setup < 0 || $hold < $eco_hold_margin || $skew_over} {
   source $flow::level_dir/eco.tcl
   check_placement -verbose
 } else {
-  puts "setup met, hold at its margin or more, the tree within its bound and no power to recover, so the ECO does not run"
+  puts "setup met, hold at its margin or more and the tree within its bound, so the ECO does not run"
 }
 
 # nets that detailed routing left with a violation lose their wires and are
