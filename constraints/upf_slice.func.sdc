@@ -18,11 +18,9 @@ set_case_analysis 0 [get_ports {scan_en scan_in*}]
 
 # with scan_en low every scan flip-flop takes D, but the kit still times SI by
 # an unconditional check arc, so the shift paths are cut where they end. The
-# partitions' timing views are written with scan_en free and keep the check
-# on their scan_in pins, which inside the partitions reach only SI, and which
-# their own func constraints cut in the same way.
+# partitions' scan_in pins are fed from the slice's scan_in ports, which are
+# held low here, so their checks in the timing views see no path.
 set_false_path -to [get_pins -hierarchical */SI]
-set_false_path -to [get_pins {u_bank*/scan_in* u_hdr_pipe/scan_in*}]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -575,8 +575,8 @@ same time. A whole BUFx4 is about 25 ps, so the difference left can be up to hal
 views the tree left ``hdr_pipe`` 40.5 ps early and one BUFx4 8.1 ps, and the stream inputs kept 0.8 ps of the top's
 side in flat timing. The clock step therefore sizes the last delay buffer to the size that brings ``hdr_pipe``'s
 registers nearest the top's, and the ECO sizes it again on the routed wires. The LVT sizes from BUFx2 to BUFx6f span
-only 1.4 ps there, so the RVT BUFx2 to BUFx4 are tried as well. A BUFx4 (RVT) leaves 0.3 ps, and the stream inputs
-keep 8.4 ps of the top's side in flat timing (run 43).
+only 1.4 ps there, so the RVT BUFx2 to BUFx4 are tried as well. A BUFx4 (RVT) leaves 3.1 ps the other way, and the
+stream inputs keep 12.8 ps of the top's side in flat timing (run 43).
 
 The tree builder also clocks the banks' registers early, 46 ps ahead of the top's in release 2.3, which the banks'
 responses into the return registers paid for with 290 hold cells. The clock step puts a buffer in front of each
@@ -601,12 +601,31 @@ the banks about 18 ps further ahead (run 41).
 
 The bank's routed tree came out with its registers' late arrivals 42.1 ps apart, where the placement's estimates had
 16 ps, against the 25 ps bound (run 43). The bank's ECO therefore runs whenever that spread exceeds the bound, and
-balances the tree on the extracted wires before its repair. Each buffer of the tree and each clock gate in turn takes
-the size that narrows the spread most, over two rounds, as long as setup keeps 12 ps or what it had, if less. Without
-that floor the first balancing took the spread to 23.9 ps and setup from 23.4 to 3.8 ps. The ECO balances, repairs
-and routes twice, with a fresh extraction between, because the first reroute moved a gated branch by up to 25 ps and
-left the spread 1.6 ps over its bound. ``make check-clocks`` then reads 21.9 ps of skew at SS and 17.8 ps at FF
-(run 43).
+balances the tree on the extracted wires before its repair. Each buffer of the tree in turn takes the size that
+narrows the spread most, over two rounds, as long as setup keeps 12 ps or what it had, if less. The buffers may take
+every LVT size and the smaller RVT ones; the clock gates keep their size, because the netlist simulations model only
+the one that the wrapper instantiates. With the tree builder's six sizes alone the spread stayed at 24.7 ps, 25.1 ps on
+fresh wires. The ECO balances, repairs and routes twice, with a fresh extraction between, because the first reroute
+moved a gated branch by up to 25 ps. ``make check-clocks`` then reads 20.8 ps of skew at SS and 19.2 ps at FF (run 43).
+Balanced, the bank clocks its response registers near its mean, where release 2.4's tree clocked them among its
+latest.
+
+At the top the ECO sizes the early leaves first, since that moves the top's mean by about 3 ps, and then the delay
+buffers at the partitions' clock pins. A leaf with one or two registers may take an RVT delay cell (HB1 to HB3): the
+leaves of the spare flip-flops in the west strip and the east corner stayed 39 and 44 ps ahead of the mean at the
+smallest buffer, which read 42.3 ps of skew. The banks' buffers take RVT sizes too, for steps finer than the LVT ones
+(12.2, 22.1 and 25.3 ps at ``u_bank2`` from BUFx2 to BUFx4), and a size inside the window comes before one nearer the
+aim. The aim is 16.5 ps, 3 ps under the middle of the window, because flat timing reads each bank about 3 ps further
+ahead than the top does on its own final layout, where the bank's timing view loads the delay buffer (run 43).
+
+The top's hold repair put 152 cells, most on the banks' responses, to bring 5 endpoints of the routed top to its 10 ps
+margin, and in trials 350 and 297 cells at margins of 8 and 6 ps (run 43). The ECO therefore pads each endpoint under
+the margin at its own pin, with the first of BUFx2 (RVT) and HB1 to HB4 that brings it to the margin with setup kept
+in every scene. In ``hdr_pipe`` the repair with both modes' scenes put a delay cell after each stream input's port
+buffer, where release 2.4's had sized 401 port buffers into delay cells, and the two cells of every input along the
+south edge took the static drop to 1.10%. After the tree each stream input's port buffer therefore takes the first of
+BUFx2, HB1 and HB2 that brings its register to the hold margin with setup kept, and is held. ``hdr_pipe``'s ECO also
+always recovers power, down to 10 ps of setup, with the port buffers held.
 
 Once a tree stands, the constraints are read again with the clock propagated, so that the port budgets count from its
 mean arrival. The repair sessions after the tree, on the global routes and in the ECO time three scenes together:
@@ -1024,15 +1043,15 @@ makes the cut at SI a true false path. Release 2.4 timed scan at speed, so the c
 level          release    timed endpoints  worst setup  worst hold  ``scan_en`` network       shift-only hop cells
 =============  =========  ===============  ===========  ==========  ========================  ==========================
 ``rule_bank``  2.4        4,696            16.9 ps      13.1 ps     233 cells, 29.5 um2       35 HB, 68 other repeaters
-``rule_bank``  2.5        0                none         none        145 cells, 13.6 um2       69 HB, 94 other repeaters
+``rule_bank``  2.5        0                none         none        145 cells, 13.6 um2       59 HB, 94 other repeaters
 ``hdr_pipe``   2.4        22,056           16.1 ps      11.9 ps     448 cells, 50.6 um2       463 HB, 56 other repeaters
-``hdr_pipe``   2.5        0                none         none        486 cells, 51.3 um2       356 HB, 34 other repeaters
+``hdr_pipe``   2.5        0                none         none        486 cells, 51.4 um2       357 HB, 42 other repeaters
 ``upf_slice``  2.4        1,935            1.7 ps       16.8 ps     58 cells, 7.5 um2         52 HB, 111 other repeaters
-``upf_slice``  2.5        0                none         none        50 cells, 5.6 um2         37 HB, 129 other repeaters
+``upf_slice``  2.5        0                none         none        58 cells, 6.3 um2         4 HB, 149 other repeaters
 =============  =========  ===============  ===========  ==========  ========================  ==========================
 
 Release 2.4's ``scan_en`` repeaters were mostly SLVT, sized for 833 ps, and leaked 7.7 uW in a bank and 10.6 uW in
-``hdr_pipe`` at TT. Release 2.5's leak 0.06 uW and 0.19 uW.
+``hdr_pipe`` at TT. Release 2.5's leak 0.06 uW and 0.19 uW (run 43).
 
 ``make ir-default-activity`` estimates the bank's static drop with every cell at the timer's default activity, which
 sign-off does not measure (see `Layers and power`_), and ``make check-handoff-sdc`` loads every hand-off constraints

@@ -76,3 +76,24 @@ on both sides, or the windows are restated for their own measure. Until then ``m
 check-clocks-cases`` all failed as they must: the bank copy with its latest register's leaf buffer sized from BUFx8 to
 BUFx2 read 47.5 ps of skew before the check and failed it, the bound of 20 ps failed the bank's 22.3 ps, and a missing
 database and missing wires failed.
+
+Leads as the top's flow measures them
+-------------------------------------
+
+Since commit a8f7c1b the flat part judges the lead at SS as the top's flow measures it: the top's late mean register
+arrival less the late arrival at the partition's clock pin and its latency file, with the slice's clock driver as in
+the top's own constraints. The pin is no cell in flat timing, so its arrival is that of the top's delay buffer that
+drives it plus the wire to the pin, which the top's own session of the check measures (1.0 to 1.2 ps at the banks,
+0.8 ps at ``hdr_pipe``). Run again with the check of commit a1a93bc on the same release 2.4 databases, the leads are:
+
+=======  ===========  ===========  ===========  ===========  ================
+corner   ``u_bank0``  ``u_bank1``  ``u_bank2``  ``u_bank3``  ``u_hdr_pipe``
+=======  ===========  ===========  ===========  ===========  ================
+SS       16.5 ps      16.7 ps      18.9 ps      21.2 ps      -3.1 ps
+FF       9.2 ps       9.5 ps       12.5 ps      14.3 ps      0.7 ps
+window   15 to 24 ps  15 to 24 ps  15 to 24 ps  15 to 24 ps  -12.5 to 12.5 ps
+=======  ===========  ===========  ===========  ===========  ================
+
+Every lead passes at SS, where it is judged, and the FF figures are printed only. The skews are as above. The insertion
+delays fail against the figures that ``flow/clock_targets.tcl`` now states, which are release 2.5's (run 43).
+

@@ -31,18 +31,18 @@ hdr_pipe_1g2,bench_lookup_cycles_bank3,8
 hdr_pipe_1g2,bench_lookup_cycles_max,8
 hdr_pipe_1g2,bench_lookup_cycles_min,8
 hdr_pipe_1g2,bench_sweep_cycles_per_header,2.0751
-hdr_pipe_1g2,cell_area_um2,6028.44
+hdr_pipe_1g2,cell_area_um2,6045.41
 hdr_pipe_1g2,core_area_um2,10127.4
 hdr_pipe_1g2,die_area_um2,17735.9
-hdr_pipe_1g2,excepted_endpoints,0
-hdr_pipe_1g2,exceptions,1
-hdr_pipe_1g2,hold_slack_ns,0.011774
+hdr_pipe_1g2,excepted_endpoints,10984
+hdr_pipe_1g2,exceptions,2
+hdr_pipe_1g2,hold_slack_ns,0.008952
 hdr_pipe_1g2,period_ns,0.833
-hdr_pipe_1g2,power_mw,45.4896
-hdr_pipe_1g2,setup_slack_ns,0.006995
-hdr_pipe_1g2,synth_cells,24347
-hdr_pipe_1g2,timed_endpoints,58786
-hdr_pipe_1g2,wire_length_um,329360
+hdr_pipe_1g2,power_mw,45.8485
+hdr_pipe_1g2,setup_slack_ns,0.012627
+hdr_pipe_1g2,synth_cells,24238
+hdr_pipe_1g2,timed_endpoints,47798
+hdr_pipe_1g2,wire_length_um,334156
 hdr_pipe_eco,bench_cycles,13913
 hdr_pipe_eco,bench_cycles_per_header,2
 hdr_pipe_eco,bench_headers,6000
@@ -97,18 +97,18 @@ rule_bank_1g2,bench_lookup_cycles_bank3,8
 rule_bank_1g2,bench_lookup_cycles_max,8
 rule_bank_1g2,bench_lookup_cycles_min,8
 rule_bank_1g2,bench_sweep_cycles_per_header,2.0751
-rule_bank_1g2,cell_area_um2,2035.95
-rule_bank_1g2,core_area_um2,13567
-rule_bank_1g2,die_area_um2,15821.7
-rule_bank_1g2,excepted_endpoints,0
-rule_bank_1g2,exceptions,1
-rule_bank_1g2,hold_slack_ns,0.011523
+rule_bank_1g2,cell_area_um2,2021.65
+rule_bank_1g2,core_area_um2,13562.2
+rule_bank_1g2,die_area_um2,15816.7
+rule_bank_1g2,excepted_endpoints,2337
+rule_bank_1g2,exceptions,2
+rule_bank_1g2,hold_slack_ns,0.011287
 rule_bank_1g2,period_ns,0.833
-rule_bank_1g2,power_mw,37.6738
-rule_bank_1g2,setup_slack_ns,0.017085
-rule_bank_1g2,synth_cells,11361
-rule_bank_1g2,timed_endpoints,13943
-rule_bank_1g2,wire_length_um,190984
+rule_bank_1g2,power_mw,37.7492
+rule_bank_1g2,setup_slack_ns,0.028713
+rule_bank_1g2,synth_cells,11396
+rule_bank_1g2,timed_endpoints,11604
+rule_bank_1g2,wire_length_um,191375
 upf_slice,bench_cycles,13913
 upf_slice,bench_cycles_per_header,2
 upf_slice,bench_headers,6000
@@ -143,21 +143,21 @@ upf_slice_1g2,bench_lookup_cycles_bank3,8
 upf_slice_1g2,bench_lookup_cycles_max,8
 upf_slice_1g2,bench_lookup_cycles_min,8
 upf_slice_1g2,bench_sweep_cycles_per_header,2.0751
-upf_slice_1g2,cell_area_um2,770.32
+upf_slice_1g2,cell_area_um2,779.418
 upf_slice_1g2,core_area_um2,108571
 upf_slice_1g2,die_area_um2,110006
-upf_slice_1g2,excepted_endpoints,4
-upf_slice_1g2,exceptions,5
+upf_slice_1g2,excepted_endpoints,956
+upf_slice_1g2,exceptions,7
 upf_slice_1g2,header_rate_mpps,600.24
-upf_slice_1g2,hold_slack_ns,0.012136
+upf_slice_1g2,hold_slack_ns,0.003917
 upf_slice_1g2,lookup_cycles_spread,0
 upf_slice_1g2,max_delays_ns,1
 upf_slice_1g2,period_ns,0.833
-upf_slice_1g2,power_mw,199.744
-upf_slice_1g2,setup_slack_ns,0.021662
-upf_slice_1g2,synth_cells,3211
-upf_slice_1g2,timed_endpoints,9143
-upf_slice_1g2,wire_length_um,137640
+upf_slice_1g2,power_mw,200.421
+upf_slice_1g2,setup_slack_ns,0.025187
+upf_slice_1g2,synth_cells,3203
+upf_slice_1g2,timed_endpoints,8175
+upf_slice_1g2,wire_length_um,139343
 upf_slice_eco,bench_cycles,13913
 upf_slice_eco,bench_cycles_per_header,2
 upf_slice_eco,bench_headers,6000

@@ -108,6 +108,15 @@ to = ["u_reset_sync.first_stage"]
 modes = ["func"]
 reason = "asynchronous reset, synchronized by two flops at the top and distributed from registers"
 
+# shift times scan_en as a signal, so the synchronizer's D input is live
+# there too, while the tester holds rst_n
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+modes = ["shift"]
+reason = "asynchronous reset into the same two-flop synchronizer, which shift times with scan_en free"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
