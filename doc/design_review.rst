@@ -542,8 +542,9 @@ sizing decision of the plan.
        they keep the ``scan_in`` checks, and the top's ``func`` times the paths into every partition's ``scan_in``
        at 833 ps.
      - high
-     - The views are written from mode ``shift``, and the top's ``func`` cuts the paths to the partitions'
-       ``scan_in`` pins, which inside a partition reach only SI.
+     - The views are written from mode ``shift``. The top feeds the partitions' ``scan_in`` pins from the slice's
+       ``scan_in`` ports, which its ``func`` holds low, so no path reaches their checks there. A false path to them
+       was dropped, because sign-off found it matching no path (run 43).
      - sign-off of ``upf_slice`` in ``shift`` at SS and FF, which times the paths into every partition's
        ``scan_in``; ``make check-scan-paths`` at the top, which finds none in ``func``
    * - M2

@@ -166,8 +166,8 @@ well as the shift itself.
 
 The timing views of every level are written from mode ``shift``'s constraints, with ``scan_en`` free, so that they
 keep the scan pins' arcs and checks, and one view a corner serves both modes. A DPU that times the slice's view in
-``func`` must therefore hold ``scan_en`` low and cut the paths into ``scan_in``, as the slice's own constraints do
-at its partitions.
+``func`` must therefore hold ``scan_en`` low and either hold ``scan_in`` low, as the slice's own constraints do, or
+cut the paths into it.
 
 Port budgets
 ------------

@@ -200,8 +200,8 @@ shift  100 MHz    ``scan_en`` high, every chain shifts one bit a cycle
 Mode ``func`` holds ``scan_en`` and ``scan_in`` low by case analysis at every level. ``scan_in`` then reaches only SI
 and has no function, and is held low so that no path starts at it. The kit's SDFH times SI by an unconditional check
 beside the two that depend on SE, so case analysis alone leaves every SI timed (all 2,339 of release 2.4's bank).
-``func`` therefore cuts the paths to every SI pin, and at the top also to the partitions' ``scan_in`` pins, whose
-timing views keep their checks. ``scan_out`` keeps its ``func`` output delay and hold check, because the last register
+``func`` therefore cuts the paths to every SI pin. The partitions' ``scan_in`` pins, whose timing views keep their
+checks, are fed at the top from the slice's ``scan_in`` ports, so no path reaches them in ``func``. ``scan_out`` keeps its ``func`` output delay and hold check, because the last register
 of a chain still drives it. Mode ``shift`` times ``scan_en`` as a signal at 100 MHz, with ``scan_in`` and
 ``scan_out``, so that its change around the capture edge is checked too (see `Budgets`_). The timing views are
 written from ``shift``'s constraints, with ``scan_en`` free, and one view a corner serves both of the top's modes.

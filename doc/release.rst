@@ -1,5 +1,24 @@
-Gwyniad-UPF release 2.4
+Gwyniad-UPF release 2.5
 =======================
+
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4's RTL with each mode timed as the plan runs it. Mode ``func`` holds ``scan_en`` and
+``scan_in`` low and cuts the shift paths at SI, so no path of the test network is timed at 833 ps, and mode ``shift``
+times ``scan_en`` as a signal at 100 MHz with budgets of its own at the partitions' scan pins. Hold is repaired with
+``func`` at SS and FF and ``shift`` at FF loaded together after the tree, on the global routes and in the ECO. The
+bank's ECO balances its routed tree, the top's ECO pads hold at the endpoints that need it and gives single-register
+leaves delay cells, and ``hdr_pipe`` sizes its stream inputs' port buffers into delay cells. ``make check-clocks`` and
+``make check-scan-paths`` are new checks of the project's own, run by ``make signoff`` with their bad inputs. Run 42
+records release 2.4's shift paths in ``func``, and run 43 the builds of release 2.5.
+
+Every level of the candidate build gives SIGNOFF PASS (run 43), and flat timing, ``make check-clocks``, ``make
+check-scan-paths`` and ``make check-port-buffers`` pass on it. Three targets of the project's own are missed:
+``hdr_pipe`` draws 45.849 mW against release 2.1's 45.490 mW (``make check-targets``), global routing after the tree
+leaves one track over on one M6 edge in the bank and at the top (``make check-floorplan-LEVEL``), and the top's hold at
+FF reads +3.9 ps at sign-off, on the timestamp inputs, under the 5 ps margin. No release run was made, so release 2.5
+is not released, and release 2.4 stays the released design.
 
 Release 2.4
 -----------

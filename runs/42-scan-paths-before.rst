@@ -1,5 +1,5 @@
 Run 42: the shift paths that release 2.4 times in mode func
-==========================================================
+===========================================================
 
 ``make scan-paths-report`` and ``make check-scan-paths`` (commit e67d566) were run on release 2.4's final databases
 of all three levels, the same databases as run 40's, with release 2.4's constraints. In mode ``func`` those
@@ -13,16 +13,16 @@ Timed endpoints
 
 Each cell gives the endpoints and, in parentheses, the worst slack in ps.
 
-=============  ======  ============  =========  ============  ============  ==========  ===============  =======
-level          corner  ``scan_en``   ``scan_in``  flop SI     flop SE       gate SE     partition pins   total
-=============  ======  ============  =========  ============  ============  ==========  ===============  =======
-``rule_bank``  SS      2357 (16.9)   2 (57.8)   2339 (57.8)   2339 (16.9)   18 (37.6)   none             4696
-``rule_bank``  FF      2357 (24.8)   2 (15.0)   2339 (13.1)   2339 (24.8)   18 (89.2)   none             4696
-``hdr_pipe``   SS      11068 (16.1)  4 (69.4)   10988 (69.4)  10988 (61.3)  80 (16.1)   none             22056
-``hdr_pipe``   FF      11068 (39.3)  4 (25.9)   10988 (11.9)  10988 (39.3)  80 (94.9)   none             22056
-``upf_slice``  SS      967 (1.7)     16 (95.6)  956 (194.2)   956 (104.9)   6 (72.6)    17 (1.7)         1935
-``upf_slice``  FF      967 (32.7)    16 (19.0)  956 (16.8)    956 (32.7)    6 (148.4)   17 (69.4)        1935
-=============  ======  ============  =========  ============  ============  ==========  ===============  =======
+=============  ======  ============  ===========  ============  ============  =========  ==============  =====
+level          corner  ``scan_en``   ``scan_in``  flop SI       flop SE       gate SE    partition pins  total
+=============  ======  ============  ===========  ============  ============  =========  ==============  =====
+``rule_bank``  SS      2357 (16.9)   2 (57.8)     2339 (57.8)   2339 (16.9)   18 (37.6)  none            4696
+``rule_bank``  FF      2357 (24.8)   2 (15.0)     2339 (13.1)   2339 (24.8)   18 (89.2)  none            4696
+``hdr_pipe``   SS      11068 (16.1)  4 (69.4)     10988 (69.4)  10988 (61.3)  80 (16.1)  none            22056
+``hdr_pipe``   FF      11068 (39.3)  4 (25.9)     10988 (11.9)  10988 (39.3)  80 (94.9)  none            22056
+``upf_slice``  SS      967 (1.7)     16 (95.6)    956 (194.2)   956 (104.9)   6 (72.6)   17 (1.7)        1935
+``upf_slice``  FF      967 (32.7)    16 (19.0)    956 (16.8)    956 (32.7)    6 (148.4)  17 (69.4)       1935
+=============  ======  ============  ===========  ============  ============  =========  ==============  =====
 
 The top's worst is ``scan_en`` into ``u_bank3/scan_en``, with 1.7 ps of setup at SS. The bank's ``scan_en`` reaches
 the upper banks through seven repeaters and used 455 ps of the top's side in release 2.4's budgets.

@@ -1,5 +1,5 @@
 Run 43: release 2.5, each mode timed as the plan runs it
-=======================================================
+========================================================
 
 Run 43 is the series of builds from commit b300c6f to commit 934823c that made release 2.5, each level built from
 synthesis with ``make handoff`` and checked with the project's own targets, and the sign-off runs with ``--record``
@@ -9,8 +9,8 @@ Constraints
 -----------
 
 Mode ``func`` at every level holds ``scan_en`` and ``scan_in`` low by case analysis and cuts the shift paths with a
-false path to the SI pins, because the kit's SDFH cells keep an unconditional check on SI (run 42). The top also cuts
-the partitions' ``scan_in`` pins, whose checks the timing views keep for mode ``shift``. ``scan_out`` keeps its output
+false path to the SI pins, because the kit's SDFH cells keep an unconditional check on SI (run 42). A false path to the partitions' ``scan_in`` pins at the top was dropped, because sign-off's exceptions check
+found it matching no path: the slice's ``scan_in`` ports feed those pins, and ``func`` holds them low. ``scan_out`` keeps its output
 delay and hold check. Mode ``shift`` times ``scan_en``, ``scan_in`` and ``scan_out`` at 100 MHz, with 1,000 ps for
 the top's side of each partition scan pin. The views are written from mode ``shift``. ``make check-scan-paths`` finds
 no timed shift path in ``func`` at any level and corner, and every scan enable at 0 by constant propagation (11,068 in
@@ -94,10 +94,25 @@ and the memories 0.049 mW. Power recovery in ``hdr_pipe``'s ECO, to 10 ps and to
 45.759 and 45.693 mW, and at 6 ps the flow's setup fell to 3.3 ps, so it was taken back (commit 934823c). The build
 before the port buffers were sized drew 45.625 mW but failed the drop. ``make check-targets`` fails on this figure.
 
+Sign-off
+--------
+
+Sign-off with ``--record`` on the last build (``runs/signoff/*_1g2.txt``): SIGNOFF PASS at all three levels. Bank
+37.749 mW, +28.7 ps setup, +11.3 ps hold, 26.2 ps of skew by sign-off's own figure; ``hdr_pipe`` 45.849 mW, +12.6 ps,
++9.0 ps, 22.0 ps, drop 0.65%; top +25.2 ps, +3.9 ps, 14.5 ps, drop 1.53%, slice 200.421 mW, of which 3.576 mW are the
+top's own cells. The top's hold at FF is on the timestamp inputs, whose delay cells and nets repair must not change;
+the flow read them 7.4 ps and sign-off 3.9 ps, as release 2.4 noted 2 to 6 ps between the two on the west edge.
+``make check-floorplan-rule_bank`` and ``make check-floorplan-upf_slice`` fail: the global route after repair on the
+global routes leaves one M6 edge one track over the adjusted capacity (at (115.1, 12.5) um in the bank), with free
+tracks left, which detailed routing cleared.
+
 Open
 ----
 
 - ``hdr_pipe``'s power, 45.849 mW against 45.490 mW.
+- One track over on one M6 edge after the tree, in the bank and at the top.
+- The top's hold at FF, +3.9 ps at sign-off against the 5 ps margin.
+- The bank's skew by sign-off's own figure, 26.2 ps, where ``make check-clocks`` reads 20.8 ps against 25 ps.
 - The top's tree builder still leaves single-register leaves near the root far ahead of its mean, which the ECO
   covers with delay cells.
 - The views' clock pins load the banks' delay buffers about 3 ps differently from the banks themselves.

@@ -116,6 +116,12 @@ run                                  commit   level          stage reached    se
 41-clock-checks.rst                  dee0a01  ``rule_bank``  clock checks     not measured        not measured  not measured       not measured  not measured  not measured       not measured
 41-clock-checks.rst                  dee0a01  ``hdr_pipe``   clock checks     not measured        not measured  not measured       not measured  not measured  not measured       not measured
 41-clock-checks.rst                  dee0a01  ``upf_slice``  clock checks     not measured        not measured  not measured       not measured  not measured  not measured       not measured
+42-scan-paths-before.rst             e67d566  ``rule_bank``  scan paths       not measured        not measured  not measured       not measured  not measured  not measured       not measured
+42-scan-paths-before.rst             e67d566  ``hdr_pipe``   scan paths       not measured        not measured  not measured       not measured  not measured  not measured       not measured
+42-scan-paths-before.rst             e67d566  ``upf_slice``  scan paths       not measured        not measured  not measured       not measured  not measured  not measured       not measured
+43-modes-as-run.rst                  934823c  ``rule_bank``  sign-off         +28.7               0             +11.3              1             0             171.342 x 92.340   59.3%
+43-modes-as-run.rst                  934823c  ``hdr_pipe``   sign-off         +12.6               0             +9.0               0             0             184.518 x 96.120   59.7%
+43-modes-as-run.rst                  934823c  ``upf_slice``  sign-off         +25.2               0             +3.9               1             0             366.066 x 300.510  3.1%
 ===================================  =======  =============  ===============  ==================  ============  =================  ============  ============  =================  ============
 
 Run 01 gives synthesis's own slack estimate, by ideal clocks and wires estimated by fan-out, and the top's figure
@@ -185,7 +191,7 @@ Sign-off
 Sign-off results are recorded by the sign-off command itself. Each level's report, with every check and its verdict,
 is written to ``runs/signoff/``, and the run's main figures to ``runs/signoff.csv``, under the name of the
 configuration (``rule_bank_1g2`` and so on for release 2.0). ``rule_bank_1g2.txt``, ``hdr_pipe_1g2.txt`` and
-``upf_slice_1g2.txt`` are run 40's, release 2.4's levels. ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
+``upf_slice_1g2.txt`` are run 43's, release 2.5's levels. ``rule_bank.txt``, ``hdr_pipe_eco.txt`` and
 ``upf_slice_eco.txt`` are run 17's, the released design of release 1.2, and ``hdr_pipe.txt`` and ``upf_slice.txt``
 stay run 12's, release 1.1's levels. A later sign-off run fails its record check when one of those figures moves by
 more than 2% from the file (a slack by more than 2% of the period), so the file is written again and committed after a

@@ -147,7 +147,7 @@ upf_slice_1g2,cell_area_um2,779.418
 upf_slice_1g2,core_area_um2,108571
 upf_slice_1g2,die_area_um2,110006
 upf_slice_1g2,excepted_endpoints,956
-upf_slice_1g2,exceptions,7
+upf_slice_1g2,exceptions,6
 upf_slice_1g2,header_rate_mpps,600.24
 upf_slice_1g2,hold_slack_ns,0.003917
 upf_slice_1g2,lookup_cycles_spread,0
