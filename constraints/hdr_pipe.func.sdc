@@ -18,7 +18,12 @@ set_case_analysis 0 [get_ports {scan_en scan_in*}]
 
 # with scan_en low every scan flip-flop takes D, but the kit still times SI by
 # an unconditional check arc, so the shift paths are cut where they end
-set_false_path -to [get_pins -hierarchical */SI]
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+  # the shift paths end at SI, which scan_en low deselects; a synthesized
+  # netlist holds no scan flip-flop yet
+  set_false_path -to $scan_inputs
+}
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -20,7 +20,12 @@ set_case_analysis 0 [get_ports {scan_en scan_in*}]
 # an unconditional check arc, so the shift paths are cut where they end. The
 # partitions' scan_in pins are fed from the slice's scan_in ports, which are
 # held low here, so their checks in the timing views see no path.
-set_false_path -to [get_pins -hierarchical */SI]
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+  # the shift paths end at SI, which scan_en low deselects; a synthesized
+  # netlist holds no scan flip-flop yet
+  set_false_path -to $scan_inputs
+}
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
