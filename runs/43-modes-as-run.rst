@@ -106,6 +106,10 @@ the flow read them 7.4 ps and sign-off 3.9 ps, as release 2.4 noted 2 to 6 ps be
 global routes leaves one M6 edge one track over the adjusted capacity (at (115.1, 12.5) um in the bank), with free
 tracks left, which detailed routing cleared.
 
+The layout picture of the top is ``runs/43/upf_slice_gds.png``. Commit 17dc887 guards the false path to SI for
+synthesized netlists, which CI's early sign-off reads before scan insertion. Rebuilt from that commit, every level's
+final database is bit for bit run 43's. CI (``.ci/run``, empty HOME) then passed 14 steps in 16 min 20 s.
+
 Open
 ----
 

@@ -7,7 +7,7 @@ the winning rule and runs its two-rate meter, and removes or builds the tunnel h
 cores. It is built in ASAP7 in three levels: the top `upf_slice`, the header pipeline `hdr_pipe`, and the rule bank
 `rule_bank`, placed four times from one abstract, with 32 SRAM macros in all.
 
-<img src="runs/40/upf_slice_gds.png" width="360" alt="upf_slice GDS: four banks around the spine, hdr_pipe on the south edge">
+<img src="runs/43/upf_slice_gds.png" width="360" alt="upf_slice GDS: four banks around the spine, hdr_pipe on the south edge">
 
 ## Release 2.5
 
@@ -44,7 +44,7 @@ Release 2.4's figures are run 40's, release 2.3's run 36's. Sources are sign-off
 | equivalence | every compare point proved | every point of every level | every point of every level | sign-off `rtl`, `equiv` |
 | global route | no overflow after placement or the tree | **1 track on one M6 edge after the tree in the bank and at the top (miss)** | none | `check-floorplan-LEVEL` |
 | sign-off | SIGNOFF PASS at every level | PASS at all three levels (run 43) | PASS at all three levels | `signoff` |
-| CI | about 20 minutes | see doc/release.rst | 14 passed in 962 s | `.ci/run` |
+| CI | about 20 minutes | 14 passed in 980 s (17dc887) | 14 passed in 962 s | `.ci/run` |
 
 ## Building and testing
 
