@@ -108,7 +108,8 @@ tracks left, which detailed routing cleared.
 
 The layout picture of the top is ``runs/43/upf_slice_gds.png``. Commit 17dc887 guards the false path to SI for
 synthesized netlists, which CI's early sign-off reads before scan insertion. Rebuilt from that commit, every level's
-final database is bit for bit run 43's. CI (``.ci/run``, empty HOME) then passed 14 steps in 16 min 20 s.
+final database is bit for bit run 43's, and sign-off's sdc, exceptions and constrained checks pass at every level
+with it. CI (``.ci/run``, empty HOME) then passed 14 steps in 16 min 20 s.
 
 Open
 ----
