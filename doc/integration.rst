@@ -231,12 +231,15 @@ up to 497.7 ps into a bank's ``scan_in`` and 466.9 ps out of its ``scan_out``.
 Reset
 -----
 
-``rst_n`` is asynchronous and active low, and it is synchronized once at the top. There is one reset domain. Every
-level enters reset in the same cycle, 3 or 4 cycles after ``rst_n`` falls, and the flip-flops reset synchronously, so
+``rst_n`` is asynchronous and active low, and it is synchronized once at the top. It must be low at two or more rising
+edges of ``clk``, because it reaches only the D input of a two-flop synchronizer, and a pulse that spans one edge can be
+missed when its fall meets that edge. There is one reset domain. Every level enters reset in the same cycle, the fourth
+cycle after the first rising edge of ``clk`` at which ``rst_n`` is low, and the flip-flops reset synchronously, so
 ``clk`` must run while ``rst_n`` is low. From that cycle until each bank has cleared its tag, counter and meter
-memories (256 cycles after reset ends), ``hin_ready`` and ``hout_valid`` are low, and no transfer completes while logic
-behind the ports is in reset. A header whose beat 0 was accepted before reset is lost, and one whose beat 0 had left
-on ``hout`` ends without beat 1. ``ts_ns`` must count nanoseconds synchronously to ``clk``.
+memories, ``hin_ready`` and ``hout_valid`` are low, and no transfer completes while logic behind the ports is in reset.
+``hin_ready`` rises 264 cycles after the first rising edge of ``clk`` at which ``rst_n`` is high. A header whose beat 0
+was accepted before reset is lost, and one whose beat 0 had left on ``hout`` ends without beat 1. ``ts_ns`` must count
+nanoseconds synchronously to ``clk``.
 
 Scan
 ----

@@ -96,18 +96,20 @@ Header input
 Every header is exactly two beats. ``hin_ready`` is driven from a register and is high in an even cycle only when the
 slice can take a whole header, and then in the following odd cycles until beat 1 has been accepted. Beat 0 is therefore
 accepted only in even cycles and beat 1 only in odd cycles, and a source that holds ``hin_valid`` high gets one header
-every two cycles. ``hin_ready`` stays low for beat 0 in one even cycle when a bank asks for a sweep slot.
+every two cycles. ``hin_ready`` stays low for beat 0 in one even cycle when a bank asks for a sweep slot. At most 19
+headers are between beat 0 accepted and beat 1 sent on ``hout``.
 
-A beat in the beat-0 position that carries ``hin_last`` is accepted and dropped. The second beat of a header ends it,
-whatever ``hin_last`` says. ``hin_ready`` stays low until every bank has finished its clear after reset.
+A beat in the beat-0 position that carries ``hin_last`` is accepted and dropped. It takes no credit, and a beat 0 can
+be accepted in the next even cycle. The second beat of a header ends it, whatever ``hin_last`` says. ``hin_ready``
+stays low until every bank has finished its clear after reset.
 
 Header output
 ~~~~~~~~~~~~~
 
 Headers leave in the order in which they arrived, configuration answers included, as two beats with ``hout_last`` on
-beat 1. ``hout_ready`` drives the load enable of the output register directly, so the slice holds a beat for as long
-as ``hout_ready`` is low and moves on in the cycle after it is seen high. ``hout_valid`` may fall between beat 0 and
-beat 1 of a header.
+beat 1. The output register loads when ``hout_ready`` is high or it holds no beat, so the slice holds a beat for as
+long as ``hout_ready`` is low and moves on in the cycle after it is seen high. ``hout_valid`` may fall between beat 0
+and beat 1 of a header.
 
 With ``hout_ready`` high and no header queued ahead of it, beat 0 of a header leaves in cycle ``a1 + 29``, where
 ``a1`` is the cycle in which its beat 1 was accepted. Of these 29 cycles, 8 are the lookup from the request register in
@@ -116,14 +118,15 @@ With ``hout_ready`` high and no header queued ahead of it, beat 0 of a header le
 Reset
 ~~~~~
 
-There is one reset domain. ``rst_n`` is synchronized at the top, and every level enters reset in the same cycle, 3 or
-4 cycles after ``rst_n`` falls. From that cycle until each bank has cleared its memories, ``hin_ready`` and
-``hout_valid`` are low, so that no transfer completes while any logic behind the ports is in reset. A header whose
-beat 0 was accepted before reset is lost, and a header whose beat 0 had left on ``hout`` ends there, without beat 1.
+There is one reset domain. ``rst_n`` is synchronized at the top and must be low at two or more rising edges of
+``clk``. Every level enters reset in the same cycle, the fourth cycle after the first rising edge of ``clk`` at which
+``rst_n`` is low. From that cycle until each bank has cleared its memories, ``hin_ready`` and ``hout_valid`` are low,
+so that no transfer completes while any logic behind the ports is in reset. A header whose beat 0 was accepted before
+reset is lost, and a header whose beat 0 had left on ``hout`` ends there, without beat 1.
 
 Reset clears all control state (valid bits, counters, state machines and settings). Data registers and the memories are not reset. After reset each bank writes zero to every row of its tag,
-counter and meter memories, which takes 256 cycles, and ``hin_ready`` rises in the first even cycle after every bank
-is ready.
+counter and meter memories, which takes 256 cycles, and ``hin_ready`` rises in cycle 260, 264 cycles after the first
+rising edge of ``clk`` at which ``rst_n`` is high.
 
 Timestamp
 ~~~~~~~~~

@@ -116,10 +116,11 @@ responses keep the parity of their requests.
 Because each top hop is one register stage wherever the bank stands, the latency is 8 cycles for all four banks by
 construction. Distance only has to fit the top's share of the port budget (see `Budgets`_).
 
-``hdr_pipe`` admits at most 16 headers between acceptance and the last output beat. At full rate a header holds its
-credit for 32 cycles, from beat 0 accepted to beat 1 sent, so 16 credits are exactly enough only if the ``hin_ready``
-register takes a credit back in the cycle in which the last beat leaves. One more register in that loop would lose
-one header slot in 17.
+``hdr_pipe`` has 16 credits. A header takes one when its beat 0 is accepted and returns it when its read from the
+delay memory lands in one of the edit stage's two windows, and a window is freed when beat 1 enters the output
+register. At most 19 headers are therefore between beat 0 accepted and beat 1 sent: 16 with credits, two in the edit
+windows and one whose beat 1 waits in the output register. At full rate with ``hout_ready`` high the credit returns in
+cycle ``a1 + 28``, 29 cycles after it was taken, so the credits never hold back the input.
 
 Memories
 --------

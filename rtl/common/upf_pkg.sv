@@ -169,7 +169,7 @@ package upf_pkg;
   localparam int UPDATE_REQUEST_CYCLE = 9;
   localparam int COLOR_CYCLE = 17;
 
-  // credits: headers between acceptance and the last output beat
+  // credits: headers between beat 0 accepted and an edit window
   localparam int CREDITS = 16;
 
 endpackage

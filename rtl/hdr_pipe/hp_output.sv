@@ -15,7 +15,7 @@ module hp_output (
   output logic [63:0]  hout_desc
 );
 
-  // hout_ready is the load enable itself, never a registered copy
+  // the load enable takes hout_ready itself, never a registered copy
   logic valid_q;
   logic load;
 
