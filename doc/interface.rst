@@ -154,7 +154,7 @@ The parser reads the valid part of the window (``in_valid`` bytes, ``b[0]`` to `
    fragment. Otherwise it is unparsed. The TEID is ``b[32:35]``, the QFI ``b[42] & 0x3f``, the outer address the
    outer destination ``b[16:19]``, and the key address the inner source ``b[56:59]``. The inner protocol is
    ``b[53]``. For TCP (6) and UDP (17) the ports are ``b[64:65]`` and ``b[66:67]`` and ``in_valid >= 68`` is needed,
-   and for other protocols both ports are 0.
+   or the packet is unparsed, and for other protocols both ports are 0.
 #. Any other IPv4 packet is a downlink packet. TEID and QFI are 0, the outer address for the hash and the key address
    are both the destination ``b[16:19]``. For TCP and UDP the ports are ``b[20:21]`` and ``b[22:23]`` and
    ``in_valid >= 24`` is needed, or the packet is unparsed, and for other protocols both ports are 0.
@@ -255,14 +255,24 @@ three-colour meter, colour-blind, as follows, with ``t`` the packet's meter time
    Otherwise it is green and both ``Tp`` and ``Tc`` lose ``length``.
 #. ``last = t``.
 
-Each bank also sweeps its rows in order, in header slots that it does not use. A sweep step refills both halves of a
-row to the current meter time with the rates of their actions, as step 1 and 3 above. Because refill adds up, a sweep
-step never changes the colour of a later packet, and the only visible effect is that a meter word read shows the
-refill up to the sweep time. It keeps ``dt`` below 2^23 for every row, so that an idle meter never aliases.
+Software that changes a rule's rates or sets its meter bit writes the rule's meter word afterwards. As ``last`` it
+writes the meter time (``ts_ns`` bits 29:6) at which it sends the write, or a little earlier, because a ``last`` ahead
+of the meter time gives a ``dt`` near 2^24 and fills both buckets.
+
+Each bank also sweeps its rows in order. A sweep step reads the rates of a row's actions in an even cycle in which the
+bank has no lookup and no key, tag or action access. It refills the row in the first odd cycle, three or more cycles
+after the read, in which the bank has no update and no counter or meter access, and that cycle may belong to a later
+header slot. Unused header slots between the read and the refill make no further step. A sweep step refills each half
+of the row whose action enables the meter, to the current meter time with the rates of that action, as step 1 and 3
+above. Because refill adds up, a sweep step never changes the colour of a later packet, and the only visible effect
+is that a meter word read shows the refill up to the sweep time. It keeps ``dt`` below 2^23 for every half whose
+meter is enabled, so that an idle meter never aliases.
 
 A bank that has made no sweep progress for ``2^N`` header slots (N in register 7) raises ``sweep_due``, and
-``hdr_pipe`` then leaves one header slot empty, which gives that bank a free lookup cycle to read the rates and a
-free update cycle nine cycles later to refill the row.
+``hdr_pipe`` then leaves one header slot empty, which gives every bank an even cycle and, nine cycles later, an odd
+cycle with no access. A bank sees a header slot eight cycles after ``hin`` does, because the lookup of a header whose
+beat 0 is accepted in cycle ``c`` enters the bank in cycle ``c + 8``. Counted at ``hin`` in this way, ``hin_ready``
+stays low for beat 0 at most 7 header slots after the bank's ``2^N``-th slot without progress.
 
 Configuration packets
 ---------------------
@@ -285,7 +295,8 @@ bytes   field
 The answer is the command's window with byte 5 set, and for a read that is done, bytes 16 to 31 replaced by the
 word. A register read returns the register in bits 31:0 of the word and zero above. Its output
 descriptor has config set, reason 7, ``wlen`` and ``rlen`` 32 and the command's handle. A command with another
-operation, a target, bank or register number out of range, or a half above 1 is refused and changes nothing.
+operation, a target, bank or register number out of range, or a half above 1 is refused and changes nothing. A
+register command does not read the bank byte.
 
 A counter or meter write changes only the named half of the row, to bytes 24 to 31 of the data, and keeps the other half
 as the bank last wrote it. A counter or meter read returns the whole row.
@@ -302,7 +313,8 @@ Registers
 number   name          reset   function
 =======  ============  ======  ================================================================
 0 to 6   local_addr    0       local IPv4 addresses for uplink packets, bits 31:0
-7        sweep_limit   19      N, bits 4:0; values below 4 act as 4 and above 19 as 19
+7        sweep_limit   19      N, bits 4:0; values below 4 act as 4 and above 19 as 19, and a read returns
+                               N as written, with zero above bit 4
 8        status        -       read only: bit 0 crossbar collision seen since reset, bit 1 all banks ready
 =======  ============  ======  ================================================================
 

@@ -168,25 +168,30 @@ bypass, the refill, the colour decision and the token subtraction back to that r
 cycles, and it cannot be lengthened. The update unit is placed under C and M so that no long wire enters the loop.
 
 The meter time is 24 bits of 64 ns, so it wraps after 2^24 x 64 ns = 1.074 s, and an elapsed time is right only while
-it is shorter than that. The sweep keeps every row within half the wrap (2^23 ticks, 0.537 s). A sweep step needs a
-header slot in which its bank is not a candidate. The bank reads the rates from A0 and A1 in that slot's lookup cycle,
-holds them, and refills both halves of the row in the slot's update cycle nine cycles later, which is free because the
-packet of that slot went to other banks.
+it is shorter than that. The sweep keeps every metered half within half the wrap (2^23 ticks, 0.537 s). A sweep step
+reads the rates from A0 and A1 in an even cycle in which the bank has no lookup and no key, tag or action access, and
+holds them. It refills the row in the first odd cycle, three or more cycles after the read, in which the bank has no
+update and no counter or meter access, and that cycle may belong to a later header slot. Unused slots between the two
+make no further step.
 
 A bank whose sweep has not advanced for 2^N header slots (N = 19 at reset) raises ``sweep_due``, and ``hdr_pipe`` leaves
-one header slot empty. Under the worst load a bank therefore advances one row every 2^19 slots. A header slot is two
-cycles, 1.667 ns at 1.2 GHz, so a full pass over 256 rows takes 256 x 2^19 x 1.667 ns = 224 ms, or 2^21.74 ticks,
-well under the 2^23 bound. The empty slot frees every bank at once, so at most one slot in 2^19 + 1 is lost
-(1.9 ppm), even when the two candidate banks of one elephant flow are both saturated.
+one header slot empty. That slot gives every bank an even cycle and, nine cycles later, an odd cycle with no access.
+Counted at ``hin``, it comes at most 7 slots after the bank's 2^N-th slot without progress, and the refill that it
+allows ends in time for the bank to count again from the seventh slot after it. Under the worst load a bank therefore
+advances one row every 2^19 + 13 slots. A header slot is two cycles, 1.667 ns at 1.2 GHz, so a full pass over 256
+rows takes 256 x (2^19 + 13) x 1.667 ns = 224 ms, or 2^21.74 ticks, well under the 2^23 bound. The empty slot frees
+every bank at once, so at most one slot in 2^19 + 1 is lost (1.9 ppm), even when the two candidate banks of one
+elephant flow are both saturated.
 
 The banks take any value of register 7 above 19 as 19. The limit was set at 1.0 GHz, where a pass at N = 20 took
 2^23 ticks and reached the bound. At 1.2 GHz it would take 2^22.74 ticks and stay under the bound, and only N = 21
 (2^23.74 ticks) would exceed it. The RTL keeps the limit at 19, which is now one step more cautious than the clock
 needs.
 
-The sweep leaves the colours unchanged only while a rule's rates stay the same, because a step refills the time
-before it with the rates it read. Software that changes the rates of a live rule must write the rule's meter word
-afterwards, so that later colours do not depend on when the sweep passed.
+The sweep leaves the colours unchanged only while a rule's rates stay the same and its meter stays enabled, because a
+step refills the time before it with the rates it read and refills only the halves whose action enables the meter.
+Software that changes a rule's rates or sets its meter bit must therefore write the rule's meter word afterwards
+(*Gwyniad-UPF interface*, Counters and meters), so that later colours do not depend on when the sweep passed.
 
 Clocks, resets and modes
 ------------------------
