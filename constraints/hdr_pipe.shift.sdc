@@ -40,13 +40,11 @@ set_input_delay {*}$outside -max 512 [get_ports hout_ready]
 # pads them for 15 ps.
 set_input_delay {*}$outside -min -15 [get_ports {hin_valid hin_last hin_data* hin_desc* hout_ready}]
 
-# the top's port buffer adds at least 10 ps at FF before the slice's pin, so
-# the slice's own hold requirement is left to the top's repair. With 0 here
-# both levels padded the same outputs, and a stream output took a delay cell
-# at each level (run 07). The outputs leave this partition's output registers
-# by one buffer and used up to 174 ps, and the top's side, which carries the
-# slice's 500 ps output delay and the clock delay buffer, up to 562 ps in
-# flat timing (run 20).
+# a minimum output delay of -10 ps holds these outputs for 10 ps after this
+# partition's clock, and the top repairs hold on its own side of them as well.
+# The outputs leave this partition's output registers by one buffer and used
+# up to 174 ps, and the top's side, which carries the slice's 500 ps output
+# delay and the clock delay buffer, up to 562 ps in flat timing (run 20).
 set stream_outputs [get_ports {hin_ready hout_valid hout_last hout_data* hout_desc*}]
 set_output_delay {*}$outside -max 620 $stream_outputs
 set_output_delay {*}$outside -min -10 $stream_outputs

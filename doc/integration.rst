@@ -197,8 +197,9 @@ every partition scan pin has 1000 ps on the top's side, which holds the slice's 
 spine, and the 8,970 ps left of the 10 ns period on the partition's side. A partition takes the top's side as its
 external delay. The top's port buffers drive the stream inputs of ``hdr_pipe`` and ``hout_ready`` with no register
 between, and behind the delay buffer on ``hdr_pipe``'s clock they reach it before its mean clock arrival, so the
-partition is padded for 15 ps of early arrival on them. The slice's hold requirement on the stream outputs is left to
-the top.
+partition is padded for 15 ps of early arrival on them. ``hdr_pipe``'s minimum output delay of -10 ps holds the stream
+outputs and ``hin_ready`` for 10 ps after ``hdr_pipe``'s clock, and the top repairs hold on its own side of them as
+well.
 
 ==============================================  ========  ==============  ============
 ports                                           top (ps)  partition (ps)  minimum (ps)

@@ -894,9 +894,9 @@ bank ``scan_out``                               500       303             466.9 
 The stream ports' top side holds the slice's own I/O delays, the top's port buffers, the strip's wires and the delay
 buffer in front of ``hdr_pipe``'s clock pin (see `Speed grade 1.2 GHz`_). That buffer moves about 31 ps from the
 stream outputs to the stream inputs, whose two sides together needed 818 ps of the 803 ps without it (run 19). In
-run 22 the worst stream input path keeps 42.7 ps of setup across both levels and the worst stream output 73.2 ps. A
-stream output once took a delay cell at each level, because both levels held it to a minimum output delay of 0, so
-``hdr_pipe`` leaves the slice's hold requirement to the top with a minimum output delay of -10 ps. The stream inputs
+run 22 the worst stream input path keeps 42.7 ps of setup across both levels and the worst stream output 73.2 ps.
+``hdr_pipe``'s minimum output delay of -10 ps holds the stream outputs and ``hin_ready`` for 10 ps after its clock,
+and the top repairs hold on its own side of them as well. The stream inputs
 and ``hout_ready`` take a minimum input delay of -15 ps, because behind the delay buffer they reach ``hdr_pipe`` before
 its mean clock arrival. At -5 ps flat hold across the boundary was 3.8 ps at FF (run 20), and at -10 ps 10.2 ps in
 run 22. With release 2.1's gates in ``hdr_pipe`` the beat registers came 17 ps after the partition's mean clock
