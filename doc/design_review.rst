@@ -64,8 +64,8 @@ sizing decision of the plan.
      - With ``hout_ready`` registered at the pins, a single-cycle drop after beat 0 loses beat 1, and the return of
        ready repeats a beat.
      - high
-     - ``hout_ready`` drives the output register's load enables directly. ``hin_ready`` stays registered and is
-       raised only with room for a whole header.
+     - The output register loads when ``hout_ready`` is high or it holds no beat, with no registered copy of
+       ``hout_ready`` on the way. ``hin_ready`` stays registered and is raised only with room for a whole header.
      - ``+test=backpressure``
    * - R5
      - ``hin_ready`` stays high for two cycles after ``rst_n`` falls, until the registered reset reaches
@@ -123,8 +123,8 @@ sizing decision of the plan.
      - The empty header slot frees a saturated bank's lookup cycle but not the update cycle that follows it, so the
        sweep still cannot read the rates and refill the row.
      - high
-     - The sweep reads the rates in the free lookup cycle, holds them, and refills the row in the free update cycle
-       nine cycles later.
+     - The sweep reads the rates in the free lookup cycle, holds them, and refills the row in the first later odd
+       cycle with no update and no counter or meter access, which may belong to a later header slot.
      - ``+test=sweep``
    * - S3
      - T has no write mask, so writing one rule's tag word erases the other rule of the row.
