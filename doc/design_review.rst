@@ -357,8 +357,8 @@ sizing decision of the plan.
        10 ps before its mean clock arrival once its repair margin is counted, and the plan still gave release 1.2's
        -15 ps with 9 ps of room. ``hout_ready`` takes the same path.
      - medium
-     - The stream inputs and ``hout_ready`` take -10 ps, and flat hold across that boundary is the bound: 10.2 ps at FF
-       in run 22. The plan's text of release 1.2 is replaced.
+     - The stream inputs and ``hout_ready`` take -15 ps, and flat hold across that boundary is the bound: 6.6 ps at FF
+       in run 29. The plan states both once, in its Budgets section.
      - ``make flat-timing`` (hold at FF, top to ``u_hdr_pipe``)
    * - G3
      - The plan's only figure for the bank's clock skew was 30.0 ps, at the 30 ps bound, and nothing in the grade

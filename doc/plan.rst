@@ -992,8 +992,8 @@ clock arrival, so ``hdr_pipe`` took a -25 ps minimum input delay on them (run 06
 the port strip they arrive at most 6 ps before that mean, so the minimum input delay became -15 ps (run 07). At
 1.2 GHz the top's delay buffer in front of ``hdr_pipe``'s clock pin brings the partition's registers level with the
 top's own, and the stream inputs and ``hout_ready`` then reach ``hdr_pipe`` ahead of its mean clock arrival again.
-They take a minimum input delay of -10 ps (see `Budgets`_), and flat hold across that boundary is 10.2 ps at FF
-(run 22). The script also reports the clock arrival at the registers of every level, and across the whole slice,
+Their minimum input delay and the flat hold that it leaves across that boundary at FF are given once, in
+`Budgets`_. The script also reports the clock arrival at the registers of every level, and across the whole slice,
 which the sign-off command does not measure.
 
 ``make check-targets`` reads the final layout of each level. It checks that SLVT cells are at most 25% of the logic
